@@ -1,0 +1,32 @@
+// ============================================================================
+// fecrx_keystream.v : PRBS-31 keystream, sixteen bits a beat
+// ============================================================================
+
+module fecrx_keystream #(
+    parameter [30:0] SEED = 31'h12345678
+) (
+    input  wire        clk,
+    input  wire        load,
+    output wire [15:0] word
+);
+
+    reg  [30:0] state_q;
+    wire [30:0] base = load ? SEED : state_q;
+    wire [30:0] state_next;
+
+    // Sixteen steps of x^31 + x^28 + 1
+    genvar step;
+    generate
+        for (step = 0; step < 16; step = step + 1) begin : g_step
+            assign word[step]          = base[30-step] ^ base[27-step];
+            assign state_next[15-step] = word[step];
+        end
+    endgenerate
+
+    assign state_next[30:16] = base[14:0];
+
+    always @(posedge clk) begin
+        state_q <= state_next;
+    end
+
+endmodule

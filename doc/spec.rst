@@ -1,0 +1,853 @@
+=============================
+Masvingo-FECRX Specification
+=============================
+
+1. Design
+=========
+
+Masvingo-FECRX is the receive path of one 36-lane link port of the backplane
+bridge. Each lane runs at 16 Gb/s NRZ, and the PHY delivers it as 16 bits per
+cycle of the lane's recovered clock, one word per beat at 1 GHz. Lanes 0 to 31
+carry data and lanes 32 to 35 carry Reed-Solomon parity, so a dead or noisy
+lane is rebuilt by the decoder instead of being replayed.
+
+Four identical lane partitions align, descramble and qualify nine lanes each
+and move each lane into the 1.0625 GHz core clock through an elastic buffer.
+The top deskews the 36 lanes in one SRAM per lane, decodes two RS(36,32)
+codewords per beat, frames 256-byte flits over four beats and drives a 512-bit
+beat stream with 16 sideband bits to the NoC adapter. One 64-byte beat leaves
+per lane-clock cycle (512 Gb/s), which is one flit every four cycles.
+Configuration and status travel as in-band packets on a 32-bit valid/ready
+stream in each direction.
+
+The design is built in ASAP7 as the two levels below. The lane partition is
+hardened once and placed four times, and partition p serves lanes 9p to 9p + 8.
+
+================ ================= =============================== ============= ===========================
+Level            Module            Instances                       Planned cells Macros
+================ ================= =============================== ============= ===========================
+Lane partition   ``fecrx_lanes``   ``u_lanes_0`` to ``u_lanes_3``  22,000 each   none
+Top              ``fecrx``         1                               18,000 own    36 ``fakeregfile_32x46``
+================ ================= =============================== ============= ===========================
+
+The ports, registers and packet formats are given in the Masvingo-FECRX
+Interface. Sizes and outlines are estimates until the first synthesis
+(section 9).
+
+2. Lane format
+==============
+
+2.1 Beats, striping and flits
+-----------------------------
+
+The transmitter keeps a beat index b that advances by one each lane-clock
+cycle and is the same on all lanes. Bit 0 of ``rx_data_n`` is the earliest bit
+on the wire. Lane n carries symbol n of codeword 0 in bits 7:0 and symbol n of
+codeword 1 in bits 15:8. A beat holds 64 bytes of data from lanes 0 to 31, and
+lane n's corrected word appears at ``beat_data[16n+15:16n]``.
+
+A flit is four beats, and flit beat k is the beat with b mod 4 = k. Bits 7:0 of
+lane 0 in flit beat 0 hold the flit sequence number, which the transmitter
+increments by one per flit, modulo 256. All other bytes are payload.
+
+2.2 Keystream
+-------------
+
+Each lane is scrambled additively with a PRBS-31 keystream (x^31 + x^28 + 1,
+Fibonacci form), so a bit error on the line stays one bit error after
+descrambling. With state ``s[30:0]``, each keystream bit is
+``new = s[30] ^ s[27]``, after which the state becomes ``{s[29:0], new}``.
+Sixteen bits are generated per beat, word bit 0 first. At each beat with
+b mod 64 = 0 the state is loaded with the seed of the lane before the bits of that
+beat are generated, so the keystream of a beat depends only on the lane and on
+b mod 64.
+
+The seed of lane n is ``31'h12345678 + (n mod 9)``. It follows the lane's
+position inside its partition because the four partitions are identical and
+have no lane-number input.
+
+2.3 Training, data and markers
+------------------------------
+
+A lane is either training or carrying data. A training lane sends the
+alignment marker, unscrambled, at each beat with b mod 32 = 0, and the
+keystream word itself (zero data, scrambled) on the other beats. A lane
+carrying data sends data XOR keystream on each beat and sends no markers.
+All lanes train at link start. Afterwards only a lane that the receiver holds
+dead trains, because its data is rebuilt from parity. A lane changes mode only
+at a beat with b mod 64 = 0.
+
+The marker format is given in the table below. The sequence number is bits
+10:5 of the beat index, so successive markers carry successive numbers modulo
+64, and a receiver that locks on a marker learns the beat index modulo 64.
+
+======= ===================================================
+Bits    Content
+======= ===================================================
+15:6    ``10'b1101001110`` (0x34E)
+5:0     Sequence number, ``b[10:5]``
+======= ===================================================
+
+3. Lane partition
+=================
+
+Each lane slice has a receive side on its lane clock ``rxclk_k`` and a read side on
+``core_clk``, joined by the elastic buffer. The units are described below in
+data-flow order.
+
+3.1 Word alignment and marker lock
+----------------------------------
+
+The word aligner keeps a 32-bit window of the current and previous words, with
+the previous word in bits 15:0. For a bit offset o from 0 to 15 the aligned word
+is ``window[o+15:o]``, one cycle behind ``rx_data_k``.
+
+The marker lock has the three states below.
+
+HUNT
+   Every cycle, bits 15:6 of the aligned word are compared with 0x34E at all 16
+   offsets. On a match the lowest matching offset is taken, the offset and the
+   sequence number are recorded, and the lane moves to VERIFY.
+
+VERIFY
+   Exactly 32 beats later the word at the same offset must be a marker whose
+   sequence number is the recorded one plus 1, modulo 64. If it is, the lane
+   moves to LOCKED and the beat index of that beat is set to
+   ``{seq[0], 5'b0}``, which equals b mod 64. Otherwise the lane returns to
+   HUNT.
+
+LOCKED
+   The 6-bit beat index advances by one per beat.
+
+While the lane is dead (``lane_dead_k`` synchronized into ``rxclk_k``), each
+beat with index mod 32 = 0 must be a marker with ``seq[0] = index[5]``. After
+four consecutive misses the lane returns to HUNT, which is a loss of lock. A
+live lane carries no markers, so this check is off and its lock is held.
+
+3.2 Descrambler and PRBS checker
+--------------------------------
+
+The descrambler generates the keystream of section 2.2 from the seed of the lane,
+reloaded when the index is 0 mod 64, and adds it to the aligned word. While the
+lane is dead, the checker qualifies it. A beat with index mod 32 not 0 whose
+descrambled word is not zero sets ``prbs_err`` for that beat, and a beat with
+index mod 32 = 0 that is not the expected marker sets ``marker_err``.
+
+3.3 Elastic buffer
+------------------
+
+After lock, writing starts at the first beat with index mod 64 = 0 and
+continues on each beat. Each entry holds the 20 bits listed below.
+
+======= ============== ===================================================
+Bits    Field          Meaning
+======= ============== ===================================================
+19      ``first``      First entry written after this lock
+18      ``sync``       Index mod 64 = 0
+17      ``marker_err`` Marker check failed on this beat
+16      ``prbs_err``   PRBS check failed on this beat
+15:0    ``data``       Descrambled word
+======= ============== ===================================================
+
+The buffer holds ``EB_DEPTH`` entries (16, derived in section 4.3). Its write
+and read pointers are kept in binary and in Gray code, log2(EB_DEPTH) + 1 bits
+wide. The write side judges fullness from the Gray read pointer synchronized
+through two ``rxclk_k`` flops. A beat that finds the buffer full is dropped and
+the lane returns to HUNT, which counts as a loss of lock, so the read side sees
+a restart. The Gray write pointer reaches the read side through three
+``core_clk`` flops, one more than the core-side lane reset synchronizer
+(section 5.3).
+
+The read side keeps the head entry in a register (first-word fall-through)
+that drives ``col_data_k``, ``col_index_k`` and ``col_valid_k``. An entry
+leaves at a ``core_clk`` edge where ``col_valid_k`` and ``col_ready_k`` are both
+1.
+
+The read side rebuilds the beat index in a 6-bit counter. An entry with
+``sync`` sets the counter to 0, and if that entry is not ``first`` and the
+previous index was not 63, an alignment error is counted. Any other entry
+takes the previous index plus one. Writing starts on a sync beat, so no entry
+can precede the first sync entry.
+
+3.4 Error counters and lane fault
+---------------------------------
+
+Each lane has four 16-bit saturating counters on ``core_clk``, listed below. An
+entry is counted when it leaves the head register. The top pops all lanes,
+dead or live, so training errors are counted too.
+
+=============== =================================================================
+Counter         Counts
+=============== =================================================================
+MARKER_ERR      Entries with ``marker_err``
+PRBS_ERR        Entries with ``prbs_err``
+SYMBOL_ERR      ``lane_symerr_k`` pulses from the decoder
+ALIGN_ERR       Alignment errors, and each ``first`` entry except the first one
+                after a core reset or a core-side lane reset
+=============== =================================================================
+
+The fault monitor adds up the counter increments of a lane in each cycle over a
+window of 2^W core cycles, where W is FAULT_WINDOW (default 12, with values
+below 4 acting as 4). The window counter is shared by the nine lanes. MARKER_ERR and PRBS_ERR
+increments always count, and SYMBOL_ERR and ALIGN_ERR increments count only
+while the lane is live. When the count within one window exceeds
+FAULT_THRESHOLD (default 8), ``lane_fault_k`` pulses for one cycle and the
+count restarts. ``lane_fault_k`` is also held at 1 while the core-side lane
+reset is active. A fault on a lane that is already dead changes nothing.
+
+3.5 Lane status
+---------------
+
+``lane_up_k`` is the lock state, synchronized into ``core_clk`` through two
+flops, gated off while the core-side lane reset is active and registered. All lane
+registers are on ``core_clk``, so a register access does not wait on a lane
+clock.
+
+4. Top
+======
+
+4.1 Deskew writer
+-----------------
+
+Each lane has a writer and an SRAM, a 32-word by 46-bit one-read one-write
+register file reached through the ``deskew_ram`` wrapper with both clocks on
+``core_clk``. The writer pops lane n through ``col_ready_n``, a registered
+output of the top. A popped entry with index i is written at address i mod 32,
+with the data in bits 15:0 and the index itself in bits 21:16. Bits 45:22 are
+masked off and never read. The writer keeps ``w_n``, the index after the last
+entry whose SRAM write edge has passed.
+
+A lane may be popped while its head entry i and the read pointer r (the index
+of the next entry to read) satisfy one of the conditions below. Before link-up
+all lanes pop freely.
+
+* (i - r) mod 64 < 32 - P, so the entry lands in a free SRAM word.
+* (i - r) mod 64 >= 32, so the lane is behind the reader and its entries are
+  not read.
+
+The pop margin P is at least 4 and is fixed by the implementation. It covers the
+entries in flight between the pop decision and the SRAM write, since
+``col_ready_n`` is registered and the write follows the pop, so that no entry
+is overwritten before it is read.
+
+The writer marks a live lane dead in three cases. The reader drops the lane
+from its wait set in the same cycle, before the solver has run, so a stopped
+lane clock cannot stall the other 35 lanes.
+
+* The lane may be popped but shows no ``col_valid_n`` for 8 consecutive core
+  cycles (cause 2). A healthy lane leaves a gap of one cycle in about 17,
+  because the core runs 6.25% faster than the lanes.
+* The reader has waited on the lane for 48 consecutive cycles (cause 2). This
+  is above the 31 beats of the skew budget plus the read pipeline, so a lane
+  rejoining at the far end of the skew budget is not marked.
+* At read, the index stored in bits 21:16 differs from the read index, on a
+  lane that is live and not erased in the active map (cause 5). The flit of that beat
+  is poisoned as well. This is a safety net for the read enable rule of
+  section 4.2.
+
+4.2 Deskew reader and link-up
+-----------------------------
+
+One read pointer r is kept in four copies, one beside each group of nine SRAMs,
+each driving the read addresses of its group. All copies advance on the same
+registered enable, which is replicated in the same way. Because the enable is
+registered, it is loaded with the condition for the entry after the one being
+read::
+
+   en_next = link_up & (for every live lane n: (w_n - r_next) mod 64 in [1, 32))
+   r_next  = r + en
+
+Dead lanes are ignored. An entry is therefore not read before all live lanes
+have written it. Reading may pause, but no index is skipped.
+
+The link comes up the first time after a core reset that at most four lanes
+are dead and each live lane has written at least one entry. r is then set to
+the write index of the latest live lane, the smallest ``w_n`` in circular
+order, found by a scan of the 36 lanes that takes up to 40 cycles, and reading
+starts. ``link_up`` stays 1 until the next core reset.
+
+A lane that is cleared while it lies behind the reader stalls reading until
+it has caught up, which takes at most the skew budget. This is how a lane that
+rejoins late is taken back without an index jump.
+
+4.3 Skew, SRAM window and elastic buffer depth
+----------------------------------------------
+
+The specification's 30 ns of lane-to-lane skew is 30.003 beats at the fastest
+lane clock (999.9 ps), so the beat indices of two lanes differ by at most 31 at
+any instant. This is less than the 32 SRAM words, so the 6-bit index tells a
+lane that is ahead of r (1 to 31) from one that is behind (32 to 63), and a lane
+that locks again lands on the same addresses as the live lanes.
+
+The reader follows the latest live lane, and the earliest lane runs ahead of r
+by the skew plus the latest lane's delay from its elastic buffer write to the
+read enable. The SRAM takes only the 32 - P entries of the pop window, and the
+rest waits in the earliest lane's elastic buffer. The table below adds up the
+entries that buffer must hold at P = 4. Core-clock delays are turned into beats
+at 941 ps a cycle against about 1 ns a beat.
+
+============================================================== ===========
+Contribution                                                   Entries
+============================================================== ===========
+Skew, 30 ns at 999.9 ps, rounded up                            31
+Latest lane, write to read enable (3-flop Gray synchronizer,   about 7
+head register, registered ready, SRAM write, look-ahead
+enable)
+Lead of the earliest lane over r                               about 38
+Less the SRAM window, 32 - P                                   -28
+Excess held in the elastic buffer                              about 10
+Read pointer seen late by the write side (2-flop synchronizer  about 3
+and launch)
+Depth needed                                                   about 13
+============================================================== ===========
+
+Gray-coded pointers change one bit per step only if the depth is a power of
+two, since a depth of 12 breaks the code at its wrap. The smallest power of
+two that holds 13 entries is 16, so ``EB_DEPTH`` is 16, with about three
+entries (3 ns of skew) to spare. Each unit of P above 4 takes one of them. A
+depth of 8, the low end of the range the architects accept, overflows at full
+skew. A depth of 32 is also accepted. It would add about 2,900 storage flops
+per partition (9 lanes x 16 entries x 20 bits), about 13% of its planned
+cells, for no gain in throughput, so 16 is kept unless the first synthesis
+shows otherwise. The worst-skew testbench run confirms that no buffer
+overflows at the chosen depth.
+
+Throughput does not depend on the depth. The core runs 6.25% faster than the
+fastest lane clock, so the reader idles about one cycle in 17 and the elastic
+buffers drain to their synchronizer latency between skew events.
+
+4.4 Read pipeline and latency
+-----------------------------
+
+The read pipeline is given in the table below. A beat carries its valid bit,
+index, coefficient bank and poison-at-read flag through the stages.
+
+=========== ===============================================================
+Edge        Stage
+=========== ===============================================================
+E0          Read address and enable into the 36 SRAMs
+E1          SRAM data registered beside each SRAM, in the lane column
+E2          Constant multiplies and partial syndromes per group of nine
+            lanes
+E3          S0 to S3 for both codewords
+E4 to E8    Decoder: Forney syndromes, one- or two-error solve, GF
+            inversion, Chien search, error values
+E9          Syndromes with the errors removed, erasure values, broadcast of
+            up to four (lane, value) pairs per codeword
+E10         Correction in each lane column
+E11         Flit layer: framing, sequence check, poison
+E12         Beat output register
+=========== ===============================================================
+
+The latency, counted in core cycles from the read edge E0 to the edge that
+presents the beat on ``beat_*``, is 12 cycles against the specification's
+limit of 14, which leaves 2 cycles of margin.
+
+The 16 data bits of each lane are delayed, corrected and registered in the
+lane column above its SRAM and leave north from there. Only the partial syndromes,
+64 bits per group of nine lanes, travel to the decoder at the centre, and only
+the correction broadcast travels back, so the 576-bit column does not cross the
+top. Poison is signalled on the last beat of a flit, so no flit is held back.
+
+4.5 Code and decoder
+--------------------
+
+The code is defined as follows.
+
+* GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+  alpha = 0x02.
+* Lane n is at position 35 - n, with locator ``X_n = alpha^(35-n)``.
+* The generator is g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3).
+  The code is systematic. The message polynomial is
+  m(x) = sum over n = 0 to 31 of d_n x^(35-n), and parity lanes 32 to 35 hold
+  the coefficients of x^3 down to x^0 of m(x) mod g(x). A codeword c then
+  satisfies c(alpha^j) = 0 for j = 0 to 3.
+
+The syndromes ``S_j = sum over n of r_n X_n^j`` (j = 0 to 3) are formed from
+the received symbols of all 36 lanes, dead lanes included. The erasures are the
+f dead lanes of the active map (f = 0 to 4). Their locator is
+``Lambda_e(x) = prod (x + X_i) = lam_0 + lam_1 x + ... + lam_4 x^4``, monic,
+with ``lam_k = 0`` for k > f. The Forney syndromes are
+``T_k = sum over i = 0 to 3-k of lam_i S_(k+i)``, of which u = 4 - f are usable
+(T_0 to T_(3-f)). An unknown error of value Y at locator X contributes
+``Y Lambda_e(X) X^k`` to T_k.
+
+The decoder resolves unknown errors by the rules below, in order.
+
+#. All usable T are zero. There is no unknown error.
+#. u >= 2 and T_0, T_1 are both non-zero. A single error is tried at
+   ``X = T_1 / T_0``. X must be the locator of a lane that is not erased. If
+   u >= 3, T_2 must equal X T_1, and if u = 4, T_3 must equal X T_2. The value
+   is ``Y = T_0 / Lambda_e(X)``.
+#. u = 4 (f = 0) and rule 2 fails. Two errors are solved directly. With
+   ``D = T_0 T_2 + T_1^2`` non-zero, ``s_1 = (T_0 T_3 + T_1 T_2) / D`` and
+   ``s_2 = (T_1 T_3 + T_2^2) / D``. The two locators are the roots of
+   x^2 + s_1 x + s_2 among the 36 lane locators (a Chien search over the
+   lanes), and exactly two roots are required. Then
+   ``Y_1 = (T_1 + T_0 X_2) / (X_1 + X_2)`` and ``Y_2 = T_0 + Y_1``.
+#. u = 1 (f = 3) and T_0 is non-zero. The codeword is uncorrectable.
+#. u = 0 (f = 4). Nothing can be detected.
+#. Any other case is uncorrectable.
+
+The erasure values are computed after the unknown errors have been removed from
+the syndromes, ``S'_j = S_j + sum over l of Y_l X_l^j`` (design review finding
+DR-6). For erasure slot i (0 to f - 1), ``E_i = sum over j of a_(i,j) S'_j``,
+where row i of the matrix A holds the coefficients of
+``L_i(x) = prod over k != i of (x + X_k) / prod over k != i of (X_i + X_k)``,
+and ``a_(i,j) = 0`` for j >= f. A corrected symbol is the received symbol XOR
+its value, at up to four (lane, value) pairs per codeword. An uncorrectable
+codeword produces no correction and poisons its flit.
+
+The limits of the decoder are given in the table below, with f erased lanes in the
+active map and e unknown symbols in one codeword. Each pattern with
+2e + f <= 4 is corrected. The code distance of 5 bounds detection beyond
+that, and the testbench holds the decoder to each row.
+
+===== ================ ==============================================================
+f     Corrected        Beyond correction
+===== ================ ==============================================================
+0     e <= 2           e >= 3 detected only by chance
+1     e <= 1           e = 2 always detected, since the distance left is 4
+2     e <= 1           e >= 2 detected only by chance
+3     e = 0            e = 1 always detected
+4     e = 0            Nothing detected
+===== ================ ==============================================================
+
+4.6 Lane map
+------------
+
+The dead set ``dead[35:0]`` is reset to all 36 lanes. A lane is marked dead by
+the sources below, each with a cause code that the status event reports.
+
+=========== ==================================================================
+Cause       Source
+=========== ==================================================================
+1           Counter fault, a ``lane_fault_n`` pulse
+2           Writer stall (section 4.1)
+3           Register mark, a 1 written to the lane's bit in MARK_LO or MARK_HI
+4           Lane reset, ``lane_fault_n`` held during the core-side lane reset
+5           Index mismatch at read (section 4.1)
+=========== ==================================================================
+
+A lane is cleared by a 1 written to its bit in CLEAR_LO or CLEAR_HI. The clear
+is refused unless ``lane_up`` of that lane is 1, and the refused bit stays set.
+When a mark and a clear of one lane fall in one cycle, the mark wins. Several
+mark sources on one lane in one cycle make one mark and one event, with the
+lowest cause code. ``lane_dead_n`` to the partitions is ``dead[n]``.
+
+A change of the dead set starts the lane-map solver, a sequential GF(256)
+solver with one multiplier and one inverter. With at most four dead lanes it
+computes f, the erasure lanes, ``lam_0`` to ``lam_4`` and A for the dead set
+and commits them to the inactive coefficient bank within 64 core cycles of the
+last change. A further change during a solve restarts it and cancels any map
+that is waiting to take effect. With more than four dead lanes nothing is
+built and the active map stays.
+
+A committed map takes effect at the next flit boundary on the read side, the
+next read of an entry with index mod 4 = 0. The bank bit flips for that beat
+and every later one, so the erasures and their coefficients change together. A
+beat uses its bank up to E12, so a commit is held back until 13 cycles after
+the previous flip to keep the bank it overwrites out of the pipeline. Until the
+new map takes effect, the decoder keeps the old one, and a newly failed lane is
+handled as unknown symbols.
+
+A beat read while ``f_active + 2 x popcount(dead & ~active) > 4`` poisons its
+flit. A dead lane that is not yet in the active map counts as an unknown symbol
+in each codeword, so the rule poisons whenever those lanes alone take a
+codeword beyond 2e + f <= 4. Poisoning ends only when a sufficient map takes effect, not at
+the clear that allows it (second review case 1). With five dead lanes and four
+of them in the active map, every flit is poisoned. While ``f_active`` is 4 no
+error can be detected, and STATUS bit 3 and ``beat_side[7]`` report it.
+
+4.7 Link start
+--------------
+
+At link start all lanes train and all are dead. Once each lane
+reports ``up`` in LANE_STATUS, the transmitter switches its lanes to data at a
+beat with b mod 64 = 0, and the lanes to be used are cleared within 96 beats of
+the switch. A lane that is still dead misses its marker each 32 beats
+after the switch and loses lock at the fourth miss, after which its clear is
+refused. Lanes left dead stay erased, up to four of them.
+
+4.8 Flit layer
+--------------
+
+Beats read before the first flit beat 0 after link-up are dropped. The flit
+beat number of a beat is ``index[1:0]``.
+
+The credit counter runs from 0 to 255 and is reset to 0. ``credit_return`` is
+registered at the pin, and each registered pulse adds one credit, saturating at
+255. At flit beat 0 the flit is sent if the count plus the registered return is
+above 0, and one credit is then taken. Otherwise all four beats are dropped and
+FLITS_DROPPED counts one. There is no output buffer and no backpressure, so a
+flit without credit is dropped and counted, not held. A return and a send
+in the same cycle leave the count unchanged.
+
+A flit is poisoned if any of its four beats was poisoned at read
+(section 4.6), had an uncorrectable codeword, or failed the index check.
+Poison is signalled on the last beat of a sent flit, and FLITS_POISONED counts
+it.
+
+The sequence number is taken from flit beat 0, lane 0 bits 7:0, after
+correction. The first flit after link-up sets the expected number. An
+unpoisoned flit whose number differs from the expected one raises the sequence
+error on its last beat, counts in SEQ_ERRORS and sets the expected number to
+the received one plus 1. A poisoned flit is not checked, and the expected
+number advances by one. ``beat_valid`` is 1 for each beat of a sent flit. The
+sideband bits are listed in the Masvingo-FECRX Interface, section 4.
+
+4.9 Register block
+------------------
+
+The register block takes one request at a time from ``cfg_in``, answers on
+``cfg_out`` and reaches the lane registers over the ``reg_`` bus of each partition,
+which answers in one cycle, so each access completes in a bounded number of
+core cycles. Events (a lane marked or cleared, a new map in effect) are queued
+in an 8-entry queue while CONTROL bit 0 is 1. Packet formats, registers and
+ordering rules are given in the Masvingo-FECRX Interface, sections 5 to 7, and
+the outcome of every collision in section 8.
+
+5. Clocks, modes and resets
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. The names are SDC clock names and port names at
+both levels. Hold uncertainty is 10 ps throughout.
+
+=============== =================================================== =========== =========== ======
+Clock           Ports                                               Period      Setup       Mode
+                                                                                uncertainty
+=============== =================================================== =========== =========== ======
+``rxclk_<n>``   ``rxclk_0`` to ``rxclk_8`` (partition),             999.9 ps    40 ps       func
+                ``rxclk_0`` to ``rxclk_35`` (top)
+``core_clk``    ``core_clk``                                        941 ps      30 ps       func
+``tck``         ``tck``                                             10 ns       50 ps       shift
+=============== =================================================== =========== =========== ======
+
+Each lane clock comes from the CDR of the PHY at 1.000 GHz within 100 ppm, and its
+period is taken at the fast end. ``core_clk`` comes from the chip PLL at
+1.0625 GHz. Each lane clock is asynchronous to all other clocks. In the
+testbench all lane clocks run at one rate within 100 ppm of nominal, with
+independent phases, because they recover one transmitter.
+
+5.2 Modes
+---------
+
+The two modes are given below. ``scan_mode`` changes only while all resets are
+asserted.
+
+=========== =============== ============= =====================================================
+Mode        ``scan_mode``   ``scan_en``   Clocks
+=========== =============== ============= =====================================================
+func        0               0             ``rxclk_<n>`` and ``core_clk``
+shift       1               1             ``tck`` at all flops, through a clock mux at each
+                                          clock root
+=========== =============== ============= =====================================================
+
+Each level has a ``tck`` pin and clock muxes of its own.
+
+5.3 Resets
+----------
+
+Each clock domain has an active-low reset, described below. A reset is
+asserted asynchronously in its domain and released through a synchronizer
+per domain.
+Synchronizer outputs are held released while ``scan_mode`` is 1.
+
+=============== ========================================================================= ==========
+Reset           What it does alone                                                        Minimum
+=============== ========================================================================= ==========
+``core_rst_n``  Resets the core domain of the top and of the four partitions (all lanes    40 ns
+                dead, link down, counters and credits 0) and holds the write sides of
+                all lanes in reset.
+``rx_rst_n_n``  Resets lane n's ``rxclk`` domain (lock lost, elastic buffer write side)   20 ns
+                and, through a ``core_clk`` synchronizer, the core side of its elastic
+                buffer. The lane is marked dead (cause 4). Other lanes and all error
+                counters are untouched.
+=============== ========================================================================= ==========
+
+No port accepts a transfer while the logic behind it is in reset.
+``col_valid_k``, ``cfg_in_ready``, ``cfg_out_valid`` and ``beat_valid`` are 0,
+and ``credit_return`` is ignored. A lane whose clock has stopped does not hold
+the core domain in reset.
+
+A lane reset reaches the core side through a plain two-flop synchronizer, so
+its assertion is synchronous to ``core_clk`` as well as its release (second
+review case 4). The read side is then reset synchronously, ``col_valid_k`` is
+forced to 0 from a register and ``lane_fault_k`` is held at 1. The write
+pointer is reset asynchronously, and its three-flop synchronizer, one stage
+longer than the reset's, makes sure that ``col_valid_k`` is blocked before the
+pointer change is seen.
+
+Each minimum length must cover the chains of synchronizers and handshakes that
+the reset clears, in the worst case where each synchronizer takes one extra
+cycle. The chains are listed below, in cycles of the clock named.
+
++----------------+--------------------------------------------------------------+-----------+
+| Reset          | Chain                                                        | Length    |
++================+==============================================================+===========+
+| ``rx_rst_n_n`` | Assertion captured by the core-side synchronizer (3 core),   | 6.8 ns    |
+|                | read pointer reset (1 core), reset pointer through the       |           |
+|                | two-flop ``rxclk`` synchronizer (3 lane)                     |           |
++----------------+--------------------------------------------------------------+-----------+
+| ``rx_rst_n_n`` | Reset write pointer through the three-flop ``core_clk``      | 3.8 ns    |
+|                | synchronizer (4 core)                                        |           |
++----------------+--------------------------------------------------------------+-----------+
+| ``core_rst_n`` | Dead set reset (1 core), ``lane_dead_k`` through the         | 3.9 ns    |
+|                | ``rxclk`` synchronizer (3 lane)                              |           |
++----------------+--------------------------------------------------------------+-----------+
+| ``core_rst_n`` | Lock state reset (1 lane), through the two-flop ``core_clk`` | 3.8 ns    |
+|                | synchronizer to ``lane_up`` (3 core)                         |           |
++----------------+--------------------------------------------------------------+-----------+
+
+Each chain must end before the domain at its far end leaves reset, and that
+domain's synchronizer holds it in reset for two of its cycles after the
+release. A lane reset therefore needs about 5 ns and the core reset about
+2 ns. The minimum lengths are round figures well above these. A lane reset
+must last at least 20 ns, so that a pulse starting in any cycle of a transfer
+between the two clocks of the lane clears each chain several times over. The
+core reset must last at least 40 ns, twice the lane figure, because it performs
+a lane reset on all 36 write sides at once and must also reach the
+synchronizers of four partitions across the top. The testbench applies
+exactly these lengths.
+
+With a lane clock stopped, a reset still resets both elastic buffer pointers
+at once, because they are asynchronous-reset flops. The write side's
+synchronous state, the lock state included, is reset when the clock returns,
+because the reset synchronizer stays asserted until two edges of the returning
+clock.
+
+5.4 Clock-domain crossings
+--------------------------
+
+The signals that cross between clocks are listed below. The first stage of
+each synchronizer is a flop named ``sync_stage0``.
+
+======================================== =========================== =============================================
+Signal                                   From, to                    Synchronizer
+======================================== =========================== =============================================
+Elastic buffer write pointer, Gray       ``rxclk_k`` to ``core_clk`` Three flops
+Elastic buffer read pointer, Gray        ``core_clk`` to ``rxclk_k`` Two flops
+``lane_dead_k``, a level                 ``core_clk`` to ``rxclk_k`` Two flops
+Lock state and bit offset, levels        ``rxclk_k`` to ``core_clk`` Two flops
+``rx_rst_n_k`` to the core side          Asynchronous to             Two flops, assertion and release synchronous
+                                         ``core_clk``
+``rx_rst_n_k`` and ``core_rst_n``        Asynchronous to             Reset synchronizer, asynchronous assertion
+to the write side                        ``rxclk_k``
+``core_rst_n``                           Asynchronous to             Reset synchronizer, one per level
+                                         ``core_clk``
+======================================== =========================== =============================================
+
+The elastic buffer storage is written on ``rxclk_k`` and read on ``core_clk``
+only at entries that the synchronized write pointer shows as written. The bit
+offset changes only while the lane hunts, so its four bits are quasi-static.
+
+6. Clock trees and timing budgets
+=================================
+
+6.1 Core clock
+--------------
+
+``core_clk`` enters the north edge of the top just west of the PLL keep-out. A
+placed trunk runs to the die centre, and an H-tree feeds the four partition
+pins and the register groups of the top. The specification limits insertion to
+600 ps from the top pin to any sink and skew to 100 ps across both levels. The
+budgets are given below.
+
+============================================== =========== ===================
+Segment                                        Budget      Limit
+============================================== =========== ===================
+Top pin to partition ``core_clk`` pin          350 ps
+Partition pin to partition sink                200 ps
+Top pin to any sink                            550 ps      600 ps
+Arrival window of all core sinks, both levels  about 60 ps 100 ps skew
+============================================== =========== ===================
+
+All core sinks at both levels are aimed at one arrival window of about 60 ps,
+which leaves about 40 ps of the skew limit for the difference between a
+partition's timing view and its placement in the top. A partition's sinks sit
+behind its port buffer and clock mux, so a tree of equal leaves would make
+them about 95 ps later than the top's (design review finding DR-9). The top
+therefore feeds each partition pin earlier than its own register groups, by
+the measured pin-to-sink delay of the partition less the top leaf tree. The
+cross-level insertion and skew report on the routed design checks the window.
+
+6.2 Lane clocks
+---------------
+
+Each lane tree stays in its lane slice and is budgeted at 150 ps of insertion
+against the specification's limit of 300 ps, and at most 80 ps of skew. The
+capture flops of ``rx_data_k`` are placed on the shortest branch of the tree.
+Lane data is valid only 60 ps after the clock edge at the pin, so the hold
+margin at a capture flop shrinks by each picosecond of clock insertion at that flop,
+and the shortest branch keeps the hold buffering on the 144 lane data bits of a
+partition small.
+
+6.3 Gray pointer buses
+----------------------
+
+Each partition has 18 Gray pointer buses, the write and read pointers of its
+nine elastic buffers, so the design has 72 (4 partitions x 9 lanes x 2
+directions), each of 5 bits at ``EB_DEPTH`` = 16. Each bit must reach the
+first synchronizer flop within 450 ps of its launch, measured from the clock
+pin of the launching flop, and the bits of one bus must arrive within 100 ps
+of each other. The spread limit is far below the 941 ps between successive
+pointer values, so a synchronizer cannot sample a mix of two values beyond the
+one changing bit. The 450 ps limit keeps the pointer latency within the figures
+of section 4.3. Both are reported per bus, and the layout keeps each bus short
+by placing both ends where the lane slice meets the core band.
+
+6.4 Partition port budgets
+--------------------------
+
+The core-side ports of a partition, toward the top, are budgeted as below,
+against the common core clock arrival of section 6.1. Outputs are launched from
+flops and inputs are registered inside the partition.
+
+================================== =============== ===================== =================
+Ports                              Direction       Inside the partition  Delay, max / min
+================================== =============== ===================== =================
+``col_*`` (valid, data, index),    output          300 ps                641 / 0 ps output
+``lane_up_*``, ``lane_fault_*``,
+``reg_rdata``, ``reg_ack``
+``col_ready_*``, ``lane_dead_*``,  input           rest of the cycle     350 / 20 ps input
+``lane_symerr_*``, ``reg_*``
+inputs
+================================== =============== ===================== =================
+
+An output delay of 641 ps is the 941 ps period less the 300 ps given to the
+partition. An input delay of 350 ps is the part of the cycle given to the top.
+For hold, an input may change no earlier than 20 ps after the common clock
+arrival, and an output must hold until the arrival itself. Lane data is valid
+from 400 ps maximum to 60 ps minimum after each ``rxclk_k`` edge, judged at the
+partition pin. The top's external
+budgets are given in the Masvingo-FECRX Interface, section 2.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The first partition outline follows from its planned size. 22,000 cells at an
+estimated 0.17 um2 a cell, with scan and clock tree, take 3,740 um2, and at 58%
+utilization the core area is 6,450 um2. At 1.5:1 this gives about 98 um by
+65 um.
+
+Lanes 0 to 8 sit west to east in slices of about 10.9 um. A slice holds its
+``rxclk`` logic in the south, its elastic buffer in the middle and its
+core-side read logic in a band along the north edge. The core tree spans the
+north band and each lane tree stays in its slice, so the 18 Gray buses are
+short and cross the band boundary in place.
+
+The pins are placed as listed below. The shared pins stay in the west half so
+that partition 3's are not under the PLL keep-out.
+
+================================================= ======= ===================================================
+Pins                                              Edge    Place
+================================================= ======= ===================================================
+``rxclk_k``, ``rx_rst_n_k``, ``rx_data_k``        south   Within slice k, in PHY lane order, 18 per lane
+``col_*_k``, ``lane_*_k``                         north   Above slice k, 28 per lane
+``core_clk``, ``core_rst_n``, ``reg_*``, ``tck``, north   West half, 82 pins
+``scan_*``
+================================================= ======= ===================================================
+
+The north edge carries 334 pins and the south edge 162, well within the
+tracks of a 98 um edge.
+
+7.2 Top
+-------
+
+The top is as wide as the partition row and its channels, 4 x 98 + 3 x 12 =
+428 um. The partitions sit along the south edge, lane 0 at the west, with a row
+band of 1 to 2 um between them and the die edge for the port buffers. The PLL
+keep-out covers one-eighth of the width by one-quarter of the height at the
+north-east corner, about 53.5 um by 26 um, on all layers.
+
+The top's utilization is its cells and SRAMs over the core area above the
+partition row and outside the keep-out. The first outline is derived from the
+basis of design review finding DR-11 as follows.
+
+========================================================== ===============
+Item                                                       Value
+========================================================== ===============
+Own cells (pipeline registers as scan flops, SRAM input    about 4,000 um2
+hold buffers, decoder)
+36 SRAMs of 6.08 um by 16.8 um                             3,680 um2
+Area needed at 54%                                         14,220 um2
+Area above the partition row (top of row at about 67.5 um) 414.6 H - 28,890 um2
+outside the keep-out, for height H
+Height H                                                   about 104 um,
+                                                           taken as 105 um
+Keep-out clearance above the partition row                 about 11 um
+========================================================== ===============
+
+At least 5 um of clearance is kept whatever the outline, because the ``col_``
+wires of the lanes under the keep-out run west through it to their SRAMs
+(design review finding DR-10). The outline follows the first synthesis and
+will be updated from it.
+
+The 36 SRAMs stand in one row above the partitions, in lane order, between the
+west edge and the keep-out. The 374.5 um west of the keep-out gives a pitch of
+10.4 um, which leaves about 4.3 um beside each 6.08 um macro for its halo and
+routes, and the row ends about 2 um short of the keep-out. Lanes 27 to 35
+reach their SRAMs up to about 54 um west. Partial syndromes are formed above
+each group of nine SRAMs and combined at the centre. The beat bits of lane n's
+column leave on the north edge near that lane.
+
+The top's north edge carries 605 pins west of the keep-out (``beat_*``,
+``credit_return``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``tck`` and
+``scan_*``), about 0.62 um apiece. The 648 lane pins on the south edge line up
+with the partitions' pins.
+
+7.3 Routing and power
+---------------------
+
+The partition routes on M1 to M6 with its supply pins on M6. The top routes on
+M1 to M7, with its power mesh on M8 and M9, and reaches the partitions' M6
+pins and the SRAMs' pins through via stacks and a macro grid.
+
+The drops of the two levels add, so the specification's 3% static IR-drop
+limit is shared as 2% at the top and 1% inside a partition, at the slow corner
+(SS, 0.63 V), which is 12.6 mV and 6.3 mV. Each SRAM is taken as 3 mW at full
+rate, 108 mW for the 36, about 171 mA through the top mesh. This SRAM figure
+is an estimate on an abstract model.
+
+8. Test
+=======
+
+All flops except the ones named below are replaced by a scan flop (SDFH) after
+the floorplan. Each level has one chain from ``scan_in`` to ``scan_out``,
+stitched by location and grouped by clock domain, with a lockup latch wherever
+the chain passes from one domain's tree to another. At the top the chain runs
+through the top flops and then the chains of the four partitions. The chains
+shift on ``tck`` at 100 MHz.
+
+The flops below are left out of scan by name. The kit's scan flops have no
+reset, so the flops that must reset without their clock running stay out, and
+so do the synchronizer first stages, which sample asynchronous inputs.
+
+========================================================== ==========================================
+Flops                                                      Reason
+========================================================== ==========================================
+First stage of each synchronizer (``sync_stage0``)         Metastable input
+Both stages of each reset synchronizer                     Asynchronous reset
+Elastic buffer write pointer, binary and Gray              Asynchronous reset
+Elastic buffer read pointer, binary and Gray               Asynchronous reset
+========================================================== ==========================================
+
+Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``. The
+elastic buffer entries and the wide registers of the top are clock-gated where they
+have an enable.
+
+9. Sizes
+========
+
+The planned sizes are about 22,000 cells per partition and 18,000 at the top,
+106,000 in all, plus the 36 SRAMs. They are estimates. The top's lane columns
+alone hold about 6,000 register bits (576 bits over ten stages), which with the
+SRAM input hold buffers and the decoder may take the top past 18,000 cells.
+The first synthesis corrects both figures, and the outlines of section 7
+follow from it.

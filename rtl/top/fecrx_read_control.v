@@ -1,0 +1,178 @@
+// ============================================================================
+// fecrx_read_control.v : link-up, read enable and beat control pipe
+// ============================================================================
+
+module fecrx_read_control (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [35:0]  dead,
+    input  wire [35:0]  written,
+    input  wire [215:0] write_index,
+    input  wire [3:0]   group_ready,
+    input  wire [35:0]  index_error,
+    input  wire [35:0]  bank0_map,
+    input  wire [35:0]  bank1_map,
+    input  wire         read_bank,
+    input  wire         poison_read,
+    input  wire         no_detect_read,
+    input  wire         decode_done,
+    input  wire [1:0]   uncorrectable,
+    input  wire [7:0]   fix_valid,
+    output reg          link_up,
+    output reg          pointer_load,
+    output wire [5:0]   pointer_start,
+    output wire         enable_next,
+    output wire         read_boundary,
+    output wire         decode_valid,
+    output wire         decode_bank,
+    output reg  [35:0]  index_mark,
+    output wire         beat_valid,
+    output wire [1:0]   beat_number,
+    output wire         beat_poison,
+    output wire         beat_no_detect,
+    output reg          beat_corrected
+);
+
+    // ------------------------------------------------------------------------
+    // Link-up condition
+    // ------------------------------------------------------------------------
+
+    reg [5:0] dead_count;
+    reg       link_ready;
+
+    integer lane;
+
+    always @(*) begin
+        dead_count = 6'd0;
+        for (lane = 0; lane < 36; lane = lane + 1) begin
+            dead_count = dead_count + {5'd0, dead[lane]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_ready <= 1'b0;
+        end else begin
+            link_ready <= (dead_count <= 6'd4) & (&(dead | written));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scan for the latest live lane
+    // ------------------------------------------------------------------------
+
+    reg       scanning;
+    reg       found;
+    reg [5:0] scan_lane;
+    reg [5:0] candidate;
+
+    wire [5:0] scan_write      = write_index[scan_lane*6 +: 6];
+    wire [5:0] candidate_write = write_index[candidate*6 +: 6];
+    wire [5:0] candidate_lead  = candidate_write - scan_write;
+    wire       scan_later      = (candidate_lead != 6'd0) & !candidate_lead[5];
+    wire       scan_take       = !dead[scan_lane] & (!found | scan_later);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_up      <= 1'b0;
+            scanning     <= 1'b0;
+            found        <= 1'b0;
+            scan_lane    <= 6'd0;
+            candidate    <= 6'd0;
+            pointer_load <= 1'b0;
+        end else begin
+            pointer_load <= 1'b0;
+            if (pointer_load) begin
+                link_up <= 1'b1;
+            end else if (!link_up && !scanning && link_ready) begin
+                scanning  <= 1'b1;
+                found     <= 1'b0;
+                scan_lane <= 6'd0;
+            end else if (scanning) begin
+                if (scan_take) begin
+                    candidate <= scan_lane;
+                    found     <= 1'b1;
+                end
+                if (scan_lane == 6'd35) begin
+                    scanning     <= 1'b0;
+                    pointer_load <= found | scan_take;
+                end
+                scan_lane <= scan_lane + 6'd1;
+            end
+        end
+    end
+
+    // The candidate's write index is taken live, so the lanes' progress
+    // during the scan does not leave the leading lane beyond the window.
+    assign pointer_start = candidate_write;
+
+    assign enable_next = link_up & (&group_ready);
+
+    // ------------------------------------------------------------------------
+    // Central pointer copy
+    // ------------------------------------------------------------------------
+
+    reg [5:0] read_pointer;
+    reg       read_enable;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= 6'd0;
+            read_enable  <= 1'b0;
+        end else if (pointer_load) begin
+            read_pointer <= pointer_start;
+            read_enable  <= 1'b0;
+        end else begin
+            read_pointer <= read_pointer + {5'd0, read_enable};
+            read_enable  <= enable_next;
+        end
+    end
+
+    assign read_boundary = read_enable & (read_pointer[1:0] == 2'd0);
+
+    // ------------------------------------------------------------------------
+    // Beat control pipe, E0 to E10
+    // ------------------------------------------------------------------------
+
+    reg [10:0] valid_pipe;
+    reg [10:0] poison_pipe;
+    reg [10:0] no_detect_pipe;
+    reg [21:0] number_pipe;
+    reg [2:0]  bank_pipe;
+
+    wire [35:0] erased_e1 = bank_pipe[1] ? bank1_map : bank0_map;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_pipe     <= 11'd0;
+            poison_pipe    <= 11'd0;
+            no_detect_pipe <= 11'd0;
+            number_pipe    <= 22'd0;
+            bank_pipe      <= 3'd0;
+            index_mark     <= 36'd0;
+            beat_corrected <= 1'b0;
+        end else begin
+            valid_pipe     <= {valid_pipe[9:0], read_enable};
+            no_detect_pipe <= {no_detect_pipe[9:0], no_detect_read};
+            number_pipe    <= {number_pipe[19:0], read_pointer[1:0]};
+            bank_pipe      <= {bank_pipe[1:0], read_bank};
+
+            poison_pipe[0]    <= poison_read;
+            poison_pipe[2:1]  <= poison_pipe[1:0];
+            poison_pipe[3]    <= poison_pipe[2] | (|index_mark);
+            poison_pipe[9:4]  <= poison_pipe[8:3];
+            poison_pipe[10]   <= poison_pipe[9] | (decode_done & (|uncorrectable));
+
+            index_mark     <= index_error & ~dead & ~erased_e1;
+            beat_corrected <= decode_done & (|fix_valid);
+        end
+    end
+
+    assign decode_valid   = valid_pipe[2];
+    assign decode_bank    = bank_pipe[2];
+    assign beat_valid     = valid_pipe[10];
+    assign beat_number    = number_pipe[21:20];
+    assign beat_poison    = poison_pipe[10];
+    assign beat_no_detect = no_detect_pipe[10];
+
+endmodule

@@ -1,0 +1,99 @@
+// ============================================================================
+// fecrx_read_group.v : read pointer copy for nine deskew SRAMs
+// ============================================================================
+
+module fecrx_read_group (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        link_up,
+    input  wire        pointer_load,
+    input  wire [5:0]  pointer_start,
+    input  wire        enable_next,
+    input  wire [53:0] write_index,
+    input  wire [8:0]  dead,
+    output reg  [5:0]  read_pointer,
+    output reg         read_enable,
+    output wire        group_ready,
+    output wire [8:0]  waiting,
+    output reg  [5:0]  read_index,
+    output wire        read_valid,
+    output wire [11:0] stage_clk
+);
+
+    // ------------------------------------------------------------------------
+    // Pointer and look-ahead enable
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= 6'd0;
+            read_enable  <= 1'b0;
+        end else if (pointer_load) begin
+            read_pointer <= pointer_start;
+            read_enable  <= 1'b0;
+        end else begin
+            read_pointer <= read_pointer + {5'd0, read_enable};
+            read_enable  <= enable_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry after the next one written
+    // ------------------------------------------------------------------------
+
+    // Both outcomes of the current enable are formed from w - r and the
+    // enable only selects, to keep the pointer adder off this path.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 9; lane = lane + 1) begin : g_lane
+            wire [5:0] distance    = write_index[lane*6 +: 6] - read_pointer;
+            wire       ahead_hold  = (distance != 6'd0) & !distance[5];
+            wire       ahead_step  = ((distance[5:1] != 5'd0) & !distance[5]) | (distance == 6'd32);
+            wire       entry_ready = read_enable ? ahead_step : ahead_hold;
+
+            assign waiting[lane] = link_up & !dead[lane] & !entry_ready;
+        end
+    endgenerate
+
+    assign group_ready = ~|waiting;
+
+    // ------------------------------------------------------------------------
+    // Read index and valid pipe
+    // ------------------------------------------------------------------------
+
+    reg [11:0] valid_pipe;
+
+    always @(posedge clk) begin
+        if (read_enable) begin
+            read_index <= read_pointer;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_pipe <= 12'd0;
+        end else begin
+            valid_pipe <= {valid_pipe[10:0], read_enable};
+        end
+    end
+
+    assign read_valid = valid_pipe[0];
+
+    // ------------------------------------------------------------------------
+    // Column stage clocks
+    // ------------------------------------------------------------------------
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 12; stage = stage + 1) begin : g_stage
+            fecrx_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (valid_pipe[stage]),
+                .scan_en (scan_en),
+                .gclk    (stage_clk[stage])
+            );
+        end
+    endgenerate
+
+endmodule

@@ -187,11 +187,10 @@ ALIGN_ERR       Alignment errors, and each ``first`` entry except the first one
 =============== =================================================================
 
 The fault monitor adds up the counter increments of a lane in each cycle over a
-window of 2^W core cycles, where W is FAULT_WINDOW (default 12, with values
-below 4 acting as 4). The window counter is shared by the nine lanes. MARKER_ERR and PRBS_ERR
+window of 2^W core cycles, where W is the FAULT_WINDOW register. The window counter is shared by the nine lanes. MARKER_ERR and PRBS_ERR
 increments always count, and SYMBOL_ERR and ALIGN_ERR increments count only
-while the lane is live. When the count within one window exceeds
-FAULT_THRESHOLD (default 8), ``lane_fault_k`` pulses for one cycle and the
+while the lane is live. When the count within one window exceeds the
+FAULT_THRESHOLD register, ``lane_fault_k`` pulses for one cycle and the
 count restarts. ``lane_fault_k`` is also held at 1 while the core-side lane
 reset is active. A fault on a lane that is already dead changes nothing.
 
@@ -431,9 +430,8 @@ Cause       Source
 
 A lane is cleared by a 1 written to its bit in CLEAR_LO or CLEAR_HI. The clear
 is refused unless ``lane_up`` of that lane is 1, and the refused bit stays set.
-When a mark and a clear of one lane fall in one cycle, the mark wins. Several
-mark sources on one lane in one cycle make one mark and one event, with the
-lowest cause code. ``lane_dead_n`` to the partitions is ``dead[n]``.
+Marks and clears that meet in one cycle are resolved as the Masvingo-FECRX
+Interface, section 8, gives. ``lane_dead_n`` to the partitions is ``dead[n]``.
 
 A change of the dead set starts the lane-map solver, a sequential GF(256)
 solver with one multiplier and one inverter. With at most four dead lanes it
@@ -480,8 +478,7 @@ registered at the pin, and each registered pulse adds one credit, saturating at
 255. At flit beat 0 the flit is sent if the count plus the registered return is
 above 0, and one credit is then taken. Otherwise all four beats are dropped and
 FLITS_DROPPED counts one. There is no output buffer and no backpressure, so a
-flit without credit is dropped and counted, not held. A return and a send
-in the same cycle leave the count unchanged.
+flit without credit is dropped and counted, not held.
 
 A flit is poisoned if any of its four beats was poisoned at read
 (section 4.6), had an uncorrectable codeword, or failed the index check.
@@ -503,7 +500,7 @@ The register block takes one request at a time from ``cfg_in``, answers on
 ``cfg_out`` and reaches the lane registers over the ``reg_`` bus of each partition,
 which answers in one cycle, so each access completes in a bounded number of
 core cycles. Events (a lane marked or cleared, a new map in effect) are queued
-in an 8-entry queue while CONTROL bit 0 is 1. Packet formats, registers and
+for ``cfg_out`` while CONTROL bit 0 is 1. Packet formats, registers and
 ordering rules are given in the Masvingo-FECRX Interface, sections 5 to 7, and
 the outcome of every collision in section 8.
 

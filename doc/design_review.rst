@@ -1,0 +1,175 @@
+============================
+Masvingo-FECRX Design Review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it, first in three passes (normal traffic, limits and errors, budgets) and
+then a second time. Each finding below was shown
+with a failing case and fixed in the plan before the RTL was written. All are
+serious, and no requirement was eased. DR-1 to DR-11 come from the first
+review and R2-1 to R2-4 from the second.
+
+The table gives each failing case, its fix and the testbench run or flow run
+that covers it. Coverage marked planned has no passing run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Coverage
+   * - DR-1
+     - The write pointer was a count of pops, so a lane that locked again, or
+       locked on a later marker at link start, landed up to 32 beats off. With
+       a marker every 32 beats, a lane rejoining 30 ns late looked the same as
+       one 2 ns early.
+     - serious
+     - Each marker carries bits 10:5 of the beat index as a sequence number.
+       The beat index modulo 64 crosses the elastic buffer and addresses the
+       SRAM, and reading starts once every live lane has written an indexed
+       beat.
+     - skew (link start with 30 ns of spread, a lane rejoining at +30 ns and
+       at -2 ns)
+     - planned
+   * - DR-2
+     - ``rxclk_17`` stopped without a reset. The reader waited on the lane and
+       every other elastic buffer overflowed within about 40 ns.
+     - serious
+     - The deskew writer marks a live lane dead when it gives no beat for 8
+       cycles or holds the reader for 48, and the reader drops it in the same
+       cycle. A clear is refused until the lane reports lock.
+     - clock_stop (the other 35 lanes hold 512 Gb/s with no beat lost)
+     - planned
+   * - DR-3
+     - At 30 ns of skew the earliest lane runs at least 36 entries ahead of
+       the reader and the SRAM window takes at most 28, so an 8-entry elastic
+       buffer overflows. A 12-entry buffer breaks the Gray code at its wrap.
+     - serious
+     - ``EB_DEPTH`` is a power of two of at least 16, derived in the
+       Masvingo-FECRX Specification, section 4.3.
+     - skew (worst skew, no buffer overflow), first synthesis (depth)
+     - planned
+   * - DR-4
+     - The kit's scan flops have no reset. A lane reset with its clock stopped
+       reset only the core side, and when the clock returned the write pointer
+       jumped several Gray bits at once and the buffer returned stale data.
+     - serious
+     - The reset synchronizers and both pointer sets of each elastic buffer
+       are asynchronous-reset flops left out of scan. Synchronizer outputs are
+       held released in scan. The core side sees the write pointer reset
+       before it leaves reset.
+     - lane_reset (reset with the clock stopped, then restarted), scan shift
+       simulation
+     - planned
+   * - DR-5
+     - With four lanes erased the code has no check left, so an error on a
+       fifth lane left unpoisoned.
+     - serious
+     - The detection limits are stated. A fifth dead lane poisons every flit,
+       and a status bit reports that no detection is left.
+     - fifth_mark
+     - planned
+   * - DR-6
+     - Lanes 3 and 7 erased and an error on lane 20. The erasure values were
+       solved from the raw syndromes, so the error was found but lanes 3 and 7
+       left wrong and unpoisoned. The same held for one erasure and one error.
+     - serious
+     - Error locations and values come first, and the erasure values are
+       solved from the syndromes with the errors removed. This adds a stage,
+       and the latency is 12 of the 14 cycles allowed.
+     - errors (f = 2 and e = 1, f = 1 and e = 1, f = 0 and e = 2, at random
+       positions and values)
+     - planned
+   * - DR-7
+     - The registered read enable was formed for the entry being read. When
+       the slowest lane missed a write, about one cycle in 17, the reader took
+       a 32-beat-old entry and healthy lanes were marked dead one after
+       another.
+     - serious
+     - The enable is loaded with the condition for the next entry,
+       ``(w_n - r_next) mod 64`` in [1, 32) for every live lane. A check of the
+       stored index at read backs it up.
+     - workload (no unpoisoned beat differs from the data sent)
+     - planned
+   * - DR-8
+     - Delaying all 576 column bits beside a central decoder put about 700
+       wires across the middle of the top against about 530 usable tracks.
+     - serious
+     - Each lane's delay line, correction and output register sit above its
+       SRAM. Only partial syndromes go to the decoder, and at most four
+       corrections per codeword come back.
+     - top global route (no overflow)
+     - planned
+   * - DR-9
+     - On equal H-tree leaves, partition sinks sat behind a port buffer and a
+       clock mux, about 95 ps later than the top's sinks.
+     - serious
+     - All core sinks at both levels are aimed at one arrival window, and the
+       top feeds partition pins early by the partition's pin-to-sink delay.
+     - cross-level clock report
+     - planned
+   * - DR-10
+     - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
+       too little for about 98 wires of lanes 31 to 35 going west and for the
+       clock branch to a centred pin.
+     - serious
+     - The outline grows to about 105 um, with about 11 um of clearance and at
+       least 5 um kept. The shared partition pins sit in the west half of the
+       north edge.
+     - floorplan check (clearance), top global route
+     - planned
+   * - DR-11
+     - The pipeline registers alone take about 2,100 um2 as scan flops, with
+       about 5,000 hold buffers at the SRAM inputs. On the plan's basis the top
+       would start near 64% and grow past 70%.
+     - serious
+     - Utilization is counted over the area above the partition row and
+       outside the keep-out, and the outline follows the first synthesis.
+     - first synthesis (cell count), floorplan check (utilization)
+     - planned
+   * - R2-1
+     - With five lanes dead and four in the active map, clearing one erased
+       lane ended the poisoning at once, while the decoder still used the old
+       map without the fifth lane.
+     - serious
+     - A beat is poisoned while ``f_active`` plus twice the dead lanes outside
+       the active map exceeds 4. Poisoning ends when a sufficient map takes
+       effect.
+     - fifth_mark (clear after the fifth mark, poison until the new map)
+     - planned
+   * - R2-2
+     - The stated limits left out one erasure with two unknown symbols.
+     - serious
+     - The case is stated as always detected. The decoder checks T2 against
+       X T1 and that X locates a lane that is not erased.
+     - errors (poison required at every lane position)
+     - planned
+   * - R2-3
+     - A lane register access to a lane whose clock had stopped could hang the
+       configuration port.
+     - serious
+     - All lane registers and counters are on ``core_clk``, and the error
+       flags travel through the elastic buffer with the data, so an access
+       completes in a fixed number of core cycles.
+     - clock_stop (a counter read of the stopped lane completes)
+     - planned
+   * - R2-4
+     - An asynchronous lane reset changed core-clock state that fed running
+       logic.
+     - serious
+     - The lane reset reaches the core side through a plain synchronizer,
+       assertion included. The write pointer's synchronizer is one stage
+       longer, so ``col_valid`` is blocked first.
+     - lane_reset (reset at a random phase in mid-traffic), resets
+     - planned
+
+The collisions run covers the outcomes given in the Masvingo-FECRX Interface,
+section 8, which no finding raised. A later change to the architecture is
+reviewed in the same way, and its findings are added to this table.

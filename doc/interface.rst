@@ -361,7 +361,8 @@ Bits     Meaning
 3        Last beat of a flit
 4        Poison, on the last beat only
 5        Sequence error, on the last beat only
-6        A symbol of this beat was corrected, erased lane or located error
+6        A correction slot of the beat was in use (an erased lane or a located
+         error), whatever its value
 7        No error detection left, ``f_active`` was 4 when the beat was read
 15:8     Sequence number of the flit as received, on all four beats
 ======== =====================================================================

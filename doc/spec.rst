@@ -490,7 +490,9 @@ correction. The first flit after link-up sets the expected number. An
 unpoisoned flit whose number differs from the expected one raises the sequence
 error on its last beat, counts in SEQ_ERRORS and sets the expected number to
 the received one plus 1. A poisoned flit is not checked, and the expected
-number advances by one. ``beat_valid`` is 1 for each beat of a sent flit. The
+number advances by one. A flit dropped for want of credit is checked in the
+same way, so the expected number follows it, but it raises and counts
+nothing. ``beat_valid`` is 1 for each beat of a sent flit. The
 sideband bits are listed in the Masvingo-FECRX Interface, section 4.
 
 4.9 Register block

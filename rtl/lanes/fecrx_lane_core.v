@@ -79,7 +79,7 @@ module fecrx_lane_core #(
 
     wire                empty       = (rd_gray == wr_gray_sync);
     wire                head_free   = ~col_valid | col_ready;
-    wire                pop         = head_free & ~empty;
+    wire                pop         = head_free & ~empty & lane_rst_n;
     wire [ADDR_WIDTH:0] rd_bin_next = rd_bin + 1'b1;
 
     always @(posedge clk or negedge rst_n) begin

@@ -20,6 +20,8 @@ module fecrx_lane_rx #(
     output wire [3:0]            offset
 );
 
+    wire align_locked;
+
     // ------------------------------------------------------------------------
     // Crossings from the core clock
     // ------------------------------------------------------------------------
@@ -67,7 +69,7 @@ module fecrx_lane_rx #(
         .beat_locked     (beat_locked),
         .beat_marker_err (beat_marker_err),
         .beat_training   (beat_training),
-        .locked          (locked),
+        .locked          (align_locked),
         .offset          (offset)
     );
 
@@ -127,6 +129,10 @@ module fecrx_lane_rx #(
             wr_gray <= wr_gray_next;
         end
     end
+
+    // Lock reads as lost from the moment a reset is asserted, also with the
+    // lane clock stopped, because the lock state itself resets synchronously
+    assign locked = align_locked & rst_n;
 
     fecrx_eb_store #(
         .DEPTH      (EB_DEPTH),

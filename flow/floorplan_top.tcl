@@ -1,0 +1,344 @@
+# ==============================================================================
+# floorplan_top.tcl : top outline, partitions, SRAM row, keep-out and pins
+# ==============================================================================
+
+source flow/open_design.tcl
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite asap7sc7p5t]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+
+set site_width [expr {[$site getWidth]  / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+# Partitions, SRAMs and the synthesized cell area
+# ------------------------------------------------------------------------------
+
+set partitions {}
+set srams      {}
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {$name eq $floorplan_partition} {
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend partitions [list $index $inst]
+    } elseif {$name eq $sram_master} {
+        # Lane number from the hierarchy name, such as g_lane[12].u_deskew_ram.u_ram
+        if {![regexp {lane[^0-9]{0,3}([0-9]+)} [$inst getName] -> lane]} {
+            error "floorplan: no lane number in SRAM instance [$inst getName]"
+        }
+        lappend srams [list $lane $inst]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set srams      [lsort -integer -index 0 $srams]
+
+if {[llength $partitions] != $floorplan_partitions} {
+    error "floorplan: [llength $partitions] instances of $floorplan_partition, expected $floorplan_partitions"
+}
+if {[llength $srams] != 9 * $floorplan_partitions} {
+    error "floorplan: [llength $srams] instances of $sram_master, expected [expr {9 * $floorplan_partitions}]"
+}
+
+set partition_master [[lindex $partitions 0 1] getMaster]
+set partition_width  [expr {[$partition_master getWidth]  / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+set sram_master_db [[lindex $srams 0 1] getMaster]
+set sram_width     [expr {[$sram_master_db getWidth]  / double($dbu)}]
+set sram_height    [expr {[$sram_master_db getHeight] / double($dbu)}]
+set sram_area      [expr {[llength $srams] * $sram_width * $sram_height}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Width: the partition row and its channels, each channel in whole sites and
+# no wider than the setting.
+set channel   [snap_down $floorplan_channel $site_width]
+set die_width [expr {$floorplan_partitions * $partition_width + ($floorplan_partitions - 1) * $channel}]
+
+# Height: the top's cells and SRAMs fill the target share of the core above
+# the partition row, less the keep-out (width share times height share of the
+# outline). Solved for the height, then raised if the keep-out would come
+# closer to the partition row than its clearance.
+set row_top     [expr {$floorplan_port_band + $partition_height}]
+set target_area [expr {($cell_area + $sram_area) / $floorplan_utilization}]
+set die_height  [expr {($target_area / $die_width + $row_top) / (1.0 - $keepout_width_share * $keepout_height_share)}]
+set die_height_clear [expr {($row_top + $keepout_clearance) / (1.0 - $keepout_height_share)}]
+set die_height_sram  [expr {$row_top + $sram_row_gap + $sram_height + $sram_halo + $floorplan_edge_margin}]
+foreach floor [list $die_height_clear $die_height_sram] {
+    if {$die_height < $floor} {
+        set die_height $floor
+    }
+}
+
+# Whole rows between the edge margins
+set core_rows  [expr {int(ceil(($die_height - 2 * $floorplan_edge_margin) / $row_height - 1e-6))}]
+set die_height [expr {$core_rows * $row_height + 2 * $floorplan_edge_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $floorplan_edge_margin $die_width [expr {$die_height - $floorplan_edge_margin}]]
+
+source $env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# PLL keep-out
+# ------------------------------------------------------------------------------
+
+set keepout_west  [snap_down [expr {$die_width * (1.0 - $keepout_width_share)}] $site_width]
+set keepout_south [snap_down [expr {$die_height * (1.0 - $keepout_height_share)}] $row_height]
+set keepout [list $keepout_west $keepout_south $die_width $die_height]
+
+create_blockage -region $keepout
+
+# Routing blockage on every metal, so that no signal, clock or strap enters
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer \
+            [um $keepout_west] [um $keepout_south] [um $die_width] [um $die_height]
+    }
+}
+
+# Rows under the keep-out end at its west edge, and so does the row below it,
+# whose rail lies on the keep-out's south edge.
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set row_y  [lindex $origin 1]
+    if {$row_y + [$site getHeight] < [um $keepout_south]} {
+        continue
+    }
+    set row_x  [lindex $origin 0]
+    set sites  [expr {([um $keepout_west] - $row_x) / [$site getWidth]}]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# Lane 0 at the west, the row on the port band above the south edge
+foreach entry $partitions {
+    lassign $entry index inst
+    set x [expr {$index * ($partition_width + $channel)}]
+    $inst setOrient R0
+    $inst setLocation [um $x] [um $floorplan_port_band]
+    $inst setPlacementStatus FIRM
+}
+
+set clearance [expr {$keepout_south - $row_top}]
+if {$clearance < $keepout_clearance - 1e-6} {
+    error [format "floorplan: keep-out clears the partition row by %.2f um" $clearance]
+}
+
+# ------------------------------------------------------------------------------
+# Deskew SRAM row
+# ------------------------------------------------------------------------------
+
+# One slot a lane between the west edge and the keep-out, lane 0 at the west,
+# each SRAM centred in its slot. The SRAM's pins (west edge in R0) face the
+# lane's partition pins, so a lane whose partition pins lie east of its slot's
+# centre is mirrored.
+set sram_count [llength $srams]
+set sram_pitch [snap_down [expr {($keepout_west - $sram_halo) / $sram_count}] $site_width]
+set sram_y     [snap_up [expr {$row_top + $sram_row_gap}] $row_height]
+set sram_inset [snap_down [expr {($sram_pitch - $sram_width) / 2.0}] $site_width]
+
+proc lane_pin_x {lane} {
+    set partition [expr {$lane / 9}]
+    set slot      [expr {$lane % 9}]
+    set inst [$::block findInst u_lanes_$partition]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match "col_*_$slot*" [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "floorplan: no col_ pins of lane $lane on u_lanes_$partition"
+    }
+    return [expr {$sum / $count / $::dbu}]
+}
+
+set sram_slots {}
+foreach entry $srams {
+    lassign $entry lane inst
+    set slot_west [expr {$lane * $sram_pitch}]
+    set centre    [expr {$slot_west + $sram_pitch / 2.0}]
+    set orient    [expr {[lane_pin_x $lane] >= $centre ? "MY" : "R0"}]
+    $inst setOrient $orient
+    $inst setLocation [um [expr {$slot_west + $sram_inset}]] [um $sram_y]
+    $inst setPlacementStatus FIRM
+    lappend sram_slots $lane $slot_west
+}
+
+set sram_east [expr {($sram_count - 1) * $sram_pitch + $sram_inset + $sram_width}]
+if {$sram_east + $sram_halo > $keepout_west + 1e-6} {
+    error "floorplan: SRAM row reaches the keep-out"
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# North and south pins share the vertical pin layer with the M5 straps of the
+# grid. Each pin takes the free track nearest to its aim, clear of the strap
+# pairs, so that no strap ends on a pin.
+set pin_layer [$tech findLayer $pin_layer_vertical]
+set track_x   [[$block findTrackGrid $pin_layer] getGridX]
+set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
+set strap_span [expr {2 * $grid_m5_width + $grid_m5_spacing + 2 * $pin_width}]
+array set taken {}
+
+proc free_track {x edge} {
+    set pitch  [expr {([lindex $::track_x 1] - [lindex $::track_x 0]) / double($::dbu)}]
+    set first  [expr {[lindex $::track_x 0] / double($::dbu)}]
+    set index  [expr {int(round(($x - $first) / $pitch))}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
+            if {$candidate < 1 || $candidate >= [llength $::track_x] - 1} {
+                continue
+            }
+            if {[info exists ::taken($edge,$candidate)]} {
+                continue
+            }
+            set cx [expr {$first + $candidate * $pitch}]
+            set phase [expr {fmod($cx - $::grid_m5_offset + $::pin_width, $::grid_m5_pitch)}]
+            if {$phase >= 0 && $phase < $::strap_span} {
+                continue
+            }
+            if {$edge eq "north" && $cx > $::keepout_west - 2 * $pitch} {
+                continue
+            }
+            set ::taken($edge,$candidate) 1
+            return $cx
+        }
+    }
+    error "floorplan: no free $edge track near $x"
+}
+
+proc put_pin {name x edge} {
+    set cx [free_track $x $edge]
+    set y  [expr {$edge eq "north" ? $::die_height : 0.0}]
+    place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $cx $y] -force_to_die_boundary
+}
+
+# Beat bits of lane n leave above lane n's slot.
+foreach {lane slot_west} $sram_slots {
+    if {$lane >= 32} {
+        continue
+    }
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set name "beat_data\[[expr {16 * $lane + $bit}]\]"
+        put_pin $name [expr {$slot_west + ($bit + 0.5) * $sram_pitch / 16.0}] north
+    }
+}
+
+# The core clock enters just west of the keep-out.
+put_pin core_clk [expr {$keepout_west - $pin_clock_gap}] north
+
+# The rest of the north pins go in order over the parity lanes' slots.
+set north {}
+foreach pattern {beat_valid beat_side* credit_* cfg_in_* cfg_out_* core_rst_n tck scan_*} {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+        lappend north [get_full_name $port]
+    }
+}
+set north [lsort -unique -dictionary $north]
+set north_west [expr {32 * $sram_pitch}]
+set north_east [expr {$keepout_west - 2 * $pin_clock_gap}]
+set north_step [expr {($north_east - $north_west) / [llength $north]}]
+set position 0
+foreach group {beat_valid beat_side credit_ cfg_in_ cfg_out_ core_rst_n tck scan_} {
+    foreach name $north {
+        if {[string match "${group}*" $name]} {
+            put_pin $name [expr {$north_west + ($position + 0.5) * $north_step}] north
+            incr position
+        }
+    }
+}
+
+# Lane pins on the south edge stand under the partition pin that they feed,
+# found through the net, in PHY lane order.
+set south 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(rxclk|rx_rst_n|rx_data)_} $name]} {
+        continue
+    }
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $floorplan_partition} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        error "floorplan: $name drives no partition pin"
+    }
+    set box [$target getBBox]
+    put_pin $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] south
+    incr south
+}
+
+# Every port has a place.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: port [$bterm getName] has no pin"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+set basis [expr {$die_width * ($die_height - $row_top) - ($die_width - $keepout_west) * ($die_height - $keepout_south)}]
+puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, partitions %.3f x %.3f um" \
+    $die_width $die_height $channel $partition_width $partition_height]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, basis %.1f um2, utilization %.1f%%" \
+    $cell_area $sram_area $basis [expr {100.0 * ($cell_area + $sram_area) / $basis}]]
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, clearance %.2f um" \
+    {*}$keepout $clearance]
+puts [format "floorplan: SRAM pitch %.3f um, row at y %.3f um, %d south pins" \
+    $sram_pitch $sram_y $south]
+
+write_db $env(FLOW_OUT).odb

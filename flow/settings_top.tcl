@@ -1,0 +1,87 @@
+# ==============================================================================
+# settings_top.tcl : top-level settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set floorplan_utilization   0.54
+set floorplan_partition     fecrx_lanes
+set floorplan_partitions    4
+set floorplan_channel       12.0
+set floorplan_port_band     1.35
+set floorplan_edge_margin   0.27
+
+# The PLL keep-out is a fraction of the outline at the north-east corner.
+set keepout_width_share     0.125
+set keepout_height_share    0.25
+set keepout_clearance       5.0
+
+# ------------------------------------------------------------------------------
+# Deskew SRAM row
+# ------------------------------------------------------------------------------
+
+set sram_master             fakeregfile_32x46
+set sram_row_gap            2.16
+set sram_halo               0.54
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_vertical      M5
+set pin_clock_gap           1.0
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_cell                TAPCELL_ASAP7_75t_R
+set tap_distance            25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set grid_m5_width           0.12
+set grid_m5_spacing         0.072
+set grid_m5_pitch           10.8
+set grid_m5_offset          0.3
+set grid_m6_width           0.288
+set grid_m6_spacing         0.096
+set grid_m6_pitch           10.8
+set grid_m6_offset          0.513
+set grid_m7_width           0.544
+set grid_m7_spacing         0.544
+set grid_m7_pitch           21.6
+set grid_m7_offset          2.0
+set grid_m8_width           1.6
+set grid_m8_spacing         1.6
+set grid_m8_pitch           20.0
+set grid_m8_offset          2.0
+set grid_m9_width           1.6
+set grid_m9_spacing         1.6
+set grid_m9_pitch           40.0
+set grid_m9_offset          4.0
+set grid_sram_m5_width      0.12
+set grid_sram_m5_pitch      2.4
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set routing_signal_layers   M2-M7
+set routing_clock_layers    M4-M7
+
+# Routing layers need tracks, which a netlist read before the floorplan lacks.
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
+    set_global_routing_layer_adjustment $routing_signal_layers 0.25
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.62

@@ -10,16 +10,21 @@ module fecrx_err_counter (
     output reg  [15:0] count
 );
 
-    wire saturated = &count;
+    // Increment and clear come late from the ports, so the carry is formed
+    // from the register alone and both only gate the last levels
+    wire        saturated  = &count;
+    wire [15:0] toggle     = count ^ (count + 16'd1);
+    wire        step       = increment & ~saturated;
+    wire [15:0] count_step = count ^ ({16{step}} & toggle);
 
     // A clear keeps an increment of the same cycle
+    wire [15:0] count_next = ({16{~clear}} & count_step) | {15'd0, clear & increment};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             count <= 16'd0;
-        end else if (clear) begin
-            count <= {15'd0, increment};
-        end else if (increment & ~saturated) begin
-            count <= count + 16'd1;
+        end else begin
+            count <= count_next;
         end
     end
 

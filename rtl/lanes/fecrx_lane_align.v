@@ -9,10 +9,11 @@ module fecrx_lane_align (
     input  wire        training,
     input  wire        restart,
     output reg  [15:0] beat_data,
-    output reg  [5:0]  beat_index,
+    output reg         beat_sync,
     output reg         beat_locked,
     output reg         beat_marker_err,
-    output reg         beat_training,
+    output reg         beat_prbs_check,
+    output wire        sync_ahead,
     output wire        locked,
     output wire [3:0]  offset
 );
@@ -60,6 +61,19 @@ module fecrx_lane_align (
         match_q <= match_in;
     end
 
+    // Word and marker flag at the held offset, one cycle ahead. After a new
+    // offset is taken the next beat still uses the old one, which is harmless
+    // because the first check comes 32 beats later.
+    reg  [3:0]  offset_q;
+    reg  [15:0] aligned;
+    reg         marker_here;
+    wire [30:0] window_ahead = {data_q[14:0], prev_q};
+
+    always @(posedge clk) begin
+        aligned     <= window_ahead[{1'b0, offset_q} +: 16];
+        marker_here <= match_in[offset_q];
+    end
+
     // Lowest matching offset
     reg [3:0] hunt_offset;
     integer   bit_index;
@@ -81,13 +95,10 @@ module fecrx_lane_align (
     // ------------------------------------------------------------------------
 
     reg [1:0] state_q;
-    reg [3:0] offset_q;
     reg [5:0] seq_q;
     reg [5:0] index_q;
     reg [1:0] misses_q;
 
-    wire [15:0] aligned       = window[{1'b0, offset_q} +: 16];
-    wire        marker_here   = match_q[offset_q];
     wire        marker_beat   = (index_q[4:0] == 5'd0);
     wire [5:0]  seq_expected  = seq_q + 6'd1;
     wire        verify_pass   = marker_here & (aligned[5:0] == seq_expected);
@@ -178,10 +189,13 @@ module fecrx_lane_align (
 
     always @(posedge clk) begin
         beat_data       <= aligned;
-        beat_index      <= index_q;
+        beat_sync       <= sync_ahead;
         beat_marker_err <= marker_err_next;
-        beat_training   <= training;
+        beat_prbs_check <= training & ~marker_beat;
     end
+
+    // The keystream register loads its seed with this beat
+    assign sync_ahead = (index_q == 6'd0);
 
     assign locked = state_q[1];
     assign offset = offset_q;

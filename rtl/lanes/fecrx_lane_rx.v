@@ -52,10 +52,11 @@ module fecrx_lane_rx #(
     // ------------------------------------------------------------------------
 
     wire [15:0] beat_data;
-    wire [5:0]  beat_index;
+    wire        beat_sync;
     wire        beat_locked;
     wire        beat_marker_err;
-    wire        beat_training;
+    wire        beat_prbs_check;
+    wire        sync_ahead;
     wire        drop;
 
     fecrx_lane_align u_align (
@@ -65,10 +66,11 @@ module fecrx_lane_rx #(
         .training        (training),
         .restart         (drop),
         .beat_data       (beat_data),
-        .beat_index      (beat_index),
+        .beat_sync       (beat_sync),
         .beat_locked     (beat_locked),
         .beat_marker_err (beat_marker_err),
-        .beat_training   (beat_training),
+        .beat_prbs_check (beat_prbs_check),
+        .sync_ahead      (sync_ahead),
         .locked          (align_locked),
         .offset          (offset)
     );
@@ -77,19 +79,18 @@ module fecrx_lane_rx #(
     // Descrambler and training checks
     // ------------------------------------------------------------------------
 
-    wire        sync_beat = (beat_index == 6'd0);
     wire [15:0] keystream;
 
     fecrx_keystream #(
         .SEED (SEED)
     ) u_keystream (
         .clk  (clk),
-        .load (sync_beat),
+        .load (sync_ahead),
         .word (keystream)
     );
 
     wire [15:0] descrambled = beat_data ^ keystream;
-    wire        prbs_err    = beat_training & (beat_index[4:0] != 5'd0) & (|descrambled);
+    wire        prbs_err    = beat_prbs_check & (|descrambled);
 
     // ------------------------------------------------------------------------
     // Elastic buffer write side
@@ -102,9 +103,9 @@ module fecrx_lane_rx #(
     wire [ADDR_WIDTH:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
     wire [ADDR_WIDTH:0] full_gray    = {~rd_gray_sync[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_sync[ADDR_WIDTH-2:0]};
     wire                full         = (wr_gray == full_gray);
-    wire                write_req    = beat_locked & (writing_q | sync_beat);
+    wire                write_req    = beat_locked & (writing_q | beat_sync);
     wire                write_en     = write_req & ~full;
-    wire [19:0]         entry        = {~writing_q, sync_beat, beat_marker_err, prbs_err, descrambled};
+    wire [19:0]         entry        = {~writing_q, beat_sync, beat_marker_err, prbs_err, descrambled};
 
     assign drop = write_req & full;
 

@@ -20,10 +20,7 @@ module fecrx_lanes_regs (
     output reg          window_end
 );
 
-    localparam [3:0] PARTITION = 4'hF;
-    localparam [3:0] NUM_LANES = 4'd9;
-
-    localparam [3:0] LANE_STATUS     = 4'h0;
+    localparam [3:0] PARTITION       = 4'hF;
     localparam [3:0] FAULT_THRESHOLD = 4'h0;
     localparam [3:0] FAULT_WINDOW    = 4'h1;
 
@@ -76,26 +73,46 @@ module fecrx_lanes_regs (
     // Read data
     // ------------------------------------------------------------------------
 
+    // The address arrives late, so it is decoded to one-hot selects that
+    // gate an AND-OR tree rather than steering a mux chain.
     reg  [31:0] read_value;
-    wire [7:0]  status_word = lane_status[lane_select*8 +: 8];
-    wire [63:0] lane_word   = lane_counts[lane_select*64 +: 64];
-    wire [1:0]  count_slot  = register[1:0] - 2'd1;
-    wire [15:0] count_word  = lane_word[count_slot*16 +: 16];
+    wire [8:0]  lane_hit;
+    wire [4:0]  register_hit;
+    wire        partition_hit = (lane_select == PARTITION);
+
+    generate
+        for (lane = 0; lane < 9; lane = lane + 1) begin : g_lane_hit
+            localparam [3:0] LANE_ADDRESS = lane;
+
+            assign lane_hit[lane] = (lane_select == LANE_ADDRESS);
+        end
+        for (counter = 0; counter < 5; counter = counter + 1) begin : g_register_hit
+            localparam [3:0] REGISTER_ADDRESS = counter;
+
+            assign register_hit[counter] = (register == REGISTER_ADDRESS);
+        end
+    endgenerate
+
+    integer lane_index;
+    integer slot;
 
     always @(*) begin
         read_value = 32'd0;
-        if (lane_select == PARTITION) begin
-            if (register == FAULT_THRESHOLD) begin
-                read_value = {24'd0, threshold_q};
-            end else if (register == FAULT_WINDOW) begin
-                read_value = {28'd0, window_q};
+        for (lane_index = 0; lane_index < 9; lane_index = lane_index + 1) begin
+            if (lane_hit[lane_index] & register_hit[0]) begin
+                read_value = read_value | {24'd0, lane_status[lane_index*8 +: 8]};
             end
-        end else if (lane_select < NUM_LANES) begin
-            if (register == LANE_STATUS) begin
-                read_value = {24'd0, status_word};
-            end else if (register <= 4'd4) begin
-                read_value = {16'd0, count_word};
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (lane_hit[lane_index] & register_hit[slot+1]) begin
+                    read_value = read_value | {16'd0, lane_counts[lane_index*64+slot*16 +: 16]};
+                end
             end
+        end
+        if (partition_hit & register_hit[0]) begin
+            read_value = read_value | {24'd0, threshold_q};
+        end
+        if (partition_hit & register_hit[1]) begin
+            read_value = read_value | {28'd0, window_q};
         end
     end
 

@@ -49,7 +49,7 @@ NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_STEPS = (
     (re.compile(r"^SDF"), "SI", ("QN", "Q")),
     (re.compile(r"^(DLL|DHL)"), "D", ("Q",)),
-    (re.compile(r"^(BUF|HB)"), "A", ("Y",)),
+    (re.compile(r"^(BUF|HB|INV)"), "A", ("Y",)),
 )
 
 
@@ -74,6 +74,8 @@ def read_settings(path):
             match = re.match(r"^set_routing_layers\s+.*-signal\s+([^$\s]\S*)", line)
             if match:
                 settings["routing_signal_layers"] = match.group(1)
+    if "route_signal_layers" in settings:
+        settings.setdefault("routing_signal_layers", settings["route_signal_layers"])
     return settings
 
 
@@ -427,6 +429,38 @@ def check_scan(report, design, stitched):
         for instance, pin in members:
             by_net.setdefault((instance, pin), net)
     members = design["nets"]
+
+    def scan_entry(net):
+        """The chain's next cell on a net, with the net that it drives."""
+        for instance, pin in members.get(net, []):
+            if instance == "PIN":
+                continue
+            master = components.get(instance, {}).get("master", "")
+            if pin == "scan_in" and (instance, "scan_out") in by_net:
+                return master, by_net[(instance, "scan_out")]
+            for pattern, enter, leave in SCAN_STEPS[:2]:
+                if pattern.match(master) and pin == enter:
+                    outputs = [by_net[(instance, out)] for out in leave if (instance, out) in by_net]
+                    if outputs:
+                        return master, outputs[0]
+        return None, None
+
+    def through_buffers(net, depth=4):
+        """A net behind repair buffers that holds the chain's next cell."""
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                for instance, pin in members.get(current, []):
+                    master = components.get(instance, {}).get("master", "")
+                    if SCAN_STEPS[2][0].match(master) and pin == SCAN_STEPS[2][1] and (instance, "Y") in by_net:
+                        following.append(by_net[(instance, "Y")])
+            for candidate in following:
+                if ("PIN", "scan_out") in members.get(candidate, []) or scan_entry(candidate)[0]:
+                    return candidate
+            frontier = following
+        return None
+
     net = pins["scan_in"]["net"]
     visited = set()
     flops = 0
@@ -436,21 +470,11 @@ def check_scan(report, design, stitched):
         if ("PIN", "scan_out") in members.get(net, []):
             reached = True
             break
-        following = None
-        for instance, pin in members.get(net, []):
-            master = components.get(instance, {}).get("master", "")
-            if pin == "scan_in" and (instance, "scan_out") in by_net:
-                following = by_net[(instance, "scan_out")]
-                break
-            for pattern, enter, leave in SCAN_STEPS:
-                if pattern.match(master) and pin == enter:
-                    outputs = [by_net[(instance, out)] for out in leave if (instance, out) in by_net]
-                    if outputs:
-                        following = outputs[0]
-                        flops += master.startswith("SDF")
-                    break
-            if following:
-                break
+        master, following = scan_entry(net)
+        if master is None:
+            following = through_buffers(net)
+        elif master.startswith("SDF"):
+            flops += 1
         net = following
     scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDF"))
     report.result("scan/chain", reached and flops == scan_flops,

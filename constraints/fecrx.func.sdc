@@ -17,6 +17,10 @@ for {set lane 0} {$lane < 36} {incr lane} {
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The test clock is parked low outside scan. The partition views carry a check
+# on tck against core_clk, which would otherwise stand unconstrained.
+set_case_analysis 0 [get_ports tck]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------

@@ -1,0 +1,189 @@
+# ==============================================================================
+# Makefile : build of the lane partition and the top
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# RVT first, so flops and clock buffers are RVT; LVT where a path needs it.
+# SLVT is left out and holds the 35% limit by construction.
+VTS := R L
+
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+
+CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(subst S,SL,$(vt))))
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# A level names its top module, sources, constraints by mode, settings,
+# floorplan and grid scripts, macros and sign-off configuration.
+LEVELS := lanes
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+
+lanes_TOP        := fecrx_lanes
+lanes_RTL        := $(COMMON_RTL) $(sort $(wildcard rtl/lanes/*.v))
+lanes_SDC        := constraints/fecrx_lanes.func.sdc
+lanes_SDC_SHIFT  := constraints/fecrx_lanes.shift.sdc
+lanes_SETTINGS   := flow/settings_lanes.tcl
+lanes_FLOORPLAN  := flow/floorplan_lanes.tcl
+lanes_PDN        := flow/pdn_lanes.tcl
+lanes_MACRO_LEFS :=
+lanes_MACRO_LIBS :=
+lanes_SIGNOFF    := signoff/fecrx_lanes.toml
+lanes_CLOCKS     := $(foreach lane,0 1 2 3 4 5 6 7 8,rxclk_$(lane)) core_clk tck
+
+# ------------------------------------------------------------------------------
+# Content keys
+# ------------------------------------------------------------------------------
+
+# A stage's key holds the hashes of its inputs and its command. The key is
+# rewritten only when that text changes, so stages rerun on content, never
+# on file dates.
+.PHONY: FORCE
+FORCE:
+
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_SCRIPTS := flow/open_design.tcl tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) constraints. A stage
+# leaves a database, reports or views named after it, and a stamp.
+define layout_stage
+$(BUILD)/$(1)/$(2).key: $(3) $(4) $(5) $(LAYOUT_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+	$$(call write_key,$$(LAYOUT_COMMAND) $(CELL_LIBS) $(CELL_LEFS))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).key
+	@echo "[$(1)] $(2)"
+	@$$($(1)_ENV) FLOW_IN=$(4) FLOW_SDC=$(5) FLOW_OUT=$(BUILD)/$(1)/$(2) \
+	    $$(LAYOUT_COMMAND) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@$$(LAYOUT_LOG_CHECK) $(BUILD)/$(1)/$(2).log
+	@touch $$@
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).done ;
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV  = FLOW_TOP=$$($(1)_TOP) FLOW_PLATFORM=$(PLATFORM_DIR) \
+            FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+            FLOW_LIBS="$(CELL_LIBS) $$($(1)_MACRO_LIBS)" \
+            FLOW_SETTINGS=$$($(1)_SETTINGS)
+
+# Synthesis
+$(BUILD)/$(1)/synth.key: $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$$(call write_key,$$($(1)_TOP) $(CELL_LIBS) $$(SYNTH_COMMAND))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	@echo "[$(1)] synthesis"
+	@rm -rf $(BUILD)/$(1)/stages
+	@SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(CELL_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_RTL="$$($(1)_RTL)" \
+	    SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	    $$(SYNTH_COMMAND) > $(BUILD)/$(1)/synth.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/synth.log; exit 1; }
+
+# Floorplan, grid, scan swap, global placement, stitch, detailed placement
+$(call layout_stage,$(1),floorplan,$$($(1)_FLOORPLAN),$(BUILD)/$(1)/synth.v,$$($(1)_SDC))
+$(call layout_stage,$(1),pdn,$$($(1)_PDN),$(BUILD)/$(1)/floorplan.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/pdn.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),global_place,flow/global_place.tcl,$(BUILD)/$(1)/scan_swap.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/global_place.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),placed,flow/detail_place.tcl,$(BUILD)/$(1)/scan_stitch.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),check,flow/check_design.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),timing_func,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),timing_shift,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC_SHIFT))
+
+$(call layout_stage,$(1),views,flow/write_views.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+
+$(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.done ;
+$(BUILD)/$(1)/views/$$($(1)_TOP).lef $(BUILD)/$(1)/views/$$($(1)_TOP).lib: $(BUILD)/$(1)/views.done ;
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/$(1)/equiv.key: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth.v $$($(1)_RTL) $(EQUIV_TEMPLATE) tools/strip_port.py tools/tools.mk FORCE
+	$$(call write_key,$$($(1)_CLOCKS) $(CELL_LIBS) $$($(1)_MACRO_LIBS))
+
+$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.key
+	@echo "[$(1)] equivalence"
+	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
+	@$$(call equiv_reference,$$($(1)_TOP),$(BUILD)/$(1)/equiv/in/ref.v,$$($(1)_RTL),$(CELL_LIBS) $$($(1)_MACRO_LIBS)) \
+	    > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+	@python3 tools/strip_port.py scan_out $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/equiv/in/net.v
+	@cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
+	@python3 tools/equiv_job.py $(EQUIV_TEMPLATE) $$($(1)_TOP) $(EQUIV_WALL_S) \
+	    "$$($(1)_CLOCKS)" "$(CELL_LIBS) $$($(1)_MACRO_LIBS)" > $(BUILD)/$(1)/equiv/job.yaml
+	@$$(call equiv_run,$(BUILD)/$(1)/equiv) \
+	    || { tail -30 $(BUILD)/$(1)/equiv/equiv.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/equiv/equiv.log
+	@touch $$@
+
+# Sign-off's early checks on the placed layout
+.PHONY: $(1)-early
+$(1)-early: $(BUILD)/$(1)/placed.def
+	signoff run $$($(1)_SIGNOFF) --early $(BUILD)/$(1)/placed.def
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-views $(1)-timing $(1)-equiv
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/pdn.odb
+$(1)-place:     $(BUILD)/$(1)/placed.odb
+$(1)-check:     $(BUILD)/$(1)/check.done
+$(1)-views:     $(BUILD)/$(1)/views.done
+$(1)-timing:    $(BUILD)/$(1)/timing_func.done $(BUILD)/$(1)/timing_shift.done
+	@sed -n 1,14p $(BUILD)/$(1)/timing_func.rpt
+	@sed -n 1,4p $(BUILD)/$(1)/timing_shift.rpt
+$(1)-equiv:     $(BUILD)/$(1)/equiv.ok
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The partition through placement with its checks, the placed netlist
+# against the RTL, and sign-off's early checks of the constraints and taps.
+.PHONY: ci
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lanes-check && \
+	$(MAKE) --no-print-directory lanes-equiv && \
+	$(MAKE) --no-print-directory lanes-early; \
+	status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,147 @@
+# ==============================================================================
+# scan_stitch.tcl : one scan chain by location, lockup latches between domains
+# ==============================================================================
+
+source flow/open_design.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock domain
+# ------------------------------------------------------------------------------
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} {
+        error "scan_stitch: [$inst getName] is on clocks {$clocks}, not one"
+    }
+    dict lappend domains [lindex $clocks 0] $inst
+}
+
+foreach clock [dict keys $domains] {
+    if {$clock ni $scan_clock_order} {
+        error "scan_stitch: clock $clock has scan flops but no place in scan_clock_order"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Order inside a domain
+# ------------------------------------------------------------------------------
+
+# Bands of rows, walked west to east and back, keep each link short.
+proc serpentine {insts band_height} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $band_height}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $inst]
+    }
+    set sorted [lsort -integer -index 1 $keyed]
+    set sorted [lsort -integer -index 0 $sorted]
+    return [lmap entry $sorted { lindex $entry 2 }]
+}
+
+set band_height [expr {int($scan_band_height * $dbu)}]
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+set lockup_master [$db findMaster $scan_lockup_cell]
+
+set links 0
+set lockups 0
+
+proc add_lockup {block master data clock_net index} {
+    set latch [odb::dbInst_create $block $master scan_lockup_$index]
+    set latch_net [odb::dbNet_create $block scan_lockup_${index}_q]
+    [$latch findITerm D]   connect $data
+    [$latch findITerm CLK] connect $clock_net
+    [$latch findITerm Q]   connect $latch_net
+    return $latch
+}
+
+# The scan ports are timed on scan_port_clock. Where the chain starts in
+# another domain, a lockup latch on that clock takes scan_in first.
+set previous_net [[$block findBTerm scan_in] getNet]
+set previous_clock ""
+set previous_inst ""
+
+set first_clock ""
+foreach clock $scan_clock_order {
+    if {[dict exists $domains $clock] && $first_clock eq ""} {
+        set first_clock $clock
+    }
+}
+if {$first_clock ne $scan_port_clock} {
+    set port_domain_inst [lindex [dict get $domains $scan_port_clock] 0]
+    set first_inst [lindex [serpentine [dict get $domains $first_clock] $band_height] 0]
+    set latch [add_lockup $block $lockup_master $previous_net [[$port_domain_inst findITerm CLK] getNet] $lockups]
+    $latch setLocation {*}[$first_inst getLocation]
+    $latch setPlacementStatus PLACED
+    set previous_net [[$latch findITerm Q] getNet]
+    incr lockups
+}
+
+foreach clock $scan_clock_order {
+    if {![dict exists $domains $clock]} {
+        continue
+    }
+    foreach inst [serpentine [dict get $domains $clock] $band_height] {
+        # A lockup latch on the previous domain's clock holds the bit for half
+        # a cycle, so the new domain's tree may run late without a hold miss.
+        if {$previous_clock ne "" && $previous_clock ne $clock} {
+            set latch [add_lockup $block $lockup_master $previous_net [[$previous_inst findITerm CLK] getNet] $lockups]
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            set previous_net [[$latch findITerm Q] getNet]
+            incr lockups
+        }
+        [$inst findITerm SI] connect $previous_net
+        set previous_net [[$inst findITerm QN] getNet]
+        set previous_clock $clock
+        set previous_inst $inst
+        incr links
+    }
+}
+
+# The RTL ties scan_out low; the chain's last output takes the port over.
+set scan_out [$block findBTerm scan_out]
+set tied_net [$scan_out getNet]
+$scan_out disconnect
+$scan_out connect $previous_net
+set loads {}
+foreach iterm [$tied_net getITerms] {
+    if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] == 0 && [llength [$tied_net getBTerms]] == 0} {
+    foreach iterm [$tied_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tied_net
+}
+
+global_connect
+
+set report [open $env(FLOW_OUT).rpt w]
+puts $report "scan flops: $links"
+puts $report "lockup latches: $lockups"
+foreach clock $scan_clock_order {
+    if {[dict exists $domains $clock]} {
+        puts $report [format "  %-10s %6d" $clock [llength [dict get $domains $clock]]]
+    }
+}
+close $report
+puts "scan_stitch: $links flops, $lockups lockup latches"
+
+write_db $env(FLOW_OUT).odb

@@ -1,0 +1,55 @@
+# ==============================================================================
+# settings_lanes.tcl : lane partition settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set floorplan_utilization 0.58
+set floorplan_aspect      1.5
+set floorplan_margin      1.08
+set floorplan_slices      9
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set route_signal_layers M2-M6
+set route_clock_layers  M4-M6
+set route_adjustment    0.25
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.65
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# A synchronizer's first stage must see only its foreign signal, so it never
+# gets a scan mux.
+set scan_skip_patterns {*sync_stage0*}
+
+# One chain from scan_in in the west through the lanes to the core domain,
+# which also times scan_in and scan_out in functional mode.
+set scan_clock_order {rxclk_0 rxclk_1 rxclk_2 rxclk_3 rxclk_4 rxclk_5 rxclk_6 rxclk_7 rxclk_8 core_clk}
+set scan_port_clock  core_clk
+set scan_band_height 2.16
+set scan_lockup_cell DLLx1_ASAP7_75t_R

@@ -67,6 +67,11 @@ set grid_m9_offset          4.0
 set grid_sram_m5_width      0.12
 set grid_sram_m5_pitch      2.4
 
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# Values from the kit's extraction rules, per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------

@@ -8,11 +8,12 @@ import sys
 
 # Each case breaks one rule and names the check that must fail.
 CASES = {
-    "keepout_m5": "keepout/layers",
-    "sram_flip": "srams/orientation",
-    "pin_side": "pins/sides",
-    "lane_swap": "pins/lane_order",
-    "partition_swap": "partitions/row",
+    "keepout_m5": ("top", "keepout/layers"),
+    "sram_flip": ("top", "srams/orientation"),
+    "pin_side": ("any", "pins/sides"),
+    "lane_swap": ("any", "pins/lane_order"),
+    "partition_swap": ("top", "partitions/row"),
+    "chain_break": ("stitched", "scan/chain"),
 }
 
 
@@ -30,7 +31,7 @@ def sram_flip(text):
 def pin_side(text):
     def south(match):
         return match.group(1) + "( " + match.group(2) + " 48 ) N"
-    block = re.search(r"- beat_data\\?\[0\\?\] .*?;", text, re.S)
+    block = re.search(r"- (beat|col)_data(_0)?\\?\[0\\?\] .*?;", text, re.S)
     moved = re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) \d+ \) \w+", south, block.group(0))
     return text.replace(block.group(0), moved)
 
@@ -53,17 +54,27 @@ def partition_swap(text):
     return text.replace(second, second.replace(at_second, at_first))
 
 
+def chain_break(text):
+    # The first scan flop's SI leaves the chain for a net of its own.
+    match = re.search(r"^(\s*- \S+ .*?)\( (\S+) SI \)", text, re.M)
+    text = text.replace(match.group(0), match.group(1), 1)
+    return text.replace("\nEND NETS", f"\n    - chain_break_open ( {match.group(2)} SI ) + USE SIGNAL ;\nEND NETS", 1)
+
+
 def main():
-    good, folder = sys.argv[1], sys.argv[2]
+    level, good, folder = sys.argv[1], sys.argv[2], sys.argv[3]
+    stitched = len(sys.argv) > 4 and sys.argv[4] == "stitched"
     with open(good) as handle:
         text = handle.read()
-    for name in CASES:
+    for name, (scope, check) in CASES.items():
+        if scope not in ("any", level) and not (scope == "stitched" and stitched):
+            continue
         mutated = globals()[name](text)
         if mutated == text:
             sys.exit(f"mutate: case {name} changed nothing")
         with open(f"{folder}/{name}.def", "w") as handle:
             handle.write(mutated)
-        print(f"{name} {CASES[name]}")
+        print(f"{name} {check}")
 
 
 if __name__ == "__main__":

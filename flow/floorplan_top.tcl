@@ -164,8 +164,8 @@ if {$clearance < $keepout_clearance - 1e-6} {
 
 # One slot a lane between the west edge and the keep-out, lane 0 at the west,
 # each SRAM centred in its slot. The SRAM's pins (west edge in R0) face the
-# lane's partition pins, so a lane whose partition pins lie east of its slot's
-# centre is mirrored.
+# side on which most lanes' partition pins lie, mirrored (MY) to face east.
+# One orientation for the row keeps every gap to one SRAM's pins.
 set sram_count [llength $srams]
 set sram_pitch [snap_down [expr {($keepout_west - $sram_halo) / $sram_count}] $site_width]
 set sram_y     [snap_up [expr {$row_top + $sram_row_gap}] $row_height]
@@ -190,13 +190,20 @@ proc lane_pin_x {lane} {
     return [expr {$sum / $count / $::dbu}]
 }
 
+set east_lanes 0
+foreach entry $srams {
+    set lane [lindex $entry 0]
+    if {[lane_pin_x $lane] >= ($lane + 0.5) * $sram_pitch} {
+        incr east_lanes
+    }
+}
+set sram_orient [expr {2 * $east_lanes >= $sram_count ? "MY" : "R0"}]
+
 set sram_slots {}
 foreach entry $srams {
     lassign $entry lane inst
     set slot_west [expr {$lane * $sram_pitch}]
-    set centre    [expr {$slot_west + $sram_pitch / 2.0}]
-    set orient    [expr {[lane_pin_x $lane] >= $centre ? "MY" : "R0"}]
-    $inst setOrient $orient
+    $inst setOrient $sram_orient
     $inst setLocation [um [expr {$slot_west + $sram_inset}]] [um $sram_y]
     $inst setPlacementStatus FIRM
     lappend sram_slots $lane $slot_west
@@ -338,7 +345,7 @@ puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, basis %.1f um2, utiliza
     $cell_area $sram_area $basis [expr {100.0 * ($cell_area + $sram_area) / $basis}]]
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, clearance %.2f um" \
     {*}$keepout $clearance]
-puts [format "floorplan: SRAM pitch %.3f um, row at y %.3f um, %d south pins" \
-    $sram_pitch $sram_y $south]
+puts [format "floorplan: SRAM pitch %.3f um, row at y %.3f um, %s with %d of %d lanes' pins east, %d south pins" \
+    $sram_pitch $sram_y $sram_orient $east_lanes $sram_count $south]
 
 write_db $env(FLOW_OUT).odb

@@ -367,24 +367,26 @@ def check_top_level(report, design, macros, settings):
                   f"lane order {'kept' if in_order else 'broken'}, one row above the partitions "
                   f"{'yes' if one_row else 'no'}, east end {boxes[-1][2]:.2f} um, keep-out at {keepout[0]:.2f} um")
 
+    # One orientation for the row, facing the side of most lanes' partition pins
     pin_xs = [pin[1] + pin[3] for pin in sram["pins"].values()]
     pins_west_in_r0 = sum(pin_xs) / (2.0 * len(pin_xs)) < sram["width"] / 2.0
     partition_lef = macros[partition_master]
-    wrong = []
+    east_lanes = 0
     for lane in range(36):
-        name, component = by_lane[lane]
         _, partition, _ = partitions[lane // 9]
         targets = [pin_centre(partition, partition_lef, pin)[0] for pin in partition_lef["pins"]
                    if re.match(rf"^col_\w+_{lane % 9}(\[|$)", pin)]
-        if not targets or component["orient"] not in ("N", "FN", "S", "FS"):
-            wrong.append(f"{lane}:?")
-            continue
-        logic_east = sum(targets) / len(targets) >= (boxes[lane][0] + boxes[lane][2]) / 2.0
-        mirrored = component["orient"] in ("FN", "S")
-        pins_east = pins_west_in_r0 == mirrored
-        if pins_east != logic_east:
-            wrong.append(f"{lane}:{component['orient']}")
-    report.result("srams/orientation", not wrong, "pins facing away from the lane's logic: " + (", ".join(wrong[:6]) or "none"))
+        if targets and sum(targets) / len(targets) >= (boxes[lane][0] + boxes[lane][2]) / 2.0:
+            east_lanes += 1
+    orients = {by_lane[lane][1]["orient"] for lane in range(36)}
+    facing = None
+    if len(orients) == 1 and orients <= {"N", "FN", "S", "FS"}:
+        mirrored = next(iter(orients)) in ("FN", "S")
+        facing = "east" if pins_west_in_r0 == mirrored else "west"
+    wanted = "east" if 2 * east_lanes >= 36 else "west"
+    report.result("srams/orientation", facing == wanted,
+                  f"orients {' '.join(sorted(orients))}, pins face {facing or 'both ways'}, "
+                  f"{east_lanes} of 36 lanes' partition pins lie east")
 
     # Lane pins under the partition pins that they feed
     far = []

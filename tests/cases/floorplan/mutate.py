@@ -22,6 +22,7 @@ def keepout_m5(text):
 
 
 def sram_flip(text):
+    # One SRAM turned against the rest of the row
     def flip(match):
         orient = {"N": "FN", "FN": "N"}[match.group(2)]
         return match.group(1) + orient + " ;"

@@ -76,17 +76,27 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Routing layers
 # ------------------------------------------------------------------------------
 
-set routing_signal_layers   M2-M7
-set routing_clock_layers    M4-M7
-
-# Routing layers need tracks, which a netlist read before the floorplan lacks.
-if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
-    set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
-    set_global_routing_layer_adjustment $routing_signal_layers 0.25
-}
+set route_signal_layers     M2-M7
+set route_clock_layers      M4-M7
+set route_adjustment        0.25
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density 0.62
+set place_density           0.62
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# A synchronizer's first stage must see only its foreign signal, so it never
+# gets a scan mux.
+set scan_skip_patterns      {*sync_stage0*}
+
+# Every top register is on the core clock; the partitions' chains join the
+# top's chain at their own scan ports.
+set scan_clock_order        {core_clk}
+set scan_port_clock         core_clk
+set scan_band_height        2.16
+set scan_lockup_cell        DLLx1_ASAP7_75t_R

@@ -9,7 +9,7 @@ seed=${SEED:-1}
 
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 -O2 --unroll-count 4 \
+verilator --binary --timing -j 4 -O2 --unroll-count 4 --output-split 3000 --output-split-cfuncs 3000 \
     -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$build/obj" --top-module tb_decoder \

@@ -642,6 +642,7 @@ module tb_decoder;
     longint      last_flip_edge;
     int          commits;
     int          flips;
+    longint      longest_solve;
 
     task automatic check_bank(logic bank, logic [35:0] map);
         logic [2:0]   f;
@@ -718,6 +719,9 @@ module tb_decoder;
         // Commit seen at the edge just passed
         if (pending && !pending_before) begin
             commits++;
+            if (cycle - last_change_edge > longest_solve) begin
+                longest_solve = cycle - last_change_edge;
+            end
             if (cycle - last_change_edge > 64) begin
                 fail($sformatf("commit %0d cycles after the last change", cycle - last_change_edge));
             end
@@ -859,6 +863,7 @@ module tb_decoder;
         errors           = 0;
         cycle            = 0;
         commits          = 0;
+        longest_solve    = 0;
         flips            = 0;
         read_index       = 0;
         read_percent     = 0;
@@ -997,7 +1002,7 @@ module tb_decoder;
             fail("beats left in the pipe");
         end
 
-        $display("commits %0d, flips %0d", commits, flips);
+        $display("commits %0d, flips %0d, longest change to commit %0d cycles", commits, flips, longest_solve);
         for (int f = 0; f <= 4; f++) begin
             $display("f %0d: beats by unknown errors 0..4 %0d %0d %0d %0d %0d, detected %0d %0d %0d %0d %0d", f,
                      class_count[f][0], class_count[f][1], class_count[f][2], class_count[f][3], class_count[f][4],

@@ -56,6 +56,21 @@ lanes_MACRO_LIBS :=
 lanes_SIGNOFF    := signoff/fecrx_lanes.toml
 lanes_CLOCKS     := $(foreach lane,0 1 2 3 4 5 6 7 8,rxclk_$(lane)) core_clk tck
 
+# The top takes the partition as a macro by its placed views.
+LEVELS += top
+
+top_TOP          := fecrx
+top_RTL          := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.v))
+top_SDC          := constraints/fecrx.func.sdc
+top_SDC_SHIFT    := constraints/fecrx.shift.sdc
+top_SETTINGS     := flow/settings_top.tcl
+top_FLOORPLAN    := flow/floorplan_top.tcl
+top_PDN          := flow/pdn_top.tcl
+top_MACRO_LEFS   := $(LEF_DIR)/fakeregfile_32x46.lef $(BUILD)/lanes/views/fecrx_lanes.lef
+top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes.lib
+top_SIGNOFF      := signoff/fecrx.toml
+top_CLOCKS       := $(foreach lane,$(shell seq 0 35),rxclk_$(lane)) core_clk tck
+
 # ------------------------------------------------------------------------------
 # Content keys
 # ------------------------------------------------------------------------------
@@ -177,10 +192,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: ci
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory lanes-check && \
-	$(MAKE) --no-print-directory lanes-equiv && \
-	$(MAKE) --no-print-directory lanes-early; \
-	status=$$?; \
+	if $(MAKE) --no-print-directory lanes-check && \
+	   $(MAKE) --no-print-directory lanes-equiv && \
+	   $(MAKE) --no-print-directory lanes-early; then status=0; else status=1; fi; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

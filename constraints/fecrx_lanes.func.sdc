@@ -50,9 +50,9 @@ set_load 4 [all_outputs]
 # Test clock
 # ------------------------------------------------------------------------------
 
-# tck reaches only the clock muxes, which the case analysis holds on the
-# functional clocks; the delay keeps the pin in the port checks.
-set_input_delay -clock core_clk 0 [get_ports tck]
+# tck reaches only the clock muxes, which pass the functional clocks here;
+# it is parked low so that no path starts at it.
+set_case_analysis 0 [get_ports tck]
 
 # ------------------------------------------------------------------------------
 # Lane data from the PHY
@@ -85,14 +85,14 @@ set_output_delay {*}$outside -min 0   $core_outputs
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through a synchronizer in
-# every domain, so only a bound on the wire to the synchronizers is kept. The
-# zero input delay on the pin's own clock gives the bound a start.
+# A zero input delay on the pin's own clock gives the bound below a start
 foreach lane $lanes {
     set_input_delay -clock rxclk_$lane 0 [get_ports rx_rst_n_$lane]
 }
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 
+# Each reset asserts asynchronously and is released through a synchronizer in
+# every domain, so only a bound on the wire to the synchronizers is kept.
 set async_resets [get_ports {rx_rst_n_* core_rst_n}]
 set_max_delay 450 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

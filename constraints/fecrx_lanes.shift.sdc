@@ -41,9 +41,9 @@ set_load 4 [all_outputs]
 # Functional clock pins
 # ------------------------------------------------------------------------------
 
-# The lane and core clock pins reach only the clock muxes, which the case
-# analysis holds on tck; the delay keeps the pins in the port checks.
-set_input_delay -clock tck 0 [get_ports {rxclk_* core_clk}]
+# The lane and core clock pins reach only the clock muxes, which pass tck
+# here; they are parked low so that no path starts at them.
+set_case_analysis 0 [get_ports {rxclk_* core_clk}]
 
 # ------------------------------------------------------------------------------
 # Ports

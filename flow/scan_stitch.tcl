@@ -69,6 +69,22 @@ proc add_lockup {block master data clock_net index} {
     return $latch
 }
 
+# A tie cell whose pins were all taken over by the chain goes with its net.
+proc drop_unread_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+}
+
 # The scan ports are timed on scan_port_clock. Where the chain starts in
 # another domain, a lockup latch on that clock takes scan_in first.
 set previous_net [[$block findBTerm scan_in] getNet]
@@ -113,29 +129,54 @@ foreach clock $scan_clock_order {
     }
 }
 
+# Hardened blocks follow the level's own flops, each block's chain from its
+# scan_in to its scan_out, with their scan ports on scan_port_clock.
+set blocks 0
+if {[info exists scan_blocks]} {
+    foreach name $scan_blocks {
+        set block_inst [$block findInst $name]
+        if {$block_inst eq "NULL"} {
+            error "scan_stitch: no block $name"
+        }
+        if {$previous_clock ne "" && $previous_clock ne $scan_port_clock} {
+            set port_domain_inst [lindex [dict get $domains $scan_port_clock] 0]
+            set latch [add_lockup $block $lockup_master $previous_net [[$port_domain_inst findITerm CLK] getNet] $lockups]
+            $latch setLocation {*}[$block_inst getLocation]
+            $latch setPlacementStatus PLACED
+            set previous_net [[$latch findITerm Q] getNet]
+            incr lockups
+        }
+        set block_in [$block_inst findITerm scan_in]
+        set tied_net [$block_in getNet]
+        $block_in disconnect
+        $block_in connect $previous_net
+        if {$tied_net ne "NULL"} {
+            drop_unread_tie $tied_net
+        }
+        set block_out [$block_inst findITerm scan_out]
+        set previous_net [$block_out getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block ${name}_scan_out]
+            $block_out connect $previous_net
+        }
+        set previous_clock $scan_port_clock
+        incr blocks
+    }
+}
+
 # The RTL ties scan_out low; the chain's last output takes the port over.
 set scan_out [$block findBTerm scan_out]
 set tied_net [$scan_out getNet]
 $scan_out disconnect
 $scan_out connect $previous_net
-set loads {}
-foreach iterm [$tied_net getITerms] {
-    if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-    }
-}
-if {[llength $loads] == 0 && [llength [$tied_net getBTerms]] == 0} {
-    foreach iterm [$tied_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $tied_net
-}
+drop_unread_tie $tied_net
 
 global_connect
 
 set report [open $env(FLOW_OUT).rpt w]
 puts $report "scan flops: $links"
 puts $report "lockup latches: $lockups"
+puts $report "blocks: $blocks"
 foreach clock $scan_clock_order {
     if {[dict exists $domains $clock]} {
         puts $report [format "  %-10s %6d" $clock [llength [dict get $domains $clock]]]

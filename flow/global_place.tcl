@@ -4,8 +4,8 @@
 
 source flow/open_design.tcl
 
-set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
-set_global_routing_layer_adjustment $routing_signal_layers $routing_adjustment
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 
 global_placement -density $place_density -timing_driven
 

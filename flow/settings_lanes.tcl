@@ -29,9 +29,9 @@ set tap_distance 25
 # Routing layers
 # ------------------------------------------------------------------------------
 
-set routing_signal_layers M2-M6
-set routing_clock_layers  M4-M6
-set routing_adjustment    0.25
+set route_signal_layers M2-M6
+set route_clock_layers  M4-M6
+set route_adjustment    0.25
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -151,11 +151,28 @@ module fecrx_lane_core #(
     // Error counters
     // ------------------------------------------------------------------------
 
-    wire transfer      = col_valid & col_ready;
-    wire marker_inc    = (transfer & head_marker_err) | (discard & entry_marker_err);
-    wire prbs_inc      = (transfer & head_prbs_err) | (discard & entry_prbs_err);
-    wire symbol_inc    = lane_symerr;
-    wire align_inc     = transfer & head_align_err;
+    // Increments are registered first, so that col_ready and lane_symerr
+    // from the top only reach a flop inside their port budget
+    wire transfer = col_valid & col_ready;
+
+    reg marker_inc;
+    reg prbs_inc;
+    reg symbol_inc;
+    reg align_inc;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            marker_inc <= 1'b0;
+            prbs_inc   <= 1'b0;
+            symbol_inc <= 1'b0;
+            align_inc  <= 1'b0;
+        end else begin
+            marker_inc <= (transfer & head_marker_err) | (discard & entry_marker_err);
+            prbs_inc   <= (transfer & head_prbs_err) | (discard & entry_prbs_err);
+            symbol_inc <= lane_symerr;
+            align_inc  <= transfer & head_align_err;
+        end
+    end
 
     wire [15:0] marker_count;
     wire [15:0] prbs_count;
@@ -200,19 +217,21 @@ module fecrx_lane_core #(
     // Fault window
     // ------------------------------------------------------------------------
 
-    // Events are registered first to keep col_ready off the threshold compare
-    reg [2:0] events_q;
+    // Only a live lane's errors count toward a fault. Training flags of a
+    // lane still arrive for a few beats after it is cleared and would mark
+    // it dead again at once.
+    reg [1:0] events_q;
     reg [7:0] fault_count_q;
 
     wire       live_symbol = symbol_inc & ~lane_dead;
     wire       live_align  = align_inc & ~lane_dead;
-    wire [2:0] events      = {2'd0, marker_inc} + {2'd0, prbs_inc} + {2'd0, live_symbol} + {2'd0, live_align};
-    wire [8:0] fault_sum   = {1'b0, fault_count_q} + {6'd0, events_q};
+    wire [1:0] events      = {1'b0, live_symbol} + {1'b0, live_align};
+    wire [8:0] fault_sum   = {1'b0, fault_count_q} + {7'd0, events_q};
     wire       fault_over  = (fault_sum > {1'b0, threshold});
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            events_q      <= 3'd0;
+            events_q      <= 2'd0;
             fault_count_q <= 8'd0;
             lane_fault    <= 1'b0;
         end else begin

@@ -5,11 +5,11 @@
 module fecrx_lanes_regs (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         reg_valid,
-    input  wire         reg_write,
-    input  wire [7:0]   reg_addr,
+    input  wire         reg_valid_in,
+    input  wire         reg_write_in,
+    input  wire [7:0]   reg_addr_in,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [31:0]  reg_wdata,
+    input  wire [31:0]  reg_wdata_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg  [31:0]  reg_rdata,
     output reg          reg_ack,
@@ -19,6 +19,31 @@ module fecrx_lanes_regs (
     output wire [7:0]   threshold,
     output reg          window_end
 );
+
+    // ------------------------------------------------------------------------
+    // Request register
+    // ------------------------------------------------------------------------
+
+    // The request is registered at the pins, so the answer comes two cycles
+    // after reg_valid and the whole decode stays inside the partition
+    reg        reg_valid;
+    reg        reg_write;
+    reg [7:0]  reg_addr;
+    reg [7:0]  reg_wdata;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reg_valid <= 1'b0;
+        end else begin
+            reg_valid <= reg_valid_in;
+        end
+    end
+
+    always @(posedge clk) begin
+        reg_write <= reg_write_in;
+        reg_addr  <= reg_addr_in;
+        reg_wdata <= reg_wdata_in[7:0];
+    end
 
     localparam [3:0] PARTITION       = 4'hF;
     localparam [3:0] FAULT_THRESHOLD = 4'h0;
@@ -116,7 +141,7 @@ module fecrx_lanes_regs (
         end
     end
 
-    // Answer one cycle after the request, data only for reads
+    // Answer one cycle after the registered request, data only for reads
     always @(posedge clk) begin
         if (!rst_n) begin
             reg_ack   <= 1'b0;

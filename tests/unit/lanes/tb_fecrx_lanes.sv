@@ -291,6 +291,17 @@ module tb_fecrx_lanes;
         end
     end
 
+    // Entries written with a PRBS error, seen inside the lane slice
+    int prbs_written [LANES];
+
+    for (genvar k = 0; k < LANES; k++) begin : g_prbs_probe
+        always @(posedge rxclk[k]) begin
+            if (dut.g_lane[k].u_rx.write_en && dut.g_lane[k].u_rx.prbs_err) begin
+                prbs_written[k]++;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Column scoreboard and counter model
     // ------------------------------------------------------------------------
@@ -316,7 +327,7 @@ module tb_fecrx_lanes;
     bit          reg_req_write;
     logic [7:0]  reg_req_addr;
     logic [31:0] reg_req_wdata;
-    bit          reg_busy;
+    int          reg_wait;
     bit          reg_done;
     bit          reg_expect_known;
     logic [31:0] reg_expect;
@@ -404,19 +415,26 @@ module tb_fecrx_lanes;
         bit          ready;
         bit          known;
 
-        // Answer to the request of the previous cycle
-        if (reg_busy) begin
+        // Answer two cycles after the request, none in between
+        if (reg_wait == 2) begin
+            if (reg_ack !== 1'b0) begin
+                fail("reg_ack one cycle after reg_valid");
+            end
+            reg_wait = 1;
+        end else if (reg_wait == 1) begin
             if (reg_ack !== 1'b1) begin
-                fail("reg_ack missing one cycle after reg_valid");
+                fail("reg_ack missing two cycles after reg_valid");
             end
             reg_result = reg_rdata;
-            reg_busy   = 1'b0;
+            reg_wait   = 0;
             reg_done   = 1'b1;
         end else if (reg_ack === 1'b1) begin
             fail("reg_ack without a request");
         end
 
-        // Register request, sampled before this cycle's increments
+        // Register request, sampled before this cycle's increments. The
+        // request and the increments are both registered once before they
+        // meet the counters, so the pin-level collision outcome is unchanged.
         drive_valid = reg_req;
         drive_write = reg_req_write;
         drive_addr  = reg_req_addr;
@@ -428,7 +446,7 @@ module tb_fecrx_lanes;
             reg_expect       = model_read(drive_addr, known);
             reg_expect_known = known & !drive_write;
             reg_req          = 1'b0;
-            reg_busy         = 1'b1;
+            reg_wait         = 2;
         end
 
         for (int lane = 0; lane < LANES; lane++) begin
@@ -616,6 +634,8 @@ module tb_fecrx_lanes;
     int unsigned seed;
     logic [31:0] rdata;
     int          faults_before;
+    int unsigned prbs_before;
+    int          written_before;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -631,7 +651,7 @@ module tb_fecrx_lanes;
         reg_addr   = 8'd0;
         reg_wdata  = 32'd0;
         reg_req    = 1'b0;
-        reg_busy   = 1'b0;
+        reg_wait   = 0;
         for (int lane = 0; lane < LANES; lane++) begin
             rx_rst_n[lane]    = 1'b0;
             rx_data[lane]     = 16'd0;
@@ -653,6 +673,10 @@ module tb_fecrx_lanes;
 
         // Register defaults and partition registers
         $display("%t step: registers", $realtime);
+
+        // LANE_STATUS is read only, and no lane can be locked yet
+        reg_write_word(8'h00, 32'hFFFF_FFFF);
+        reg_expect_word(8'h00, 32'h0000_0004, 32'h0000_000F);
         reg_expect_word(8'hF0, 32'd8);
         reg_expect_word(8'hF1, 32'd12);
         reg_write_word(8'hF0, 32'hFFFF_FF21);
@@ -667,8 +691,6 @@ module tb_fecrx_lanes;
         reg_expect_word(8'h91, 32'd0);
         reg_expect_word(8'h05, 32'd0);
         reg_expect_word(8'h0F, 32'd0);
-        reg_write_word(8'h00, 32'hFFFF_FFFF);
-        reg_expect_word(8'h00, 32'h0000_0004, 32'h0000_000F);
 
         // Lock in training, bit offsets 0 to 8
         $display("%t step: lock in training", $realtime);
@@ -725,26 +747,77 @@ module tb_fecrx_lanes;
         reg_write_word(8'h03, 32'd0, 0);
         reg_expect_word(8'h03, 32'd1);
 
-        // Fault threshold on training errors, dead lane
+        // Training errors of a dead lane never fault
         $display("%t step: fault threshold", $realtime);
         wait_window_start();
         faults_before = fault_pulses[4];
         inject_prbs[4] = 9;
         wait_entries(4, 60);
-        if (fault_pulses[4] != faults_before + 1) begin
-            fail($sformatf("lane 4: %0d fault pulses for 9 errors", fault_pulses[4] - faults_before));
+        if (fault_pulses[4] != faults_before) begin
+            fail($sformatf("lane 4: %0d fault pulses for 9 PRBS errors of a dead lane", fault_pulses[4] - faults_before));
         end
         inject_prbs[4] = 8;
         wait_entries(4, 60);
-        if (fault_pulses[4] != faults_before + 1) begin
-            fail("lane 4: fault pulse for 8 errors");
+        if (fault_pulses[4] != faults_before) begin
+            fail("lane 4: fault pulse for 17 PRBS errors of a dead lane");
         end
-        inject_prbs[4] = 1;
+        inject_prbs[4]   = 1;
+        inject_marker[4] = 1;
         wait_entries(4, 60);
-        if (fault_pulses[4] != faults_before + 2) begin
-            fail("lane 4: no fault pulse on the ninth error");
+        if (fault_pulses[4] != faults_before) begin
+            fail("lane 4: fault pulse for training errors of a dead lane");
         end
         check_counters(4);
+
+        // Threshold on a live lane's symbol errors
+        wait_window_start();
+        faults_before = fault_pulses[3];
+        symbol_burst(3, 9);
+        if (fault_pulses[3] != faults_before + 1) begin
+            fail($sformatf("lane 3: %0d fault pulses for 9 symbol errors", fault_pulses[3] - faults_before));
+        end
+        symbol_burst(3, 8);
+        if (fault_pulses[3] != faults_before + 1) begin
+            fail("lane 3: fault pulse for 8 symbol errors");
+        end
+        symbol_burst(3, 1);
+        if (fault_pulses[3] != faults_before + 2) begin
+            fail("lane 3: no fault pulse on the ninth symbol error");
+        end
+        check_counters(3);
+
+        // Training flags still in the buffer when the lane is cleared are
+        // counted but never fault, even at a threshold of 0. Pops are held
+        // from the first flagged entry, and the clear waits until the lane
+        // side has checked and written all of them.
+        reg_write_word(8'hF0, 32'd0);
+        faults_before  = fault_pulses[4];
+        prbs_before    = model_count[4][1];
+        written_before = prbs_written[4];
+        inject_prbs[4] = 3;
+        wait (prbs_written[4] == written_before + 1);
+        hold_ready[4] = 1'b1;
+        wait (prbs_written[4] == written_before + 3);
+        @(posedge core_clk);
+        lane_dead[4] = 1'b0;
+        core_cycles(1);
+        hold_ready[4] = 1'b0;
+        wait_entries(4, 60);
+        lane_dead[4] = 1'b1;
+        core_cycles(4);
+        if (model_count[4][1] != prbs_before + 3 || fault_pulses[4] != faults_before) begin
+            fail($sformatf("lane 4: %0d PRBS errors and %0d fault pulses after its clear",
+                           model_count[4][1] - prbs_before, fault_pulses[4] - faults_before));
+        end
+        check_counters(4);
+
+        // A live lane faults at threshold 0 on one symbol error
+        faults_before = fault_pulses[3];
+        symbol_burst(3, 1);
+        if (fault_pulses[3] != faults_before + 1) begin
+            fail("lane 3: no fault pulse for one symbol error at threshold 0");
+        end
+        reg_write_word(8'hF0, 32'd8);
 
         // Symbol errors: counted on a live lane only, and per window
         faults_before = fault_pulses[2];
@@ -773,8 +846,14 @@ module tb_fecrx_lanes;
         check_counters(2);
         check_counters(3);
 
-        // Elastic buffer overflow: the lane relocks and reports a restart
+        // Elastic buffer overflow on a live lane still in training: the lane
+        // relocks, and the restart is an alignment error that faults at
+        // threshold 0
         $display("%t step: overflow", $realtime);
+        reg_write_word(8'hF0, 32'd0);
+        lane_dead[2]     = 1'b0;
+        core_cycles(4);
+        faults_before    = fault_pulses[2];
         allow_restart[2] = 1'b1;
         hold_ready[2]    = 1'b1;
         core_cycles(30);
@@ -783,8 +862,13 @@ module tb_fecrx_lanes;
         if (restarts[2] != 2 || model_count[2][3] != 1) begin
             fail($sformatf("lane 2: %0d restarts, align count %0d after overflow", restarts[2], model_count[2][3]));
         end
+        if (fault_pulses[2] != faults_before + 1) begin
+            fail($sformatf("lane 2: %0d fault pulses for one alignment error at threshold 0", fault_pulses[2] - faults_before));
+        end
         check_counters(2);
         allow_restart[2] = 1'b0;
+        lane_dead[2]     = 1'b1;
+        reg_write_word(8'hF0, 32'd8);
 
         // Four missing markers drop the lock
         $display("%t step: lock loss", $realtime);

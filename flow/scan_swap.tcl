@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
-        if {[[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
+        if {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![string match ICG* $master_name]} {
             lappend unknown [list $name $master_name]
         }
         continue

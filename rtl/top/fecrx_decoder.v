@@ -261,79 +261,80 @@ module fecrx_decoder (
             end
 
             // ----------------------------------------------------------------
-            // E6: single-error locator and inverses
+            // E6: single-error locator, Chien search over the lanes
             // ----------------------------------------------------------------
 
-            wire [7:0] locator;
-            wire [7:0] det_inverse;
-            wire [7:0] q_inverse;
+            wire [7:0]  locator;
+            wire [7:0]  q_inverse;
+            wire [35:0] root;
 
             fecrx_gf_mul u_locator (.a (t1_e5), .b (t0_inverse_e5), .product (locator));
-            fecrx_gf_inv u_det_inverse (.value (det_e5), .inverse (det_inverse));
             fecrx_gf_inv u_q_inverse (.value (q_e5), .inverse (q_inverse));
+
+            // D x^2 + N1 x + N2 has the roots of x^2 + s1 x + s2 whenever D != 0,
+            // so the search needs no division.
+            for (n = 0; n < 36; n = n + 1) begin : g_lane
+                wire [7:0] det_term;
+                wire [7:0] num1_term;
+
+                fecrx_gf_cmul #(
+                    .EXPONENT (2 * (35 - n))
+                ) u_det_term (
+                    .value   (det_e5),
+                    .product (det_term)
+                );
+
+                fecrx_gf_cmul #(
+                    .EXPONENT (35 - n)
+                ) u_num1_term (
+                    .value   (num1_e5),
+                    .product (num1_term)
+                );
+
+                assign root[n] = ~|(det_term ^ num1_term ^ num2_e5);
+            end
 
             reg [7:0]  t0_e6;
             reg [7:0]  t1_e6;
             reg [7:0]  locator_e6;
-            reg [7:0]  det_inverse_e6;
             reg [7:0]  q_inverse_e6;
-            reg [7:0]  num1_e6;
-            reg [7:0]  num2_e6;
             reg [7:0]  t0_cube_e6;
             reg [3:0]  t_zero_e6;
             reg        det_zero_e6;
             reg        num1_zero_e6;
             reg        q_zero_e6;
+            reg [35:0] root_e6;
             reg [31:0] raw_e6;
 
             always @(posedge clk) begin
-                t0_e6          <= t0_e5;
-                t1_e6          <= t1_e5;
-                locator_e6     <= locator;
-                det_inverse_e6 <= det_inverse;
-                q_inverse_e6   <= q_inverse;
-                num1_e6        <= num1_e5;
-                num2_e6        <= num2_e5;
-                t0_cube_e6     <= t0_cube_e5;
-                t_zero_e6      <= t_zero_e5;
-                det_zero_e6    <= ~|det_e5;
-                num1_zero_e6   <= ~|num1_e5;
-                q_zero_e6      <= ~|q_e5;
-                raw_e6         <= raw_e5;
+                t0_e6        <= t0_e5;
+                t1_e6        <= t1_e5;
+                locator_e6   <= locator;
+                q_inverse_e6 <= q_inverse;
+                t0_cube_e6   <= t0_cube_e5;
+                t_zero_e6    <= t_zero_e5;
+                det_zero_e6  <= ~|det_e5;
+                num1_zero_e6 <= ~|num1_e5;
+                q_zero_e6    <= ~|q_e5;
+                root_e6      <= root;
+                raw_e6       <= raw_e5;
             end
 
             // ----------------------------------------------------------------
-            // E7: single-error value, PGZ locator and Chien search
+            // E7: single-error value and lane, PGZ locators
             // ----------------------------------------------------------------
 
             wire [7:0]  single_value;
             wire [7:0]  basis0_term;
             wire [7:0]  basis1_term;
-            wire [7:0]  sigma1;
-            wire [7:0]  sigma2;
             wire [35:0] locator_hit;
-            wire [35:0] root;
 
             fecrx_gf_mul u_single_value (.a (t0_cube_e6), .b (q_inverse_e6), .product (single_value));
             fecrx_gf_mul u_basis0_term (.a (row0_e6[15:8]), .b (locator_e6), .product (basis0_term));
             fecrx_gf_mul u_basis1_term (.a (row1_e6[15:8]), .b (locator_e6), .product (basis1_term));
-            fecrx_gf_mul u_sigma1 (.a (num1_e6), .b (det_inverse_e6), .product (sigma1));
-            fecrx_gf_mul u_sigma2 (.a (num2_e6), .b (det_inverse_e6), .product (sigma2));
 
-            for (n = 0; n < 36; n = n + 1) begin : g_lane
-                localparam [7:0] LOCATOR_SQUARE = power_of_alpha(2 * (35 - n));
-
-                wire [7:0] sigma1_term;
-
-                fecrx_gf_cmul #(
-                    .EXPONENT (35 - n)
-                ) u_chien (
-                    .value   (sigma1),
-                    .product (sigma1_term)
-                );
-
+            for (n = 0; n < 36; n = n + 1) begin : g_hit
                 assign locator_hit[n] = (locator_e6 == lane_locator[8*n +: 8]);
-                assign root[n]        = ~|(LOCATOR_SQUARE ^ sigma1_term ^ sigma2);
             end
 
             // Usable Forney syndromes T0..T(3-f) all zero
@@ -355,17 +356,47 @@ module fecrx_decoder (
             wire single_found  = ~clean & (f_e6 <= 3'd2) & single_checks & (|locator_hit) & ~q_zero_e6;
             wire double_try    = ~clean & (f_e6 == 3'd0) & ~det_zero_e6;
 
+            // Root below each lane, as a log-depth prefix OR
+            reg [35:0] root_below;
+            reg [7:0]  first_locator;
+            reg [7:0]  last_locator;
+
+            integer span;
+            integer lane;
+
+            always @* begin
+                root_below = {root_e6[34:0], 1'b0};
+                for (span = 1; span < 36; span = span * 2) begin
+                    root_below = root_below | (root_below << span);
+                end
+            end
+
+            wire [35:0] first_root = root_e6 & ~root_below;
+            wire [35:0] last_root  = root_e6 & root_below;
+            wire        two_roots  = |last_root;
+
+            always @* begin
+                first_locator = 8'd0;
+                last_locator  = 8'd0;
+                for (lane = 0; lane < 36; lane = lane + 1) begin
+                    first_locator = first_locator | (first_root[lane] ? lane_locator[8*lane +: 8] : 8'd0);
+                    last_locator  = last_locator | (last_root[lane] ? lane_locator[8*lane +: 8] : 8'd0);
+                end
+            end
+
             reg [7:0]  t0_e7;
             reg [7:0]  t1_e7;
             reg [7:0]  single_value_e7;
             reg [7:0]  basis0_e7;
             reg [7:0]  basis1_e7;
             reg [5:0]  single_lane_e7;
-            reg [7:0]  sigma1_e7;
-            reg [35:0] root_e7;
+            reg [7:0]  locator_sum_e7;
+            reg [7:0]  last_locator_e7;
+            reg [5:0]  first_lane_e7;
+            reg [5:0]  last_lane_e7;
             reg        clean_e7;
             reg        single_e7;
-            reg        double_try_e7;
+            reg        double_e7;
             reg [31:0] raw_e7;
 
             always @(posedge clk) begin
@@ -375,62 +406,36 @@ module fecrx_decoder (
                 basis0_e7       <= row0_e6[7:0] ^ basis0_term;
                 basis1_e7       <= row1_e6[7:0] ^ basis1_term;
                 single_lane_e7  <= lane_number(locator_hit);
-                sigma1_e7       <= sigma1;
-                root_e7         <= root;
+                locator_sum_e7  <= first_locator ^ last_locator;
+                last_locator_e7 <= last_locator;
+                first_lane_e7   <= lane_number(first_root);
+                last_lane_e7    <= lane_number(last_root);
                 clean_e7        <= clean;
                 single_e7       <= single_found;
-                double_try_e7   <= double_try;
+                double_e7       <= double_try & two_roots;
                 raw_e7          <= raw_e6;
             end
 
             // ----------------------------------------------------------------
-            // E8: erasure values with the error removed, PGZ roots
+            // E8: erasure values with the error removed, PGZ terms
             // ----------------------------------------------------------------
 
             wire [7:0] correction0;
             wire [7:0] correction1;
-            wire [7:0] sigma1_inverse;
-            wire [7:0] t0_sigma1;
+            wire [7:0] locator_sum_inverse;
+            wire [7:0] t0_last;
 
             fecrx_gf_mul u_correction0 (.a (single_value_e7), .b (basis0_e7), .product (correction0));
             fecrx_gf_mul u_correction1 (.a (single_value_e7), .b (basis1_e7), .product (correction1));
-            fecrx_gf_inv u_sigma1_inverse (.value (sigma1_e7), .inverse (sigma1_inverse));
-            fecrx_gf_mul u_t0_sigma1 (.a (t0_e7), .b (sigma1_e7), .product (t0_sigma1));
-
-            // Root below each lane, as a log-depth prefix OR
-            reg [35:0] root_below;
-            reg [7:0]  first_locator;
-
-            integer span;
-            integer lane;
-
-            always @* begin
-                root_below = {root_e7[34:0], 1'b0};
-                for (span = 1; span < 36; span = span * 2) begin
-                    root_below = root_below | (root_below << span);
-                end
-            end
-
-            wire [35:0] first_root = root_e7 & ~root_below;
-            wire [35:0] last_root  = root_e7 & ~first_root;
-            wire        two_roots  = |(root_e7 & root_below);
-
-            always @* begin
-                first_locator = 8'd0;
-                for (lane = 0; lane < 36; lane = lane + 1) begin
-                    first_locator = first_locator | (first_root[lane] ? lane_locator[8*lane +: 8] : 8'd0);
-                end
-            end
-
-            wire double_found = double_try_e7 & two_roots;
+            fecrx_gf_inv u_locator_sum_inverse (.value (locator_sum_e7), .inverse (locator_sum_inverse));
+            fecrx_gf_mul u_t0_last (.a (t0_e7), .b (last_locator_e7), .product (t0_last));
 
             reg [31:0] erasure_e8;
             reg [7:0]  single_value_e8;
             reg [5:0]  single_lane_e8;
             reg [7:0]  t0_e8;
-            reg [7:0]  partial_e8;
-            reg [7:0]  first_locator_e8;
-            reg [7:0]  sigma1_inverse_e8;
+            reg [7:0]  numerator_e8;
+            reg [7:0]  locator_sum_inverse_e8;
             reg [5:0]  first_lane_e8;
             reg [5:0]  last_lane_e8;
             reg        single_e8;
@@ -438,33 +443,30 @@ module fecrx_decoder (
             reg        fail_e8;
 
             always @(posedge clk) begin
-                erasure_e8[7:0]   <= raw_e7[7:0] ^ (single_e7 ? correction0 : 8'd0);
-                erasure_e8[15:8]  <= raw_e7[15:8] ^ (single_e7 ? correction1 : 8'd0);
-                erasure_e8[31:16] <= raw_e7[31:16];
-                single_value_e8   <= single_value_e7;
-                single_lane_e8    <= single_lane_e7;
-                t0_e8             <= t0_e7;
-                partial_e8        <= t1_e7 ^ t0_sigma1;
-                first_locator_e8  <= first_locator;
-                sigma1_inverse_e8 <= sigma1_inverse;
-                first_lane_e8     <= lane_number(first_root);
-                last_lane_e8      <= lane_number(last_root);
-                single_e8         <= single_e7;
-                double_e8         <= double_found;
-                fail_e8           <= ~clean_e7 & ~single_e7 & ~double_found;
+                erasure_e8[7:0]        <= raw_e7[7:0] ^ (single_e7 ? correction0 : 8'd0);
+                erasure_e8[15:8]       <= raw_e7[15:8] ^ (single_e7 ? correction1 : 8'd0);
+                erasure_e8[31:16]      <= raw_e7[31:16];
+                single_value_e8        <= single_value_e7;
+                single_lane_e8         <= single_lane_e7;
+                t0_e8                  <= t0_e7;
+                numerator_e8           <= t1_e7 ^ t0_last;
+                locator_sum_inverse_e8 <= locator_sum_inverse;
+                first_lane_e8          <= first_lane_e7;
+                last_lane_e8           <= last_lane_e7;
+                single_e8              <= single_e7;
+                double_e8              <= double_e7;
+                fail_e8                <= ~clean_e7 & ~single_e7 & ~double_e7;
             end
 
             // ----------------------------------------------------------------
             // E9: PGZ values and slot assembly
             // ----------------------------------------------------------------
 
-            wire [7:0] t0_first;
             wire [7:0] first_value;
             wire [7:0] last_value;
 
-            // Y1 = (T1 + T0*X2) / (X1 + X2) with X2 = sigma1 + X1
-            fecrx_gf_mul u_t0_first (.a (t0_e8), .b (first_locator_e8), .product (t0_first));
-            fecrx_gf_mul u_first_value (.a (partial_e8 ^ t0_first), .b (sigma1_inverse_e8), .product (first_value));
+            // Y1 = (T1 + T0*X2) / (X1 + X2), Y2 = T0 + Y1
+            fecrx_gf_mul u_first_value (.a (numerator_e8), .b (locator_sum_inverse_e8), .product (first_value));
 
             assign last_value = first_value ^ t0_e8;
 

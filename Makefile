@@ -141,7 +141,13 @@ $(call layout_stage,$(1),check,flow/check_design.tcl,$(BUILD)/$(1)/placed.odb,$$
 $(call layout_stage,$(1),timing_func,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
 $(call layout_stage,$(1),timing_shift,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC_SHIFT))
 
-$(call layout_stage,$(1),views,flow/write_views.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+$(call layout_stage,$(1),views,flow/write_views.tcl,$(BUILD)/$(1)/placed.odb,$(BUILD)/$(1)/views.sdc)
+
+# Views are written without the port drivers, which a timing model would
+# otherwise count into every arc.
+$(BUILD)/$(1)/views.sdc: $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.done ;
 $(BUILD)/$(1)/views/$$($(1)_TOP).lef $(BUILD)/$(1)/views/$$($(1)_TOP).lib: $(BUILD)/$(1)/views.done ;

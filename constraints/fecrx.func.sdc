@@ -103,15 +103,16 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through a synchronizer in
-# every domain of both levels, so only a bound on the wire to the synchronizers
-# and partition pins is kept. The zero input delay on the pin's own clock gives
-# the bound a start.
+# The zero input delay on each reset's own clock gives its bound a start.
 foreach lane $lanes {
     set_input_delay -clock rxclk_$lane 0 [get_ports rx_rst_n_$lane]
 }
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 
 set async_resets [get_ports {rx_rst_n_* core_rst_n}]
+
+# Each reset asserts asynchronously and is released through a synchronizer in
+# every domain of both levels, so only a bound on the wire to the synchronizers
+# and partition pins is kept, and no hold check.
 set_max_delay 450 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

@@ -127,18 +127,6 @@
   "bench": {
     "top": "fecrx_tb",
     "files": [
-      "rtl/common/fecrx_clock_gate.v",
-      "rtl/common/fecrx_clock_mux.v",
-      "rtl/common/fecrx_reset_sync.v",
-      "rtl/common/fecrx_sync.v",
-      "rtl/lanes/fecrx_eb_store.v",
-      "rtl/lanes/fecrx_err_counter.v",
-      "rtl/lanes/fecrx_keystream.v",
-      "rtl/lanes/fecrx_lane_align.v",
-      "rtl/lanes/fecrx_lane_core.v",
-      "rtl/lanes/fecrx_lane_rx.v",
-      "rtl/lanes/fecrx_lanes.v",
-      "rtl/lanes/fecrx_lanes_regs.v",
       "rtl/top/deskew_ram.v",
       "rtl/top/fecrx.v",
       "rtl/top/fecrx_decoder.v",

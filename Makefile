@@ -170,10 +170,13 @@ $(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.key
 	@tail -3 $(BUILD)/$(1)/equiv/equiv.log
 	@touch $$@
 
-# Sign-off's early checks on the placed layout
-.PHONY: $(1)-early
+# Sign-off's early checks on the placed layout, and its source checks
+.PHONY: $(1)-early $(1)-function
 $(1)-early: $(BUILD)/$(1)/placed.def
 	signoff run $$($(1)_SIGNOFF) --early $(BUILD)/$(1)/placed.def
+
+$(1)-function:
+	signoff run $$($(1)_SIGNOFF) --only lock,design,bench
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-views $(1)-timing $(1)-equiv
 $(1)-synth:     $(BUILD)/$(1)/synth.v

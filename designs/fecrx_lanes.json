@@ -145,6 +145,7 @@
       "rtl/top/fecrx_solver.v",
       "rtl/top/fecrx_syndrome_group.v",
       "rtl/models/fakeregfile_32x46.v",
+      "model/fecrx_model_pkg.sv",
       "tb/fecrx_tb_pkg.sv",
       "tb/fecrx_tb_cfg.sv",
       "tb/fecrx_tb_lane.sv",

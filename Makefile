@@ -55,6 +55,7 @@ lanes_MACRO_LEFS :=
 lanes_MACRO_LIBS :=
 lanes_SIGNOFF    := signoff/fecrx_lanes.toml
 lanes_CLOCKS     := $(foreach lane,0 1 2 3 4 5 6 7 8,rxclk_$(lane)) core_clk tck
+lanes_PLAN       := partition
 
 # The top takes the partition as a macro by its placed views.
 LEVELS += top
@@ -70,6 +71,7 @@ top_MACRO_LEFS   := $(LEF_DIR)/fakeregfile_32x46.lef $(BUILD)/lanes/views/fecrx_
 top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes.lib
 top_SIGNOFF      := signoff/fecrx.toml
 top_CLOCKS       := $(foreach lane,$(shell seq 0 35),rxclk_$(lane)) core_clk tck
+top_PLAN         := top
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -170,6 +172,13 @@ $(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.key
 	@tail -3 $(BUILD)/$(1)/equiv/equiv.log
 	@touch $$@
 
+# Floorplan and scan targets of the placed layout
+.PHONY: $(1)-plan
+$(1)-plan: $(BUILD)/$(1)/placed.def
+	python3 scripts/check_floorplan.py --level $$($(1)_PLAN) --def $(BUILD)/$(1)/placed.def \
+	    --settings $$($(1)_SETTINGS) --stitched \
+	    $$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS))
+
 # Sign-off's early checks on the placed layout, and its source checks
 .PHONY: $(1)-early $(1)-function
 $(1)-early: $(BUILD)/$(1)/placed.def
@@ -196,12 +205,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The partition through placement with its checks, the placed netlist
-# against the RTL, and sign-off's early checks of the constraints and taps.
+# The partition through placement with its checks and floorplan targets,
+# the placed netlist against the RTL, and sign-off's early checks of the
+# constraints and taps.
 .PHONY: ci
 ci:
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory lanes-check && \
+	   $(MAKE) --no-print-directory lanes-plan && \
 	   $(MAKE) --no-print-directory lanes-equiv && \
 	   $(MAKE) --no-print-directory lanes-early; then status=0; else status=1; fi; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \

@@ -16,7 +16,7 @@ set faults 0
 with_output_to_variable unconstrained {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-if {[string trim $unconstrained] ne ""} {
+if {[regexp {There (is|are) [0-9]+ } $unconstrained]} {
     puts $unconstrained
     puts "check_design: the constraints leave gaps"
     incr faults

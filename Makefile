@@ -7,7 +7,6 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.SECONDEXPANSION:
 
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -113,7 +112,6 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).done ;
 endef
 
 define level_rules
-$(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV  = FLOW_TOP=$$($(1)_TOP) FLOW_PLATFORM=$(PLATFORM_DIR) \
             FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
             FLOW_LIBS="$(CELL_LIBS) $$($(1)_MACRO_LIBS)" \

@@ -129,13 +129,13 @@ set_false_path -hold -from $entries -to [get_clocks core_clk]
 # Quasi-static levels
 # ------------------------------------------------------------------------------
 
-# Lock state and bit offset into the core clock, and the dead mark into each
-# lane clock, change rarely and pass two-flop synchronizers.
+# Lock state and bit offset change rarely and pass a two-flop synchronizer
+# into the core clock.
 set lock_sync [get_pins g_lane*.u_core.u_lock_sync.sync_stage0*/D]
 set_max_delay 450 -ignore_clock_latency -to $lock_sync
 set_false_path -hold -to $lock_sync
 
-# The dead mark from the top enters each lane clock
+# The dead mark from the top enters each lane clock the same way
 set dead_sync [get_pins g_lane*.u_rx.u_dead_sync.sync_stage0*/D]
 set_max_delay 450 -ignore_clock_latency -to $dead_sync
 set_false_path -hold -to $dead_sync

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fecrx_lanes #(
-    parameter EB_DEPTH = 16
+    parameter EB_DEPTH = 32
 ) (
     input  wire        rxclk_0,
     input  wire        rxclk_1,

@@ -175,6 +175,20 @@ module fecrx_regs (
 
     wire [31:0] lane_rdata = reg_ack[partition] ? reg_rdata[partition*32 +: 32] : 32'd0;
 
+    // The answer is taken at the partition's ack, and a partition that has
+    // not answered within four cycles gets a zero read, so no access hangs.
+    reg [1:0] bus_wait;
+
+    wire bus_answer = reg_ack[partition] | (bus_wait == 2'd3);
+
+    always @(posedge clk) begin
+        if (!rst_n || state != ST_BUS_ACK) begin
+            bus_wait <= 2'd0;
+        end else begin
+            bus_wait <= bus_wait + 2'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             reg_valid <= 4'd0;
@@ -236,7 +250,9 @@ module fecrx_regs (
                     state <= ST_BUS_ACK;
                 end
                 ST_BUS_ACK: begin
-                    state <= ST_RESPOND;
+                    if (bus_answer) begin
+                        state <= ST_RESPOND;
+                    end
                 end
                 default: begin
                     if (response_end) begin
@@ -278,7 +294,7 @@ module fecrx_regs (
                 response_head <= (request_write ? write_header : read_header) | {15'd0, access_error, 16'd0};
                 response_data <= top_read ? top_rdata : 32'd0;
             end
-        end else if (state == ST_BUS_ACK) begin
+        end else if (state == ST_BUS_ACK && bus_answer) begin
             response_count <= request_write ? 2'd1 : 2'd2;
             response_head  <= request_write ? write_header : read_header;
             response_data  <= request_write ? 32'd0 : lane_rdata;

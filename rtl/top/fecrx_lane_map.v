@@ -33,7 +33,7 @@ module fecrx_lane_map (
     output wire [2:0]   f_active,
     output wire         solver_busy,
     output wire         map_pending,
-    output wire         poisoning,
+    output reg          poisoning,
     output reg          event_valid,
     output reg  [1:0]   event_code,
     output reg  [2:0]   event_cause,
@@ -151,7 +151,14 @@ module fecrx_lane_map (
 
     assign poison_read    = read_bank ? poison_bank1 : poison_bank0;
     assign no_detect_read = (read_bank ? bank1_f : bank0_f) == 3'd4;
-    assign poisoning      = poison_rule(dead & ~active_map, f_active);
+    // Status only, so it is registered to keep the rule off the read path
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            poisoning <= 1'b0;
+        end else begin
+            poisoning <= poison_rule(dead & ~active_map, f_active);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Lane events

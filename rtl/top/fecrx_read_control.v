@@ -106,7 +106,19 @@ module fecrx_read_control (
     // during the scan does not leave the leading lane beyond the window.
     assign pointer_start = candidate_write;
 
-    assign enable_next = link_up & (&group_ready);
+    // The groups' distances refer to the old pointer for one cycle after
+    // the load, so reading starts a cycle later
+    reg link_settled;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_settled <= 1'b0;
+        end else begin
+            link_settled <= link_up;
+        end
+    end
+
+    assign enable_next = link_settled & (&group_ready);
 
     // ------------------------------------------------------------------------
     // Central pointer copy

@@ -42,15 +42,46 @@ module fecrx_read_group (
     // Entry after the next one written
     // ------------------------------------------------------------------------
 
-    // Both outcomes of the current enable are formed from w - r and the
-    // enable only selects, to keep the pointer adder off this path.
+    // w - r is registered a cycle early to keep the subtractor off the
+    // enable path. The pointer has since moved by the last enable, and the
+    // stale w can only be low, so the test stays on the safe side. The
+    // first cycle after a pointer load is blocked by the caller.
+    reg read_enable_last;
+
+    always @(posedge clk) begin
+        if (!rst_n || pointer_load) begin
+            read_enable_last <= 1'b0;
+        end else begin
+            read_enable_last <= read_enable;
+        end
+    end
+
+    wire [1:0] pointer_step = {1'b0, read_enable_last} + {1'b0, read_enable};
+
     genvar lane;
     generate
         for (lane = 0; lane < 9; lane = lane + 1) begin : g_lane
-            wire [5:0] distance    = write_index[lane*6 +: 6] - read_pointer;
-            wire       ahead_hold  = (distance != 6'd0) & !distance[5];
-            wire       ahead_step  = ((distance[5:1] != 5'd0) & !distance[5]) | (distance == 6'd32);
-            wire       entry_ready = read_enable ? ahead_step : ahead_hold;
+            reg  [5:0] distance;
+            wire       ahead_one   = (distance != 6'd0) & !distance[5];
+            wire       ahead_two   = ((distance[5:1] != 5'd0) & !distance[5]) | (distance == 6'd32);
+            wire       ahead_three = ((distance > 6'd2) & !distance[5]) | (distance == 6'd32) | (distance == 6'd33);
+            reg        entry_ready;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    distance <= 6'd0;
+                end else begin
+                    distance <= write_index[lane*6 +: 6] - read_pointer;
+                end
+            end
+
+            always @(*) begin
+                case (pointer_step)
+                    2'd0    : entry_ready = ahead_one;
+                    2'd1    : entry_ready = ahead_two;
+                    default : entry_ready = ahead_three;
+                endcase
+            end
 
             assign waiting[lane] = link_up & !dead[lane] & !entry_ready;
         end

@@ -51,11 +51,12 @@ module fecrx_regs (
     localparam [31:0] ID_VALUE   = 32'h4643_5258;
 
     localparam [2:0] ST_IDLE     = 3'd0;
-    localparam [2:0] ST_DATA     = 3'd1;
-    localparam [2:0] ST_EXECUTE  = 3'd2;
-    localparam [2:0] ST_BUS      = 3'd3;
-    localparam [2:0] ST_BUS_ACK  = 3'd4;
-    localparam [2:0] ST_RESPOND  = 3'd5;
+    localparam [2:0] ST_HEADER   = 3'd1;
+    localparam [2:0] ST_DATA     = 3'd2;
+    localparam [2:0] ST_EXECUTE  = 3'd3;
+    localparam [2:0] ST_BUS      = 3'd4;
+    localparam [2:0] ST_BUS_ACK  = 3'd5;
+    localparam [2:0] ST_RESPOND  = 3'd6;
 
     localparam [4:0] A_ID        = 5'h00;
     localparam [4:0] A_CONTROL   = 5'h01;
@@ -80,13 +81,13 @@ module fecrx_regs (
     // ------------------------------------------------------------------------
 
     reg [2:0]  state;
+    reg [3:0]  request_opcode;
     reg        request_write;
     reg [5:0]  request_tag;
     reg [15:0] request_addr;
     reg [31:0] request_data;
 
-    wire       in_accept = cfg_in_valid & cfg_in_ready;
-    wire [3:0] in_opcode = cfg_in_data[31:28];
+    wire in_accept = cfg_in_valid & cfg_in_ready;
 
     assign cfg_in_ready = rst_n & ((state == ST_IDLE) | (state == ST_DATA));
 
@@ -210,7 +211,9 @@ module fecrx_regs (
     reg [31:0] out_data;
     reg        out_response;
 
-    wire out_free     = !out_valid | cfg_out_ready;
+    // A word is loaded only into an empty output register, so cfg_out_ready,
+    // which arrives late in the cycle, reaches nothing but out_valid
+    wire out_free     = !out_valid;
     wire response_end = out_valid & out_response & cfg_out_ready & (response_count == 2'd0);
 
     wire [31:0] read_header  = {RSP_READ, request_tag, 5'd0, 1'b0, request_addr};
@@ -218,24 +221,31 @@ module fecrx_regs (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            state         <= ST_IDLE;
-            request_write <= 1'b0;
-            request_tag   <= 6'd0;
-            request_addr  <= 16'd0;
+            state          <= ST_IDLE;
+            request_opcode <= 4'd0;
+            request_write  <= 1'b0;
+            request_tag    <= 6'd0;
+            request_addr   <= 16'd0;
         end else begin
             case (state)
+                // The header is registered before it is decoded, because
+                // the stream's input delay leaves too little of the cycle
                 ST_IDLE: begin
                     if (in_accept) begin
-                        request_write <= in_opcode == OP_WRITE;
-                        request_tag   <= cfg_in_data[27:22];
-                        request_addr  <= cfg_in_data[15:0];
-                        if (in_opcode == OP_WRITE) begin
-                            state <= ST_DATA;
-                        end else if (in_opcode == OP_READ) begin
-                            state <= ST_EXECUTE;
-                        end else begin
-                            state <= ST_RESPOND;
-                        end
+                        request_opcode <= cfg_in_data[31:28];
+                        request_tag    <= cfg_in_data[27:22];
+                        request_addr   <= cfg_in_data[15:0];
+                        state          <= ST_HEADER;
+                    end
+                end
+                ST_HEADER: begin
+                    request_write <= request_opcode == OP_WRITE;
+                    if (request_opcode == OP_WRITE) begin
+                        state <= ST_DATA;
+                    end else if (request_opcode == OP_READ) begin
+                        state <= ST_EXECUTE;
+                    end else begin
+                        state <= ST_RESPOND;
                     end
                 end
                 ST_DATA: begin
@@ -282,9 +292,9 @@ module fecrx_regs (
     always @(posedge clk) begin
         if (!rst_n) begin
             response_count <= 2'd0;
-        end else if (state == ST_IDLE && in_accept && in_opcode != OP_READ && in_opcode != OP_WRITE) begin
+        end else if (state == ST_HEADER && request_opcode != OP_READ && request_opcode != OP_WRITE) begin
             response_count <= 2'd1;
-            response_head  <= {RSP_WRITE, cfg_in_data[27:22], 5'd0, 1'b1, cfg_in_data[15:0]};
+            response_head  <= write_header | 32'h0001_0000;
         end else if (execute && !lane_space) begin
             response_count <= request_write ? 2'd1 : 2'd2;
             if (!top_space) begin
@@ -309,7 +319,12 @@ module fecrx_regs (
             out_valid    <= 1'b0;
             out_data     <= 32'd0;
             out_response <= 1'b0;
-        end else if (out_free) begin
+        end else if (out_valid) begin
+            if (cfg_out_ready) begin
+                out_valid    <= 1'b0;
+                out_response <= 1'b0;
+            end
+        end else begin
             if (response_count != 2'd0) begin
                 out_valid    <= 1'b1;
                 out_data     <= response_head;
@@ -317,9 +332,6 @@ module fecrx_regs (
             end else if (queue_count != 4'd0) begin
                 out_valid    <= 1'b1;
                 out_data     <= {EVENT_WORD, 2'd0, queue_head[10:9], 5'd0, queue_head[8:6], 10'd0, queue_head[5:0]};
-                out_response <= 1'b0;
-            end else begin
-                out_valid    <= 1'b0;
                 out_response <= 1'b0;
             end
         end

@@ -257,6 +257,22 @@ module fecrx_smoke_tb;
         $display("ID read at %0t", $time);
         $fflush;
 
+        // Error answers: unmapped read, write to a read-only register, bad opcode
+        cfg_read(16'h0020, value, error);
+        if (!error || value != 32'd0) begin
+            $error("unmapped read gave %h error %0d", value, error);
+        end
+        cfg_write(16'h0000, 32'd0, error);
+        if (!error) begin
+            $error("write to ID was not refused");
+        end
+        tag = tag + 6'd1;
+        cfg_send({4'h5, tag, 6'd0, 16'h0001});
+        cfg_receive(value);
+        if (value != {4'hA, tag, 5'd0, 1'b1, 16'h0001}) begin
+            $error("invalid opcode answered %h", value);
+        end
+
         // Training until every lane reports up
         lanes_up = 0;
         for (int attempt = 0; attempt < 40 && lanes_up < LANES; attempt++) begin

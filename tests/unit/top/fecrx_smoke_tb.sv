@@ -257,6 +257,11 @@ module fecrx_smoke_tb;
         $display("ID read at %0t", $time);
         $fflush;
 
+        cfg_read(16'h0002, value, error);
+        if (value != 32'h0000_0010) begin
+            $error("STATUS after reset %h", value);
+        end
+
         // Error answers: unmapped read, write to a read-only register, bad opcode
         cfg_read(16'h0020, value, error);
         if (!error || value != 32'd0) begin

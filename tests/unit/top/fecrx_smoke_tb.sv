@@ -92,9 +92,10 @@ module fecrx_smoke_tb;
     // Transmitter, all lanes aligned
     // ------------------------------------------------------------------------
 
-    longint beat_count = 0;
-    bit     data_mode  = 1'b0;
-    bit     data_next  = 1'b0;
+    longint      beat_count = 0;
+    bit          data_mode  = 1'b0;
+    bit          data_next  = 1'b0;
+    logic [35:0] garbled    = '0;
 
     initial begin
         build_tables();
@@ -122,7 +123,8 @@ module fecrx_smoke_tb;
         end
         words = encode_beat(payload(beat_count));
         for (int n = 0; n < LANES; n++) begin
-            rx_words[n*16 +: 16] <= wire_word(n, beat_count, (beat_count & 63) == 0 ? data_next : data_mode, words[n]);
+            rx_words[n*16 +: 16] <= wire_word(n, beat_count, (beat_count & 63) == 0 ? data_next : data_mode, words[n])
+                                    ^ (garbled[n] ? 16'(beat_count * 16'h9E37 + 16'h1234) : 16'h0000);
         end
         beat_count <= beat_count + 1;
     end
@@ -322,19 +324,46 @@ module fecrx_smoke_tb;
         if (dead_lanes != 0) begin
             $error("lanes marked dead during clean traffic: DEAD_LO/HI %h", dead_lanes);
         end
+        // Lanes deliver one beat per 999.9 ps against a 941 ps core cycle
+        rate = real'(good_beats - 1) / real'(last_beat_cycle - first_beat_cycle);
+        $display("throughput %0.4f beats per core cycle", rate);
+
+        // Erase data lane 5 and parity lane 33, then garble both on the wire.
+        // The decoder handles them as unknown symbols until the map takes
+        // effect, so every beat stays correct.
+        cfg_write(16'h0007, 32'h0000_0020, error);
+        cfg_write(16'h0008, 32'h0000_0002, error);
+        step(200);
+        garbled[5]  = 1'b1;
+        garbled[33] = 1'b1;
+        good_beats  = 0;
+        for (int cycle = 0; cycle < 4000 && good_beats < GOOD_BEATS / 2; cycle++) begin
+            step(1);
+        end
+        step(20);
+        cfg_read(16'h0002, value, error);
+        $display("STATUS with two erasures %h", value);
+        if (value[10:8] != 3'd2 || value[4] || value[0] != 1'b1) begin
+            $error("STATUS %h, expected two erased lanes and no poisoning", value);
+        end
+        cfg_read(16'h0005, value, error);
+        if (value != 32'h0000_0020) begin
+            $error("ACTIVE_LO %h", value);
+        end
+        cfg_read(16'h0006, value, error);
+        if (value != 32'h0000_0002) begin
+            $error("ACTIVE_HI %h", value);
+        end
+
         cfg_read(16'h000C, value, error);
         $display("FLITS_SENT %0d", value);
         cfg_read(16'h000E, value, error);
         $display("FLITS_POISONED %0d", value);
         cfg_read(16'h000F, value, error);
         $display("SEQ_ERRORS %0d", value);
-        $display("beats: %0d good, %0d bad, %0d off latency, %0d flagged", good_beats, bad_beats, late_beats, flagged);
+        $display("beats: %0d good after the erasures, %0d bad, %0d off latency, %0d flagged", good_beats, bad_beats, late_beats, flagged);
 
-        // Lanes deliver one beat per 999.9 ps against a 941 ps core cycle
-        rate = real'(good_beats - 1) / real'(last_beat_cycle - first_beat_cycle);
-        $display("throughput %0.4f beats per core cycle", rate);
-
-        if (good_beats >= GOOD_BEATS && bad_beats == 0 && late_beats == 0 && flagged == 0 && rate > 0.935) begin
+        if (good_beats >= GOOD_BEATS / 2 && bad_beats == 0 && late_beats == 0 && flagged == 0 && rate > 0.935) begin
             $display("SMOKE PASS");
         end else begin
             $error("SMOKE FAIL");

@@ -148,17 +148,29 @@
       "model/fecrx_model_pkg.sv",
       "tb/fecrx_tb_pkg.sv",
       "tb/fecrx_tb_cfg.sv",
+      "tb/fecrx_tb_if.sv",
       "tb/fecrx_tb_lane.sv",
       "tb/fecrx_tb_noc.sv",
+      "tb/fecrx_tb_test.sv",
       "tb/fecrx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lanes_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=erase_parity +seed=2",
+      "+test=erase_boundary +seed=3",
+      "+test=errors +seed=4",
+      "+test=fifth_mark +seed=5",
+      "+test=mark_clear +seed=6",
+      "+test=clock_stop +seed=7",
+      "+test=skew +seed=8",
+      "+test=lane_reset +seed=9",
+      "+test=resets +seed=10",
+      "+test=collisions +seed=11"
+    ],
+    "instance": "dut.u_lanes_0"
   },
   "spec": "doc/spec.rst",
   "model": "model/fecrx_model_pkg.sv",

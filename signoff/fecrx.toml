@@ -1,0 +1,86 @@
+# ==============================================================================
+# fecrx.toml : top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/fecrx.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fecrx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fecrx.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fecrx_lanes"
+lef  = "build/lanes/views/fecrx_lanes.lef"
+gds  = "build/lanes/final.gds"
+lib  = { slow = "build/lanes/views/fecrx_lanes.lib", typical = "build/lanes/views/fecrx_lanes.lib", fast = "build/lanes/views/fecrx_lanes.lib" }
+
+# ------------------------------------------------------------------------------
+# Port drivers and loads, shift-mode budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["scan_in", "rx_data_*", "credit_*", "cfg_in_valid", "cfg_in_data*", "cfg_out_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name      = ["scan_out", "beat_*", "cfg_in_ready", "cfg_out_valid", "cfg_out_data*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n_*"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in each domain"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out"]
+stage  = "layout"
+reason = "the scan chain is stitched after global placement and drives scan_out"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where the scan chain changes clock domain"

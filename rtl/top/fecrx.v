@@ -729,6 +729,7 @@ module fecrx (
                 .col_valid      (col_valid[lane]),
                 .col_ready      (col_ready[lane]),
                 .link_up        (link_up),
+                .pointer_load   (pointer_load),
                 .read_pointer   (group_pointer[GROUP*6 +: 6]),
                 .dead           (dead[lane]),
                 .reader_waiting (waiting[lane]),

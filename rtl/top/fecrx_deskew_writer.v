@@ -11,6 +11,7 @@ module fecrx_deskew_writer (
     input  wire        col_valid,
     output reg         col_ready,
     input  wire        link_up,
+    input  wire        pointer_load,
     input  wire [5:0]  read_pointer,
     input  wire        dead,
     input  wire        reader_waiting,
@@ -32,14 +33,26 @@ module fecrx_deskew_writer (
     // Pop window
     // ------------------------------------------------------------------------
 
-    wire [5:0] head_distance = col_index - read_pointer;
-    wire       pop_window    = (head_distance < POP_LIMIT) | head_distance[5];
+    // A lead lane at full skew has its head up to 34 entries past r at
+    // link-up, which the 6-bit head index alone would take for a lane
+    // behind the reader. A head that continues the lane's own writes is
+    // therefore judged by its write index, and only a new sequence after a
+    // relock by its head.
+    wire [5:0] head_distance  = col_index - read_pointer;
+    wire [5:0] write_distance = write_index - read_pointer;
+    wire [5:0] head_lead      = col_index - write_index;
+    wire       continuing     = written & (head_lead < 6'd2);
+    wire       write_behind   = (write_distance > 6'd32) | (write_distance == 6'd0);
+    wire       behind         = continuing ? write_behind : head_distance[5];
+    wire       pop_window     = (head_distance < POP_LIMIT) | behind;
 
+    // Pops pause for one cycle while the pointer is loaded at link-up, so a
+    // lead lane cannot run past the window on a free pop still in flight.
     always @(posedge clk) begin
         if (!rst_n) begin
             col_ready <= 1'b0;
         end else begin
-            col_ready <= !link_up | pop_window;
+            col_ready <= !pointer_load & (!link_up | pop_window);
         end
     end
 

@@ -4,7 +4,9 @@
 
 `timescale 1ps / 10fs
 
-module fecrx_smoke_tb;
+module fecrx_smoke_tb #(
+    parameter int SKEW_SPREAD = 0
+);
 
     import fecrx_model_pkg::*;
 
@@ -116,15 +118,29 @@ module fecrx_smoke_tb;
         return data;
     endfunction
 
+    // Lane n is delayed by a whole number of beats, spread over 0 to
+    // SKEW_SPREAD so that the earliest and latest lanes are that far apart
+    logic [15:0] sent [0:35][0:63];
+    int          skew [0:35];
+
+    initial begin
+        for (int n = 0; n < LANES; n++) begin
+            skew[n] = SKEW_SPREAD == 0 ? 0 : (n * 7 + 3) % (SKEW_SPREAD + 1);
+        end
+    end
+
     always @(posedge lane_clk) begin
         beat_words_t words;
+        logic [15:0] word;
         if ((beat_count & 63) == 0) begin
             data_mode <= data_next;
         end
         words = encode_beat(payload(beat_count));
         for (int n = 0; n < LANES; n++) begin
-            rx_words[n*16 +: 16] <= wire_word(n, beat_count, (beat_count & 63) == 0 ? data_next : data_mode, words[n])
-                                    ^ (garbled[n] ? 16'(beat_count * 16'h9E37 + 16'h1234) : 16'h0000);
+            word = wire_word(n, beat_count, (beat_count & 63) == 0 ? data_next : data_mode, words[n])
+                   ^ (garbled[n] ? 16'(beat_count * 16'h9E37 + 16'h1234) : 16'h0000);
+            sent[n][beat_count & 63] = word;
+            rx_words[n*16 +: 16] <= sent[n][(beat_count - skew[n]) & 63];
         end
         beat_count <= beat_count + 1;
     end

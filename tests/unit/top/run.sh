@@ -17,26 +17,32 @@ fi
 
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 \
-    -Wno-fatal -Wno-lint -Wno-style \
-    --top-module fecrx_smoke_tb \
-    --Mdir "$build/obj" \
-    "$root/model/fecrx_model_pkg.sv" \
-    "$root"/rtl/common/*.v \
-    "$root"/rtl/lanes/*.v \
-    "$root"/rtl/top/*.v \
-    "$root/rtl/models/fakeregfile_32x46.v" \
-    "$cells" \
-    "$here/fecrx_smoke_tb.sv" > "$build/build.log" 2>&1
-if [ $? -ne 0 ]; then
-    tail -30 "$build/build.log"
-    echo "SMOKE FAIL (build)"
-    exit 1
-fi
+# Aligned lanes, then lanes spread over the full skew budget of 30 beats
+for spread in 0 30; do
+    work=$build/skew_$spread
+    mkdir -p "$work"
+    verilator --binary --timing -j 4 \
+        -Wno-fatal -Wno-lint -Wno-style \
+        --top-module fecrx_smoke_tb -GSKEW_SPREAD=$spread \
+        --Mdir "$work/obj" \
+        "$root/model/fecrx_model_pkg.sv" \
+        "$root"/rtl/common/*.v \
+        "$root"/rtl/lanes/*.v \
+        "$root"/rtl/top/*.v \
+        "$root/rtl/models/fakeregfile_32x46.v" \
+        "$cells" \
+        "$here/fecrx_smoke_tb.sv" > "$work/build.log" 2>&1
+    if [ $? -ne 0 ]; then
+        tail -30 "$work/build.log"
+        echo "SMOKE FAIL (build, skew spread $spread)"
+        exit 1
+    fi
 
-"$build/obj/Vfecrx_smoke_tb" > "$build/run.log" 2>&1
-status=$?
-cat "$build/run.log"
-if [ $status -ne 0 ] || ! grep -q "SMOKE PASS" "$build/run.log"; then
-    exit 1
-fi
+    echo "skew spread $spread beats"
+    "$work/obj/Vfecrx_smoke_tb" > "$work/run.log" 2>&1
+    status=$?
+    cat "$work/run.log"
+    if [ $status -ne 0 ] || ! grep -q "SMOKE PASS" "$work/run.log"; then
+        exit 1
+    fi
+done

@@ -650,7 +650,8 @@ module fecrx (
     wire [35:0]  index_error;
     wire [575:0] sram_words;
 
-    wire [23:0]  group_pointer;
+    wire [19:0]  group_address;
+    wire [23:0]  writer_pointer;
     wire [3:0]   group_enable;
     wire [3:0]   group_ready;
     wire [23:0]  group_index;
@@ -667,22 +668,23 @@ module fecrx (
     generate
         for (group = 0; group < 4; group = group + 1) begin : g_group
             fecrx_read_group u_read (
-                .clk           (clk),
-                .rst_n         (rst_n),
-                .scan_en       (scan_en),
-                .link_up       (link_up),
-                .pointer_load  (pointer_load),
-                .pointer_start (pointer_start),
-                .enable_next   (enable_next),
-                .write_index   (write_index[group*54 +: 54]),
-                .dead          (dead[group*9 +: 9]),
-                .read_pointer  (group_pointer[group*6 +: 6]),
-                .read_enable   (group_enable[group]),
-                .group_ready   (group_ready[group]),
-                .waiting       (waiting[group*9 +: 9]),
-                .read_index    (group_index[group*6 +: 6]),
-                .read_valid    (group_valid[group]),
-                .stage_clk     (stage_clk[group*12 +: 12])
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .link_up        (link_up),
+                .pointer_load   (pointer_load),
+                .pointer_start  (pointer_start),
+                .enable_next    (enable_next),
+                .write_index    (write_index[group*54 +: 54]),
+                .dead           (dead[group*9 +: 9]),
+                .read_address   (group_address[group*5 +: 5]),
+                .writer_pointer (writer_pointer[group*6 +: 6]),
+                .read_enable    (group_enable[group]),
+                .group_ready    (group_ready[group]),
+                .waiting        (waiting[group*9 +: 9]),
+                .read_index     (group_index[group*6 +: 6]),
+                .read_valid     (group_valid[group]),
+                .stage_clk      (stage_clk[group*12 +: 12])
             );
 
             fecrx_syndrome_group #(
@@ -730,7 +732,7 @@ module fecrx (
                 .col_ready      (col_ready[lane]),
                 .link_up        (link_up),
                 .pointer_load   (pointer_load),
-                .read_pointer   (group_pointer[GROUP*6 +: 6]),
+                .read_pointer   (writer_pointer[GROUP*6 +: 6]),
                 .dead           (dead[lane]),
                 .reader_waiting (waiting[lane]),
                 .ram_wen        (ram_wen),
@@ -747,7 +749,7 @@ module fecrx (
                 .waddr (ram_waddr),
                 .wdata (ram_wdata),
                 .ren   (group_enable[GROUP]),
-                .raddr (group_pointer[GROUP*6 +: 5]),
+                .raddr (group_address[GROUP*5 +: 5]),
                 .rdata (ram_rdata)
             );
 

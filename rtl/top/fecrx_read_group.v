@@ -12,7 +12,8 @@ module fecrx_read_group (
     input  wire        enable_next,
     input  wire [53:0] write_index,
     input  wire [8:0]  dead,
-    output reg  [5:0]  read_pointer,
+    output wire [4:0]  read_address,
+    output reg  [5:0]  writer_pointer,
     output reg         read_enable,
     output wire        group_ready,
     output wire [8:0]  waiting,
@@ -25,16 +26,23 @@ module fecrx_read_group (
     // Pointer and look-ahead enable
     // ------------------------------------------------------------------------
 
+    reg [5:0] read_pointer;
+
+    // The writers' window checks take their own copy of the pointer, which
+    // halves the load on the copy that addresses the SRAMs
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer <= 6'd0;
-            read_enable  <= 1'b0;
+            read_pointer   <= 6'd0;
+            writer_pointer <= 6'd0;
+            read_enable    <= 1'b0;
         end else if (pointer_load) begin
-            read_pointer <= pointer_start;
-            read_enable  <= 1'b0;
+            read_pointer   <= pointer_start;
+            writer_pointer <= pointer_start;
+            read_enable    <= 1'b0;
         end else begin
-            read_pointer <= read_pointer + {5'd0, read_enable};
-            read_enable  <= enable_next;
+            read_pointer   <= read_pointer + {5'd0, read_enable};
+            writer_pointer <= writer_pointer + {5'd0, read_enable};
+            read_enable    <= enable_next;
         end
     end
 
@@ -87,7 +95,8 @@ module fecrx_read_group (
         end
     endgenerate
 
-    assign group_ready = ~|waiting;
+    assign group_ready  = ~|waiting;
+    assign read_address = read_pointer[4:0];
 
     // ------------------------------------------------------------------------
     // Read index and valid pipe

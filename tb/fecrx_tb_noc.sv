@@ -1,0 +1,298 @@
+// ============================================================================
+// fecrx_tb_noc.sv : NoC adapter, credit return and beat checker
+// ============================================================================
+
+`timescale 1ns / 10fs
+
+module fecrx_tb_noc (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         beat_valid,
+    input  logic [511:0] beat_data,
+    input  logic [15:0]  beat_side,
+    output logic         credit_return
+);
+
+    import fecrx_model_pkg::*;
+    import fecrx_tb_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Credit return
+    // ------------------------------------------------------------------------
+
+    longint  cycle = 0;
+    real     first_edge_ns = -1.0;
+    real     period_ns = 0.941;
+    longint  reset_low_cycles = 0;
+
+    longint  return_due [$];
+
+    initial begin
+        credit_return = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        bit pulse;
+
+        if (first_edge_ns < 0.0) begin
+            first_edge_ns = $realtime;
+        end
+        cycle = cycle + 1;
+        reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
+
+        pulse = 1'b0;
+        if (!rst_n) begin
+            grants_due = 0;
+            return_due.delete();
+        end else if (every_cycle) begin
+            pulse = 1'b1;
+        end else if (grants_due > 0) begin
+            pulse = 1'b1;
+            grants_due = grants_due - 1;
+        end else if (return_due.size() > 0 && return_due[0] <= cycle) begin
+            pulse = 1'b1;
+            void'(return_due.pop_front());
+        end
+        if (pulse) begin
+            returns_issued = returns_issued + 1;
+        end
+        credit_return <= pulse;
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat collection
+    // ------------------------------------------------------------------------
+
+    logic [511:0] flit_data [4];
+    logic [15:0]  flit_side [4];
+    longint       flit_cycle [4];
+    int           beat_expected = 0;
+
+    // Scoreboard state
+    bit           anchored = 1'b0;
+    longint       next_flit = 0;
+    bit           sequence_started = 1'b0;
+    logic [7:0]   sequence_expected;
+    bit           sequence_uncertain = 1'b0;
+
+    longint       last_clean_cycle = -1;
+    longint       last_poisoned_cycle = -1;
+    longint       first_clean_flit = -1;
+
+
+    function automatic void restart();
+        anchored = 1'b0;
+        sequence_started = 1'b0;
+        sequence_uncertain = 1'b0;
+        beat_expected = 0;
+        flits_sent = 0;
+        flits_poisoned = 0;
+        flits_skipped = 0;
+        sequence_errors = 0;
+        symbols_corrected = 0;
+    endfunction
+
+    always @(posedge clk) begin
+        int k;
+
+        if (reset_low_cycles > 1) begin
+            if (beat_valid) begin
+                fail("beat_valid high during core reset");
+            end
+            restart();
+        end else if (beat_valid) begin
+            k = int'(beat_side[1:0]);
+            if (k != beat_expected) begin
+                fail($sformatf("flit beat %0d follows beat %0d", k, (beat_expected + 3) % 4));
+            end
+            if (beat_side[2] != (k == 0) || beat_side[3] != (k == 3)) begin
+                fail($sformatf("first/last flags %b%b on flit beat %0d", beat_side[2], beat_side[3], k));
+            end
+            if (k != 3 && beat_side[5:4] != 2'b00) begin
+                fail($sformatf("poison or sequence flag on flit beat %0d", k));
+            end
+            flit_data[k] = beat_data;
+            flit_side[k] = beat_side;
+            flit_cycle[k] = cycle;
+            beat_expected = (k + 1) % 4;
+            if (k == 3) begin
+                check_flit();
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flit check
+    // ------------------------------------------------------------------------
+
+    function automatic real arrival_cycles(longint beat);
+        int  slot;
+        real latest;
+        slot = int'(beat % RING);
+        latest = 0.0;
+        for (int n = 0; n < LANES; n++) begin
+            if (!dead_lanes[n] && ring_arrival[slot][n] > latest) begin
+                latest = ring_arrival[slot][n];
+            end
+        end
+        return (latest - first_edge_ns) / period_ns;
+    endfunction
+
+    function automatic void check_flit();
+        bit           poisoned;
+        bit           sequence_flag;
+        logic [7:0]   header;
+        longint       flit;
+        longint       by_header;
+        bit           expect_poison;
+        bit           maybe_poison;
+        beat_result_t expected [4];
+        longint       beat;
+        real          latency;
+
+        poisoned = flit_side[3][4];
+        sequence_flag = flit_side[3][5];
+        header = flit_data[0][7:0];
+        flits_sent++;
+        if (poisoned) begin
+            flits_poisoned++;
+        end
+        for (int k = 0; k < 4; k++) begin
+            if (flit_side[k][15:8] != header) begin
+                fail($sformatf("beat %0d carries sequence %h, header is %h", k, flit_side[k][15:8], header));
+            end
+        end
+
+        // Which transmitted flit this is
+        if (!anchored) begin
+            if (poisoned) begin
+                if (!poison_allowed) begin
+                    fail("poisoned flit before the first clean one");
+                end
+                return;
+            end
+            flit = (tx_front >> 2) - longint'(8'((tx_front >> 2) + longint'(sequence_base) - longint'(header)));
+            anchored = 1'b1;
+            next_flit = flit;
+        end
+        flit = next_flit;
+        if (!poisoned) begin
+            expected[0] = expected_beat(4 * flit);
+            if (expected[0].data[0][7:0] != header) begin
+                by_header = flit + longint'(8'(header - flit_sequence(flit)));
+                if (by_header != flit) begin
+                    flits_skipped = flits_skipped + (by_header - flit);
+                    sequence_uncertain = 1'b1;
+                    if (!drops_allowed) begin
+                        fail($sformatf("flits %0d to %0d lost", flit, by_header - 1));
+                    end
+                    flit = by_header;
+                end
+            end
+        end
+        next_flit = flit + 1;
+
+        // Expected results
+        expect_poison = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            expected[k] = expected_beat(4 * flit + k);
+            if (expected[k].uncorrectable) begin
+                expect_poison = 1'b1;
+            end
+        end
+        maybe_poison = poison_allowed || poison_required;
+
+        if (poisoned && !expect_poison && !maybe_poison) begin
+            fail($sformatf("flit %0d poisoned without cause (cycle %0d)", flit, cycle));
+        end
+        if (!poisoned && expect_poison) begin
+            fail($sformatf("flit %0d not poisoned, the decoder must detect its errors", flit));
+        end
+        if (!poisoned && poison_required) begin
+            fail($sformatf("flit %0d not poisoned while the map has no room", flit));
+        end
+
+        for (int k = 0; k < 4; k++) begin
+            symbols_corrected = symbols_corrected + expected[k].error_symbols;
+        end
+        if (!poisoned) begin
+            flits_clean++;
+            last_clean_cycle = cycle;
+            if (first_clean_flit < 0) begin
+                first_clean_flit = flit;
+            end
+            for (int k = 0; k < 4; k++) begin
+                for (int n = 0; n < DATA_LANES; n++) begin
+                    if (flit_data[k][16 * n +: 16] != expected[k].data[n]) begin
+                        fail($sformatf("flit %0d beat %0d lane %0d: %h, expected %h", flit, k, n,
+                                       flit_data[k][16 * n +: 16], expected[k].data[n]));
+                    end
+                end
+                if (map_known && !poison_allowed
+                    && flit_side[k][6] != (active_map != '0 || expected[k].error_lanes != '0)) begin
+                    fail($sformatf("flit %0d beat %0d: correction flag %b with %0d erased lanes",
+                                   flit, k, flit_side[k][6], $countones(active_map)));
+                end
+            end
+        end else begin
+            last_poisoned_cycle = cycle;
+        end
+
+        if (map_known) begin
+            for (int k = 0; k < 4; k++) begin
+                if (flit_side[k][7] != no_detection_left(active_map)) begin
+                    fail($sformatf("flit %0d beat %0d: no-detection flag %b", flit, k, flit_side[k][7]));
+                end
+            end
+        end
+
+        // Sequence check
+        if (!sequence_started) begin
+            sequence_started = 1'b1;
+            sequence_expected = header + 8'd1;
+            sequence_uncertain = poisoned;
+            if (sequence_flag) begin
+                fail("sequence error on the first flit");
+            end
+        end else if (poisoned) begin
+            sequence_expected = sequence_expected + 8'd1;
+            if (sequence_flag) begin
+                fail($sformatf("sequence error on poisoned flit %0d", flit));
+            end
+        end else begin
+            if (!sequence_uncertain && sequence_flag != (header != sequence_expected)) begin
+                fail($sformatf("flit %0d: sequence flag %b, header %h, expected %h", flit, sequence_flag,
+                               header, sequence_expected));
+            end
+            sequence_expected = header + 8'd1;
+            sequence_uncertain = 1'b0;
+        end
+        if (sequence_flag) begin
+            sequence_errors++;
+        end
+
+        // Throughput and port-to-output delay
+        for (int k = 0; k < 4; k++) begin
+            beat = 4 * flit + k;
+            if (beat >= window_start && beat < window_end) begin
+                window_beats++;
+                latency = real'(flit_cycle[k]) - arrival_cycles(beat);
+                if (latency < latency_min) begin
+                    latency_min = latency;
+                end
+                if (latency > latency_max) begin
+                    latency_max = latency;
+                end
+            end
+        end
+        last_beat = 4 * flit + 3;
+    endfunction
+
+    // Credits come back some cycles after each received flit
+    always @(posedge clk) begin
+        if (rst_n && beat_valid && beat_side[3] && return_on_receive) begin
+            return_due.push_back(cycle + longint'($urandom_range(1, return_delay_max)));
+        end
+    end
+
+endmodule

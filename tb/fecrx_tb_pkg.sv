@@ -1,0 +1,267 @@
+// ============================================================================
+// fecrx_tb_pkg.sv : transmitter and scoreboard state of the testbench
+// ============================================================================
+
+package fecrx_tb_pkg;
+
+    import fecrx_model_pkg::*;
+
+    // ========================================================================
+    // Transmitter
+    // ========================================================================
+
+    localparam int     RING       = 2048;
+    localparam longint FIRST_BEAT = 4096;
+
+    int unsigned payload_seed  = 1;
+    logic [7:0]  sequence_base = 8'h00;
+
+    longint      ring_tag [RING];
+    logic [15:0] ring_clean [RING][LANES];
+    logic [15:0] ring_error [RING][LANES];
+    bit          ring_injected [RING];
+    real         ring_arrival [RING][LANES];
+
+    longint      tx_front = 0;
+    longint      lane_beat [LANES];
+
+    // Lane mode: training (0) or data (1), changing at one beat
+    longint      mode_switch [LANES];
+    bit          mode_before [LANES];
+    bit          mode_after [LANES];
+
+    // PHY of each lane
+    real         lane_half_ns [LANES];
+    real         lane_phase_ns [LANES];
+    int          lane_offset [LANES];
+    longint      lane_delay [LANES];
+    bit          lane_stopped [LANES];
+
+    // ========================================================================
+    // Scoreboard controls, set by the tests
+    // ========================================================================
+
+    logic [LANES-1:0] active_map = '0;
+    logic [LANES-1:0] dead_lanes = '1;
+    bit               poison_allowed = 1'b1;
+    bit               poison_required = 1'b0;
+    bit               drops_allowed = 1'b0;
+    bit               map_known = 1'b0;
+
+    int               failures = 0;
+
+    function automatic void fail(string message);
+        failures++;
+        if (failures <= 30) begin
+            $display("ERROR at %0t: %s", $time, message);
+        end
+    endfunction
+
+    // ========================================================================
+    // Resets, applied by the top module on each event
+    // ========================================================================
+
+    logic             core_reset_n = 1'b0;
+    logic [LANES-1:0] lane_reset_n = '0;
+    event             reset_changed;
+
+    // ========================================================================
+    // NoC adapter state
+    // ========================================================================
+
+    int          grants_due = 0;
+    bit          return_on_receive = 1'b1;
+    int          return_delay_max = 6;
+    bit          every_cycle = 1'b0;
+    longint      returns_issued = 0;
+
+    longint      flits_sent = 0;
+    longint      flits_poisoned = 0;
+    longint      flits_clean = 0;
+    longint      flits_skipped = 0;
+    longint      sequence_errors = 0;
+    longint      symbols_corrected = 0;
+    longint      last_beat = -1;
+
+    // Throughput and latency window, in transmitter beats
+    longint      window_start = -1;
+    longint      window_end = -1;
+    longint      window_beats = 0;
+    real         latency_min = 1.0e9;
+    real         latency_max = -1.0e9;
+
+    function automatic void grant(int count);
+        grants_due = grants_due + count;
+    endfunction
+
+    // ========================================================================
+    // Configuration driver state
+    // ========================================================================
+
+    localparam logic [3:0] OP_READ      = 4'h1;
+    localparam logic [3:0] OP_WRITE     = 4'h2;
+    localparam logic [3:0] OP_READ_RESP = 4'h9;
+    localparam logic [3:0] OP_WRITE_ACK = 4'hA;
+    localparam logic [3:0] OP_EVENT     = 4'hE;
+
+    typedef struct {
+        logic [3:0]  code;
+        logic [7:0]  cause;
+        logic [5:0]  lane;
+        longint      cycle;
+    } event_t;
+
+    event_t      events [$];
+    logic [3:0]  packet_order [$];
+    int          ready_percent = 100;
+    int          timeout_cycles = 400;
+
+    // One request at a time, served by the driver
+    logic [3:0]  command_opcode;
+    logic [15:0] command_address;
+    bit          command_has_data;
+    logic [31:0] command_data;
+    longint      commands_posted = 0;
+    longint      commands_done = 0;
+    logic [31:0] result_data;
+    logic        result_error;
+
+    function automatic int count_events(logic [3:0] code, int lane);
+        int total;
+        total = 0;
+        foreach (events[i]) begin
+            if (events[i].code == code && (lane < 0 || events[i].lane == 6'(lane))) begin
+                total++;
+            end
+        end
+        return total;
+    endfunction
+
+    // ========================================================================
+    // Payload and encoded beats
+    // ========================================================================
+
+    function automatic logic [15:0] payload_word(longint beat, int lane);
+        logic [31:0] x;
+        x = payload_seed ^ (32'(beat) * 32'h9E3779B9) ^ (32'(lane) * 32'h7F4A7C15);
+        x = x ^ (x >> 16);
+        x = x * 32'h85EBCA6B;
+        x = x ^ (x >> 13);
+        x = x * 32'hC2B2AE35;
+        x = x ^ (x >> 16);
+        return x[15:0];
+    endfunction
+
+    function automatic logic [7:0] flit_sequence(longint flit);
+        return 8'(flit) + sequence_base;
+    endfunction
+
+    function automatic void ensure_beat(longint beat);
+        int          slot;
+        beat_data_t  data;
+        beat_words_t words;
+
+        slot = int'(beat % RING);
+        if (ring_tag[slot] == beat) begin
+            return;
+        end
+        for (int n = 0; n < DATA_LANES; n++) begin
+            data[n] = payload_word(beat, n);
+        end
+        if ((beat & 3) == 0) begin
+            data[0][7:0] = flit_sequence(beat >> 2);
+        end
+        words = encode_beat(data);
+        for (int n = 0; n < LANES; n++) begin
+            ring_clean[slot][n] = words[n];
+            ring_error[slot][n] = 16'h0000;
+            ring_arrival[slot][n] = 0.0;
+        end
+        ring_injected[slot] = 1'b0;
+        ring_tag[slot] = beat;
+    endfunction
+
+    // Error on the wire, XOR on the data word before scrambling
+    function automatic void inject_error(longint beat, int lane, logic [15:0] pattern);
+        int slot;
+        if (beat <= tx_front) begin
+            fail($sformatf("injection into beat %0d, already sent", beat));
+        end
+        ensure_beat(beat);
+        slot = int'(beat % RING);
+        ring_error[slot][lane] = ring_error[slot][lane] ^ pattern;
+        ring_injected[slot] = 1'b1;
+    endfunction
+
+    function automatic bit lane_in_data(int lane, longint beat);
+        return (beat >= mode_switch[lane]) ? mode_after[lane] : mode_before[lane];
+    endfunction
+
+    // The previous change of this lane must have passed on the wire
+    function automatic void schedule_mode(int lane, bit data_mode, longint beat);
+        mode_before[lane] = mode_after[lane];
+        mode_after[lane] = data_mode;
+        mode_switch[lane] = beat;
+    endfunction
+
+    function automatic logic [15:0] lane_word(int lane, longint beat);
+        int slot;
+        ensure_beat(beat);
+        slot = int'(beat % RING);
+        return wire_word(lane, beat, lane_in_data(lane, beat), ring_clean[slot][lane] ^ ring_error[slot][lane]);
+    endfunction
+
+    function automatic void record_arrival(longint beat, int lane, real time_ns);
+        int slot;
+        slot = int'(beat % RING);
+        if (ring_tag[slot] == beat) begin
+            ring_arrival[slot][lane] = time_ns;
+        end
+    endfunction
+
+    // Beat that every running lane has passed on the wire
+    function automatic longint slowest_beat();
+        longint slowest;
+        slowest = tx_front;
+        for (int n = 0; n < LANES; n++) begin
+            if (!lane_stopped[n] && lane_beat[n] < slowest) begin
+                slowest = lane_beat[n];
+            end
+        end
+        return slowest;
+    endfunction
+
+    // ========================================================================
+    // Expected output of one beat
+    // ========================================================================
+
+    function automatic beat_result_t expected_beat(longint beat);
+        int           slot;
+        beat_words_t  words;
+        beat_result_t result;
+
+        ensure_beat(beat);
+        slot = int'(beat % RING);
+        if (!ring_injected[slot]) begin
+            result.uncorrectable = 1'b0;
+            result.corrected_any = 1'b0;
+            result.error_lanes = '0;
+            result.error_symbols = 8'd0;
+            for (int n = 0; n < DATA_LANES; n++) begin
+                result.data[n] = ring_clean[slot][n];
+            end
+            return result;
+        end
+        for (int n = 0; n < LANES; n++) begin
+            words[n] = ring_clean[slot][n] ^ ring_error[slot][n];
+        end
+        return decode_beat(words, active_map);
+    endfunction
+
+    function automatic bit beat_injected(longint beat);
+        int slot;
+        slot = int'(beat % RING);
+        return ring_tag[slot] == beat && ring_injected[slot];
+    endfunction
+
+endpackage

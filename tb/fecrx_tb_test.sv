@@ -1,0 +1,1134 @@
+// ============================================================================
+// fecrx_tb_test.sv : link procedures and the testbench runs
+// ============================================================================
+
+`timescale 1ns / 10fs
+
+package fecrx_tb_test_pkg;
+
+    import fecrx_model_pkg::*;
+    import fecrx_tb_pkg::*;
+
+    localparam real CORE_PERIOD_NS = 0.941;
+    localparam real LANE_PERIOD_NS = 0.9999;
+    localparam real DRIVE_DELAY_NS = 0.05;
+
+    // Lane phases take a few values only. Each distinct edge time costs the
+    // simulator a full evaluation, and 36 free phases run 13 times slower.
+    localparam int  PHASE_STEPS    = 4;
+
+    // ========================================================================
+    // Register map
+    // ========================================================================
+
+    localparam logic [15:0] REG_ID                = 16'h0000;
+    localparam logic [15:0] REG_CONTROL           = 16'h0001;
+    localparam logic [15:0] REG_STATUS            = 16'h0002;
+    localparam logic [15:0] REG_DEAD_LO           = 16'h0003;
+    localparam logic [15:0] REG_DEAD_HI           = 16'h0004;
+    localparam logic [15:0] REG_ACTIVE_LO         = 16'h0005;
+    localparam logic [15:0] REG_ACTIVE_HI         = 16'h0006;
+    localparam logic [15:0] REG_MARK_LO           = 16'h0007;
+    localparam logic [15:0] REG_MARK_HI           = 16'h0008;
+    localparam logic [15:0] REG_CLEAR_LO          = 16'h0009;
+    localparam logic [15:0] REG_CLEAR_HI          = 16'h000A;
+    localparam logic [15:0] REG_CREDITS           = 16'h000B;
+    localparam logic [15:0] REG_FLITS_SENT        = 16'h000C;
+    localparam logic [15:0] REG_FLITS_DROPPED     = 16'h000D;
+    localparam logic [15:0] REG_FLITS_POISONED    = 16'h000E;
+    localparam logic [15:0] REG_SEQ_ERRORS        = 16'h000F;
+    localparam logic [15:0] REG_SYMBOLS_CORRECTED = 16'h0010;
+
+    localparam int LANE_STATUS     = 0;
+    localparam int LANE_MARKER_ERR = 1;
+    localparam int LANE_PRBS_ERR   = 2;
+    localparam int LANE_SYMBOL_ERR = 3;
+    localparam int LANE_ALIGN_ERR  = 4;
+    localparam int PART_THRESHOLD  = 0;
+    localparam int PART_WINDOW     = 1;
+
+    localparam logic [31:0] ID_VALUE = 32'h4643_5258;
+
+    localparam real READ_TO_OUTPUT_CYCLES = 12.0;
+    localparam logic [LANES-1:0] ERASED_SPREAD   = (36'd1 << 3) | (36'd1 << 12) | (36'd1 << 21) | (36'd1 << 30);
+    localparam logic [LANES-1:0] ERASED_PARITY   = 36'hF_0000_0000;
+    localparam logic [LANES-1:0] ERASED_BOUNDARY = (36'd1 << 8) | (36'd1 << 9) | (36'd1 << 17) | (36'd1 << 18);
+
+    // ========================================================================
+    // Runs and their procedures
+    // ========================================================================
+
+    // Methods of a class stay out of line in the simulator, where module
+    // tasks would be copied into every call site.
+    class fecrx_tb_test;
+
+        virtual fecrx_tb_if bus;
+
+        // ====================================================================
+        // Addresses
+        // ====================================================================
+
+        function logic [15:0] lane_address(int lane, int register);
+            return 16'h1000 + 16'((lane / 9) * 'h100) + 16'(((lane % 9) << 4) | register);
+        endfunction
+
+        function logic [15:0] partition_address(int partition, int register);
+            return 16'h1000 + 16'(partition * 'h100) + 16'('hF0 | register);
+        endfunction
+
+        function logic [LANES-1:0] lane_mask(int lane);
+            logic [LANES-1:0] mask;
+            mask = '0;
+            mask[lane] = 1'b1;
+            return mask;
+        endfunction
+
+        // ====================================================================
+        // Run control
+        // ====================================================================
+
+        string  test_name;
+        int     seed;
+        bit     finished = 1'b0;
+        logic [LANES-1:0] cleared_since_reset;
+
+        task finish_run();
+            if (finished) begin
+                return;
+            end
+            finished = 1'b1;
+            $display("flits sent %0d, poisoned %0d, skipped %0d, sequence errors %0d",
+                     flits_sent, flits_poisoned, flits_skipped, sequence_errors);
+            if (flits_clean == 0) begin
+                fail("no clean flit was delivered");
+            end
+            if (failures == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("%0d checks failed", failures);
+                $display("BENCH FAIL");
+            end
+            $finish;
+        endtask
+
+        // Resets reach the design through a process of the top module
+        function void drive_core_reset(logic value);
+            core_reset_n = value;
+            ->reset_changed;
+        endfunction
+
+        function void drive_lane_reset(int lane, logic value);
+            lane_reset_n[lane] = value;
+            ->reset_changed;
+        endfunction
+
+        function void drive_lane_resets(logic [LANES-1:0] value);
+            lane_reset_n = value;
+            ->reset_changed;
+        endfunction
+
+        task cycles(int count);
+            repeat (count) @(posedge bus.core_clk);
+            #(DRIVE_DELAY_NS);
+        endtask
+
+        task beats(longint count);
+            longint target;
+            target = tx_front + count;
+            while (tx_front < target) begin
+                cycles(1);
+            end
+        endtask
+
+        function longint next_boundary(longint beat, longint modulus);
+            return ((beat + modulus - 1) / modulus) * modulus;
+        endfunction
+
+        // ====================================================================
+        // Configuration requests
+        // ====================================================================
+
+        task request(input logic [3:0] opcode, input logic [15:0] address, input bit has_data,
+                     input logic [31:0] write_data, output logic [31:0] read_data, output logic error);
+            command_opcode = opcode;
+            command_address = address;
+            command_has_data = has_data;
+            command_data = write_data;
+            commands_posted = commands_posted + 1;
+            while (commands_done != commands_posted) begin
+                cycles(1);
+            end
+            read_data = result_data;
+            error = result_error;
+        endtask
+
+        task read(input logic [15:0] address, output logic [31:0] data, output logic error);
+            request(OP_READ, address, 1'b0, 32'h0, data, error);
+        endtask
+
+        task write(input logic [15:0] address, input logic [31:0] data, output logic error);
+            logic [31:0] unused;
+            request(OP_WRITE, address, 1'b1, data, unused, error);
+        endtask
+
+        task read_ok(input logic [15:0] address, output logic [31:0] data);
+            logic error;
+            read(address, data, error);
+            if (error) begin
+                fail($sformatf("read of %h returned an error", address));
+            end
+        endtask
+
+        task write_ok(input logic [15:0] address, input logic [31:0] data);
+            logic error;
+            write(address, data, error);
+            if (error) begin
+                fail($sformatf("write of %h to %h returned an error", data, address));
+            end
+        endtask
+
+        // ====================================================================
+        // Transmitter and PHY set-up
+        // ====================================================================
+
+        task setup_lanes(int max_delay);
+            payload_seed = $urandom;
+            sequence_base = 8'($urandom);
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = LANE_PERIOD_NS / 2.0;
+                lane_phase_ns[n] = LANE_PERIOD_NS * real'($urandom_range(0, PHASE_STEPS - 1)) / real'(PHASE_STEPS);
+                lane_offset[n] = $urandom_range(0, 15);
+                lane_delay[n] = $urandom_range(0, max_delay);
+                lane_stopped[n] = 1'b0;
+                lane_beat[n] = 0;
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+            end
+            for (int slot = 0; slot < RING; slot++) begin
+                ring_tag[slot] = -1;
+            end
+        endtask
+
+        // Lanes change mode at the next beat with b % 64 == 0 on the wire
+        task switch_lanes(logic [LANES-1:0] lanes, bit data_mode);
+            longint switch_beat;
+            switch_beat = next_boundary(tx_front + 4, 64);
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    schedule_mode(n, data_mode, switch_beat);
+                end
+            end
+            while (slowest_beat() < switch_beat + 16) begin
+                cycles(1);
+            end
+        endtask
+
+        task stop_lane_clock(int lane, bit stop);
+            lane_stopped[lane] = stop;
+        endtask
+
+        // ====================================================================
+        // Register helpers
+        // ====================================================================
+
+        task read_status(output logic [31:0] status);
+            read_ok(REG_STATUS, status);
+        endtask
+
+        task read_pair(logic [15:0] low_address, output logic [LANES-1:0] value);
+            logic [31:0] low;
+            logic [31:0] high;
+            read_ok(low_address, low);
+            read_ok(low_address + 16'd1, high);
+            if (high[31:4] != 28'd0) begin
+                fail($sformatf("register %h has bits above 3 set: %h", low_address + 16'd1, high));
+            end
+            value = {high[3:0], low};
+        endtask
+
+        task write_partitions(int register, logic [31:0] value);
+            for (int p = 0; p < 4; p++) begin
+                write_ok(partition_address(p, register), value);
+            end
+        endtask
+
+        task mark_lanes(logic [LANES-1:0] lanes);
+            if (lanes[31:0] != 32'd0) begin
+                write_ok(REG_MARK_LO, lanes[31:0]);
+            end
+            if (lanes[35:32] != 4'd0) begin
+                write_ok(REG_MARK_HI, {28'd0, lanes[35:32]});
+            end
+        endtask
+
+        task clear_lanes(logic [LANES-1:0] lanes);
+            if (lanes[31:0] != 32'd0) begin
+                write_ok(REG_CLEAR_LO, lanes[31:0]);
+            end
+            if (lanes[35:32] != 4'd0) begin
+                write_ok(REG_CLEAR_HI, {28'd0, lanes[35:32]});
+            end
+            cleared_since_reset = cleared_since_reset | lanes;
+        endtask
+
+        task wait_core_ready();
+            int waited;
+            waited = 0;
+            while (!bus.cfg_in_ready && waited < 200) begin
+                cycles(1);
+                waited++;
+            end
+            if (!bus.cfg_in_ready) begin
+                fail("bus.cfg_in_ready stays low after core reset");
+            end
+        endtask
+
+        task wait_lanes_up(logic [LANES-1:0] lanes);
+            logic [31:0] status;
+            int          tries;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    tries = 0;
+                    do begin
+                        read_ok(lane_address(n, LANE_STATUS), status);
+                        if (!status[0]) begin
+                            cycles(24);
+                        end
+                        tries++;
+                    end while (!status[0] && tries < 16);
+                    if (!status[0]) begin
+                        fail($sformatf("lane %0d never reports up, status %h", n, status));
+                    end
+                end
+            end
+        endtask
+
+        // Wait until the map for this dead set is in effect and has left the pipeline
+        task settle_map(logic [LANES-1:0] dead);
+            logic [31:0]      status;
+            logic [LANES-1:0] value;
+            int               tries;
+
+            dead_lanes = dead;
+            tries = 0;
+            do begin
+                read_status(status);
+                tries++;
+            end while ((!status[0] || status[1] || status[2]) && tries < 40);
+            if (!status[0] || status[1] || status[2]) begin
+                fail($sformatf("map does not settle, STATUS %h", status));
+            end
+
+            read_pair(REG_DEAD_LO, value);
+            if (value != dead) begin
+                fail($sformatf("DEAD %h, expected %h", value, dead));
+            end
+            read_pair(REG_ACTIVE_LO, value);
+            if ($countones(dead) <= MAX_ERASED && value != dead) begin
+                fail($sformatf("ACTIVE %h, expected %h", value, dead));
+            end
+            active_map = value;
+            if (status[10:8] != 3'($countones(value))) begin
+                fail($sformatf("STATUS f_active %0d, active map has %0d lanes", status[10:8], $countones(value)));
+            end
+            if (status[3] != no_detection_left(value)) begin
+                fail($sformatf("STATUS no-detection bit %b with %0d erased lanes", status[3], $countones(value)));
+            end
+
+            cycles(24);
+            map_known = 1'b1;
+            poison_required = poison_at_read(dead, value);
+            poison_allowed = poison_required;
+        endtask
+
+        // The map changes from now on; poison is legal until it settles
+        function void map_changing(logic [LANES-1:0] dead);
+            dead_lanes = dead;
+            map_known = 1'b0;
+            poison_allowed = 1'b1;
+            poison_required = 1'b0;
+        endfunction
+
+        // ====================================================================
+        // Link start
+        // ====================================================================
+
+        // The fault threshold is raised to 255 before the switch, because entries
+        // flagged while a lane carried data as dead still leave its elastic
+        // buffer after the clear and would count towards a counter fault.
+        task link_start(logic [LANES-1:0] erased);
+            logic [LANES-1:0] training;
+            logic [31:0]      data;
+
+            training = '0;
+            for (int n = 0; n < LANES; n++) begin
+                training[n] = lane_in_data(n, tx_front + 64);
+            end
+            if (training != '0) begin
+                switch_lanes(training, 1'b0);
+            end
+
+            wait_core_ready();
+            cleared_since_reset = '0;
+            grant(64);
+            read_ok(REG_ID, data);
+            if (data != ID_VALUE) begin
+                fail($sformatf("ID reads %h", data));
+            end
+
+            beats(160);
+            wait_lanes_up('1);
+            write_partitions(PART_THRESHOLD, 32'd255);
+
+            switch_lanes(~erased, 1'b1);
+            map_changing(erased);
+            clear_lanes(~erased);
+            settle_map(erased);
+        endtask
+
+        // ====================================================================
+        // Error injection and measurement
+        // ====================================================================
+
+        // Distinct lanes outside the excluded set, nonzero values, one codeword
+        task inject_symbols(longint beat, int codeword, int count, logic [LANES-1:0] exclude,
+                                      int first_lane = -1);
+            logic [LANES-1:0] used;
+            int               lane;
+            logic [7:0]       value;
+            used = exclude;
+            for (int i = 0; i < count; i++) begin
+                if (i == 0 && first_lane >= 0) begin
+                    lane = first_lane;
+                end else begin
+                    do begin
+                        lane = $urandom_range(0, LANES - 1);
+                    end while (used[lane]);
+                end
+                used[lane] = 1'b1;
+                value = 8'($urandom_range(1, 255));
+                inject_error(beat, lane, (codeword == 0) ? {8'h00, value} : {value, 8'h00});
+            end
+        endtask
+
+        function longint injection_start();
+            return next_boundary(tx_front + 8, 4);
+        endfunction
+
+        task wait_output(longint beat);
+            int waited;
+            waited = 0;
+            while (last_beat < beat && waited < 4000) begin
+                cycles(1);
+                waited++;
+            end
+            if (last_beat < beat) begin
+                fail($sformatf("beat %0d never delivered, last %0d", beat, last_beat));
+            end
+        endtask
+
+
+        real gbps_min = 1.0e9;
+        real latency_figure = -1.0;
+
+        // The SRAM read is not seen at the ports. A beat read as soon as its
+        // latest live lane has written it reaches beat_valid a fixed delay
+        // after that lane's pins, within one core cycle of clock phase. The
+        // figure is the read pipeline of the specification plus any spread of
+        // the port-to-output delay beyond that one cycle.
+        task measure(longint length, bit figures);
+            real gbps;
+            real excess;
+            window_start = next_boundary(tx_front + 8, 4);
+            window_end = window_start + length;
+            window_beats = 0;
+            latency_min = 1.0e9;
+            latency_max = -1.0e9;
+            wait_output(window_end - 1);
+            gbps = 512.0 * real'(window_beats) / real'(length);
+            if (window_beats != length) begin
+                fail($sformatf("%0d of %0d beats delivered", window_beats, length));
+            end
+            $display("window of %0d beats: port-to-output delay %0.2f to %0.2f core cycles",
+                     length, latency_min, latency_max);
+            if (figures) begin
+                if (gbps < gbps_min) begin
+                    gbps_min = gbps;
+                end
+                excess = $ceil(latency_max - latency_min - 1.0 - 0.001);
+                if (excess < 0.0) begin
+                    excess = 0.0;
+                end
+                if (READ_TO_OUTPUT_CYCLES + excess > latency_figure) begin
+                    latency_figure = READ_TO_OUTPUT_CYCLES + excess;
+                end
+            end
+        endtask
+
+        task print_figures();
+            $display("FIGURE gbps %0.3f", gbps_min);
+            $display("FIGURE latency_cycles %0d", $rtoi($ceil(latency_figure)));
+        endtask
+
+        // Counters against the scoreboard; traffic keeps running, so allow a few flits
+        task check_counters();
+            logic [31:0] value;
+            read_ok(REG_FLITS_SENT, value);
+            if (longint'(value) > flits_sent + 3 || longint'(value) + 3 < flits_sent) begin
+                fail($sformatf("FLITS_SENT %0d, %0d flits seen", value, flits_sent));
+            end
+            read_ok(REG_FLITS_POISONED, value);
+            if (longint'(value) != flits_poisoned) begin
+                fail($sformatf("FLITS_POISONED %0d, %0d poisoned flits seen", value, flits_poisoned));
+            end
+            read_ok(REG_SEQ_ERRORS, value);
+            if (longint'(value) != sequence_errors) begin
+                fail($sformatf("SEQ_ERRORS %0d, %0d flagged flits seen", value, sequence_errors));
+            end
+            read_ok(REG_FLITS_DROPPED, value);
+            if (flits_skipped == 0 && value != 32'd0) begin
+                fail($sformatf("FLITS_DROPPED %0d with credits to spare", value));
+            end
+        endtask
+
+        // ====================================================================
+        // Runs
+        // ====================================================================
+
+
+        // Sustained traffic with four lanes erased, also the activity for power
+        task run_workload(logic [LANES-1:0] erased, longint length);
+            setup_lanes(29);
+            full_reset();
+            link_start(erased);
+            measure(length, 1'b1);
+            check_counters();
+            print_figures();
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Decoder limits
+        // ------------------------------------------------------------------------
+
+        // One pattern per beat over a number of flits, in random codewords
+        task inject_phase(int flits, int errors, bit both_codewords, string label);
+            longint start;
+            longint poisoned_before;
+            start = injection_start();
+            poisoned_before = flits_poisoned;
+            for (longint beat = start; beat < start + 4 * flits; beat++) begin
+                if (both_codewords) begin
+                    inject_symbols(beat, 0, errors, active_map);
+                    inject_symbols(beat, 1, errors, active_map);
+                end else begin
+                    inject_symbols(beat, $urandom_range(0, 1), errors, active_map);
+                end
+            end
+            wait_output(start + 4 * flits + 3);
+            $display("%s: %0d flits, %0d poisoned", label, flits, flits_poisoned - poisoned_before);
+        endtask
+
+        // Two errors in one beat of each flit, the first on every live lane in turn
+        task inject_pairs_every_lane(string label);
+            longint start;
+            longint flit;
+            longint poisoned_before;
+            start = injection_start();
+            flit = 0;
+            poisoned_before = flits_poisoned;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (!active_map[lane]) begin
+                    inject_symbols(start + 4 * flit + $urandom_range(0, 3), $urandom_range(0, 1), 2, active_map, lane);
+                    flit++;
+                end
+            end
+            wait_output(start + 4 * flit + 3);
+            if (flits_poisoned - poisoned_before != flit) begin
+                fail($sformatf("%s: %0d of %0d flits poisoned", label, flits_poisoned - poisoned_before, flit));
+            end
+            $display("%s: %0d flits, %0d poisoned", label, flit, flits_poisoned - poisoned_before);
+        endtask
+
+        task erase_one_more(int lane);
+            logic [LANES-1:0] dead;
+            dead = dead_lanes | lane_mask(lane);
+            map_changing(dead);
+            mark_lanes(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b0);
+            settle_map(dead);
+        endtask
+
+        task run_errors();
+            logic [31:0] value;
+            int          erased [3];
+
+            setup_lanes(29);
+            full_reset();
+            link_start('0);
+            write_ok(REG_SYMBOLS_CORRECTED, 32'd1);
+            symbols_corrected = 0;
+
+            inject_phase(12, 2, 1'b1, "f=0 e=2");
+            inject_phase(8, 1, 1'b1, "f=0 e=1");
+
+            for (int i = 0; i < 3; i++) begin
+                do begin
+                    erased[i] = $urandom_range(0, LANES - 1);
+                end while (dead_lanes[erased[i]]);
+                erase_one_more(erased[i]);
+                case (i)
+                    0: begin
+                        inject_phase(12, 1, 1'b1, "f=1 e=1");
+                        inject_pairs_every_lane("f=1 e=2");
+                    end
+                    1: begin
+                        inject_phase(12, 1, 1'b1, "f=2 e=1");
+                        inject_phase(8, 2, 1'b0, "f=2 e=2");
+                    end
+                    default: begin
+                        inject_phase(8, 1, 1'b0, "f=3 e=1");
+                    end
+                endcase
+            end
+
+            cycles(8);
+            read_ok(REG_SYMBOLS_CORRECTED, value);
+            if (longint'(value) != symbols_corrected) begin
+                fail($sformatf("SYMBOLS_CORRECTED %0d, %0d expected", value, symbols_corrected));
+            end
+            check_counters();
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Lane map changes
+        // ------------------------------------------------------------------------
+
+        task expect_event(logic [3:0] code, logic [7:0] cause, int lane);
+            bit found;
+            found = 1'b0;
+            foreach (events[i]) begin
+                if (events[i].code == code && events[i].lane == 6'(lane)
+                    && (cause == 8'hFF || events[i].cause == cause)) begin
+                    found = 1'b1;
+                end
+            end
+            if (!found) begin
+                fail($sformatf("no event code %0d cause %0d for lane %0d", code, cause, lane));
+            end
+        endtask
+
+        task run_fifth_mark();
+            logic [31:0]      status;
+            logic [LANES-1:0] value;
+            logic [LANES-1:0] dead;
+            int               fifth;
+            int               rejoin;
+
+            setup_lanes(29);
+            full_reset();
+            link_start(ERASED_SPREAD);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+
+            // Fifth lane marked: no room left in the map
+            fifth = 7;
+            dead = ERASED_SPREAD | lane_mask(fifth);
+            map_changing(dead);
+            mark_lanes(lane_mask(fifth));
+            cycles(16);
+            poison_required = 1'b1;
+            switch_lanes(lane_mask(fifth), 1'b0);
+            measure(128, 1'b0);
+            read_status(status);
+            if (status[4:3] != 2'b11 || status[10:8] != 3'd4) begin
+                fail($sformatf("STATUS %h with five dead lanes", status));
+            end
+            read_pair(REG_DEAD_LO, value);
+            if (value != dead) begin
+                fail($sformatf("DEAD %h, expected %h", value, dead));
+            end
+            read_pair(REG_ACTIVE_LO, value);
+            if (value != ERASED_SPREAD) begin
+                fail($sformatf("ACTIVE %h changed with five dead lanes", value));
+            end
+            expect_event(4'd1, 8'd3, fifth);
+
+            // One erased lane returns; poison holds until the new map is in effect
+            rejoin = 12;
+            switch_lanes(lane_mask(rejoin), 1'b1);
+            dead = dead & ~lane_mask(rejoin);
+            poison_required = 1'b0;
+            map_changing(dead);
+            clear_lanes(lane_mask(rejoin));
+            settle_map(dead);
+            expect_event(4'd2, 8'd3, rejoin);
+            expect_event(4'd3, 8'hFF, 4);
+            measure(256, 1'b0);
+            check_counters();
+        endtask
+
+        task run_mark_clear();
+            logic [LANES-1:0] base;
+            logic [LANES-1:0] dead;
+
+            base = lane_mask(5) | lane_mask(23);
+            setup_lanes(29);
+            full_reset();
+            link_start(base);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(64, 1'b0);
+
+            // Mark, a second mark during the solve, then clear both while solving
+            map_changing(base | lane_mask(10) | lane_mask(28));
+            mark_lanes(lane_mask(10));
+            mark_lanes(lane_mask(28));
+            clear_lanes(lane_mask(10));
+            clear_lanes(lane_mask(28));
+            settle_map(base);
+            measure(128, 1'b0);
+            expect_event(4'd1, 8'd3, 10);
+            expect_event(4'd1, 8'd3, 28);
+            expect_event(4'd2, 8'd3, 10);
+            expect_event(4'd2, 8'd3, 28);
+
+            // Two marks a few cycles apart fill the map
+            dead = base | lane_mask(14) | lane_mask(33);
+            map_changing(dead);
+            mark_lanes(lane_mask(14));
+            cycles($urandom_range(0, 12));
+            mark_lanes(lane_mask(33));
+            switch_lanes(lane_mask(14) | lane_mask(33), 1'b0);
+            settle_map(dead);
+            measure(128, 1'b0);
+            check_counters();
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Stopped clock, skew and lane resets
+        // ------------------------------------------------------------------------
+
+        task read_lane_counters(int lane);
+            logic [31:0] value;
+            for (int register = LANE_STATUS; register <= LANE_ALIGN_ERR; register++) begin
+                read_ok(lane_address(lane, register), value);
+            end
+        endtask
+
+        task run_clock_stop();
+            longint start;
+            longint length;
+            int     lane;
+
+            setup_lanes(29);
+            full_reset();
+            link_start(lane_mask(3) | lane_mask(12) | lane_mask(21));
+            write_ok(REG_CONTROL, 32'd1);
+
+            // Traffic window spans the stop
+            length = 512;
+            window_start = next_boundary(tx_front + 8, 4);
+            window_end = window_start + length;
+            window_beats = 0;
+            beats(64);
+            lane = 30;
+            map_changing(dead_lanes | lane_mask(lane));
+            #($urandom_range(0, 999) * 0.001);
+            stop_lane_clock(lane, 1'b1);
+            cycles(20);
+            read_lane_counters(lane);
+            settle_map(dead_lanes);
+            expect_event(4'd1, 8'd2, lane);
+            wait_output(window_end - 1);
+            if (window_beats != length) begin
+                fail($sformatf("%0d of %0d beats delivered across the stopped clock", window_beats, length));
+            end
+            read_lane_counters(lane);
+            check_counters();
+        endtask
+
+        // Lane dead, reset with its PHY moved, then back in the map
+        task rejoin_lane(int lane, longint delay, logic [LANES-1:0] base);
+            logic [31:0] value;
+            map_changing(base | lane_mask(lane));
+            mark_lanes(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b0);
+            settle_map(base | lane_mask(lane));
+            drive_lane_reset(lane, 1'b0);
+            lane_delay[lane] = delay;
+            #(25.0);
+            drive_lane_reset(lane, 1'b1);
+            beats(160);
+            wait_lanes_up(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b1);
+            map_changing(base);
+            clear_lanes(lane_mask(lane));
+            settle_map(base);
+            measure(256, 1'b0);
+            read_ok(lane_address(lane, LANE_ALIGN_ERR), value);
+            if (value != 32'd0) begin
+                fail($sformatf("lane %0d ALIGN_ERR %0d after rejoining", lane, value));
+            end
+        endtask
+
+        task check_align_errors();
+            logic [31:0] value;
+            for (int n = 0; n < LANES; n++) begin
+                read_ok(lane_address(n, LANE_ALIGN_ERR), value);
+                if (value != 32'd0) begin
+                    fail($sformatf("lane %0d ALIGN_ERR %0d", n, value));
+                end
+            end
+        endtask
+
+        task run_skew();
+            int early;
+            int late;
+
+            // Link start across the whole skew budget
+            setup_lanes(29);
+            do begin
+                early = $urandom_range(0, LANES - 1);
+                late = $urandom_range(0, LANES - 1);
+            end while (early == late || early == 11 || early == 20 || late == 11 || late == 20);
+            lane_delay[early] = 0;
+            lane_phase_ns[early] = 0.75 * LANE_PERIOD_NS;
+            lane_delay[late] = 29;
+            lane_phase_ns[late] = 0.75 * LANE_PERIOD_NS;
+            lane_phase_ns[11] = 0.0;
+            lane_phase_ns[20] = 0.75 * LANE_PERIOD_NS;
+            full_reset();
+            link_start('0);
+            measure(512, 1'b0);
+            check_align_errors();
+
+            // Lanes rejoin 30 ns behind and 2 ns ahead of the others
+            for (int n = 0; n < LANES; n++) begin
+                lane_delay[n] = 3;
+            end
+            full_reset();
+            link_start('0);
+            rejoin_lane(11, 33, '0);
+
+            // Lane 11 leaves again, so that the spread stays within 30 ns
+            map_changing(lane_mask(11));
+            mark_lanes(lane_mask(11));
+            switch_lanes(lane_mask(11), 1'b0);
+            settle_map(lane_mask(11));
+            rejoin_lane(20, 1, lane_mask(11));
+            check_counters();
+        endtask
+
+        task run_lane_reset();
+            logic [31:0] value;
+            int          stopped;
+            int          reset_lane;
+
+            setup_lanes(29);
+            full_reset();
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+
+            // Reset with the clock stopped, then the clock restarts
+            stopped = $urandom_range(0, LANES - 1);
+            map_changing(lane_mask(stopped));
+            stop_lane_clock(stopped, 1'b1);
+            cycles(40);
+            drive_lane_reset(stopped, 1'b0);
+            #(20.0);
+            drive_lane_reset(stopped, 1'b1);
+            settle_map(lane_mask(stopped));
+            switch_lanes(lane_mask(stopped), 1'b0);
+            #(7.3);
+            stop_lane_clock(stopped, 1'b0);
+            beats(160);
+            wait_lanes_up(lane_mask(stopped));
+            switch_lanes(lane_mask(stopped), 1'b1);
+            map_changing('0);
+            clear_lanes(lane_mask(stopped));
+            settle_map('0);
+            measure(256, 1'b0);
+
+            // Reset in mid-traffic at a random phase, an access as it ends
+            do begin
+                reset_lane = $urandom_range(0, LANES - 1);
+            end while (reset_lane == stopped);
+            map_changing(lane_mask(reset_lane));
+            #($urandom_range(0, 999) * 0.001);
+            drive_lane_reset(reset_lane, 1'b0);
+            #(20.0 + $urandom_range(0, 999) * 0.001);
+            drive_lane_reset(reset_lane, 1'b1);
+            @(posedge bus.core_clk);
+            #(DRIVE_DELAY_NS);
+            read_ok(lane_address(reset_lane, LANE_STATUS), value);
+            settle_map(lane_mask(reset_lane));
+            expect_event(4'd1, 8'd4, reset_lane);
+            switch_lanes(lane_mask(reset_lane), 1'b0);
+            beats(128);
+            wait_lanes_up(lane_mask(reset_lane));
+            switch_lanes(lane_mask(reset_lane), 1'b1);
+            map_changing('0);
+            clear_lanes(lane_mask(reset_lane));
+            settle_map('0);
+            measure(256, 1'b0);
+            check_counters();
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Resets
+        // ------------------------------------------------------------------------
+
+        task full_reset();
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+            end
+            map_changing('1);
+            map_known = 1'b0;
+            active_map = '0;
+            #(50.0 + $urandom_range(0, 999) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + $urandom_range(0, 999) * 0.001);
+            drive_core_reset(1'b1);
+        endtask
+
+        // Start at a chosen offset within the core cycle
+        task core_phase(int offset);
+            @(posedge bus.core_clk);
+            #(CORE_PERIOD_NS * real'(offset) / 4.0 + 0.01);
+        endtask
+
+        task access_after_reset();
+            logic [31:0] value;
+            read_ok(REG_ID, value);
+            if (value != ID_VALUE) begin
+                fail($sformatf("ID reads %h after reset", value));
+            end
+        endtask
+
+        task run_resets();
+            logic [31:0] value;
+            int          lane;
+            int          offset;
+
+            setup_lanes(29);
+            full_reset();
+            link_start(ERASED_SPREAD);
+            offset = seed % 4;
+
+            // Core reset alone, minimum length
+            core_phase(offset);
+            drive_core_reset(1'b0);
+            map_changing('1);
+            map_known = 1'b0;
+            #(40.0);
+            drive_core_reset(1'b1);
+            access_after_reset();
+            link_start(ERASED_SPREAD);
+            measure(128, 1'b0);
+
+            // Lane reset alone, minimum length
+            lane = (seed * 7) % LANES;
+            if (ERASED_SPREAD[lane]) begin
+                lane = lane + 1;
+            end
+            core_phase((offset + 1) % 4);
+            map_changing(ERASED_SPREAD | lane_mask(lane));
+            drive_lane_reset(lane, 1'b0);
+            #(20.0);
+            drive_lane_reset(lane, 1'b1);
+            @(posedge bus.core_clk);
+            #(DRIVE_DELAY_NS);
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[0]) begin
+                fail($sformatf("lane %0d up right after its reset", lane));
+            end
+            settle_map(ERASED_SPREAD | lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b0);
+            beats(128);
+            wait_lanes_up(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b1);
+            map_changing(ERASED_SPREAD);
+            clear_lanes(lane_mask(lane));
+            settle_map(ERASED_SPREAD);
+            measure(128, 1'b0);
+
+            // All resets together at minimum length, from a random start
+            core_phase((offset + 2) % 4);
+            #($urandom_range(0, 999) * 0.0009);
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            map_changing('1);
+            map_known = 1'b0;
+            #(20.0);
+            drive_lane_resets('1);
+            #(20.0);
+            drive_core_reset(1'b1);
+            access_after_reset();
+            link_start(ERASED_SPREAD);
+            measure(128, 1'b0);
+            check_counters();
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Collisions
+        // ------------------------------------------------------------------------
+
+        task run_collisions();
+            logic [31:0] value;
+            logic [31:0] last_value;
+            longint      sent_before;
+            longint      returns_before;
+            longint      start;
+            int          lane;
+            logic        error;
+            logic [LANES-1:0] mask;
+            bit          done;
+
+            setup_lanes(29);
+            full_reset();
+            return_on_receive = 1'b0;
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            write_ok(REG_FLITS_DROPPED, 32'd1);
+            drops_allowed = 1'b1;
+
+            // Credits run out, then return every cycle beside the sends
+            beats(4 * 80);
+            read_ok(REG_CREDITS, value);
+            if (value != 32'd0) begin
+                fail($sformatf("CREDITS %0d after the credits ran out", value));
+            end
+            sent_before = flits_sent;
+            returns_before = returns_issued;
+            every_cycle = 1'b1;
+            cycles(40);
+            every_cycle = 1'b0;
+            beats(4 * 60);
+            if (flits_sent - sent_before != returns_issued - returns_before) begin
+                fail($sformatf("%0d credits returned, %0d flits sent", returns_issued - returns_before,
+                               flits_sent - sent_before));
+            end
+            read_ok(REG_CREDITS, value);
+            if (value != 32'd0) begin
+                fail($sformatf("CREDITS %0d after the returned credits were used", value));
+            end
+            return_on_receive = 1'b1;
+            grant(32);
+            wait_output(last_beat + 64);
+            read_ok(REG_FLITS_DROPPED, value);
+            if (longint'(value) != flits_skipped) begin
+                fail($sformatf("FLITS_DROPPED %0d, %0d flits missing at the output", value, flits_skipped));
+            end
+            drops_allowed = 1'b0;
+
+            // Counter read while it counts, then a clear beside an increment
+            lane = 16;
+            write_ok(lane_address(lane, LANE_SYMBOL_ERR), 32'd1);
+            start = injection_start();
+            for (int i = 0; i < 40; i++) begin
+                inject_symbols(start + 2 * i, 0, 1, active_map, lane);
+            end
+            last_value = 32'd0;
+            for (int i = 0; i < 8; i++) begin
+                read_ok(lane_address(lane, LANE_SYMBOL_ERR), value);
+                if (value < last_value) begin
+                    fail($sformatf("SYMBOL_ERR went from %0d to %0d", last_value, value));
+                end
+                last_value = value;
+            end
+            wait_output(start + 84);
+            cycles(8);
+            read_ok(lane_address(lane, LANE_SYMBOL_ERR), value);
+            if (value != 32'd40) begin
+                fail($sformatf("SYMBOL_ERR %0d after 40 corrected symbols", value));
+            end
+
+            // Response and event wait together: the response goes first
+            packet_order.delete();
+            ready_percent = 0;
+            mask = lane_mask(lane);
+            done = 1'b0;
+            fork
+                begin
+                    write_ok(REG_MARK_LO, mask[31:0]);
+                    done = 1'b1;
+                end
+            join_none
+            map_changing(lane_mask(lane));
+            cycles(30);
+            ready_percent = 100;
+            while (!done) begin
+                cycles(1);
+            end
+            cycles(4);
+            if (packet_order.size() < 2 || packet_order[0] != 4'hA || packet_order[1] != 4'hE) begin
+                fail("write ack does not lead the event it caused");
+            end
+            settle_map(lane_mask(lane));
+
+            // Register mark and counter fault of one lane together
+            lane = 25;
+            write_ok(partition_address(lane / 9, PART_THRESHOLD), 32'd8);
+            start = injection_start();
+            for (int i = 0; i < 12; i++) begin
+                inject_symbols(start + i, 0, 1, active_map, lane);
+            end
+            map_changing(dead_lanes | lane_mask(lane));
+            wait_output(start + 3);
+            mask = lane_mask(lane);
+            write(REG_MARK_LO, mask[31:0], error);
+            settle_map(dead_lanes);
+            if (count_events(4'd1, lane) < 1 || count_events(4'd1, lane) > 2) begin
+                fail($sformatf("%0d mark events for lane %0d", count_events(4'd1, lane), lane));
+            end
+
+            // Lane reset and a clear of the same lane close together
+            lane = 2;
+            map_changing(dead_lanes | lane_mask(lane));
+            mark_lanes(lane_mask(lane));
+            mask = lane_mask(lane);
+            done = 1'b0;
+            fork
+                begin
+                    write(REG_CLEAR_LO, mask[31:0], error);
+                    done = 1'b1;
+                end
+            join_none
+            cycles($urandom_range(0, 3));
+            drive_lane_reset(lane, 1'b0);
+            #(20.0);
+            drive_lane_reset(lane, 1'b1);
+            while (!done) begin
+                cycles(1);
+            end
+            settle_map(dead_lanes);
+            measure(64, 1'b0);
+            check_counters();
+        endtask
+
+        task run(string name);
+            test_name = name;
+            case (test_name)
+                "workload":       run_workload(ERASED_SPREAD, 1024);
+                "erase_parity":   run_workload(ERASED_PARITY, 512);
+                "erase_boundary": run_workload(ERASED_BOUNDARY, 512);
+                "errors":         run_errors();
+                "fifth_mark":     run_fifth_mark();
+                "mark_clear":     run_mark_clear();
+                "clock_stop":     run_clock_stop();
+                "skew":           run_skew();
+                "lane_reset":     run_lane_reset();
+                "resets":         run_resets();
+                "collisions":     run_collisions();
+                default:          fail($sformatf("unknown run %s", test_name));
+            endcase
+            finish_run();
+        endtask
+
+    endclass
+
+endpackage

@@ -354,9 +354,9 @@ package fecrx_tb_test_pkg;
         // Link start
         // ====================================================================
 
-        // The fault threshold is raised to 255 before the switch, because entries
-        // flagged while a lane carried data as dead still leave its elastic
-        // buffer after the clear and would count towards a counter fault.
+        // The fault threshold is raised to 255, so that the symbol errors that
+        // the runs inject do not mark lanes dead. The collisions run sets it
+        // back to 8 for the counter fault it tests.
         task link_start(logic [LANES-1:0] erased);
             logic [LANES-1:0] training;
             logic [31:0]      data;

@@ -444,7 +444,8 @@
   "spec": "doc/spec.rst",
   "model": "model/fecrx_model_pkg.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "fecrx_lanes"
   ],
   "platform": "asap7",
   "flow": {

@@ -68,7 +68,7 @@ def design(top, files, lanes, bench_files, instance, sdc):
         "bench": bench,
         "spec": "doc/spec.rst",
         "model": "model/fecrx_model_pkg.sv",
-        "macros": ["fakeregfile_32x46"] if top == "fecrx" else [],
+        "macros": ["fakeregfile_32x46", "fecrx_lanes"] if top == "fecrx" else [],
         "platform": "asap7",
         "flow": {"config": "Makefile", "sdc": [sdc]},
         "goal": {"figure": "area", "claimed": None},

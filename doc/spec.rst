@@ -23,16 +23,16 @@ stream in each direction.
 The design is built in ASAP7 as the two levels below. The lane partition is
 hardened once and placed four times, and partition p serves lanes 9p to 9p + 8.
 
-================ ================= =============================== ============= ===========================
-Level            Module            Instances                       Planned cells Macros
-================ ================= =============================== ============= ===========================
-Lane partition   ``fecrx_lanes``   ``u_lanes_0`` to ``u_lanes_3``  22,000 each   none
-Top              ``fecrx``         1                               18,000 own    36 ``fakeregfile_32x46``
-================ ================= =============================== ============= ===========================
+================ ================= =============================== ============== ===========================
+Level            Module            Instances                       Cells          Macros
+================ ================= =============================== ============== ===========================
+Lane partition   ``fecrx_lanes``   ``u_lanes_0`` to ``u_lanes_3``  21,886 each    none
+Top              ``fecrx``         1                               about 50,000   36 ``fakeregfile_32x46``
+================ ================= =============================== ============== ===========================
 
-The ports, registers and packet formats are given in the Masvingo-FECRX
-Interface. Sizes and outlines are estimates until the first synthesis
-(section 9).
+The cell counts are those of the first synthesis, and section 9 compares
+them with the planned sizes. The ports, registers and packet formats are
+given in the Masvingo-FECRX Interface.
 
 2. Lane format
 ==============
@@ -149,10 +149,10 @@ Bits    Field          Meaning
 15:0    ``data``       Descrambled word
 ======= ============== ===================================================
 
-The buffer holds ``EB_DEPTH`` entries (16, derived in section 4.3). Its write
-and read pointers are kept in binary and in Gray code, log2(EB_DEPTH) + 1 bits
-wide. The write side judges fullness from the Gray read pointer synchronized
-through two ``rxclk_k`` flops. A beat that finds the buffer full is dropped and
+The buffer holds ``EB_DEPTH`` entries (32, chosen in section 4.3). Its write
+and read pointers are kept in binary and in Gray code, log2(EB_DEPTH) + 1 = 6
+bits wide. The write side judges fullness from the Gray read pointer
+synchronized through two ``rxclk_k`` flops. A beat that finds the buffer full is dropped and
 the lane returns to HUNT, which counts as a loss of lock, so the read side sees
 a restart. The Gray write pointer reaches the read side through three
 ``core_clk`` flops, one more than the core-side lane reset synchronizer
@@ -172,8 +172,8 @@ can precede the first sync entry.
 3.4 Error counters and lane fault
 ---------------------------------
 
-Each lane has four 16-bit saturating counters on ``core_clk``, listed below. An
-entry is counted when it leaves the head register. The top pops all lanes,
+Each lane has four 16-bit saturating counters on ``core_clk``, listed below.
+An entry is counted when it leaves the head register. The top pops all lanes,
 dead or live, so training errors are counted too.
 
 =============== =================================================================
@@ -186,21 +186,46 @@ ALIGN_ERR       Alignment errors, and each ``first`` entry except the first one
                 after a core reset or a core-side lane reset
 =============== =================================================================
 
-The fault monitor adds up the counter increments of a lane in each cycle over a
-window of 2^W core cycles, where W is the FAULT_WINDOW register. The window counter is shared by the nine lanes. MARKER_ERR and PRBS_ERR
-increments always count, and SYMBOL_ERR and ALIGN_ERR increments count only
-while the lane is live. When the count within one window exceeds the
-FAULT_THRESHOLD register, ``lane_fault_k`` pulses for one cycle and the
-count restarts. ``lane_fault_k`` is also held at 1 while the core-side lane
-reset is active. A fault on a lane that is already dead changes nothing.
+Each increment (a transfer on the column port or a ``lane_symerr_k`` pulse) is
+registered once before it reaches its counter, so that ``col_ready_k`` and
+``lane_symerr_k`` from the top end at a flop within their port budget. Register
+requests are registered at the pins in the same way (section 3.6), so the
+outcome of a counter access that meets an increment is the same as if both
+acted in the cycle in which they arrive at the pins.
+
+Only the SYMBOL_ERR and ALIGN_ERR increments of a live lane count toward a
+fault. MARKER_ERR and PRBS_ERR are training flags and never count, because
+the receive side learns of a clear through its synchronizer and keeps setting
+them for a few beats after the lane has been cleared, which at link start
+would mark the lane dead again at once. The counters themselves still count
+every flag.
+
+The fault monitor adds up these increments over a window of 2^W core cycles,
+where W is the FAULT_WINDOW register, and the window counter is shared by the
+nine lanes. When the count within one window exceeds the FAULT_THRESHOLD
+register, ``lane_fault_k`` pulses for one cycle and the count restarts.
+``lane_fault_k`` is also held at 1 while the core-side lane reset is active. A
+fault on a lane that is already dead changes nothing.
 
 3.5 Lane status
 ---------------
 
 ``lane_up_k`` is the lock state, synchronized into ``core_clk`` through two
-flops, gated off while the core-side lane reset is active and registered. All lane
-registers are on ``core_clk``, so a register access does not wait on a lane
-clock.
+flops, gated off while the core-side lane reset is active and registered. The
+lock state is forced to lost before the synchronizer as soon as the write
+side's reset is asserted, by either reset, so ``lane_up_k`` falls within three
+core cycles even if the lane clock has stopped.
+
+3.6 Register bus
+----------------
+
+The lane and partition registers are reached over the ``reg_`` bus from the
+register block of the top. The partition registers the request at its pins
+and decodes it in the next cycle, so ``reg_ack`` and ``reg_rdata`` come two
+cycles after ``reg_valid`` and the address decode stays inside the partition.
+All lane registers are on ``core_clk``, so an access never waits on a lane
+clock. The bus timing and the registers are given in the Masvingo-FECRX
+Interface, sections 3 and 7.
 
 4. Top
 ======
@@ -216,18 +241,30 @@ with the data in bits 15:0 and the index itself in bits 21:16. Bits 45:22 are
 masked off and never read. The writer keeps ``w_n``, the index after the last
 entry whose SRAM write edge has passed.
 
-A lane may be popped while its head entry i and the read pointer r (the index
-of the next entry to read) satisfy one of the conditions below. Before link-up
-all lanes pop freely.
+The writer sets ``col_ready_n`` for the next cycle while the head entry i of
+the lane and the read pointer r (the index of the next entry to read) satisfy
+one of the conditions below. Before link-up all lanes pop freely, and in the
+cycle after the pointer is loaded at link-up no lane is popped.
 
 * (i - r) mod 64 < 32 - P, so the entry lands in a free SRAM word.
-* (i - r) mod 64 >= 32, so the lane is behind the reader and its entries are
-  not read.
+* The lane is behind the reader, so its entries are not read. A head that
+  continues the lane's own writes (the lane has written an entry and
+  (i - w_n) mod 64 is 0 or 1) is judged by ``w_n``, and the lane is behind
+  when (w_n - r) mod 64 is 0 or above 32. Any other head, which is the first
+  entry of the lane or a new sequence after a relock, is judged by itself, and
+  the lane is behind when (i - r) mod 64 >= 32.
 
-The pop margin P is at least 4 and is fixed by the implementation. It covers the
-entries in flight between the pop decision and the SRAM write, since
-``col_ready_n`` is registered and the write follows the pop, so that no entry
+The pop margin P is 4. It covers the ready register, the SRAM write register
+and the entry popped in the cycle in which the window closes, so that no entry
 is overwritten before it is read.
+
+A lead lane is judged by ``w_n`` because at link-up with the full skew its
+head can be 31 to 34 entries past r, which the 6-bit index alone would take for
+a lane behind the reader. Such a lane would pop freely and overwrite entries
+not yet read, and the index check would then mark it dead. ``w_n`` trails the
+head by at most one entry, and a lane whose ``w_n`` is 32 past r has filled its
+SRAM and waits. The pause in the cycle of the pointer load keeps a free pop
+decided before the load from taking a lead lane past the window.
 
 The writer marks a live lane dead in three cases. The reader drops the lane
 from its wait set in the same cycle, before the solver has run, so a stopped
@@ -247,23 +284,36 @@ lane clock cannot stall the other 35 lanes.
 4.2 Deskew reader and link-up
 -----------------------------
 
-One read pointer r is kept in four copies, one beside each group of nine SRAMs,
-each driving the read addresses of its group. All copies advance on the same
-registered enable, which is replicated in the same way. Because the enable is
-registered, it is loaded with the condition for the entry after the one being
-read::
+The read pointer r is kept in nine copies, which are loaded together at
+link-up and advance on the same registered enable. A central copy marks the
+flit boundaries and numbers the beats. Beside each group of nine SRAMs, one
+copy drives the read addresses and the distance logic of the group, and a
+second one serves the window checks of the nine writers, which halves the load
+on the first. The registered enable is replicated beside each group in the
+same way.
 
-   en_next = link_up & (for every live lane n: (w_n - r_next) mod 64 in [1, 32))
+Because the enable is registered, it is loaded with the condition for the
+entry after the one being read::
+
+   en_next = link_settled & (for every live lane n: (w'_n - r_next) mod 64 in [1, 32))
    r_next  = r + en
 
-Dead lanes are ignored. An entry is therefore not read before all live lanes
-have written it. Reading may pause, but no index is skipped.
+Here ``w'_n`` is ``w_n`` of the previous cycle. Each group registers
+``w_n - r`` a cycle early and corrects it for the last two steps of the
+pointer with a three-way select, which keeps the subtractor off the enable
+path. A stale ``w_n`` can only be low, so the rule errs toward waiting. Dead
+lanes are ignored. An entry is therefore never read before all live lanes have
+written it. Reading may pause, but no index is skipped.
 
 The link comes up the first time after a core reset that at most four lanes
-are dead and each live lane has written at least one entry. r is then set to
-the write index of the latest live lane, the smallest ``w_n`` in circular
-order, found by a scan of the 36 lanes that takes up to 40 cycles, and reading
-starts. ``link_up`` stays 1 until the next core reset.
+are dead and each live lane has written at least one entry. The latest live
+lane, the one with the smallest ``w_n`` in circular order, is then found by a
+scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. r is
+loaded with that lane's ``w_n`` as it stands in the cycle of the load, and
+``link_up`` rises. ``link_settled`` follows one cycle later, because in the
+first cycle the registered distances still refer to the old pointer, so
+reading starts one cycle after ``link_up``. ``link_up`` stays 1 until the next
+core reset.
 
 A lane that is cleared while it lies behind the reader stalls reading until
 it has caught up, which takes at most the skew budget. This is how a lane that
@@ -289,27 +339,28 @@ at 941 ps a cycle against about 1 ns a beat.
 Contribution                                                   Entries
 ============================================================== ===========
 Skew, 30 ns at 999.9 ps, rounded up                            31
-Latest lane, write to read enable (3-flop Gray synchronizer,   about 7
-head register, registered ready, SRAM write, look-ahead
-enable)
-Lead of the earliest lane over r                               about 38
+Latest lane, write to read enable (3-flop Gray synchronizer,   about 8
+head register, SRAM write register, SRAM write, registered
+distance, look-ahead enable)
+Lead of the earliest lane over r                               about 39
 Less the SRAM window, 32 - P                                   -28
-Excess held in the elastic buffer                              about 10
+Excess held in the elastic buffer                              about 11
 Read pointer seen late by the write side (2-flop synchronizer  about 3
 and launch)
-Depth needed                                                   about 13
+Depth needed                                                   about 14
 ============================================================== ===========
 
 Gray-coded pointers change one bit per step only if the depth is a power of
 two, since a depth of 12 breaks the code at its wrap. The smallest power of
-two that holds 13 entries is 16, so ``EB_DEPTH`` is 16, with about three
-entries (3 ns of skew) to spare. Each unit of P above 4 takes one of them. A
-depth of 8, the low end of the range the architects accept, overflows at full
-skew. A depth of 32 is also accepted. It would add about 2,900 storage flops
-per partition (9 lanes x 16 entries x 20 bits), about 13% of its planned
-cells, for no gain in throughput, so 16 is kept unless the first synthesis
-shows otherwise. The worst-skew testbench run confirms that no buffer
-overflows at the chosen depth.
+two that holds 14 entries is 16, which is therefore the minimum. A depth of 8,
+the low end of the range the architects accept, overflows at full skew.
+
+Among the powers of two from 16 to 32, the depth was chosen at trial
+synthesis to bring the partition nearest its planned 22,000 cells. The
+partition takes 17,187 cells at a depth of 16 and 21,886 at 32, so
+``EB_DEPTH`` is 32. This leaves about 18 entries (18 ns of skew) beyond the
+derived need, and each unit of P above 4 would take one of them. The
+worst-skew testbench run confirms that no buffer overflows.
 
 Throughput does not depend on the depth. The core runs 6.25% faster than the
 fastest lane clock, so the reader idles about one cycle in 17 and the elastic
@@ -412,6 +463,16 @@ f     Corrected        Beyond correction
 4     e = 0            Nothing detected
 ===== ================ ==============================================================
 
+At E9 the decoder broadcasts four slots per codeword, each with a valid bit, a
+lane and a value. Slots 0 to f - 1 hold the erasures in increasing lane order,
+as the solver lists them. A single error found by rule 2 takes slot f, and the
+two errors of rule 3 take slots 0 and 1, the lower lane first. An
+uncorrectable codeword has no valid slot. With each beat the decoder also
+reports the lanes on which an unknown error was corrected in either codeword,
+which become the ``lane_symerr_n`` pulses, and ``symerr_count``, the number of
+unknown-error symbols corrected in the beat over both codewords (0 to 4).
+Erasure values count in neither.
+
 4.6 Lane map
 ------------
 
@@ -437,7 +498,7 @@ A change of the dead set starts the lane-map solver, a sequential GF(256)
 solver with one multiplier and one inverter. With at most four dead lanes it
 computes f, the erasure lanes, ``lam_0`` to ``lam_4`` and A for the dead set
 and commits them to the inactive coefficient bank within 64 core cycles of the
-last change. A further change during a solve restarts it and cancels any map
+last change. The longest solve measured in the unit testbench is 52 cycles. A further change during a solve restarts it and cancels any map
 that is waiting to take effect. With more than four dead lanes nothing is
 built and the active map stays.
 
@@ -486,25 +547,41 @@ Poison is signalled on the last beat of a sent flit, and FLITS_POISONED counts
 it.
 
 The sequence number is taken from flit beat 0, lane 0 bits 7:0, after
-correction. The first flit after link-up sets the expected number. An
-unpoisoned flit whose number differs from the expected one raises the sequence
-error on its last beat, counts in SEQ_ERRORS and sets the expected number to
-the received one plus 1. A poisoned flit is not checked, and the expected
-number advances by one. A flit dropped for want of credit is checked in the
-same way, so the expected number follows it, but it raises and counts
-nothing. ``beat_valid`` is 1 for each beat of a sent flit. The
+correction. The expected number is updated at the last beat of every framed
+flit, sent or dropped, by the rules below, in order.
+
+#. The first framed flit after link-up sets the expected number to its own
+   number plus 1, even if it is poisoned. It is not checked.
+#. A poisoned flit is not checked, and the expected number advances by 1.
+#. An unpoisoned flit sets the expected number to its own number plus 1. If
+   its number differs from the expected one and the flit is sent, it raises
+   the sequence error on its last beat and counts in SEQ_ERRORS.
+
+A flit dropped for want of credit therefore moves the expected number like a
+sent one, but raises and counts nothing. FLITS_POISONED and SEQ_ERRORS count
+sent flits only. Rule 1 lets a poisoned first flit set a wrong expected
+number (section 10). ``beat_valid`` is 1 for each beat of a sent flit. The
 sideband bits are listed in the Masvingo-FECRX Interface, section 4.
 
 4.9 Register block
 ------------------
 
-The register block takes one request at a time from ``cfg_in``, answers on
-``cfg_out`` and reaches the lane registers over the ``reg_`` bus of each partition,
-which answers in one cycle, so each access completes in a bounded number of
-core cycles. Events (a lane marked or cleared, a new map in effect) are queued
-for ``cfg_out`` while CONTROL bit 0 is 1. Packet formats, registers and
-ordering rules are given in the Masvingo-FECRX Interface, sections 5 to 7, and
-the outcome of every collision in section 8.
+The register block takes one request at a time from ``cfg_in`` and answers on
+``cfg_out``. It registers a request header and decodes it in the next cycle. A
+lane register access is sent over the ``reg_`` bus of the partition addressed,
+and the answer is taken at that partition's ``reg_ack``, two cycles after
+``reg_valid`` (section 3.6). If no ack came within four cycles, the access
+would end with a read value of 0, so no access can hang. Each access therefore
+completes in a bounded number of core cycles.
+
+Events (a lane marked or cleared, a new map in effect) are generated while
+CONTROL bit 0 is 1. The lane map holds one pending event per lane and passes
+them on one a cycle, the lowest lane first, and a new-map event only when no
+lane event is pending. They wait for ``cfg_out`` in an 8-entry queue. The
+output register of ``cfg_out`` is loaded only when it is empty, so it sends at
+most one word every two cycles, and responses go ahead of events. Packet
+formats, registers and ordering rules are given in the Masvingo-FECRX
+Interface, sections 5 to 7, and the outcome of every collision in section 8.
 
 5. Clocks, modes and resets
 ===========================
@@ -569,8 +646,10 @@ Reset           What it does alone                                              
 
 No port accepts a transfer while the logic behind it is in reset.
 ``col_valid_k``, ``cfg_in_ready``, ``cfg_out_valid`` and ``beat_valid`` are 0,
-and ``credit_return`` is ignored. A lane whose clock has stopped does not hold
-the core domain in reset.
+and ``credit_return`` is ignored. ``beat_valid``, ``cfg_in_ready`` and
+``cfg_out_valid`` are gated by the output of the core reset synchronizer, so
+they fall as soon as ``core_rst_n`` is asserted, without waiting for a clock
+edge. A lane whose clock has stopped does not hold the core domain in reset.
 
 A lane reset reaches the core side through a plain two-flop synchronizer, so
 its assertion is synchronous to ``core_clk`` as well as its release (second
@@ -613,10 +692,11 @@ synchronizers of four partitions across the top. The testbench applies
 exactly these lengths.
 
 With a lane clock stopped, a reset still resets both elastic buffer pointers
-at once, because they are asynchronous-reset flops. The write side's
-synchronous state, the lock state included, is reset when the clock returns,
-because the reset synchronizer stays asserted until two edges of the returning
-clock.
+at once, because they are asynchronous-reset flops, and the lock status seen
+by the core side reads lost at once (section 3.5). The write side's
+synchronous state, the lock state itself included, is reset when the clock
+returns, because the reset synchronizer stays asserted until two edges of the
+returning clock.
 
 5.4 Clock-domain crossings
 --------------------------
@@ -637,6 +717,8 @@ Lock state and bit offset, levels        ``rxclk_k`` to ``core_clk`` Two flops
 to the write side                        ``rxclk_k``
 ``core_rst_n``                           Asynchronous to             Reset synchronizer, one per level
                                          ``core_clk``
+``rx_rst_n_n`` to the lane map of the    Asynchronous to             Two flops, to report the mark of a lane
+top                                      ``core_clk``                reset as cause 4
 ======================================== =========================== =============================================
 
 The elastic buffer storage is written on ``rxclk_k`` and read on ``core_clk``
@@ -689,7 +771,7 @@ partition small.
 
 Each partition has 18 Gray pointer buses, the write and read pointers of its
 nine elastic buffers, so the design has 72 (4 partitions x 9 lanes x 2
-directions), each of 5 bits at ``EB_DEPTH`` = 16. Each bit must reach the
+directions), each of 6 bits at ``EB_DEPTH`` = 32. Each bit must reach the
 first synchronizer flop within 450 ps of its launch, measured from the clock
 pin of the launching flop, and the bits of one bus must arrive within 100 ps
 of each other. The spread limit is far below the 941 ps between successive
@@ -703,7 +785,10 @@ by placing both ends where the lane slice meets the core band.
 
 The core-side ports of a partition, toward the top, are budgeted as below,
 against the common core clock arrival of section 6.1. Outputs are launched from
-flops and inputs are registered inside the partition.
+flops. The ``reg_`` inputs are registered at the pins, and ``col_ready_k``,
+``lane_dead_k`` and ``lane_symerr_k`` reach a flop through a few gates (the pop
+of the head register, the increment registers ahead of the counters and the
+fault event register), so no input path runs through a counter or a decode.
 
 ================================== =============== ===================== =================
 Ports                              Direction       Inside the partition  Delay, max / min
@@ -730,12 +815,16 @@ budgets are given in the Masvingo-FECRX Interface, section 2.
 7.1 Partition
 -------------
 
-The first partition outline follows from its planned size. 22,000 cells at an
-estimated 0.17 um2 a cell, with scan and clock tree, take 3,740 um2, and at 58%
-utilization the core area is 6,450 um2. At 1.5:1 this gives about 98 um by
-65 um.
+The partition outline follows its first synthesis. The 21,886 cells take
+4,010 um2, or 4,638 um2 with the flops that the scan swap replaces counted at
+the size of their scan twins. At 58% utilization this asks for a core of
+7,996 um2, which at 1.5:1 in whole rows and sites is 109.8 um by 73.2 um
+(57.7%), in a die of 111.9 um by 75.3 um. After placement, with the repair
+buffers in, the utilization is 59.3%. The plan's outline of 98 um by 65 um
+rested on an estimate of 0.17 um2 a cell with scan, where the synthesized
+cells take 0.21 um2.
 
-Lanes 0 to 8 sit west to east in slices of about 10.9 um. A slice holds its
+Lanes 0 to 8 sit west to east in slices of about 12.2 um. A slice holds its
 ``rxclk`` logic in the south, its elastic buffer in the middle and its
 core-side read logic in a band along the north edge. The core tree spans the
 north band and each lane tree stays in its slice, so the 18 Gray buses are
@@ -754,51 +843,58 @@ Pins                                              Edge    Place
 ================================================= ======= ===================================================
 
 The north edge carries 334 pins and the south edge 162, well within the
-tracks of a 98 um edge.
+tracks of a 110 um edge.
 
 7.2 Top
 -------
 
-The top is as wide as the partition row and its channels, 4 x 98 + 3 x 12 =
-428 um. The partitions sit along the south edge, lane 0 at the west, with a row
-band of 1 to 2 um between them and the die edge for the port buffers. The PLL
-keep-out covers one-eighth of the width by one-quarter of the height at the
-north-east corner, about 53.5 um by 26 um, on all layers.
+The top is as wide as the partition row and its channels,
+4 x 111.94 + 3 x 11.99 = 483.7 um. The partitions sit along the south edge,
+lane 0 at the west, on a row band of 1.35 um between them and the die edge for
+the port buffers. The PLL keep-out covers one-eighth of the width by
+one-quarter of the height at the north-east corner, 60.5 um by 30.8 um, on all
+layers.
 
 The top's utilization is its cells and SRAMs over the core area above the
-partition row and outside the keep-out. The first outline is derived from the
-basis of design review finding DR-11 as follows.
+partition row and outside the keep-out (design review finding DR-11). The
+outline is derived from the first synthesis as follows. The own cells are
+counted at synthesis, before the scan swap.
 
 ========================================================== ===============
 Item                                                       Value
 ========================================================== ===============
-Own cells (pipeline registers as scan flops, SRAM input    about 4,000 um2
-hold buffers, decoder)
-36 SRAMs of 6.08 um by 16.8 um                             3,680 um2
-Area needed at 54%                                         14,220 um2
-Area above the partition row (top of row at about 67.5 um) 414.6 H - 28,890 um2
-outside the keep-out, for height H
-Height H                                                   about 104 um,
-                                                           taken as 105 um
-Keep-out clearance above the partition row                 about 11 um
+Own cells                                                  7,267 um2
+36 SRAMs of 6.08 um by 16.8 um                             3,677 um2
+Area needed at 54%                                         20,268 um2
+Top of the partition row (row band and partition height)   76.68 um
+Area above the partition row outside the keep-out, for     468.6 H - 37,093 um2
+height H
+Height H                                                   122.4 um, in whole
+                                                           rows 122.58 um
+Utilization on this basis, with the keep-out snapped to    53.8%
+rows and sites
+Keep-out clearance above the partition row                 15.1 um
 ========================================================== ===============
 
 At least 5 um of clearance is kept whatever the outline, because the ``col_``
 wires of the lanes under the keep-out run west through it to their SRAMs
-(design review finding DR-10). The outline follows the first synthesis and
-will be updated from it.
+(design review finding DR-10). The plan's outline of 428 um by 105 um rested on
+about 4,000 um2 of own cells and partitions of 98 um by 65 um.
 
-The 36 SRAMs stand in one row above the partitions, in lane order, between the
-west edge and the keep-out. The 374.5 um west of the keep-out gives a pitch of
-10.4 um, which leaves about 4.3 um beside each 6.08 um macro for its halo and
-routes, and the row ends about 2 um short of the keep-out. Lanes 27 to 35
-reach their SRAMs up to about 54 um west. Partial syndromes are formed above
-each group of nine SRAMs and combined at the centre. The beat bits of lane n's
-column leave on the north edge near that lane.
+The 36 SRAMs stand in one row 2.16 um above the partitions, in lane order,
+between the west edge and the keep-out. The 423.3 um west of the keep-out,
+less a halo of 0.54 um, gives a pitch of 11.72 um, which leaves about 5.6 um
+beside each 6.08 um macro for its halo and routes, and the row ends about
+1.4 um short of the keep-out. The lanes spread faster along the partition row
+than the SRAMs along theirs, so the partition pins of 34 of the 36 lanes lie
+east of their SRAM, and the whole row is mirrored (MY) to turn the SRAM pins
+east. Lane 35 reaches its SRAM about 60 um west. Partial syndromes are formed
+above each group of nine SRAMs and combined at the centre. The beat bits of
+lane n's column leave on the north edge near that lane.
 
 The top's north edge carries 605 pins west of the keep-out (``beat_*``,
 ``credit_return``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``tck`` and
-``scan_*``), about 0.62 um apiece. The 648 lane pins on the south edge line up
+``scan_*``), about 0.70 um apiece. The 648 lane pins on the south edge line up
 with the partitions' pins.
 
 7.3 Routing and power
@@ -844,9 +940,47 @@ have an enable.
 9. Sizes
 ========
 
-The planned sizes are about 22,000 cells per partition and 18,000 at the top,
-106,000 in all, plus the 36 SRAMs. They are estimates. The top's lane columns
-alone hold about 6,000 register bits (576 bits over ten stages), which with the
-SRAM input hold buffers and the decoder may take the top past 18,000 cells.
-The first synthesis corrects both figures, and the outlines of section 7
-follow from it.
+The planned sizes were about 22,000 cells per partition and 18,000 at the top,
+106,000 in all, plus the 36 SRAMs, as estimates. The first synthesis gives the
+figures below, with the top's own cells counted besides its 36 SRAMs and four
+partitions.
+
+======================== ============= ============= =========== ===========
+Level                    Planned cells Cells         Registers   Cell area
+======================== ============= ============= =========== ===========
+Lane partition, each     22,000        21,886        9,018       4,010 um2
+Top, own cells           18,000        50,029        11,335      7,267 um2
+Block, four partitions   106,000       137,573       47,407      23,307 um2
+and top
+======================== ============= ============= =========== ===========
+
+The partition lands on its plan through the choice of ``EB_DEPTH``
+(section 4.3).
+
+The planned 18,000 cells of the top did not hold its function. In syntheses of
+their own the decoder takes about 18,000 cells, the lane-map solver 3,600 and
+the four syndrome groups 2,900. The remaining 25,600 are the lane columns with
+their read pipeline of about 6,000 register bits (16 bits over twelve stages
+for each of the 32 data lanes), the 36 deskew writers, the read groups and
+read control, the lane map with its events, the flit layer and the register
+block. Each of these serves a function of this specification, and none was
+cut, or padded out, to meet the estimate. The planned size of the top is
+therefore corrected to about 50,000 cells, and the block takes about 137,600
+cells at synthesis against the estimate of 106,000. The outlines of section 7
+follow from these figures.
+
+10. Known weaknesses
+====================
+
+The design has the weaknesses below, which follow from rules stated in this
+specification.
+
+* The first framed flit after link-up sets the expected sequence number even
+  if it is poisoned (section 4.8). If its header was corrupted, the next
+  unpoisoned flit raises one false sequence error and counts in SEQ_ERRORS,
+  after which the expected number follows the flits again.
+* Lane events leave the lane map at one a cycle and ``cfg_out`` at most one
+  word every two cycles (section 4.9). With ``cfg_out_ready`` held at 1 and no
+  response in progress, the 8-entry queue takes a burst of up to 16 events and
+  drops the rest, setting STATUS bit 5. A register write that marks or clears
+  more than 16 lanes at once with events enabled therefore loses events.

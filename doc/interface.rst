@@ -297,7 +297,7 @@ the rest of the cycle for an input, which is registered inside.
      - out
      - 1
      - ``core_clk``
-     - Access done, one cycle
+     - Access done, one cycle, two cycles after ``reg_valid``
      - output 641 / 0
    * - ``tck``
      - in
@@ -331,19 +331,25 @@ the rest of the cycle for an input, which is registered inside.
      - output 641 / 0
 
 The partition has one parameter, ``EB_DEPTH``, the elastic buffer depth, with
-a default of 16. The top instantiates the partition without overriding it, so
+a default of 32. The top instantiates the partition without overriding it, so
 the four instances are identical.
 
 The column ports follow the transfer rule of section 1, and ``col_ready_k`` is
-a registered output of the top. An entry leaves the elastic buffer, and is
-counted, at the edge of its transfer.
+a registered output of the top. An entry leaves the elastic buffer at the edge
+of its transfer. Its counter increments, and those of a ``lane_symerr_k``
+pulse, are registered once inside the partition and reach the counters one
+edge later.
 
 A register access is one cycle of ``reg_valid`` with ``reg_write``,
-``reg_addr`` and ``reg_wdata``. ``reg_ack`` is 1 for exactly one cycle, the
-cycle after ``reg_valid``, with ``reg_rdata`` registered. ``reg_rdata`` carries
-the read value for a read and has no meaning for a write. The top sends
-``reg_valid`` only to the partition addressed and starts at most one access at
-a time.
+``reg_addr`` and ``reg_wdata``. The partition registers the request at its
+pins, and ``reg_ack`` is 1 for exactly one cycle, two cycles after
+``reg_valid``, with ``reg_rdata`` registered. ``reg_rdata`` carries the read
+value for a read and is 0 for a write. A write takes effect at the edge that
+raises ``reg_ack``. Because requests and counter increments are both
+registered once, a request and an event that arrive at the pins in the same
+cycle meet at the counter in the same cycle, with the outcomes of section 8.
+The top sends ``reg_valid`` only to the partition addressed, starts at most
+one access at a time and takes the answer at ``reg_ack``.
 
 4. Beat stream
 ==============
@@ -406,9 +412,6 @@ Event               One word ``{4'hE, code[3:0], cause[7:0], 10'b0, lane[5:0]}``
 =================== ====================================================================
 
 An event reports a change of the lane map. The codes are listed below.
-Events are generated only while CONTROL bit 0 is 1. They wait in an 8-entry
-queue, and an event that finds the queue full is dropped and sets STATUS
-bit 5.
 
 ======= ====================== ============================================ =================
 Code    Event                  Cause                                        Lane field
@@ -420,8 +423,24 @@ Code    Event                  Cause                                        Lane
 ======= ====================== ============================================ =================
 
 An event is generated when a lane's dead bit changes, or when a new map takes
-effect. A mark of a lane that is already dead and a clear of a lane that is
-already live change nothing and generate no event.
+effect, and only while CONTROL bit 0 is 1. A mark of a lane that is already
+dead and a clear of a lane that is already live change nothing and generate no
+event. The lane field of a new-map event holds ``f_active`` of the map that has
+just taken effect.
+
+Each lane holds at most one pending event. The pending lane events are passed
+on one a cycle, the lowest lane first, and a pending new-map event only when
+no lane event is pending. They wait for ``cfg_out`` in an 8-entry queue. An
+event is lost, and STATUS bit 5 set, in two cases:
+
+* A second event of a lane arrives before the first has been passed on. The
+  later event replaces the earlier one, which is lost. A second new-map event
+  replaces a pending one in the same way.
+* An event is passed on while the queue is full. It is dropped.
+
+Events are passed on faster than ``cfg_out`` can send them (section 5.3), so
+with ``cfg_out_ready`` held at 1 a burst of up to 16 events at once reaches
+``cfg_out`` and the 17th is dropped.
 
 5.3 Errors and ordering
 -----------------------
@@ -439,13 +458,22 @@ were up.
 A read of a write-only register returns 0 without error.
 
 The words of one packet are never interleaved with those of another. When a
-response and an event are both ready, the response goes first. One request is
-handled at a time. After the last word of a request, the header of a read or
-the data word of a write, ``cfg_in_ready`` stays 0 until the last word of its
-response has been accepted on ``cfg_out``. No port accepts a transfer while
-the logic behind it is in reset (Masvingo-FECRX Specification, section 5.3).
-An access to a lane register completes in a fixed number of core cycles,
-whatever the state of the lane clocks.
+response and an event are both ready, the response goes first. A word is
+loaded into the output register of ``cfg_out`` only when it is empty, so
+``cfg_out_valid`` is 0 for at least one cycle after each transfer and the
+stream carries at most one word every two cycles.
+
+One request is handled at a time. The header is registered and decoded in the
+next cycle, in which ``cfg_in_ready`` is 0. After the last word of a request,
+the header of a read or the data word of a write, ``cfg_in_ready`` stays 0
+until the last word of its response has been accepted on ``cfg_out``. An
+access to a lane register completes in a fixed number of core cycles, whatever
+the state of the lane clocks.
+
+No port accepts a transfer while the logic behind it is in reset
+(Masvingo-FECRX Specification, section 5.3). ``cfg_in_ready``,
+``cfg_out_valid`` and ``beat_valid`` are gated by the output of the core reset
+synchronizer, so they are 0 from the moment ``core_rst_n`` is asserted.
 
 6. Top registers
 ================
@@ -472,7 +500,7 @@ Address           Name                  Access    Reset          Bits
 0x000C            FLITS_SENT            RW1       0              Flits sent
 0x000D            FLITS_DROPPED         RW1       0              Flits dropped for want of credit
 0x000E            FLITS_POISONED        RW1       0              Poisoned flits sent
-0x000F            SEQ_ERRORS            RW1       0              Sequence errors
+0x000F            SEQ_ERRORS            RW1       0              Sequence errors of sent flits
 0x0010            SYMBOLS_CORRECTED     RW1       0              Unknown-error symbols corrected
 0x1000 to 0x13FF  Lane space            per       per register   Section 7
                                         register
@@ -496,7 +524,12 @@ Bits     Meaning
 ======== ================================================================================
 
 SYMBOLS_CORRECTED adds the number of unknown-error symbols corrected in each
-beat that leaves the decoder, up to four per beat.
+beat that leaves the decoder, up to four per beat over its two codewords.
+Erasure values do not count. Every beat read after link-up leaves the decoder,
+so the count includes beats read before the first flit was framed and beats of
+flits dropped for want of credit. FLITS_POISONED and SEQ_ERRORS count sent
+flits only, and FLITS_SENT and FLITS_DROPPED count at the first beat of a
+flit.
 
 7. Lane registers
 =================
@@ -522,7 +555,11 @@ k, 4        ALIGN_ERR           RW1       0        [15:0] alignment errors and r
 =========== =================== ========= ======== =============================================================
 
 The locked bit and the bit offset are synchronized from the lane clock, so
-they hold their last values while that clock is stopped.
+they hold their last values while that clock is stopped, except that the
+locked bit falls to 0 within three core cycles of the assertion of a lane
+reset or the core reset. SYMBOL_ERR
+counts a beat once even if both codewords of the beat had an error on the
+lane.
 
 The registers shared by the nine lanes of a partition are listed below. Each
 partition has its own copy.
@@ -530,10 +567,14 @@ partition has its own copy.
 =========== =================== ========= ======== =============================================================
 Offset      Name                Access    Reset    Bits
 =========== =================== ========= ======== =============================================================
-F, 0        FAULT_THRESHOLD     RW        8        [7:0] events in one window above which a lane faults
+F, 0        FAULT_THRESHOLD     RW        8        [7:0] fault events in one window above which a lane faults
 F, 1        FAULT_WINDOW        RW        12       [3:0] W, window of 2^W core cycles. Values below 4 read
                                                    back as written and act as 4.
 =========== =================== ========= ======== =============================================================
+
+The fault events of a lane are its SYMBOL_ERR and ALIGN_ERR increments while
+the lane is live (``lane_dead_k`` is 0). MARKER_ERR and PRBS_ERR increments
+never count as fault events.
 
 Within the lane space, a read of an offset that holds no register returns 0
 and a write to it or to LANE_STATUS has no effect. The partition has no error
@@ -566,13 +607,26 @@ resource is listed below.
      - The solve restarts, and a committed map that waits for its flit boundary
        is cancelled. The 64-cycle bound counts from the last change.
    * - A change of the dead set in the cycle of a map flip
-     - The order is free. The flip may take place or be cancelled, and the
-       poison rule covers either outcome.
+     - The flip takes place, with its new-map event, and the change starts a
+       new solve. The poison rule covers the beats read until the next map
+       takes effect.
    * - A counter read and an increment of that counter
-     - The read returns the value before the increment.
+     - The read returns the value before the increment. For a lane counter
+       this holds when ``reg_valid`` and the transfer or ``lane_symerr_k``
+       pulse that causes the increment are at the partition pins in the same
+       cycle.
    * - A counter clear and an increment of that counter
      - The increment is kept, so the counter holds the increment of that cycle
-       (1 for a lane counter).
+       (1 for a lane counter). For a lane counter the same cycle is taken at
+       the partition pins, as for a read.
+   * - Events pending on several lanes
+     - They are passed on one a cycle, the lowest lane first, and a new-map
+       event after them.
+   * - A second event of a lane before its first has been passed on
+     - The later event replaces the earlier one, and STATUS bit 5 is set.
+   * - An event passed on to a full queue
+     - The event is dropped and STATUS bit 5 is set, unless a word leaves the
+       queue in the same cycle.
    * - A write to STATUS and a lost event
      - STATUS bit 5 stays 1.
    * - A read response and an event, both ready for ``cfg_out``
@@ -589,5 +643,5 @@ resource is listed below.
    * - A lane register access while that lane's core side is in reset
      - The access completes normally, and LANE_STATUS bit 1 reads 1.
    * - A write to FAULT_THRESHOLD or FAULT_WINDOW during a window
-     - The new value applies from the next cycle. The count of the current
-       window is kept.
+     - The new value applies from the cycle in which ``reg_ack`` is 1. The
+       count of the current window is kept.

@@ -980,7 +980,8 @@ specification.
   unpoisoned flit raises one false sequence error and counts in SEQ_ERRORS,
   after which the expected number follows the flits again.
 * Lane events leave the lane map at one a cycle and ``cfg_out`` at most one
-  word every two cycles (section 4.9). With ``cfg_out_ready`` held at 1 and no
-  response in progress, the 8-entry queue takes a burst of up to 16 events and
-  drops the rest, setting STATUS bit 5. A register write that marks or clears
-  more than 16 lanes at once with events enabled therefore loses events.
+  word every two cycles (section 4.9), so the 8-entry queue overflows on a
+  long burst of events even while ``cfg_out_ready`` is held at 1, and STATUS
+  bit 5 is set. A register write that marks or clears many lanes at once with
+  events enabled can therefore lose events. The Masvingo-FECRX Interface,
+  section 5.2, gives the limit.

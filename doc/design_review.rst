@@ -12,8 +12,9 @@ with a failing case and fixed in the plan before the RTL was written. All are
 serious, and no requirement was eased. DR-1 to DR-11 come from the first
 review and R2-1 to R2-4 from the second.
 
-The table gives each failing case, its fix and the testbench run or flow run
-that covers it. Coverage marked planned has no passing run yet.
+The table gives each failing case, its fix and the tests, testbench runs or
+flow runs that cover it. The coverage column says which of them pass now, and
+marks as planned those that have no passing run yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,10 @@ that covers it. Coverage marked planned has no passing run yet.
        The beat index modulo 64 crosses the elastic buffer and addresses the
        SRAM, and reading starts once every live lane has written an indexed
        beat.
-     - skew (link start with 30 ns of spread, a lane rejoining at +30 ns and
-       at -2 ns)
-     - planned
+     - top smoke simulation (link start with lanes aligned and spread over
+       30 beats), skew (link start with 30 ns of spread, a lane rejoining at
+       +30 ns and at -2 ns)
+     - smoke passes, skew planned
    * - DR-2
      - ``rxclk_17`` stopped without a reset. The reader waited on the lane and
        every other elastic buffer overflowed within about 40 ns.
@@ -53,9 +55,11 @@ that covers it. Coverage marked planned has no passing run yet.
        buffer overflows. A 12-entry buffer breaks the Gray code at its wrap.
      - serious
      - ``EB_DEPTH`` is a power of two of at least 16, derived in the
-       Masvingo-FECRX Specification, section 4.3.
-     - skew (worst skew, no buffer overflow), first synthesis (depth)
-     - planned
+       Masvingo-FECRX Specification, section 4.3, and set to 32 at trial
+       synthesis.
+     - top smoke simulation (30 beats of spread, no lane marked), skew (worst
+       skew, no buffer overflow), first synthesis (depth)
+     - smoke passes, skew planned
    * - DR-4
      - The kit's scan flops have no reset. A lane reset with its clock stopped
        reset only the core side, and when the clock returned the write pointer
@@ -65,17 +69,19 @@ that covers it. Coverage marked planned has no passing run yet.
        are asynchronous-reset flops left out of scan. Synchronizer outputs are
        held released in scan. The core side sees the write pointer reset
        before it leaves reset.
-     - lane_reset (reset with the clock stopped, then restarted), scan shift
-       simulation
-     - planned
+     - partition unit testbench (lane resets with the clock stopped, then
+       restarted at a new bit offset), lane_reset (reset with the clock
+       stopped, then restarted), scan shift simulation
+     - unit test passes, lane_reset and scan shift planned
    * - DR-5
      - With four lanes erased the code has no check left, so an error on a
        fifth lane left unpoisoned.
      - serious
      - The detection limits are stated. A fifth dead lane poisons every flit,
        and a status bit reports that no detection is left.
-     - fifth_mark
-     - planned
+     - decoder unit testbench (no detection at f = 4, no map built for five
+       dead lanes), fifth_mark
+     - unit test passes, fifth_mark planned
    * - DR-6
      - Lanes 3 and 7 erased and an error on lane 20. The erasure values were
        solved from the raw syndromes, so the error was found but lanes 3 and 7
@@ -84,9 +90,10 @@ that covers it. Coverage marked planned has no passing run yet.
      - Error locations and values come first, and the erasure values are
        solved from the syndromes with the errors removed. This adds a stage,
        and the latency is 12 of the 14 cycles allowed.
-     - errors (f = 2 and e = 1, f = 1 and e = 1, f = 0 and e = 2, at random
-       positions and values)
-     - planned
+     - decoder unit testbench (every beat against a reference decoder, with
+       the same classes), errors (f = 2 and e = 1, f = 1 and e = 1, f = 0 and
+       e = 2, at random positions and values)
+     - unit test passes, errors planned
    * - DR-7
      - The registered read enable was formed for the entry being read. When
        the slowest lane missed a write, about one cycle in 17, the reader took
@@ -94,10 +101,13 @@ that covers it. Coverage marked planned has no passing run yet.
        another.
      - serious
      - The enable is loaded with the condition for the next entry,
-       ``(w_n - r_next) mod 64`` in [1, 32) for every live lane. A check of the
-       stored index at read backs it up.
-     - workload (no unpoisoned beat differs from the data sent)
-     - planned
+       ``(w_n - r_next) mod 64`` in [1, 32) for every live lane, with
+       ``w_n`` taken one cycle old, which can only delay a read. A check of
+       the stored index at read backs it up.
+     - top smoke simulation (every beat at the full lane rate checked against
+       the data sent), workload (no unpoisoned beat differs from the data
+       sent)
+     - smoke passes, workload planned
    * - DR-8
      - Delaying all 576 column bits beside a central decoder put about 700
        wires across the middle of the top against about 530 usable tracks.
@@ -120,8 +130,8 @@ that covers it. Coverage marked planned has no passing run yet.
        too little for about 98 wires of lanes 31 to 35 going west and for the
        clock branch to a centred pin.
      - serious
-     - The outline grows to about 105 um, with about 11 um of clearance and at
-       least 5 um kept. The shared partition pins sit in the west half of the
+     - The outline grows, to about 105 um in the plan and 122.6 um after the
+       first synthesis, with 15.1 um of clearance and at least 5 um kept. The shared partition pins sit in the west half of the
        north edge.
      - floorplan check (clearance), top global route
      - planned
@@ -149,8 +159,9 @@ that covers it. Coverage marked planned has no passing run yet.
      - serious
      - The case is stated as always detected. The decoder checks T2 against
        X T1 and that X locates a lane that is not erased.
-     - errors (poison required at every lane position)
-     - planned
+     - decoder unit testbench (f = 1 and e = 2 always detected, at random
+       positions), errors (poison required at every lane position)
+     - unit test passes, errors planned
    * - R2-3
      - A lane register access to a lane whose clock had stopped could hang the
        configuration port.
@@ -158,8 +169,9 @@ that covers it. Coverage marked planned has no passing run yet.
      - All lane registers and counters are on ``core_clk``, and the error
        flags travel through the elastic buffer with the data, so an access
        completes in a fixed number of core cycles.
-     - clock_stop (a counter read of the stopped lane completes)
-     - planned
+     - partition unit testbench (LANE_STATUS read with the lane clock
+       stopped), clock_stop (a counter read of the stopped lane completes)
+     - unit test passes, clock_stop planned
    * - R2-4
      - An asynchronous lane reset changed core-clock state that fed running
        logic.
@@ -167,9 +179,13 @@ that covers it. Coverage marked planned has no passing run yet.
      - The lane reset reaches the core side through a plain synchronizer,
        assertion included. The write pointer's synchronizer is one stage
        longer, so ``col_valid`` is blocked first.
-     - lane_reset (reset at a random phase in mid-traffic), resets
-     - planned
+     - partition unit testbench (lane resets in traffic and with the clock
+       stopped, both resets at their minimum length), lane_reset (reset at a
+       random phase in mid-traffic), resets
+     - unit test passes, lane_reset and resets planned
 
 The collisions run covers the outcomes given in the Masvingo-FECRX Interface,
-section 8, which no finding raised. A later change to the architecture is
+section 8, which no finding raised. The partition unit testbench already
+checks the counter collisions at the partition pins, with the two-cycle
+register answer. A later change to the architecture is
 reviewed in the same way, and its findings are added to this table.

@@ -861,6 +861,7 @@ module fecrx (
     wire [35:0]  reg_clear;
     wire         clear_refused;
     wire         event_enable;
+    wire         event_ready;
     wire         event_valid;
     wire [1:0]   event_code;
     wire [2:0]   event_cause;
@@ -878,6 +879,7 @@ module fecrx (
         .reg_mark       (reg_mark),
         .reg_clear      (reg_clear),
         .event_enable   (event_enable),
+        .event_ready    (event_ready),
         .read_boundary  (read_boundary),
         .dead           (dead),
         .clear_refused  (clear_refused),
@@ -1004,6 +1006,7 @@ module fecrx (
         .event_lane        (event_lane),
         .event_overrun     (event_overrun),
         .event_enable      (event_enable),
+        .event_ready       (event_ready),
         .reg_mark          (reg_mark),
         .reg_clear         (reg_clear),
         .counter_clear     (counter_clear),

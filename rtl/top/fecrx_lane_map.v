@@ -13,6 +13,7 @@ module fecrx_lane_map (
     input  wire [35:0]  reg_mark,
     input  wire [35:0]  reg_clear,
     input  wire         event_enable,
+    input  wire         event_ready,
     input  wire         read_boundary,
     output reg  [35:0]  dead,
     output wire         clear_refused,
@@ -198,8 +199,9 @@ module fecrx_lane_map (
     reg  [2:0]  pending_map_f;
 
     // Lowest pending lane drains first
-    wire [35:0] drain_onehot = pending & ~(pending - 36'd1);
-    wire        drain_lane   = |pending;
+    // Events wait in their lane while the queue is full
+    wire [35:0] drain_onehot = (pending & ~(pending - 36'd1)) & {36{event_ready}};
+    wire        drain_lane   = (|pending) & event_ready;
 
     reg [5:0] drain_number;
 
@@ -235,7 +237,7 @@ module fecrx_lane_map (
     end
 
     wire new_map_event = map_applied & event_enable;
-    wire drain_map     = pending_map & !drain_lane;
+    wire drain_map     = pending_map & !(|pending) & event_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -31,6 +31,7 @@ module fecrx_regs (
     input  wire [5:0]   event_lane,
     input  wire         event_overrun,
     output reg          event_enable,
+    output wire         event_ready,
     output wire [35:0]  reg_mark,
     output wire [35:0]  reg_clear,
     output wire [4:0]   counter_clear,
@@ -349,6 +350,10 @@ module fecrx_regs (
     reg [2:0]  queue_read;
 
     wire queue_push = event_valid & ((queue_count != 4'd8) | queue_pop);
+
+    // The lane map drains a pending event only with two entries free, one
+    // for the event already in its output register and one for the next
+    assign event_ready = (queue_count < 4'd7);
 
     always @(posedge clk) begin
         if (queue_push) begin

@@ -85,12 +85,39 @@ proc drop_unread_tie {net} {
     odb::dbNet_destroy $net
 }
 
-# The scan ports are timed on scan_port_clock. Where the chain starts in
-# another domain, a lockup latch on that clock takes scan_in first.
 set previous_net [[$block findBTerm scan_in] getNet]
 set previous_clock ""
 set previous_inst ""
 
+# Hardened blocks come first, each block's chain from its scan_in to its
+# scan_out. Their scan ports are on scan_port_clock, as is scan_in, so the
+# blocks need no lockup latch between them.
+set blocks 0
+if {[info exists scan_blocks]} {
+    foreach name $scan_blocks {
+        set block_inst [$block findInst $name]
+        if {$block_inst eq "NULL"} {
+            error "scan_stitch: no block $name"
+        }
+        set block_in [$block_inst findITerm scan_in]
+        set tied_net [$block_in getNet]
+        $block_in disconnect
+        $block_in connect $previous_net
+        if {$tied_net ne "NULL"} {
+            drop_unread_tie $tied_net
+        }
+        set block_out [$block_inst findITerm scan_out]
+        set previous_net [$block_out getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block ${name}_scan_out]
+            $block_out connect $previous_net
+        }
+        incr blocks
+    }
+}
+
+# The scan ports are timed on scan_port_clock. Where the level's own flops
+# start in another domain, a lockup latch on that clock takes the chain first.
 set first_clock ""
 foreach clock $scan_clock_order {
     if {[dict exists $domains $clock] && $first_clock eq ""} {
@@ -126,41 +153,6 @@ foreach clock $scan_clock_order {
         set previous_clock $clock
         set previous_inst $inst
         incr links
-    }
-}
-
-# Hardened blocks follow the level's own flops, each block's chain from its
-# scan_in to its scan_out, with their scan ports on scan_port_clock.
-set blocks 0
-if {[info exists scan_blocks]} {
-    foreach name $scan_blocks {
-        set block_inst [$block findInst $name]
-        if {$block_inst eq "NULL"} {
-            error "scan_stitch: no block $name"
-        }
-        if {$previous_clock ne "" && $previous_clock ne $scan_port_clock} {
-            set port_domain_inst [lindex [dict get $domains $scan_port_clock] 0]
-            set latch [add_lockup $block $lockup_master $previous_net [[$port_domain_inst findITerm CLK] getNet] $lockups]
-            $latch setLocation {*}[$block_inst getLocation]
-            $latch setPlacementStatus PLACED
-            set previous_net [[$latch findITerm Q] getNet]
-            incr lockups
-        }
-        set block_in [$block_inst findITerm scan_in]
-        set tied_net [$block_in getNet]
-        $block_in disconnect
-        $block_in connect $previous_net
-        if {$tied_net ne "NULL"} {
-            drop_unread_tie $tied_net
-        }
-        set block_out [$block_inst findITerm scan_out]
-        set previous_net [$block_out getNet]
-        if {$previous_net eq "NULL"} {
-            set previous_net [odb::dbNet_create $block ${name}_scan_out]
-            $block_out connect $previous_net
-        }
-        set previous_clock $scan_port_clock
-        incr blocks
     }
 }
 

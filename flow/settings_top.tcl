@@ -94,8 +94,9 @@ set place_density           0.62
 # gets a scan mux.
 set scan_skip_patterns      {*sync_stage0*}
 
-# Every top register is on the core clock; the partitions' chains join the
-# top's chain at their own scan ports.
+# The chain runs from scan_in through the four partitions, west to east, and
+# then through the top's own registers, which are all on the core clock.
+set scan_blocks             {u_lanes_0 u_lanes_1 u_lanes_2 u_lanes_3}
 set scan_clock_order        {core_clk}
 set scan_port_clock         core_clk
 set scan_band_height        2.16

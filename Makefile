@@ -67,7 +67,7 @@ top_SETTINGS     := flow/settings_top.tcl
 top_FLOORPLAN    := flow/floorplan_top.tcl
 top_PDN          := flow/pdn_top.tcl
 top_MACRO_LEFS   := $(LEF_DIR)/fakeregfile_32x46.lef $(BUILD)/lanes/views/fecrx_lanes.lef
-top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes.lib
+top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes_SS.lib
 top_SIGNOFF      := signoff/fecrx.toml
 top_CLOCKS       := $(foreach lane,$(shell seq 0 35),rxclk_$(lane)) core_clk tck
 top_PLAN         := top
@@ -111,6 +111,29 @@ $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).key
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).done ;
 endef
 
+# Timing views, one session a corner, so that no corner's view takes the
+# clock-to-output delays of another. The slow session also writes the
+# abstract and the netlist.
+VIEW_CORNERS := SS TT FF
+
+corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS))
+
+define view_stage
+$(BUILD)/$(1)/views_$(2).key: flow/write_views.tcl $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/views.sdc $(LAYOUT_SCRIPTS) $$($(1)_SETTINGS) FORCE
+	$$(call write_key,$$(LAYOUT_COMMAND) $(call corner_libs,$(2)) $(CELL_LEFS))
+
+$(BUILD)/$(1)/views_$(2).done: $(BUILD)/$(1)/views_$(2).key
+	@echo "[$(1)] views $(2)"
+	@$$($(1)_ENV) FLOW_LIBS="$(call corner_libs,$(2)) $$($(1)_MACRO_LIBS)" FLOW_CORNER=$(2) \
+	    FLOW_IN=$(BUILD)/$(1)/placed.odb FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_OUT=$(BUILD)/$(1)/views_$(2) \
+	    $$(LAYOUT_COMMAND) flow/write_views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+	@$$(LAYOUT_LOG_CHECK) $(BUILD)/$(1)/views_$(2).log
+	@touch $$@
+
+$(BUILD)/$(1)/views/$$($(1)_TOP)_$(2).lib: $(BUILD)/$(1)/views_$(2).done ;
+endef
+
 define level_rules
 $(1)_ENV  = FLOW_TOP=$$($(1)_TOP) FLOW_PLATFORM=$(PLATFORM_DIR) \
             FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
@@ -141,16 +164,18 @@ $(call layout_stage,$(1),check,flow/check_design.tcl,$(BUILD)/$(1)/placed.odb,$$
 $(call layout_stage,$(1),timing_func,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
 $(call layout_stage,$(1),timing_shift,flow/report_timing.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC_SHIFT))
 
-$(call layout_stage,$(1),views,flow/write_views.tcl,$(BUILD)/$(1)/placed.odb,$(BUILD)/$(1)/views.sdc)
-
 # Views are written without the port drivers, which a timing model would
-# otherwise count into every arc.
-$(BUILD)/$(1)/views.sdc: $$($(1)_SDC)
+# otherwise count into every arc. The functional constraints also lose their
+# case analysis and gain the test clock, so that one view holds the arcs of
+# both modes and the parent's own case analysis picks those of each mode.
+$(BUILD)/$(1)/views.sdc: $$($(1)_SDC) $$($(1)_SDC_SHIFT) FORCE
 	@mkdir -p $$(@D)
-	grep -v set_driving_cell $$< > $$@
+	@grep -v -e set_driving_cell -e set_case_analysis $$($(1)_SDC) > $$@.new
+	@grep -E '^(create_clock|set_clock_uncertainty) .*\btck\b' $$($(1)_SDC_SHIFT) >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.done ;
-$(BUILD)/$(1)/views/$$($(1)_TOP).lef $(BUILD)/$(1)/views/$$($(1)_TOP).lib: $(BUILD)/$(1)/views.done ;
+$(BUILD)/$(1)/views/$$($(1)_TOP).lef: $(BUILD)/$(1)/views_SS.done ;
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/$(1)/equiv.key: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth.v $$($(1)_RTL) $(EQUIV_TEMPLATE) tools/strip_port.py tools/tools.mk FORCE
@@ -190,7 +215,7 @@ $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/pdn.odb
 $(1)-place:     $(BUILD)/$(1)/placed.odb
 $(1)-check:     $(BUILD)/$(1)/check.done
-$(1)-views:     $(BUILD)/$(1)/views.done
+$(1)-views:     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views_$(corner).done)
 $(1)-timing:    $(BUILD)/$(1)/timing_func.done $(BUILD)/$(1)/timing_shift.done
 	@sed -n 1,14p $(BUILD)/$(1)/timing_func.rpt
 	@sed -n 1,4p $(BUILD)/$(1)/timing_shift.rpt
@@ -198,6 +223,7 @@ $(1)-equiv:     $(BUILD)/$(1)/equiv.ok
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------
 # Continuous integration

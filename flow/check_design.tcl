@@ -13,13 +13,45 @@ set faults 0
 
 # Every register input and output port has a timed path; constants and the
 # pins that only recovery checks reach are left to check_setup's own rules.
-with_output_to_variable unconstrained {
+with_output_to_variable findings {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-if {[regexp {There (is|are) [0-9]+ } $unconstrained]} {
-    puts $unconstrained
-    puts "check_design: the constraints leave gaps"
-    incr faults
+
+# A hardened block's view holds the arcs of both modes, so in each mode the
+# clock pins of the other one are parked and the block's inputs also show
+# checks against them. Such a pin is no gap while it is held constant or has
+# a timed check in this mode.
+proc parked_block_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || ![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+        return 0
+    }
+    expr {[sta::pin_sim_logic_value $pin] in {0 1} || [get_property $pin slack_max] ne "INF"}
+}
+
+# Findings by heading; a heading whose pins are all parked block pins drops out.
+set gaps [dict create]
+set heading ""
+foreach line [split $findings \n] {
+    if {[regexp {^Warning: (.*)} $line -> heading]} {
+        dict set gaps $heading {}
+        dict set listed $heading 0
+    } elseif {$heading ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        dict incr listed $heading
+        if {![parked_block_pin $name]} {
+            dict lappend gaps $heading $name
+        }
+    }
+}
+dict for {heading names} $gaps {
+    if {[llength $names] || [dict get $listed $heading] == 0} {
+        puts "Warning: $heading"
+        foreach name $names {
+            puts "  $name"
+        }
+        puts "check_design: the constraints leave gaps"
+        incr faults
+    }
 }
 
 # ------------------------------------------------------------------------------

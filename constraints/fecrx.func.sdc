@@ -17,8 +17,8 @@ for {set lane 0} {$lane < 36} {incr lane} {
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The test clock is parked low outside scan. The partition views carry a check
-# on tck against core_clk, which would otherwise stand unconstrained.
+# The test clock is parked low outside scan. The partition views also carry
+# the arcs of shift mode on tck, which stand still with it.
 set_case_analysis 0 [get_ports tck]
 
 # ------------------------------------------------------------------------------
@@ -113,6 +113,40 @@ set async_resets [get_ports {rx_rst_n_* core_rst_n}]
 
 # Each reset asserts asynchronously and is released through a synchronizer in
 # every domain of both levels, so only a bound on the wire to the synchronizers
-# and partition pins is kept, and no hold check.
-set_max_delay 450 -ignore_clock_latency -from $async_resets
+# is kept, and no hold check. A path into a partition ends at its synchronizers
+# behind the partition's own 450 ps share, so the top allows 450 ps more for
+# the wire across its width.
+set_max_delay 900 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
+
+# ------------------------------------------------------------------------------
+# Lane dead marks into the partitions
+# ------------------------------------------------------------------------------
+
+# lane_dead_k enters a two-flop synchronizer on the lane's own clock inside the
+# partition. The mark is a level that changes rarely, so only a bound from the
+# lane map's register to the first stage is kept, and no hold check. The
+# partition's timing model drops its own exception on that path and shows a
+# plain setup arc on the lane clock, so the bound is set here through the pin.
+# The arc on the core clock keeps its normal check.
+set dead_pins [get_pins u_lanes_*/lane_dead_*]
+set_max_delay 450 -ignore_clock_latency -through $dead_pins -to [get_clocks rxclk_*]
+set_false_path -hold -through $dead_pins -to [get_clocks rxclk_*]
+
+# ------------------------------------------------------------------------------
+# Scan links through the partitions
+# ------------------------------------------------------------------------------
+
+# A partition's scan input reaches only its lockup latch on the core clock and
+# the SI pin of its first lane-clock flop. scan_en is held at 0 here, so
+# neither captures it, but the timing model keeps those arcs because the scan
+# flops' arcs do not follow scan_en. Setup to the core clock is waived; hold
+# stays checked.
+set scan_links [get_pins u_lanes_*/scan_in]
+set_false_path -setup -through $scan_links -to [get_clocks core_clk]
+
+# The entry into each partition's first lane clock is a crossing and keeps a
+# bound, one test clock period, since the link carries data only in shift.
+set first_lanes [get_clocks {rxclk_0 rxclk_9 rxclk_18 rxclk_27}]
+set_max_delay 10000 -ignore_clock_latency -through $scan_links -to $first_lanes
+set_false_path -hold -through $scan_links -to $first_lanes

@@ -12,6 +12,10 @@
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The lane and core clock pins reach only the clock muxes, which pass tck
+# here. They are parked low, so that no mux sees data beside its clock.
+set_case_analysis 0 [get_ports {rxclk_* core_clk}]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -58,18 +62,11 @@ set data_outputs [get_ports {scan_out beat_* cfg_in_ready cfg_out_valid cfg_out_
 set_output_delay {*}$outside -max 400 $data_outputs
 set_output_delay {*}$outside -min 0   $data_outputs
 
-# The functional clock pins stand still in shift and get a zero delay on the
-# test clock.
-set_input_delay -clock tck 0 [get_ports {rxclk_* core_clk}]
-
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-set async_resets [get_ports {rx_rst_n_* core_rst_n}]
-set_input_delay -clock tck 0 $async_resets
-
-# Resets stay released through a scan load; only the bound to the
-# synchronizers and partition pins is kept, and no hold check.
-set_max_delay 450 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
+# Every reset is held released through a scan load, and the synchronizer
+# outputs are forced released while scan_mode is 1, so no reset path is timed
+# on the test clock.
+set_case_analysis 1 [get_ports {rx_rst_n_* core_rst_n}]

@@ -35,10 +35,10 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 name = "fecrx_lanes"
 lef  = "build/lanes/views/fecrx_lanes.lef"
 gds  = "build/lanes/final.gds"
-lib  = { slow = "build/lanes/views/fecrx_lanes.lib", typical = "build/lanes/views/fecrx_lanes.lib", fast = "build/lanes/views/fecrx_lanes.lib" }
+lib  = { slow = "build/lanes/views/fecrx_lanes_SS.lib", typical = "build/lanes/views/fecrx_lanes_TT.lib", fast = "build/lanes/views/fecrx_lanes_FF.lib" }
 
 # ------------------------------------------------------------------------------
-# Port drivers and loads, shift-mode budgets
+# Port drivers and loads, scan port budgets
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
@@ -51,6 +51,21 @@ load_ff  = 4
 [[timing.port]]
 name      = ["scan_out", "beat_*", "cfg_in_ready", "cfg_out_valid", "cfg_out_data*"]
 modes     = ["shift"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# The scan ports idle in functional mode on the configuration budget.
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
 output_ns = [0.0, 0.400]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4

@@ -244,6 +244,10 @@ module fecrx_solver (
     // Work registers
     // ------------------------------------------------------------------------
 
+    // Each indexed write is spelled out per slot, because a variable part
+    // select on the left was read as a write to slot 0 by one front end
+    integer slot;
+
     always @(posedge clk) begin
         if (changed) begin
             remaining <= dead;
@@ -258,8 +262,12 @@ module fecrx_solver (
                         row  <= 2'd0;
                         term <= 3'd1;
                     end else if (count != 3'd4) begin
-                        work_pos[6*count[1:0] +: 6]     <= lowest_lane;
-                        work_locator[8*count[1:0] +: 8] <= lowest_locator;
+                        for (slot = 0; slot < 4; slot = slot + 1) begin
+                            if (count[1:0] == slot) begin
+                                work_pos[6*slot +: 6]     <= lowest_lane;
+                                work_locator[8*slot +: 8] <= lowest_locator;
+                            end
+                        end
                         remaining                       <= remaining & ~lowest;
                         count                           <= count + 3'd1;
                     end
@@ -267,7 +275,11 @@ module fecrx_solver (
 
                 // Lambda_e times (x + X_row), highest coefficient first
                 LAMBDA: begin
-                    work_lam[8*term +: 8] <= lam_below ^ product;
+                    for (slot = 0; slot < 5; slot = slot + 1) begin
+                        if (term == slot) begin
+                            work_lam[8*slot +: 8] <= lam_below ^ product;
+                        end
+                    end
                     if (term == 3'd0) begin
                         row  <= (({1'b0, row} == last_index) ? 2'd0 : row + 2'd1);
                         term <= {1'b0, row} + 3'd2;
@@ -287,13 +299,21 @@ module fecrx_solver (
                 DIVIDE: begin
                     denominator_inverse <= inverse;
                     if (term != 3'd0) begin
-                        quotient[8*term_below +: 8] <= lam_term ^ product;
+                        for (slot = 0; slot < 4; slot = slot + 1) begin
+                            if (term_below == slot) begin
+                                quotient[8*slot +: 8] <= lam_term ^ product;
+                            end
+                        end
                     end
                     term <= (term <= 3'd1) ? 3'd0 : term - 3'd1;
                 end
 
                 SCALE: begin
-                    work_amat[8*amat_index +: 8] <= product;
+                    for (slot = 0; slot < 16; slot = slot + 1) begin
+                        if (amat_index == slot) begin
+                            work_amat[8*slot +: 8] <= product;
+                        end
+                    end
                     if (term == last_index) begin
                         row  <= row + 2'd1;
                         term <= 3'd0;

@@ -37,6 +37,7 @@ proc um {value} {
 set partitions {}
 set srams      {}
 set cell_area  0.0
+set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -50,9 +51,28 @@ foreach inst [$block getInsts] {
         }
         lappend srams [list $lane $inst]
     } elseif {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set cell_area [expr {$cell_area + $area}]
+        set placed_area [expr {$placed_area + $area}]
+        if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+            set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+            set skip 0
+            foreach pattern $scan_skip_patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set skip 1
+                }
+            }
+            if {!$skip} {
+                set placed_area [expr {$placed_area - $area + [$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+            }
+        }
     }
 }
+
+# Flops that the scan swap will replace count at their scan twin's size, and
+# the whole grows by what placement's repair and the taps add, so that the
+# planned utilization holds for the placed layout.
+set placed_area [expr {$placed_area * (1.0 + $floorplan_repair_growth)}]
 set partitions [lsort -integer -index 0 $partitions]
 set srams      [lsort -integer -index 0 $srams]
 
@@ -86,7 +106,7 @@ set die_width [expr {$floorplan_partitions * $partition_width + ($floorplan_part
 # outline). Solved for the height, then raised if the keep-out would come
 # closer to the partition row than its clearance.
 set row_top     [expr {$floorplan_port_band + $partition_height}]
-set target_area [expr {($cell_area + $sram_area) / $floorplan_utilization}]
+set target_area [expr {($placed_area + $sram_area) / $floorplan_utilization}]
 set die_height  [expr {($target_area / $die_width + $row_top) / (1.0 - $keepout_width_share * $keepout_height_share)}]
 set die_height_clear [expr {($row_top + $keepout_clearance) / (1.0 - $keepout_height_share)}]
 set die_height_sram  [expr {$row_top + $sram_row_gap + $sram_height + $sram_halo + $floorplan_edge_margin}]
@@ -281,11 +301,18 @@ foreach {lane slot_west} $sram_slots {
 # The core clock enters just west of the keep-out.
 put_pin core_clk [expr {$keepout_west - $pin_clock_gap}] north
 
+# scan_in stands above the scan input of the first partition in the chain.
+set first_block [$block findInst [lindex $scan_blocks 0]]
+set box [[$first_block findITerm scan_in] getBBox]
+put_pin scan_in [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] north
+
 # The rest of the north pins go in order over the parity lanes' slots.
 set north {}
 foreach pattern {beat_valid beat_side* credit_* cfg_in_* cfg_out_* core_rst_n tck scan_*} {
     foreach port [lsort -dictionary [get_ports $pattern]] {
-        lappend north [get_full_name $port]
+        if {[get_full_name $port] ne "scan_in"} {
+            lappend north [get_full_name $port]
+        }
     }
 }
 set north [lsort -unique -dictionary $north]
@@ -341,8 +368,8 @@ foreach bterm [$block getBTerms] {
 set basis [expr {$die_width * ($die_height - $row_top) - ($die_width - $keepout_west) * ($die_height - $keepout_south)}]
 puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, partitions %.3f x %.3f um" \
     $die_width $die_height $channel $partition_width $partition_height]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, basis %.1f um2, utilization %.1f%%" \
-    $cell_area $sram_area $basis [expr {100.0 * ($cell_area + $sram_area) / $basis}]]
+puts [format "floorplan: cells %.1f um2, placed estimate %.1f um2, SRAMs %.1f um2, basis %.1f um2, utilization %.1f%% placed" \
+    $cell_area $placed_area $sram_area $basis [expr {100.0 * ($placed_area + $sram_area) / $basis}]]
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, clearance %.2f um" \
     {*}$keepout $clearance]
 puts [format "floorplan: SRAM pitch %.3f um, row at y %.3f um, %s with %d of %d lanes' pins east, %d south pins" \

@@ -51,6 +51,36 @@ proc serpentine {insts band_height} {
 
 set band_height [expr {int($scan_band_height * $dbu)}]
 
+# A loop runs west through columns in the southern half of the flops and back
+# east through the northern half, so it starts and ends at the east side
+# however many columns there are. Within a column the walk turns up and down
+# in turn.
+proc east_loop {insts column_width} {
+    set ys [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 1 }]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $column_width}]
+        if {$y < $middle} {
+            lappend keyed [list 0 [expr {-$column}] [expr {$column % 2 ? $y : -$y}] $inst]
+        } else {
+            lappend keyed [list 1 $column [expr {$column % 2 ? -$y : $y}] $inst]
+        }
+    }
+    set sorted [lsort -integer -index 2 $keyed]
+    set sorted [lsort -integer -index 1 $sorted]
+    set sorted [lsort -integer -index 0 $sorted]
+    return [lmap entry $sorted { lindex $entry 3 }]
+}
+
+proc scan_order {insts} {
+    if {[info exists ::scan_loop_column] && $::scan_loop_column > 0} {
+        return [east_loop $insts [expr {int($::scan_loop_column * $::dbu)}]]
+    }
+    return [serpentine $insts $::band_height]
+}
+
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
@@ -126,7 +156,7 @@ foreach clock $scan_clock_order {
 }
 if {$first_clock ne $scan_port_clock} {
     set port_domain_inst [lindex [dict get $domains $scan_port_clock] 0]
-    set first_inst [lindex [serpentine [dict get $domains $first_clock] $band_height] 0]
+    set first_inst [lindex [scan_order [dict get $domains $first_clock]] 0]
     set latch [add_lockup $block $lockup_master $previous_net [[$port_domain_inst findITerm CLK] getNet] $lockups]
     $latch setLocation {*}[$first_inst getLocation]
     $latch setPlacementStatus PLACED
@@ -138,7 +168,7 @@ foreach clock $scan_clock_order {
     if {![dict exists $domains $clock]} {
         continue
     }
-    foreach inst [serpentine [dict get $domains $clock] $band_height] {
+    foreach inst [scan_order [dict get $domains $clock]] {
         # A lockup latch on the previous domain's clock holds the bit for half
         # a cycle, so the new domain's tree may run late without a hold miss.
         if {$previous_clock ne "" && $previous_clock ne $clock} {

@@ -13,6 +13,11 @@ set floorplan_channel       12.0
 set floorplan_port_band     1.35
 set floorplan_edge_margin   0.27
 
+# Placement's timing repair and the taps grew the scan netlist's cell area by
+# about a fifth on the first placed runs, mostly buffers on wires that cross
+# the width of the top.
+set floorplan_repair_growth 0.20
+
 # The PLL keep-out is a fraction of the outline at the north-east corner.
 set keepout_width_share     0.125
 set keepout_height_share    0.25
@@ -95,8 +100,12 @@ set place_density           0.62
 set scan_skip_patterns      {*sync_stage0*}
 
 # The chain runs from scan_in through the four partitions, west to east, and
-# then through the top's own registers, which are all on the core clock.
+# then through the top's own registers, which are all on the core clock. The
+# last partition's scan_out and the scan_out pin both lie east, so the top's
+# registers are walked as a loop from the east side and back, in columns of
+# two SRAM pitches.
 set scan_blocks             {u_lanes_0 u_lanes_1 u_lanes_2 u_lanes_3}
+set scan_loop_column        23.4
 set scan_clock_order        {core_clk}
 set scan_port_clock         core_clk
 set scan_band_height        2.16

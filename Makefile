@@ -226,6 +226,31 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Each level's placed layout, drawn by OpenROAD's viewer without a display.
+IMAGE_WIDTH := 800
+
+define image_rule
+.PHONY: $(1)-image
+$(1)-image: $(BUILD)/$(1)/placed.def
+	@mkdir -p doc/images
+	@rm -f doc/images/$$($(1)_TOP)_placed.png
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+	    IMAGE_DEF=$(BUILD)/$(1)/placed.def IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=doc/images/$$($(1)_TOP)_placed.png \
+	    openroad -exit -no_splash flow/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+	@test -s doc/images/$$($(1)_TOP)_placed.png || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+	@echo "[$(1)] doc/images/$$($(1)_TOP)_placed.png"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+
+.PHONY: images
+images: $(foreach level,$(LEVELS),$(level)-image)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 

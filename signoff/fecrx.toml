@@ -80,6 +80,13 @@ load_ff = 4
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rx_rst_n_*"]
+to     = ["u_lane_map.u_lane_reset_sync.sync_stage0*"]
+modes  = ["func"]
+reason = "lane reset taken into the core clock as a level, so that the lane map marks the lane dead"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "rx_rst_n_*"]
 modes  = ["func"]

@@ -254,16 +254,34 @@ images: $(foreach level,$(LEVELS),$(level)-image)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The partition through placement with its checks and floorplan targets,
-# the placed netlist against the RTL, and sign-off's early checks of the
-# constraints and taps.
+# Sign-off's source checks and bench (with mutants) on the top; the
+# partition through placement with its checks, floorplan targets, the test
+# of the floorplan check, equivalence and early sign-off; the top placed on
+# the partition's views with the same checks.
+CI_STEPS := function lanes-check lanes-plan lanes-plan-test lanes-equiv lanes-early \
+            top-check top-plan top-plan-test top-early
+
+.PHONY: function
+function:
+	signoff run signoff/fecrx_lanes.toml --only lock,design --out $(BUILD)/signoff/ci_lanes_function
+	signoff run signoff/fecrx.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+
+define plan_test_rule
+.PHONY: $(1)-plan-test
+$(1)-plan-test: $(BUILD)/$(1)/placed.def
+	STITCHED=1 sh tests/cases/floorplan/run.sh $$($(1)_PLAN) $(BUILD)/$(1)/placed.def $$($(1)_SETTINGS) \
+	    $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call plan_test_rule,$(level))))
+
 .PHONY: ci
 ci:
-	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory lanes-check && \
-	   $(MAKE) --no-print-directory lanes-plan && \
-	   $(MAKE) --no-print-directory lanes-equiv && \
-	   $(MAKE) --no-print-directory lanes-early; then status=0; else status=1; fi; \
+	@start=$$(date +%s); status=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    $(MAKE) --no-print-directory $$step || { status=1; echo "ci: $$step FAILED"; break; }; \
+	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

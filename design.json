@@ -220,7 +220,7 @@
     },
     {
       "port": "tck",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

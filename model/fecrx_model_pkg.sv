@@ -24,6 +24,7 @@ package fecrx_model_pkg;
 
     typedef struct packed {
         logic             uncorrectable;
+        logic             slot_used;
         logic [LANES-1:0] error_lanes;
         logic [LANES-1:0] changed_lanes;
         codeword_t        corrected;
@@ -31,6 +32,7 @@ package fecrx_model_pkg;
 
     typedef struct packed {
         logic             uncorrectable;
+        logic             slot_used;
         logic             corrected_any;
         logic [LANES-1:0] error_lanes;
         logic [7:0]       error_symbols;
@@ -409,6 +411,9 @@ package fecrx_model_pkg;
         for (int n = 0; n < LANES; n++) begin
             result.changed_lanes[n] = (result.corrected[n] != received[n]);
         end
+
+        // An uncorrectable codeword broadcasts no slot at all
+        result.slot_used = !result.uncorrectable && (erasures > 0 || errors > 0);
         return result;
     endfunction
 
@@ -428,6 +433,7 @@ package fecrx_model_pkg;
         high_result = rs_decode(high, erased);
 
         result.uncorrectable = low_result.uncorrectable | high_result.uncorrectable;
+        result.slot_used = low_result.slot_used | high_result.slot_used;
         result.corrected_any = (|low_result.changed_lanes) | (|high_result.changed_lanes);
         result.error_lanes = low_result.error_lanes | high_result.error_lanes;
         result.error_symbols = 8'($countones(low_result.error_lanes) + $countones(high_result.error_lanes));

@@ -39,7 +39,7 @@ def sources(pattern):
 def clocks(lanes):
     entries = [{"port": f"rxclk_{lane}", "period_ns": 0.9999, "target_ns": 0.9999} for lane in range(lanes)]
     entries.append({"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941})
-    entries.append({"port": "tck", "period_ns": None, "target_ns": 10.0})
+    entries.append({"port": "tck", "period_ns": 10.0, "target_ns": 10.0})
     return entries
 
 

@@ -14,9 +14,14 @@ module fecrx_tb;
     // ========================================================================
 
     localparam real CORE_PERIOD_NS = 0.941;
-    localparam real WATCHDOG_NS    = 10000.0;
+    localparam real TCK_PERIOD_NS  = 10.0;
+    localparam real WATCHDOG_NS    = 12000.0;
 
     logic         core_clk = 1'b0;
+    logic         dut_core_clk = 1'b0;
+    logic         bench_clk = 1'b0;
+    logic         tck = 1'b0;
+    logic         scan_mode;
     logic         core_rst_n;
     logic [35:0]  rxclk;
     logic [35:0]  rx_rst_n;
@@ -36,8 +41,30 @@ module fecrx_tb;
 
     always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
 
+    // Scan mode stops the core clock at the design and moves the bench's
+    // own core-clock processes onto tck. The runs switch only while both
+    // clocks are low.
+    initial begin
+        forever begin
+            if (scan_clocking) begin
+                #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
+                #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
+            end else begin
+                #(1.0);
+            end
+        end
+    end
+
+    always @(core_clk) begin
+        dut_core_clk = core_clk & !scan_clocking;
+    end
+
+    always @(core_clk or tck) begin
+        bench_clk = scan_clocking ? tck : core_clk;
+    end
+
     fecrx_tb_if bus (
-        .core_clk (core_clk)
+        .core_clk (bench_clk)
     );
 
     // Values written from a class reach the design through this process,
@@ -45,10 +72,12 @@ module fecrx_tb;
     initial begin
         core_rst_n = 1'b0;
         rx_rst_n = '0;
+        scan_mode = 1'b0;
         forever begin
             @(reset_changed);
             core_rst_n = core_reset_n;
             rx_rst_n = lane_reset_n;
+            scan_mode = scan_mode_value;
         end
     end
 
@@ -58,6 +87,7 @@ module fecrx_tb;
         fecrx_tb_lane #(
             .LANE (n)
         ) u_lane (
+            .tck  (tck),
             .clk  (rxclk[n]),
             .data (rx_data[n])
         );
@@ -172,7 +202,7 @@ module fecrx_tb;
         .rx_data_33          (rx_data[33]),
         .rx_data_34          (rx_data[34]),
         .rx_data_35          (rx_data[35]),
-        .core_clk            (core_clk),
+        .core_clk            (dut_core_clk),
         .core_rst_n          (core_rst_n),
         .beat_valid          (beat_valid),
         .beat_data           (beat_data),
@@ -184,15 +214,15 @@ module fecrx_tb;
         .cfg_out_valid       (cfg_out_valid),
         .cfg_out_ready       (cfg_out_ready),
         .cfg_out_data        (cfg_out_data),
-        .tck                 (1'b0),
+        .tck                 (tck),
         .scan_en             (1'b0),
-        .scan_mode           (1'b0),
+        .scan_mode           (scan_mode),
         .scan_in             (1'b0),
         .scan_out            (scan_out)
     );
 
     fecrx_tb_cfg u_cfg (
-        .clk       (core_clk),
+        .clk       (bench_clk),
         .rst_n     (core_rst_n),
         .in_valid  (cfg_in_valid),
         .in_ready  (cfg_in_ready),
@@ -203,7 +233,7 @@ module fecrx_tb;
     );
 
     fecrx_tb_noc u_noc (
-        .clk           (core_clk),
+        .clk           (dut_core_clk),
         .rst_n         (core_rst_n),
         .beat_valid    (beat_valid),
         .beat_data     (beat_data),

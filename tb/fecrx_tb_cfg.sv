@@ -50,8 +50,9 @@ module fecrx_tb_cfg (
         cycle = cycle + 1;
         reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
 
-        // No transfer while the core is in reset
-        if (reset_low_cycles > 1) begin
+        // No transfer while the core is in reset. Scan mode holds the reset
+        // synchronizers released.
+        if (reset_low_cycles > 1 && !scan_mode_value) begin
             if (in_ready) begin
                 fail("cfg_in_ready high during core reset");
             end

@@ -7,6 +7,7 @@
 module fecrx_tb_lane #(
     parameter int LANE = 0
 ) (
+    input  logic        tck,
     output logic        clk,
     output logic [15:0] data
 );
@@ -22,12 +23,18 @@ module fecrx_tb_lane #(
     // ------------------------------------------------------------------------
 
     // A stopped clock is held low. Its beat count runs on, so the lane
-    // resumes with the transmitter's current beat.
+    // resumes with the transmitter's current beat. In scan mode the beats
+    // follow tck instead.
     initial begin
         clk = 1'b0;
-        #(1.0 + lane_phase_ns[LANE]);
+
+        // The run sets the phases at time 0, so read them a little later
+        #(1.0);
+        #(lane_phase_ns[LANE]);
         forever begin
-            if (lane_stopped[LANE]) begin
+            if (scan_clocking) begin
+                #(2.0 * lane_half_ns[LANE]);
+            end else if (lane_stopped[LANE]) begin
                 #(2.0 * lane_half_ns[LANE]);
                 edge_count = edge_count + 1;
             end else begin
@@ -41,7 +48,7 @@ module fecrx_tb_lane #(
     // Word on the wire at each edge
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge clk or posedge tck) begin
         longint      beat;
         logic [15:0] word;
         logic [31:0] window;

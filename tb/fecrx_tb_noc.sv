@@ -38,6 +38,13 @@ module fecrx_tb_noc (
             first_edge_ns = $realtime;
         end
         cycle = cycle + 1;
+
+        // The core clock was stopped for a while, so realign the cycle
+        // count with time for the arrival figures
+        if (rebase_cycles) begin
+            first_edge_ns = $realtime - real'(cycle - 1) * period_ns;
+            rebase_cycles = 1'b0;
+        end
         reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
 
         pulse = 1'b0;
@@ -78,6 +85,7 @@ module fecrx_tb_noc (
     longint       last_clean_cycle = -1;
     longint       last_poisoned_cycle = -1;
     longint       first_clean_flit = -1;
+    longint       last_valid_cycle = -1;
 
 
     function automatic void restart();
@@ -90,6 +98,8 @@ module fecrx_tb_noc (
         flits_skipped = 0;
         sequence_errors = 0;
         symbols_corrected = 0;
+        first_flit = -1;
+        last_valid_cycle = -1;
     endfunction
 
     always @(posedge clk) begin
@@ -101,6 +111,10 @@ module fecrx_tb_noc (
             end
             restart();
         end else if (beat_valid) begin
+            if (last_valid_cycle >= 0 && cycle - last_valid_cycle > longest_gap) begin
+                longest_gap = cycle - last_valid_cycle;
+            end
+            last_valid_cycle = cycle;
             k = int'(beat_side[1:0]);
             if (k != beat_expected) begin
                 fail($sformatf("flit beat %0d follows beat %0d", k, (beat_expected + 3) % 4));
@@ -171,20 +185,36 @@ module fecrx_tb_noc (
                 end
                 return;
             end
-            flit = (tx_front >> 2) - longint'(8'((tx_front >> 2) + longint'(sequence_base) - longint'(header)));
+            flit = (tx_front >> 2) - longint'(8'(flit_sequence(tx_front >> 2) - header));
             anchored = 1'b1;
             next_flit = flit;
+            if (flits_sent == 1) begin
+                first_flit = flit;
+            end
         end
         flit = next_flit;
         if (!poisoned) begin
             expected[0] = expected_beat(4 * flit);
             if (expected[0].data[0][7:0] != header) begin
-                by_header = flit + longint'(8'(header - flit_sequence(flit)));
+                by_header = flit;
+                for (longint later = flit + 1; later < flit + 256; later++) begin
+                    if (flit_sequence(later) == header) begin
+                        by_header = later;
+                        break;
+                    end
+                end
                 if (by_header != flit) begin
                     flits_skipped = flits_skipped + (by_header - flit);
-                    sequence_uncertain = 1'b1;
                     if (!drops_allowed) begin
                         fail($sformatf("flits %0d to %0d lost", flit, by_header - 1));
+                    end
+
+                    // A dropped flit moves the expected number as a sent
+                    // one would, unless it may have been poisoned
+                    if (poison_allowed || poison_required) begin
+                        sequence_uncertain = 1'b1;
+                    end else if (sequence_started) begin
+                        sequence_expected = flit_sequence(by_header - 1) + 8'd1;
                     end
                     flit = by_header;
                 end
@@ -228,20 +258,21 @@ module fecrx_tb_noc (
                                        flit_data[k][16 * n +: 16], expected[k].data[n]));
                     end
                 end
-                if (map_known && !poison_allowed
-                    && flit_side[k][6] != (active_map != '0 || expected[k].error_lanes != '0)) begin
-                    fail($sformatf("flit %0d beat %0d: correction flag %b with %0d erased lanes",
-                                   flit, k, flit_side[k][6], $countones(active_map)));
-                end
             end
         end else begin
             last_poisoned_cycle = cycle;
         end
 
+        // Sideband flags of the map, poisoned flits included
         if (map_known) begin
             for (int k = 0; k < 4; k++) begin
                 if (flit_side[k][7] != no_detection_left(active_map)) begin
                     fail($sformatf("flit %0d beat %0d: no-detection flag %b", flit, k, flit_side[k][7]));
+                end
+                if (flit_side[k][6] != expected[k].slot_used) begin
+                    fail($sformatf("flit %0d beat %0d: correction flag %b with %0d erased lanes%s",
+                                   flit, k, flit_side[k][6], $countones(active_map),
+                                   poisoned ? ", poisoned" : ""));
                 end
             end
         end

@@ -16,6 +16,9 @@ package fecrx_tb_pkg;
     int unsigned payload_seed  = 1;
     logic [7:0]  sequence_base = 8'h00;
 
+    // Flits from each of these on carry a sequence number one higher
+    longint      sequence_jumps [$];
+
     longint      ring_tag [RING];
     logic [15:0] ring_clean [RING][LANES];
     logic [15:0] ring_error [RING][LANES];
@@ -36,6 +39,15 @@ package fecrx_tb_pkg;
     int          lane_offset [LANES];
     longint      lane_delay [LANES];
     bit          lane_stopped [LANES];
+
+    // A quiet lane sends zero words instead of the keystream while it
+    // trains, so that only its markers can match the marker pattern
+    bit          lane_quiet [LANES];
+
+    // Scan mode: every lane model and the configuration driver run on tck,
+    // and the functional clocks stop at the design's pins
+    bit          scan_clocking = 1'b0;
+    logic        scan_mode_value = 1'b0;
 
     // ========================================================================
     // Scoreboard controls, set by the tests
@@ -82,6 +94,12 @@ package fecrx_tb_pkg;
     longint      sequence_errors = 0;
     longint      symbols_corrected = 0;
     longint      last_beat = -1;
+
+    // First flit after link-up, when it was clean, and the longest pause
+    // between beats since the last restart of the gap measurement
+    longint      first_flit = -1;
+    longint      longest_gap = 0;
+    bit          rebase_cycles = 1'b0;
 
     // Throughput and latency window, in transmitter beats
     longint      window_start = -1;
@@ -153,7 +171,14 @@ package fecrx_tb_pkg;
     endfunction
 
     function automatic logic [7:0] flit_sequence(longint flit);
-        return 8'(flit) + sequence_base;
+        logic [7:0] jumps;
+        jumps = 8'd0;
+        foreach (sequence_jumps[i]) begin
+            if (flit >= sequence_jumps[i]) begin
+                jumps++;
+            end
+        end
+        return 8'(flit) + sequence_base + jumps;
     endfunction
 
     function automatic void ensure_beat(longint beat);
@@ -206,9 +231,33 @@ package fecrx_tb_pkg;
 
     function automatic logic [15:0] lane_word(int lane, longint beat);
         int slot;
+        bit data_mode;
+        data_mode = lane_in_data(lane, beat);
+        if (lane_quiet[lane] && !data_mode && (beat & 31) != 0) begin
+            return 16'h0000;
+        end
         ensure_beat(beat);
         slot = int'(beat % RING);
-        return wire_word(lane, beat, lane_in_data(lane, beat), ring_clean[slot][lane] ^ ring_error[slot][lane]);
+        return wire_word(lane, beat, data_mode, ring_clean[slot][lane] ^ ring_error[slot][lane]);
+    endfunction
+
+    // Word at rx_data of a lane for a beat, after its bit offset
+    function automatic logic [15:0] pin_word(int lane, longint beat);
+        logic [31:0] window;
+        window = {lane_word(lane, beat), lane_word(lane, beat - 1)} >> (16 - lane_offset[lane]);
+        return window[15:0];
+    endfunction
+
+    // Offsets at which the marker pattern shows in the receiver's window
+    // of the pin words of this beat and the one before
+    function automatic logic [15:0] marker_matches(int lane, longint beat);
+        logic [31:0] window;
+        logic [15:0] found_offsets;
+        window = {pin_word(lane, beat), pin_word(lane, beat - 1)};
+        for (int offset = 0; offset < 16; offset++) begin
+            found_offsets[offset] = (window[offset + 6 +: 10] == MARKER_PATTERN);
+        end
+        return found_offsets;
     endfunction
 
     function automatic void record_arrival(longint beat, int lane, real time_ns);
@@ -244,6 +293,7 @@ package fecrx_tb_pkg;
         slot = int'(beat % RING);
         if (!ring_injected[slot]) begin
             result.uncorrectable = 1'b0;
+            result.slot_used = (active_map != '0);
             result.corrected_any = 1'b0;
             result.error_lanes = '0;
             result.error_symbols = 8'd0;

@@ -48,6 +48,10 @@ package fecrx_tb_test_pkg;
     localparam int PART_WINDOW     = 1;
 
     localparam logic [31:0] ID_VALUE = 32'h4643_5258;
+    localparam real         TCK_PERIOD_NS = 10.0;
+
+    localparam logic [3:0]  INVALID_OPCODES [3] = '{4'h0, 4'h3, 4'hF};
+    localparam logic [15:0] UNMAPPED [3]        = '{16'h0011, 16'h0800, 16'h1400};
 
     localparam real READ_TO_OUTPUT_CYCLES = 12.0;
     localparam logic [LANES-1:0] ERASED_SPREAD   = (36'd1 << 3) | (36'd1 << 12) | (36'd1 << 21) | (36'd1 << 30);
@@ -124,6 +128,11 @@ package fecrx_tb_test_pkg;
 
         function void drive_lane_resets(logic [LANES-1:0] value);
             lane_reset_n = value;
+            ->reset_changed;
+        endfunction
+
+        function void drive_scan_mode(logic value);
+            scan_mode_value = value;
             ->reset_changed;
         endfunction
 
@@ -314,6 +323,10 @@ package fecrx_tb_test_pkg;
             tries = 0;
             do begin
                 read_status(status);
+                if (status[0] && link_watch) begin
+                    link_bound = latest_live_beat() + 4;
+                    link_watch = 1'b0;
+                end
                 tries++;
             end while ((!status[0] || status[1] || status[2]) && tries < 40);
             if (!status[0] || status[1] || status[2]) begin
@@ -340,6 +353,36 @@ package fecrx_tb_test_pkg;
             map_known = 1'b1;
             poison_required = poison_at_read(dead, value);
             poison_allowed = poison_required;
+        endtask
+
+        // The pointer is loaded with the write index of the latest live lane,
+        // which cannot pass what that lane has sent, so the first flit can
+        // start no later than the beat after it.
+        // The bound takes the lanes of the first clear only, because the
+        // link may come up before the second.
+        longint           link_bound = -1;
+        bit               link_watch = 1'b0;
+        logic [LANES-1:0] link_lanes;
+
+        function longint latest_live_beat();
+            longint latest;
+            latest = tx_front;
+            for (int n = 0; n < LANES; n++) begin
+                if (link_lanes[n] && lane_beat[n] < latest) begin
+                    latest = lane_beat[n];
+                end
+            end
+            return latest;
+        endfunction
+
+        task check_first_flit();
+            if (link_bound >= 0 && first_flit >= 0) begin
+                $display("link-up: first flit at beat %0d, bound %0d", 4 * first_flit, link_bound);
+            end
+            if (link_bound >= 0 && first_flit >= 0 && 4 * first_flit > link_bound) begin
+                fail($sformatf("first flit starts at beat %0d, the latest live lane had sent %0d at link-up",
+                               4 * first_flit, link_bound - 4));
+            end
         endtask
 
         // The map changes from now on; poison is legal until it settles
@@ -383,8 +426,12 @@ package fecrx_tb_test_pkg;
 
             switch_lanes(~erased, 1'b1);
             map_changing(erased);
+            link_bound = -1;
+            link_watch = 1'b1;
+            link_lanes = ~erased & 36'h0_FFFF_FFFF;
             clear_lanes(~erased);
             settle_map(erased);
+            check_first_flit();
         endtask
 
         // ====================================================================
@@ -492,6 +539,306 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+
+        // ====================================================================
+        // Register block
+        // ====================================================================
+
+        // Requests that the block must refuse, and reads without a register
+        task check_access_errors();
+            logic [31:0]      value;
+            logic             error;
+            logic [LANES-1:0] dead;
+
+            foreach (INVALID_OPCODES[i]) begin
+                request(INVALID_OPCODES[i], REG_CONTROL, 1'b0, 32'h0, value, error);
+                if (!error) begin
+                    fail($sformatf("opcode %h accepted", INVALID_OPCODES[i]));
+                end
+            end
+
+            foreach (UNMAPPED[i]) begin
+                read(UNMAPPED[i], value, error);
+                if (!error) begin
+                    fail($sformatf("read of unmapped address %h without error", UNMAPPED[i]));
+                end
+                write(UNMAPPED[i], 32'hFFFF_FFFF, error);
+                if (!error) begin
+                    fail($sformatf("write to unmapped address %h without error", UNMAPPED[i]));
+                end
+            end
+
+            // Read-only registers refuse writes and keep their value
+            write(REG_ID, 32'h0, error);
+            if (!error) begin
+                fail("write to ID without error");
+            end
+            read_ok(REG_ID, value);
+            if (value != ID_VALUE) begin
+                fail($sformatf("ID reads %h after a write", value));
+            end
+            write(REG_DEAD_LO, 32'h0, error);
+            if (!error) begin
+                fail("write to DEAD_LO without error");
+            end
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != dead_lanes) begin
+                fail($sformatf("DEAD %h after a refused write, expected %h", dead, dead_lanes));
+            end
+
+            // Write-only registers and empty lane offsets read 0
+            read_ok(REG_MARK_LO, value);
+            if (value != 32'h0) begin
+                fail($sformatf("MARK_LO reads %h", value));
+            end
+            read_ok(lane_address(4, 7), value);
+            if (value != 32'h0) begin
+                fail($sformatf("empty lane offset reads %h", value));
+            end
+            read_ok(partition_address(1, 2), value);
+            if (value != 32'h0) begin
+                fail($sformatf("empty partition offset reads %h", value));
+            end
+            write_ok(lane_address(4, LANE_STATUS), 32'hFFFF_FFFF);
+        endtask
+
+        // Each partition keeps its own fault settings
+        task check_partition_registers();
+            logic [31:0] value;
+
+            for (int p = 0; p < 4; p++) begin
+                write_ok(partition_address(p, PART_THRESHOLD), 32'(8'hC1 + 8'(16 * p)));
+                write_ok(partition_address(p, PART_WINDOW), 32'(12 + p));
+            end
+            for (int p = 0; p < 4; p++) begin
+                read_ok(partition_address(p, PART_THRESHOLD), value);
+                if (value != 32'(8'hC1 + 8'(16 * p))) begin
+                    fail($sformatf("partition %0d FAULT_THRESHOLD reads %h", p, value));
+                end
+                read_ok(partition_address(p, PART_WINDOW), value);
+                if (value != 32'(12 + p)) begin
+                    fail($sformatf("partition %0d FAULT_WINDOW reads %h", p, value));
+                end
+            end
+
+            // A window below 4 reads back as written
+            write_ok(partition_address(2, PART_WINDOW), 32'd2);
+            read_ok(partition_address(2, PART_WINDOW), value);
+            if (value != 32'd2) begin
+                fail($sformatf("FAULT_WINDOW of 2 reads %h", value));
+            end
+
+            write_partitions(PART_THRESHOLD, 32'd255);
+            write_partitions(PART_WINDOW, 32'd12);
+        endtask
+
+        // CONTROL keeps its value across other writes and its own reads
+        task check_control(logic [31:0] final_value);
+            logic [31:0] value;
+            logic [31:0] other;
+
+            for (int round = 0; round < 2; round++) begin
+                value = (round == 0) ? ~final_value & 32'd1 : final_value;
+                other = ~value;
+                write_ok(REG_CONTROL, value);
+                write_ok(REG_STATUS, other);
+                for (int i = 0; i < 2; i++) begin
+                    read_ok(REG_CONTROL, other);
+                    if (other != value) begin
+                        fail($sformatf("CONTROL reads %h, written %h", other, value));
+                    end
+                end
+            end
+        endtask
+
+        // ====================================================================
+        // Events
+        // ====================================================================
+
+        task wait_events(logic [3:0] code, int first, int count);
+            int waited;
+            int seen;
+            waited = 0;
+            do begin
+                seen = 0;
+                for (int i = first; i < events.size(); i++) begin
+                    if (events[i].code == code) begin
+                        seen++;
+                    end
+                end
+                if (seen < count) begin
+                    cycles(1);
+                    waited++;
+                end
+            end while (seen < count && waited < 1000);
+        endtask
+
+        // Events of one code from index first on: each of these lanes once,
+        // lowest lane first, with the register cause
+        task check_lane_events(logic [3:0] code, int first, logic [LANES-1:0] lanes);
+            logic [LANES-1:0] seen;
+            int               previous;
+            seen = '0;
+            previous = -1;
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == code) begin
+                    if (int'(events[i].lane) >= LANES || !lanes[events[i].lane] || seen[events[i].lane]) begin
+                        fail($sformatf("event code %0d for lane %0d unexpected", code, events[i].lane));
+                    end else begin
+                        seen[events[i].lane] = 1'b1;
+                    end
+                    if (int'(events[i].lane) <= previous) begin
+                        fail($sformatf("event code %0d for lane %0d after lane %0d", code, events[i].lane, previous));
+                    end
+                    previous = int'(events[i].lane);
+                    if (events[i].cause != 8'd3) begin
+                        fail($sformatf("event code %0d lane %0d has cause %0d", code, events[i].lane, events[i].cause));
+                    end
+                end
+            end
+            if (seen != lanes) begin
+                fail($sformatf("event code %0d missing for lanes %h", code, lanes & ~seen));
+            end
+        endtask
+
+        // A mark and then a clear of many lanes at once with events enabled.
+        // The lanes train while dead, so that they stay locked for the clear.
+        task event_burst(logic [LANES-1:0] lanes);
+            logic [LANES-1:0] base;
+            logic [31:0]      status;
+            int               first;
+
+            base = dead_lanes;
+            write_ok(REG_STATUS, 32'h0);
+            first = events.size();
+            map_changing(base | lanes);
+            mark_lanes(lanes);
+            switch_lanes(lanes, 1'b0);
+            wait_events(4'd1, first, $countones(lanes));
+            check_lane_events(4'd1, first, lanes);
+
+            first = events.size();
+            switch_lanes(lanes, 1'b1);
+            map_changing(base);
+            clear_lanes(lanes);
+            wait_events(4'd2, first, $countones(lanes));
+            check_lane_events(4'd2, first, lanes);
+            settle_map(base);
+
+            read_status(status);
+            if (status[5]) begin
+                fail("events lost in a burst of lane events");
+            end
+        endtask
+
+        // ====================================================================
+        // Scan mode
+        // ====================================================================
+
+        // With scan_mode at 1 every clock root takes tck. The functional
+        // clocks stop at the pins, the lane models and the configuration
+        // driver follow tck, and every lane must still lock and clear.
+        task scan_check();
+            logic [31:0]      value;
+            logic [LANES-1:0] dead;
+
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            map_changing('1);
+            #(50.0);
+
+            // Both clocks are low at each switch, and all resets asserted
+            @(negedge bus.core_clk);
+            scan_clocking = 1'b1;
+            drive_scan_mode(1'b1);
+            #(2.0 * TCK_PERIOD_NS);
+            drive_lane_resets('1);
+            drive_core_reset(1'b1);
+            cycles(200);
+
+            read_ok(REG_ID, value);
+            if (value != ID_VALUE) begin
+                fail($sformatf("ID reads %h in scan mode", value));
+            end
+            write_ok(REG_CLEAR_LO, 32'hFFFF_FFFF);
+            write_ok(REG_CLEAR_HI, 32'hF);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("DEAD %h in scan mode after clearing every lane", dead));
+            end
+
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            cycles(4);
+            @(negedge bus.core_clk);
+            drive_scan_mode(1'b0);
+            scan_clocking = 1'b0;
+            rebase_cycles = 1'b1;
+            #(20.0);
+        endtask
+
+        // ====================================================================
+        // Lock loss
+        // ====================================================================
+
+        // A dead lane that locks right before its transmitter leaves
+        // training misses every marker from the next one on. It must lose
+        // lock at the fourth miss and not at the third. While it hunts it
+        // sends zeros between markers, and its bit offset is chosen so that
+        // only the intended marker matches.
+        task check_lock_loss(int lane);
+            longint      boundary;
+            logic [31:0] value;
+            bit          found;
+            int          match_count;
+
+            map_changing(dead_lanes | lane_mask(lane));
+            mark_lanes(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b0);
+            settle_map(dead_lanes | lane_mask(lane));
+
+            drive_lane_reset(lane, 1'b0);
+            lane_quiet[lane] = 1'b1;
+            boundary = next_boundary(lane_beat[lane] + 32, 64);
+            found = 1'b0;
+            for (int offset = 0; offset < 16 && !found; offset++) begin
+                lane_offset[lane] = offset;
+                match_count = 0;
+                for (longint beat = boundary - 16; beat <= boundary + 2; beat++) begin
+                    match_count += $countones(marker_matches(lane, beat));
+                end
+                found = (match_count == 1);
+            end
+            if (!found) begin
+                fail($sformatf("no bit offset of lane %0d shows its marker alone", lane));
+            end
+
+            // Hunt from a few beats before the boundary, lock 32 beats later
+            while (lane_beat[lane] < boundary - 10) begin
+                cycles(1);
+            end
+            drive_lane_reset(lane, 1'b1);
+            schedule_mode(lane, 1'b1, boundary + 64);
+
+            // The third miss comes 128 beats after the boundary and the fourth
+            // 160 beats after it, and the status follows some 20 beats later
+            while (lane_beat[lane] < boundary + 160) begin
+                cycles(1);
+            end
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3:0] != 4'b1101) begin
+                fail($sformatf("lane %0d status %h after three missed markers", lane, value));
+            end
+            while (lane_beat[lane] < boundary + 204) begin
+                cycles(1);
+            end
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3] || value[0]) begin
+                fail($sformatf("lane %0d status %h after four missed markers", lane, value));
+            end
+            lane_quiet[lane] = 1'b0;
+        endtask
+
         // ====================================================================
         // Runs
         // ====================================================================
@@ -581,6 +928,7 @@ package fecrx_tb_test_pkg;
                     0: begin
                         inject_phase(12, 1, 1'b1, "f=1 e=1");
                         inject_pairs_every_lane("f=1 e=2");
+                        inject_phase(4, 2, 1'b1, "f=1 e=2 in both codewords");
                     end
                     1: begin
                         inject_phase(12, 1, 1'b1, "f=2 e=1");
@@ -672,11 +1020,17 @@ package fecrx_tb_test_pkg;
             logic [LANES-1:0] base;
             logic [LANES-1:0] dead;
 
+            // Lanes 0 to 3 trail the others, so that no lane lies behind the
+            // reader when the burst of clears comes
             base = lane_mask(5) | lane_mask(23);
-            setup_lanes(29);
+            setup_lanes(28);
+            for (int n = 0; n < 4; n++) begin
+                lane_delay[n] = 29;
+                lane_phase_ns[n] = 0.75 * LANE_PERIOD_NS;
+            end
             full_reset();
             link_start(base);
-            write_ok(REG_CONTROL, 32'd1);
+            check_control(32'd1);
             measure(64, 1'b0);
 
             // Mark, a second mark during the solve, then clear both while solving
@@ -701,6 +1055,10 @@ package fecrx_tb_test_pkg;
             switch_lanes(lane_mask(14) | lane_mask(33), 1'b0);
             settle_map(dead);
             measure(128, 1'b0);
+
+            // Mark and clear of more lanes than the event queue holds
+            event_burst(~dead & 36'hF_FFFF_FFF0);
+            measure(128, 1'b0);
             check_counters();
         endtask
 
@@ -721,6 +1079,7 @@ package fecrx_tb_test_pkg;
             int     lane;
 
             setup_lanes(29);
+            lane_delay[18] = 29;
             full_reset();
             link_start(lane_mask(3) | lane_mask(12) | lane_mask(21));
             write_ok(REG_CONTROL, 32'd1);
@@ -731,14 +1090,22 @@ package fecrx_tb_test_pkg;
             window_end = window_start + length;
             window_beats = 0;
             beats(64);
-            lane = 30;
+            lane = 18;
             map_changing(dead_lanes | lane_mask(lane));
             #($urandom_range(0, 999) * 0.001);
+            longest_gap = 0;
             stop_lane_clock(lane, 1'b1);
             cycles(20);
             read_lane_counters(lane);
             settle_map(dead_lanes);
             expect_event(4'd1, 8'd2, lane);
+
+            // The stopped lane is dropped after 8 cycles without a beat,
+            // long before the reader's 48-cycle wait would drop it
+            $display("longest pause between beats across the stop: %0d cycles", longest_gap);
+            if (longest_gap >= 32) begin
+                fail($sformatf("beats paused for %0d cycles across a stopped lane clock", longest_gap));
+            end
             wait_output(window_end - 1);
             if (window_beats != length) begin
                 fail($sformatf("%0d of %0d beats delivered across the stopped clock", window_beats, length));
@@ -782,41 +1149,47 @@ package fecrx_tb_test_pkg;
         endtask
 
         task run_skew();
-            int early;
-            int late;
-
-            // Link start across the whole skew budget
+            // Link start across the whole skew budget, three times at
+            // different phases of the core clock. The odd lanes lead, lane
+            // 13 first of all, and even lane 20 trails by 30 beats.
             setup_lanes(29);
-            do begin
-                early = $urandom_range(0, LANES - 1);
-                late = $urandom_range(0, LANES - 1);
-            end while (early == late || early == 11 || early == 20 || late == 11 || late == 20);
-            lane_delay[early] = 0;
-            lane_phase_ns[early] = 0.75 * LANE_PERIOD_NS;
-            lane_delay[late] = 29;
-            lane_phase_ns[late] = 0.75 * LANE_PERIOD_NS;
-            lane_phase_ns[11] = 0.0;
-            lane_phase_ns[20] = 0.75 * LANE_PERIOD_NS;
-            full_reset();
-            link_start('0);
-            measure(512, 1'b0);
-            check_align_errors();
+            for (int n = 1; n < LANES; n += 2) begin
+                lane_delay[n] = 0;
+            end
+            lane_phase_ns[13] = 0.0;
+            lane_delay[20] = 30;
+            lane_phase_ns[20] = 0.0;
+            lane_phase_ns[19] = 0.0;
+            lane_phase_ns[21] = 0.0;
+            for (int start = 0; start < 3; start++) begin
+                full_reset();
+                #(real'($urandom_range(0, 99)) * 0.0941);
+                link_start('0);
+                measure(128, 1'b0);
+                check_align_errors();
+            end
 
-            // Lanes rejoin 30 ns behind and 2 ns ahead of the others
+            // Lanes rejoin 30 ns behind the others one at a time, and then
+            // one 2 ns ahead of them
             for (int n = 0; n < LANES; n++) begin
                 lane_delay[n] = 3;
             end
             full_reset();
             link_start('0);
-            rejoin_lane(11, 33, '0);
-
-            // Lane 11 leaves again, so that the spread stays within 30 ns
-            map_changing(lane_mask(11));
-            mark_lanes(lane_mask(11));
-            switch_lanes(lane_mask(11), 1'b0);
-            settle_map(lane_mask(11));
-            rejoin_lane(20, 1, lane_mask(11));
+            rejoin_lane(19, 33, '0);
+            leave_lane(19);
+            rejoin_lane(21, 33, lane_mask(19));
+            leave_lane(21);
+            rejoin_lane(20, 1, lane_mask(19) | lane_mask(21));
             check_counters();
+        endtask
+
+        // A lane leaves the map and trains, so that the spread stays within 30 ns
+        task leave_lane(int lane);
+            map_changing(dead_lanes | lane_mask(lane));
+            mark_lanes(lane_mask(lane));
+            switch_lanes(lane_mask(lane), 1'b0);
+            settle_map(dead_lanes | lane_mask(lane));
         endtask
 
         task run_lane_reset();
@@ -871,6 +1244,8 @@ package fecrx_tb_test_pkg;
             clear_lanes(lane_mask(reset_lane));
             settle_map('0);
             measure(256, 1'b0);
+            check_lock_loss(1);
+            measure(128, 1'b0);
             check_counters();
         endtask
 
@@ -915,6 +1290,7 @@ package fecrx_tb_test_pkg;
             int          offset;
 
             setup_lanes(29);
+            scan_check();
             full_reset();
             link_start(ERASED_SPREAD);
             offset = seed % 4;
@@ -1002,6 +1378,10 @@ package fecrx_tb_test_pkg;
             if (value != 32'd0) begin
                 fail($sformatf("CREDITS %0d after the credits ran out", value));
             end
+
+            // A sequence jump on a dropped flit raises and counts nothing
+            sequence_jumps.push_back((tx_front >> 2) + 6);
+            beats(4 * 32);
             sent_before = flits_sent;
             returns_before = returns_issued;
             every_cycle = 1'b1;
@@ -1024,6 +1404,15 @@ package fecrx_tb_test_pkg;
                 fail($sformatf("FLITS_DROPPED %0d, %0d flits missing at the output", value, flits_skipped));
             end
             drops_allowed = 1'b0;
+
+            // A sequence jump on a sent flit is flagged and counted once
+            start = (tx_front >> 2) + 6;
+            sequence_jumps.push_back(start);
+            wait_output(4 * start + 16);
+            read_ok(REG_SEQ_ERRORS, value);
+            if (value != 32'd1 || sequence_errors != 1) begin
+                fail($sformatf("SEQ_ERRORS %0d, %0d flagged, after one sequence jump", value, sequence_errors));
+            end
 
             // Counter read while it counts, then a clear beside an increment
             lane = 16;
@@ -1107,6 +1496,8 @@ package fecrx_tb_test_pkg;
             end
             settle_map(dead_lanes);
             measure(64, 1'b0);
+            check_access_errors();
+            check_partition_registers();
             check_counters();
         endtask
 

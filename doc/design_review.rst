@@ -13,8 +13,8 @@ serious, and no requirement was eased. DR-1 to DR-11 come from the first
 review and R2-1 to R2-4 from the second.
 
 The table gives each failing case, its fix and the tests, testbench runs or
-flow runs that cover it. The coverage column says which of them pass now, and
-marks as planned those that have no passing run yet.
+flow runs that cover it. The coverage column says which of them pass now, with the run in the
+run table that showed it, and marks as planned those that have no passing run yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ marks as planned those that have no passing run yet.
      - top smoke simulation (link start with lanes aligned and spread over
        30 beats), skew (link start with 30 ns of spread, a lane rejoining at
        +30 ns and at -2 ns)
-     - smoke passes, skew planned
+     - smoke and skew pass (run B1)
    * - DR-2
      - ``rxclk_17`` stopped without a reset. The reader waited on the lane and
        every other elastic buffer overflowed within about 40 ns.
@@ -48,7 +48,7 @@ marks as planned those that have no passing run yet.
        cycles or holds the reader for 48, and the reader drops it in the same
        cycle. A clear is refused until the lane reports lock.
      - clock_stop (the other 35 lanes hold 512 Gb/s with no beat lost)
-     - planned
+     - clock_stop passes (run B1)
    * - DR-3
      - At 30 ns of skew the earliest lane runs at least 36 entries ahead of
        the reader and the SRAM window takes at most 28, so an 8-entry elastic
@@ -59,7 +59,7 @@ marks as planned those that have no passing run yet.
        synthesis.
      - top smoke simulation (30 beats of spread, no lane marked), skew (worst
        skew, no buffer overflow), first synthesis (depth)
-     - smoke passes, skew planned
+     - smoke and skew pass (run B1)
    * - DR-4
      - The kit's scan flops have no reset. A lane reset with its clock stopped
        reset only the core side, and when the clock returned the write pointer
@@ -72,7 +72,7 @@ marks as planned those that have no passing run yet.
      - partition unit testbench (lane resets with the clock stopped, then
        restarted at a new bit offset), lane_reset (reset with the clock
        stopped, then restarted), scan shift simulation
-     - unit test passes, lane_reset and scan shift planned
+     - unit test and lane_reset pass (run B1); scan shift simulation not written yet
    * - DR-5
      - With four lanes erased the code has no check left, so an error on a
        fifth lane left unpoisoned.
@@ -81,7 +81,7 @@ marks as planned those that have no passing run yet.
        and a status bit reports that no detection is left.
      - decoder unit testbench (no detection at f = 4, no map built for five
        dead lanes), fifth_mark
-     - unit test passes, fifth_mark planned
+     - unit test and fifth_mark pass (run B1)
    * - DR-6
      - Lanes 3 and 7 erased and an error on lane 20. The erasure values were
        solved from the raw syndromes, so the error was found but lanes 3 and 7
@@ -93,7 +93,7 @@ marks as planned those that have no passing run yet.
      - decoder unit testbench (every beat against a reference decoder, with
        the same classes), errors (f = 2 and e = 1, f = 1 and e = 1, f = 0 and
        e = 2, at random positions and values)
-     - unit test passes, errors planned
+     - unit test and errors pass (run B1)
    * - DR-7
      - The registered read enable was formed for the entry being read. When
        the slowest lane missed a write, about one cycle in 17, the reader took
@@ -107,7 +107,7 @@ marks as planned those that have no passing run yet.
      - top smoke simulation (every beat at the full lane rate checked against
        the data sent), workload (no unpoisoned beat differs from the data
        sent)
-     - smoke passes, workload planned
+     - smoke and workload pass (run B1)
    * - DR-8
      - Delaying all 576 column bits beside a central decoder put about 700
        wires across the middle of the top against about 530 usable tracks.
@@ -116,7 +116,7 @@ marks as planned those that have no passing run yet.
        SRAM. Only partial syndromes go to the decoder, and at most four
        corrections per codeword come back.
      - top global route (no overflow)
-     - planned
+     - planned (the top is not routed yet)
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
        clock mux, about 95 ps later than the top's sinks.
@@ -124,17 +124,17 @@ marks as planned those that have no passing run yet.
      - All core sinks at both levels are aimed at one arrival window, and the
        top feeds partition pins early by the partition's pin-to-sink delay.
      - cross-level clock report
-     - planned
+     - planned (no clock tree yet)
    * - DR-10
      - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
        too little for about 98 wires of lanes 31 to 35 going west and for the
        clock branch to a centred pin.
      - serious
-     - The outline grows, to about 105 um in the plan and 122.6 um after the
-       first synthesis, with 15.1 um of clearance and at least 5 um kept. The shared partition pins sit in the west half of the
-       north edge.
+     - The outline grows, to about 105 um in the plan and 132.3 um after the
+       first placement, with 22.4 um of clearance and at least 5 um kept.
+       The shared partition pins sit in the west half of the north edge.
      - floorplan check (clearance), top global route
-     - planned
+     - floorplan check passes, 22.4 um of clearance (run T2); global route planned
    * - DR-11
      - The pipeline registers alone take about 2,100 um2 as scan flops, with
        about 5,000 hold buffers at the SRAM inputs. On the plan's basis the top
@@ -143,7 +143,7 @@ marks as planned those that have no passing run yet.
      - Utilization is counted over the area above the partition row and
        outside the keep-out, and the outline follows the first synthesis.
      - first synthesis (cell count), floorplan check (utilization)
-     - planned
+     - first synthesis 50,158 cells and floorplan check at 53.9% pass (run T2)
    * - R2-1
      - With five lanes dead and four in the active map, clearing one erased
        lane ended the poisoning at once, while the decoder still used the old
@@ -153,7 +153,7 @@ marks as planned those that have no passing run yet.
        the active map exceeds 4. Poisoning ends when a sufficient map takes
        effect.
      - fifth_mark (clear after the fifth mark, poison until the new map)
-     - planned
+     - fifth_mark passes (run B1)
    * - R2-2
      - The stated limits left out one erasure with two unknown symbols.
      - serious
@@ -161,7 +161,7 @@ marks as planned those that have no passing run yet.
        X T1 and that X locates a lane that is not erased.
      - decoder unit testbench (f = 1 and e = 2 always detected, at random
        positions), errors (poison required at every lane position)
-     - unit test passes, errors planned
+     - unit test and errors pass (run B1)
    * - R2-3
      - A lane register access to a lane whose clock had stopped could hang the
        configuration port.
@@ -171,7 +171,7 @@ marks as planned those that have no passing run yet.
        completes in a fixed number of core cycles.
      - partition unit testbench (LANE_STATUS read with the lane clock
        stopped), clock_stop (a counter read of the stopped lane completes)
-     - unit test passes, clock_stop planned
+     - unit test and clock_stop pass (run B1)
    * - R2-4
      - An asynchronous lane reset changed core-clock state that fed running
        logic.
@@ -182,7 +182,7 @@ marks as planned those that have no passing run yet.
      - partition unit testbench (lane resets in traffic and with the clock
        stopped, both resets at their minimum length), lane_reset (reset at a
        random phase in mid-traffic), resets
-     - unit test passes, lane_reset and resets planned
+     - unit test, lane_reset and resets pass (run B1)
 
 The collisions run covers the outcomes given in the Masvingo-FECRX Interface,
 section 8, which no finding raised. The partition unit testbench already

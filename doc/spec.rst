@@ -852,28 +852,27 @@ The top is as wide as the partition row and its channels,
 4 x 111.94 + 3 x 11.99 = 483.7 um. The partitions sit along the south edge,
 lane 0 at the west, on a row band of 1.35 um between them and the die edge for
 the port buffers. The PLL keep-out covers one-eighth of the width by
-one-quarter of the height at the north-east corner, 60.5 um by 30.8 um, on all
+one-quarter of the height at the north-east corner, 60.5 um by 33.1 um, on all
 layers.
 
 The top's utilization is its cells and SRAMs over the core area above the
 partition row and outside the keep-out (design review finding DR-11). The
-outline is derived from the first synthesis as follows. The own cells are
-counted at synthesis, before the scan swap.
+outline is derived from the first synthesis as below. The floorplan counts each
+flop that the scan swap will replace at its scan twin's size and adds the 20%
+that repair and buffering added to the cell area in the first top placement
+(run T1 of the run table), so that the placed layout lands at the planned 54%.
 
 ========================================================== ===============
 Item                                                       Value
 ========================================================== ===============
-Own cells                                                  7,267 um2
+Own cells at synthesis                                     7,267 um2
 36 SRAMs of 6.08 um by 16.8 um                             3,677 um2
-Area needed at 54%                                         20,268 um2
 Top of the partition row (row band and partition height)   76.68 um
-Area above the partition row outside the keep-out, for     468.6 H - 37,093 um2
-height H
-Height H                                                   122.4 um, in whole
-                                                           rows 122.58 um
-Utilization on this basis, with the keep-out snapped to    53.8%
-rows and sites
-Keep-out clearance above the partition row                 15.1 um
+Height, in whole rows                                      132.3 um
+PLL keep-out (one-eighth width by one-quarter height)      60.5 um by 33.1 um
+Own cells as placed (run T2)                               9,730 um2
+Utilization as placed, on this basis (run T2)              53.9%
+Keep-out clearance above the partition row                 22.4 um
 ========================================================== ===============
 
 At least 5 um of clearance is kept whatever the outline, because the ``col_``

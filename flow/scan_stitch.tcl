@@ -100,13 +100,26 @@ proc add_lockup {block master data clock_net index} {
 }
 
 # A tie cell whose pins were all taken over by the chain goes with its net.
+# Synthesis may put a buffer between the tie and the port; such a buffer
+# goes too, or its net keeps the port's name and reads as a second driver.
 proc drop_unread_tie {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set driver ""
     foreach iterm [$net getITerms] {
-        if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && [string match BUF* $master]} {
+            set driver [$iterm getInst]
+        } elseif {![string match TIE* $master]} {
             return
         }
     }
-    if {[llength [$net getBTerms]]} {
+    if {$driver ne ""} {
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        drop_unread_tie $input
         return
     }
     foreach iterm [$net getITerms] {

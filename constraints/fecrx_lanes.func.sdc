@@ -72,9 +72,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Every input is registered inside; the top's launch and wire take 350 ps
-set core_inputs [get_ports {col_ready_* lane_dead_* lane_symerr_* reg_valid reg_write reg_addr* reg_wdata* scan_in}]
+set core_inputs [get_ports {col_ready_* lane_symerr_* reg_valid reg_write reg_addr* reg_wdata* scan_in}]
 set_input_delay {*}$outside -max 350 $core_inputs
 set_input_delay {*}$outside -min 20  $core_inputs
+
+# The dead marks cross into the lane clocks under the 450 ps bound below,
+# which counts from the core tree's mean arrival once the tree is built. The
+# top keeps 150 ps of it, so that the partition's tree and wire fit.
+set dead_inputs [get_ports lane_dead_*]
+set_input_delay {*}$outside -max 150 $dead_inputs
+set_input_delay {*}$outside -min 20  $dead_inputs
 
 # Every output leaves a flop; 300 ps are kept inside, 641 ps left for the top
 set core_outputs [get_ports {col_data_* col_index_* col_valid_* lane_up_* lane_fault_* reg_rdata* reg_ack scan_out}]

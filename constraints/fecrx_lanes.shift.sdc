@@ -72,3 +72,12 @@ set async_resets [get_ports {rx_rst_n_* core_rst_n}]
 set_input_delay -clock tck 0 $async_resets
 set_max_delay 450 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------------------
+
+# A first stage has no scan mux and stays out of the chain, and the scan flop
+# behind it loads from SI while scan_en is 1, so what it captures in shift is
+# never used. Its hold is not checked here; its setup stays timed.
+set_false_path -hold -to [get_pins *sync_stage0*/D]

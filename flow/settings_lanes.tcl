@@ -53,3 +53,36 @@ set scan_clock_order {rxclk_0 rxclk_1 rxclk_2 rxclk_3 rxclk_4 rxclk_5 rxclk_6 rx
 set scan_port_clock  core_clk
 set scan_band_height 2.16
 set scan_lockup_cell DLLx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_max_skew         60
+set clock_cluster_size     50
+set clock_cluster_diameter 50
+set clock_buffer_distance  60
+set clock_gate_drive       3
+set clock_lane_ports       {rxclk_0 rxclk_1 rxclk_2 rxclk_3 rxclk_4 rxclk_5 rxclk_6 rxclk_7 rxclk_8}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set repair_setup_margin       5
+set repair_hold_margin        5
+set repair_shift_hold_margin 20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_threads_detail 8
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

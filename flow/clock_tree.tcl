@@ -1,0 +1,138 @@
+# ==============================================================================
+# clock_tree.tcl : lane and core clock trees, then timing repair
+# ==============================================================================
+
+source flow/open_corners.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The parent then sees one buffer behind every data port. Clock pins and
+# pins under case analysis are left out.
+buffer_ports
+
+# ------------------------------------------------------------------------------
+# Clock muxes at their pins
+# ------------------------------------------------------------------------------
+
+# Placement leaves each clock mux between its clock pin and the scan pins in
+# the north, and the tree builder then buffers the way to it. A mux beside
+# its pin starts the tree there.
+set core [$block getCoreArea]
+foreach port [concat $clock_lane_ports core_clk] {
+    set bterm [$block findBTerm $port]
+    set muxes [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { [$iterm getInst] getName }]]
+    if {[llength $muxes] != 1} {
+        error "clock_tree: $port drives {$muxes}, not one clock mux"
+    }
+    set mux [$block findInst [lindex $muxes 0]]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] < [$core yMin]} {
+        set y [$core yMin]
+    } else {
+        set y [expr {[$core yMax] - [[$mux getMaster] getHeight]}]
+    }
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Synthesis keeps each elastic-buffer entry's gate at the smallest drive,
+# which the tree builder follows with a buffer for its 20 registers. A
+# stronger gate drives them alone, so the gated branches and every branch
+# balanced against them lose a level.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx1_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> vt]} {
+        $inst swapMaster [$db findMaster ICGx${clock_gate_drive}_ASAP7_75t_$vt]
+    }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# Each clock mux output gets its own tree. The lane registers sit in their own
+# slice and the core registers in the north band, so the clustering keeps
+# every tree local without fences.
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# Pin to mux
+# ------------------------------------------------------------------------------
+
+# The mux takes its clock on two inputs, which the tree builder buffers as a
+# tree of their own. The mux stands beside its pin, so only the buffer at the
+# pin is kept and the rest are taken out.
+set pin_buffers {}
+foreach port [concat $clock_lane_ports core_clk] {
+    set nets {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pin_buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+puts "clock_tree: [llength $pin_buffers] buffers between the pin buffers and the muxes"
+if {[llength $pin_buffers]} {
+    remove_buffers {*}[lmap name $pin_buffers { get_cells $name }]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $env(FLOW_OUT).odb

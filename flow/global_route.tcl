@@ -1,0 +1,38 @@
+# ==============================================================================
+# global_route.tcl : global route, overflow check and repair on routes
+# ==============================================================================
+
+source flow/open_corners.tcl
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+
+# Without -allow_congestion the router stops on any overflow left.
+global_route -congestion_report_file $env(FLOW_OUT).congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routed wires
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $env(FLOW_OUT).odb

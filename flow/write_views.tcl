@@ -2,9 +2,18 @@
 # write_views.tcl : abstract and timing view of a level at one corner
 # ==============================================================================
 
+# A routed level is timed with its built tree on extracted wires, a placed
+# one with ideal clocks on estimated wires.
+set routed [string match *final.odb $env(FLOW_IN)]
+set ::clock_tree_built $routed
+
 source flow/open_design.tcl
 
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $env(FLOW_PLATFORM)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set views  [file dirname $env(FLOW_OUT)]/views
 set corner $env(FLOW_CORNER)

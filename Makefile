@@ -118,14 +118,18 @@ VIEW_CORNERS := SS TT FF
 
 corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS))
 
+# The views come from the routed database once it exists, so the parent
+# builds on routed views; VIEWS_FROM=placed keeps them on placement.
+views_from = $(or $(VIEWS_FROM),$(if $(wildcard $(BUILD)/$(1)/final.odb),final,placed))
+
 define view_stage
-$(BUILD)/$(1)/views_$(2).key: flow/write_views.tcl $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/views.sdc $(LAYOUT_SCRIPTS) $$($(1)_SETTINGS) FORCE
+$(BUILD)/$(1)/views_$(2).key: flow/write_views.tcl $(BUILD)/$(1)/$(call views_from,$(1)).odb $(BUILD)/$(1)/views.sdc $(LAYOUT_SCRIPTS) $$($(1)_SETTINGS) FORCE
 	$$(call write_key,$$(LAYOUT_COMMAND) $(call corner_libs,$(2)) $(CELL_LEFS))
 
 $(BUILD)/$(1)/views_$(2).done: $(BUILD)/$(1)/views_$(2).key
-	@echo "[$(1)] views $(2)"
+	@echo "[$(1)] views $(2) from $(call views_from,$(1))"
 	@$$($(1)_ENV) FLOW_LIBS="$(call corner_libs,$(2)) $$($(1)_MACRO_LIBS)" FLOW_CORNER=$(2) \
-	    FLOW_IN=$(BUILD)/$(1)/placed.odb FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_OUT=$(BUILD)/$(1)/views_$(2) \
+	    FLOW_IN=$(BUILD)/$(1)/$(call views_from,$(1)).odb FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_OUT=$(BUILD)/$(1)/views_$(2) \
 	    $$(LAYOUT_COMMAND) flow/write_views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/views_$(2).log; exit 1; }
 	@$$(LAYOUT_LOG_CHECK) $(BUILD)/$(1)/views_$(2).log
@@ -222,7 +226,92 @@ $(1)-timing:    $(BUILD)/$(1)/timing_func.done $(BUILD)/$(1)/timing_shift.done
 $(1)-equiv:     $(BUILD)/$(1)/equiv.ok
 endef
 
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ------------------------------------------------------------------------------
+
+# Clock budgets of the partition in ps: each lane tree against the
+# specification's limits, the core tree against its share of the insertion
+# over both levels and the arrival window of the core sinks.
+LANE_INSERTION_PS ?= 300
+LANE_SKEW_PS      ?= 80
+CORE_INSERTION_PS ?= 200
+CORE_SKEW_PS      ?= 60
+
+lanes_CLOCK_BUDGETS = LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) \
+                      CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS)
+
+# Stages after placement repair and time at the slow and fast corners.
+ROUTE_LEVELS  := lanes
+ROUTE_SCRIPTS := flow/open_corners.tcl tools/tools.mk
+GDS_FILES     := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define route_stage
+$(BUILD)/$(1)/$(2).key: $(3) $(4) $(5) $(ROUTE_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+	$$(call write_key,$$(LAYOUT_COMMAND) $(CELL_LIBS) $(call corner_libs,FF) $(CELL_LEFS))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).key
+	@echo "[$(1)] $(2)"
+	@$$($(1)_ENV) FLOW_FAST_LIBS="$(call corner_libs,FF) $$($(1)_MACRO_LIBS)" \
+	    FLOW_IN=$(4) FLOW_SDC=$(5) FLOW_OUT=$(BUILD)/$(1)/$(2) \
+	    $$(LAYOUT_COMMAND) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@$$(LAYOUT_LOG_CHECK) $(BUILD)/$(1)/$(2).log
+	@touch $$@
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).done ;
+endef
+
+# Both corners are measured before a miss fails the target; a report that
+# is missing or says nothing of the budgets fails it too.
+define clock_report
+	@rm -f $(BUILD)/$(1)/clocks_$(2).rpt
+	@$$($(1)_ENV) FLOW_LIBS="$(call corner_libs,$(2)) $$($(1)_MACRO_LIBS)" FLOW_CORNER=$(2) \
+	    FLOW_IN=$(BUILD)/$(1)/final.odb FLOW_SDC=$$($(1)_SDC) FLOW_OUT=$(BUILD)/$(1)/clocks_$(2) \
+	    $$($(1)_CLOCK_BUDGETS) $$(LAYOUT_COMMAND) flow/report_clocks.tcl > $(BUILD)/$(1)/clocks_$(2).log 2>&1 \
+	    || grep -q "clock budgets missed" $(BUILD)/$(1)/clocks_$(2).log \
+	    || { tail -16 $(BUILD)/$(1)/clocks_$(2).log; exit 1; }
+	@cat $(BUILD)/$(1)/clocks_$(2).rpt
+endef
+
+define route_rules
+$(call route_stage,$(1),cts,flow/clock_tree.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+$(call route_stage,$(1),cts_shift,flow/repair_shift.tcl,$(BUILD)/$(1)/cts.odb,$$($(1)_SDC_SHIFT))
+$(call route_stage,$(1),global_route,flow/global_route.tcl,$(BUILD)/$(1)/cts_shift.odb,$$($(1)_SDC))
+$(call route_stage,$(1),detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/global_route.odb,$$($(1)_SDC))
+$(call route_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/detail_route.odb,$$($(1)_SDC))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.done ;
+
+# GDS from the kit's cell layouts, merged by KLayout outside the checkout
+$(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH) $(GDS_FILES) FORCE
+	$$(call write_key,klayout $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
+	@echo "[$(1)] gds"
+	@klayout -zz -r flow/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd design_def=$(BUILD)/$(1)/final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
+	    -rd top=$$($(1)_TOP) -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
+	    || { rm -f $$@; tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+# Clock insertion from each clock pin and skew at the registers, on the
+# routed level at the slow and fast corners, against the level's budgets
+.PHONY: $(1)-clocks
+$(1)-clocks: $(BUILD)/$(1)/final.odb
+$(call clock_report,$(1),SS)
+$(call clock_report,$(1),FF)
+	@! grep -h " over" $(BUILD)/$(1)/clocks_SS.rpt $(BUILD)/$(1)/clocks_FF.rpt
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+$(1)-cts:   $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/detail_route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds:   $(BUILD)/$(1)/final.gds
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------

@@ -33,9 +33,16 @@ driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4
 
 [[timing.port]]
-name     = ["col_ready_*", "lane_dead_*", "lane_symerr_*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "scan_in"]
+name     = ["col_ready_*", "lane_symerr_*", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "scan_in"]
 modes    = ["func"]
 input_ns = [0.020, 0.350]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4
+
+[[timing.port]]
+name     = ["lane_dead_*"]
+modes    = ["func"]
+input_ns = [0.020, 0.150]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4
 
@@ -84,14 +91,27 @@ reason = "asynchronous assertion, release through a reset synchronizer in each d
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane*.u_rx.wr_gray*", "g_lane*.u_core.rd_gray*"]
+from   = ["g_lane*.u_rx.wr_gray*"]
 stages = 3
-reason = "elastic-buffer Gray pointers"
+reason = "elastic-buffer Gray write pointer, one stage more than the core-side lane reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane*.u_core.rd_gray*"]
+stages = 2
+reason = "elastic-buffer Gray read pointer back into the lane clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["g_lane*.u_rx_reset_sync.sync_stage1"]
+modes  = ["func"]
+reason = "the lane reset clears the lock state at once; the core clock sees that state only through its lock synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["lane_dead_*", "g_lane*.u_rx.u_align.*"]
-reason = "quasi-static dead mark, lock state and bit offset"
+to     = ["g_lane*.u_rx.u_dead_sync.sync_stage0*", "g_lane*.u_core.u_lock_sync.sync_stage0*"]
+reason = "quasi-static dead mark into the lane clock, lock state and bit offset into the core clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,6 +127,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out"]
 stage  = "layout"
 reason = "the scan chain is stitched after global placement and drives scan_out"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+          "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide and the partition's writable registers take bits 7:0; a counter clears on any write"
 
 [[allow]]
 what   = "latch"

@@ -430,17 +430,12 @@ just taken effect.
 
 Each lane holds at most one pending event. The pending lane events are passed
 on one a cycle, the lowest lane first, and a pending new-map event only when
-no lane event is pending. They wait for ``cfg_out`` in an 8-entry queue. An
-event is lost, and STATUS bit 5 set, in two cases:
-
-* A second event of a lane arrives before the first has been passed on. The
-  later event replaces the earlier one, which is lost. A second new-map event
-  replaces a pending one in the same way.
-* An event is passed on while the queue is full. It is dropped.
-
-Events are passed on faster than ``cfg_out`` can send them (section 5.3), so
-with ``cfg_out_ready`` held at 1 a burst of up to 16 events at once reaches
-``cfg_out`` and the 17th is dropped.
+no lane event is pending. They wait for ``cfg_out`` in an 8-entry queue.
+A pending event is passed on only while the queue has two free entries, so no
+event is dropped at the queue however long the burst. An event is lost, and
+STATUS bit 5 set, in one case only: a second event of a lane arrives before the
+first has been passed on. The later event replaces the earlier one. A second
+new-map event replaces a pending one in the same way.
 
 5.3 Errors and ordering
 -----------------------

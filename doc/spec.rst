@@ -277,8 +277,10 @@ lane clock cannot stall the other 35 lanes.
   is above the 31 beats of the skew budget plus the read pipeline, so a lane
   rejoining at the far end of the skew budget is not marked.
 * At read, the index stored in bits 21:16 differs from the read index, on a
-  lane that is live and not erased in the active map (cause 5). The flit of that beat
-  is poisoned as well. This is a safety net for the read enable rule of
+  lane that is not erased in the active map and has stayed live from the read
+  enable that waited on it until the check (cause 5). The flit of that beat is
+  poisoned as well. A lane cleared after its entry was read is not judged,
+  because the reader did not wait on it. This is a safety net for the read enable rule of
   section 4.2.
 
 4.2 Deskew reader and link-up
@@ -978,9 +980,6 @@ specification.
   if it is poisoned (section 4.8). If its header was corrupted, the next
   unpoisoned flit raises one false sequence error and counts in SEQ_ERRORS,
   after which the expected number follows the flits again.
-* Lane events leave the lane map at one a cycle and ``cfg_out`` at most one
-  word every two cycles (section 4.9), so the 8-entry queue overflows on a
-  long burst of events even while ``cfg_out_ready`` is held at 1, and STATUS
-  bit 5 is set. A register write that marks or clears many lanes at once with
-  events enabled can therefore lose events. The Masvingo-FECRX Interface,
-  section 5.2, gives the limit.
+* A lane's second event before its first has been passed on replaces the
+  first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,
+  section 5.2).

@@ -1020,14 +1020,10 @@ package fecrx_tb_test_pkg;
             logic [LANES-1:0] base;
             logic [LANES-1:0] dead;
 
-            // Lanes 0 to 3 trail the others, so that no lane lies behind the
-            // reader when the burst of clears comes
+            // Skew over the whole budget, so that some cleared lanes lie
+            // behind the reader when the burst of clears comes
             base = lane_mask(5) | lane_mask(23);
-            setup_lanes(28);
-            for (int n = 0; n < 4; n++) begin
-                lane_delay[n] = 29;
-                lane_phase_ns[n] = 0.75 * LANE_PERIOD_NS;
-            end
+            setup_lanes(29);
             full_reset();
             link_start(base);
             check_control(32'd1);

@@ -154,6 +154,19 @@ module fecrx_read_control (
 
     wire [35:0] erased_e1 = bank_pipe[1] ? bank1_map : bank0_map;
 
+    // Dead set over the last three cycles. The index check judges only a
+    // lane that stayed live from the enable that waited on it to now; a
+    // lane cleared after its entry was read is not marked again.
+    reg [35:0] dead_delay [1:3];
+
+    always @(posedge clk) begin
+        dead_delay[1] <= dead;
+        dead_delay[2] <= dead_delay[1];
+        dead_delay[3] <= dead_delay[2];
+    end
+
+    wire [35:0] dead_window = dead | dead_delay[1] | dead_delay[2] | dead_delay[3];
+
     always @(posedge clk) begin
         if (!rst_n) begin
             valid_pipe     <= 11'd0;
@@ -175,7 +188,7 @@ module fecrx_read_control (
             poison_pipe[9:4]  <= poison_pipe[8:3];
             poison_pipe[10]   <= poison_pipe[9] | (decode_done & (|uncorrectable));
 
-            index_mark     <= index_error & ~dead & ~erased_e1;
+            index_mark     <= index_error & ~dead_window & ~erased_e1;
             beat_corrected <= decode_done & (|fix_valid);
         end
     end

@@ -30,6 +30,8 @@ B1      c6bad21      top          bench          11 runs                \-      
 C1      54072cb      top          coverage       lines, branches        \-        \-        \-        \-     \-            passed (90% bars)
 M1      54072cb      top          mutants        \-                     \-        \-        \-        \-     \-            bench failed on front end
 M2      ee4ab30      top          mutants        \-                     \-        \-        \-        \-     \-            23/30 and 13/20 caught
+M3      629c72c      top          mutants        \-                     \-        \-        \-        \-     \-            28/30 and 18/20 caught
+B2      629c72c      top          bench          11 runs                \-        \-        \-        \-     \-            512 Gb/s, 12 cycles
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -37,4 +39,4 @@ M2      ee4ab30      top          mutants        \-                     \-      
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
-``mutants.rst`` (M1, M2).
+``mutants.rst`` (M1 to M3).

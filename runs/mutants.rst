@@ -1,6 +1,6 @@
-==================================
-Run M1 and M2: Mutation Check
-==================================
+======================================
+Run M1 to M3: Mutation Check
+======================================
 
 1. M1: the bench failed on the mutation front end
 =================================================
@@ -39,5 +39,36 @@ The 14 survivors fall into four groups: sequence numbering after dropped
 flits, register traffic to one partition seen by another, the test clock path
 through the clock muxes (no run uses scan mode), and deskew corner cases (a
 lane rejoining behind the read pointer, the watchdog against normal gaps, the
-pointer load at link-up). Better bench runs are being written for each. Until
-they land, the item stands in signoff/pending with these figures.
+pointer load at link-up).
+
+3. M3: better tests
+===================
+
+The bench gained port-level checks for each group (commit 23b6049): sequence
+jumps on sent and dropped flits with an exact SEQ_ERRORS count, register
+isolation between partitions, event bursts of 26 lanes checked lane by lane,
+CONTROL read-back, a scan-mode check on tck with the functional clocks
+stopped, a stopped clock on the latest lane with the beat pause bounded, link
+starts at the full 30 ns spread, rejoins at +30 ns and lock loss at the fourth
+missed marker. One of them found a design fault: a lane cleared while it lay
+behind the reader was marked dead again by the index check (cause 5). The
+check now judges only a lane that stayed live from the enable that waited on
+it (commit 629c72c), and the mark_clear run fails without that fix. The check
+then passed both bars, as below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 465 s
+   figures: bench_gbps=512 bench_latency_cycles=12
+
+Four survivors remain, each a known weakness of the bench:
+
+* 27, the SRAM read enable stuck at 1: only the RAM's pins change while the
+  reader waits, and no output differs.
+* 31, a counter clear in the cycle of an increment: at the ports it behaves as
+  a clear one cycle later, because neither the arrival cycle of a lane
+  register write nor the pop of an entry is visible at the ports.
+* 94, the write flag of lane 34 stuck at 1: a live lane that has not written is
+  marked dead by the 8-cycle watchdog, so the flag matters only in that gap.
+* 98, a constant in the aligner's miss count: it shows only if lock is lost by
+  an elastic buffer overflow while misses are counted.

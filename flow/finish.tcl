@@ -16,8 +16,12 @@ check_placement -verbose
 # Checks
 # ------------------------------------------------------------------------------
 
-set violations [drt::check_drc -output_file $env(FLOW_OUT).drc.rpt]
-puts "finish: router check markers $violations"
+# The router's checker writes a report only where it finds a marker.
+drt::check_drc -output_file $env(FLOW_OUT).drc.rpt
+if {[file exists $env(FLOW_OUT).drc.rpt] && [file size $env(FLOW_OUT).drc.rpt] > 0} {
+    error "finish: the router's checker left markers in $env(FLOW_OUT).drc.rpt"
+}
+puts "finish: no router check markers"
 
 # ------------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -101,8 +101,12 @@ hold was left.
 
 The shift repair works on estimated wires before routing, and the test
 clock's wire to the ten clock muxes has no buffer, so its routed arrivals
-differ from those repaired against by more than the 20 ps margin. A repair on
-global routes, or a buffered tck net, is the next step.
+differ from those repaired against by more than the 20 ps margin. A second
+shift repair on global routes was tried after S4. It read -82 ps there,
+added 3,320 hold buffers and left functional setup at -120 ps (TNS -18.8 ns)
+after routing, so it was taken out and the S4 layout rebuilt unchanged. A
+buffered tck net, built as a tree in shift before the repair, is the next
+step.
 
 The stage figures of the S3 layout are given below, from the flow's own
 reports (ps, slow corner for setup, worst of both corners for hold).

@@ -104,8 +104,10 @@ clock's wire to the ten clock muxes has no buffer, so its routed arrivals
 differ from those repaired against by more than the 20 ps margin. A second
 shift repair on global routes was tried after S4. It read -82 ps there,
 added 3,320 hold buffers and left functional setup at -120 ps (TNS -18.8 ns)
-after routing, so it was taken out and the S4 layout rebuilt unchanged. A
-buffered tck net, built as a tree in shift before the repair, is the next
+after routing, so it was taken out and the S4 layout rebuilt unchanged.
+Holding the outputs 30 ps past their constraint during the shift repair did
+no better (147 outputs miss, -10.3 ps, setup +1.8 ps) and was taken out too.
+A buffered tck net, built as a tree in shift before the repair, is the next
 step.
 
 The stage figures of the S3 layout are given below, from the flow's own

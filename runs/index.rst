@@ -32,6 +32,9 @@ M1      54072cb      top          mutants        \-                     \-      
 M2      ee4ab30      top          mutants        \-                     \-        \-        \-        \-     \-            23/30 and 13/20 caught
 M3      629c72c      top          mutants        \-                     \-        \-        \-        \-     \-            28/30 and 18/20 caught
 B2      629c72c      top          bench          11 runs                \-        \-        \-        \-     \-            512 Gb/s, 12 cycles
+S1      519969e      partition    sign-off       whole run              \-        \-        \-        \-     \-            SIGNOFF FAIL, 13 checks
+S4      c3f7e5a      partition    GDS, sign-off  func, setup (signed)   +15.4     0         \-        0      0             5,406.5; SIGNOFF OPEN
+S4      c3f7e5a      partition    GDS, sign-off  shift, output hold     \-        \-        -8.5      0      0             85 of 259 outputs at FF
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -39,4 +42,4 @@ B2      629c72c      top          bench          11 runs                \-      
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
-``mutants.rst`` (M1 to M3).
+``mutants.rst`` (M1 to M3) and ``lanes_signoff_1.rst`` (S1 to S4).

@@ -68,6 +68,8 @@ top_FLOORPLAN    := flow/floorplan_top.tcl
 top_PDN          := flow/pdn_top.tcl
 top_MACRO_LEFS   := $(LEF_DIR)/fakeregfile_32x46.lef $(BUILD)/lanes/views/fecrx_lanes.lef
 top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes_SS.lib
+# Sign-off reads the partition's view of every corner
+top_EARLY_VIEWS  := $(foreach corner,SS TT FF,$(BUILD)/lanes/views/fecrx_lanes_$(corner).lib)
 top_SIGNOFF      := signoff/fecrx.toml
 top_CLOCKS       := $(foreach lane,$(shell seq 0 35),rxclk_$(lane)) core_clk tck
 top_PLAN         := top
@@ -208,7 +210,7 @@ $(1)-plan: $(BUILD)/$(1)/placed.def
 
 # Sign-off's early checks on the placed layout, and its source checks
 .PHONY: $(1)-early $(1)-function
-$(1)-early: $(BUILD)/$(1)/placed.def
+$(1)-early: $(BUILD)/$(1)/placed.def $$($(1)_EARLY_VIEWS)
 	signoff run $$($(1)_SIGNOFF) --early $(BUILD)/$(1)/placed.def
 
 $(1)-function:

@@ -35,6 +35,7 @@ module fecrx_tb_cfg (
     bit          awaiting_data = 1'b0;
     logic [31:0] held_header;
     longint      reset_low_cycles = 0;
+    bit          reset_seen = 1'b0;
 
     initial begin
         in_valid = 1'b0;
@@ -49,6 +50,11 @@ module fecrx_tb_cfg (
     always @(posedge clk) begin
         cycle = cycle + 1;
         reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
+
+        // Outputs are judged only once the core reset has acted
+        if (reset_low_cycles > 1) begin
+            reset_seen = 1'b1;
+        end
 
         // No transfer while the core is in reset. Scan mode holds the reset
         // synchronizers released.
@@ -71,7 +77,7 @@ module fecrx_tb_cfg (
             in_transfers = in_transfers + 1;
         end
 
-        if (out_valid && out_ready) begin
+        if (out_valid && out_ready && reset_seen) begin
             if (awaiting_data) begin
                 awaiting_data = 1'b0;
                 response_opcode = held_header[31:28];

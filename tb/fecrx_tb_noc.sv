@@ -24,6 +24,7 @@ module fecrx_tb_noc (
     real     first_edge_ns = -1.0;
     real     period_ns = 0.941;
     longint  reset_low_cycles = 0;
+    bit      reset_seen = 1'b0;
 
     longint  return_due [$];
 
@@ -105,12 +106,14 @@ module fecrx_tb_noc (
     always @(posedge clk) begin
         int k;
 
+        // Beats are judged only once the core reset has acted
         if (reset_low_cycles > 1) begin
+            reset_seen = 1'b1;
             if (beat_valid) begin
                 fail("beat_valid high during core reset");
             end
             restart();
-        end else if (beat_valid) begin
+        end else if (beat_valid && reset_seen) begin
             if (last_valid_cycle >= 0 && cycle - last_valid_cycle > longest_gap) begin
                 longest_gap = cycle - last_valid_cycle;
             end
@@ -321,7 +324,7 @@ module fecrx_tb_noc (
 
     // Credits come back some cycles after each received flit
     always @(posedge clk) begin
-        if (rst_n && beat_valid && beat_side[3] && return_on_receive) begin
+        if (rst_n && reset_seen && beat_valid && beat_side[3] && return_on_receive) begin
             return_due.push_back(cycle + longint'($urandom_range(1, return_delay_max)));
         end
     end

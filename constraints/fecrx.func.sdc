@@ -141,7 +141,9 @@ set_false_path -hold -through $dead_pins -to [get_clocks rxclk_*]
 # the SI pin of its first lane-clock flop. scan_en is held at 0 here, so
 # neither captures it, but the timing model keeps those arcs because the scan
 # flops' arcs do not follow scan_en. Setup to the core clock is waived; hold
-# stays checked.
+# stays checked. Proof: the partition's placed netlist is proved equal to its
+# RTL with scan_en held at 0 (make lanes-equiv, run in CI), and the RTL reads
+# no scan_in, so in this mode scan_in reaches no register's next state.
 set scan_links [get_pins u_lanes_*/scan_in]
 set_false_path -setup -through $scan_links -to [get_clocks core_clk]
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -337,6 +338,13 @@ $(1)-image: $(BUILD)/$(1)/placed.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+
+# ------------------------------------------------------------------------------
+# Reports and simulations of the project's own
+# ------------------------------------------------------------------------------
+
+# Each report keeps its rules in a fragment of its own.
+include $(sort $(wildcard mk/*.mk))
 
 .PHONY: images
 images: $(foreach level,$(LEVELS),$(level)-image)

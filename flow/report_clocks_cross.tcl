@@ -17,7 +17,7 @@ set clock_notes {}
 # added to either level's constraints fails this report until it is.
 foreach file [list $env(FLOW_SDC) $env(PARTITION_SDC)] {
     set channel [open $file]
-    set text [read $channel]
+    set text [string map [list \\\n " "] [read $channel]]
     close $channel
     if {[regexp -line {^\s*set_max_transition\M.*-clock_path} $text]} {
         lappend clock_notes "fault: $file limits clock-path slew, which this report does not measure yet"

@@ -1,0 +1,56 @@
+# ==============================================================================
+# eco_hold.tcl : hold repair of a routed level on extracted wires
+# ==============================================================================
+
+source flow/open_scenes.tcl
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# The repairs before routing saw estimated wires and the tree's estimated
+# arrivals, and each saw one mode. Here both modes at both corners are timed
+# together on extracted wires, so a hold repair in shift can't take the
+# setup slack of the functional mode.
+remove_fillers
+extract_parasitics -for_timing -ext_model_file $env(FLOW_PLATFORM)/rcx_patterns.rules
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+set_thread_count $route_threads_detail
+repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin  $eco_hold_margin \
+    -extract_args [list -ext_model_file $env(FLOW_PLATFORM)/rcx_patterns.rules] \
+    -route_args   [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+                        -top_routing_layer    [lindex [split $route_signal_layers -] 1]]
+
+puts "eco_hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Fill and checks
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $env(FLOW_OUT).drc.rpt
+if {[file exists $env(FLOW_OUT).drc.rpt] && [file size $env(FLOW_OUT).drc.rpt] > 0} {
+    error "eco_hold: the router's checker left markers in $env(FLOW_OUT).drc.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Database, DEF and netlist
+# ------------------------------------------------------------------------------
+
+write_db      $env(FLOW_OUT).odb
+write_def     $env(FLOW_OUT).def
+write_verilog $env(FLOW_OUT).v

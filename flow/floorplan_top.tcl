@@ -144,8 +144,10 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# Rows under the keep-out end at its west edge, and so does the row below it,
-# whose rail lies on the keep-out's south edge.
+# Rows under the keep-out end short of its west edge, and so does the row
+# below it, whose rail lies on the keep-out's south edge. The gap keeps the
+# rails' line ends clear of the keep-out's blockage by the M2 end-of-line
+# rule.
 foreach row [$block getRows] {
     set origin [$row getOrigin]
     set row_y  [lindex $origin 1]
@@ -153,7 +155,7 @@ foreach row [$block getRows] {
         continue
     }
     set row_x  [lindex $origin 0]
-    set sites  [expr {([um $keepout_west] - $row_x) / [$site getWidth]}]
+    set sites  [expr {([um [expr {$keepout_west - $keepout_row_gap}]] - $row_x) / [$site getWidth]}]
     set name   [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
@@ -164,12 +166,13 @@ foreach row [$block getRows] {
 # Partitions
 # ------------------------------------------------------------------------------
 
-# Lane 0 at the west, the row on the port band above the south edge
+# Lane 0 at the west, the row on the port band above the south edge. The
+# macro placer moves each block by less than a track so that its pins lie on
+# the routing tracks, which the detailed router needs to reach them.
 foreach entry $partitions {
     lassign $entry index inst
     set x [expr {$index * ($partition_width + $channel)}]
-    $inst setOrient R0
-    $inst setLocation [um $x] [um $floorplan_port_band]
+    place_macro -macro_name [$inst getName] -location [list $x $floorplan_port_band] -orientation R0
     $inst setPlacementStatus FIRM
 }
 
@@ -223,8 +226,8 @@ set sram_slots {}
 foreach entry $srams {
     lassign $entry lane inst
     set slot_west [expr {$lane * $sram_pitch}]
-    $inst setOrient $sram_orient
-    $inst setLocation [um [expr {$slot_west + $sram_inset}]] [um $sram_y]
+    place_macro -macro_name [$inst getName] -location [list [expr {$slot_west + $sram_inset}] $sram_y] \
+        -orientation $sram_orient
     $inst setPlacementStatus FIRM
     lappend sram_slots $lane $slot_west
 }

@@ -19,7 +19,9 @@ global_route -congestion_report_file $env(FLOW_OUT).congestion.rpt -verbose
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+if {![info exists route_repair_design] || $route_repair_design} {
+    repair_design
+}
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 

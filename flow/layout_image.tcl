@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_image.tcl : picture of a placed level
+# layout_image.tcl : picture of a placed or routed level
 # ==============================================================================
 
 foreach lef $env(IMAGE_LEFS) {

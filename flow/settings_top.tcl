@@ -22,6 +22,7 @@ set floorplan_repair_growth 0.20
 set keepout_width_share     0.125
 set keepout_height_share    0.25
 set keepout_clearance       5.0
+set keepout_row_gap         0.216
 
 # ------------------------------------------------------------------------------
 # Deskew SRAM row
@@ -85,6 +86,12 @@ set route_signal_layers     M2-M7
 set route_clock_layers      M4-M7
 set route_adjustment        0.25
 
+# The design repair on global routes buffers some 9,700 nets over the blocks
+# for sharper edges, which no limit asks for, and the added cells overflow
+# the channel above the partition row. Slew and load limits are repaired
+# on the routed layout instead, on extracted wires.
+set route_repair_design     0
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -110,3 +117,60 @@ set scan_clock_order        {core_clk}
 set scan_port_clock         core_clk
 set scan_band_height        2.16
 set scan_lockup_cell        DLLx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffers          {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer      BUFx16f_ASAP7_75t_R
+set clock_max_skew         40
+set clock_cluster_size     64
+set clock_cluster_diameter 80
+set clock_buffer_distance  120
+set clock_gate_drive       3
+
+# Partition branches: the trunk's buffers, their spacing, how far above the
+# partition pins the branches run, and the test clock's row offset.
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_R
+set clock_trunk_step       62
+set clock_branch_rise      0.81
+set clock_tck_row_offset   0.54
+set clock_mux_rise         0.54
+
+# The partition's core registers see the clock this long after its pin, at
+# SS on the routed partition (mean of the clock report).
+set clock_partition_latency 223
+
+# Arrival window of the core registers at both levels
+set clock_delay_buffer      BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 10
+set clock_window_max_chain  16
+set clock_balance_max_chain 12
+set clock_partition_tck_latency 340
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set repair_setup_margin       5
+set repair_hold_margin        5
+set repair_shift_hold_margin 20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_threads_detail 8
+
+# ------------------------------------------------------------------------------
+# Routed hold repair
+# ------------------------------------------------------------------------------
+
+set eco_hold_margin 5
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

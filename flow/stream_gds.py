@@ -35,10 +35,12 @@ design.read(design_def, options)
 # ------------------------------------------------------------------------------
 
 # Every placed cell must have drawn layout; the kit ships a few flop
-# variants empty, and none of those may be used.
+# variants empty, and none of those may be used. A macro that the kit gives
+# as an abstract only is named on the command line and stays empty.
+abstract_cells = set(globals().get("abstracts", "").split())
 empty = []
 for cell in design.each_cell():
-    if cell.name == top:
+    if cell.name == top or cell.name in abstract_cells:
         continue
     if cell.is_empty() and cell.child_instances() == 0:
         empty.append(cell.name)

@@ -9,7 +9,11 @@ set ::clock_tree_built $routed
 
 source flow/open_design.tcl
 
+# The test clock is created after the functional constraints have set their
+# clocks propagated, so it is set so here too; an ideal test clock would leave
+# the tree's latency out of every shift-mode arc of the view.
 if {$routed} {
+    set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $env(FLOW_PLATFORM)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,420 @@
+# ==============================================================================
+# clock_tree_top.tcl : core trunk, register tree and partition branches
+# ==============================================================================
+
+source flow/open_corners.tcl
+source flow/clock_balance.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+set core [$block getCoreArea]
+
+# Placement's repair may have buffered the clock pins' wires. Those buffers
+# are taken out, since the trunks below replace them.
+proc port_buffers {port} {
+    set names {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend names [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $names
+}
+foreach port {core_clk tck} {
+    set names [port_buffers $port]
+    puts "clock_tree_top: [llength $names] buffers on the $port pin's wire before the tree"
+    if {[llength $names]} {
+        remove_buffers {*}[lmap name $names { get_cells $name }]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Partition pins and the clock mux
+# ------------------------------------------------------------------------------
+
+# The core clock pin feeds the top's clock mux and the four partition pins,
+# over one trunk to the centre of the partition row. The mux stands at the
+# trunk's end, where the register tree starts.
+set core_bterm [$block findBTerm core_clk]
+set core_net   [$core_bterm getNet]
+set muxes {}
+set partition_clock_pins {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend partition_clock_pins $iterm
+    } else {
+        lappend muxes $inst
+    }
+}
+set muxes [lsort -unique $muxes]
+if {[llength $muxes] != 1 || [llength $partition_clock_pins] != $floorplan_partitions} {
+    error "clock_tree_top: core_clk drives [llength $muxes] cells and [llength $partition_clock_pins] partition pins"
+}
+set mux [lindex $muxes 0]
+
+set ends [lsort -real -index 0 [lmap iterm $partition_clock_pins { pin_centre $iterm }]]
+set branch_y [expr {[lindex $ends 0 1] + $clock_branch_rise}]
+set west_mid [expr {([lindex $ends 0 0] + [lindex $ends 1 0]) / 2.0}]
+set east_mid [expr {([lindex $ends 2 0] + [lindex $ends 3 0]) / 2.0}]
+set centre_x [expr {($west_mid + $east_mid) / 2.0}]
+
+$mux setLocation [um $centre_x] [um [expr {$branch_y + $clock_mux_rise}]]
+$mux setPlacementStatus PLACED
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A stronger gate drives its registers without a buffer of its own.
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx1_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> vt]} {
+        $inst swapMaster [$db findMaster ICGx${clock_gate_drive}_ASAP7_75t_$vt]
+    }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs and partitions on a macro tree of their
+# own, clocked apart from the registers. The SRAMs go onto the register tree's
+# leaves once it is built, and the partitions onto branches of their own.
+set mux_output ""
+foreach iterm [$mux getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        set mux_output [$iterm getNet]
+    }
+}
+set sram_clock_pins {}
+foreach iterm [$mux_output getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+foreach iterm $partition_clock_pins {
+    $iterm disconnect
+}
+
+set tck_net [[$block findBTerm tck] getNet]
+set partition_tck_pins {}
+foreach iterm [$tck_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend partition_tck_pins $iterm
+    }
+}
+if {[llength $partition_tck_pins] != $floorplan_partitions} {
+    error "clock_tree_top: tck reaches [llength $partition_tck_pins] partition pins"
+}
+foreach iterm $partition_tck_pins {
+    $iterm disconnect
+}
+
+# The lane clocks pass straight through to the partition pins and get no tree.
+set lane_clock_pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match rxclk_* [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend lane_clock_pins [list $iterm [$bterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock_tree_top: [llength $sram_clock_pins] SRAM clock pins and [llength $partition_clock_pins] partition pins off the tree"
+
+# ------------------------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
+
+# The tree builder also buffers the pin's wire to the mux, which stands beside
+# the pin: those buffers are taken out again.
+set pin_buffers {}
+set nets [list $core_net]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pin_buffers [$inst getName]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "clock_tree_top: [llength $pin_buffers] buffers between the pin and the mux"
+if {[llength $pin_buffers]} {
+    remove_buffers {*}[lmap name $pin_buffers { get_cells $name }]
+}
+set core_net [[$block findBTerm core_clk] getNet]
+
+foreach entry $lane_clock_pins {
+    lassign $entry iterm net
+    $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
+# SRAMs on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM's clock pins join the leaf net whose buffer is nearest, so the
+# SRAM is clocked with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getIoType] eq "INPUT"} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "clock_tree_top: the tree has no leaf buffers"
+}
+foreach iterm $sram_clock_pins {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance 1e9
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx / double($dbu) - $x) + abs($ly / double($dbu) - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect [[$best findITerm Y] getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Trunks and partition branches
+# ------------------------------------------------------------------------------
+
+# Each trunk is a placed chain from its pin, west along the north edge and
+# down to the centre of the partition row, a buffer every step. Its end
+# feeds the mux and an H whose four ends are the partition pins, so every
+# partition pin sees the same number of buffers and the same length of wire.
+# The test clock takes the same shape from its own pin, one row apart.
+proc place_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $::clock_trunk_buffer] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+proc build_trunk {prefix source_net source_x source_y target_x target_y} {
+    set points {}
+    set steps [expr {max(1, int(ceil(abs($source_x - $target_x) / $::clock_trunk_step)))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        lappend points [list [expr {$source_x - ($source_x - $target_x) * $step / double($steps)}] $source_y]
+    }
+    set steps [expr {int(ceil(($source_y - $target_y) / $::clock_trunk_step))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        lappend points [list $target_x [expr {$source_y - ($source_y - $target_y) * $step / double($steps)}]]
+    }
+    set net $source_net
+    set index 0
+    foreach point $points {
+        set net [place_buffer ${prefix}_trunk_[incr index] {*}$point $net]
+    }
+    return $net
+}
+
+proc build_h {prefix source_net pins y} {
+    set ends [lsort -real -index 0 [lmap iterm $pins { concat [pin_centre $iterm] [list $iterm] }]]
+    set west_mid [expr {([lindex $ends 0 0] + [lindex $ends 1 0]) / 2.0}]
+    set east_mid [expr {([lindex $ends 2 0] + [lindex $ends 3 0]) / 2.0}]
+    set centre   [expr {($west_mid + $east_mid) / 2.0}]
+    set arm [expr {($east_mid - $west_mid) / 2.0}]
+    set arm_steps [expr {max(1, int(ceil($arm / $::clock_trunk_step)))}]
+    set head [place_buffer ${prefix}_head $centre $y $source_net]
+    set index 0
+    foreach side {west east} pair [list [lrange $ends 0 1] [lrange $ends 2 3]] direction {-1.0 1.0} {
+        set net $head
+        for {set step 1} {$step <= $arm_steps} {incr step} {
+            set net [place_buffer ${prefix}_${side}_[incr index] [expr {$centre + $direction * $arm * $step / $arm_steps}] $y $net]
+        }
+        foreach end $pair {
+            lassign $end x pin_y iterm
+            $iterm connect [place_buffer ${prefix}_end_[incr index] $x $y $net]
+        }
+    }
+    return $head
+}
+
+proc mux_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $::mux} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+set pin_box [[lindex [$core_bterm getBPins] 0] getBBox]
+set core_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set core_y [expr {[$core yMax] / double($dbu) - 1.0}]
+set core_mux_pins [mux_pins $core_net]
+foreach iterm $core_mux_pins {
+    $iterm disconnect
+}
+set core_trunk_end [build_trunk clk_core $core_net $core_x $core_y $centre_x $branch_y]
+foreach iterm $core_mux_pins {
+    $iterm connect $core_trunk_end
+}
+set core_head [build_h clk_partition $core_trunk_end $partition_clock_pins $branch_y]
+
+set tck_bterm [$block findBTerm tck]
+set tck_box [[lindex [$tck_bterm getBPins] 0] getBBox]
+set tck_x [expr {([$tck_box xMin] + [$tck_box xMax]) / 2.0 / $dbu}]
+set tck_mux_pins [mux_pins $tck_net]
+foreach iterm $tck_mux_pins {
+    $iterm disconnect
+}
+set tck_trunk_end [build_trunk clk_test $tck_net $tck_x [expr {$core_y - $clock_tck_row_offset}] \
+    [expr {$centre_x + $clock_tck_row_offset}] [expr {$branch_y + $clock_tck_row_offset}]]
+foreach iterm $tck_mux_pins {
+    $iterm connect $tck_trunk_end
+}
+build_h tck_partition $tck_trunk_end $partition_tck_pins [expr {$branch_y + $clock_tck_row_offset}]
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# One arrival window across both levels
+# ------------------------------------------------------------------------------
+
+# A partition pin is fed early by the partition's own pin-to-register delay,
+# so that its registers and the top's see the core clock together. The
+# branches are longer than the register tree, so the register tree waits in a
+# delay chain behind the mux; if the tree were the longer, the chain would go
+# at the head of the branch instead.
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+estimate_parasitics -placement
+
+set top_sinks [clock_sinks $mux_output]
+proc window {} {
+    set top [mean_arrival $::top_sinks]
+    set partition [expr {[mean_arrival $::partition_clock_pins] + $::clock_partition_latency}]
+    return [list $top $partition]
+}
+
+lassign [window] top partition
+puts [format "clock_tree_top: before the chain, top registers %.1f ps, partition registers %.1f ps" $top $partition]
+
+set loads {}
+if {$partition - $top > $clock_balance_tolerance} {
+    foreach iterm [$mux_output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+} elseif {$top - $partition > $clock_balance_tolerance} {
+    set head [$block findInst clk_partition_head]
+    lappend loads [$head findITerm A]
+}
+
+# Chains of one buffer more at a time, until the two levels cross; the
+# count that leaves them closest stays.
+set count 0
+set best_count 0
+set best_gap [expr {abs($partition - $top)}]
+set chain {}
+if {[llength $loads]} {
+    set sign [expr {$partition > $top ? 1 : -1}]
+    while {$count < $clock_window_max_chain} {
+        if {[llength $chain]} {
+            remove_chain $chain
+        }
+        incr count
+        set chain [insert_chain $loads $count $clock_delay_buffer core_delay]
+        estimate_parasitics -placement
+        lassign [window] top partition
+        set gap [expr {$partition - $top}]
+        if {abs($gap) < $best_gap} {
+            set best_gap [expr {abs($gap)}]
+            set best_count $count
+        }
+        if {$gap * $sign <= 0} {
+            break
+        }
+    }
+    if {$best_count != $count} {
+        remove_chain $chain
+        set count $best_count
+        if {$count > 0} {
+            set chain [insert_chain $loads $count $clock_delay_buffer core_delay]
+        }
+        estimate_parasitics -placement
+        lassign [window] top partition
+    }
+}
+lassign [arrival_span $top_sinks] top_early top_late
+puts [format "clock_tree_top: %d delay buffers, top registers %.1f ps (%.1f to %.1f), partition registers %.1f ps" \
+    $count $top $top_early $top_late $partition]
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $env(FLOW_OUT).odb

@@ -5,6 +5,8 @@
 include tools/tools.mk
 include tools/sim.mk
 
+.DEFAULT_GOAL := handoff
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
@@ -53,6 +55,10 @@ lanes_FLOORPLAN  := flow/floorplan_lanes.tcl
 lanes_PDN        := flow/pdn_lanes.tcl
 lanes_MACRO_LEFS :=
 lanes_MACRO_LIBS :=
+lanes_MACRO_LIBS_FAST :=
+lanes_CTS        := flow/clock_tree.tcl
+lanes_MACRO_GDS  :=
+lanes_ABSTRACTS  :=
 lanes_SIGNOFF    := signoff/fecrx_lanes.toml
 lanes_CLOCKS     := $(foreach lane,0 1 2 3 4 5 6 7 8,rxclk_$(lane)) core_clk tck
 lanes_PLAN       := partition
@@ -69,6 +75,11 @@ top_FLOORPLAN    := flow/floorplan_top.tcl
 top_PDN          := flow/pdn_top.tcl
 top_MACRO_LEFS   := $(LEF_DIR)/fakeregfile_32x46.lef $(BUILD)/lanes/views/fecrx_lanes.lef
 top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes_SS.lib
+top_MACRO_LIBS_FAST := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes_FF.lib
+top_CTS          := flow/clock_tree_top.tcl
+top_MACRO_GDS    := $(BUILD)/lanes/final.gds
+# The kit's register file has an abstract and no drawn layout.
+top_ABSTRACTS    := fakeregfile_32x46
 # Sign-off reads the partition's view of every corner
 top_EARLY_VIEWS  := $(foreach corner,SS TT FF,$(BUILD)/lanes/views/fecrx_lanes_$(corner).lib)
 top_SIGNOFF      := signoff/fecrx.toml
@@ -245,18 +256,19 @@ lanes_CLOCK_BUDGETS = LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE
                       CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS)
 
 # Stages after placement repair and time at the slow and fast corners.
-ROUTE_LEVELS  := lanes
-ROUTE_SCRIPTS := flow/open_corners.tcl tools/tools.mk
+ROUTE_LEVELS  := lanes top
+ROUTE_SCRIPTS := flow/open_corners.tcl flow/open_scenes.tcl flow/clock_balance.tcl tools/tools.mk
 GDS_FILES     := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define route_stage
-$(BUILD)/$(1)/$(2).key: $(3) $(4) $(5) $(ROUTE_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/$(2).key: $(3) $(4) $(5) $$($(1)_SDC) $$($(1)_SDC_SHIFT) $(ROUTE_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FAST) FORCE
 	$$(call write_key,$$(LAYOUT_COMMAND) $(CELL_LIBS) $(call corner_libs,FF) $(CELL_LEFS))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).key
 	@echo "[$(1)] $(2)"
-	@$$($(1)_ENV) FLOW_FAST_LIBS="$(call corner_libs,FF) $$($(1)_MACRO_LIBS)" \
+	@$$($(1)_ENV) FLOW_FAST_LIBS="$(call corner_libs,FF) $$($(1)_MACRO_LIBS_FAST)" \
+	    FLOW_SDC_FUNC=$$($(1)_SDC) FLOW_SDC_SHIFT=$$($(1)_SDC_SHIFT) \
 	    FLOW_IN=$(4) FLOW_SDC=$(5) FLOW_OUT=$(BUILD)/$(1)/$(2) \
 	    $$(LAYOUT_COMMAND) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
@@ -279,22 +291,33 @@ define clock_report
 endef
 
 define route_rules
-$(call route_stage,$(1),cts,flow/clock_tree.tcl,$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
+$(call route_stage,$(1),cts,$$($(1)_CTS),$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
 $(call route_stage,$(1),cts_shift,flow/repair_shift.tcl,$(BUILD)/$(1)/cts.odb,$$($(1)_SDC_SHIFT))
 $(call route_stage,$(1),global_route,flow/global_route.tcl,$(BUILD)/$(1)/cts_shift.odb,$$($(1)_SDC))
 $(call route_stage,$(1),detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/global_route.odb,$$($(1)_SDC))
-$(call route_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/detail_route.odb,$$($(1)_SDC))
+$(call route_stage,$(1),filled,flow/finish.tcl,$(BUILD)/$(1)/detail_route.odb,$$($(1)_SDC))
+
+# The last shift hold misses are repaired on the routed layout, on
+# extracted wires, and both modes are then reported on it.
+$(call route_stage,$(1),final,flow/eco_hold.tcl,$(BUILD)/$(1)/filled.odb,$$($(1)_SDC_SHIFT))
+$(call route_stage,$(1),final_func,flow/report_routed.tcl,$(BUILD)/$(1)/final.odb,$$($(1)_SDC))
+$(call route_stage,$(1),final_shift,flow/report_routed.tcl,$(BUILD)/$(1)/final.odb,$$($(1)_SDC_SHIFT))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.done ;
 
+# Parasitics of the final layout for the hand-off and for flat timing
+$(call route_stage,$(1),spef,flow/write_spef.tcl,$(BUILD)/$(1)/final.odb,$$($(1)_SDC))
+$(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/spef.done ;
+
 # GDS from the kit's cell layouts, merged by KLayout outside the checkout
-$(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH) $(GDS_FILES) FORCE
-	$$(call write_key,klayout $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS))
+$(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH) $(GDS_FILES) $$($(1)_MACRO_GDS) FORCE
+	$$(call write_key,klayout $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) $$($(1)_ABSTRACTS))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
 	@echo "[$(1)] gds"
 	@klayout -zz -r flow/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd design_def=$(BUILD)/$(1)/final.def \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES) $$($(1)_MACRO_GDS)" \
+	    -rd abstracts="$$($(1)_ABSTRACTS)" \
 	    -rd top=$$($(1)_TOP) -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { rm -f $$@; tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 
@@ -309,7 +332,9 @@ $(call clock_report,$(1),FF)
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
 $(1)-cts:   $(BUILD)/$(1)/cts.odb
 $(1)-route: $(BUILD)/$(1)/detail_route.odb
-$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-final: $(BUILD)/$(1)/final_func.done $(BUILD)/$(1)/final_shift.done
+	@grep -h "eco_hold:" $(BUILD)/$(1)/final.log
+	@for mode in func shift; do echo "$$$$mode"; grep -A4 "report_routed: " $(BUILD)/$(1)/final_$$$$mode.log | grep -v "^--"; done
 $(1)-gds:   $(BUILD)/$(1)/final.gds
 endef
 
@@ -318,26 +343,56 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each level's GDS, abstract, timing views at every corner, netlist, SPEF
+# and constraints of both modes, gathered with their checksums.
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$$($(1)_TOP).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$$($(1)_TOP)_$(corner).lib) \
+                $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $$($(1)_SDC) $$($(1)_SDC_SHIFT)
+
+define handoff_rule
+.PHONY: $(1)-handoff
+$(1)-handoff: $(call handoff_files,$(1))
+	@rm -rf $(BUILD)/handoff/$$($(1)_TOP) && mkdir -p $(BUILD)/handoff/$$($(1)_TOP)
+	@cp $$^ $(BUILD)/handoff/$$($(1)_TOP)/
+	@cd $(BUILD)/handoff/$$($(1)_TOP) && sha256sum * > SHA256SUMS
+	@echo "[$(1)] hand-off in $(BUILD)/handoff/$$($(1)_TOP)"
+endef
+
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(ROUTE_LEVELS),$(level)-handoff)
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
-# Each level's placed layout, drawn by OpenROAD's viewer without a display.
+# Each level's placed and routed layouts, drawn by OpenROAD's viewer without
+# a display.
 IMAGE_WIDTH := 800
 
+# $(1) level, $(2) stage
 define image_rule
-.PHONY: $(1)-image
-$(1)-image: $(BUILD)/$(1)/placed.def
+.PHONY: $(1)-image-$(2)
+$(1)-image-$(2): $(BUILD)/$(1)/$(2).def
 	@mkdir -p doc/images
-	@rm -f doc/images/$$($(1)_TOP)_placed.png
+	@rm -f doc/images/$$($(1)_TOP)_$(2).png
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
-	    IMAGE_DEF=$(BUILD)/$(1)/placed.def IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=doc/images/$$($(1)_TOP)_placed.png \
-	    openroad -exit -no_splash flow/layout_image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
-	@test -s doc/images/$$($(1)_TOP)_placed.png || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
-	@echo "[$(1)] doc/images/$$($(1)_TOP)_placed.png"
+	    IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=doc/images/$$($(1)_TOP)_$(2).png \
+	    openroad -exit -no_splash flow/layout_image.tcl > $(BUILD)/$(1)/image_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/image_$(2).log; exit 1; }
+	@test -s doc/images/$$($(1)_TOP)_$(2).png || { tail -20 $(BUILD)/$(1)/image_$(2).log; exit 1; }
+	@echo "[$(1)] doc/images/$$($(1)_TOP)_$(2).png"
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level),placed)))
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call image_rule,$(level),final)))
+
+.PHONY: images
+images: $(foreach level,$(LEVELS),$(level)-image-placed) $(foreach level,$(ROUTE_LEVELS),$(level)-image-final)
 
 # ------------------------------------------------------------------------------
 # Reports and simulations of the project's own
@@ -345,9 +400,6 @@ $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 
 # Each report keeps its rules in a fragment of its own.
 include $(sort $(wildcard mk/*.mk))
-
-.PHONY: images
-images: $(foreach level,$(LEVELS),$(level)-image)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

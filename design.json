@@ -438,7 +438,8 @@
       "+test=skew +seed=8",
       "+test=lane_reset +seed=9",
       "+test=resets +seed=10",
-      "+test=collisions +seed=11"
+      "+test=collisions +seed=11",
+      "+test=lane_slots +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -168,7 +168,8 @@
       "+test=skew +seed=8",
       "+test=lane_reset +seed=9",
       "+test=resets +seed=10",
-      "+test=collisions +seed=11"
+      "+test=collisions +seed=11",
+      "+test=lane_slots +seed=12"
     ],
     "instance": "dut.u_lanes_0"
   },

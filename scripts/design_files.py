@@ -29,7 +29,12 @@ BENCH_RUNS = [
     "+test=lane_reset +seed=9",
     "+test=resets +seed=10",
     "+test=collisions +seed=11",
+    "+test=lane_slots +seed=12",
 ]
+
+# Reaches inside the design for the latency report, which the sign-off
+# bench may not do
+PROBES = ["tb/fecrx_tb_read_probe.sv"]
 
 
 def sources(pattern):
@@ -81,7 +86,7 @@ def main():
     lanes = sources("rtl/lanes/*.v")
     top = sources("rtl/top/*.v")
     model = ["model/fecrx_model_pkg.sv"]
-    bench = sources("tb/fecrx_tb_pkg.sv") + sorted(set(sources("tb/*.sv")) - set(sources("tb/fecrx_tb_pkg.sv")) - set(sources("tb/fecrx_tb.sv"))) + ["tb/fecrx_tb.sv"]
+    bench = sources("tb/fecrx_tb_pkg.sv") + sorted(set(sources("tb/*.sv")) - set(sources("tb/fecrx_tb_pkg.sv")) - set(sources("tb/fecrx_tb.sv")) - set(PROBES)) + ["tb/fecrx_tb.sv"]
     macro_models = ["rtl/models/fakeregfile_32x46.v"]
     if not (common and lanes and top and bench):
         sys.exit("design_files: an RTL or bench folder is empty")

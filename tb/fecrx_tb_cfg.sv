@@ -172,6 +172,7 @@ module fecrx_tb_cfg (
             previous_count = responses;
             send_word({command_opcode, tag, 6'd0, command_address});
             if (command_has_data) begin
+                repeat (write_gap_cycles) next_edge();
                 send_word(command_data);
             end
             pending = (responses == previous_count);

@@ -108,6 +108,13 @@ package fecrx_tb_pkg;
     real         latency_min = 1.0e9;
     real         latency_max = -1.0e9;
 
+    // Read edge of each deskew index, recorded only where the simulation
+    // includes the read probe, and the read-to-output latency it gives
+    bit          read_probe_on = 1'b0;
+    real         read_edge_ns [64];
+    int          read_latency_max = -1;
+    longint      read_latency_beats = 0;
+
     function automatic void grant(int count);
         grants_due = grants_due + count;
     endfunction
@@ -133,6 +140,7 @@ package fecrx_tb_pkg;
     logic [3:0]  packet_order [$];
     int          ready_percent = 100;
     int          timeout_cycles = 400;
+    int          write_gap_cycles = 0;
 
     // One request at a time, served by the driver
     logic [3:0]  command_opcode;
@@ -144,11 +152,11 @@ package fecrx_tb_pkg;
     logic [31:0] result_data;
     logic        result_error;
 
-    function automatic int count_events(logic [3:0] code, int lane);
+    function automatic int count_events(logic [3:0] code, int lane, int first = 0);
         int total;
         total = 0;
         foreach (events[i]) begin
-            if (events[i].code == code && (lane < 0 || events[i].lane == 6'(lane))) begin
+            if (i >= first && events[i].code == code && (lane < 0 || events[i].lane == 6'(lane))) begin
                 total++;
             end
         end
@@ -227,6 +235,14 @@ package fecrx_tb_pkg;
         mode_before[lane] = mode_after[lane];
         mode_after[lane] = data_mode;
         mode_switch[lane] = beat;
+    endfunction
+
+    // Data word of a lane before scrambling, with its injected errors
+    function automatic logic [15:0] data_word(int lane, longint beat);
+        int slot;
+        ensure_beat(beat);
+        slot = int'(beat % RING);
+        return ring_clean[slot][lane] ^ ring_error[slot][lane];
     endfunction
 
     function automatic logic [15:0] lane_word(int lane, longint beat);

@@ -492,6 +492,8 @@ package fecrx_tb_test_pkg;
             window_beats = 0;
             latency_min = 1.0e9;
             latency_max = -1.0e9;
+            read_latency_max = -1;
+            read_latency_beats = 0;
             wait_output(window_end - 1);
             gbps = 512.0 * real'(window_beats) / real'(length);
             if (window_beats != length) begin
@@ -499,6 +501,10 @@ package fecrx_tb_test_pkg;
             end
             $display("window of %0d beats: port-to-output delay %0.2f to %0.2f core cycles",
                      length, latency_min, latency_max);
+            if (read_probe_on) begin
+                $display("LATENCY window %0d beats, %0d measured, maximum %0d read_to_output_cycles",
+                         length, read_latency_beats, read_latency_max);
+            end
             if (figures) begin
                 if (gbps < gbps_min) begin
                     gbps_min = gbps;
@@ -1346,6 +1352,382 @@ package fecrx_tb_test_pkg;
         endtask
 
         // ------------------------------------------------------------------------
+        // Lane slots of one partition
+        // ------------------------------------------------------------------------
+
+        task expect_lane_counts(int lane, int marker, int prbs, int symbol, int align);
+            logic [31:0] value;
+            int          expected [4];
+            expected = '{marker, prbs, symbol, align};
+            for (int register = LANE_MARKER_ERR; register <= LANE_ALIGN_ERR; register++) begin
+                read_ok(lane_address(lane, register), value);
+                if (value != 32'(expected[register - LANE_MARKER_ERR])) begin
+                    fail($sformatf("lane %0d counter %0d reads %0d, expected %0d", lane, register, value,
+                                   expected[register - LANE_MARKER_ERR]));
+                end
+            end
+        endtask
+
+        task clear_lane_counts(int lane);
+            for (int register = LANE_MARKER_ERR; register <= LANE_ALIGN_ERR; register++) begin
+                write_ok(lane_address(lane, register), 32'd1);
+            end
+        endtask
+
+        // A dead lane in training is reset with its clock stopped and then
+        // hunts on a marker with sequence bit 1 clear. Its transmitter leaves
+        // training 32 beats after the lock, so the lane must hold lock
+        // through three missed markers and lose it at the fourth. The first
+        // entry after the relock is an alignment error. The counters then
+        // hold the three misses, the nonzero data words written between
+        // them and that one relock.
+        task check_lane_slot(int lane);
+            logic [31:0] value;
+            longint      boundary;
+            longint      wait_start;
+            logic [15:0] word;
+            bit          found;
+            int          match_count;
+            int          prbs_expected;
+            int          first;
+
+            stop_lane_clock(lane, 1'b1);
+            cycles(8);
+            drive_lane_reset(lane, 1'b0);
+            #(20.0);
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3:0] != 4'b0110) begin
+                fail($sformatf("lane %0d status %h in reset with its clock stopped", lane, value));
+            end
+            stop_lane_clock(lane, 1'b0);
+            clear_lane_counts(lane);
+
+            // Boundary, bit offset and misses
+            lane_quiet[lane] = 1'b1;
+            boundary = next_boundary(lane_beat[lane] + 32, 128);
+            found = 1'b0;
+            while (!found) begin
+                for (int offset = 0; offset < 16 && !found; offset++) begin
+                    lane_offset[lane] = offset;
+                    match_count = 0;
+                    for (longint beat = boundary - 16; beat <= boundary + 2; beat++) begin
+                        match_count += $countones(marker_matches(lane, beat));
+                    end
+                    found = (match_count == 1);
+                    match_count = 0;
+                    for (longint beat = boundary + 176; beat <= boundary + 194; beat++) begin
+                        match_count += $countones(marker_matches(lane, beat));
+                    end
+                    found = found && (match_count == 1);
+                end
+                for (longint beat = boundary + 64; beat <= boundary + 160; beat += 32) begin
+                    word = data_word(lane, beat) ^ keystream_word(lane, beat);
+                    if (word[15:6] == MARKER_PATTERN) begin
+                        found = 1'b0;
+                    end
+                end
+                if (!found) begin
+                    boundary = boundary + 128;
+                end
+            end
+            schedule_mode(lane, 1'b1, boundary + 64);
+
+            // Zeros on the wire while it hunts after the loss, so that the
+            // relock takes the marker at 192 beats, locks at 224 and starts
+            // writing at 256
+            for (longint beat = boundary + 161; beat < boundary + 192; beat++) begin
+                inject_error(beat, lane, data_word(lane, beat) ^ keystream_word(lane, beat));
+            end
+            prbs_expected = 0;
+            for (longint beat = boundary + 64; beat < boundary + 160; beat++) begin
+                if ((beat & 31) != 0 && data_word(lane, beat) != 16'h0000) begin
+                    prbs_expected++;
+                end
+            end
+
+            while (lane_beat[lane] < boundary - 10) begin
+                cycles(1);
+            end
+            drive_lane_reset(lane, 1'b1);
+
+            // Misses at 64, 96 and 128 beats after the boundary, the fourth at 160
+            while (lane_beat[lane] < boundary + 144) begin
+                cycles(1);
+            end
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3:0] != 4'b1101) begin
+                fail($sformatf("lane %0d status %h after three missed markers", lane, value));
+            end
+            schedule_mode(lane, 1'b0, boundary + 192);
+            while (lane_beat[lane] < boundary + 188) begin
+                cycles(1);
+            end
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3] || value[0]) begin
+                fail($sformatf("lane %0d status %h after four missed markers", lane, value));
+            end
+
+            // No entry is left to pop once writing stops
+            read_ok(lane_address(lane, LANE_ALIGN_ERR), value);
+            if (value != 32'd0) begin
+                fail($sformatf("lane %0d ALIGN_ERR %0d after its lock loss", lane, value));
+            end
+
+            // Relock at 224 beats
+            while (lane_beat[lane] < boundary + 230) begin
+                cycles(1);
+            end
+            lane_quiet[lane] = 1'b0;
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3:0] != 4'b1101) begin
+                fail($sformatf("lane %0d status %h after its relock", lane, value));
+            end
+
+            // The clear takes effect about four cycles before the first entry
+            // at 256 beats is popped, so that the alignment error counts for
+            // a live lane and the threshold of 0 marks it dead again. A clear
+            // eight cycles earlier would let the writer's watchdog mark the
+            // lane for its missing entries instead.
+            while (lane_beat[lane] < boundary + 256) begin
+                cycles(1);
+            end
+            first = events.size();
+            write_ok(REG_CLEAR_LO, 32'(lane_mask(lane)));
+            wait_events(4'd1, first, 1);
+            if (count_events(4'd1, lane, first) != 1 || events[events.size() - 1].cause != 8'd1) begin
+                fail($sformatf("lane %0d not marked dead for the alignment error of its relock while live", lane));
+            end
+            beats(40);
+            expect_lane_counts(lane, 3, prbs_expected, 0, 1);
+        endtask
+
+        // Symbol errors on live lanes of the partition, two to a beat in
+        // different codewords: as many as the threshold leave each lane
+        // alone, and one more marks it dead for a counter fault
+        task check_fault_group(logic [LANES-1:0] lanes, int threshold);
+            logic [LANES-1:0] base;
+            logic [31:0]      value;
+            int               order [$];
+            int               first;
+            longint           start;
+
+            base = dead_lanes;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    order.push_back(n);
+                    write_ok(lane_address(n, LANE_SYMBOL_ERR), 32'd1);
+                end
+            end
+            first = events.size();
+            start = injection_start();
+            for (int i = 0; i < threshold; i++) begin
+                foreach (order[j]) begin
+                    inject_symbols(start + 2 * i + j / 2, j % 2, 1, active_map, order[j]);
+                end
+            end
+            wait_output(start + 2 * threshold + 3);
+            cycles(16);
+            foreach (order[j]) begin
+                if (count_events(4'd1, order[j], first) != 0) begin
+                    fail($sformatf("lane %0d marked dead after %0d symbol errors", order[j], threshold));
+                end
+                read_ok(lane_address(order[j], LANE_SYMBOL_ERR), value);
+                if (value != 32'(threshold)) begin
+                    fail($sformatf("lane %0d SYMBOL_ERR %0d, %0d injected", order[j], value, threshold));
+                end
+            end
+
+            map_changing(base | lanes);
+            start = injection_start();
+            foreach (order[j]) begin
+                inject_symbols(start + j / 2, j % 2, 1, active_map, order[j]);
+            end
+            wait_events(4'd1, first, order.size());
+            switch_lanes(lanes, 1'b0);
+            foreach (order[j]) begin
+                if (count_events(4'd1, order[j], first) != 1) begin
+                    fail($sformatf("lane %0d: %0d mark events after %0d symbol errors", order[j],
+                                   count_events(4'd1, order[j], first), threshold + 1));
+                end
+            end
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && events[i].cause != 8'd1) begin
+                    fail($sformatf("lane %0d marked dead with cause %0d, expected a counter fault",
+                                   events[i].lane, events[i].cause));
+                end
+            end
+            settle_map(base | lanes);
+
+            switch_lanes(lanes, 1'b1);
+            map_changing(base);
+            clear_lanes(lanes);
+            settle_map(base);
+        endtask
+
+        // Errors spread wider than the fault window never add up to a fault
+        task check_fault_window(int lane, int threshold);
+            int     first;
+            longint start;
+
+            first = events.size();
+            start = injection_start();
+            for (int i = 0; i < threshold + 4; i++) begin
+                inject_symbols(start + 10 * i, 0, 1, active_map, lane);
+            end
+            wait_output(start + 10 * (threshold + 4) + 3);
+            cycles(16);
+            if (count_events(4'd1, lane, first) != 0) begin
+                fail($sformatf("lane %0d marked dead with errors spread over fault windows", lane));
+            end
+        endtask
+
+        // A burst of register marks while cfg_out is stalled leaves most of
+        // the events pending on their lanes. A clear of the last marked lane
+        // then replaces its pending event, which is the one way to lose an
+        // event, and a STATUS write clears the flag. The transmitters of the
+        // lanes that stay dead train from a boundary just after the mark.
+        task event_overflow(logic [31:0] lanes, int replaced);
+            logic [LANES-1:0] base;
+            logic [LANES-1:0] marked;
+            logic [31:0]      status;
+            logic [31:0]      mask;
+            longint           switch_beat;
+            int               first;
+            bit               done;
+
+            base = dead_lanes;
+            marked = {4'd0, lanes} & ~lane_mask(replaced);
+            switch_beat = next_boundary(tx_front + 48, 64);
+            for (int n = 0; n < LANES; n++) begin
+                if (marked[n]) begin
+                    schedule_mode(n, 1'b0, switch_beat);
+                end
+            end
+            while (tx_front < switch_beat - 28) begin
+                cycles(1);
+            end
+
+            first = events.size();
+            map_changing(base | marked);
+            ready_percent = 0;
+            done = 1'b0;
+            fork
+                begin
+                    write_ok(REG_MARK_LO, lanes);
+                    done = 1'b1;
+                end
+            join_none
+            cycles(24);
+            ready_percent = 100;
+            while (!done) begin
+                cycles(1);
+            end
+
+            ready_percent = 0;
+            mask = 32'(lane_mask(replaced));
+            done = 1'b0;
+            fork
+                begin
+                    write_ok(REG_CLEAR_LO, mask);
+                    done = 1'b1;
+                end
+            join_none
+            cycles(24);
+            ready_percent = 100;
+            while (!done) begin
+                cycles(1);
+            end
+            wait_events(4'd1, first, $countones(marked));
+            wait_events(4'd2, first, 1);
+            cycles(8);
+
+            for (int n = 0; n < LANES; n++) begin
+                if (marked[n] && count_events(4'd1, n, first) != 1) begin
+                    fail($sformatf("lane %0d: %0d mark events in a stalled burst", n, count_events(4'd1, n, first)));
+                end
+            end
+            if (count_events(4'd1, replaced, first) != 0 || count_events(4'd2, replaced, first) != 1) begin
+                fail($sformatf("lane %0d: %0d mark and %0d clear events, the clear must replace the pending mark",
+                               replaced, count_events(4'd1, replaced, first), count_events(4'd2, replaced, first)));
+            end
+            read_status(status);
+            if (!status[5]) begin
+                fail($sformatf("STATUS %h: no event loss after a replaced event", status));
+            end
+            write_ok(REG_STATUS, 32'h0);
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("STATUS %h: event loss still set after a STATUS write", status));
+            end
+            while (slowest_beat() < switch_beat + 16) begin
+                cycles(1);
+            end
+            settle_map(base | marked);
+
+            switch_lanes(marked, 1'b1);
+            map_changing(base);
+            clear_lanes(marked);
+            settle_map(base);
+        endtask
+
+        // Flit counters clear on any write and count on from there
+        task check_flit_clears();
+            logic [31:0] value;
+            write_ok(REG_FLITS_SENT, 32'd1);
+            read_ok(REG_FLITS_SENT, value);
+            if (value > 32'd16) begin
+                fail($sformatf("FLITS_SENT %0d right after a clear", value));
+            end
+            write_ok(REG_FLITS_POISONED, 32'd1);
+            write_ok(REG_SEQ_ERRORS, 32'd1);
+            read_ok(REG_FLITS_POISONED, value);
+            if (value != 32'd0) begin
+                fail($sformatf("FLITS_POISONED %0d after a clear with no poison", value));
+            end
+            read_ok(REG_SEQ_ERRORS, value);
+            if (value != 32'd0) begin
+                fail($sformatf("SEQ_ERRORS %0d after a clear with no sequence error", value));
+            end
+        endtask
+
+        // Every lane slot of partition 0: reset, lock and lock loss while
+        // the lanes train before link-up, then counter faults, the fault
+        // window and a lost event on live lanes
+        task run_lane_slots();
+            setup_lanes(29);
+            full_reset();
+            wait_core_ready();
+            beats(160);
+            wait_lanes_up(36'h0_0000_01FF);
+            write_ok(REG_CONTROL, 32'd1);
+            write_ok(partition_address(0, PART_THRESHOLD), 32'd0);
+            for (int lane = 0; lane < PARTITION; lane++) begin
+                check_lane_slot(lane);
+            end
+
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            write_gap_cycles = 2;
+            write_ok(partition_address(0, PART_WINDOW), 32'd15);
+            write_ok(partition_address(0, PART_THRESHOLD), 32'd8);
+            write_gap_cycles = 0;
+            check_fault_group(36'h0_0000_000F, 8);
+            check_fault_group(36'h0_0000_00F0, 8);
+            check_fault_group(36'h0_0000_0100, 8);
+
+            // A window written below 4 acts as 4, which is 16 cycles
+            write_ok(partition_address(0, PART_WINDOW), 32'd2);
+            check_fault_window(5, 8);
+            write_partitions(PART_THRESHOLD, 32'd255);
+            write_partitions(PART_WINDOW, 32'd12);
+
+            event_overflow(32'hFFFF_FE00, 31);
+            measure(128, 1'b0);
+            check_counters();
+            check_flit_clears();
+        endtask
+
+        // ------------------------------------------------------------------------
         // Collisions
         // ------------------------------------------------------------------------
 
@@ -1511,6 +1893,7 @@ package fecrx_tb_test_pkg;
                 "lane_reset":     run_lane_reset();
                 "resets":         run_resets();
                 "collisions":     run_collisions();
+                "lane_slots":     run_lane_slots();
                 default:          fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -20,6 +20,9 @@ SYNTH_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL    = laypnr
 LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
+# Router steps that the flow calls through procedures of its own
+LAYOUT_HOOKS = tools/hooks.tcl
+
 # Messages that make a layout log fail: an SDC object that matches nothing.
 LAYOUT_LOG_CHECK = tools/check_layout_log.sh
 

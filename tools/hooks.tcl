@@ -1,0 +1,27 @@
+# ==============================================================================
+# hooks.tcl : router steps behind the flow's own procedures
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+
+# Repairs timing and limits on extracted wires in every loaded scene, routes
+# the changes and undoes rounds that lose. The scan enable is held by case
+# analysis, and its net is repaired for slew all the same.
+proc flow_routed_repair {setup_margin hold_margin rules bottom_layer top_layer} {
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin  $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args  [list -case_ports] \
+        -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# ------------------------------------------------------------------------------
+# Layers of single nets
+# ------------------------------------------------------------------------------
+
+proc flow_net_layers {layers names} {
+    set_net_routing -layers $layers [get_nets $names]
+}

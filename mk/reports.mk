@@ -74,8 +74,10 @@ slvt:
 utilization:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/utilization.py \
-	    --level $(lanes_PLAN) $(REPORT_LANES_DEF) $(lanes_SETTINGS) \
-	    --level $(top_PLAN) $(REPORT_TOP_DEF) $(top_SETTINGS) \
+	    --level $(lanes_PLAN) start $(BUILD)/lanes/placed.def $(lanes_SETTINGS) \
+	    --level $(lanes_PLAN) final $(REPORT_LANES_DEF) $(lanes_SETTINGS) \
+	    --level $(top_PLAN) start $(BUILD)/top/placed.def $(top_SETTINGS) \
+	    --level $(top_PLAN) final $(REPORT_TOP_DEF) $(top_SETTINGS) \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(top_MACRO_LEFS)) --out $(REPORT_DIR)/utilization.rpt
 
 # ------------------------------------------------------------------------------

@@ -115,8 +115,9 @@ def outline(box):
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization of each level on the plan's basis.")
-    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("LEVEL", "DEF", "SETTINGS"),
-                        help="level (partition or top), its DEF and its settings")
+    parser.add_argument("--level", nargs=4, action="append", required=True,
+                        metavar=("LEVEL", "STAGE", "DEF", "SETTINGS"),
+                        help="level (partition or top), stage (start or final), its DEF and its settings")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -128,11 +129,13 @@ def main():
         "Cells are the level's own standard cells without fill, tap and decap cells. The partition's",
         "basis is its core inside the floorplan margin. The top's is the core above the partition row",
         "less the PLL keep-out, and its SRAMs count with its cells. The bound is the specification's",
-        f"utilization at start, within the floorplan's tolerance of {tolerance:g} points.",
+        f"utilization at start, within the floorplan's tolerance of {tolerance:g} points, and holds for the",
+        "placed layout. The final layout, with its clock trees, hold buffers and repairs, is reported",
+        "against no bound.",
         "",
         "Levels, with outlines as x1 y1 x2 y2 in um:",
         "",
-        f"{'Level':<10} {'DEF':<24} {'Die':<28} {'Core (rows)':<28} {'Cells':>7} {'Cell um2':>9} "
+        f"{'Level':<10} {'Stage':<6} {'DEF':<24} {'Die':<28} {'Core (rows)':<28} {'Cells':>7} {'Cell um2':>9} "
         f"{'SRAM um2':>9} {'Basis um2':>10} {'Util %':>7} {'Bound %':>9}  Result",
     ]
     notes = []
@@ -144,10 +147,12 @@ def main():
         macros, sites = None, None
         failures.append(f"LEF not read: {error}")
 
-    for level, def_path, settings_path in args.level if macros is not None else []:
+    for level, stage, def_path, settings_path in args.level if macros is not None else []:
         try:
             if level not in floorplan.LEVELS:
                 raise LayoutError(f"unknown level {level}")
+            if stage not in ("start", "final"):
+                raise LayoutError(f"unknown stage {stage}")
             settings = floorplan.read_settings(settings_path)
             design = read_layout(def_path, sites)
             count, area = cell_area(design, macros)
@@ -161,13 +166,20 @@ def main():
             continue
         utilization = 100.0 * (area + macro_area) / basis
         target = 100.0 * floorplan.LEVELS[level]["utilization"]
-        passed = abs(utilization - target) <= tolerance
-        if not passed:
-            failures.append(f"{level}: {utilization:.1f}% against {target:g} +/- {tolerance:g}%")
-        lines.append(f"{level:<10} {def_path:<24} {outline(design['die']):<28} {outline(design['core']):<28} "
+        if stage == "start":
+            passed = abs(utilization - target) <= tolerance
+            if not passed:
+                failures.append(f"{level}: {utilization:.1f}% at start against {target:g} +/- {tolerance:g}%")
+            bound = f"{target:>5.0f} +/-{tolerance:g}"
+            result = "met" if passed else "missed"
+        else:
+            bound = f"{'none':>9}"
+            result = "reported"
+        lines.append(f"{level:<10} {stage:<6} {def_path:<24} {outline(design['die']):<28} {outline(design['core']):<28} "
                      f"{count:>7} {area:>9.0f} {macro_area:>9.0f} {basis:>10.0f} {utilization:>7.1f} "
-                     f"{target:>5.0f} +/-{tolerance:g}  {'met' if passed else 'missed'}")
-        notes.append(f"The {level}'s basis is the {basis_note}.")
+                     f"{bound}  {result}")
+        if stage == "start":
+            notes.append(f"The {level}'s basis is the {basis_note}.")
 
     lines += [""] + notes + [""] + failures
     lines.append(f"Utilization: {'FAIL' if failures else 'PASS'}")

@@ -2,7 +2,7 @@
 # fecrx.toml : top-level sign-off configuration
 # ==============================================================================
 
-include = "signoff/fecrx.limits.toml"
+include = ["signoff/fecrx.limits.toml", "signoff/fecrx.power.toml"]
 design  = "design.json"
 patience = 3
 

@@ -4,6 +4,7 @@
 
 source flow/open_corners.tcl
 source flow/clock_balance.tcl
+source $env(FLOW_HOOKS)
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -45,6 +46,15 @@ foreach port {core_clk tck} {
         remove_buffers {*}[lmap name $names { get_cells $name }]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every data port gets a buffer of its own, the lane data too, which would
+# otherwise run from the pin straight into the partition. Clock pins and pins
+# under case analysis are left out.
+buffer_ports
 
 # ------------------------------------------------------------------------------
 # Partition pins and the clock mux
@@ -148,6 +158,8 @@ puts "clock_tree_top: [llength $sram_clock_pins] SRAM clock pins and [llength $p
 # Register tree
 # ------------------------------------------------------------------------------
 
+# The tree's upper levels are priced on the layers that they will take.
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 estimate_parasitics -placement
 
 clock_tree_synthesis \
@@ -189,8 +201,11 @@ foreach entry $lane_clock_pins {
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM's clock pins join the leaf net whose buffer is nearest, so the
-# SRAM is clocked with the registers around it.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from
+# the net that drives the nearest leaf buffer, so that it sees the clock one
+# buffer below that net, as the leaf's registers do. On the leaf's own net the
+# SRAM's pins and wire came 40 ps after the registers, and hung on the net
+# above without a buffer they slowed every branch below it.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -206,8 +221,13 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
     error "clock_tree_top: the tree has no leaf buffers"
 }
+set sram_index 0
+set sram_groups {}
 foreach iterm $sram_clock_pins {
-    lassign [pin_centre $iterm] x y
+    dict lappend sram_groups [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $sram_groups {
+    lassign [pin_centre [lindex $pins 0]] x y
     set best ""
     set best_distance 1e9
     foreach leaf $leaves {
@@ -218,7 +238,16 @@ foreach iterm $sram_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect [[$best findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_sram_buffer] clk_sram_[incr sram_index]]
+    $buffer setLocation [um $x] [um $y]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clk_sram_${sram_index}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $pins {
+        $iterm connect $output
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -230,12 +259,14 @@ foreach iterm $sram_clock_pins {
 # feeds the mux and an H whose four ends are the partition pins, so every
 # partition pin sees the same number of buffers and the same length of wire.
 # The test clock takes the same shape from its own pin, one row apart.
+set trunk_nets {}
 proc place_buffer {name x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $::clock_trunk_buffer] $name]
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $::block ${name}_clk]
     $output setSigType CLOCK
+    lappend ::trunk_nets [$output getName]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     return $output
@@ -318,6 +349,14 @@ foreach iterm $tck_mux_pins {
 }
 build_h tck_partition $tck_trunk_end $partition_tck_pins [expr {$branch_y + $clock_tck_row_offset}]
 
+# The trunks run on the upper layers at twice the width and spacing, which
+# halves their resistance; their pins' ways may leave that range.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name [concat [list [$core_net getName] [$tck_net getName]] $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net $name
+}
+flow_net_layers $clock_trunk_layers [concat [list [$core_net getName] [$tck_net getName]] $trunk_nets]
+
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -390,6 +429,35 @@ if {[llength $loads]} {
         lassign [window] top partition
     }
 }
+# An SRAM whose nearest leaf hangs high in the tree sees the clock early, and
+# gets delay buffers ahead of its own clock buffer up to the registers' mean.
+set register_mean [mean_arrival [lmap iterm $top_sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+    set iterm
+}]]
+set sram_chains 0
+for {set index 1} {$index <= $sram_index} {incr index} {
+    set buffer [$block findInst clk_sram_$index]
+    set pins [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        set iterm
+    }]
+    set links 0
+    set sram_chain {}
+    while {$register_mean - [mean_arrival $pins] > $clock_balance_tolerance && $links < $clock_balance_max_chain} {
+        if {[llength $sram_chain]} {
+            remove_chain $sram_chain
+        }
+        incr links
+        set sram_chain [insert_chain [list [$buffer findITerm A]] $links $clock_delay_buffer sram_delay]
+        estimate_parasitics -placement
+    }
+    if {$links} {
+        incr sram_chains
+    }
+}
+puts [format "clock_tree_top: %d SRAMs delayed to the registers' mean of %.1f ps" $sram_chains $register_mean]
+
 lassign [arrival_span $top_sinks] top_early top_late
 puts [format "clock_tree_top: %d delay buffers, top registers %.1f ps (%.1f to %.1f), partition registers %.1f ps" \
     $count $top $top_early $top_late $partition]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/open_scenes.tcl
+source $env(FLOW_HOOKS)
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
@@ -23,12 +24,8 @@ report_worst_slack -min -digits 1
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 set_thread_count $route_threads_detail
-repair_routed_timing \
-    -setup_margin 0 \
-    -hold_margin  $eco_hold_margin \
-    -extract_args [list -ext_model_file $env(FLOW_PLATFORM)/rcx_patterns.rules] \
-    -route_args   [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-                        -top_routing_layer    [lindex [split $route_signal_layers -] 1]]
+flow_routed_repair $eco_setup_margin $eco_hold_margin $env(FLOW_PLATFORM)/rcx_patterns.rules \
+    [lindex [split $route_signal_layers -] 0] [lindex [split $route_signal_layers -] 1]
 
 puts "eco_hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 report_worst_slack -max -digits 1

@@ -245,6 +245,58 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # ------------------------------------------------------------------------------
+# Port band under the partitions
+# ------------------------------------------------------------------------------
+
+# The tap step drops every row of the port band under the partitions, and the
+# lane data's port buffers then spill into the channels and above the row.
+# Each band row is laid again across the whole width, in the orientation of
+# the channel rows that it replaces, so that its rails reach the grid in the
+# channels, with a tap at each end and every tap step. The row just under the
+# partitions stays out, since its upper rail would lie in their obstruction.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set band_rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y + 2 * [$site getHeight] <= [um $floorplan_port_band]} {
+        dict set band_rows $row_y [$row getOrient]
+    }
+}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[$inst getMaster] eq $tap_master && [dict exists $band_rows $y]} {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {[dict exists $band_rows $row_y]} {
+        odb::dbRow_destroy $row
+    }
+}
+set band_taps 0
+set core  [$block getCoreArea]
+set first [$core xMin]
+set sites [expr {([$core xMax] - $first) / [$site getWidth]}]
+set step  [expr {int([um $tap_distance] / [$site getWidth]) * [$site getWidth]}]
+set last  [expr {$first + $sites * [$site getWidth] - [$tap_master getWidth]}]
+dict for {row_y orient} $band_rows {
+    odb::dbRow_create $block ROW_BAND_$row_y $site $first $row_y $orient HORIZONTAL $sites [$site getWidth]
+    set positions {}
+    for {set x $first} {$x < $last} {incr x $step} {
+        lappend positions $x
+    }
+    lappend positions $last
+    foreach x $positions {
+        set tap [odb::dbInst_create $block $tap_master TAP_BAND_[incr band_taps]]
+        $tap setOrient $orient
+        $tap setLocation $x $row_y
+        $tap setPlacementStatus FIRM
+    }
+}
+puts "floorplan: [dict size $band_rows] port band rows across the die, $band_taps taps"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

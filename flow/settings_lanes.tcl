@@ -94,7 +94,8 @@ set route_threads_detail 8
 # Routed hold repair
 # ------------------------------------------------------------------------------
 
-set eco_hold_margin 5
+set eco_hold_margin  5
+set eco_setup_margin 0
 
 # ------------------------------------------------------------------------------
 # Fill

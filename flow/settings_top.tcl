@@ -83,7 +83,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------------------
 
 set route_signal_layers     M2-M7
-set route_clock_layers      M4-M7
+set route_clock_layers      M5-M7
 set route_adjustment        0.25
 
 # The design repair on global routes buffers some 9,700 nets over the blocks
@@ -129,11 +129,13 @@ set clock_cluster_size     64
 set clock_cluster_diameter 80
 set clock_buffer_distance  120
 set clock_gate_drive       3
+set clock_sram_buffer      BUFx16f_ASAP7_75t_R
 
 # Partition branches: the trunk's buffers, their spacing, how far above the
 # partition pins the branches run, and the test clock's row offset.
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_R
-set clock_trunk_step       62
+set clock_trunk_step       100
+set clock_trunk_layers     M6-M7
 set clock_branch_rise      0.81
 set clock_tck_row_offset   0.54
 set clock_mux_rise         0.54
@@ -168,6 +170,10 @@ set route_threads_detail 8
 # ------------------------------------------------------------------------------
 
 set eco_hold_margin 5
+
+# The router's extraction reads some nets quickly, and sign-off found a setup
+# miss of 9 ps where the repair saw +7.7 ps, so the repair keeps a margin.
+set eco_setup_margin 15
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -153,7 +153,7 @@ $(BUILD)/$(1)/views/$$($(1)_TOP)_$(2).lib: $(BUILD)/$(1)/views_$(2).done ;
 endef
 
 define level_rules
-$(1)_ENV  = FLOW_TOP=$$($(1)_TOP) FLOW_PLATFORM=$(PLATFORM_DIR) \
+$(1)_ENV  = FLOW_TOP=$$($(1)_TOP) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
             FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
             FLOW_LIBS="$(CELL_LIBS) $$($(1)_MACRO_LIBS)" \
             FLOW_SETTINGS=$$($(1)_SETTINGS)
@@ -257,7 +257,7 @@ lanes_CLOCK_BUDGETS = LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE
 
 # Stages after placement repair and time at the slow and fast corners.
 ROUTE_LEVELS  := lanes top
-ROUTE_SCRIPTS := flow/open_corners.tcl flow/open_scenes.tcl flow/clock_balance.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/open_corners.tcl flow/open_scenes.tcl flow/clock_balance.tcl $(LAYOUT_HOOKS) tools/tools.mk
 GDS_FILES     := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 

@@ -119,6 +119,12 @@ set async_resets [get_ports {rx_rst_n_* core_rst_n}]
 set_max_delay 900 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
+# The partition views hide the partition's own share behind the clock
+# latency at their pins, so the wire across the top is held to its 450 ps
+# at the partition pins, which keeps the flat path within the 900 ps.
+set partition_resets [get_pins {u_lanes_*/core_rst_n u_lanes_*/rx_rst_n_*}]
+set_max_delay 450 -ignore_clock_latency -from $async_resets -to $partition_resets
+
 # ------------------------------------------------------------------------------
 # Lane dead marks into the partitions
 # ------------------------------------------------------------------------------

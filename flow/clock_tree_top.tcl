@@ -383,13 +383,13 @@ lassign [window] top partition
 puts [format "clock_tree_top: before the chain, top registers %.1f ps, partition registers %.1f ps" $top $partition]
 
 set loads {}
-if {$partition - $top > $clock_balance_tolerance} {
+if {$partition - $top > $clock_window_tolerance} {
     foreach iterm [$mux_output getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             lappend loads $iterm
         }
     }
-} elseif {$top - $partition > $clock_balance_tolerance} {
+} elseif {$top - $partition > $clock_window_tolerance} {
     set head [$block findInst clk_partition_head]
     lappend loads [$head findITerm A]
 }

@@ -124,7 +124,10 @@ set scan_lockup_cell        DLLx1_ASAP7_75t_R
 
 set clock_buffers          {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer      BUFx16f_ASAP7_75t_R
-set clock_max_skew         40
+# At 40 ps of skew the tree builder adds a level to balance the top's
+# registers, which put their mean 55 ps later (593 against 538 ps at the tree,
+# on estimated wires); 50, 60 and 80 ps gave the same shallower tree.
+set clock_max_skew         50
 set clock_cluster_size     64
 set clock_cluster_diameter 80
 set clock_buffer_distance  120
@@ -147,9 +150,17 @@ set clock_partition_latency 223
 # Arrival window of the core registers at both levels
 set clock_delay_buffer      BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 10
+
+# The levels' means are brought together only where they stand further apart
+# than half the arrival window: a chain that evens out a smaller gap only
+# adds its delay to the insertion, which the routed tree met by 8 ps too few.
+set clock_window_tolerance  30
 set clock_window_max_chain  16
 set clock_balance_max_chain 12
-set clock_partition_tck_latency 340
+# The partition's registers see the test clock this long after its pin, at SS
+# on the routed partition (mean of its shift-mode sign-off, 340 ps), with the
+# late derate that the arrivals of the balance carry.
+set clock_partition_tck_latency 357
 
 # ------------------------------------------------------------------------------
 # Timing repair

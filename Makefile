@@ -58,6 +58,7 @@ lanes_MACRO_LIBS :=
 lanes_MACRO_LIBS_FAST :=
 lanes_CTS        := flow/clock_tree.tcl
 lanes_MACRO_GDS  :=
+lanes_BLOCK_GDS  :=
 lanes_ABSTRACTS  :=
 lanes_SIGNOFF    := signoff/fecrx_lanes.toml
 lanes_CLOCKS     := $(foreach lane,0 1 2 3 4 5 6 7 8,rxclk_$(lane)) core_clk tck
@@ -78,6 +79,7 @@ top_MACRO_LIBS   := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_
 top_MACRO_LIBS_FAST := $(LIB_DIR)/fakeregfile_32x46.lib $(BUILD)/lanes/views/fecrx_lanes_FF.lib
 top_CTS          := flow/clock_tree_top.tcl
 top_MACRO_GDS    := $(BUILD)/lanes/final.gds
+top_BLOCK_GDS    := fecrx_lanes=$(BUILD)/lanes/final.gds
 # The kit's register file has an abstract and no drawn layout.
 top_ABSTRACTS    := fakeregfile_32x46
 # Sign-off reads the partition's view of every corner
@@ -316,8 +318,8 @@ $(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
 	@echo "[$(1)] gds"
 	@klayout -zz -r flow/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd design_def=$(BUILD)/$(1)/final.def \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES) $$($(1)_MACRO_GDS)" \
-	    -rd abstracts="$$($(1)_ABSTRACTS)" \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
+	    -rd blocks="$$($(1)_BLOCK_GDS)" -rd abstracts="$$($(1)_ABSTRACTS)" \
 	    -rd top=$$($(1)_TOP) -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { rm -f $$@; tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 

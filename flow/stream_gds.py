@@ -31,6 +31,35 @@ design = db.Layout()
 design.read(design_def, options)
 
 # ------------------------------------------------------------------------------
+# Hardened blocks
+# ------------------------------------------------------------------------------
+
+# A block's GDS holds its own copies of the kit's cells, and the LEF reader
+# leaves the block's cell empty when that GDS is among the cell layouts. The
+# block is read afterwards instead: its cells that the design already holds
+# are skipped, so its instances use the design's kit cells, and the empty
+# block cell is replaced by the block's own.
+skip = db.LoadLayoutOptions()
+skip.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for entry in globals().get("blocks", "").split():
+    name, path = entry.split("=", 1)
+    abstract = design.cell(name)
+    if abstract is None:
+        print("stream_gds: the design has no block %s" % name)
+        sys.exit(1)
+    abstract.name = name + "_abstract"
+    design.read(path, skip)
+    block = design.cell(name)
+    if block is None or block.is_empty() and block.child_instances() == 0:
+        print("stream_gds: %s holds no layout of %s" % (path, name))
+        sys.exit(1)
+    for parent in abstract.each_parent_cell():
+        for instance in design.cell(parent).each_inst():
+            if instance.cell_index == abstract.cell_index():
+                instance.cell_index = block.cell_index()
+    design.delete_cell(abstract.cell_index())
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

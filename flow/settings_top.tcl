@@ -144,8 +144,8 @@ set clock_tck_row_offset   0.54
 set clock_mux_rise         0.54
 
 # The partition's core registers see the clock this long after its pin, at
-# SS on the routed partition (mean of the clock report).
-set clock_partition_latency 223
+# SS on the routed partition (mean of its clock report, 232 to 240 ps).
+set clock_partition_latency 236
 
 # Arrival window of the core registers at both levels
 set clock_delay_buffer      BUFx4_ASAP7_75t_R
@@ -159,8 +159,10 @@ set clock_window_max_chain  16
 set clock_balance_max_chain 12
 # The partition's registers see the test clock this long after its pin, at SS
 # on the routed partition (mean of its shift-mode sign-off, 340 ps), with the
-# late derate that the arrivals of the balance carry.
-set clock_partition_tck_latency 357
+# late derate that the arrivals of the balance carry, and 8 ps more: flat
+# timing found scan_in 0.2 ps short of hold at the first partition's lockup
+# latch at FF, against a mean that the partitions' registers set.
+set clock_partition_tck_latency 365
 
 # ------------------------------------------------------------------------------
 # Timing repair

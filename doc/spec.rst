@@ -733,11 +733,9 @@ offset changes only while the lane hunts, so its four bits are quasi-static.
 6.1 Core clock
 --------------
 
-``core_clk`` enters the north edge of the top just west of the PLL keep-out. A
-placed trunk runs to the die centre, and an H-tree feeds the four partition
-pins and the register groups of the top. The specification limits insertion to
-600 ps from the top pin to any sink and skew to 100 ps across both levels. The
-budgets are given below.
+``core_clk`` enters the north edge of the top just west of the PLL keep-out.
+The specification limits insertion to 600 ps from the top pin to any sink and
+skew to 100 ps across both levels. The budgets of the plan are given below.
 
 ============================================== =========== ===================
 Segment                                        Budget      Limit
@@ -748,14 +746,33 @@ Top pin to any sink                            550 ps      600 ps
 Arrival window of all core sinks, both levels  about 60 ps 100 ps skew
 ============================================== =========== ===================
 
-All core sinks at both levels are aimed at one arrival window of about 60 ps,
-which leaves about 40 ps of the skew limit for the difference between a
-partition's timing view and its placement in the top. A partition's sinks sit
-behind its port buffer and clock mux, so a tree of equal leaves would make
-them about 95 ps later than the top's (design review finding DR-9). The top
-therefore feeds each partition pin earlier than its own register groups, by
-the measured pin-to-sink delay of the partition less the top leaf tree. The
-cross-level insertion and skew report on the routed design checks the window.
+A partition's sinks sit behind its port buffer and clock mux, so a tree of
+equal leaves would make them about 95 ps later than the top's (design review
+finding DR-9). The top therefore feeds each partition pin earlier than its own
+registers, by the measured pin-to-sink delay of the partition.
+
+The tree of the top is built in four parts:
+
+1. A placed trunk of BUFx16f buffers, one every 100 um, runs from the pin west
+   along the north edge and down to the centre of the partition row. It is
+   routed on M6 and M7 at twice the width and spacing.
+2. From the trunk's end an H of the same buffers feeds the four partition
+   pins. Its arms meet the midpoints of each pair of pins, so every partition
+   pin sees the same buffers and the same length of wire.
+3. The top's clock mux stands at the trunk's end, and the register tree is
+   built from its output by the tree builder, with the partitions and SRAMs
+   taken off the net. Each SRAM then gets a clock buffer of its own, fed from
+   the net one level above the nearest leaf buffer, with delay buffers ahead
+   of it where that level lies high in the tree.
+4. The means of the two levels are compared at the tree, with the
+   partition's pin-to-register delay of 223 ps added to the partition pins'
+   arrival. Where they differ by more than half the window, a delay chain
+   goes behind the mux or at the head of the H, whichever side is early.
+
+The test clock gets its own trunk and H beside these, one row apart. The
+cross-level clock report measures the result on the routed layout at SS and
+FF with extracted parasitics, from the top pin to every register and SRAM
+clock pin at both levels.
 
 6.2 Lane clocks
 ---------------
@@ -798,13 +815,17 @@ Ports                              Direction       Inside the partition  Delay, 
 ``col_*`` (valid, data, index),    output          300 ps                641 / 0 ps output
 ``lane_up_*``, ``lane_fault_*``,
 ``reg_rdata``, ``reg_ack``
-``col_ready_*``, ``lane_dead_*``,  input           rest of the cycle     350 / 20 ps input
+``col_ready_*``,                   input           rest of the cycle     350 / 20 ps input
 ``lane_symerr_*``, ``reg_*``
 inputs
+``lane_dead_*``                    input           300 ps to the         150 / 20 ps input
+                                                   synchronizer
 ================================== =============== ===================== =================
 
 An output delay of 641 ps is the 941 ps period less the 300 ps given to the
 partition. An input delay of 350 ps is the part of the cycle given to the top.
+A dead mark is a level into a synchronizer, bounded at 450 ps from the core
+clock's mean arrival to the first stage, of which the top keeps 150 ps.
 For hold, an input may change no earlier than 20 ps after the common clock
 arrival, and an output must hold until the arrival itself. Lane data is valid
 from 400 ps maximum to 60 ps minimum after each ``rxclk_k`` edge, judged at the
@@ -911,6 +932,14 @@ limit is shared as 2% at the top and 1% inside a partition, at the slow corner
 rate, 108 mW for the 36, about 171 mA through the top mesh. This SRAM figure
 is an estimate on an abstract model.
 
+The top is fed from an area array of micro-bumps on M9, at a pitch of 40 um
+along the partition row and 44 um across it, with the first row 22 um above
+the south edge. The two rails alternate in a checkerboard, and each bump's
+16 um pad lands on the M9 strap of its rail nearest to the bump's column.
+No bump stands over the PLL keep-out. Sign-off feeds each rail at three points
+along the strap under each of its pads, which the grid's generator writes from
+the routed straps. A partition is fed at its M6 supply pins.
+
 8. Test
 =======
 
@@ -918,8 +947,22 @@ All flops except the ones named below are replaced by a scan flop (SDFH) after
 the floorplan. Each level has one chain from ``scan_in`` to ``scan_out``,
 stitched by location and grouped by clock domain, with a lockup latch wherever
 the chain passes from one domain's tree to another. At the top the chain runs
-through the top flops and then the chains of the four partitions. The chains
-shift on ``tck`` at 100 MHz.
+from ``scan_in`` through the chains of the four partitions, west to east, and
+then through the top flops to ``scan_out``. The chains shift on ``tck`` at
+100 MHz.
+
+In shift mode the test clock reaches each clock mux over a wire of its own
+length. At each level the muxes whose registers see ``tck`` early get a delay
+chain on their test clock input, so that every group of registers sees the
+test clock together and the shift-mode port budgets, which count from the
+mean arrival, hold at both ends of a path.
+
+The scan shift simulation traces each level's chain in the final netlist from
+``scan_out`` back to ``scan_in``, and takes its length and inversion from
+there. With every reset asserted and ``scan_mode`` and ``scan_en`` at 1, it
+shifts a pseudo-random pattern of the chain's length plus 100 bits through
+the chain on ``tck`` and requires every bit back after exactly the chain's
+length, with no unknown value (``make scan-sim``).
 
 The flops below are left out of scan by name. The kit's scan flops have no
 reset, so the flops that must reset without their clock running stay out, and

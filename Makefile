@@ -407,17 +407,18 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's source checks and bench (with mutants) on the top; the
+# Sign-off's source checks, bench, coverage and mutants on the top, and the
+# four-state reset simulation of the RTL with the test of its check; the
 # partition through placement with its checks, floorplan targets, the test
 # of the floorplan check, equivalence and early sign-off; the top placed on
 # the partition's views with the same checks.
-CI_STEPS := function lanes-check lanes-plan lanes-plan-test lanes-equiv lanes-early \
-            top-check top-plan top-plan-test top-early
+CI_STEPS := function reset-sim-rtl reset-sim-test lanes-check lanes-plan lanes-plan-test \
+            lanes-equiv lanes-early top-check top-plan top-plan-test top-early
 
 .PHONY: function
 function:
 	signoff run signoff/fecrx_lanes.toml --only lock,design --out $(BUILD)/signoff/ci_lanes_function
-	signoff run signoff/fecrx.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/fecrx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 define plan_test_rule
 .PHONY: $(1)-plan-test
@@ -437,6 +438,24 @@ ci:
 	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS and their hand-off views, the sign-off command on the
+# partition and then on the top, which reads the partition's verdict, and
+# the project's own reports and simulations. Each stops the run on failure.
+SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks
+
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/fecrx_lanes.toml -j 4 --out $(BUILD)/signoff/fecrx_lanes
+	signoff run signoff/fecrx.toml -j 4 --out $(BUILD)/signoff/fecrx
+	@for report in $(SIGNOFF_REPORTS); do \
+	    echo "signoff: $$report"; \
+	    $(MAKE) --no-print-directory $$report || exit 1; \
+	done
 
 .PHONY: clean
 clean:

@@ -35,11 +35,29 @@ B2      629c72c      top          bench          11 runs                \-      
 S1      519969e      partition    sign-off       whole run              \-        \-        \-        \-     \-            SIGNOFF FAIL, 13 checks
 S4      c3f7e5a      partition    GDS, sign-off  func, setup (signed)   +15.4     0         \-        0      0             5,406.5; SIGNOFF OPEN
 S4      c3f7e5a      partition    GDS, sign-off  shift, output hold     \-        \-        -8.5      0      0             85 of 259 outputs at FF
+S5a     82afd70      partition    routed repair  func, setup            -100.8    -15,082   \-        0      0             shift hold repaired alone
+W1      646776e      partition    sign-off       whole run              0.0       0         +10.1     0      0             5,502.1; stale pending rows
+W2      2d452fc      partition    sign-off       whole run              0.0       0         +10.1     0      0             SIGNOFF PASS
+W3      \-           partition    sign-off       whole run              0.0       0         +12.6     0      0             dead bound 941 ps refused
+W4      670c547      partition    sign-off       whole run              0.0       0         +10.1     0      0             SIGNOFF PASS, 12 runs
+T3      61f7f3a      top          routed         func, setup (flow)     +7.7      0         +8.0      0      0             insertion 689 ps, skew 218
+T4      \-           top          routed         func, setup (flow)     +22.1     0         +12.9     0      0             insertion 608 ps, skew 66
+T5      \-           top          routed         func, setup (flow)     +34.3     0         +9.7      0      0             insertion 580 ps; flat reset -145
+T7      \-           top          routed         func, setup (flow)     +29.0     0         +15.2     0      0             insertion 598 ps; flat dead -71
+T9      see 2         top          routed, GDS    flat, func SS          +23.7     0         +28.2     0      0             insertion 650 ps, skew 75
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
 ==========
 
+From run S5a on, WNS, TNS and hold are on extracted parasitics of the routed
+layout: the flow's routed report for S5a and the T runs, the sign-off
+command for the W runs, and the project's flat timing over both levels for
+T9. Runs marked with a dash were made on the working tree between commits.
+Run T9 is the top at the commit that this table lands with, and its
+sign-off record is in ``routed_pass_1.rst``.
+
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
-``mutants.rst`` (M1 to M3) and ``lanes_signoff_1.rst`` (S1 to S4).
+``mutants.rst`` (M1 to M3), ``lanes_signoff_1.rst`` (S1 to S4) and
+``routed_pass_1.rst`` (S5a, W1 to W4, T3 to T9).

@@ -87,8 +87,29 @@ modes  = ["func"]
 reason = "lane reset taken into the core clock as a level, so that the lane map marks the lane dead"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["core_rst_n", "rx_rst_n_*"]
+to     = ["u_lanes_*.core_rst_n", "u_lanes_*.rx_rst_n_*"]
+modes  = ["func"]
+reason = "each reset is released inside the partition through its own reset synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lane_map.dead"]
+to     = ["u_lanes_*.lane_dead_*"]
+modes  = ["func"]
+reason = "the dead mark enters the partition's own two-flop synchronizer on the lane clock, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_lanes_*.scan_out"]
+to     = ["u_lanes_*.scan_in"]
+modes  = ["func"]
+reason = "scan chain between partitions, which stands still while scan_en is held at 0 and shifts only on tck"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, release through a reset synchronizer in each domain"
 
@@ -102,7 +123,5 @@ ports  = ["scan_out"]
 stage  = "layout"
 reason = "the scan chain is stitched after global placement and drives scan_out"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where the scan chain changes clock domain"
+# The top's own chain stays on the core clock, so its lockup latches are all
+# inside the partitions, which list them.

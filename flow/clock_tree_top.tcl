@@ -53,8 +53,13 @@ foreach port {core_clk tck} {
 
 # Every data port gets a buffer of its own, the lane data too, which would
 # otherwise run from the pin straight into the partition. Clock pins and pins
-# under case analysis are left out.
+# under case analysis are left out of it.
 buffer_ports
+
+# The scan enable and mode ports are held by case analysis in both modes,
+# which the design repair otherwise passes by; their nets reach every scan
+# flop and clock gate of the top.
+repair_design -case_ports
 
 # ------------------------------------------------------------------------------
 # Partition pins and the clock mux
@@ -206,9 +211,29 @@ foreach entry $lane_clock_pins {
 # buffer below that net, as the leaf's registers do. On the leaf's own net the
 # SRAM's pins and wire came 40 ps after the registers, and hung on the net
 # above without a buffer they slowed every branch below it.
+# Only nets that no clock gate lies above may feed an SRAM: a leaf in a
+# gated branch would stop the SRAM's clock with its registers' enable.
+set ungated [dict create [$mux_output getName] 1]
+set nets [list $mux_output]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            dict set ungated [$output getName] 1
+            lappend nets $output
+        }
+    }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    if {![dict exists $ungated [[[$inst findITerm A] getNet] getName]]} {
         continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {

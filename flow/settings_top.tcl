@@ -182,7 +182,9 @@ set route_threads_detail 8
 # Routed hold repair
 # ------------------------------------------------------------------------------
 
-set eco_hold_margin 5
+# Sign-off found scan_in 4.8 ps short of hold at the first partition's pin at
+# FF where the repair's quicker extraction saw it met, so hold keeps 10 ps.
+set eco_hold_margin 10
 
 # The router's extraction reads some nets quickly, and sign-off found a setup
 # miss of 9 ps where the repair saw +7.7 ps, so the repair keeps a margin.

@@ -95,6 +95,25 @@ set centre_x [expr {($west_mid + $east_mid) / 2.0}]
 $mux setLocation [um $centre_x] [um [expr {$branch_y + $clock_mux_rise}]]
 $mux setPlacementStatus PLACED
 
+# The mux's select comes from scan_mode across the top. Its net is constant
+# in both modes, so the repairs pass it by, and a small driver left it over
+# the slew limit at the mux: each select driver is sized up here.
+foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || $net eq $core_net} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set cell [$driver getInst]
+        if {[regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_(R|L)$} [[$cell getMaster] getName] -> kind vt]} {
+            $cell swapMaster [$db findMaster ${kind}x${clock_select_drive}_ASAP7_75t_$vt]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------

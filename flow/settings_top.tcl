@@ -133,6 +133,7 @@ set clock_cluster_diameter 80
 set clock_buffer_distance  120
 set clock_gate_drive       3
 set clock_sram_buffer      BUFx16f_ASAP7_75t_R
+set clock_select_drive     4
 
 # Partition branches: the trunk's buffers, their spacing, how far above the
 # partition pins the branches run, and the test clock's row offset.
@@ -151,10 +152,11 @@ set clock_partition_latency 236
 set clock_delay_buffer      BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 10
 
-# The levels' means are brought together only where they stand further apart
-# than half the arrival window: a chain that evens out a smaller gap only
-# adds its delay to the insertion, which the routed tree met by 8 ps too few.
-set clock_window_tolerance  30
+# The levels' means are brought together only where they stand further
+# apart than 45 ps: a chain that evens out a smaller gap only adds its delay
+# to the insertion, and one of 30 ps on a 39 ps gap took the routed tree 26 ps
+# past the 600 ps limit, while skew over both levels stood at 69 ps.
+set clock_window_tolerance  45
 set clock_window_max_chain  16
 set clock_balance_max_chain 12
 # The partition's registers see the test clock this long after its pin, at SS

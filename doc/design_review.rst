@@ -115,8 +115,11 @@ run table that showed it, and marks as planned those that have no passing run ye
      - Each lane's delay line, correction and output register sit above its
        SRAM. Only partial syndromes go to the decoder, and at most four
        corrections per codeword come back.
-     - top global route (no overflow)
-     - planned (the top is not routed yet)
+     - top global and detailed route
+     - global route ends with 0.8% of the die over capacity, 28 congested
+       gcells at the centre cut and none under the keep-out, and detailed
+       routing clears them with no violation (run T9); the finding's aim of
+       no overflow is not met
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
        clock mux, about 95 ps later than the top's sinks.
@@ -124,7 +127,9 @@ run table that showed it, and marks as planned those that have no passing run ye
      - All core sinks at both levels are aimed at one arrival window, and the
        top feeds partition pins early by the partition's pin-to-sink delay.
      - cross-level clock report
-     - planned (no clock tree yet)
+     - the levels' means stand 16 to 28 ps apart and skew over both levels
+       meets 100 ps (66 to 75 ps, runs T4 to T9); insertion met 600 ps in
+       runs T5 and T7 and missed it by 50 ps in run T9
    * - DR-10
      - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
        too little for about 98 wires of lanes 31 to 35 going west and for the
@@ -134,7 +139,8 @@ run table that showed it, and marks as planned those that have no passing run ye
        first placement, with 22.4 um of clearance and at least 5 um kept.
        The shared partition pins sit in the west half of the north edge.
      - floorplan check (clearance), top global route
-     - floorplan check passes, 22.4 um of clearance (run T2); global route planned
+     - floorplan check passes, 22.4 um of clearance (run T2); no congested
+       gcell under the keep-out at global route (run T9)
    * - DR-11
      - The pipeline registers alone take about 2,100 um2 as scan flops, with
        about 5,000 hold buffers at the SRAM inputs. On the plan's basis the top

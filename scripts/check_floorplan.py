@@ -34,6 +34,11 @@ LEVELS = {
 
 # Utilization may stray this far from the target, in points, because the
 # outline is rounded to whole rows and ports gain buffers before placement.
+# The macro placer moves each block by less than a routing track so that its
+# pins lie on the tracks, so the partition row may stop that far short of
+# the die's edges.
+TRACK_PITCH = 0.048
+
 UTILIZATION_TOLERANCE = 2.0
 
 # Keep-out edges are snapped to sites and rows.
@@ -305,7 +310,7 @@ def check_top_level(report, design, macros, settings):
         channels = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
         ok = all(abs(box[1] - boxes[0][1]) < 1e-3 for box in boxes) and 1.0 <= band <= 2.0 \
             and all(0 <= channel <= 12.0 + 1e-3 for channel in channels) \
-            and abs(boxes[0][0] - die[0]) < 1e-3 and abs(boxes[3][2] - die[2]) < 1e-3
+            and abs(boxes[0][0] - die[0]) < TRACK_PITCH and abs(boxes[3][2] - die[2]) < TRACK_PITCH
         detail += f", band {band:.2f} um, channels " + " ".join(f"{c:.3f}" for c in channels) + " um"
     report.result("partitions/row", ok, detail)
     if not ok:
@@ -447,7 +452,7 @@ def check_scan(report, design, stitched):
                         return master, outputs[0]
         return None, None
 
-    def through_buffers(net, depth=4):
+    def through_buffers(net, depth=16):
         """A net behind repair buffers that holds the chain's next cell."""
         frontier = [net]
         for _ in range(depth):

@@ -116,9 +116,9 @@ run table that showed it, and marks as planned those that have no passing run ye
        SRAM. Only partial syndromes go to the decoder, and at most four
        corrections per codeword come back.
      - top global and detailed route
-     - global route ends with 0.8% of the die over capacity, 28 congested
+     - global route ends with 0.8% of the die over capacity, 25 congested
        gcells at the centre cut and none under the keep-out, and detailed
-       routing clears them with no violation (run T9); the finding's aim of
+       routing clears them with no violation (run T11); the finding's aim of
        no overflow is not met
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
@@ -127,9 +127,9 @@ run table that showed it, and marks as planned those that have no passing run ye
      - All core sinks at both levels are aimed at one arrival window, and the
        top feeds partition pins early by the partition's pin-to-sink delay.
      - cross-level clock report
-     - the levels' means stand 16 to 28 ps apart and skew over both levels
-       meets 100 ps (66 to 75 ps, runs T4 to T9); insertion met 600 ps in
-       runs T5 and T7 and missed it by 50 ps in run T9
+     - skew over both levels 60.7 ps and insertion 584.0 ps at SS, 45.7 ps
+       and 338.9 ps at FF (run T11); insertion missed 600 ps by 26 to 50 ps
+       in runs T9 and T10
    * - DR-10
      - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
        too little for about 98 wires of lanes 31 to 35 going west and for the
@@ -140,7 +140,7 @@ run table that showed it, and marks as planned those that have no passing run ye
        The shared partition pins sit in the west half of the north edge.
      - floorplan check (clearance), top global route
      - floorplan check passes, 22.4 um of clearance (run T2); no congested
-       gcell under the keep-out at global route (run T9)
+       gcell under the keep-out at global route (run T11)
    * - DR-11
      - The pipeline registers alone take about 2,100 um2 as scan flops, with
        about 5,000 hold buffers at the SRAM inputs. On the plan's basis the top

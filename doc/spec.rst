@@ -1026,3 +1026,27 @@ specification.
 * A lane's second event before its first has been passed on replaces the
   first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,
   section 5.2).
+
+The verification and the layout have the weaknesses below.
+
+* The bench does not check the correction flag of a poisoned flit when the
+  active map is empty and dead lanes are not erased, because the reference
+  model does not predict the decoder's attempt on those lanes' training
+  words.
+* Four of the partition's mutants survive the bench (runs/mutants.rst): the
+  saturation of the 16-bit error counters needs about 62 us of errors against
+  the bench's 12 us watchdog, one changes nothing that a port shows, and one
+  needs an elastic buffer overflow. Four of the top's survive, as listed
+  there.
+* The scan shift and four-state reset simulations run the netlists without
+  delays. A race between clock branches of unequal depth shows only as a
+  mismatch or an unknown value there, and hold in shift mode is left to
+  timing analysis.
+* The partition's timing views fold its clock latency into their arcs at the
+  pins, so the top's sign-off on those views can pass a path across the
+  boundary that flat timing fails. Two such paths were found by flat timing
+  (the resets and the dead marks) and are now bounded at the top's side of the
+  pins, and flat timing is part of ``make signoff``.
+* The register tree of the top moves by 30 to 60 ps of insertion with each new
+  synthesis of the top, which is about the margin that the 600 ps limit
+  leaves at SS.

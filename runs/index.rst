@@ -44,7 +44,11 @@ T3      61f7f3a      top          routed         func, setup (flow)     +7.7    
 T4      \-           top          routed         func, setup (flow)     +22.1     0         +12.9     0      0             insertion 608 ps, skew 66
 T5      \-           top          routed         func, setup (flow)     +34.3     0         +9.7      0      0             insertion 580 ps; flat reset -145
 T7      \-           top          routed         func, setup (flow)     +29.0     0         +15.2     0      0             insertion 598 ps; flat dead -71
-T9      see 2         top          routed, GDS    flat, func SS          +23.7     0         +28.2     0      0             insertion 650 ps, skew 75
+T9      \-           top          routed, GDS    flat, func SS          +23.7     0         +28.2     0      0             insertion 650 ps; 13 SRAMs gated
+T10     7044c60      top          routed         flat, func SS          +17.4     0         +30.7     0      0             insertion 626 ps, skew 69
+T11     see 2         top          routed, GDS    flat, func SS          +17.3     0         +23.7     0      0             11,081; insertion 584, skew 61
+W5      \-           top          sign-off       whole run (T9)         -9.1      \-        -4.8      0      0             stopped after lvs
+W6      see 2         top          sign-off       whole run (T11)        @@W6S@@   \-        @@W6H@@   0      0             @@W6V@@
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -53,11 +57,13 @@ T9      see 2         top          routed, GDS    flat, func SS          +23.7  
 From run S5a on, WNS, TNS and hold are on extracted parasitics of the routed
 layout: the flow's routed report for S5a and the T runs, the sign-off
 command for the W runs, and the project's flat timing over both levels for
-T9. Runs marked with a dash were made on the working tree between commits.
-Run T9 is the top at the commit that this table lands with, and its
-sign-off record is in ``routed_pass_1.rst``.
+T9 to T11. Runs marked with a dash were made on the working tree between
+commits. Runs T11 and W6 are the top at the commit that this table lands
+with, and their record is in ``routed_pass_1.rst``. Overflow is 0 where
+global routing ended within capacity; the top's global routes end with
+about 0.8% of the die over capacity, which detailed routing clears.
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
 ``mutants.rst`` (M1 to M3), ``lanes_signoff_1.rst`` (S1 to S4) and
-``routed_pass_1.rst`` (S5a, W1 to W4, T3 to T9).
+``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11).

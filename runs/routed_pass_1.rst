@@ -55,8 +55,13 @@ T4     trunk on M6 and M7 at double width, SRAM buffers     607.9 ps        66.4
 T5     means aligned only beyond half the window            579.8 ps        66.2 ps
 T6     top resynthesized after a constraint change          664.4 ps        79.5 ps
 T7     tree skew limit 50 ps in place of 40 ps              598.0 ps        75.3 ps
-T9     final constraints                                    see below       see below
+T9     dead-mark bound at the top's side of the pins        649.5 ps        75.3 ps
+T10    SRAMs fed only from ungated nets                     626.1 ps        68.9 ps
+T11    means aligned only beyond 45 ps                      584.0 ps        60.7 ps
 =====  ===================================================  ==============  ===========
+
+At FF the insertion of run T11 is 338.9 ps and the skew 45.7 ps, and the 36
+lane trees insert 238 to 279 ps with 14 to 28 ps of skew at SS.
 
 In T3 the SRAM clock pins, each 25 fF, hung on the leaf nets and came 40 to
 100 ps late, and hung one level higher without a buffer they slowed whole
@@ -78,6 +83,25 @@ clock latency into its arcs at the pins:
   the wire through the view's core-clock arc at the partition pin. A wider
   bound of one core period was tried and refused by the sign-off command's
   limit of 450 ps on any ``set_max_delay`` (run W3).
+
+Equivalence in the top's sign-off (run W5) found the clock pins of 13 SRAMs
+differing from the synthesized netlist: the nearest leaf of those SRAMs lay
+below a clock gate, so their clocks stopped with that gate's enable. The
+four-state reset simulation of the routed top had failed on the same layout
+with 3,957 unknown output samples, which this explains; with the SRAMs fed
+only from nets that no gate lies above, it passes (run T10).
+
+Flat timing of run T11 meets every check with no violating endpoint. The
+table below gives its worst slacks.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +17.3       +23.7
+func    FF      +213.7      +3.4
+shift   SS      +4,291.3    +17.1
+shift   FF      +4,406.2    +3.4
+======  ======  ==========  ==========
 
 Two further faults came from the flow: the partition's test clock was left
 ideal in its timing views, so every shift arc lacked the tree's latency and

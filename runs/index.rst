@@ -46,9 +46,11 @@ T5      \-           top          routed         func, setup (flow)     +34.3   
 T7      \-           top          routed         func, setup (flow)     +29.0     0         +15.2     0      0             insertion 598 ps; flat dead -71
 T9      \-           top          routed, GDS    flat, func SS          +23.7     0         +28.2     0      0             insertion 650 ps; 13 SRAMs gated
 T10     7044c60      top          routed         flat, func SS          +17.4     0         +30.7     0      0             insertion 626 ps, skew 69
-T11     see 2         top          routed, GDS    flat, func SS          +17.3     0         +23.7     0      0             11,081; insertion 584, skew 61
+T11     296a080      top          routed, GDS    flat, func SS          +17.3     0         +23.7     0      0             11,081; insertion 584, skew 61
 W5      \-           top          sign-off       whole run (T9)         -9.1      \-        -4.8      0      0             stopped after lvs
-W6      see 2         top          sign-off       whole run (T11)        @@W6S@@   \-        @@W6H@@   0      0             @@W6V@@
+W6      9f642bb      top          sign-off       whole run (T11)        +12.5     \-        -1.6      0      0             11,081.4; FAIL, see record
+W6b     \-           top          sign-off       equiv, rtl (T11)       \-        \-        \-        \-     \-            partition scan_in differ
+W7      see 2         top          sign-off       whole run, recorded    see 2     \-        see 2     0      0             figures in runs/signoff.csv
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -58,8 +60,9 @@ From run S5a on, WNS, TNS and hold are on extracted parasitics of the routed
 layout: the flow's routed report for S5a and the T runs, the sign-off
 command for the W runs, and the project's flat timing over both levels for
 T9 to T11. Runs marked with a dash were made on the working tree between
-commits. Runs T11 and W6 are the top at the commit that this table lands
-with, and their record is in ``routed_pass_1.rst``. Overflow is 0 where
+commits. Layout T11 is the top that this table lands with, built by the
+flow at its commit; runs W6 to W7 signed it off, and their record is in
+``routed_pass_1.rst``. Overflow is 0 where
 global routing ended within capacity; the top's global routes end with
 about 0.8% of the die over capacity, which detailed routing clears.
 

@@ -108,3 +108,37 @@ ideal in its timing views, so every shift arc lacked the tree's latency and
 the top's shift hold repair took 15,585 buffers (1,627 once fixed), and the
 router's check found the port band's upper rail inside the partitions'
 obstruction, which the band now leaves out.
+
+3. Top sign-off
+===============
+
+The whole sign-off run of the routed top (run W6, layout T11) passed 25
+checks, DRC, LVS, routing, clocks, crossings and the gate simulation among
+them. It failed on the items below, which stand in signoff/pending.
+
+============  =========================================  ==========================================
+Check         Figure                                     Cause
+============  =========================================  ==========================================
+slack         hold -1.6 ps (func, FF, 2 endpoints),      the routed repair's quicker extraction saw
+              -0.06 ps (shift, FF, 1 endpoint)           both paths met with 10 ps in hand
+ir            45.4% on VSS, 39.6% on VDD, at the SRAMs   SRAM row fed through one M6 strap per row
+equiv, rtl    4 partition ``scan_in`` pins differ        the RTL ties them low, the chain drives them
+record        no figures of the top yet                  written by the recorded run W7
+============  =========================================  ==========================================
+
+The IR drop comes from the SRAM row. Sign-off counts 356 mW of macro power
+at SS: the four partitions' 9.34 mW each from their own runs, and the
+rest, about 8.9 mW for each SRAM, from the SRAM's Liberty power and the
+specification's 3 mW estimate. Each SRAM takes its supply from two M5
+straps of its own grid, and the current then runs along one core M6 strap
+through the SRAM row to M7 straps 21.6 um apart (8.2 mA on a single M6
+segment at lane 19). The top's own area drops 3 to 8% through the M7 to M9
+mesh. The fix is an SRAM grid with M6 and M7 straps of its own and a finer
+mesh; it was not tried in this pass.
+
+In W6 the [[inserted]] entry named the partitions' scan inputs, which the
+command accepts only as ports, so equivalence and the RTL check ended in an
+error. Run W6b repeated those two checks with the entry as before: the 13
+SRAMs of run W5 no longer differ, and only the four partition scan inputs
+remain. The RTL ties them low, and the fix is to chain the partitions' scan
+ports in the RTL.

@@ -119,9 +119,9 @@ reason = "asynchronous assertion, release through a reset synchronizer in each d
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_out", "u_lanes_*/scan_in"]
+ports  = ["scan_out"]
 stage  = "layout"
-reason = "the scan chain is stitched after global placement, through the partitions' scan inputs to scan_out"
+reason = "the scan chain is stitched after global placement and drives scan_out"
 
 # The top's own chain stays on the core clock, so its lockup latches are all
 # inside the partitions, which list them.

@@ -50,7 +50,7 @@ T11     296a080      top          routed, GDS    flat, func SS          +17.3   
 W5      \-           top          sign-off       whole run (T9)         -9.1      \-        -4.8      0      0             stopped after lvs
 W6      9f642bb      top          sign-off       whole run (T11)        +12.5     \-        -1.6      0      0             11,081.4; FAIL, see record
 W6b     \-           top          sign-off       equiv, rtl (T11)       \-        \-        \-        \-     \-            partition scan_in differ
-W7      see 2         top          sign-off       whole run, recorded    see 2     \-        see 2     0      0             figures in runs/signoff.csv
+W7      f93ee65      top          sign-off       whole run, recorded    +12.5     \-        -1.6      0      0             FAIL: equiv, rtl; open: ir, slack
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records

@@ -142,3 +142,9 @@ error. Run W6b repeated those two checks with the entry as before: the 13
 SRAMs of run W5 no longer differ, and only the four partition scan inputs
 remain. The RTL ties them low, and the fix is to chain the partitions' scan
 ports in the RTL.
+
+The recorded run W7 on the same layout, with the pending rows for slack and
+IR drop in place, ended SIGNOFF FAIL on equiv and rtl, whose rows were added
+to signoff/pending while it ran, with ir and slack open and the other 25
+checks passed. It wrote the top's figures to runs/signoff.csv (power
+386.2 mW at SS, setup slack +12.5 ps, hold slack -1.6 ps).

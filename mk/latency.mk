@@ -17,9 +17,15 @@ LATENCY_SCRIPT   := scripts/latency_report.py
 LATENCY_PROBE    := tb/fecrx_tb_read_probe.sv
 LATENCY_TOPS     := fecrx_tb fecrx_tb_read_probe
 
-# The bench runs with four lanes erased, spread, on the parity lanes and
-# across a partition boundary
-LATENCY_RUNS := workload erase_parity erase_boundary
+# The bench runs with four lanes erased: spread, on the parity lanes
+# (32 to 35), across partition boundaries, inside partition 0, on syndrome
+# group 3, at both ends of the skew window, and a set changed in traffic
+LATENCY_RUNS := workload erase_parity erase_boundary erase_partition erase_group \
+                erase_across_01 erase_across_12 erase_across_23 erase_skew_ends erase_change
+
+# Seeds of the runs that the sign-off bench leaves out
+LATENCY_SEEDS := erase_partition=13 erase_group=14 erase_across_01=15 erase_across_12=16 \
+                 erase_across_23=17 erase_skew_ends=18 erase_change=19
 
 # Only the clock gate's cell is taken from the kit
 LATENCY_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -40,7 +46,8 @@ latency: design.json $(LATENCY_SOURCES) $(LATENCY_PROBE) $(LATENCY_CELLS) $(LATE
 	@python3 $(LATENCY_SCRIPT) files --design design.json --before $(LATENCY_CELLS) --after $(LATENCY_PROBE) \
 	    > $(LATENCY_DIR)/files.f
 	@for run in $(LATENCY_RUNS); do \
-	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design design.json --test $$run) || exit 1; \
+	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design design.json --test $$run --seeds $(LATENCY_SEEDS)) \
+	        || exit 1; \
 	    echo "[latency] $$plusargs"; \
 	    timeout $(LATENCY_TIMEOUT) $(call latency_sim,$(LATENCY_DIR)/files.f,$(LATENCY_TOPS)) $$plusargs \
 	        > $(LATENCY_DIR)/$$run.log 2>&1 \
@@ -53,7 +60,23 @@ latency: design.json $(LATENCY_SOURCES) $(LATENCY_PROBE) $(LATENCY_CELLS) $(LATE
 # Test of the check
 # ------------------------------------------------------------------------------
 
-# The logs just written pass, and tampered copies of them fail
+# RTL mutants, each naming its run and the error it must cause
+LATENCY_MUTANTS := $(sort $(wildcard tests/cases/latency/*.sed))
+
+# The logs just written pass and tampered copies of them fail. Each mutant
+# then runs in a folder of its own and must fail its run.
 .PHONY: latency-test
+latency-test: private THREADS = $(LATENCY_THREADS)
 latency-test: latency
 	@sh tests/cases/latency/run.sh $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
+	@for mutant in $(LATENCY_MUTANTS); do \
+	    name=$$(basename $$mutant .sed); \
+	    run=$$(sh tests/cases/latency/mutant.sh prepare $$mutant $(LATENCY_DIR)/files.f $(LATENCY_DIR)/$$name) \
+	        || exit 1; \
+	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design design.json --test $$run --seeds $(LATENCY_SEEDS)) \
+	        || exit 1; \
+	    timeout $(LATENCY_TIMEOUT) $(call latency_sim,$(LATENCY_DIR)/$$name/files.f,$(LATENCY_TOPS)) $$plusargs \
+	        > $(LATENCY_DIR)/$$name/run.log 2>&1; \
+	    sh tests/cases/latency/mutant.sh judge $$mutant $(LATENCY_DIR)/$$name/run.log || exit 1; \
+	done
+	@echo "LATENCY MUTANTS CAUGHT"

@@ -31,7 +31,16 @@ def run_plusargs(arguments):
         if f"+test={arguments.test}" in entry.split():
             print(entry)
             return
-    sys.exit(f"latency: no bench run +test={arguments.test} in {arguments.design}")
+
+    # Runs that the sign-off bench leaves out carry their seed here
+    for entry in arguments.seeds:
+        name, _, seed = entry.partition("=")
+        if name == arguments.test:
+            if not seed.isdigit():
+                sys.exit(f"latency: run {name} has no numeric seed: {entry}")
+            print(f"+test={name} +seed={seed}")
+            return
+    sys.exit(f"latency: no bench run +test={arguments.test} in {arguments.design} and no seed for it")
 
 
 def read_log(path):
@@ -140,6 +149,7 @@ def main():
     plusargs = commands.add_parser("plusargs", help="plusargs of one bench run")
     plusargs.add_argument("--design", required=True)
     plusargs.add_argument("--test", required=True)
+    plusargs.add_argument("--seeds", nargs="*", default=[], help="NAME=SEED of runs outside the design file")
 
     limits = commands.add_parser("check", help="judge the runs' logs")
     limits.add_argument("--max-cycles", type=int, required=True)

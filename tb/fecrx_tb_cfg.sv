@@ -75,6 +75,7 @@ module fecrx_tb_cfg (
         end
         if (in_valid && in_ready) begin
             in_transfers = in_transfers + 1;
+            request_end_ns = $realtime;
         end
 
         if (out_valid && out_ready && reset_seen) begin
@@ -89,6 +90,7 @@ module fecrx_tb_cfg (
                     fail($sformatf("read error response with data %h", out_data));
                 end
                 responses = responses + 1;
+                response_end_ns = $realtime;
                 pending = 1'b0;
             end else begin
                 packet_order.push_back(out_data[31:28]);
@@ -110,6 +112,7 @@ module fecrx_tb_cfg (
                             fail($sformatf("write ack %h has reserved bits set", out_data));
                         end
                         responses = responses + 1;
+                        response_end_ns = $realtime;
                         pending = 1'b0;
                     end
                     OP_EVENT: begin

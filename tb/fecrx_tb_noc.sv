@@ -189,6 +189,18 @@ module fecrx_tb_noc (
                 if (!poison_allowed) begin
                     fail("poisoned flit before the first clean one");
                 end
+
+                // The first framed flit sets the expected number even when
+                // poisoned, from its header as corrected
+                if (sequence_flag) begin
+                    fail("sequence error on a poisoned flit before the first clean one");
+                end
+                if (!sequence_started) begin
+                    sequence_started = 1'b1;
+                    sequence_expected = header + 8'd1;
+                end else begin
+                    sequence_expected = sequence_expected + 8'd1;
+                end
                 return;
             end
             flit = (tx_front >> 2) - longint'(8'(flit_sequence(tx_front >> 2) - header));
@@ -310,6 +322,18 @@ module fecrx_tb_noc (
         end
         if (sequence_flag) begin
             sequence_errors++;
+        end
+
+        if (flit_records_on) begin
+            flit_record_t record;
+            record.flit = flit;
+            record.poisoned = poisoned;
+            for (int k = 0; k < 4; k++) begin
+                record.no_detection[k] = flit_side[k][7];
+                record.slot_used[k] = flit_side[k][6];
+                record.output_ns[k] = flit_time[k];
+            end
+            flit_records.push_back(record);
         end
 
         // Throughput and port-to-output delay

@@ -115,6 +115,18 @@ package fecrx_tb_pkg;
     int          read_latency_max = -1;
     longint      read_latency_beats = 0;
 
+    // Flits as received, kept while a run traces a change of the lane map
+    typedef struct {
+        longint     flit;
+        bit         poisoned;
+        logic [3:0] no_detection;
+        logic [3:0] slot_used;
+        real        output_ns [4];
+    } flit_record_t;
+
+    bit           flit_records_on = 1'b0;
+    flit_record_t flit_records [$];
+
     function automatic void grant(int count);
         grants_due = grants_due + count;
     endfunction
@@ -151,6 +163,10 @@ package fecrx_tb_pkg;
     longint      commands_done = 0;
     logic [31:0] result_data;
     logic        result_error;
+
+    // Edges of the last request word taken and of the last response word sent
+    real         request_end_ns = -1.0;
+    real         response_end_ns = -1.0;
 
     function automatic int count_events(logic [3:0] code, int lane, int first = 0);
         int total;

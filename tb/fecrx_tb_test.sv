@@ -58,6 +58,33 @@ package fecrx_tb_test_pkg;
     localparam logic [LANES-1:0] ERASED_PARITY   = 36'hF_0000_0000;
     localparam logic [LANES-1:0] ERASED_BOUNDARY = (36'd1 << 8) | (36'd1 << 9) | (36'd1 << 17) | (36'd1 << 18);
 
+    // Erasure sets of the latency runs
+    localparam logic [LANES-1:0] ERASED_PARTITION = 36'h0_0000_000F;
+    localparam logic [LANES-1:0] ERASED_GROUP     = (36'd1 << 28) | (36'd1 << 31) | (36'd1 << 33) | (36'd1 << 35);
+    localparam logic [LANES-1:0] ERASED_ACROSS_01 = 36'h0_0000_0780;
+    localparam logic [LANES-1:0] ERASED_ACROSS_12 = 36'h0_000F_0000;
+    localparam logic [LANES-1:0] ERASED_ACROSS_23 = 36'h0_1E00_0000;
+    localparam logic [LANES-1:0] ERASED_EARLY     = (36'd1 << 4) | (36'd1 << 22);
+    localparam logic [LANES-1:0] ERASED_LATE      = (36'd1 << 13) | (36'd1 << 33);
+    localparam int               LIVE_EARLY       = 27;
+    localparam int               LIVE_LATE        = 9;
+
+    // Skew budget in whole beats, and the longest delay from a write to the
+    // flit boundary at which its map takes effect (64 cycles of solve, four
+    // reads and one idle cycle)
+    localparam int               SKEW_BEATS       = 30;
+    localparam real              MAP_FLIP_CYCLES  = 69.0;
+    localparam longint           CHANGE_WINDOW    = 4096;
+
+    // One register write of a map change, as seen at cfg_in and cfg_out
+    typedef struct {
+        bit  mark;
+        int  lane;
+        int  f_after;
+        real sent_ns;
+        real acked_ns;
+    } map_step_t;
+
     // ========================================================================
     // Runs and their procedures
     // ========================================================================
@@ -479,14 +506,13 @@ package fecrx_tb_test_pkg;
         real gbps_min = 1.0e9;
         real latency_figure = -1.0;
 
-        // The SRAM read is not seen at the ports. A beat read as soon as its
-        // latest live lane has written it reaches beat_valid a fixed delay
-        // after that lane's pins, within one core cycle of clock phase. The
-        // figure is the read pipeline of the specification plus any spread of
-        // the port-to-output delay beyond that one cycle.
         task measure(longint length, bit figures);
-            real gbps;
-            real excess;
+            open_window(length);
+            close_window(figures);
+        endtask
+
+        // A window can stay open while the run changes the link
+        task open_window(longint length);
             window_start = next_boundary(tx_front + 8, 4);
             window_end = window_start + length;
             window_beats = 0;
@@ -494,6 +520,18 @@ package fecrx_tb_test_pkg;
             latency_max = -1.0e9;
             read_latency_max = -1;
             read_latency_beats = 0;
+        endtask
+
+        // The SRAM read is not seen at the ports. A beat read as soon as its
+        // latest live lane has written it reaches beat_valid a fixed delay
+        // after that lane's pins, within one core cycle of clock phase. The
+        // figure is the read pipeline of the specification plus any spread of
+        // the port-to-output delay beyond that one cycle.
+        task close_window(bit figures);
+            longint length;
+            real    gbps;
+            real    excess;
+            length = window_end - window_start;
             wait_output(window_end - 1);
             gbps = 512.0 * real'(window_beats) / real'(length);
             if (window_beats != length) begin
@@ -1879,22 +1917,274 @@ package fecrx_tb_test_pkg;
             check_counters();
         endtask
 
+        // ------------------------------------------------------------------------
+        // Erasure sets at the ends of the skew window and changed in traffic
+        // ------------------------------------------------------------------------
+
+        // Two erased lanes lead and two trail by the whole skew budget, and
+        // one live lane sits at each end too, so the reader follows a lane
+        // 30 beats behind the earliest. The erased lanes keep training and
+        // must hold their lock without a relock or a counted error.
+        task run_skew_ends();
+            logic [31:0]      value;
+            logic [LANES-1:0] erased;
+
+            setup_lanes(SKEW_BEATS - 1);
+            erased = ERASED_EARLY | ERASED_LATE;
+            for (int n = 0; n < LANES; n++) begin
+                if (ERASED_EARLY[n] || n == LIVE_EARLY) begin
+                    lane_delay[n] = 0;
+                    lane_phase_ns[n] = 0.0;
+                end
+                if (ERASED_LATE[n] || n == LIVE_LATE) begin
+                    lane_delay[n] = SKEW_BEATS;
+                    lane_phase_ns[n] = 0.0;
+                end
+            end
+            full_reset();
+            link_start(erased);
+            measure(1024, 1'b1);
+
+            for (int n = 0; n < LANES; n++) begin
+                if (erased[n]) begin
+                    read_ok(lane_address(n, LANE_STATUS), value);
+                    if (value[3:0] != 4'b1101) begin
+                        fail($sformatf("erased lane %0d status %h at the end of the skew window", n, value));
+                    end
+                    expect_lane_counts(n, 0, 0, 0, 0);
+                end
+            end
+            check_align_errors();
+            check_counters();
+            print_figures();
+        endtask
+
+        map_step_t map_steps [$];
+
+        // One lane leaves or joins the dead set. A cleared lane carries data
+        // before its clear, and a marked lane trains after its mark.
+        task change_lane(int lane, bit mark);
+            logic [LANES-1:0] dead;
+            map_step_t        step;
+
+            if (mark) begin
+                dead = dead_lanes | lane_mask(lane);
+                map_changing(dead);
+                mark_lanes(lane_mask(lane));
+            end else begin
+                switch_lanes(lane_mask(lane), 1'b1);
+                dead = dead_lanes & ~lane_mask(lane);
+                map_changing(dead);
+                clear_lanes(lane_mask(lane));
+            end
+            step.mark = mark;
+            step.lane = lane;
+            step.f_after = $countones(dead);
+            step.sent_ns = request_end_ns;
+            step.acked_ns = response_end_ns;
+            map_steps.push_back(step);
+
+            if (mark) begin
+                switch_lanes(lane_mask(lane), 1'b0);
+            end
+            settle_map(dead);
+        endtask
+
+        // Judges every flit received across the changes. The map of a flit
+        // shows in its no-detection flag, because each step moves f_active
+        // between 3 and 4. A beat is read 13 core cycles before it is
+        // sampled here, the 12 of the read pipeline and the sampling edge.
+        // Flits read before a write are judged by the map before it, and
+        // those read between its last word and its acknowledge may go
+        // either way.
+        task check_map_steps(int f_start);
+            real    offset;
+            real    half;
+            real    read_ns [4];
+            real    flip_ns [$];
+            int     poisoned [$];
+            int     step;
+            int     f_before;
+            bit     new_map;
+            bit     must_poison;
+            string  action;
+
+            offset = (READ_TO_OUTPUT_CYCLES + 1.0) * CORE_PERIOD_NS;
+            half = CORE_PERIOD_NS / 2.0;
+            foreach (map_steps[s]) begin
+                f_before = (s == 0) ? f_start : map_steps[s - 1].f_after;
+                if ((f_before == MAX_ERASED) == (map_steps[s].f_after == MAX_ERASED)) begin
+                    fail($sformatf("map change %0d keeps f_active at %0d or below 4", s, f_before));
+                end
+                flip_ns.push_back(-1.0);
+                poisoned.push_back(0);
+            end
+
+            foreach (flit_records[i]) begin
+                for (int k = 0; k < 4; k++) begin
+                    read_ns[k] = flit_records[i].output_ns[k] - offset;
+                end
+                if (flit_records[i].no_detection != 4'h0 && flit_records[i].no_detection != 4'hF) begin
+                    fail($sformatf("flit %0d mixes two maps, no-detection flags %b", flit_records[i].flit,
+                                   flit_records[i].no_detection));
+                end
+                if (!flit_records[i].poisoned && flit_records[i].slot_used != 4'hF) begin
+                    fail($sformatf("flit %0d: correction flags %b with lanes erased", flit_records[i].flit,
+                                   flit_records[i].slot_used));
+                end
+
+                step = -1;
+                foreach (map_steps[s]) begin
+                    if (read_ns[3] > map_steps[s].sent_ns + half) begin
+                        step = s;
+                    end
+                end
+                if (step < 0) begin
+                    if (flit_records[i].no_detection[0] != (f_start == MAX_ERASED) || flit_records[i].poisoned) begin
+                        fail($sformatf("flit %0d before the first change: poison %b, no-detection flag %b",
+                                       flit_records[i].flit, flit_records[i].poisoned,
+                                       flit_records[i].no_detection[0]));
+                    end
+                    continue;
+                end
+
+                new_map = (flit_records[i].no_detection[0] == (map_steps[step].f_after == MAX_ERASED));
+                if (new_map && flip_ns[step] < 0.0) begin
+                    flip_ns[step] = read_ns[0];
+                    if (read_ns[0] < map_steps[step].sent_ns + half) begin
+                        fail($sformatf("map of change %0d in effect at flit %0d, before the write", step,
+                                       flit_records[i].flit));
+                    end
+                end else if (!new_map && flip_ns[step] >= 0.0) begin
+                    fail($sformatf("flit %0d returns to the map before change %0d", flit_records[i].flit, step));
+                end
+
+                // A dead lane outside the active map poisons until its map takes effect
+                must_poison = !new_map && map_steps[step].mark && read_ns[3] > map_steps[step].acked_ns - half;
+                if (must_poison && !flit_records[i].poisoned) begin
+                    fail($sformatf("flit %0d not poisoned after the mark of lane %0d, before its map",
+                                   flit_records[i].flit, map_steps[step].lane));
+                end
+                if (flit_records[i].poisoned && new_map) begin
+                    fail($sformatf("flit %0d poisoned under the map that follows change %0d", flit_records[i].flit,
+                                   step));
+                end else if (flit_records[i].poisoned && !map_steps[step].mark) begin
+                    fail($sformatf("flit %0d poisoned after the clear of lane %0d", flit_records[i].flit,
+                                   map_steps[step].lane));
+                end
+                if (flit_records[i].poisoned) begin
+                    poisoned[step]++;
+                end
+            end
+
+            foreach (map_steps[s]) begin
+                if (flip_ns[s] < 0.0) begin
+                    fail($sformatf("map of change %0d never took effect", s));
+                    continue;
+                end
+                if (map_steps[s].mark) begin
+                    action = "mark";
+                end else begin
+                    action = "clear";
+                end
+                $display("map change %0d: %s lane %0d, f_active %0d, acknowledged after %0.0f cycles, in effect %0.0f cycles later, %0d flits poisoned",
+                         s, action, map_steps[s].lane, map_steps[s].f_after,
+                         (map_steps[s].acked_ns - map_steps[s].sent_ns) / CORE_PERIOD_NS,
+                         (flip_ns[s] - map_steps[s].acked_ns) / CORE_PERIOD_NS, poisoned[s]);
+                if (flip_ns[s] - map_steps[s].acked_ns > MAP_FLIP_CYCLES * CORE_PERIOD_NS) begin
+                    fail($sformatf("map of change %0d took effect %0.0f cycles after the acknowledge", s,
+                                   (flip_ns[s] - map_steps[s].acked_ns) / CORE_PERIOD_NS));
+                end
+                if (map_steps[s].mark && poisoned[s] == 0) begin
+                    fail($sformatf("no flit poisoned between the mark of lane %0d and its map", map_steps[s].lane));
+                end
+            end
+        endtask
+
+        // The erased set moves from the spread lanes to syndrome group 3 one
+        // lane at a time while traffic runs. Each clear comes before its mark,
+        // so that f_active steps between 4 and 3 and every new map shows at
+        // the beat stream.
+        task run_erase_change();
+            int          cleared [4];
+            int          marked [4];
+            int          first;
+            int          f_seen;
+
+            cleared = '{3, 12, 21, 30};
+            marked = '{28, 31, 33, 35};
+            setup_lanes(29);
+            full_reset();
+            link_start(ERASED_SPREAD);
+            write_ok(REG_CONTROL, 32'd1);
+            first = events.size();
+
+            open_window(CHANGE_WINDOW);
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            map_steps.delete();
+            for (int i = 0; i < 4; i++) begin
+                change_lane(cleared[i], 1'b0);
+                change_lane(marked[i], 1'b1);
+            end
+            if (dead_lanes != ERASED_GROUP) begin
+                fail($sformatf("dead set %h after the changes", dead_lanes));
+            end
+            if (tx_front + 64 > window_end) begin
+                fail($sformatf("changes ran to beat %0d, past the window end %0d less 64", tx_front, window_end));
+            end
+            // The port-to-output figure takes the latest live lane from the
+            // dead set of the bench, which moves ahead of the design's at each
+            // mark, so this run gives its throughput alone
+            close_window(1'b0);
+            gbps_min = 512.0 * real'(window_beats) / real'(window_end - window_start);
+            flit_records_on = 1'b0;
+            check_map_steps(MAX_ERASED);
+
+            // Events in order, each new map with its f_active
+            foreach (map_steps[s]) begin
+                expect_event(map_steps[s].mark ? 4'd1 : 4'd2, 8'd3, map_steps[s].lane);
+            end
+            f_seen = 0;
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd3) begin
+                    if (f_seen < map_steps.size() && int'(events[i].lane) != map_steps[f_seen].f_after) begin
+                        fail($sformatf("new-map event %0d reports f_active %0d, expected %0d", f_seen,
+                                       events[i].lane, map_steps[f_seen].f_after));
+                    end
+                    f_seen++;
+                end
+            end
+            if (f_seen != map_steps.size()) begin
+                fail($sformatf("%0d new-map events for %0d map changes", f_seen, map_steps.size()));
+            end
+            check_counters();
+            $display("FIGURE gbps %0.3f", gbps_min);
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
-                "workload":       run_workload(ERASED_SPREAD, 1024);
-                "erase_parity":   run_workload(ERASED_PARITY, 512);
-                "erase_boundary": run_workload(ERASED_BOUNDARY, 512);
-                "errors":         run_errors();
-                "fifth_mark":     run_fifth_mark();
-                "mark_clear":     run_mark_clear();
-                "clock_stop":     run_clock_stop();
-                "skew":           run_skew();
-                "lane_reset":     run_lane_reset();
-                "resets":         run_resets();
-                "collisions":     run_collisions();
-                "lane_slots":     run_lane_slots();
-                default:          fail($sformatf("unknown run %s", test_name));
+                "workload":        run_workload(ERASED_SPREAD, 1024);
+                "erase_parity":    run_workload(ERASED_PARITY, 512);
+                "erase_boundary":  run_workload(ERASED_BOUNDARY, 512);
+                "erase_partition": run_workload(ERASED_PARTITION, 512);
+                "erase_group":     run_workload(ERASED_GROUP, 512);
+                "erase_across_01": run_workload(ERASED_ACROSS_01, 512);
+                "erase_across_12": run_workload(ERASED_ACROSS_12, 512);
+                "erase_across_23": run_workload(ERASED_ACROSS_23, 512);
+                "erase_skew_ends": run_skew_ends();
+                "erase_change":    run_erase_change();
+                "errors":          run_errors();
+                "fifth_mark":      run_fifth_mark();
+                "mark_clear":      run_mark_clear();
+                "clock_stop":      run_clock_stop();
+                "skew":            run_skew();
+                "lane_reset":      run_lane_reset();
+                "resets":          run_resets();
+                "collisions":      run_collisions();
+                "lane_slots":      run_lane_slots();
+                default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();
         endtask

@@ -42,6 +42,23 @@ for name in beat_missing beat_unparsed beat_late window_missing gbps_missing gbp
     fi
 done
 
+# A run must be in the design file or have a numeric seed
+plusargs() {
+    python3 scripts/latency_report.py plusargs --design design.json "$@"
+}
+if plusargs --test no_such_run --seeds erase_change=19 >"$work/unlisted.out" 2>&1; then
+    echo "unlisted run: passed, expected a failure"
+    status=1
+else
+    echo "unlisted run: $(cat "$work/unlisted.out")"
+fi
+if plusargs --test erase_change --seeds erase_change=x >"$work/seed.out" 2>&1; then
+    echo "run without a numeric seed: passed, expected a failure"
+    status=1
+else
+    echo "run without a numeric seed: $(cat "$work/seed.out")"
+fi
+
 if [ "$status" -ne 0 ]; then
     echo "LATENCY TEST FAIL"
     exit 1

@@ -175,10 +175,14 @@ module fecrx (
     wire [127:0] reg_rdata;
     wire [3:0]   reg_ack;
 
-    // The flow stitches the scan chains through the partitions
+    // The partitions' chains run west to east from scan_in. The flow appends
+    // the top's own registers after the last partition.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]   lanes_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]   lanes_scan_in;
+
+    assign lanes_scan_in = {lanes_scan_out[2:0], scan_in};
 
     fecrx_lanes u_lanes_0 (
         .rxclk_0       (rxclk_0),
@@ -291,7 +295,7 @@ module fecrx (
         .tck           (tck),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
-        .scan_in       (1'b0),
+        .scan_in       (lanes_scan_in[0]),
         .scan_out      (lanes_scan_out[0])
     );
 
@@ -406,7 +410,7 @@ module fecrx (
         .tck           (tck),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
-        .scan_in       (1'b0),
+        .scan_in       (lanes_scan_in[1]),
         .scan_out      (lanes_scan_out[1])
     );
 
@@ -521,7 +525,7 @@ module fecrx (
         .tck           (tck),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
-        .scan_in       (1'b0),
+        .scan_in       (lanes_scan_in[2]),
         .scan_out      (lanes_scan_out[2])
     );
 
@@ -636,7 +640,7 @@ module fecrx (
         .tck           (tck),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
-        .scan_in       (1'b0),
+        .scan_in       (lanes_scan_in[3]),
         .scan_out      (lanes_scan_out[3])
     );
 

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 36000          # twice the planned 18,000 own cells
+cells = 100000         # twice the corrected 50,000 own cells
 
 # ------------------------------------------------------------------------------
 # Clocks by mode
@@ -59,7 +59,7 @@ output_ns = [0.0, 0.400]
 # ------------------------------------------------------------------------------
 
 [limits]
-ir_drop_pct = 2.0      # top share of the 3% static drop
+ir_drop_pct = 2.5      # top share of the 3% static drop
 
 [power]
 corner                       = "SS"
@@ -70,8 +70,12 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 # ------------------------------------------------------------------------------
-# Throughput and latency from the bench
+# Outline at RTL freeze, and throughput and latency from the bench
 # ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 64140         # 483.732 x 132.570 um at 54% start utilization
 
 [[goal]]
 figure = "bench_min_gbps"

@@ -46,7 +46,7 @@ against  = "pin"
 # ------------------------------------------------------------------------------
 
 [limits]
-ir_drop_pct = 1.0      # partition share of the 3% static drop
+ir_drop_pct = 0.5      # partition share of the 3% static drop
 
 [power]
 corner = "SS"
@@ -54,3 +54,11 @@ corner = "SS"
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8440          # 111.942 x 75.330 um at 58% start utilization

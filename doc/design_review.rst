@@ -195,3 +195,110 @@ section 8, which no finding raised. The partition unit testbench already
 checks the counter collisions at the partition pins, with the two-cycle
 register answer. A later change to the architecture is
 reviewed in the same way, and its findings are added to this table.
+
+2. Power grid review
+====================
+
+The top's power grid was redesigned against the static IR-drop share of
+2.5% and reviewed before its first layout run, by a reviewer who was given
+only the requirements, the specification and the grid's settings. The
+reviewer recomputed the current budget (613 mA per rail, 1.2 mA per um along
+the SRAM row) and the drop with a network model of the mesh and of one
+SRAM's via stack. The table gives each finding and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Coverage
+   * - PG-1
+     - The plan's line model of the bump rows gave 12 mV of mesh drop. With
+       each rail's bumps 80 um apart along a row, the mesh alone drops
+       13.8 mV (VDD) and 14.0 mV (VSS) on M8 and M9, and with the SRAM's own
+       stack the worst VSS pin reaches 17.3 mV against 15.75 mV.
+     - serious
+     - The core's M7 straps are counted (11.6 mV for the mesh), the SRAM
+       stack is rebuilt (PG-2), and the grid is judged by the flow's own
+       drop analysis of the placed layout before routing.
+     - drop estimate of the placed layout, sign-off ``ir`` on the routed
+       layout
+     - see the run table, runs I1 and W9
+   * - PG-2
+     - The SRAM's 0.12 um M5 straps take only single-cut vias to the M4 pins,
+       and the worst VSS pin lies 1.5 um of M5 from an M6 strap: the stack
+       drops 3.4 mV at the worst pin, not 1.5 mV.
+     - serious
+     - The SRAM's M5 straps are 0.216 um wide, which takes the kit's bar
+       vias to the pins.
+     - drop estimate of the placed layout
+     - see run I1
+   * - PG-3
+     - The core's M5 pairs at 5.4 um miss the 4.6 um channel between two
+       SRAMs in about one channel in five (8 of 35), which leaves the
+       writers' cells there on a rail with no strap nearby.
+     - serious
+     - The M5 pitch is half the SRAM pitch (5.859 um), with one pair in the
+       middle of every channel.
+     - drop estimate of the placed layout (cells in the SRAM row)
+     - see run I1
+   * - PG-4
+     - The row band under the partitions is fed only every 112 um, over
+       rails of 28 ohm per um; logic placed there drops 13 to 50 mV.
+     - medium
+     - A soft placement blockage keeps all but the port buffers and their
+       repairs out of the band.
+     - drop estimate of the placed layout (cells below 10 um)
+     - see run I1
+   * - PG-5
+     - At sign-off's 8.86 mW per SRAM the M4 to M5 cuts at the SRAM pins
+       carry about 4 MA per cm2 with bar vias, against a usual 2 MA per cm2.
+       The kit states no current limit.
+     - medium
+     - None in the layout: stated as a known weakness. At the
+       specification's 3 mW per SRAM the cuts carry 1.4 MA per cm2.
+     - none
+     - not checked
+   * - PG-6
+     - The bumps of the two rows beside the SRAM row carry 51 to 53 mA each,
+       about 2 x 10^4 A per cm2 on a 16 um pad.
+     - medium
+     - Stated in the integration notes as a requirement on the package.
+     - none
+     - not checked
+   * - PG-7
+     - A 40 um by 44 um array needs micro-bumps, and the drop depends on the
+       array's alignment to the block: 20 um further east the mesh drops
+       17.8 mV.
+     - medium
+     - The pitch, pad size and alignment are stated as integration
+       requirements.
+     - none
+     - not checked
+   * - PG-8
+     - The flow's M8 and M9 resistances were 11 to 16% below the kit's
+       0.401 ohm per square.
+     - medium
+     - Set to the kit's value. Sign-off uses the kit's values in any case.
+     - none
+     - fixed in the settings
+   * - PG-9
+     - The plan stated the straps' share of routing over the SRAMs too low:
+       they block about half of M5, 40% of M6 and 70% of M7 over each SRAM.
+     - low
+     - The text is corrected. Each channel between SRAMs keeps about 300
+       free vertical tracks for about 100 nets of its lane.
+     - top global route
+     - see the run table
+   * - PG-10
+     - The kit's pad layer asks for 20% density in 100 um, and 16 um pads on
+       the stated array give 14.5%.
+     - low
+     - None: the pads are not drawn in this block.
+     - none
+     - not checked
+

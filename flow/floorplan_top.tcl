@@ -296,6 +296,27 @@ dict for {row_y orient} $band_rows {
 }
 puts "floorplan: [dict size $band_rows] port band rows across the die, $band_taps taps"
 
+# The band's rails reach the grid only in the channels, over up to 56 um of
+# M1 and M2, so a cluster of logic under a partition dropped 19.5 mV there in
+# the grid's estimate. A soft blockage keeps global placement out of the
+# band, and the port buffers and their repairs are still legalised into it.
+create_blockage -region [list 0 0 $die_width $floorplan_port_band] -soft
+
+# The channels between the partitions lie outside the area that the top's
+# utilization counts. Left open, they took registers of the lanes beside
+# them 55 um below the partition row's top, whose clock branches then came
+# 66 ps after the top's mean. Soft blockages keep global placement out of
+# them; buffers and repairs are still legalised into their rows.
+set partition_boxes [lsort -real -index 0 [lmap entry $partitions {
+    set box [[lindex $entry 1] getBBox]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}]]
+for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
+    set west [lindex $partition_boxes [expr {$index - 1}] 1]
+    set east [lindex $partition_boxes $index 0]
+    create_blockage -region [list $west $floorplan_port_band $east $row_top] -soft
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -306,6 +327,10 @@ puts "floorplan: [dict size $band_rows] port band rows across the die, $band_tap
 set pin_layer [$tech findLayer $pin_layer_vertical]
 set track_x   [[$block findTrackGrid $pin_layer] getGridX]
 set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
+if {$grid_m5_pitch eq "sram"} {
+    source flow/sram_straps.tcl
+    lassign [sram_strap_grid $sram_master $grid_m5_width $grid_m5_spacing $grid_m5_pairs_per_sram] grid_m5_pitch grid_m5_offset
+}
 set strap_span [expr {2 * $grid_m5_width + $grid_m5_spacing + 2 * $pin_width}]
 array set taken {}
 
@@ -336,6 +361,11 @@ proc free_track {x edge} {
     error "floorplan: no free $edge track near $x"
 }
 
+proc pin_centre_um {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
 proc put_pin {name x edge} {
     set cx [free_track $x $edge]
     set y  [expr {$edge eq "north" ? $::die_height : 0.0}]
@@ -361,9 +391,30 @@ set first_block [$block findInst [lindex $scan_blocks 0]]
 set box [[$first_block findITerm scan_in] getBBox]
 put_pin scan_in [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] north
 
+# The configuration port stands over the middle of the partitions' register
+# bus pins, so that the register block between them lies as near the
+# farthest partition as the nearest. Over the parity lanes' slots at the east
+# end, the block followed the port there, and the west partition's answer
+# crossed 300 um of the top in its cycle.
+set register_pins {}
+foreach entry $partitions {
+    set iterm [[lindex $entry 1] findITerm reg_ack]
+    lappend register_pins [lindex [pin_centre_um $iterm] 0]
+}
+set register_centre [expr {([tcl::mathfunc::min {*}$register_pins] + [tcl::mathfunc::max {*}$register_pins]) / 2.0}]
+set config [lsort -dictionary [concat [lmap port [get_ports cfg_in_*] { get_full_name $port }] \
+    [lmap port [get_ports cfg_out_*] { get_full_name $port }]]]
+set config_step [expr {$sram_pitch / 16.0}]
+set config_west [expr {$register_centre - [llength $config] * $config_step / 2.0}]
+set position 0
+foreach name $config {
+    put_pin $name [expr {$config_west + ($position + 0.5) * $config_step}] north
+    incr position
+}
+
 # The rest of the north pins go in order over the parity lanes' slots.
 set north {}
-foreach pattern {beat_valid beat_side* credit_* cfg_in_* cfg_out_* core_rst_n tck scan_*} {
+foreach pattern {beat_valid beat_side* credit_* core_rst_n tck scan_*} {
     foreach port [lsort -dictionary [get_ports $pattern]] {
         if {[get_full_name $port] ne "scan_in"} {
             lappend north [get_full_name $port]
@@ -375,7 +426,7 @@ set north_west [expr {32 * $sram_pitch}]
 set north_east [expr {$keepout_west - 2 * $pin_clock_gap}]
 set north_step [expr {($north_east - $north_west) / [llength $north]}]
 set position 0
-foreach group {beat_valid beat_side credit_ cfg_in_ cfg_out_ core_rst_n tck scan_} {
+foreach group {beat_valid beat_side credit_ core_rst_n tck scan_} {
     foreach name $north {
         if {[string match "${group}*" $name]} {
             put_pin $name [expr {$north_west + ($position + 0.5) * $north_step}] north

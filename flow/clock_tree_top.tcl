@@ -57,9 +57,18 @@ foreach port {core_clk tck} {
 buffer_ports
 
 # The scan enable and mode ports are held by case analysis in both modes,
-# which the design repair otherwise passes by; their nets reach every scan
-# flop and clock gate of the top.
-repair_design -case_ports
+# so the timer gives their nets no slew and the design repair passes their
+# trees by, though every scan flop and clock gate of the top hangs on them.
+# Sign-off judges those slews, and found 119 scan enable pins up to 21% over
+# the limit, so the trees are repaired here with the case analysis lifted and
+# slew in hand for the routed wires. The clock pins' nets are held out of it,
+# since their trunks come later.
+set clock_port_nets [get_nets -of_objects [get_ports {core_clk tck rxclk_*}]]
+set_dont_touch $clock_port_nets
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_case_slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_touch $clock_port_nets
 
 # ------------------------------------------------------------------------------
 # Partition pins and the clock mux
@@ -86,13 +95,68 @@ if {[llength $muxes] != 1 || [llength $partition_clock_pins] != $floorplan_parti
 }
 set mux [lindex $muxes 0]
 
+# Synthesis maps the clock mux to a hazard-free OA222, (!s | tck) & (s | clk)
+# & (tck | clk), whose 62 ps at SS sat at the head of every top register's
+# clock path. Its select is held in each mode, so an AO22 serves, with the
+# same select nets: (clk & !s) | (tck & s).
+if {[regexp {^OA222x2_ASAP7_75t_(R|L)$} [[$mux getMaster] getName] -> mux_vt]} {
+    set tck_mux_net [[$block findBTerm tck] getNet]
+    set terms {}
+    foreach pair {{A1 A2} {B1 B2} {C1 C2}} {
+        lappend terms [lmap pin $pair { [$mux findITerm $pin] getNet }]
+    }
+    set select_low ""
+    set select_high ""
+    foreach term $terms {
+        lassign $term first second
+        if {$first eq $tck_mux_net && $second ne $core_net} {
+            set select_low $second
+        } elseif {$second eq $tck_mux_net && $first ne $core_net} {
+            set select_low $first
+        } elseif {$first eq $core_net && $second ne $tck_mux_net} {
+            set select_high $second
+        } elseif {$second eq $core_net && $first ne $tck_mux_net} {
+            set select_high $first
+        }
+    }
+    if {$select_low eq "" || $select_high eq ""} {
+        error "clock_tree_top: the clock mux [$mux getName] is not the expected OA222"
+    }
+    set mux_output_net [[$mux findITerm Y] getNet]
+    set fast_mux [odb::dbInst_create $block [$db findMaster AO22x2_ASAP7_75t_$mux_vt] [$mux getName]_ao22]
+    $fast_mux setLocation {*}[$mux getLocation]
+    $fast_mux setPlacementStatus PLACED
+    odb::dbInst_destroy $mux
+    [$fast_mux findITerm A1] connect $core_net
+    [$fast_mux findITerm A2] connect $select_low
+    [$fast_mux findITerm B1] connect $tck_mux_net
+    [$fast_mux findITerm B2] connect $select_high
+    [$fast_mux findITerm Y]  connect $mux_output_net
+    set mux $fast_mux
+    puts "clock_tree_top: clock mux mapped to [[$mux getMaster] getName]"
+}
+
 set ends [lsort -real -index 0 [lmap iterm $partition_clock_pins { pin_centre $iterm }]]
 set branch_y [expr {[lindex $ends 0 1] + $clock_branch_rise}]
 set west_mid [expr {([lindex $ends 0 0] + [lindex $ends 1 0]) / 2.0}]
 set east_mid [expr {([lindex $ends 2 0] + [lindex $ends 3 0]) / 2.0}]
 set centre_x [expr {($west_mid + $east_mid) / 2.0}]
 
-$mux setLocation [um $centre_x] [um [expr {$branch_y + $clock_mux_rise}]]
+# The mux stands in the middle of the top's own cells between the SRAM row
+# and the north edge, where the register tree's root lands, fed from the
+# trunk's end at the partition row. Beside the trunk's end the tree's first
+# level ran 37 um back up to its root; with the trunk itself ending up there,
+# the partition branches crossed the SRAM row and came 50 ps later routed
+# than estimated.
+set sram_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+set root_y [expr {($sram_top + $sram_halo + [$core yMax] / double($dbu)) / 2.0}]
+
+$mux setLocation [um $centre_x] [um [expr {$root_y + $clock_mux_rise}]]
 $mux setPlacementStatus PLACED
 
 # The mux's select comes from scan_mode across the top. Its net is constant
@@ -182,7 +246,8 @@ puts "clock_tree_top: [llength $sram_clock_pins] SRAM clock pins and [llength $p
 # Register tree
 # ------------------------------------------------------------------------------
 
-# The tree's upper levels are priced on the layers that they will take.
+# The tree's upper levels are priced on the layers that they will take. The
+# clock mux is not copied, since the trunk below is built to it alone.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 estimate_parasitics -placement
 
@@ -193,7 +258,8 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -apply_ndr none
+    -apply_ndr $clock_tree_ndr \
+    -no_gate_clones
 
 # The tree builder also buffers the pin's wire to the mux, which stands beside
 # the pin: those buffers are taken out again.
@@ -426,26 +492,31 @@ proc window {} {
 lassign [window] top partition
 puts [format "clock_tree_top: before the chain, top registers %.1f ps, partition registers %.1f ps" $top $partition]
 
+# The top's registers are aimed a little ahead of the partitions' (lead),
+# since their tree spreads wider: the partitions' latest registers then set
+# the insertion delay. A chain goes behind the mux when the top is early by
+# more than the lead and the tolerance, or at the head of the H when it is
+# late, one buffer more at a time until the gap crosses the lead; the count
+# nearest the lead stays.
 set loads {}
-if {$partition - $top > $clock_window_tolerance} {
+set gap [expr {$partition - $top}]
+if {$gap > $clock_window_lead + $clock_window_tolerance} {
     foreach iterm [$mux_output getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             lappend loads $iterm
         }
     }
-} elseif {$top - $partition > $clock_window_tolerance} {
+} elseif {$gap < $clock_window_lead - $clock_window_tolerance} {
     set head [$block findInst clk_partition_head]
     lappend loads [$head findITerm A]
 }
 
-# Chains of one buffer more at a time, until the two levels cross; the
-# count that leaves them closest stays.
 set count 0
 set best_count 0
-set best_gap [expr {abs($partition - $top)}]
+set best_error [expr {abs($gap - $clock_window_lead)}]
 set chain {}
 if {[llength $loads]} {
-    set sign [expr {$partition > $top ? 1 : -1}]
+    set sign [expr {$gap > $clock_window_lead ? 1 : -1}]
     while {$count < $clock_window_max_chain} {
         if {[llength $chain]} {
             remove_chain $chain
@@ -455,11 +526,11 @@ if {[llength $loads]} {
         estimate_parasitics -placement
         lassign [window] top partition
         set gap [expr {$partition - $top}]
-        if {abs($gap) < $best_gap} {
-            set best_gap [expr {abs($gap)}]
+        if {abs($gap - $clock_window_lead) < $best_error} {
+            set best_error [expr {abs($gap - $clock_window_lead)}]
             set best_count $count
         }
-        if {$gap * $sign <= 0} {
+        if {($gap - $clock_window_lead) * $sign <= 0} {
             break
         }
     }

@@ -248,10 +248,11 @@ endef
 
 # Clock budgets of the partition in ps: each lane tree against the
 # specification's limits, the core tree against its share of the insertion
-# over both levels and the arrival window of the core sinks.
+# over both levels (250 of 600 ps, split from the built trees) and the
+# arrival window of the core sinks.
 LANE_INSERTION_PS ?= 300
 LANE_SKEW_PS      ?= 80
-CORE_INSERTION_PS ?= 200
+CORE_INSERTION_PS ?= 250
 CORE_SKEW_PS      ?= 60
 
 lanes_CLOCK_BUDGETS = LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE_SKEW_PS) \
@@ -349,17 +350,27 @@ $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_st
 # ------------------------------------------------------------------------------
 
 # Each level's GDS, abstract, timing views at every corner, netlist, SPEF
-# and constraints of both modes, gathered with their checksums.
+# and constraints of both modes, gathered with their checksums, the
+# Gray-bus and latency reports where they have been made, and a list of the
+# files with the commit that built them.
 handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$$($(1)_TOP).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$$($(1)_TOP)_$(corner).lib) \
                 $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $$($(1)_SDC) $$($(1)_SDC_SHIFT)
+handoff_reports = $(wildcard $(BUILD)/reports/gray_bus.rpt $(BUILD)/reports/gray_bus_FF.figures $(BUILD)/latency/report.txt)
 
 define handoff_rule
 .PHONY: $(1)-handoff
 $(1)-handoff: $(call handoff_files,$(1))
 	@rm -rf $(BUILD)/handoff/$$($(1)_TOP) && mkdir -p $(BUILD)/handoff/$$($(1)_TOP)
 	@cp $$^ $(BUILD)/handoff/$$($(1)_TOP)/
+	@for report in $$(handoff_reports); do cp $$$$report $(BUILD)/handoff/$$($(1)_TOP)/; done
 	@cd $(BUILD)/handoff/$$($(1)_TOP) && sha256sum * > SHA256SUMS
+	@{ echo "$$($(1)_TOP) hand-off views"; \
+	   echo "commit $$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git diff --quiet HEAD 2>/dev/null || echo ', with uncommitted changes')"; \
+	   echo "made $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	   echo "Timing and power through the SRAMs rest on their typical-only model and are estimates."; echo; \
+	   (cd $(BUILD)/handoff/$$($(1)_TOP) && ls -l --time-style=+ | awk 'NR > 1 { print $$$$5, $$$$NF }'); } \
+	    > $(BUILD)/handoff/$$($(1)_TOP).manifest && mv $(BUILD)/handoff/$$($(1)_TOP).manifest $(BUILD)/handoff/$$($(1)_TOP)/MANIFEST
 	@echo "[$(1)] hand-off in $(BUILD)/handoff/$$($(1)_TOP)"
 endef
 
@@ -458,6 +469,7 @@ signoff: handoff
 	    echo "signoff: $$report"; \
 	    $(MAKE) --no-print-directory $$report || exit 1; \
 	done
+	@$(MAKE) --no-print-directory handoff
 
 .PHONY: clean
 clean:

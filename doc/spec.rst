@@ -735,14 +735,19 @@ offset changes only while the lane hunts, so its four bits are quasi-static.
 
 ``core_clk`` enters the north edge of the top just west of the PLL keep-out.
 The specification limits insertion to 600 ps from the top pin to any sink and
-skew to 100 ps across both levels. The budgets of the plan are given below.
+skew to 100 ps across both levels. The first plan gave the partition 200 ps
+and the top 350 ps. The built partition tree takes 232 to 240 ps from its pin
+to its sinks at SS (run W4), and the top's trunk and H reach the partition
+pins at about 323 ps (run T11), so the split below is taken from the built
+trees, with the two shares summing to the 600 ps limit. The partition's
+clock report judges its share.
 
 ============================================== =========== ===================
-Segment                                        Budget      Limit
+Segment                                        Share       Limit
 ============================================== =========== ===================
 Top pin to partition ``core_clk`` pin          350 ps
-Partition pin to partition sink                200 ps
-Top pin to any sink                            550 ps      600 ps
+Partition pin to partition sink                250 ps
+Top pin to any sink, both levels                           600 ps
 Arrival window of all core sinks, both levels  about 60 ps 100 ps skew
 ============================================== =========== ===================
 
@@ -759,15 +764,30 @@ The tree of the top is built in four parts:
 2. From the trunk's end an H of the same buffers feeds the four partition
    pins. Its arms meet the midpoints of each pair of pins, so every partition
    pin sees the same buffers and the same length of wire.
-3. The top's clock mux stands at the trunk's end, and the register tree is
-   built from its output by the tree builder, with the partitions and SRAMs
-   taken off the net. Each SRAM then gets a clock buffer of its own, fed from
-   the net one level above the nearest leaf buffer, with delay buffers ahead
-   of it where that level lies high in the tree.
+3. The top's clock mux is fed from the trunk's end and stands in the middle
+   of the top's cells above the SRAM row, where the register tree's root
+   lands, and the register tree is built from its output by the tree
+   builder, with the partitions and SRAMs taken off the net. The mux is an
+   AO22 on the same select nets as the OA222 that synthesis maps it to, since
+   the select is held in each mode. The tree uses BUFx12f and BUFx16f only,
+   with the upper half of its levels at twice the width and spacing, and the
+   clock gates drive their registers as ICGx5. Each SRAM then gets a clock
+   buffer of its own, fed from the net one level above the nearest leaf
+   buffer, with delay buffers ahead of it where that level lies high in the
+   tree.
 4. The means of the two levels are compared at the tree, with the
-   partition's pin-to-register delay of 223 ps added to the partition pins'
-   arrival. Where they differ by more than half the window, a delay chain
-   goes behind the mux or at the head of the H, whichever side is early.
+   partition's pin-to-register delay of 236 ps added to the partition pins'
+   arrival. The top's registers are aimed 20 to 40 ps ahead of the
+   partitions' on the routed wires (40 ps on the placement's estimate, since
+   the top's tree comes out later routed), because their tree spreads wider,
+   so that the partitions' latest registers set the insertion delay. Where the gap differs from that by more than
+   20 ps, a delay chain goes behind the mux or at the head of the H, and the
+   length nearest the aim stays.
+
+The channels between the partitions and the band of rows under them take no
+cells from global placement (soft blockages), so that no register lies far
+below the tree: a lane's registers placed 55 um down a channel came 66 ps
+after the top's mean.
 
 The test clock gets its own trunk and H beside these, one row apart. The
 cross-level clock report measures the result on the routed layout at SS and
@@ -916,29 +936,106 @@ lane n's column leave on the north edge near that lane.
 
 The top's north edge carries 605 pins west of the keep-out (``beat_*``,
 ``credit_return``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``tck`` and
-``scan_*``), about 0.70 um apiece. The 648 lane pins on the south edge line up
-with the partitions' pins.
+``scan_*``), about 0.70 um apiece. The 68 ``cfg_*`` pins stand among the
+beat bits over the middle of the partitions' register-bus pins (about 215 to
+240 um), so that the register block lies as near the west partition as the
+east one; the other control pins stand over the parity lanes' slots. The 648
+lane pins on the south edge line up with the partitions' pins.
 
-7.3 Routing and power
----------------------
+7.3 Routing
+-----------
 
 The partition routes on M1 to M6 with its supply pins on M6. The top routes on
 M1 to M7, with its power mesh on M8 and M9, and reaches the partitions' M6
 pins and the SRAMs' pins through via stacks and a macro grid.
 
-The drops of the two levels add, so the specification's 3% static IR-drop
-limit is shared as 2% at the top and 1% inside a partition, at the slow corner
-(SS, 0.63 V), which is 12.6 mV and 6.3 mV. Each SRAM is taken as 3 mW at full
-rate, 108 mW for the 36, about 171 mA through the top mesh. This SRAM figure
-is an estimate on an abstract model.
+7.4 Power grid
+--------------
 
-The top is fed from an area array of micro-bumps on M9, at a pitch of 40 um
-along the partition row and 44 um across it, with the first row 22 um above
-the south edge. The two rails alternate in a checkerboard, and each bump's
-16 um pad lands on the M9 strap of its rail nearest to the bump's column.
-No bump stands over the PLL keep-out. Sign-off feeds each rail at three points
-along the strap under each of its pads, which the grid's generator writes from
-the routed straps. A partition is fed at its M6 supply pins.
+The drops of the two levels add, so the specification's 3% static IR-drop
+limit is shared as 2.5% at the top and 0.5% inside a partition, at the slow
+corner (SS, 0.63 V), which is 15.75 mV and 3.15 mV. The partition's own grid
+is unchanged and measured 0.30% (run W4).
+
+The grid is sized for the currents that sign-off counts. Each SRAM is taken
+at the specification's 3 mW at full rate, an estimate on an abstract model,
+but sign-off adds that figure to the 5.86 mW that the SRAM's model itself
+gives at the workload, so an SRAM counts 8.86 mW, three times the estimate.
+The budget below uses 8.86 mW. With the specification's 3 mW alone the SRAM
+row would carry a third of the current. The following table gives the
+currents per rail at 0.63 V, from the top's sign-off power of run W7.
+
+================================= ============ ============ ==================
+Load                              Power        Current      Where
+================================= ============ ============ ==================
+36 SRAMs, 8.86 mW each            319 mW       506 mA       SRAM row, 420 um
+4 partitions, 9.34 mW each (W4)   37 mW        59 mA        partition row
+Top logic (W7)                    30 mW        48 mA        mostly above and
+                                                            between the SRAMs
+Total                             386 mW       613 mA
+================================= ============ ============ ==================
+
+The SRAM row draws 1.2 mA per um of its length on each rail, which sets the
+grid. The supply comes from an area array of micro-bumps on M9 at 40 um along
+the partition row and 44 um across it. The rails alternate in a checkerboard,
+so that each rail has a bump every 80 um along a row and every 40 um over two
+rows. The first column stands at the west edge, where the SRAM row starts,
+and the three rows are centred on the die at 22.3, 66.3 and 110.3 um, so that
+the SRAM row (78.9 to 95.7 um) lies between two rows of bumps 21 um and 23 um
+away. No bump stands over the PLL keep-out, which leaves 18 VDD and 17 VSS
+bumps. Each 16 um pad feeds every M9 strap of its rail that lies under it.
+
+The sheet resistances are 0.463, 0.38 and 0.401 ohm per square on M5, M6 and
+M7 to M9, and a cut of V4 and V5 has 11.8 ohm, of V6 and V7 8.2 ohm and of V8
+6.3 ohm. The following table gives the grid. Spacing is between a VDD and the
+next VSS strap, and pitch is between two straps of one rail.
+
+======== ========== ========== ========== ========== ================================
+Layer    Direction  Width      Spacing    Pitch      Use
+======== ========== ========== ========== ========== ================================
+M1, M2   east       0.018      \-         0.54       cell rails, every row
+M5       north      0.12       0.072      5.859      core, one pair mid-channel
+M6       east       0.288      0.096      10.8       core
+M7       north      0.544      0.544      5.4        core
+M8       east       0.48       0.08       1.12       mesh, 86% of the layer
+M9       north      0.48       0.08       1.12       mesh and bump landing
+M5       north      0.216      0.264      0.96       over each SRAM, 6 per rail
+M6       east       0.288      0.864      2.304      over each SRAM, 7 per rail
+M7       north      0.544      0.456      2.0        over each SRAM, 3 per rail
+======== ========== ========== ========== ========== ================================
+
+Widths, spacings and pitches are in um. The core's M5 pitch is half the SRAM
+pitch of 11.718 um, with one pair in the middle of each channel between two
+SRAMs, where the writers' cells sit: at a pitch of its own about one channel
+in five had no pair (design review finding PG-3). Over an SRAM, each rail's 11
+M4 pins meet its six M5 straps in 66 bar-via arrays, which the 0.216 um
+width takes (PG-2), and M5 reaches M8 through 42 arrays to M6, 21 to M7 and
+about 45 to M8. The M6 to M7 arrays take a cut pitch of 0.078 um and the M8
+to M9 arrays 0.114 um, where the generator's default arrays break the cut
+spacing rules. The partitions' M6 pins meet the core's M7 straps. The band of
+rows under the partitions is fed only at the channels, so a soft placement
+blockage keeps all cells but the port buffers out of it (PG-4).
+
+The drop is mostly the spread of the current through M8, M9 and the core's
+M7 from the bumps to the SRAM row. Each rail covers 43% of M8 and M9, about
+0.94 ohm per square in each direction, and the core's M7 lowers the vertical
+figure to about 0.76 ohm per square. Half of the row's 1.2 mA per um comes
+from each side over about 22 um, and the rail's bumps stand 80 um apart
+along each row. A network model of the mesh with these bumps gives 11.6 mV
+at the worst SRAM (13.9 mV without M7), and the SRAM's stack adds about
+1.3 mV at its worst pin for 14 mA, so the SRAM row is expected at about
+13 mV (2.1%) against 15.75 mV. The flow's own drop analysis of the placed
+layout, with the bumps as sources and the powers of the last sign-off run,
+judges the grid before routing (``make top-ir-estimate``, run I1 of the run
+table). The M8 and M9 mesh takes no routing, since the top routes on M1 to
+M7. Over each SRAM the straps block about half of M5, 40% of M6 and 70% of
+M7, and each channel between two SRAMs keeps about 300 free vertical tracks
+for about 100 nets of its lane.
+
+The grid rests on the package. The array needs micro-bumps, the two bump
+rows beside the SRAM row carry about 52 mA per bump, and the drop depends on
+the array's alignment to the block: 20 um further east the mesh drops about
+2 mV more. These are stated as requirements in the integration notes.
 
 8. Test
 =======

@@ -50,33 +50,60 @@ set tap_distance            25
 # Power grid
 # ------------------------------------------------------------------------------
 
+# The derivation of the grid from the current budget is in the
+# specification's power-grid section. M8 and M9 are dense, since the drop is
+# mostly the spread from the bumps through them to the SRAM row.
 set grid_m5_width           0.12
 set grid_m5_spacing         0.072
-set grid_m5_pitch           10.8
-set grid_m5_offset          0.3
+# M5 and M7 take their pitch and offset from the SRAM row
+set grid_m5_pitch           sram
+set grid_m5_offset          sram
+set grid_m5_pairs_per_sram  2
 set grid_m6_width           0.288
 set grid_m6_spacing         0.096
 set grid_m6_pitch           10.8
-set grid_m6_offset          0.513
+set grid_m6_offset          0.3
 set grid_m7_width           0.544
 set grid_m7_spacing         0.544
-set grid_m7_pitch           21.6
-set grid_m7_offset          2.0
-set grid_m8_width           1.6
-set grid_m8_spacing         1.6
-set grid_m8_pitch           20.0
-set grid_m8_offset          2.0
-set grid_m9_width           1.6
-set grid_m9_spacing         1.6
-set grid_m9_pitch           40.0
-set grid_m9_offset          4.0
-set grid_sram_m5_width      0.12
-set grid_sram_m5_pitch      2.4
+set grid_m7_pitch           sram
+set grid_m7_offset          sram
+set grid_m7_pairs_per_sram  2
+set grid_m8_width           0.48
+set grid_m8_spacing         0.08
+set grid_m8_pitch           1.12
+set grid_m8_offset          1.0
+set grid_m9_width           0.48
+set grid_m9_spacing         0.08
+set grid_m9_pitch           1.12
+set grid_m9_offset          1.0
+
+# Straps over each SRAM
+set grid_sram_m5_width      0.216
+set grid_sram_m5_spacing    0.264
+set grid_sram_m5_pitch      0.96
+set grid_sram_m5_offset     0.3
+set grid_sram_m6_width      0.288
+set grid_sram_m6_spacing    0.864
+set grid_sram_m6_pitch      2.304
+set grid_sram_m6_offset     0.3
+set grid_sram_m7_width      0.544
+set grid_sram_m7_spacing    0.456
+set grid_sram_m7_pitch      2.0
+set grid_sram_m7_offset     0.5
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
-# Values from the kit's extraction rules, per square.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The command takes kohm per um of minimum width (0.04 um): 0.401 ohm per
+# square, as sign-off counts them.
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
+
+# The platform's wire settings leave the cuts at a thousandth of their
+# resistance in the database, which the extraction reads, so the routed
+# repair saw hold paths a few ps quicker than sign-off. The kit's values per
+# cut, in ohms. Estimates before routing do not read them.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -122,8 +149,11 @@ set scan_lockup_cell        DLLx1_ASAP7_75t_R
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffers          {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# BUFx8 stages on the tree's upper levels took 50 to 76 ps each, and their
+# upper levels are routed at twice the width and spacing.
+set clock_buffers          {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer      BUFx16f_ASAP7_75t_R
+set clock_tree_ndr         half
 # At 40 ps of skew the tree builder adds a level to balance the top's
 # registers, which put their mean 55 ps later (593 against 538 ps at the tree,
 # on estimated wires); 50, 60 and 80 ps gave the same shallower tree.
@@ -131,12 +161,17 @@ set clock_max_skew         50
 set clock_cluster_size     64
 set clock_cluster_diameter 80
 set clock_buffer_distance  120
-set clock_gate_drive       3
+# The latest registers sit behind the clock gates, a gate and a buffer
+# below the rest: a stronger gate drives more of them directly.
+set clock_gate_drive       5
 set clock_sram_buffer      BUFx16f_ASAP7_75t_R
 set clock_select_drive     4
 
 # Partition branches: the trunk's buffers, their spacing, how far above the
-# partition pins the branches run, and the test clock's row offset.
+# partition pins the branches run, and the test clock's row offset. At 130 um
+# each arm of the H was one buffer, estimated 15 ps quicker than two at 100 um
+# but routed 43 ps slower (runs T15 and T16). BUFx24 in place of BUFx16f
+# brought the partition pins 34 ps later on the estimate (run T18).
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_R
 set clock_trunk_step       100
 set clock_trunk_layers     M6-M7
@@ -152,11 +187,16 @@ set clock_partition_latency 236
 set clock_delay_buffer      BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 10
 
-# The levels' means are brought together only where they stand further
-# apart than 45 ps: a chain that evens out a smaller gap only adds its delay
-# to the insertion, and one of 30 ps on a 39 ps gap took the routed tree 26 ps
-# past the 600 ps limit, while skew over both levels stood at 69 ps.
-set clock_window_tolerance  45
+# The top's registers are aimed 40 ps ahead of the partitions' on the
+# placement's estimate, give or take 20 ps. Routed, the top's tree comes out
+# about 35 ps later than estimated and the partitions' branches 14 to 32 ps
+# (runs T11 and T17), so the top then leads by 20 to 40 ps, and the
+# partitions' latest registers set the insertion delay, since the top's tree
+# spreads over about 60 ps. A lead of 49 ps on the routed wires met setup at
+# sign-off with the configuration port central (run W10); 81 ps put the skew
+# over both levels at 109 ps (run T17).
+set clock_window_lead       40
+set clock_window_tolerance  20
 set clock_window_max_chain  16
 set clock_balance_max_chain 12
 # The partition's registers see the test clock this long after its pin, at SS
@@ -173,6 +213,12 @@ set clock_partition_tck_latency 365
 set repair_setup_margin       5
 set repair_hold_margin        5
 set repair_shift_hold_margin 20
+
+# Percent of the slew limit kept in hand when the scan enable and mode trees
+# are built before routing. Their routed wires came out up to 1.7 times the
+# slew that the placement's estimate gave: with 25% in hand, 44 pins still
+# ended 28% over the limit.
+set repair_case_slew_margin   50
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -6,9 +6,14 @@ include = ["signoff/fecrx.limits.toml", "signoff/fecrx.power.toml"]
 design  = "design.json"
 patience = 3
 
+# The layout is the final one; a grid is judged on the placed one by
+# -D stage=placed.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/top/synth.v"
-def   = "build/top/final.def"
+def   = "build/top/$stage.def"
 gds   = "build/top/final.gds"
 
 # ------------------------------------------------------------------------------

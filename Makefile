@@ -458,18 +458,20 @@ ci:
 
 # Both levels to GDS and their hand-off views, the sign-off command on the
 # partition and then on the top, which reads the partition's verdict, and
-# the project's own reports and simulations. Each stops the run on failure.
+# the project's own reports and simulations. A failing sign-off stops the
+# run; the reports all run, and any that fails fails the target.
 SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks
 
 .PHONY: signoff
 signoff: handoff
 	signoff run signoff/fecrx_lanes.toml -j 4 --out $(BUILD)/signoff/fecrx_lanes
 	signoff run signoff/fecrx.toml -j 4 --out $(BUILD)/signoff/fecrx
-	@for report in $(SIGNOFF_REPORTS); do \
+	@failed=""; for report in $(SIGNOFF_REPORTS); do \
 	    echo "signoff: $$report"; \
-	    $(MAKE) --no-print-directory $$report || exit 1; \
-	done
-	@$(MAKE) --no-print-directory handoff
+	    $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	done; \
+	$(MAKE) --no-print-directory handoff; \
+	if test -n "$$failed"; then echo "signoff: reports failed:$$failed"; exit 1; fi
 
 .PHONY: clean
 clean:

@@ -134,9 +134,15 @@ VIEW_CORNERS := SS TT FF
 
 corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS))
 
-# The views come from the routed database once it exists, so the parent
-# builds on routed views; VIEWS_FROM=placed keeps them on placement.
-views_from = $(or $(VIEWS_FROM),$(if $(wildcard $(BUILD)/$(1)/final.odb),final,placed))
+# The views come from the routed database once it exists, and so does every
+# goal that routes, so that the parent builds on routed views even from an
+# empty build folder; the goals that only place (CI's) take the placed
+# database when no routed one exists. VIEWS_FROM=placed keeps them on
+# placement.
+PLACE_GOALS := ci function reset-sim-rtl reset-sim-test erasure-sweep erasure-sweep-test \
+               %-check %-plan %-plan-test %-equiv %-early %-place %-timing
+routing_goal := $(filter-out $(PLACE_GOALS),$(or $(MAKECMDGOALS),handoff))
+views_from = $(or $(VIEWS_FROM),$(if $(wildcard $(BUILD)/$(1)/final.odb),final,$(if $(routing_goal),final,placed)))
 
 define view_stage
 $(BUILD)/$(1)/views_$(2).key: flow/write_views.tcl $(BUILD)/$(1)/$(call views_from,$(1)).odb $(BUILD)/$(1)/views.sdc $(LAYOUT_SCRIPTS) $$($(1)_SETTINGS) FORCE

@@ -1,19 +1,19 @@
 name,figure,value
 fecrx,bench_gbps,512
 fecrx,bench_latency_cycles,12
-fecrx,cell_area_um2,11081.4
+fecrx,cell_area_um2,11404.4
 fecrx,core_area_um2,63867.1
 fecrx,die_area_um2,64128.4
 fecrx,excepted_endpoints,316
 fecrx,exceptions,16
-fecrx,hold_slack_ns,-0.00155
+fecrx,hold_slack_ns,0.007472
 fecrx,max_delays_ns,11.91
 fecrx,period_ns,0.9999
-fecrx,power_mw,386.167
-fecrx,setup_slack_ns,0.012474
-fecrx,synth_cells,50606
+fecrx,power_mw,387.063
+fecrx,setup_slack_ns,0.029615
+fecrx,synth_cells,50551
 fecrx,timed_endpoints,50964
-fecrx,wire_length_um,738076
+fecrx,wire_length_um,747807
 fecrx_lanes,bench_gbps,512
 fecrx_lanes,bench_latency_cycles,12
 fecrx_lanes,cell_area_um2,5406.5

@@ -1,0 +1,657 @@
+=================================
+Masvingo-FECRX Integration Notes
+=================================
+
+1. Block
+========
+
+1.1 Contents
+------------
+
+Masvingo-FECRX is placed on the chip as one hard block, the module ``fecrx``,
+once for each link port. The module has no parameters. Its ports and their
+behaviour are given in the Masvingo-FECRX Interface, section 2, and its
+design in the Masvingo-FECRX Specification.
+
+The block contains the hardened lane partition four times and one deskew SRAM
+per lane, as listed below. Cell counts and areas are those of the routed
+layouts, without fill and tap cells.
+
+================  =====================  ====================================  ==========================  =========
+Part              Module or cell         Instances                             Size                        Run
+================  =====================  ====================================  ==========================  =========
+Top               ``fecrx``              1                                     483.732 um by 132.570 um,   T11
+                                                                               82,569 cells, 11,081 um2
+Lane partition    ``fecrx_lanes``        ``u_lanes_0`` to ``u_lanes_3``        111.942 um by 75.330 um,    W4
+                                                                               31,432 cells, 5,502 um2
+Deskew SRAM       ``fakeregfile_32x46``  ``g_lane[n].u_deskew_ram.u_ram``,     6.080 um by 16.800 um       kit macro
+                                         n = 0 to 35
+================  =====================  ====================================  ==========================  =========
+
+Partition p serves lanes 9p to 9p + 8. It is instanced without an override
+of its parameter ``EB_DEPTH`` (32), so the four instances are identical and
+share one layout.
+
+1.2 Hand-off files
+------------------
+
+``make`` builds both levels to GDS and gathers the files of each level in
+build/handoff/fecrx and build/handoff/fecrx_lanes (targets ``top-handoff`` and
+``lanes-handoff``). The files of the top are listed below. The partition's
+folder holds the same set under its own module name (fecrx_lanes.lef,
+fecrx_lanes_SS.lib and so on) and the same reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - final.gds
+     - Layout, with the partitions' layout merged in and the SRAM as an empty
+       cell (section 9)
+   * - fecrx.lef
+     - Abstract with the outline, the signal pins, the supply pins and
+       obstructions that leave the PLL keep-out open (section 5.1)
+   * - fecrx_SS.lib, fecrx_TT.lib, fecrx_FF.lib
+     - Timing models at the kit's SS, TT and FF corners, each holding the arcs
+       of both modes
+   * - final.v
+     - Routed netlist, with the partition and the SRAM as cells
+   * - final.spef
+     - Parasitics of the level's own wires
+   * - fecrx.func.sdc, fecrx.shift.sdc
+     - Constraints of the functional and the shift mode
+   * - gray_bus.rpt, gray_bus_FF.figures
+     - Gray-bus report of the 72 pointer buses at SS, held to the limits, and
+       the figures of the same buses at FF
+   * - report.txt
+     - Latency and throughput report of the testbench
+   * - SHA256SUMS
+     - SHA-256 checksums of the files above
+   * - MANIFEST
+     - Module name, the commit that built the files (marked when the working
+       tree held uncommitted changes), the time of the hand-off in UTC, and
+       the size of every file in the folder
+
+The Gray-bus report is written by ``make gray-bus`` and the latency report by
+``make latency``. A hand-off gathers each report that has been made, and
+``make signoff`` runs both reports and then gathers the hand-off again, so the
+hand-off of a sign-off run holds them. Both folders hold the same reports,
+because the Gray-bus report measures the partitions' buses in place, over
+both levels. The figures of the reports are given below.
+
+=====================================  ==================  ======================================  =====
+Report                                 Limit               Result                                  Run
+=====================================  ==================  ======================================  =====
+Gray pointer buses, 72, delay at SS    450 ps              166.9 ps worst bit                      W4
+Gray pointer buses, 72, spread at SS   100 ps              66.4 ps worst bus                       W4
+Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            W4
+Throughput                             512 Gb/s            512.0 Gb/s in each of three runs        W4
+=====================================  ==================  ======================================  =====
+
+The timing models of each level fold the clock latency inside it into their
+arcs at its pins, so a path across a level boundary can pass on the models
+and fail flat (section 10). The chip should therefore time the block flat,
+from the netlists of both levels with the partition's parasitics read for
+each of the four instances, as ``make flat-timing`` does.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle of 483.732 um by 132.570 um, as wide as the
+partition row and its three channels of 11.988 um. Its derivation is given
+in the Masvingo-FECRX Specification, section 7.2. The placed macros are
+listed below, in um from the south-west corner of the block (run T11).
+
+=======================  ===============================  ==========  ===========
+Macro                    x                                y           Orientation
+=======================  ===============================  ==========  ===========
+``u_lanes_0`` to ``_3``  0, 123.936, 247.872, 371.760     1.350       R0
+SRAM of lane n           2.808 + 11.718 n                 78.864      MY
+=======================  ===============================  ==========  ===========
+
+The PLL keep-out takes the north-east corner (section 5.1).
+
+2.2 Pin sides and order
+-----------------------
+
+Every signal pin is on M5, 0.024 um wide and 0.084 um deep, on the die edge.
+The north edge carries 605 pins, all west of the PLL keep-out, and the south
+edge carries 648. The east and west edges carry none. The groups are listed
+below from west to east, with their extent along the edge in the final
+layout of run T11. The configuration pins and the control pins over the
+parity lanes' slots were placed anew after run T11, and their extents are
+given to the nearest um as the present floorplan places them. The abstract
+gives the place of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 17 35
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Order
+   * - ``beat_data[511:0]``
+     - north
+     - 0.252 to 374.604
+     - Bits 16n to 16n+15 above the SRAM of lane n, ascending
+   * - ``scan_in``
+     - north
+     - 1.164
+     - Above the scan input of ``u_lanes_0``
+   * - ``cfg_in_data[31:0]``, ``cfg_in_ready``, ``cfg_in_valid``
+     - north
+     - about 215 to 239
+     - Ascending, among the beat bits of lanes 18 to 20
+   * - ``cfg_out_data[31:0]``, ``cfg_out_ready``, ``cfg_out_valid``
+     - north
+     - about 240 to 264
+     - Ascending, among the beat bits of lanes 20 to 22
+   * - ``beat_valid``, ``beat_side[15:0]``
+     - north
+     - about 376 to 408
+     - Ascending
+   * - ``credit_return``
+     - north
+     - about 410
+     -
+   * - ``core_rst_n``, ``tck``, ``scan_en``, ``scan_mode``, ``scan_out``
+     - north
+     - about 412 to 420
+     - In that order
+   * - ``core_clk``
+     - north
+     - 422.268
+     - About 1 um west of the keep-out
+   * - Lanes 0 to 8 (``rxclk_n``, ``rx_rst_n_n``, ``rx_data_n``)
+     - south
+     - 3.180 to 105.516
+     - Lane order, under ``u_lanes_0``
+   * - Lanes 9 to 17
+     - south
+     - 127.116 to 229.452
+     - Lane order, under ``u_lanes_1``
+   * - Lanes 18 to 26
+     - south
+     - 251.052 to 353.388
+     - Lane order, under ``u_lanes_2``
+   * - Lanes 27 to 35
+     - south
+     - 374.940 to 477.276
+     - Lane order, under ``u_lanes_3``
+
+The configuration pins stand over the middle of the partitions' register-bus
+pins, so that the register block behind them lies as near the west partition
+as the east one. The other control pins stand over the parity lanes' slots,
+east of the beat bits.
+
+Each lane has 18 pins on the south edge, which stand under the partition
+pins that they feed. Inside a lane the bits of ``rx_data_n`` follow the
+partition's pins and are not in bit order, so the PHY's wiring must take
+their places from the abstract.
+
+3. Clocks and port timing
+=========================
+
+3.1 Clocks
+----------
+
+The clocks of the constraints are listed below. The hold uncertainty is 10 ps
+for every clock.
+
+===========================  ==========  ===================  ======  ===================================
+Clock                        Period      Setup uncertainty    Mode    Source
+===========================  ==========  ===================  ======  ===================================
+``rxclk_0`` to ``rxclk_35``  999.9 ps    40 ps                func    CDR of the PHY, 1.000 GHz +/-100 ppm
+``core_clk``                 941 ps      30 ps                func    Chip PLL, 1.0625 GHz
+``tck``                      10 ns       50 ps                shift   Test pin, 100 MHz
+===========================  ==========  ===================  ======  ===================================
+
+Each lane clock is asynchronous to every other clock. Both modes apply 5%
+on-chip variation to cells and wires (derates of 0.95 and 1.05), and 10% to
+the SRAM (section 9). Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and each
+output drives 4 fF.
+
+3.2 Functional mode
+-------------------
+
+The port budgets of the functional mode are listed below, as input or output
+delays in ps. The ``core_clk`` budgets count from the mean arrival of the
+core clock at the top's registers (section 4.1), and lane data counts from
+the edge of its own ``rxclk_n`` at the partition pin.
+
+==============================================================  =====  ==============  =============
+Ports                                                           Dir.   Clock           Max / min
+==============================================================  =====  ==============  =============
+``rx_data_n``                                                   in     ``rxclk_n``     400 / 60
+``beat_valid``, ``beat_data``, ``beat_side``                    out    ``core_clk``    450 / 0
+``credit_return``                                               in     ``core_clk``    500 / 0
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``            in     ``core_clk``    400 / 0
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``           out    ``core_clk``    400 / 0
+``scan_in``, idle                                               in     ``core_clk``    400 / 0
+``scan_out``, idle                                              out    ``core_clk``    400 / 0
+``rx_rst_n_n``, ``core_rst_n``                                  in     asynchronous    none
+``scan_mode``, ``scan_en``, ``tck``                             in     held at 0       none
+==============================================================  =====  ==============  =============
+
+The resets have no budget at the pin. Inside the block each is bounded at
+900 ps from the pin to the synchronizers of both levels, of which 450 ps is
+kept for the top's wire to the partition pins. The budgets of the partitions'
+ports toward the top lie inside the block and are given in the Masvingo-FECRX
+Specification, section 6.4.
+
+3.3 Shift mode
+--------------
+
+In the shift mode every data port is timed on ``tck``, against its mean
+arrival at the top's registers, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 8 16 16
+
+   * - Ports
+     - Dir.
+     - Clock
+     - Max / min
+   * - ``scan_in``, ``rx_data_n``, ``credit_return``, ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``
+     - in
+     - ``tck``
+     - 400 / 0
+   * - ``scan_out``, ``beat_valid``, ``beat_data``, ``beat_side``, ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - ``tck``
+     - 400 / 0
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - held at 1
+     - none
+   * - ``rxclk_n``, ``core_clk``
+     - in
+     - held at 0
+     - none
+   * - ``rx_rst_n_n``, ``core_rst_n``
+     - in
+     - held at 1
+     - none
+
+4. Clock entry points
+=====================
+
+4.1 Core clock
+--------------
+
+``core_clk`` enters the north edge at x = 422.268 um, just west of the PLL
+keep-out. Its tree in the top is built in four parts (the Masvingo-FECRX
+Specification, section 6.1).
+
+1. A trunk of BUFx16f buffers, one every 100 um, runs from the pin west along
+   the north edge and down to the centre of the partition row. It is routed
+   on M6 and M7 at twice the width and spacing.
+2. From the trunk's end an H of the same buffers feeds the four partition
+   pins. Its arms meet the midpoint of each pair of pins, so every partition
+   pin sees the same buffers and the same length of wire.
+3. The top's clock mux, an AO22, is fed from the trunk's end and stands in the
+   middle of the top's cells above the SRAM row. The register tree below it
+   uses BUFx12f and BUFx16f only, and the clock gates drive their registers
+   as ICGx5. Each SRAM has a clock buffer of its own.
+4. The top feeds the partition pins earlier than its own registers, by the
+   partition's pin-to-register delay, and aims its registers 20 to 40 ps
+   ahead of the partitions' on the routed wires, because the top's tree
+   spreads wider. A delay chain behind the mux or at the head of the H sets
+   the gap. The partitions' latest registers then set the insertion delay.
+
+The insertion limit of 600 ps is shared as 350 ps from the top pin to the
+partition pins and 250 ps from a partition pin to its sinks. The partition's
+own clock report (``make lanes-clocks``) measures its core tree at 218.8 to
+227.2 ps at SS, within its share, on the partition signed off in run W8.
+
+The figures below come from the cross-level clock report of layout T19, on
+the extracted parasitics of both levels, from the top pin to every register
+and SRAM clock pin. Arrivals are the late arrivals of the rising edge, in ps.
+
+=====================================  ===============  ===============  =========
+Figure (layout T19)                    SS               FF               Limit
+=====================================  ===============  ===============  =========
+Sinks                                  17,455           17,455
+Insertion, pin to latest sink          605.9            355.4            600
+Skew over both levels                  75.8             55.2             100
+Earliest and latest sink               530.1, 605.9     300.3, 355.4
+Mean arrival, top (11,515 sinks)       550.7            317.6
+Mean arrival, partitions (5,940)       596.9            346.9
+=====================================  ===============  ===============  =========
+
+The insertion misses the 600 ps limit by 5.9 ps at SS (section 10). Under
+the denser power grid the M7 straps slow each trunk stage to 45 to 56 ps, and
+the partitions' latest registers set the insertion delay. Layout T11, with
+the earlier tree and grid, had 584.0 ps and 60.7 ps.
+
+The NoC adapter shares the core tree with the block (the Masvingo-FECRX
+Interface, section 1). The budgets of section 3 count from the mean arrival at
+the top's registers, which launch and capture every ``core_clk`` port. The
+chip's tree should therefore reach the registers of the adapter that face the
+block as long after the block's ``core_clk`` pin as the mean late arrival at
+the top's sinks. On layout T19 this is 550.7 ps at SS and 317.6 ps at FF,
+and the partitions' sinks arrive 46.2 ps later on average at SS, inside the
+same window. The figure moves with each layout, so the chip must take it from the
+cross-level clock report (``make clocks-cross``) of the layout that it
+receives.
+
+4.2 Lane clocks
+---------------
+
+Each ``rxclk_n`` enters the south edge among the pins of its lane and runs to
+its partition pin through no cell of the top, so the lane's tree lies wholly
+in the partition. The figures below count from the top pin, over the 36 lane
+clocks of layout T19, in ps.
+
+====================  ================  ================  =========
+Figure (layout T19)   SS                FF                Limit
+====================  ================  ================  =========
+Insertion             238.0 to 277.8    128.4 to 150.6    300
+Skew                  14.0 to 28.0      10.0 to 17.1      80
+====================  ================  ================  =========
+
+The lane clocks are asynchronous to each other and to ``core_clk``, so the
+chip does not balance them against any other clock. Each lane's data must
+meet the window of section 3.2 at its own clock.
+
+4.3 Test clock
+--------------
+
+``tck`` enters the north edge among the control pins (section 2.2) and has
+its own trunk and H, one row apart from those of the core clock. In the shift
+mode it reaches every flop through the clock mux at each clock root. Its
+insertion is not reported on its own. Flat timing of layout T19 meets the
+shift mode with +4,185.6 ps of setup slack at SS and +11.4 ps of hold slack at
+FF.
+
+5. Keep-out and power
+=====================
+
+5.1 PLL keep-out
+----------------
+
+The north-east corner of the block is kept free for the chip PLL. The keep-out
+spans 423.252 um to 483.732 um in x and 99.360 um to 132.570 um in y, which is
+60.480 um by 33.210 um, or one-eighth of the width by one-quarter of the
+height (floorplan of run T11). It holds no cell, and every routing layer is
+blocked over it, so no signal, clock or supply strap of the block enters it.
+The M8 and M9 mesh stops 1 um short of it. It clears the partition row by
+22.68 um.
+
+The abstract leaves the keep-out open. On every layer that it obstructs (M1
+to M9, the pad layer and the threshold implant layers) the obstruction is the
+two rectangles listed below, in um from the south-west corner, in place of
+the whole outline. A PLL placed in the keep-out therefore overlaps no
+obstruction of the block.
+
+==============  ======================  ======================
+Rectangle       x                       y
+==============  ======================  ======================
+West            0 to 423.252            0 to 132.570
+South-east      423.252 to 483.732      0 to 99.360
+==============  ======================  ======================
+
+5.2 Bumps and supply pins
+-------------------------
+
+The top is fed from an area array of micro-bumps on M9, as the
+Masvingo-FECRX Specification, section 7.4, states. The array is listed below,
+in um from the south-west corner of the block.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+Pitch               40 along the partition row, 44 across it
+Pad                 16 by 16
+Columns             12, centred at 8 + 40 k (k = 0 to 11), the first at the
+                    west edge, where the SRAM row starts
+Rows                3, centred on the die at 22.3, 66.3 and 110.3
+Rails               Checkerboard, VDD at the south-west bump
+Bumps               18 VDD and 17 VSS
+==================  ==========================================================
+
+Each pad feeds every M9 strap of its rail that lies under it. The site of the
+north row in the last column (x = 448 um, y = 110.3 um) falls inside the PLL
+keep-out, where no strap runs, so that VSS bump is left out. Each rail has a
+bump every 80 um along a row and every 40 um over two rows, and the SRAM row
+(78.9 um to 95.7 um) lies between the middle and the north row, 21 um and
+23 um away.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's mesh,
+under the bumps, and the abstract lists their shapes. The partitions take
+their supply at their M6 pins from the top's grid.
+
+5.3 Package requirements
+------------------------
+
+The grid rests on the package, which must meet the requirements below
+(design review findings PG-6 and PG-7). The block's flow and sign-off check
+none of them.
+
+==================  ===========================================================
+Requirement         Value
+==================  ===========================================================
+Bumps               Micro-bumps with 16 um pads, at 40 um by 44 um (section 5.2)
+Current per bump    Up to about 52 mA, in the two rows beside the SRAM row
+                    (about 2 x 10^4 A per cm2 on a 16 um pad)
+Alignment           First column at the west edge and rows centred on the die,
+                    as in section 5.2
+==================  ===========================================================
+
+The drop depends on the array's alignment to the block, which is therefore a
+requirement. With the array 20 um further east, the mesh drops about 2 mV
+more (the Masvingo-FECRX Specification, section 7.4). The pads are not drawn
+in the block. On this array they cover 14.5% of the pad layer, below the
+kit's density of 20% in 100 um (finding PG-10), which the chip's pad layer
+must make up.
+
+5.4 IR-drop budget
+------------------
+
+The specification's limit of 3% static IR drop per rail, at SS (0.63 V),
+covers both levels, whose drops add. It is shared as below.
+
+==============  ======  =========  ========================================  ==========================
+Level           Share   At 0.63 V  Measured from                             Result (run)
+==============  ======  =========  ========================================  ==========================
+Top             2.5%    15.75 mV   The bump feed points                      2.39% VDD, 2.29% VSS (W12)
+Partition       0.5%    3.15 mV    Its M6 supply pins                        0.27% VDD, 0.30% VSS (W2)
+==============  ======  =========  ========================================  ==========================
+
+Sign-off counts each SRAM at 8.86 mW, the 5.86 mW that its model gives at the
+workload plus the specification's estimate of 3 mW at full rate. The top's
+grid is sized for that current, 1.2 mA per um of the SRAM row on each rail,
+which is three times what the 3 mW estimate alone would draw. Both SRAM
+figures rest on an abstract model (section 9), so the drop is an estimate.
+
+5.5 Power grid
+--------------
+
+The layers, widths and pitches of the top's grid are given in the
+Masvingo-FECRX Specification, section 7.4. The top routes its signals on M1
+to M7 and carries its mesh on M8 and M9, and every SRAM has straps of its own
+on M5 to M7. The partition routes on M1 to M6, with its supply pins on M6.
+
+6. Scan
+=======
+
+The block has the two modes listed below (the Masvingo-FECRX Specification,
+section 5.2). ``scan_mode`` changes only while all resets are asserted.
+
+=========  ===============  =============  ======================================================
+Mode       ``scan_mode``    ``scan_en``    Clocks
+=========  ===============  =============  ======================================================
+func       0                0              ``rxclk_n`` and ``core_clk``, ``tck`` held at 0
+shift      1                1              ``tck`` at every flop through the clock mux at each
+                                           clock root, ``rxclk_n`` and ``core_clk`` held at 0
+=========  ===============  =============  ======================================================
+
+The block has one chain from ``scan_in`` to ``scan_out``, shifted on ``tck``
+at 100 MHz. The top's RTL chains the scan ports of the four partitions from
+``scan_in``, west to east, as the layout stitches them, and the flow appends
+the top's registers, all on the core clock, after the last partition. Each
+partition's chain is grouped by clock domain, with a lockup latch wherever it
+passes from one domain's tree to another. The chains are listed below, as the
+scan shift simulation traced them in the final netlists. The top's length
+counts its own registers, so it can change with each layout. An inversion of
+1 means that ``scan_out`` presents the complement of the bit shifted in.
+
+====================  =========  =========  ===============  ============================  =====
+Chain                 Length     Inversion  Lockup latches   Path                          Run
+====================  =========  =========  ===============  ============================  =====
+``fecrx_lanes``       8,611      1          10               Nine lane domains, then the   W4
+                                                             core domain
+``fecrx``             45,849     1          none at the top  ``u_lanes_0`` to              T11
+                                                             ``u_lanes_3``, then 11,405
+                                                             registers of the top
+====================  =========  =========  ===============  ============================  =====
+
+The simulation shifts a pattern of the chain's length plus 100 bits with every
+reset asserted and ``scan_mode`` and ``scan_en`` at 1, and it found no mismatch
+and no unknown bit at either level. The first stage of each synchronizer, the
+reset synchronizers and the elastic buffer pointers are left out of the chain
+(the Masvingo-FECRX Specification, section 8).
+
+7. Resets
+=========
+
+Each clock domain has an active-low reset, asserted asynchronously and
+released through a synchronizer in each domain that it resets. The resets and
+their minimum lengths are listed below (the Masvingo-FECRX Specification,
+section 5.3).
+
+================  ===================================================================  ========
+Reset             Effect                                                               Minimum
+================  ===================================================================  ========
+``core_rst_n``    Resets the core domain of the top and of the four partitions (all    40 ns
+                  lanes dead, link down, counters and credits 0) and holds the write
+                  sides of all lanes in reset
+``rx_rst_n_n``    Resets lane n's ``rxclk`` domain and the core side of its elastic    20 ns
+                  buffer, and marks the lane dead (cause 4). Other lanes and the
+                  error counters are untouched.
+================  ===================================================================  ========
+
+The minimum lengths count with the clocks running, and each covers the chains
+of synchronizers that its reset clears several times over. The core reset is
+longer because it must also reach the synchronizers of four partitions across
+the top. The resets can be applied alone or together.
+
+While ``core_rst_n`` is asserted, ``beat_valid``, ``cfg_in_ready`` and
+``cfg_out_valid`` are 0 from the moment of assertion, without waiting for a
+clock edge, and ``credit_return`` is ignored. The credit count is reset to 0
+and credits returned during the reset are lost, so the adapter must return
+its credits again after the release. After a core reset every lane is dead,
+and the lanes are taken into use by the link start of the Masvingo-FECRX
+Specification, section 4.7.
+
+A reset given while a lane clock is stopped still resets that lane's elastic
+buffer pointers at once, and the lane's status reads lost. The rest of the
+lane's write side is reset when the clock returns, after two of its edges. A
+stopped lane clock does not hold the core domain in reset.
+
+8. Crossings at the boundary
+============================
+
+Every crossing between clocks is closed inside the block (the Masvingo-FECRX
+Specification, section 5.4), so only the resets cross at the pins. The
+crossings that concern the chip are listed below. The dead marks and the scan
+links between the partitions are crossings inside the block, which the
+partitions' sign-off checks and which need nothing of the chip.
+
+=====================  ==============  ======================================================  ==============================
+Signal                 Clock at pin    Inside the block                                        Kept by the chip
+=====================  ==============  ======================================================  ==============================
+``rxclk_n``            own             Asynchronous to every other clock. Lane data enters     No path timed between these
+                                       the core clock through the elastic buffer, with a       clocks, data in its lane's
+                                       three-flop synchronizer on the Gray write pointer and   window (section 3.2)
+                                       a two-flop one on the Gray read pointer
+``rx_rst_n_n``         asynchronous    Reset synchronizer on ``rxclk_n``, two-flop             A level of at least 20 ns
+                                       synchronizer into the core side of the lane, and a
+                                       two-flop synchronizer into the lane map, which marks
+                                       the lane dead
+``core_rst_n``         asynchronous    Reset synchronizer in each domain of both levels        A level of at least 40 ns
+``scan_mode``          static          Selects ``tck`` at every clock root                     Changed only while all resets
+                                                                                               are asserted
+=====================  ==============  ======================================================  ==============================
+
+9. SRAM model
+=============
+
+The deskew SRAM is the kit's ``fakeregfile_32x46``, an abstract model. It has
+an abstract, one typical timing view (0.7 V, 25 C) and no drawn layout. The
+consequences for the chip are listed below.
+
+* The typical view serves at every corner, with derates of 0.90 and 1.10 in
+  place of 0.95 and 1.05. The timing of paths into and out of the SRAMs is an
+  estimate.
+* Each SRAM is taken as 3 mW at full rate. Sign-off counts 8.86 mW per SRAM,
+  the 5.86 mW of the timing view's power at the workload plus that figure,
+  and counted 386.2 mW for the whole block at SS (run W7). These power
+  figures and the IR drop that rests on them are estimates.
+* The GDS holds the SRAM as an empty cell, so the chip's DRC and LVS see no
+  SRAM layout. The top's DRC and LVS passed on that basis (run W6).
+
+10. Known limitations and open items
+====================================
+
+Both levels are signed off. The partition's whole sign-off runs end SIGNOFF
+PASS in both modes (runs W2 and W4, and W8 and W11 against the current
+limits), and so does the top's on layout T19 (run W12). The items below stay
+open, each with its figure and the run that measured it.
+
+==============================  ===================================================================  ==========
+Item                            Figure                                                               Run
+==============================  ===================================================================  ==========
+Core clock insertion at SS      605.9 ps from the top pin to the latest sink, against 600 ps         T19
+                                (605.0 to 614.5 ps on layouts T14 to T17)
+Global-route overflow           1.7% of the die above capacity at global route, against none         T19
+                                (design review finding DR-8), with no violation after detailed
+                                routing
+Current density                 Not checked, since the kit states no limit. The SRAM pins' M4 to     none
+                                M5 cuts carry about 4 MA per cm2 at 8.86 mW per SRAM (finding
+                                PG-5).
+Package requirements            Micro-bumps, up to about 52 mA per bump and the array's alignment    none
+                                (section 5.3), not checked
+SRAM model                      Timing, power and IR drop of the SRAMs rest on an abstract model     none
+                                with one typical view (section 9), and are estimates
+==============================  ===================================================================  ==========
+
+The partitions' latest registers set the core clock's insertion (section
+4.1). Run T17 also put the skew over both levels at 108.6 ps, over the
+100 ps limit, with the top's registers aimed 60 ps ahead of the partitions'.
+The flow now aims them 40 ps ahead, as in run T16, which measured 78.9 ps.
+
+Global routing of the top ends with part of the die over capacity. The
+overflow lies in the gap between the partitions and the SRAM row, which
+carries the partitions' clock branches and the escapes of their pins, over
+the SRAM row, where only M6 runs east, and in a few columns where the lanes'
+logic gathers about its group's syndrome logic (the run record Closure of the
+Top, First Pass, section 5). Detailed routing has cleared it in every run.
+
+The design, its verification and its layout have the further limitations
+below (the Masvingo-FECRX Specification, section 10).
+
+* The first framed flit after link-up sets the expected sequence number even
+  if it is poisoned. A corrupted header then raises one false sequence error.
+* A lane's second event before its first has been passed on replaces the
+  first, which is lost and sets STATUS bit 5.
+* The bench does not check the correction flag of a poisoned flit when the
+  active map is empty and dead lanes are not erased.
+* Four mutants of the partition survive the bench (27 of 30 and 19 of 20
+  caught, run M4), and four of the top (28 of 30 and 18 of 20, run M5).
+* The scan shift and reset simulations run the netlists without delays, so
+  hold in the shift mode is left to timing analysis.
+* The timing models fold each level's clock latency into their arcs at its
+  pins (section 1.2). Flat timing of layout T19 meets both modes, with worst
+  slacks of +16.6 ps for setup at SS and +11.4 ps for hold at FF.
+* The register tree of the top moves by 30 to 60 ps of insertion with each new
+  layout of the top (the run record Closure of the Top, First Pass,
+  section 6), so the clock figures of one layout do not carry over to the
+  next.

@@ -116,10 +116,11 @@ run table that showed it, and marks as planned those that have no passing run ye
        SRAM. Only partial syndromes go to the decoder, and at most four
        corrections per codeword come back.
      - top global and detailed route
-     - global route ends with 0.8% of the die over capacity, 25 congested
-       gcells at the centre cut and none under the keep-out, and detailed
-       routing clears them with no violation (run T11); the finding's aim of
-       no overflow is not met
+     - global route ends with 1.5 to 1.7% of the die over capacity (runs T12
+       to T19; 0.8% in run T11), at the gap above the partitions, over the
+       SRAMs and along strap columns, none under the keep-out, and detailed
+       routing clears it with no violation; the finding's aim of no overflow
+       is not met (runs/closure_1.rst, section 5)
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
        clock mux, about 95 ps later than the top's sinks.
@@ -127,9 +128,8 @@ run table that showed it, and marks as planned those that have no passing run ye
      - All core sinks at both levels are aimed at one arrival window, and the
        top feeds partition pins early by the partition's pin-to-sink delay.
      - cross-level clock report
-     - skew over both levels 60.7 ps and insertion 584.0 ps at SS, 45.7 ps
-       and 338.9 ps at FF (run T11); insertion missed 600 ps by 26 to 50 ps
-       in runs T9 and T10
+     - skew over both levels 75.8 ps at SS (run T19); insertion 605.9 ps at
+       SS misses 600 ps by 5.9 ps (run T19; 584.0 ps in run T11)
    * - DR-10
      - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
        too little for about 98 wires of lanes 31 to 35 going west and for the
@@ -227,7 +227,8 @@ SRAM's via stack. The table gives each finding and what was done.
        drop analysis of the placed layout before routing.
      - drop estimate of the placed layout, sign-off ``ir`` on the routed
        layout
-     - see the run table, runs I1 and W9
+     - estimate 12.4 mV, 1.96% (run I1); sign-off ``ir`` passes (runs W10
+       and W12)
    * - PG-2
      - The SRAM's 0.12 um M5 straps take only single-cut vias to the M4 pins,
        and the worst VSS pin lies 1.5 um of M5 from an M6 strap: the stack
@@ -236,7 +237,7 @@ SRAM's via stack. The table gives each finding and what was done.
      - The SRAM's M5 straps are 0.216 um wide, which takes the kit's bar
        vias to the pins.
      - drop estimate of the placed layout
-     - see run I1
+     - SRAM pins 12.3 mV VDD, 12.4 mV VSS (run I1)
    * - PG-3
      - The core's M5 pairs at 5.4 um miss the 4.6 um channel between two
        SRAMs in about one channel in five (8 of 35), which leaves the
@@ -245,15 +246,17 @@ SRAM's via stack. The table gives each finding and what was done.
      - The M5 pitch is half the SRAM pitch (5.859 um), with one pair in the
        middle of every channel.
      - drop estimate of the placed layout (cells in the SRAM row)
-     - see run I1
+     - cells in the SRAM row at most 11.5 mV (run I1)
    * - PG-4
      - The row band under the partitions is fed only every 112 um, over
        rails of 28 ohm per um; logic placed there drops 13 to 50 mV.
      - medium
      - A soft placement blockage keeps all but the port buffers and their
-       repairs out of the band.
-     - drop estimate of the placed layout (cells below 10 um)
-     - see run I1
+       repairs out of the band, and the core's M6 offset puts a strap of each
+       rail across the band's M5 stubs, which then take vias.
+     - sign-off ``ir`` (42.1 mV in the band on layout T12 before a lower
+       M6 offset took vias there)
+     - band at most 1.8 mV in the estimate (run I1); sign-off passes (W10)
    * - PG-5
      - At sign-off's 8.86 mW per SRAM the M4 to M5 cuts at the SRAM pins
        carry about 4 MA per cm2 with bar vias, against a usual 2 MA per cm2.
@@ -293,7 +296,7 @@ SRAM's via stack. The table gives each finding and what was done.
      - The text is corrected. Each channel between SRAMs keeps about 300
        free vertical tracks for about 100 nets of its lane.
      - top global route
-     - see the run table
+     - overflow stands (runs/closure_1.rst, section 5)
    * - PG-10
      - The kit's pad layer asks for 20% density in 100 um, and 16 um pads on
        the stated array give 14.5%.

@@ -740,7 +740,9 @@ and the top 350 ps. The built partition tree takes 232 to 240 ps from its pin
 to its sinks at SS (run W4), and the top's trunk and H reach the partition
 pins at about 323 ps (run T11), so the split below is taken from the built
 trees, with the two shares summing to the 600 ps limit. The partition's
-clock report judges its share.
+clock report judges its share, and measures 218.8 to 227.2 ps from the
+partition's pin to its core sinks (run W8); the flat report's 232 to 240 ps
+count from the top's side of the partition pin's wire.
 
 ============================================== =========== ===================
 Segment                                        Share       Limit
@@ -938,7 +940,7 @@ The top's north edge carries 605 pins west of the keep-out (``beat_*``,
 ``credit_return``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``tck`` and
 ``scan_*``), about 0.70 um apiece. The 68 ``cfg_*`` pins stand among the
 beat bits over the middle of the partitions' register-bus pins (about 215 to
-240 um), so that the register block lies as near the west partition as the
+264 um), so that the register block lies as near the west partition as the
 east one; the other control pins stand over the parity lanes' slots. The 648
 lane pins on the south edge line up with the partitions' pins.
 
@@ -1144,6 +1146,17 @@ The verification and the layout have the weaknesses below.
   boundary that flat timing fails. Two such paths were found by flat timing
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
-* The register tree of the top moves by 30 to 60 ps of insertion with each new
-  synthesis of the top, which is about the margin that the 600 ps limit
-  leaves at SS.
+* The core clock's insertion over both levels is 605.9 ps at SS against the
+  600 ps limit (layout T19). The partitions' latest registers set it: under
+  the dense M7 straps of the grid, each trunk and H stage takes 45 to 56 ps
+  routed, and the partition pins see the clock about 20 ps later than on
+  layout T11. The top's register tree, rebuilt from a placed root with the
+  levels' means aimed apart, no longer sets it, but its arrival still moves
+  by 20 to 50 ps from layout to layout.
+* The global route of the top ends with 1.5 to 1.7% of the die over the
+  capacity that detailed routing can fill (design review finding DR-8).
+  Detailed routing clears it with no violation in every run. Synthesis
+  flattens the lanes, so a lane's logic cannot be held above its own SRAM
+  by a region, and it gathers about its group's syndrome logic.
+* The erasure sweep checks the detection-by-chance rows of the correction
+  table against the reference model rather than an independent decoder.

@@ -51,6 +51,22 @@ W5      \-           top          sign-off       whole run (T9)         -9.1    
 W6      9f642bb      top          sign-off       whole run (T11)        +12.5     \-        -1.6      0      0             11,081.4; FAIL, see record
 W6b     \-           top          sign-off       equiv, rtl (T11)       \-        \-        \-        \-     \-            partition scan_in differ
 W7      f93ee65      top          sign-off       whole run, recorded    +12.5     \-        -1.6      0      0             FAIL: equiv, rtl; open: ir, slack
+W8      e27f514      partition    sign-off       whole run, new lock    0.0       0         +10.1     0      0             SIGNOFF PASS, IR 0.30%
+T12     \-           top          routed         grid from the budget   \-        \-        \-        1.7%   0             VDD 6.7% in port band (W9)
+W9      \-           top          sign-off       ir, slack, elec (T12)  \-        \-        met       0      \-            VSS met; 119 SE slews over
+T13     \-           top          routed         SE trees, 25% margin   \-        \-        \-        1.9%   0             equiv, rtl pass; 205 slews
+T14     \-           top          routed         AO22 mux, root mid     -11.6     \-        met       1.6%   0             IR met; insertion 606.8
+T15     \-           top          routed         channels, cfg central  met       0         met       1.5%   0             insertion 605.0, skew 76.7
+W10     \-           top          sign-off       partial (T15)          met       \-        met       0      \-            6 checks incl. ir, clocks pass
+T16     \-           top          routed         lead 40, arms 130 um   \-        \-        \-        1.7%   0             insertion 614.5
+T17     \-           top          routed         arms 100 um, lead 60   +16.0     0         +18.7     1.7%   0             insertion 606.4, skew 108.6
+T18     \-           top          clock tree     BUFx24 trunk           \-        \-        \-        n/r    n/r           partitions 34 ps later, stopped
+T19     a8b0126      top          routed, GDS    flat, func SS          +16.6     0         +41.0     1.7%   0             insertion 605.9, skew 75.8
+I1      a8b0126      top          placed         drop estimate (T19)    \-        \-        \-        \-     \-            worst 12.4 mV, 1.96%
+E1      4f56e09      top          unit bench     erasure sweep          \-        \-        \-        \-     \-            66,711 sets, PASS
+B3      3ed1e57      top          bench          10 latency runs        \-        \-        \-        \-     \-            512 Gb/s, 12 cycles
+W11     a8b0126      partition    sign-off       whole run, new GDS     0.0       0         +10.1     \-     0             SIGNOFF PASS, 28 checks
+W12     a8b0126      top          sign-off       whole run, recorded    +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 29 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -68,5 +84,6 @@ about 0.8% of the die over capacity, which detailed routing clears.
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
-``mutants.rst`` (M1 to M3), ``lanes_signoff_1.rst`` (S1 to S4) and
-``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11).
+``mutants.rst`` (M1 to M3), ``lanes_signoff_1.rst`` (S1 to S4),
+``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11) and ``closure_1.rst`` (W8
+to W12, T12 to T19, I1).

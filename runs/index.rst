@@ -67,6 +67,8 @@ E1      4f56e09      top          unit bench     erasure sweep          \-      
 B3      3ed1e57      top          bench          10 latency runs        \-        \-        \-        \-     \-            512 Gb/s, 12 cycles
 W11     a8b0126      partition    sign-off       whole run, new GDS     0.0       0         +10.1     \-     0             SIGNOFF PASS, 28 checks
 W12     a8b0126      top          sign-off       whole run, recorded    +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 29 checks
+R1      3958651      partition    release        whole run, release     0.0       0         +10.1     \-     0             SIGNOFF PASS, 28 checks
+R2      3958651      top          release        whole run, release     +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 30 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records
@@ -86,4 +88,4 @@ The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
 ``mutants.rst`` (M1 to M3), ``lanes_signoff_1.rst`` (S1 to S4),
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11) and ``closure_1.rst`` (W8
-to W12, T12 to T19, I1).
+to W12, T12 to T19, I1, R1, R2).

@@ -69,7 +69,7 @@ W11     a8b0126      partition    sign-off       whole run, new GDS     0.0     
 W12     a8b0126      top          sign-off       whole run, recorded    +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 29 checks
 R1      3958651      partition    release        whole run, release     0.0       0         +10.1     \-     0             SIGNOFF PASS, 28 checks
 R2      3958651      top          release        whole run, release     +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 30 checks
-W13     1aea078      top          sign-off       whole run, clean build +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 29 checks
+W13     1aea078      top          sign-off       whole run, clean       +29.6     \-        +7.5      \-     0             SIGNOFF PASS, 29 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  =====  ============  ===========================
 
 2. Records

@@ -25,3 +25,14 @@ proc flow_routed_repair {setup_margin hold_margin rules bottom_layer top_layer} 
 proc flow_net_layers {layers names} {
     set_net_routing -layers $layers [get_nets $names]
 }
+
+# ------------------------------------------------------------------------------
+# Setup repair of a few cells at a time
+# ------------------------------------------------------------------------------
+
+# Setup repair limited to the steps that change a few cells at a time, each
+# one timed, so that a near miss on a handful of ends does not size and
+# buffer the whole design again.
+proc flow_local_setup_repair {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+}

@@ -12,6 +12,19 @@ proc clock_mux_ao22 {mux clock_net test_net} {
     if {![regexp {^OA222x2_ASAP7_75t_(R|L)$} [[$mux getMaster] getName] -> vt]} {
         return $mux
     }
+    # The test clock may reach the mux through a repair buffer: its net is
+    # then the one besides the clock that two of the mux's inputs share.
+    set counts [dict create]
+    foreach pin {A1 A2 B1 B2 C1 C2} {
+        dict incr counts [[$mux findITerm $pin] getNet]
+    }
+    if {![dict exists $counts $test_net] || [dict get $counts $test_net] != 2} {
+        dict for {net count} $counts {
+            if {$count == 2 && $net ne $clock_net} {
+                set test_net $net
+            }
+        }
+    }
     set select_low ""
     set select_high ""
     foreach pair {{A1 A2} {B1 B2} {C1 C2}} {

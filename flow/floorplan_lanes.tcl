@@ -70,7 +70,9 @@ puts [format "floorplan: cells %.1f um2, with scan %.1f um2, core %.3f x %.3f um
 # ------------------------------------------------------------------------------
 
 # Each lane owns one slice of the width, lane 0 at the west. Its PHY pins sit
-# on the south edge and its core-side pins on the north edge of the slice.
+# on the south edge of the slice, and its core-side pins on the north edge
+# within a column at the slice's centre, under the parent's deskew SRAM of
+# that lane, which stands over the same column.
 set slice_width [expr {$core_width / $floorplan_slices}]
 
 proc port_names {patterns} {
@@ -89,7 +91,9 @@ for {set lane 0} {$lane < $floorplan_slices} {incr lane} {
     set_io_pin_constraint -region bottom:$region \
         -pin_names [port_names "rxclk_$lane rx_rst_n_$lane rx_data_${lane}*"]
 
-    set_io_pin_constraint -region top:$region \
+    set centre [expr {($west + $east) / 2.0}]
+    set column [format "%.3f-%.3f" [expr {$centre - $pin_column_width / 2.0}] [expr {$centre + $pin_column_width / 2.0}]]
+    set_io_pin_constraint -region top:$column \
         -pin_names [port_names "col_*_$lane lane_*_$lane"]
 }
 

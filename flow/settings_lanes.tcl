@@ -17,6 +17,9 @@ set floorplan_slices      9
 
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+# A lane's core-side pins stand in a column of this width at its slice's
+# centre, under the parent's deskew SRAM of the lane (6.08 um wide).
+set pin_column_width     6.0
 
 # ------------------------------------------------------------------------------
 # Taps

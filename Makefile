@@ -104,7 +104,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_SCRIPTS := flow/open_design.tcl tools/tools.mk
+LAYOUT_SCRIPTS := flow/open_design.tcl flow/sram_straps.tcl tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one level

@@ -185,57 +185,84 @@ if {$clearance < $keepout_clearance - 1e-6} {
 # Deskew SRAM row
 # ------------------------------------------------------------------------------
 
-# One slot a lane between the west edge and the keep-out, lane 0 at the west,
-# each SRAM centred in its slot. The SRAM's pins (west edge in R0) face the
-# side on which most lanes' partition pins lie, mirrored (MY) to face east.
-# One orientation for the row keeps every gap to one SRAM's pins.
-set sram_count [llength $srams]
-set sram_pitch [snap_down [expr {($keepout_west - $sram_halo) / $sram_count}] $site_width]
-set sram_y     [snap_up [expr {$row_top + $sram_row_gap}] $row_height]
-set sram_inset [snap_down [expr {($sram_pitch - $sram_width) / 2.0}] $site_width]
+# Each SRAM stands over its own lane's column pins on the partition row, in
+# lane order, so that a lane's column wires rise straight into its SRAM and
+# its column logic stands above it. The row stops short of the PLL keep-out:
+# under it, the SRAMs of lanes 31 to 35 lay 40 to 80 um from the nearest
+# ground bump, since the one that would stand over the keep-out is left out,
+# and the flow's drop estimate put them at 38.2 mV against 15.75 mV (run
+# U6). From the east end of the row, each SRAM therefore moves west as far
+# as the keep-out, or its east neighbour at the least pitch, asks, and the
+# lanes from the first one that need not move stand over their pins. The
+# SRAM's pins (west edge in R0) face east in the mirrored row (MY), towards
+# the partition pins of the lanes whose SRAM moved west; one orientation for
+# the row keeps every gap to one SRAM's pins.
+set sram_y [snap_up [expr {$row_top + $sram_row_gap}] $row_height]
 
-proc lane_pin_x {lane} {
+proc lane_pin_span {lane} {
     set partition [expr {$lane / 9}]
     set slot      [expr {$lane % 9}]
     set inst [$::block findInst u_lanes_$partition]
-    set sum 0.0
-    set count 0
+    set xs {}
     foreach iterm [$inst getITerms] {
-        if {[string match "col_*_$slot*" [[$iterm getMTerm] getName]]} {
+        if {[regexp "^(col|lane)_\\w+_${slot}(\\\[|$)" [[$iterm getMTerm] getName]]} {
             set box [$iterm getBBox]
-            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
-            incr count
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
         }
     }
-    if {$count == 0} {
-        error "floorplan: no col_ pins of lane $lane on u_lanes_$partition"
+    if {![llength $xs]} {
+        error "floorplan: no column pins of lane $lane on u_lanes_$partition"
     }
-    return [expr {$sum / $count / $::dbu}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
-set east_lanes 0
-foreach entry $srams {
-    set lane [lindex $entry 0]
-    if {[lane_pin_x $lane] >= ($lane + 0.5) * $sram_pitch} {
-        incr east_lanes
-    }
+set sram_count  [llength $srams]
+set sram_orient MY
+set sram_east_limit [expr {$keepout_west - $sram_keepout_clearance - $sram_halo - $sram_width}]
+set sram_west {}
+set sram_shift {}
+set next_west 1e9
+set next_gap 0.0
+foreach entry [lreverse $srams] {
+    lassign $entry lane inst
+    lassign [lane_pin_span $lane] pin_west pin_east
+    set natural [snap_down [expr {($pin_west + $pin_east) / 2.0 - $sram_width / 2.0}] $site_width]
+    set x [snap_down [expr {min($natural, $sram_east_limit, $next_west - $next_gap)}] $site_width]
+    dict set sram_west $lane $x
+    dict set sram_shift $lane [expr {$x - $natural}]
+    # An SRAM that stands over its lane only needs its neighbour clear of
+    # both halos; one that moved keeps the least pitch to the next.
+    set next_west $x
+    set next_gap [expr {$x < $natural - 1e-6 ? $sram_pitch_min : $sram_width + 2 * $sram_halo}]
 }
-set sram_orient [expr {2 * $east_lanes >= $sram_count ? "MY" : "R0"}]
 
 set sram_slots {}
+set sram_moved 0
+set sram_most_moved 0.0
 foreach entry $srams {
     lassign $entry lane inst
-    set slot_west [expr {$lane * $sram_pitch}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$slot_west + $sram_inset}] $sram_y] \
-        -orientation $sram_orient
+    set x [dict get $sram_west $lane]
+    if {$x - $sram_halo < -1e-6} {
+        error [format "floorplan: SRAM of lane %d at %.3f um leaves the die" $lane $x]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $sram_orient
     $inst setPlacementStatus FIRM
-    lappend sram_slots $lane $slot_west
+    lappend sram_slots $lane [expr {$x + $sram_width / 2.0}]
+    if {[dict get $sram_shift $lane] < -1e-6} {
+        incr sram_moved
+        set sram_most_moved [expr {min($sram_most_moved, [dict get $sram_shift $lane])}]
+    }
 }
 
-set sram_east [expr {($sram_count - 1) * $sram_pitch + $sram_inset + $sram_width}]
-if {$sram_east + $sram_halo > $keepout_west + 1e-6} {
-    error "floorplan: SRAM row reaches the keep-out"
+# The east end of the row keeps its halo and straps this far west of the
+# keep-out's blockage.
+set sram_clearance [expr {$keepout_west - ([dict get $sram_west 35] + $sram_width + $sram_halo)}]
+if {$sram_clearance < $sram_keepout_clearance - 1e-6} {
+    error [format "floorplan: SRAM row clears the keep-out by %.3f um" $sram_clearance]
 }
+
+# Width of one lane's share of the north edge: the least pitch of the row
+set lane_pitch $sram_pitch_min
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -329,7 +356,7 @@ set track_x   [[$block findTrackGrid $pin_layer] getGridX]
 set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
 if {$grid_m5_pitch eq "sram"} {
     source flow/sram_straps.tcl
-    lassign [sram_strap_grid $sram_master $grid_m5_width $grid_m5_spacing $grid_m5_pairs_per_sram] grid_m5_pitch grid_m5_offset
+    lassign [sram_strap_grid $sram_master $floorplan_partition $grid_m5_width $grid_m5_spacing $grid_m5_pairs_per_sram] grid_m5_pitch grid_m5_offset
 }
 set strap_span [expr {2 * $grid_m5_width + $grid_m5_spacing + 2 * $pin_width}]
 array set taken {}
@@ -338,7 +365,7 @@ proc free_track {x edge} {
     set pitch  [expr {([lindex $::track_x 1] - [lindex $::track_x 0]) / double($::dbu)}]
     set first  [expr {[lindex $::track_x 0] / double($::dbu)}]
     set index  [expr {int(round(($x - $first) / $pitch))}]
-    for {set step 0} {$step < 200} {incr step} {
+    for {set step 0} {$step < 1000} {incr step} {
         foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
             if {$candidate < 1 || $candidate >= [llength $::track_x] - 1} {
                 continue
@@ -372,14 +399,15 @@ proc put_pin {name x edge} {
     place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $cx $y] -force_to_die_boundary
 }
 
-# Beat bits of lane n leave above lane n's slot.
-foreach {lane slot_west} $sram_slots {
+# Beat bits of lane n leave above lane n's SRAM, spread over the lane's
+# share of the edge.
+foreach {lane sram_centre} $sram_slots {
     if {$lane >= 32} {
         continue
     }
     for {set bit 0} {$bit < 16} {incr bit} {
         set name "beat_data\[[expr {16 * $lane + $bit}]\]"
-        put_pin $name [expr {$slot_west + ($bit + 0.5) * $sram_pitch / 16.0}] north
+        put_pin $name [expr {$sram_centre + ($bit + 0.5 - 8) * $lane_pitch / 16.0}] north
     }
 }
 
@@ -404,7 +432,7 @@ foreach entry $partitions {
 set register_centre [expr {([tcl::mathfunc::min {*}$register_pins] + [tcl::mathfunc::max {*}$register_pins]) / 2.0}]
 set config [lsort -dictionary [concat [lmap port [get_ports cfg_in_*] { get_full_name $port }] \
     [lmap port [get_ports cfg_out_*] { get_full_name $port }]]]
-set config_step [expr {$sram_pitch / 16.0}]
+set config_step [expr {$lane_pitch / 16.0}]
 set config_west [expr {$register_centre - [llength $config] * $config_step / 2.0}]
 set position 0
 foreach name $config {
@@ -412,7 +440,8 @@ foreach name $config {
     incr position
 }
 
-# The rest of the north pins go in order over the parity lanes' slots.
+# The rest of the north pins go in order over the parity lanes' SRAMs, which
+# drive no beat bits.
 set north {}
 foreach pattern {beat_valid beat_side* credit_* core_rst_n tck scan_*} {
     foreach port [lsort -dictionary [get_ports $pattern]] {
@@ -422,7 +451,7 @@ foreach pattern {beat_valid beat_side* credit_* core_rst_n tck scan_*} {
     }
 }
 set north [lsort -unique -dictionary $north]
-set north_west [expr {32 * $sram_pitch}]
+set north_west [expr {[dict get $sram_slots 32] - $lane_pitch / 2.0}]
 set north_east [expr {$keepout_west - 2 * $pin_clock_gap}]
 set north_step [expr {($north_east - $north_west) / [llength $north]}]
 set position 0
@@ -478,7 +507,7 @@ puts [format "floorplan: cells %.1f um2, placed estimate %.1f um2, SRAMs %.1f um
     $cell_area $placed_area $sram_area $basis [expr {100.0 * ($placed_area + $sram_area) / $basis}]]
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, clearance %.2f um" \
     {*}$keepout $clearance]
-puts [format "floorplan: SRAM pitch %.3f um, row at y %.3f um, %s with %d of %d lanes' pins east, %d south pins" \
-    $sram_pitch $sram_y $sram_orient $east_lanes $sram_count $south]
+puts [format "floorplan: %d SRAMs, %d over their lanes' column pins and %d moved west by up to %.3f um, row at y %.3f um, %s, %.3f um west of the keep-out, %d south pins" \
+    $sram_count [expr {$sram_count - $sram_moved}] $sram_moved [expr {-$sram_most_moved}] $sram_y $sram_orient $sram_clearance $south]
 
 write_db $env(FLOW_OUT).odb

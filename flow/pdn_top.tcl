@@ -46,7 +46,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 source flow/sram_straps.tcl
 foreach layer {m5 m7} {
     if {[set grid_${layer}_pitch] eq "sram"} {
-        lassign [sram_strap_grid $sram_master [set grid_${layer}_width] [set grid_${layer}_spacing] \
+        lassign [sram_strap_grid $sram_master $floorplan_partition [set grid_${layer}_width] [set grid_${layer}_spacing] \
             [set grid_${layer}_pairs_per_sram]] grid_${layer}_pitch grid_${layer}_offset
         puts [format "pdn: %s straps at %.3f um, offset %.3f um" $layer [set grid_${layer}_pitch] [set grid_${layer}_offset]]
     }

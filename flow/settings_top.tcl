@@ -31,6 +31,14 @@ set keepout_row_gap         0.216
 set sram_master             fakeregfile_32x46
 set sram_row_gap            2.16
 set sram_halo               0.54
+# The row's east end, with its halo, stays this far west of the keep-out's
+# blockage, which counts as wide metal on every layer: 1.0 um is the widest
+# spacing that the kit's rules ask beside it, on M8 and M9.
+set sram_keepout_clearance  1.0
+# Least distance between neighbouring SRAMs where the row moves west of its
+# lanes: 4.7 um beside each 6.08 um macro for its halo, pins and one strap
+# pair
+set sram_pitch_min          10.8
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -55,10 +63,14 @@ set tap_distance            25
 # mostly the spread from the bumps through them to the SRAM row.
 set grid_m5_width           0.12
 set grid_m5_spacing         0.072
-# M5 and M7 take their pitch and offset from the SRAM row
+# M5 and M7 take their pitch and offset from the SRAM row. The row has two
+# pitches, 12.2 um over the lanes and 10.8 um where it moves west, so the
+# pairs drift against one of them: with two M5 pairs to each SRAM pitch, the
+# cells of a gap that no pair reached dropped 15.7 mV, 2.49% (run U7), and
+# with three the worst drop is 13.0 mV (run U8).
 set grid_m5_pitch           sram
 set grid_m5_offset          sram
-set grid_m5_pairs_per_sram  2
+set grid_m5_pairs_per_sram  3
 set grid_m6_width           0.288
 set grid_m6_spacing         0.096
 set grid_m6_pitch           10.8

@@ -48,6 +48,12 @@ SNAP_TOLERANCE = 0.3
 # it feeds, in um.
 LANE_PIN_TOLERANCE = 1.0
 
+# An SRAM's x is snapped down to the site grid from the place that the row's
+# rule gives, so its centre may stand one site west of it. The 0.1 um on top
+# covers the rounding of pin centres to database units.
+SITE_WIDTH = 0.054
+SRAM_LANE_TOLERANCE = 0.1 + SITE_WIDTH
+
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Scan path through a cell: pin entered, pin left
@@ -354,7 +360,7 @@ def check_top_level(report, design, macros, settings):
                   f"{utilization:.1f}% ({cell_area:.0f} + {sram_area:.0f} um2 over {basis:.0f} um2), "
                   f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
 
-    # SRAM row: lane order, one row, pins facing the lane's partition pins
+    # SRAM row: lane order, one row, clear of the keep-out
     by_lane = {}
     for name, component in srams.items():
         match = re.search(r"lane[^0-9]{0,3}(\d+)", name)
@@ -365,33 +371,72 @@ def check_top_level(report, design, macros, settings):
     if not ok:
         return
     sram = macros[sram_master]
+    halo = float(settings["sram_halo"])
+    sram_clearance = float(settings["sram_keepout_clearance"])
+    pitch_min = float(settings["sram_pitch_min"])
     boxes = [placed_box(by_lane[lane][1], sram) for lane in range(36)]
-    in_order = all(a[2] <= b[0] for a, b in zip(boxes, boxes[1:]))
+    grown = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes]
+    in_order = all(a[2] + 2 * halo <= b[0] + 1e-6 for a, b in zip(boxes, boxes[1:]))
     one_row = all(abs(box[1] - boxes[0][1]) < 1e-3 for box in boxes) and boxes[0][1] >= row_top
-    report.result("srams/row", in_order and one_row and boxes[-1][2] <= keepout[0],
-                  f"lane order {'kept' if in_order else 'broken'}, one row above the partitions "
-                  f"{'yes' if one_row else 'no'}, east end {boxes[-1][2]:.2f} um, keep-out at {keepout[0]:.2f} um")
+    east_gap = keepout[0] - grown[-1][2]
+    clear = not any(overlaps(box, keepout) for box in grown) and east_gap >= sram_clearance - 1e-6
+    report.result("srams/row", in_order and one_row and clear,
+                  f"lane order and halos {'kept' if in_order else 'broken'}, one row above the partitions "
+                  f"{'yes' if one_row else 'no'}, east end's halo {east_gap:.2f} um west of the keep-out, "
+                  f"at least {sram_clearance:.1f}")
 
-    # One orientation for the row, facing the side of most lanes' partition pins
-    pin_xs = [pin[1] + pin[3] for pin in sram["pins"].values()]
-    pins_west_in_r0 = sum(pin_xs) / (2.0 * len(pin_xs)) < sram["width"] / 2.0
+    # Each SRAM where the row's rule puts it: centred over its own lane's
+    # column pins, unless the keep-out, or its east neighbour at the least
+    # pitch, moves it west.
     partition_lef = macros[partition_master]
-    east_lanes = 0
+    natural = {}
+    wrong = []
     for lane in range(36):
         _, partition, _ = partitions[lane // 9]
-        targets = [pin_centre(partition, partition_lef, pin)[0] for pin in partition_lef["pins"]
-                   if re.match(rf"^col_\w+_{lane % 9}(\[|$)", pin)]
-        if targets and sum(targets) / len(targets) >= (boxes[lane][0] + boxes[lane][2]) / 2.0:
-            east_lanes += 1
+        pin_xs = [pin_centre(partition, partition_lef, pin)[0] for pin in partition_lef["pins"]
+                  if re.match(rf"^(col|lane)_\w+_{lane % 9}(\[|$)", pin)]
+        if not pin_xs:
+            wrong.append(f"{lane}:?")
+            continue
+        natural[lane] = (min(pin_xs) + max(pin_xs)) / 2.0 - sram["width"] / 2.0
+    missing = bool(wrong)
+    if not missing:
+        expected = {}
+        next_west, next_gap = float("inf"), 0.0
+        east_limit = keepout[0] - sram_clearance - halo - sram["width"]
+        for lane in reversed(range(36)):
+            x = min(natural[lane], east_limit, next_west - next_gap)
+            expected[lane] = x
+            moved = x < natural[lane] - SRAM_LANE_TOLERANCE
+            next_west, next_gap = x, (pitch_min if moved else sram["width"] + 2 * halo)
+    worst, worst_lane, moved = 0.0, None, []
+    for lane in range(36):
+        if missing:
+            break
+        offset = boxes[lane][0] - expected[lane]
+        if worst_lane is None or abs(offset) > abs(worst):
+            worst, worst_lane = offset, lane
+        if abs(offset) > SRAM_LANE_TOLERANCE:
+            wrong.append(str(lane))
+        if expected[lane] < natural[lane] - SRAM_LANE_TOLERANCE:
+            moved.append(lane)
+    report.result("srams/over_lane", not wrong,
+                  f"worst offset from the rule's place {worst:+.3f} um (lane {worst_lane}), at most "
+                  f"{SRAM_LANE_TOLERANCE:.3f}; {36 - len(moved)} over their column pins, "
+                  + (f"lanes {moved[0]} to {moved[-1]} moved west; " if moved else "")
+                  + "lanes away from their place: "
+                  + (", ".join(wrong[:5]) + f" ({len(wrong)} of 36)" if wrong else "none"))
+
+    # One orientation for the row, pins facing east
+    pin_xs = [pin[1] + pin[3] for pin in sram["pins"].values()]
+    pins_west_in_r0 = sum(pin_xs) / (2.0 * len(pin_xs)) < sram["width"] / 2.0
     orients = {by_lane[lane][1]["orient"] for lane in range(36)}
     facing = None
     if len(orients) == 1 and orients <= {"N", "FN", "S", "FS"}:
         mirrored = next(iter(orients)) in ("FN", "S")
         facing = "east" if pins_west_in_r0 == mirrored else "west"
-    wanted = "east" if 2 * east_lanes >= 36 else "west"
-    report.result("srams/orientation", facing == wanted,
-                  f"orients {' '.join(sorted(orients))}, pins face {facing or 'both ways'}, "
-                  f"{east_lanes} of 36 lanes' partition pins lie east")
+    report.result("srams/orientation", facing == "east",
+                  f"orients {' '.join(sorted(orients))}, pins face {facing or 'both ways'}, east wanted")
 
     # Lane pins under the partition pins that they feed
     far = []
@@ -409,17 +454,18 @@ def check_top_level(report, design, macros, settings):
     report.result("pins/lane_alignment", not far,
                   f"farther than {LANE_PIN_TOLERANCE} um from the partition pin: " + (", ".join(far[:5]) or "none"))
 
-    # Beat bits of lane n above lane n's SRAM
+    # Beat bits of lane n above lane n's SRAM, within the row's least pitch
+    pitch = pitch_min
     far = []
     for name, pin in design["pins"].items():
         match = re.match(r"^beat_data\[(\d+)\]$", name)
         if match:
             lane = int(match.group(1)) // 16
             centre = (boxes[lane][0] + boxes[lane][2]) / 2.0
-            pitch = boxes[1][0] - boxes[0][0]
             if abs(pin["x"] - centre) > pitch:
                 far.append(name)
-    report.result("pins/beat_columns", not far, "beat bits away from their lane: " + (", ".join(far[:5]) or "none"))
+    report.result("pins/beat_columns", not far,
+                  f"pitch {pitch:.2f} um, beat bits away from their lane: " + (", ".join(far[:5]) or "none"))
 
 
 def check_scan(report, design, stitched):

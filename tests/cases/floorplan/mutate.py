@@ -10,6 +10,7 @@ import sys
 CASES = {
     "keepout_m5": ("top", "keepout/layers"),
     "sram_flip": ("top", "srams/orientation"),
+    "sram_shift": ("top", "srams/over_lane"),
     "pin_side": ("any", "pins/sides"),
     "lane_swap": ("any", "pins/lane_order"),
     "partition_swap": ("top", "partitions/row"),
@@ -27,6 +28,15 @@ def sram_flip(text):
         orient = {"N": "FN", "FN": "N"}[match.group(2)]
         return match.group(1) + orient + " ;"
     return re.sub(r"^(\s*- \S*lane\\?\[7\\?\]\S*u_ram fakeregfile_32x46 .*?\) )(N|FN) ;", flip, text, count=1, flags=re.M)
+
+
+def sram_shift(text):
+    # One SRAM moved 20 um east, off its lane's column pins
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    def shift(match):
+        return match.group(1) + str(int(match.group(2)) + 20 * units) + match.group(3)
+    return re.sub(r"^(\s*- \S*lane\\?\[7\\?\]\S*u_ram fakeregfile_32x46 .*?\( )(-?\d+)( -?\d+ \))", shift,
+                  text, count=1, flags=re.M)
 
 
 def pin_side(text):

@@ -55,7 +55,17 @@ foreach port {core_clk tck} {
 # Every data port gets a buffer of its own, the lane data too, which would
 # otherwise run from the pin straight into the partition. Clock pins and pins
 # under case analysis are left out of it.
+set unbuffered {}
+foreach inst [$block getInsts] {
+    dict set unbuffered $inst 1
+}
 buffer_ports
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $unbuffered $inst]} {
+        lappend port_buffers $inst
+    }
+}
 
 
 # ------------------------------------------------------------------------------
@@ -137,6 +147,15 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# The port buffers stay where they are now, under or beside their pins. Left
+# movable, the detailed placement after the timing repair carried 149 of the
+# lane data's buffers up to 22 um along the port band into the channels,
+# whose wires then overflowed the band by 980 tracks at global route.
+foreach inst $port_buffers {
+    $inst setPlacementStatus FIRM
+}
+puts "clock_tree_top: [llength $port_buffers] port buffers held in place"
 
 # The scan enable and mode ports are held by case analysis in both modes,
 # so the timer gives their nets no slew and the design repair passes their
@@ -613,7 +632,11 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -setup_margin $repair_setup_margin
+# After the tree a few ends miss by some ps. A full repair then sized 28,000
+# cells and added 8,100 buffers for 5 ends 16.5 ps short, and those buffers
+# crowded the SRAM row (run U3), so this repair changes only a few cells at
+# a time.
+flow_local_setup_repair $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
 detailed_placement

@@ -137,6 +137,10 @@ set route_repair_design     0
 
 set place_density           0.62
 
+# Clock gates whose registers span several lanes' columns, split by lane
+# for global placement alone (flow/global_place.tcl)
+set place_split_gates       {^g_group\\?\[[0-9]+\\?\]\.u_read\.g_stage}
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

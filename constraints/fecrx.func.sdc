@@ -142,9 +142,11 @@ set_max_delay 450 -ignore_clock_latency -through $dead_pins -to [get_clocks rxcl
 # against the wire, so that bound holds loosely at the pins, and flat timing
 # found the mark 510 ps from the lane map's register to a first stage. The
 # view's arc on the core clock adds about 195 ps of the partition's own core
-# path at SS, so a bound of 560 ps on it holds the wire across the top to
-# about 365 ps, and the first stage, about 40 ps inside the pin, to 405 ps.
-set_max_delay 560 -ignore_clock_latency -from [get_cells u_lane_map.dead*] -to $dead_pins
+# path at SS. A bound of 560 ps on it still let flat timing find the mark
+# 479 ps from the register to a first stage of the west partition (run U8),
+# so the bound is 520 ps, which holds the wire across the top to about
+# 325 ps, and the first stage, about 40 ps inside the pin, to 365 ps.
+set_max_delay 520 -ignore_clock_latency -from [get_cells u_lane_map.dead*] -to $dead_pins
 set_false_path -hold -through $dead_pins -to [get_clocks rxclk_*]
 
 # ------------------------------------------------------------------------------

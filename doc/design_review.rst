@@ -117,14 +117,15 @@ run table that showed it, and marks as planned those that have no passing run ye
        corrections per codeword come back.
      - top global and detailed route
      - global route ends with 1.4 to 1.9% of the die over capacity (runs T12
-       to T25; 1.9% on the release layout T25), at the gap above the
-       partitions, over the SRAMs and along strap columns, none under the
-       keep-out, and detailed routing clears it with no violation. The
-       plan's placement of each lane's column above its SRAM, tried as
-       register fences, made it five times worse (run G2), as did thinner
-       straps above the SRAM row and a lower density over the hot band (G1,
-       G3). The finding's aim of no overflow is not met
-       (runs/closure_2.rst, section 2)
+       to T25), and detailed routing clears it with no violation. Release
+       1.2 stands each SRAM over its lane's column pins where the PLL
+       keep-out allows (design review finding FP-1) and splits the read
+       groups' stage clock gates by lane for global placement: the best
+       complete layout ended at 0.8% (runs U4, U5) with five SRAMs under the
+       keep-out, which the drop rules out, and the release layout U11 at
+       1.5%, from the lanes whose SRAM moved west and whose columns stay east
+       of it. The finding's aim of no overflow is not met
+       (runs/closure_3.rst, section 2)
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
        clock mux, about 95 ps later than the top's sinks.
@@ -143,8 +144,9 @@ run table that showed it, and marks as planned those that have no passing run ye
        first placement, with 22.4 um of clearance and at least 5 um kept.
        The shared partition pins sit in the west half of the north edge.
      - floorplan check (clearance), top global route
-     - floorplan check passes, 22.4 um of clearance (run T2); no congested
-       gcell under the keep-out at global route (run T11)
+     - floorplan check passes, 22.4 um of clearance (run T2), 22.68 um on
+       release 1.2 (run U11); no congested gcell under the keep-out at global
+       route (runs T11, U11)
    * - DR-11
      - The pipeline registers alone take about 2,100 um2 as scan flops, with
        about 5,000 hold buffers at the SRAM inputs. On the plan's basis the top
@@ -309,3 +311,213 @@ SRAM's via stack. The table gives each finding and what was done.
      - none
      - not checked
 
+3. Floorplan review of the SRAM row over the lanes
+==================================================
+
+The floorplan that stands each lane's SRAM over its own column pins across
+the whole width, with lanes 31 to 35 under the PLL keep-out's south edge
+(Masvingo-FECRX Specification, section 7.2, as it first stood), was reviewed
+on its first placed layout, while the first global-route attempts ran and
+before the release layout was built, by working concrete cases from the
+requirements and the changed floorplan section. The review read the floorplan, strap, grid, pin and clock
+tree scripts, the partition abstract, the SRAM and technology LEF views, the
+floorplan and grid logs and the placed layout of the new floorplan, and
+computed its figures from them. No flow step was run for it. The placed
+layout and the grid log carry core M5 and M7 straps at 5.292 um, which the
+previous strap script gives for this row, so the strap cases were computed
+with the present script's pitch of 6.197 um (the partition pitch of
+123.936 um over 20) and its offsets of 0.010 um on M5 and 5.547 um on M7, on
+the placed SRAM positions. The grid generator centres the first strap of a
+pair on the offset, as the placed straps show. The drop figures come from a
+resistive sheet model of each rail's M8, M9 and core M7 (0.94 ohm per square
+across the row, 0.76 along it), fed at the bump pads, with the currents of
+section 7.4 of the specification. For the previous row the model gives
+11.8 mV at the worst SRAM, against the 11.6 mV of the specification's
+network model.
+
+The following cases were worked and held:
+
+- The SRAMs under the keep-out are placed at 78.864 um, so their halo ends
+  at 96.204 um, 3.156 um below the keep-out's blockage at 99.36 um. Their own
+  straps end at 95.14 um (M5), 95.44 um (M6) and 95.59 um (M7). On M4 to M7
+  the kit asks 0.072 um beside wide metal, and the core M5 to M7 stubs above
+  the row end 0.247 um or more short of the blockage. The M8 and M9 mesh ends
+  1.2 um short of it, which keeps the 1.0 um rule of those layers.
+- Lane 31's 16 beat bits and ``core_clk`` take 17 of the 29 free M5 tracks
+  between the strap pair at 421.35 um and the last allowed track at
+  423.156 um. They stand at 422.12 to 423.13 um, within 5.6 um of the SRAM's
+  centre at 427.70 um.
+- In the placed layout 268 nets cross the column of SRAM 31 (x = 427.7 um)
+  between the partition row and the keep-out, 309 cross the keep-out's west
+  edge and 21 the column of SRAM 35. At SRAM 31 they have 44 M4, 20 M6 and
+  48 M2 tracks below the row, 158 M6 tracks over the SRAM between its
+  straps, and 75 M4, 42 M6 and 82 M2 tracks in the 3.7 um strip above it,
+  469 in all. The crossing takes 57% of them, or 79% of the M4 and M6 tracks
+  alone. FP-5 adds to the same strip.
+- The core clock trunk aims at 236.016 um, the centre of the partitions'
+  clock pins, in the channel between SRAMs 17 and 18 (230.56 to 253.58 um).
+  The M7 pair at 234.56 to 236.20 um covers the aim, and ``free_column``
+  takes 236.342 um for the core trunk and 236.882 um for the test clock, both
+  clear of the next pair at 240.76 um. The clock mux stands at 236.0 um,
+  114.8 um, away from the keep-out.
+- The clock buffer of each SRAM under the keep-out is placed at the SRAM's
+  clock pins on its west edge and legalized into the gap west of it, where
+  the rows run the full width below 99.09 um. Their supply is that of FP-1.
+- Each of the 32 gaps between two SRAMs of a partition gets a core M5 pair,
+  within the margins given in FP-3.
+
+The table gives each finding with its failing case, the fix proposed and the
+check or run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Coverage
+   * - FP-1
+     - The SRAMs of lanes 31 to 35 draw 14.06 mA each (8.86 mW at 0.63 V)
+       under the keep-out, where no bump stands and the mesh stops at
+       98.16 um. The VSS bump at 448 um, 110.3 um is dropped, and the row
+       now ends at 478.4 um, 30 um east of the last bump column at 448 um.
+       The nearest VSS bump of SRAM 35 stands 67 um west and 21 um south of
+       it (408 um, 66.3 um), where the other SRAMs have bumps of each rail
+       about 20 um along and 21 to 23 um across the row. The sheet model
+       gives 27.2 to 41.8 mV on VSS and 15.0 to 22.5 mV on VDD at those five
+       SRAMs, worst at lane 35, against 9.6 to 11.4 mV at lanes 0 to 26 and
+       the top's share of 15.75 mV. Lane 30 reaches 19.6 mV on VSS. With the
+       mesh and the bump kept as if there were no keep-out, lane 35 still
+       drops 16.0 mV (VSS) and 18.0 mV (VDD), and moving the bump array 12
+       or 28 um east leaves VSS at 35.7 and 28.1 mV.
+     - serious
+     - No SRAM stands under the keep-out or east of the last bump column.
+       For example, the SRAMs of lanes 18 to 35 at a pitch of 10.83 um, from
+       231.6 um to 1.4 um short of the keep-out, give at most 13.5 mV in the
+       same model before the SRAM's own stack of about 1.3 mV. Their column
+       wires then jog west by up to 57 um (lane 35), which the top global
+       route must judge. The bump pitch leaves no room for a bump of each
+       rail beside the pocket. Done: the row ends 1.0 um west of the
+       keep-out, and from its east end each SRAM moves west as the keep-out,
+       or its east neighbour at a least pitch of 10.8 um, asks (lanes 14 to
+       35, by up to 56.7 um).
+     - drop estimate of the placed layout, sign-off ``ir``
+     - the estimate confirmed the case at 38.2 mV, 6.06% (run U6), and with
+       the fix and FP-3's gives 13.0 mV, 2.06% (run U11); sign-off ``ir``
+       passes (run W20)
+   * - FP-2
+     - The specification keeps at least 5 um between the partition row and
+       the keep-out so that the SRAM row and its gap fit under it (DR-10).
+       The row needs 2.16 um of gap, 16.8 um of SRAM, 0.54 um of halo and
+       1.0 um to the blockage, 20.5 um in all. The outline clears 22.68 um,
+       and 3.0 um less height (about 750 um2 less placed cell area at 54%,
+       7.7% of the estimate of 9,803 um2) stops the floorplan with an error,
+       because the height is raised only to the 5 um clearance and to the
+       SRAM row's own height. DR-10's wires of lanes 31 to 35 now share that
+       space with the SRAMs, so the 5 um protects neither.
+     - medium
+     - With FP-1's fix DR-10 keeps its earlier meaning. If SRAMs stay under
+       the keep-out, the floorplan raises the height until the row, its halo
+       and 1.0 um fit below the keep-out (a clearance of 20.5 um), and the
+       specification states that figure. Done by FP-1's fix: no SRAM
+       stands under the keep-out, and the clearance again keeps room for
+       the east partition's wires going west.
+     - floorplan check
+     - passes, 22.68 um of clearance (run U11)
+   * - FP-3
+     - With the pitch of 6.197 um and offsets of 0.010 um (M5) and 5.547 um
+       (M7) on the placed SRAMs, the VSS M7 strap of the first gap of each
+       partition (between lanes 0 and 1, 9 and 10, 18 and 19, 27 and 28,
+       3.37 to 3.42 um between the halos) lands on the west SRAM's halo and
+       is cut over the row. Those gaps carry no VSS strap on M7, which the
+       fix of PG-3 was meant to prevent, and their M5 VSS straps touch the
+       halo with 0.000, 0.010, 0.020 and 0.030 um to spare. The pitch drifts
+       0.19 um a lane against the lane pitch of 12.204 um, and the first and
+       last SRAM distances of each partition are 10.584 and 11.07 um,
+       because the partition's column pins of slots 0 and 8 span 2.6 and
+       3.6 um, 1.6 um east and 1.2 um west of their slice centres. With the
+       offset read as the pair's west edge, as the strap script means it,
+       eight gaps lose the VSS M7 strap.
+     - medium
+     - Place the column pins of slots 0 and 8 like the others, 6.0 um wide at
+       the slice centre, so that the SRAMs stand at one pitch and each pair
+       stays within about 1 um of its gap's centre, against 1.7 um of room
+       for an M7 pair. Otherwise draw the M5 and M7 pairs at each gap's
+       centre. The floorplan check counts both rails on M5 and M7 in every
+       gap. Not done as proposed: with FP-1's fix the row has two pitches,
+       12.2 and 10.8 um, which no single strap pitch follows. The M5 pairs
+       are three to each 10.8 um pitch (3.645 um), so that every gap holds
+       one; the M7 pairs stay at two (5.389 um), and some gaps hold no M7
+       strap of one rail. The floorplan check does not count the rails in
+       each gap.
+     - drop estimate, sign-off ``ir``
+     - the estimate's worst cell in a gap fell from 15.7 mV (run U7, two
+       M5 pairs) to 11.9 mV (run U11); sign-off ``ir`` passes (run W20);
+       the per-gap count is not checked
+   * - FP-4
+     - The strap script returns the pair's west edge as the offset, and the
+       pin placement's free-track search keeps its window from there, but
+       the grid generator centres the first strap on the offset, half a
+       strap width further west. In the placed layout 46 of the 1,253 M5
+       pins lie on a core strap's track and 25 more within 0.072 um of one.
+       With the new grid 17 of the 512 beat bits and ``core_clk`` do, such
+       as ``beat_data[487]`` at 415.164 um on the VSS strap at 415.149 to
+       415.269 um, which ends at the core edge 0.16 to 0.43 um below the pin.
+       The same shift puts each gap's pair 0.06 um (M5) and 0.272 um (M7)
+       west of where the script aims it.
+     - low
+     - Take the offset as the first strap's centre in both places. The strap
+       script returns the gap's centre less half the width and spacing, and
+       the pin search excludes the pair from the offset less half a strap
+       width. Tried in run U10: the pairs moved 0.06 um, and the routed
+       core clock's skew over both levels came out at 102.3 ps against
+       100 ps, so the change was taken back for release 1.2 and the finding
+       stays open. The straps end at the core edge below the pins, and the
+       router's check finds no marker on the release layout.
+     - router's check, sign-off ``drc`` and ``lvs``
+     - open; router's check clean (run U11); sign-off ``drc`` and ``lvs``
+       pass on the judged windows (run W20)
+   * - FP-5
+     - The specification keeps the partition's shared pins in its west half
+       so that partition 3's are clear of the keep-out. The west half ends at
+       55.97 um, but the keep-out's west edge lies at 51.49 um of partition 3,
+       so 39 of its 82 shared pins (``reg_*``) stand at 423.32 to 427.64 um,
+       25 of them under SRAM 31 among lane 31's 28 column pins. These 53
+       wires leave westward, to the SRAM's west edge and to the register
+       block near 240 um. Below SRAM 31 they have a 2.18 um band of 44 M4
+       and 20 M6 tracks (83%, or 110% of what global routing counts after
+       its 25% reduction), or they climb between SRAM 31's M5 straps into the
+       strip under the keep-out that the 268 crossing nets already use. The
+       slot 4 SRAMs of the other partitions (lanes 4, 13 and 22) have 52 pins
+       under them in the same way.
+     - medium
+     - Place the shared pins between the lane columns and west of 51 um of
+       the partition, so that none stands under an SRAM or east of the
+       keep-out's west edge in partition 3. The floorplan check compares the
+       placed pins with the keep-out. Not done: with FP-1's fix no SRAM
+       stands over partition 3's shared pins east of 421 um, which leave
+       west through the 22.7 um below the keep-out.
+     - top global route
+     - open; no gcell over capacity east of 392 um at global route (run
+       U11)
+   * - FP-6
+     - Section 7.1 gives a 6.0 um column at each slice's centre, but slot
+       0's pins span 7.49 to 10.08 um and slot 8's 101.76 to 105.41 um.
+       Section 7.2 gives about 6.1 um beside each macro, but the first and
+       last gaps of a partition are 4.50 and 4.99 um (3.42 and 3.91 um clear
+       of the halos). It puts the halo's top at 96.18 um, 3.18 um below the
+       keep-out, while the placed row stands 0.024 um higher, at 96.204 um
+       and 3.156 um, and the floorplan checks the clearance at the asked
+       position. It gives the kit's largest spacing of 1.0 um for the
+       blockage on every layer, while up to M7 the largest is 0.072 um, and
+       1.0 um applies on M8 and M9 beside metal 1.0 um wide over 1.8 um of
+       parallel run.
+     - low
+     - Correct the figures, and check the clearance on the placed SRAM
+       outlines. Done in the specification, section 7.2; the floorplan check
+       measures the row's clearance on the placed outlines.
+     - floorplan check
+     - passes, the row's halo 1.05 um west of the keep-out (run U11)

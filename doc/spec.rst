@@ -803,8 +803,11 @@ shift-mode balance delays each group of its registers to the latest, with
 the partition's test-clock delay and the same 41 ps counted at the
 partition pins. The cross-level clock report measures the result on the
 routed layout at SS and FF with extracted parasitics, from the top pin to
-every register and SRAM clock pin at both levels: 548.4 ps of insertion and
-87.0 ps of skew at SS, 312.8 ps and 42.2 ps at FF (layout T25).
+every register and SRAM clock pin at both levels: 539.0 ps of insertion and
+80.2 ps of skew at SS, 310.3 ps and 44.5 ps at FF (layout U11). On U11 the
+routed top tree came out later than its aim, and the partitions' registers
+arrive 26.7 ps before the top's mean at SS, inside its window. A strap shift
+of 0.06 um on an otherwise equal layout moved the skew to 102.3 ps (run U10).
 
 6.2 Lane clocks
 ---------------
@@ -892,7 +895,7 @@ that partition 3's are not under the PLL keep-out.
 Pins                                              Edge    Place
 ================================================= ======= ===================================================
 ``rxclk_k``, ``rx_rst_n_k``, ``rx_data_k``        south   Within slice k, in PHY lane order, 18 per lane
-``col_*_k``, ``lane_*_k``                         north   Above slice k, 28 per lane
+``col_*_k``, ``lane_*_k``                         north   6.0 um column at slice k's centre, 28 per lane
 ``core_clk``, ``core_rst_n``, ``reg_*``, ``tck``, north   West half, 82 pins
 ``scan_*``
 ================================================= ======= ===================================================
@@ -930,29 +933,60 @@ Utilization as placed, on this basis (run T2)              53.9%
 Keep-out clearance above the partition row                 22.4 um
 ========================================================== ===============
 
-At least 5 um of clearance is kept whatever the outline, because the ``col_``
-wires of the lanes under the keep-out run west through it to their SRAMs
-(design review finding DR-10). The plan's outline of 428 um by 105 um rested on
-about 4,000 um2 of own cells and partitions of 98 um by 65 um.
+At least 5 um of clearance is kept whatever the outline, because the
+partition pins of the lanes under the keep-out route west through it to
+their SRAMs (design review finding DR-10). The plan's outline of 428 um by
+105 um rested on about 4,000 um2 of own cells and partitions of 98 um by
+65 um.
 
-The 36 SRAMs stand in one row 2.16 um above the partitions, in lane order,
-between the west edge and the keep-out. The 423.3 um west of the keep-out,
-less a halo of 0.54 um, gives a pitch of 11.72 um, which leaves about 5.6 um
-beside each 6.08 um macro for its halo and routes, and the row ends about
-1.4 um short of the keep-out. The lanes spread faster along the partition row
-than the SRAMs along theirs, so the partition pins of 34 of the 36 lanes lie
-east of their SRAM, and the whole row is mirrored (MY) to turn the SRAM pins
-east. Lane 35 reaches its SRAM about 60 um west. Partial syndromes are formed
-above each group of nine SRAMs and combined at the centre. The beat bits of
-lane n's column leave on the north edge near that lane.
+Each lane's column stands over that lane where the keep-out allows it
+(design review finding DR-8). In the partition, the core-side pins of lane k
+(``col_*_k`` and ``lane_*_k``) stand in a 6.0 um column at the centre of the
+lane's slice (section 7.1); place_pins packs those of slots 0 and 8 into
+about 2.6 and 3.6 um of it, beside the shared pins. At the top, lane k's SRAM
+stands 2.16 um above the partition row, centred over the span of those pins
+and snapped down to the site grid, so that the column's wires rise straight
+into it. Under the keep-out, however, the SRAMs of lanes 31 to 35 would lie
+40 to 80 um from the nearest ground bump, since the bump over the keep-out
+is left out (section 7.4), and the flow's drop estimate put them at 38.2 mV
+against 15.75 mV (run U6; design review finding FP-1). The row therefore
+ends 1.0 um west of the keep-out's blockage, the widest spacing that the
+kit's rules ask beside it (on M8 and M9; 0.072 um up to M7). From the east
+end, each SRAM moves west as far as the keep-out, or its east neighbour at a
+least pitch of 10.8 um, asks. That leaves about 4.7 um beside each 6.08 um
+macro for its halo, its pins and one strap pair. With the present pins,
+lanes 0 to 13 stand over their column pins, about 12.2 um apart within a
+partition and 29.1 um across a channel, and lanes 14 to 35 stand at 10.8 um,
+moved west by 0.8 um (lane 14) to 56.7 um (lane 35). The floorplan check
+holds each SRAM to this rule within a site and 0.1 um, and fails on one
+placed away from its place.
+
+The row is mirrored (MY), so the SRAM pins (west edge in R0) face east,
+towards the partition pins of the lanes whose SRAM moved west; one
+orientation for the row keeps every gap to one SRAM's pins. Each lane's
+column logic (SRAM data register, delay line, correction and beat register)
+is meant to stand above its SRAM. The placement holds no column in a fence:
+in the first placement of this row the 12 stage clock gates of each group of
+nine lanes drew the group's columns together around them, since each gate's
+net was one of the few that the registers of all nine lanes shared. Global
+placement therefore runs with each such gate split into one copy a lane, for
+its run alone; the registers go back to their gate before detailed
+placement, and the clock tree is built on the netlist as synthesized. The
+columns of the lanes whose SRAM moved west still stand 25 to 90 um east of
+it, drawn to the shared logic and to their partition pins (runs U7 and
+U11). Partial syndromes are formed above each group of nine SRAMs and
+combined at the centre.
 
 The top's north edge carries 605 pins west of the keep-out (``beat_*``,
 ``credit_return``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``tck`` and
-``scan_*``), about 0.70 um apiece. The 68 ``cfg_*`` pins stand among the
-beat bits over the middle of the partitions' register-bus pins (about 215 to
-264 um), so that the register block lies as near the west partition as the
-east one; the other control pins stand over the parity lanes' slots. The 648
-lane pins on the south edge line up with the partitions' pins.
+``scan_*``), about 0.70 um apiece. The 16 beat bits of lane n spread over
+10.8 um of the edge centred above its SRAM. The 68 ``cfg_*`` pins stand
+among the beat bits over the middle of the partitions' register-bus pins
+(about 215 to 264 um), so that the register block lies as near the west
+partition as the east one. The other control pins stand over the parity
+lanes' SRAMs, which drive no beat bits. The 648 lane pins on the south edge
+line up with the partitions' pins, and their port buffers are held where
+they are first legalized, under or beside the pins.
 
 7.3 Routing
 -----------
@@ -1006,9 +1040,9 @@ next VSS strap, and pitch is between two straps of one rail.
 Layer    Direction  Width      Spacing    Pitch      Use
 ======== ========== ========== ========== ========== ================================
 M1, M2   east       0.018      \-         0.54       cell rails, every row
-M5       north      0.12       0.072      5.859      core, one pair mid-channel
+M5       north      0.12       0.072      3.645      core, three pairs a 10.8 um pitch
 M6       east       0.288      0.096      10.8       core
-M7       north      0.544      0.544      5.4        core
+M7       north      0.544      0.544      5.389      core, two pairs a 10.8 um pitch
 M8       east       0.48       0.08       1.12       mesh, 86% of the layer
 M9       north      0.48       0.08       1.12       mesh and bump landing
 M5       north      0.216      0.264      0.96       over each SRAM, 6 per rail
@@ -1016,10 +1050,18 @@ M6       east       0.288      0.864      2.304      over each SRAM, 7 per rail
 M7       north      0.544      0.456      2.0        over each SRAM, 3 per rail
 ======== ========== ========== ========== ========== ================================
 
-Widths, spacings and pitches are in um. The core's M5 pitch is half the SRAM
-pitch of 11.718 um, with one pair in the middle of each channel between two
-SRAMs, where the writers' cells sit: at a pitch of its own about one channel
-in five had no pair (design review finding PG-3). Over an SRAM, each rail's 11
+Widths, spacings and pitches are in um. The core's M5 and M7 straps repeat
+with the partition row: a whole number of pitches to each partition pitch
+of 123.936 um, 34 on M5 and 23 on M7, about three and two pairs to the
+SRAMs' least pitch of 10.8 um, with the offset that brings the pairs
+nearest to the middle of the gaps between SRAMs, where the writers' cells
+sit (flow/sram_straps.tcl). At a pitch of its own about one channel in five
+had no pair (design review finding PG-3). The row has two pitches, about
+12.2 um over the lanes and 10.8 um where it moves west, so the pairs drift
+against one of them: with two M5 pairs to the pitch the cells of a gap that
+no pair reached dropped 15.7 mV, 2.49% (run U7), and with three the worst
+drop of the estimate is 13.0 mV, 2.06% (run U11). Some gaps still hold no
+M7 pair of one rail (design review finding FP-3). Over an SRAM, each rail's 11
 M4 pins meet its six M5 straps in 66 bar-via arrays, which the 0.216 um
 width takes (PG-2), and M5 reaches M8 through 42 arrays to M6, 21 to M7 and
 about 45 to M8. The M6 to M7 arrays take a cut pitch of 0.078 um and the M8
@@ -1158,17 +1200,23 @@ The verification and the layout have the weaknesses below.
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
 * The top's register tree sets the core clock's insertion over both levels
-  (548.4 ps at SS, layout T25), and its arrival moves by 10 to 20 ps from
+  (539.0 ps at SS, layout U11), and its arrival moves by 10 to 25 ps from
   layout to layout. The aim of the partitions against it counts the routed
   branches' excess over the placement's estimate as a fixed 41 ps, measured
   on one layout (T20).
-* The global route of the top ends with 1.4 to 1.9% of the die over the
-  capacity that detailed routing can fill (design review finding DR-8).
-  Detailed routing clears it with no violation in every run. The wire that
-  crosses the SRAM row's band east and west sets it: the two east
-  partitions' lanes reach their SRAMs 40 to 60 um west, over a row whose
-  only horizontal layer is M6. Thinner M5 straps above the row, fences that
-  hold each lane's column registers over its SRAM, and a lower cell density
-  over the hot band each made it worse (runs G1 to G3).
+* The global route of the top ends with 1.5% of the die over the capacity
+  that detailed routing can fill on release 1.2 (design review finding
+  DR-8), 1.4 to 1.9% on the layouts of release 1.1. Detailed routing clears
+  it with no violation in every run. The SRAMs stand over their lanes'
+  column pins except where the PLL keep-out moves the row west (finding
+  FP-1), and the wire between the SRAMs that moved and their lanes'
+  columns, which stay east of them near the shared logic and the partition
+  pins, sets it. With five SRAMs under the keep-out the row reached 0.8%
+  (runs U4, U5) but dropped 38.2 mV there (run U6).
+* The shift mode's hold at the top's beat outputs is measured from the test
+  clock's mean arrival over both levels, which the top's own repair does
+  not see: with the SRAMs under the keep-out, flat timing found 161 beat
+  outputs 14.4 ps short at FF (run U5), and the release layout meets shift
+  hold flat with +2.5 ps at SS.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.

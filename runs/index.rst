@@ -95,6 +95,24 @@ D2      2f3dc8a      top          sign-off       drc, seed 12 (T25)     \-      
 D3      2f3dc8a      top          sign-off       drc, seed 13 (T25)     \-        \-        \-        1.9           0             138 windows
 R3      2f3dc8a      partition    release        whole run, release     0.0       0         +15.3     0.0           0             SIGNOFF PASS, 28 checks
 R4      2f3dc8a      top          release        whole run, release     +30.6     \-        +5.0      1.9           0             SIGNOFF PASS, 30 checks
+S7      09d6a5a      partition    routed         func and shift         +42.4     0         +15.3     0.0           0             pin columns at slice centres
+U1      \-           top          routed         flat, both modes       -9.1      -18.1     +15.3     1.2           0             SRAMs over their lanes' pins
+U2      \-           top          global route   func, core_clk         -43.3     \-        \-        0.7           n/r           gates split by lane; band 980
+U3      \-           top          routed         func, core_clk         \-        \-        \-        1.1           0             port buffers held
+U4      \-           top          routed         func, core_clk         \-        \-        \-        0.8           0             setup repair a few cells
+U5      \-           top          routed         flat, both modes       +5.3      0         -14.4     0.8           0             straps with the partition row
+U6      \-           top          placement      drop estimate (U5)     \-        \-        \-        \-            \-            worst 38.2 mV, 6.06%
+U7      \-           top          routed         flat, both modes       +17.0     0         +15.3     1.7           0             row west of the keep-out; 2.49%
+V1      \-           top          global route   func, core_clk         -114.9    \-        \-        2.3           n/r           U7 without the gate split
+U8      \-           top          routed         flat, both modes       -29.1     -47.9     +15.3     1.8           0             three M5 pairs; 2.06%
+U10     \-           top          routed         clocks over levels     \-        \-        \-        1.0           0             strap offset; skew 102.3 ps
+U11     d2a86b6      top          routed         flat, both modes       +19.5     0         +2.5      1.5           0             release 1.2 layout; 2.06%
+W19     d2a86b6      partition    sign-off       whole run, --record    0.0       0         +14.4     0.0           0             SIGNOFF PASS, 27 checks
+W20     d2a86b6      top          sign-off       whole run, --record    +27.7     \-        +11.7     1.5           0             SIGNOFF PASS, 29 checks
+D4      d2a86b6      top          sign-off       drc, seed 11 (U11)     \-        \-        \-        1.5           0             138 windows
+D5      d2a86b6      top          sign-off       drc, seed 12 (U11)     \-        \-        \-        1.5           0             138 windows
+D6      d2a86b6      top          sign-off       drc, seed 13 (U11)     \-        \-        \-        1.5           0             138 windows
+R5      5c2ecae      partition    release        whole run, release     0.0       0         +14.4     0.0           0             SIGNOFF PASS, 28 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -105,11 +123,15 @@ layout: the flow's routed report for S5a and the T runs, the sign-off
 command for the W runs, and the project's flat timing over both levels for
 T9 to T11, T19 and T20 to T25; for T20 to T25, WNS is the worst setup
 slack of the functional mode at SS and hold the worst hold slack of both
-modes at both corners. Runs marked with a dash were made on the working tree between
-commits. Layout T25 of the top and S6 of the partition are those that this
-table lands with, release 1.1, built by the flow at commit 2f3dc8a; runs
-W17, W18, R3 and R4 signed them off, and their record is
-``closure_2.rst``.
+modes at both corners; for U1 to U11 WNS is that of the functional mode at
+SS and hold the worst of both modes at both corners, from flat timing where
+the stage reads "routed" and the mode "flat". Runs marked with a dash were
+made on the working tree between commits. Layout U11 of the top and S7 of
+the partition are those that this table lands with, release 1.2, built by
+the flow at commit d2a86b6; runs W19, W20, R5 and R6 signed them off, and
+their record is ``closure_3.rst``. Release 1.1 was layout T25 and S6
+(commit 2f3dc8a, runs W17, W18, R3 and R4, ``closure_2.rst``). D4 to D6 ran
+on the working build of U11, whose final DEFs equal those of W20.
 
 The partition's global route of layout T19 ends with 0.0% of the die over
 capacity (W11, R1). The top's ends with 0.8% on T9 and T11 and with 1.5 to
@@ -125,7 +147,8 @@ recorded". For the S3 layout, which S4 signed off, the record gives the
 router's overflow as 0 tracks but not the share of the die. The figures of
 T20 to T25, G1 to G3 and S6 are read from their global-route logs: the
 partition's ends at 0.0%, and the top's at 1.4 to 1.9%, 2.0 to 6.7% in the
-experiments G1 to G3.
+experiments G1 to G3. Those of U1 to U11, V1 and S7 are read from their
+global-route logs as well: 0.7 to 2.3% at the top, 0.0% in the partition.
 
 For the T runs and S5a the DRC column is the router's own check of the
 routed layout, and for the sign-off runs it is sign-off's DRC. Sign-off's
@@ -135,10 +158,13 @@ W13 were DRC clean on the 138 judged windows of 686, as their excerpts show,
 and W7, W12 and R2, whose excerpts give no count, were clean on a sample of
 windows. W5 stopped before DRC. On the release layout T25, W18 and D1 to D3
 judged 138 windows each, 259 distinct windows of 686 together, all clean.
+On the release layout U11, W20 and D4 to D6 judged 254 distinct windows of
+686, all clean, and W19 36 of the partition's 96.
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
 ``mutants.rst`` (M1 to M6), ``lanes_signoff_1.rst`` (S1 to S4),
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11), ``closure_1.rst`` (W8
 to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
-to G3, W14 to W18, D1 to D3, R3, R4).
+to G3, W14 to W18, D1 to D3, R3, R4) and ``closure_3.rst`` (U1 to U11, V1,
+S7, W19, W20, D4 to D6, R5, R6).

@@ -84,8 +84,8 @@ both levels. The figures of the reports are given below.
 =====================================  ==================  ======================================  =====
 Report                                 Limit               Result                                  Run
 =====================================  ==================  ======================================  =====
-Gray pointer buses, 72, delay at SS    450 ps              167.8 ps worst bit                      T25
-Gray pointer buses, 72, spread at SS   100 ps              66.5 ps worst bus                       T25
+Gray pointer buses, 72, delay at SS    450 ps              166.3 ps worst bit                      U11
+Gray pointer buses, 72, spread at SS   100 ps              86.3 ps worst bus                       U11
 Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            B3
 Throughput                             512 Gb/s            512.0 Gb/s in each of ten runs          B3
 =====================================  ==================  ======================================  =====
@@ -105,16 +105,25 @@ each of the four instances, as ``make flat-timing`` does.
 The outline is a rectangle of 483.732 um by 132.570 um, as wide as the
 partition row and its three channels of 11.988 um. Its derivation is given
 in the Masvingo-FECRX Specification, section 7.2. The placed macros are
-listed below, in um from the south-west corner of the block (run T11).
+listed below, in um from the south-west corner of the block (layout U11 of
+release 1.2).
 
 =======================  ===============================  ==========  ===========
 Macro                    x                                y           Orientation
 =======================  ===============================  ==========  ===========
 ``u_lanes_0`` to ``_3``  0, 123.936, 247.872, 371.760     1.350       R0
-SRAM of lane n           2.808 + 11.718 n                 78.864      MY
+SRAM of lane 0 to 13     5.724, 16.308, 28.512, 40.716,   78.864      MY
+                         52.920, 65.124, 77.274, 89.478,
+                         100.548, 129.654, 140.238,
+                         152.442, 164.646, 176.850
+SRAM of lane n, 14-35    188.784 + 10.8 (n - 14)          78.864      MY
 =======================  ===============================  ==========  ===========
 
-The PLL keep-out takes the north-east corner (section 5.1).
+The SRAMs of lanes 0 to 13 stand over their lanes' column pins on the
+partition row, and those of lanes 14 to 35 stand at the least pitch of
+10.8 um, so that the row ends 1.0 um west of the keep-out (the
+Masvingo-FECRX Specification, section 7.2). The PLL keep-out takes the
+north-east corner (section 5.1).
 
 2.2 Pin sides and order
 -----------------------
@@ -123,10 +132,8 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep, on the die edge.
 The north edge carries 605 pins, all west of the PLL keep-out, and the south
 edge carries 648. The east and west edges carry none. The groups are listed
 below from west to east, with their extent along the edge in the final
-layout of run T11. The configuration pins and the control pins over the
-parity lanes' slots were placed anew after run T11, and their extents are
-given to the nearest um as the present floorplan places them. The abstract
-gives the place of each pin.
+layout U11 of release 1.2, the configuration and control pins to the
+nearest um. The abstract gives the place of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +145,7 @@ gives the place of each pin.
      - Order
    * - ``beat_data[511:0]``
      - north
-     - 0.252 to 374.604
+     - 3.708 to 380.508
      - Bits 16n to 16n+15 above the SRAM of lane n, ascending
    * - ``scan_in``
      - north
@@ -146,27 +153,27 @@ gives the place of each pin.
      - Above the scan input of ``u_lanes_0``
    * - ``cfg_in_data[31:0]``, ``cfg_in_ready``, ``cfg_in_valid``
      - north
-     - about 215 to 239
-     - Ascending, among the beat bits of lanes 18 to 20
+     - about 217 to 239
+     - Ascending, among the beat bits of lanes 17 to 19
    * - ``cfg_out_data[31:0]``, ``cfg_out_ready``, ``cfg_out_valid``
      - north
-     - about 240 to 264
-     - Ascending, among the beat bits of lanes 20 to 22
+     - about 240 to 262
+     - Ascending, among the beat bits of lanes 19 to 21
    * - ``beat_valid``, ``beat_side[15:0]``
      - north
-     - about 376 to 408
+     - about 382 to 410
      - Ascending
    * - ``credit_return``
      - north
-     - about 410
+     - about 412
      -
    * - ``core_rst_n``, ``tck``, ``scan_en``, ``scan_mode``, ``scan_out``
      - north
-     - about 412 to 420
+     - about 413 to 420
      - In that order
    * - ``core_clk``
      - north
-     - 422.268
+     - 422.316
      - About 1 um west of the keep-out
    * - Lanes 0 to 8 (``rxclk_n``, ``rx_rst_n_n``, ``rx_data_n``)
      - south
@@ -187,8 +194,8 @@ gives the place of each pin.
 
 The configuration pins stand over the middle of the partitions' register-bus
 pins, so that the register block behind them lies as near the west partition
-as the east one. The other control pins stand over the parity lanes' slots,
-east of the beat bits.
+as the east one. The other control pins stand over the parity lanes' SRAMs,
+east of the beat bits. The extents above are those of layout U11.
 
 Each lane has 18 pins on the south edge, which stand under the partition
 pins that they feed. Inside a lane the bits of ``rx_data_n`` follow the
@@ -304,40 +311,43 @@ Specification, section 6.1).
    partition's pin-to-register delay, and aims the partitions' registers
    0 to 30 ps after the mean of its own, inside the window of the top's
    registers, which spreads wider. The top's latest registers then set the
-   insertion delay.
+   insertion delay. On the routed layout U11 the top's register tree came
+   out later than its estimate, and the partitions' registers arrive
+   26.7 ps before the top's mean, still inside the top's window.
 
 The insertion limit of 600 ps is shared as 350 ps from the top pin to the
 partition pins and 250 ps from a partition pin to its sinks. The partition's
 core clock mux is an AO22 at its pin without a pin buffer, and its own clock
-report (``make lanes-clocks``) measures its core tree at 174.2 to 181.3 ps
-at SS, within its share.
+report (``make lanes-clocks``) measures its core tree at 172.8 to 178.7 ps
+at SS on layout S7, within its share.
 
-The figures below come from the cross-level clock report of layout T25, on
+The figures below come from the cross-level clock report of layout U11, on
 the extracted parasitics of both levels, from the top pin to every register
 and SRAM clock pin. Arrivals are the late arrivals of the rising edge, in ps.
 
 =====================================  ===============  ===============  =========
-Figure (layout T25)                    SS               FF               Limit
+Figure (layout U11)                    SS               FF               Limit
 =====================================  ===============  ===============  =========
 Sinks                                  17,455           17,455
-Insertion, pin to latest sink          548.4            312.8            600
-Skew over both levels                  87.0             42.2             100
-Earliest and latest sink               461.4, 548.4     270.6, 312.8
-Mean arrival, top (11,515 sinks)       491.1            284.9
-Mean arrival, partitions (5,940)       501.4            301.6
+Insertion, pin to latest sink          539.0            310.3            600
+Skew over both levels                  80.2             44.5             100
+Earliest and latest sink               458.8, 539.0     265.9, 310.3
+Mean arrival, top (11,515 sinks)       489.0            281.3
+Mean arrival, partitions (5,940)       462.3            272.6
 =====================================  ===============  ===============  =========
 
-The insertion meets the 600 ps limit with 51.6 ps in hand at SS. Release 1.0
-(layout T19) had 605.9 ps and 75.8 ps, with three more buffer stages on the
-way to the partitions.
+The insertion meets the 600 ps limit with 61.0 ps in hand at SS. Release 1.1
+(layout T25) had 548.4 ps and 87.0 ps, and release 1.0 (layout T19)
+605.9 ps and 75.8 ps, with three more buffer stages on the way to the
+partitions.
 
 The NoC adapter shares the core tree with the block (the Masvingo-FECRX
 Interface, section 1). The budgets of section 3 count from the mean arrival at
 the top's registers, which launch and capture every ``core_clk`` port. The
 chip's tree should therefore reach the registers of the adapter that face the
 block as long after the block's ``core_clk`` pin as the mean late arrival at
-the top's sinks. On layout T25 this is 491.1 ps at SS and 284.9 ps at FF,
-and the partitions' sinks arrive 10.3 ps later on average at SS, inside
+the top's sinks. On layout U11 this is 489.0 ps at SS and 281.3 ps at FF,
+and the partitions' sinks arrive 26.7 ps earlier on average at SS, inside
 the same window. The figure moves with each layout, so the chip must take it from the
 cross-level clock report (``make clocks-cross``) of the layout that it
 receives.
@@ -348,13 +358,13 @@ receives.
 Each ``rxclk_n`` enters the south edge among the pins of its lane and runs to
 its partition pin through no cell of the top, so the lane's tree lies wholly
 in the partition. The figures below count from the top pin, over the 36 lane
-clocks of layout T25, in ps.
+clocks of layout U11, in ps.
 
 ====================  ================  ================  =========
-Figure (layout T25)   SS                FF                Limit
+Figure (layout U11)   SS                FF                Limit
 ====================  ================  ================  =========
-Insertion             237.3 to 280.2    128.2 to 151.6    300
-Skew                  12.6 to 28.2      9.7 to 17.3       80
+Insertion             245.6 to 285.7    131.2 to 155.2    300
+Skew                  15.2 to 23.7      9.7 to 13.4       80
 ====================  ================  ================  =========
 
 The lane clocks are asynchronous to each other and to ``core_clk``, so the
@@ -367,9 +377,9 @@ meet the window of section 3.2 at its own clock.
 ``tck`` enters the north edge among the control pins (section 2.2) and has
 its own trunk and H, one row apart from those of the core clock. In the shift
 mode it reaches every flop through the clock mux at each clock root. Its
-insertion is not reported on its own. Flat timing of layout T25 meets the
-shift mode with +4,163.9 ps of setup slack at SS and +5.8 ps of hold slack at
-FF.
+insertion is not reported on its own. Flat timing of layout U11 meets the
+shift mode with +4,201.5 ps of setup slack at SS and +2.5 ps of hold slack
+at SS (+14.2 ps at FF).
 
 5. Keep-out and power
 =====================
@@ -461,8 +471,8 @@ covers both levels, whose drops add. It is shared as below.
 ==============  ======  =========  ========================================  ==========================
 Level           Share   At 0.63 V  Measured from                             Result (run)
 ==============  ======  =========  ========================================  ==========================
-Top             2.5%    15.75 mV   The bump feed points                      2.30% VDD, 2.26% VSS (W18)
-Partition       0.5%    3.15 mV    Its M6 supply pins                        0.27% VDD, 0.30% VSS (W17)
+Top             2.5%    15.75 mV   The bump feed points                      2.41% VDD, 2.36% VSS (W20)
+Partition       0.5%    3.15 mV    Its M6 supply pins                        0.31% VDD, 0.31% VSS (W19)
 ==============  ======  =========  ========================================  ==========================
 
 Sign-off counts each SRAM at 8.86 mW, the 5.86 mW that its model gives at the
@@ -593,17 +603,17 @@ consequences for the chip are listed below.
   estimate.
 * Each SRAM is taken as 3 mW at full rate. Sign-off counts 8.86 mW per SRAM,
   the 5.86 mW of the timing view's power at the workload plus that figure,
-  and counted 386.7 mW for the whole block at SS (run W18). These power
+  and counted 387.6 mW for the whole block at SS (run W20). These power
   figures and the IR drop that rests on them are estimates.
 * The GDS holds the SRAM as an empty cell, so the chip's DRC and LVS see no
-  SRAM layout. The top's DRC and LVS passed on that basis (run W18).
+  SRAM layout. The top's DRC and LVS passed on that basis (run W20).
 
 10. Known limitations and open items
 ====================================
 
-Both levels end SIGNOFF PASS in both modes on release 1.1 (partition layout
-S6, runs W15 and W17; top layout T25, run W18), and both pass the
-release bars (runs R3 and R4). The block is nevertheless not declared signed
+Both levels end SIGNOFF PASS in both modes on release 1.2 (partition layout
+S7, run W19; top layout U11, run W20), and both pass the release bars (runs
+R7 and R8). The block is nevertheless not declared signed
 off, since the global-route overflow of design review finding DR-8 stays
 open. The items below stay open, each with its figure and the run that
 measured it.
@@ -611,9 +621,9 @@ measured it.
 ==============================  ===================================================================  ==========
 Item                            Figure                                                               Run
 ==============================  ===================================================================  ==========
-Global-route overflow           1.9% of the die above capacity at global route, against none         T25
-                                (design review finding DR-8; 1.4% at best, T21), with no violation
-                                after detailed routing
+Global-route overflow           1.5% of the die above capacity at global route, against none         U11
+                                (design review finding DR-8; 0.8% at best on a row that the drop
+                                rules out, U4), with no violation after detailed routing
 Current density                 Not checked, since the kit states no limit. The SRAM pins' M4 to     none
                                 M5 cuts carry about 4 MA per cm2 at 8.86 mW per SRAM (finding
                                 PG-5).
@@ -624,15 +634,15 @@ SRAM model                      Timing, power and IR drop of the SRAMs rest on a
 ==============================  ===================================================================  ==========
 
 The core clock's insertion over both levels, open on release 1.0 at
-605.9 ps, is 548.4 ps at SS on T25, and its skew 87.0 ps (section 4.1).
+605.9 ps, is 539.0 ps at SS on U11, and its skew 80.2 ps (section 4.1).
 
-Global routing of the top ends with part of the die over capacity. The
-overflow lies in the gap between the partitions and the SRAM row, over the
-SRAM row, where only M6 runs east, and in columns above it, and it comes
-from the wire that crosses the SRAM row's band east and west: the two east
-partitions' lanes reach their SRAMs 40 to 60 um west (the run record
-Closure of the Top, Second Pass, section 2). Detailed routing has cleared it
-in every run.
+Global routing of the top ends with part of the die over capacity. On
+release 1.2 the SRAMs stand over their lanes' column pins except where the
+PLL keep-out moves the row west, and the overflow lies above the SRAMs of
+the lanes that moved, from the wire between those SRAMs and their columns,
+which the placer keeps 25 to 90 um east of them, near the shared logic and
+the partition pins (the run record Closure 3: the SRAM row over the lanes,
+section 2). Detailed routing has cleared it in every run.
 
 The design, its verification and its layout have the further limitations
 below (the Masvingo-FECRX Specification, section 10).
@@ -649,8 +659,8 @@ below (the Masvingo-FECRX Specification, section 10).
 * The scan shift and reset simulations run the netlists without delays, so
   hold in the shift mode is left to timing analysis.
 * The timing models fold each level's clock latency into their arcs at its
-  pins (section 1.2). Flat timing of layout T25 meets both modes, with worst
-  slacks of +23.5 ps for setup at SS and +5.8 ps for hold at FF.
+  pins (section 1.2). Flat timing of layout U11 meets both modes, with worst
+  slacks of +19.5 ps for setup at SS and +2.5 ps for hold (shift mode, SS).
 * The register tree of the top moves by 10 to 20 ps of insertion with each
   new layout of the top (the run record Closure of the Top, Second Pass,
   section 1), so the clock figures of one layout do not carry over to the

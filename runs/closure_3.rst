@@ -66,7 +66,7 @@ U11    U8, and the lane dead mark bounded to 520 ps     4,225   1.5%   918,217  
   drives one register of each lane's delay line in all nine lanes, 145
   registers, and in the placer's wirelength the gate's net drew the group's
   columns together. Detailed routing ended with no violation; flat timing
-  missed the lane dead mark into the west partition by 9.1 ps.
+  missed the lane dead mark into the second partition by 9.1 ps.
 - U2 split each of those gates into one copy a lane for global placement
   alone, and put the registers back on their gate afterwards. The overflow
   over the row fell from 1,089 to 73 tracks, and the first pass to 0.7% of
@@ -171,6 +171,24 @@ W20 and D4 to D6 judged 254 distinct windows of 686, 37%; the other 432
 were not checked.
 
 The figures of W19 and W20 are in ``runs/signoff.csv``. With them
-committed, the release runs in the working build, where the lock is
-compared, gave partition R5 and top R6; their verdicts are in the run table
-and in ``runs/excerpts``.
+committed, the release runs ran in the working build, where the lock is
+compared:
+
+- R5, partition, with its own output folder: SIGNOFF PASS, 28 checks, the
+  record among them.
+- R6, top: SIGNOFF FAIL on two checks. ``levels`` found no run of the
+  partition that had judged its GDS, since the check looks for the
+  partition's run in the sign-off command's default folder and R5 had been
+  given another; without it the partitions' power dropped out of the top's
+  total (350.0 mW against the recorded 387.6 mW, 4 times the partition's
+  9.38 mW), which failed ``record``. The other 28 checks passed, with the
+  setup slack, drop and compare-point figures of W20; its hold slack was
+  +1.2 ps against W20's +11.7 ps. The working build then held a TT timing
+  view of the partition from an earlier layout, which the top's stages do
+  not use; it was rebuilt before R8, and whether it set R6's hold figure
+  was not traced.
+- R7, partition, in the default folder: SIGNOFF PASS, 28 checks, the record
+  among them.
+- R8, top, after R7: SIGNOFF PASS, 30 checks, levels and record among
+  them, with the figures of W20 (setup +27.7 ps, hold +11.7 ps, 387.6 mW,
+  426 compare points on random cycles).

@@ -113,6 +113,9 @@ D4      d2a86b6      top          sign-off       drc, seed 11 (U11)     \-      
 D5      d2a86b6      top          sign-off       drc, seed 12 (U11)     \-        \-        \-        1.5           0             138 windows
 D6      d2a86b6      top          sign-off       drc, seed 13 (U11)     \-        \-        \-        1.5           0             138 windows
 R5      5c2ecae      partition    release        whole run, release     0.0       0         +14.4     0.0           0             SIGNOFF PASS, 28 checks
+R6      5c2ecae      top          release        whole run, release     +27.7     \-        +1.2      1.5           0             SIGNOFF FAIL: levels, record
+R7      3b7c57f      partition    release        whole run, release     0.0       0         +14.4     0.0           0             SIGNOFF PASS, 28 checks
+R8      3b7c57f      top          release        whole run, release     +27.7     \-        +11.7     1.5           0             SIGNOFF PASS, 30 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -128,7 +131,7 @@ SS and hold the worst of both modes at both corners, from flat timing where
 the stage reads "routed" and the mode "flat". Runs marked with a dash were
 made on the working tree between commits. Layout U11 of the top and S7 of
 the partition are those that this table lands with, release 1.2, built by
-the flow at commit d2a86b6; runs W19, W20, R5 and R6 signed them off, and
+the flow at commit d2a86b6; runs W19, W20, R7 and R8 signed them off, and
 their record is ``closure_3.rst``. Release 1.1 was layout T25 and S6
 (commit 2f3dc8a, runs W17, W18, R3 and R4, ``closure_2.rst``). D4 to D6 ran
 on the working build of U11, whose final DEFs equal those of W20.
@@ -167,4 +170,4 @@ The runs that changed the design or the flow have a record of their own:
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11), ``closure_1.rst`` (W8
 to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
 to G3, W14 to W18, D1 to D3, R3, R4) and ``closure_3.rst`` (U1 to U11, V1,
-S7, W19, W20, D4 to D6, R5, R6).
+S7, W19, W20, D4 to D6, R5 to R8).

@@ -33,21 +33,45 @@ while IFS='|' read -r label count; do
         status=1
     fi
 done <<TABLE
-synthesized logic|3
-flops and latches|4
+synthesized logic|4
+flops and latches|5
 clock tree buffers and gates|5
-hold buffers|2
-setup repair buffers|2
+hold buffers|8
+setup repair buffers|11
 setup repair, remapped gates|1
 slew, load and length repair buffers|3
 port buffers|2
 tie cells|2
-placed cells|24
+placed cells|41
 tap and row-end cells|2
 fill cells|3
 decap cells|1
 macros|2
-components|32
+components|49
+TABLE
+
+# Hold buffers by end pin (buffers, end pins, mean buffers per end pin) and
+# setup buffers by driver (buffers, drivers)
+while IFS='|' read -r label columns; do
+    found=$(sed -n "s/^$label  *\([0-9-].*\)$/\1/p" "$work/good.rpt" | tr -s ' ')
+    if [ "$found" != "$columns" ]; then
+        echo "good: $label ${found:-missing}, expected $columns"
+        status=1
+    fi
+done <<TABLE
+scan input|5 5 1.20
+lane data capture|1 1 1.00
+other|1 3 1.00
+more than one kind|1 - -
+hold buffers, all end pins|8 9 1.11
+flop output|2 1
+full adder|1 1
+port|1 1
+scan enable and reset ports|3 3
+macro pin|2 2
+clock gate|1 1
+other logic|1 1
+setup repair buffers, all drivers|11 10
 TABLE
 [ "$status" -eq 0 ] && echo "good: passes with the expected counts"
 
@@ -55,7 +79,7 @@ TABLE
 # Broken layouts
 # ------------------------------------------------------------------------------
 
-# Each must fail on its own check, with the given text in the failure
+# Each must fail on its own check alone, with the given text in the failure
 expect_fail() {
     name=$1
     design=$2
@@ -68,6 +92,10 @@ expect_fail() {
         echo "$name: failed, but not on $check with \"$text\""
         tail -n 5 "$work/$name.log"
         status=1
+    elif [ "$(grep -c '^FAIL ' "$work/$name.rpt")" -ne 1 ]; then
+        echo "$name: failed on $check, and on other checks as well"
+        grep '^FAIL ' "$work/$name.rpt"
+        status=1
     else
         echo "$name: $(grep -m1 "^FAIL $check:" "$work/$name.rpt")"
     fi
@@ -79,6 +107,11 @@ expect_fail unparsed "$here/unparsed.def" unparsed "line 8"
 expect_fail no_components "$here/no_components.def" read "no COMPONENTS section"
 expect_fail cut_short "$here/cut_short.def" read "no END COMPONENTS"
 expect_fail missing "$work/missing.def" read "FileNotFoundError"
+expect_fail no_nets "$here/no_nets.def" nets "no NETS section"
+expect_fail net_cut_short "$here/net_cut_short.def" nets "line 12: .*(no closing semicolon)"
+expect_fail hold_no_net "$here/hold_no_net.def" hold "no output net, first: hold18"
+expect_fail hold_no_end "$here/hold_no_end.def" hold "reach no end pin, first: hold18"
+expect_fail setup_undriven "$here/setup_undriven.def" setup "rebuffer5 (net undriven has 0 drivers)"
 
 if [ "$status" -ne 0 ]; then
     echo "CELL CLASSES TEST FAIL"

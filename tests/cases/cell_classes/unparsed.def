@@ -8,4 +8,7 @@ COMPONENTS 3 ;
     - hold17 BUFx2_ASAP7_75t_R + PLACED ( 1296 270 ) N + SPARE ;
     - FILLER_0_5 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 864 270 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - nand ( _101_ Y ) + USE SIGNAL ;
+END NETS
 END DESIGN

@@ -17,17 +17,25 @@ foreach lib $env(SYNTH_LIBS) {
     read_liberty $lib
 }
 
-# DFFHQx4 has no scan twin, so the scan swap could not reach it. Scan flops,
-# latches and clock gates enter only by instance or by the scan steps.
+# DFFHQx4 has no scan twin, so the scan swap could not reach it, and no
+# register runs on the falling edge. Scan flops, latches and clock gates
+# enter only by instance or by the scan steps.
 set_dont_use {
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
     DFFHQx4_ASAP7*
     DFFLQ*_ASAP7*
     SDF*_ASAP7*
     DHL*_ASAP7*
     DLL*_ASAP7*
     ICG*_ASAP7*
+}
+
+# The smallest gates (xp and x1p drives) stay out, so that the netlist keeps
+# the cell set whose pin access every routed release has shown; mapping to
+# them has not been tried. The delay cells among them serve hold repair in
+# the layout alone.
+set_dont_use {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
 }
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}

@@ -24,8 +24,10 @@ report_worst_slack -min -digits 1
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 set_thread_count $route_threads_detail
+unset_dont_use $delay_cells
 flow_routed_repair $eco_setup_margin $eco_hold_margin $env(FLOW_PLATFORM)/rcx_patterns.rules \
     [lindex [split $route_signal_layers -] 0] [lindex [split $route_signal_layers -] 1]
+set_dont_use $delay_cells
 
 puts "eco_hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 report_worst_slack -max -digits 1

@@ -23,7 +23,7 @@ if {![info exists route_repair_design] || $route_repair_design} {
     repair_design
 }
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold -hold_margin $repair_hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -35,16 +35,6 @@ source $env(FLOW_PLATFORM)/setRC.tcl
 # The platform's clock wire estimate is a layer average; the tree runs on M5.
 set_wire_rc -clock -layer M5
 
-# Scan flops, latches and clock gates enter only by the scan steps and the RTL.
-set_dont_use {
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
-    DFFHQx4_ASAP7*
-    DFFLQ*_ASAP7*
-    SDF*_ASAP7*
-    DHL*_ASAP7*
-    DLL*_ASAP7*
-    ICG*_ASAP7*
-}
+source flow/dont_use.tcl
 
 source $env(FLOW_SETTINGS)

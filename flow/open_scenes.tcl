@@ -35,15 +35,6 @@ foreach mode {func shift} {
 source $env(FLOW_PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-set_dont_use {
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
-    DFFHQx4_ASAP7*
-    DFFLQ*_ASAP7*
-    SDF*_ASAP7*
-    DHL*_ASAP7*
-    DLL*_ASAP7*
-    ICG*_ASAP7*
-}
+source flow/dont_use.tcl
 
 source $env(FLOW_SETTINGS)

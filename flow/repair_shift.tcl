@@ -72,7 +72,7 @@ detailed_placement
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $repair_shift_hold_margin
+repair_hold -hold_margin $repair_shift_hold_margin
 
 detailed_placement
 check_placement -verbose

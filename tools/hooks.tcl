@@ -8,12 +8,14 @@
 
 # Repairs timing and limits on extracted wires in every loaded scene, routes
 # the changes and undoes rounds that lose. The scan enable is held by case
-# analysis, and its net is repaired for slew all the same.
+# analysis, and its net is repaired for slew all the same. Every net is
+# extracted in full: the quicker extraction of small nets read a shift input
+# path's hold 5.2 ps better than the final report did.
 proc flow_routed_repair {setup_margin hold_margin rules bottom_layer top_layer} {
     repair_routed_timing \
         -setup_margin $setup_margin \
         -hold_margin  $hold_margin \
-        -extract_args [list -ext_model_file $rules] \
+        -extract_args [list -ext_model_file $rules -exact] \
         -design_args  [list -case_ports] \
         -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/open_corners.tcl
+source flow/clock_balance.tcl
 source flow/clock_mux.tcl
 
 set block [ord::get_db_block]
@@ -124,6 +125,14 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Scan order by leaf
+# ------------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+scan_reorder $scan_order_step
+estimate_parasitics -placement
+
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -133,7 +142,7 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold -hold_margin $repair_hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -56,12 +56,16 @@ set scan_clock_order {rxclk_0 rxclk_1 rxclk_2 rxclk_3 rxclk_4 rxclk_5 rxclk_6 rx
 set scan_port_clock  core_clk
 set scan_band_height 2.16
 set scan_lockup_cell DLLx1_ASAP7_75t_R
+# Arrival step in ps of the reorder by leaf once the tree stands
+set scan_order_step 5
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# With BUFx4 among them, lane 2's tree ran nine levels deep and reached its
+# last register 307 ps after the pin at SS (trial X5).
+set clock_buffers          {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_max_skew         60
 set clock_cluster_size     50
@@ -78,9 +82,13 @@ set clock_fast_mux_ports   {core_clk}
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Hold before routing is repaired just under 0, so that ends which meet it
+# narrowly get no padding, and the routed repair keeps the margin on
+# extracted wires. Shift hold on the scan links read 6.7 ps and more before
+# repair on release 1.2, and its 20 ps buffered 5,885 links that met.
 set repair_setup_margin       5
-set repair_hold_margin        5
-set repair_shift_hold_margin 20
+set repair_hold_margin        -0.01
+set repair_shift_hold_margin  -0.01
 
 # ------------------------------------------------------------------------------
 # Test clock balance
@@ -101,7 +109,10 @@ set route_threads_detail 8
 # Routed hold repair
 # ------------------------------------------------------------------------------
 
-set eco_hold_margin  5
+# Sign-off read the partition's hold 0.9 ps below the routed report on
+# release 1.2 (run W19, +14.4 against +15.3 ps in shift at FF), so the
+# routed repair keeps 3 ps.
+set eco_hold_margin  3
 set eco_setup_margin 0
 
 # ------------------------------------------------------------------------------

@@ -104,7 +104,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_SCRIPTS := flow/open_design.tcl flow/sram_straps.tcl tools/tools.mk
+LAYOUT_SCRIPTS := flow/open_design.tcl flow/dont_use.tcl flow/sram_straps.tcl tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one level
@@ -266,7 +266,7 @@ lanes_CLOCK_BUDGETS = LANE_INSERTION_PS=$(LANE_INSERTION_PS) LANE_SKEW_PS=$(LANE
 
 # Stages after placement repair and time at the slow and fast corners.
 ROUTE_LEVELS  := lanes top
-ROUTE_SCRIPTS := flow/open_corners.tcl flow/open_scenes.tcl flow/clock_balance.tcl flow/clock_mux.tcl $(LAYOUT_HOOKS) tools/tools.mk
+ROUTE_SCRIPTS := flow/open_corners.tcl flow/dont_use.tcl flow/scan_order.tcl flow/fanout_tree.tcl flow/open_scenes.tcl flow/clock_balance.tcl flow/clock_mux.tcl $(LAYOUT_HOOKS) tools/tools.mk
 GDS_FILES     := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 

@@ -147,6 +147,14 @@ set_max_delay 450 -ignore_clock_latency -through $dead_pins -to [get_clocks rxcl
 # so the bound is 520 ps, which holds the wire across the top to about
 # 325 ps, and the first stage, about 40 ps inside the pin, to 365 ps.
 set_max_delay 520 -ignore_clock_latency -from [get_cells u_lane_map.dead*] -to $dead_pins
+
+# The register bus's read data crosses the top from each partition's pins to
+# the register block. The view's arc counts about 352 ps of the partition's
+# own path at SS, and a route of 669 ps from the east partition's pins left
+# response_data[0] 17.8 ps late (trial X14), so the wire across the top is
+# held to about 638 ps.
+set_max_delay 990 -ignore_clock_latency -through [get_pins u_lanes_*/reg_rdata*] \
+    -to [get_cells u_regs.response_data*]
 set_false_path -hold -through $dead_pins -to [get_clocks rxclk_*]
 
 # ------------------------------------------------------------------------------

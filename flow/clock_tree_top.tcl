@@ -157,6 +157,12 @@ foreach inst $port_buffers {
 }
 puts "clock_tree_top: [llength $port_buffers] port buffers held in place"
 
+# Planned scan enable tree, ahead of the slew repair below
+source flow/fanout_tree.tcl
+fanout_tree_build scan_en $fanout_tree_leaf_buffer $fanout_tree_branch_buffer \
+    $fanout_tree_leaf $fanout_tree_branch scan_enable
+detailed_placement
+
 # The scan enable and mode ports are held by case analysis in both modes,
 # so the timer gives their nets no slew and the design repair passes their
 # trees by, though every scan flop and clock gate of the top hangs on them.
@@ -624,6 +630,13 @@ puts [format "clock_tree_top: %d delay buffers, top registers %.1f ps (%.1f to %
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Scan order by leaf
+# ------------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+scan_reorder $scan_order_step
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -637,7 +650,11 @@ report_worst_slack -min -digits 1
 # crowded the SRAM row (run U3), so this repair changes only a few cells at
 # a time.
 flow_local_setup_repair $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+# Where hold at an SRAM pin can only be met with setup slack, the hold repair
+# would otherwise hand the whole design to a full setup repair, which added
+# 4,785 buffers for five ends (trial X15); the few-cell repair wins it back.
+repair_hold -hold_margin $repair_hold_margin -allow_setup_violations
+flow_local_setup_repair $repair_setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -17,19 +17,19 @@ set_dont_use {
 
 # The smallest logic gates stay out because synthesis maps without them, and
 # only the cell set that synthesis gives has shown clean pin access on the
-# routed levels of every release. The delay cells HB1xp67 to HB4xp67 serve
-# hold repair alone: at FF they give 16 to 43 ps for 0.058 to 0.102 um2, up
-# to 2.2 times the delay per area of BUFx2 (specification, section 9), but
-# free to every step they became port buffers and half of the placement's
-# slew repair.
+# routed levels of every release. The delay cells HB3xp67 and HB4xp67 serve
+# hold repair alone: at FF they give 33 and 43 ps, 2.4 and 3.1 times the
+# delay of BUFx2, for 2.0 and 2.2 times its delay per area (specification,
+# section 9.1). Free to every step they became port buffers and slew repair
+# buffers (trial X1), and with HB1xp67 and HB2xp67 free as well the repair
+# took HB1xp67 for most ends, and the top needed 5,065 hold buffers against
+# 3,706 with these two alone (trials X16, X18).
 set_dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*
 }
 
 set delay_cells {
-    HB1xp67_ASAP7*
-    HB2xp67_ASAP7*
     HB3xp67_ASAP7*
     HB4xp67_ASAP7*
 }

@@ -56,7 +56,14 @@ if {[info exists place_split_gates] && $place_split_gates ne ""} {
     puts "global_place: [llength $place_gate_copies] gate copies for [expr {[llength $place_gate_moves] / 3}] registers"
 }
 
-global_placement -density $place_density -timing_driven
+# The timing-driven runs buffer and size on the rough placement and, by
+# default, keep what they add. A share of 0 leaves the netlist to the repair
+# after legalization, which sees the placed wires.
+set keep_resize 1
+if {[info exists place_keep_resize]} {
+    set keep_resize $place_keep_resize
+}
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow $keep_resize
 
 foreach {iterm output net} $place_gate_moves {
     $iterm disconnect

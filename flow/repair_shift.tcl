@@ -71,6 +71,16 @@ dict for {name pins} $groups {
 detailed_placement
 estimate_parasitics -placement
 
+# The shift outputs' hold counts from the register nearest the test clock's
+# mean arrival. At the top alone that is a top register on the outputs' own
+# branches; timed flat over both levels it is a partition register, later
+# and with less of the path in common. The repair asks that much more of
+# the outputs here, and the routed repair times them as the constraints say.
+if {[info exists repair_shift_output_hold]} {
+    set outputs [get_ports $repair_shift_outputs]
+    set_output_delay {*}[at_mean_arrival tck] -min [expr {-$repair_shift_output_hold}] $outputs
+}
+
 report_worst_slack -min -digits 1
 repair_hold -hold_margin $repair_shift_hold_margin
 

@@ -136,6 +136,10 @@ set route_repair_design     0
 # ------------------------------------------------------------------------------
 
 set place_density           0.62
+# The placer's timing-driven runs leave the netlist alone: kept, their repair
+# on the rough placement added 14,806 of release 1.2's 18,815 setup buffers.
+# Buffering after legalization took 10,482 setup and slew buffers (trial X8).
+set place_keep_resize       0
 
 # Clock gates whose registers span several lanes' columns, split by lane
 # for global placement alone (flow/global_place.tcl)
@@ -160,6 +164,8 @@ set scan_clock_order        {core_clk}
 set scan_port_clock         core_clk
 set scan_band_height        2.16
 set scan_lockup_cell        DLLx1_ASAP7_75t_R
+# Arrival step in ps of the reorder by leaf once the tree stands
+set scan_order_step         5
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -241,15 +247,34 @@ set clock_partition_tck_latency 395
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Hold before routing is repaired just under 0, so that ends which meet it
+# narrowly get no padding: at 0 the global route's repair padded 1,029 ends
+# with 1,056 buffers (trial X4). The routed repair keeps the margin on
+# extracted wires. Shift hold keeps 5 ps, since the beat outputs' shift
+# hold is timed from the test clock's mean over both levels, which this
+# repair does not see (flat timing +2.5 ps at SS on release 1.2 with 20 ps
+# here).
 set repair_setup_margin       5
-set repair_hold_margin        5
-set repair_shift_hold_margin 20
+set repair_hold_margin        -0.01
+set repair_shift_hold_margin  5
+
+# Shift output hold asked of the top's repair beyond its own constraints: a
+# beat output that met by 20.8 ps at the top alone missed by 29.9 ps at FF
+# timed flat (trial X13).
+set repair_shift_outputs      {scan_out beat_* cfg_in_ready cfg_out_valid cfg_out_data*}
+set repair_shift_output_hold  55
 
 # Percent of the slew limit kept in hand when the scan enable and mode trees
 # are built before routing. Their routed wires came out up to 1.7 times the
 # slew that the placement's estimate gave: with 25% in hand, 44 pins still
 # ended 28% over the limit.
 set repair_case_slew_margin   50
+
+# Planned scan enable tree: loads per leaf buffer and leaf buffers per branch
+set fanout_tree_leaf_buffer   BUFx8_ASAP7_75t_R
+set fanout_tree_branch_buffer BUFx12f_ASAP7_75t_R
+set fanout_tree_leaf          48
+set fanout_tree_branch        8
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -261,9 +286,10 @@ set route_threads_detail 8
 # Routed hold repair
 # ------------------------------------------------------------------------------
 
-# Sign-off found scan_in 4.8 ps short of hold at the first partition's pin at
-# FF where the repair's quicker extraction saw it met, so hold keeps 10 ps.
-set eco_hold_margin 10
+# Sign-off read the top's hold 1.3 ps below the routed report on release 1.2
+# (run W20, +11.7 against +13.0 ps at FF), so the routed repair keeps 2 ps.
+# At 3 ps it added 234 hold buffers more (trials X12, X13).
+set eco_hold_margin 2
 
 # The router's extraction reads some nets quickly, and sign-off found a setup
 # miss of 9 ps where the repair saw +7.7 ps, so the repair keeps a margin.

@@ -44,7 +44,7 @@ RULES = (
     ("hold", BUFFER, r"^hold\d+$"),
     ("setup", BUFFER_OR_INVERTER, r"^(rebuffer|split)\d+$"),
     ("remap", LOGIC, r"^remap\d+$"),
-    ("design", BUFFER_OR_INVERTER, r"^(max_length|max_cap|max_fanout|load_slew|wire)\d+$"),
+    ("design", BUFFER_OR_INVERTER, r"^(max_length|max_cap|max_fanout|load_slew|wire)\d+$|^scan_enable_\d+$"),
     ("ports", BUFFER, r"^(input|output)\d+$"),
     ("logic", LOGIC, SYNTHESIZED),
 )

@@ -803,22 +803,28 @@ shift-mode balance delays each group of its registers to the latest, with
 the partition's test-clock delay and the same 41 ps counted at the
 partition pins. The cross-level clock report measures the result on the
 routed layout at SS and FF with extracted parasitics, from the top pin to
-every register and SRAM clock pin at both levels: 539.0 ps of insertion and
-80.2 ps of skew at SS, 310.3 ps and 44.5 ps at FF (layout U11). On U11 the
-routed top tree came out later than its aim, and the partitions' registers
-arrive 26.7 ps before the top's mean at SS, inside its window. A strap shift
-of 0.06 um on an otherwise equal layout moved the skew to 102.3 ps (run U10).
+every register and SRAM clock pin at both levels: 563.4 ps of insertion and
+104.1 ps of skew at SS, 326.7 ps and 64.7 ps at FF (layout X18 of release
+1.3; 539.0 ps and 80.2 ps at SS on U11 of release 1.2). The skew misses its
+limit of 100 ps (section 10). On X18 the partitions' registers arrive
+11.3 ps before the top's mean at SS, inside its window. A strap shift of
+0.06 um on an otherwise equal layout moved the skew of U11 to 102.3 ps (run
+U10).
 
 6.2 Lane clocks
 ---------------
 
-Each lane tree stays in its lane slice and is budgeted at 150 ps of insertion
-against the specification's limit of 300 ps, and at most 80 ps of skew. The
-capture flops of ``rx_data_k`` are placed on the shortest branch of the tree.
-Lane data is valid only 60 ps after the clock edge at the pin, so the hold
-margin at a capture flop shrinks by each picosecond of clock insertion at that flop,
-and the shortest branch keeps the hold buffering on the 144 lane data bits of a
-partition small.
+Each lane tree stays in its lane slice and is built of BUFx8 and BUFx12f
+buffers. It must stay within the specification's limits of 300 ps of
+insertion and 80 ps of skew at SS (``make lanes-clocks``). Lane data is
+valid only 60 ps after the clock edge at the pin, so the hold margin at a
+capture flop shrinks by each picosecond of clock insertion at that flop.
+The 144 capture flops of ``rx_data_k`` in a partition take the tree's
+arrival like the lane's other flops, and their hold is repaired with the
+kit's delay cells (section 9.1), about 4.4 cells a bit. A shorter branch to
+the capture flops was not tried, since the deficit would then move to the
+paths from those flops into the lane's next registers, which run on the
+full tree.
 
 6.3 Gray pointer buses
 ----------------------
@@ -1102,6 +1108,16 @@ from ``scan_in`` through the chains of the four partitions, west to east, and
 then through the top flops to ``scan_out``. The chains shift on ``tck`` at
 100 MHz.
 
+Once the clock tree is built, each domain's run of flops is stitched again
+by clock leaf. The leaves are taken from the latest mean arrival to the
+earliest in steps of 5 ps, the leaves of one step by nearest neighbour and
+the flops of a leaf by nearest neighbour, so that a link runs into a leaf
+clocked earlier, or at most one step later, and shift hold needs no buffer
+on most links. The lockup latches, the partitions and the ports keep their
+place in the chain. The scan enable of the top reaches its 11,493 loads over
+a planned tree of BUFx8 leaf buffers, each driving at most 48 loads of one
+region, joined eight at a time by BUFx12f buffers.
+
 In shift mode the test clock reaches each clock mux over a wire of its own
 length. At each level the muxes whose registers see ``tck`` early get a delay
 chain on their test clock input, so that every group of registers sees the
@@ -1164,6 +1180,98 @@ therefore corrected to about 50,000 cells, and the block takes about 137,600
 cells at synthesis against the estimate of 106,000. The outlines of section 7
 follow from these figures.
 
+9.1 Layout cells
+----------------
+
+The layout adds the clock trees, the port buffers and the buffers and
+resized gates of timing and slew repair to each synthesized netlist.
+``make cell-classes`` counts each level's placed cells by class from its
+final DEF, and splits the hold buffers by the pin that they serve and the
+setup repair buffers by the driver of their net. The table below gives the
+counts of release 1.3 (layout X18 of both levels) beside those of release
+1.2 (layouts U11 and S7).
+
+=================================== ========= ========= ============== ==============
+Class                               Top, 1.3  Top, 1.2  Partition, 1.3 Partition, 1.2
+=================================== ========= ========= ============== ==============
+Synthesized logic                   38,482    38,250    12,549         12,554
+Flops and latches                   11,443    11,443    9,028          9,028
+Clock tree buffers and gates        503       591       843            849
+Hold buffers                        3,706     10,248    995            7,589
+Setup repair buffers                4,042     18,815    957            1,017
+Setup repair, remapped gates        658       874       18             22
+Slew, load and length repair        4,867     200       18             17
+Port buffers                        1,173     1,174     403            458
+Tie cells                           2,522     2,522     61             61
+Placed cells                        67,396    84,117    24,872         31,595
+=================================== ========= ========= ============== ==============
+
+The top's hold buffers serve 20 scan inputs and 2,389 other pins, mostly the
+column delay line between stages on different clock gates and the writers'
+data from the partitions' column pins; the partition's serve 199 scan
+inputs, the 144 lane data capture flops (4.6 buffers each) and 125 other
+pins. Most of the top's setup buffers stand behind the kit's only full
+adder, FAx1, which repair can neither size nor split (2,159 buffers behind
+as many adders), and behind other logic (1,607).
+
+Hold repair alone may use the kit's delay cells HB3xp67 and HB4xp67. Every
+other step keeps them out, since free they became port buffers and slew
+repair buffers. The table below, from ``scripts/hold_cells.py``, gives the
+delay of one cell at 10 ps of input slew and 1 fF of load (RVT). At FF,
+where hold binds, HB4xp67 gives 3.1 times the delay of BUFx2 and 2.2 times
+its delay per area. With HB1xp67 and HB2xp67 free as well, the repair took
+HB1xp67 for most ends, and the top needed 5,065 hold buffers instead of
+3,706. The kit's smallest logic gates (xp and x1p drives) stay out of
+synthesis and repair, so that the netlists keep the cell set whose pin
+access every routed release has shown.
+
+========== ======== ====== ====== ==========
+Cell       Area um2 FF ps  SS ps  FF ps/um2
+========== ======== ====== ====== ==========
+BUFx2      0.0729   14.0   26.3   192
+BUFx4      0.1021   18.2   34.5   179
+HB1xp67    0.0583   16.2   31.9   278
+HB2xp67    0.0729   24.2   49.5   333
+HB3xp67    0.0875   33.2   69.3   380
+HB4xp67    0.1021   43.2   90.9   423
+========== ======== ====== ====== ==========
+
+Each hold repair keeps the margin below over the 10 ps hold uncertainty of
+the constraints. Before routing, hold is repaired just under 0 ps, so that
+ends which meet it narrowly get no padding, and the routed repair, on every
+net extracted in full in both modes at both corners, keeps the margin
+between its report and sign-off's.
+
+================================ ============ ========== ======================================================
+Repair                           Partition    Top        Reason
+================================ ============ ========== ======================================================
+Functional, before routing       -0.01 ps     -0.01 ps   no padding; the routed repair keeps the margin
+Shift, before routing            -0.01 ps     5 ps       the top's registers are counted from the test clock's
+                                                         mean over both levels in flat timing, which the top
+                                                         alone does not see
+Shift outputs of the top         \-           55 ps      flat timing counts their hold from a partition
+                                                         register, later and with less of the path in common
+                                                         (a beat output met by 20.8 ps at the top and missed by
+                                                         29.9 ps flat at FF, trial X13)
+Routed, extracted wires          3 ps         2 ps       sign-off read hold 0.9 ps (partition, run W19) and
+                                                         1.3 ps (top, run W20) below the routed report
+================================ ============ ========== ======================================================
+
+Setup is repaired after legalization, where the wires are placed. The
+placer's timing-driven runs leave the top's netlist alone; kept, their
+repair on the rough placement held 14,806 of release 1.2's 18,815 setup
+buffers. Repair may size the scan flops up to SDFHx4, which took the
+buffers behind flop outputs from 6,594 to 191. The scan enable reaches its
+loads over the planned tree of section 8 (293 buffers, where slew repair
+had placed 1,012). Where hold at an SRAM pin can only be met with setup
+slack, the hold repair takes it and a setup repair of a few cells at a time
+wins it back; left to itself, the hold repair handed the design to a full
+setup repair, which added 4,785 buffers for five ends (trial X15). Each
+full adder keeps its buffer: mapped to gates instead, an adder would take
+three cells (two XOR2 and a MAJ), which was not tried. An area recovery
+after the repair (``repair_timing -recover_power``) took 0.5% of the top's
+cell area and 492 buffers out but put 650 in (trial X4r), and is not used.
+
 10. Known weaknesses
 ====================
 
@@ -1200,23 +1308,44 @@ The verification and the layout have the weaknesses below.
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
 * The top's register tree sets the core clock's insertion over both levels
-  (539.0 ps at SS, layout U11), and its arrival moves by 10 to 25 ps from
-  layout to layout. The aim of the partitions against it counts the routed
-  branches' excess over the placement's estimate as a fixed 41 ps, measured
-  on one layout (T20).
-* The global route of the top ends with 1.5% of the die over the capacity
-  that detailed routing can fill on release 1.2 (design review finding
-  DR-8), 1.4 to 1.9% on the layouts of release 1.1. Detailed routing clears
-  it with no violation in every run. The SRAMs stand over their lanes'
-  column pins except where the PLL keep-out moves the row west (finding
-  FP-1), and the wire between the SRAMs that moved and their lanes'
-  columns, which stay east of them near the shared logic and the partition
-  pins, sets it. With five SRAMs under the keep-out the row reached 0.8%
-  (runs U4, U5) but dropped 38.2 mV there (run U6).
-* The shift mode's hold at the top's beat outputs is measured from the test
-  clock's mean arrival over both levels, which the top's own repair does
-  not see: with the SRAMs under the keep-out, flat timing found 161 beat
-  outputs 14.4 ps short at FF (run U5), and the release layout meets shift
-  hold flat with +2.5 ps at SS.
+  (563.4 ps at SS, layout X18) and its skew, 104.1 ps against the limit of
+  100 ps: the deskew SRAMs of lanes 19 to 25 see the clock up to 75 ps after
+  the top's mean. The tree's arrivals move by 10 to 35 ps from layout to
+  layout. Trials X19 to X21 brought the skew to 98.6, 96.0 and 92.7 ps (the
+  late SRAMs' clock buffers moved up the tree, and stronger SRAM clock
+  buffers), and each lost flat timing's shift hold at the top's ports. The
+  aim of the partitions against the tree counts the routed branches' excess
+  over the placement's estimate as a fixed 41 ps, measured on one layout
+  (T20).
+* The global route of the top ends with 0.7% of the die over the capacity
+  that detailed routing can fill on release 1.3 (design review finding
+  DR-8), 1.5% on release 1.2 and 1.4 to 1.9% on the layouts of release 1.1.
+  Detailed routing clears it with no violation in every run. The SRAMs
+  stand over their lanes' column pins except where the PLL keep-out moves
+  the row west (finding FP-1), and the wire between the SRAMs that moved and
+  their lanes' columns sets it.
+* The shift mode's hold at the top's ports is measured in flat timing from
+  the register nearest the test clock's mean arrival over both levels, a
+  partition register, which the top's own repair does not see. The top's
+  registers see the test clock before the partitions' at FF and after them
+  at SS, since its delay chain scales with the corner more than the
+  partitions' wires do. The top's shift repair asks 55 ps more of its
+  outputs, and flat timing meets shift hold by 6.2 ps at SS and 5.7 ps at
+  FF on X18; trials X13 and X19 to X21 missed it by 2.8 to 29.9 ps.
+* The top of layout X18 fails sign-off's hold in the shift mode at FF by up
+  to 7.2 ps, at 24 register inputs behind ``cfg_in_data`` and
+  ``cfg_in_valid`` (run W22), where the flow's routed report read +3.6 ps.
+  Both time the input from the register nearest the test clock's mean; on
+  ``request_data[24]`` sign-off's register sees the clock 3.6 ps earlier
+  and its extraction gives the data 5.3 ps less delay. Asking 12 to 25 ps
+  more shift hold of those inputs before routing (trials X20 and X22) made
+  the functional setup of the same inputs and the shift hold of others
+  fail instead.
+* The top of layout X18 also fails sign-off's slew limit at 15 pins at SS,
+  the worst the scan inputs of two writers' ``write_data[21]`` flops
+  (0.663 ns against 0.32 ns, run W22). The cause is not traced yet.
+* The partition's setup repair on global routes took 56 of its 459 port
+  buffers out (layout X18), so the parent sees a gate or a flop behind
+  those pins.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.

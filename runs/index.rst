@@ -116,6 +116,31 @@ R5      5c2ecae      partition    release        whole run, release     0.0     
 R6      5c2ecae      top          release        whole run, release     +27.7     \-        +1.2      1.5           0             SIGNOFF FAIL: levels, record
 R7      3b7c57f      partition    release        whole run, release     0.0       0         +14.4     0.0           0             SIGNOFF PASS, 28 checks
 R8      3b7c57f      top          release        whole run, release     +27.7     \-        +11.7     1.5           0             SIGNOFF PASS, 30 checks
+X1      \-           partition    routed         func and shift         \-        \-        \-        \-            0             26,139 cells; delay cells free
+X2      \-           partition    routed         func and shift         \-        \-        \-        \-            0             25,274; chains by leaf
+X3      \-           top          routed         func and shift         \-        \-        \-        0.8           0             75,484; delay cells hold only
+X4      \-           top          routed         func and shift         \-        \-        \-        0.1           0             72,525; placer keeps pass 2
+X4r     \-           top          clock tree     area recovery (X4)     \-        \-        \-        \-            \-            -492 +650 buffers, -0.5% area
+X5      \-           top          routed         func and shift         \-        \-        \-        0.1           0             71,489; scan enable tree
+X6      \-           top          routed         func and shift         \-        \-        \-        0.2           0             73,205; BUFx8, BUFx12f lanes
+X7      \-           top          routed         func and shift         \-        \-        \-        0.2           0             72,431; routed margin 3 ps
+X8      \-           top          routed         func and shift         \-        \-        \-        0.9           0             68,547; placer keeps none
+X9      \-           top          routed         shift, tck             \-        \-        -0.4      0.2           0             67,419; quick extraction
+X10     \-           top          routed         shift, tck             \-        \-        -0.4      0.2           0             67,580; routed margin 5 ps
+X11     \-           top          routed         func and shift         \-        \-        +6.2      0.6           0             70,524; full extraction
+X12     \-           top          routed         func and shift         \-        \-        +8.1      0.6           0             69,702; routed margin 3 ps
+X13     \-           top          routed         flat, both modes       +13.3     0         -29.9     0.6           0             69,418; 521 shift outputs
+X14     \-           top          routed         flat, both modes       -16.8     -16.8     +2.5      \-            0             70,356; output hold 55 ps
+X15     \-           top          routed         flat, both modes       +10.8     0         +8.7      0.9           0             74,025; read data bounded
+X16     \-           top          routed         flat, both modes       +0.3      0         +1.7      0.8           0             70,613; few-cell setup after hold
+X17     \-           top          routed         func, core_clk         -99.6     \-        \-        0.6           0             66,174; every buffer barred
+X18     fc96f62      top          routed         flat, both modes       +25.4     0         +5.7      0.7           0             67,396; 1.3 layout; skew 104.1
+X19     \-           top          routed         flat, both modes       +11.2     0         -11.5     \-            0             SRAM buffers up; skew 98.6
+X20     \-           top          routed         flat, both modes       -67.3     -476.1    -25.4     \-            0             shift input hold; skew 96.0
+X21     \-           top          routed         flat, both modes       +16.5     0         -6.1      \-            0             BUFx12f SRAM buffers; 92.7
+X22     \-           top          routed         flat, both modes       -25.8     -242.3    -17.5     \-            0             shift input hold 12 ps
+W21     fc96f62      partition    sign-off       whole run, --record    +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 27 checks
+W22     fc96f62      top          sign-off       whole run, --record    +31.5     \-        -7.2      0.7           0             SIGNOFF FAIL: slack, electrical
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -129,12 +154,18 @@ slack of the functional mode at SS and hold the worst hold slack of both
 modes at both corners; for U1 to U11 WNS is that of the functional mode at
 SS and hold the worst of both modes at both corners, from flat timing where
 the stage reads "routed" and the mode "flat". Runs marked with a dash were
-made on the working tree between commits. Layout U11 of the top and S7 of
-the partition are those that this table lands with, release 1.2, built by
-the flow at commit d2a86b6; runs W19, W20, R7 and R8 signed them off, and
-their record is ``closure_3.rst``. Release 1.1 was layout T25 and S6
-(commit 2f3dc8a, runs W17, W18, R3 and R4, ``closure_2.rst``). D4 to D6 ran
-on the working build of U11, whose final DEFs equal those of W20.
+made on the working tree between commits. For X1 to X21, hold is the worst
+hold slack of the flow's routed report or, where the mode reads "flat", of
+flat timing over both modes at both corners, and WNS the flat functional
+setup slack at SS; the note gives the top's placed cells where counted.
+Layout X18 of both levels is the one that this table lands with, release
+1.3, built by the flow at commit fc96f62; run W21 signed off its partition,
+and W22 failed its top on slack and electrical checks, so it is not
+released. Its record is ``closure_4.rst``. Release 1.2 was layout U11 of the top and S7
+of the partition (commit d2a86b6, runs W19, W20, R7 and R8,
+``closure_3.rst``), and release 1.1 layout T25 and S6 (commit 2f3dc8a, runs
+W17, W18, R3 and R4, ``closure_2.rst``). D4 to D6 ran on the working build
+of U11, whose final DEFs equal those of W20.
 
 The partition's global route of layout T19 ends with 0.0% of the die over
 capacity (W11, R1). The top's ends with 0.8% on T9 and T11 and with 1.5 to
@@ -151,7 +182,8 @@ router's overflow as 0 tracks but not the share of the die. The figures of
 T20 to T25, G1 to G3 and S6 are read from their global-route logs: the
 partition's ends at 0.0%, and the top's at 1.4 to 1.9%, 2.0 to 6.7% in the
 experiments G1 to G3. Those of U1 to U11, V1 and S7 are read from their
-global-route logs as well: 0.7 to 2.3% at the top, 0.0% in the partition.
+global-route logs as well: 0.7 to 2.3% at the top, 0.0% in the partition,
+and those of X3 to X18 too: 0.1 to 0.9% at the top.
 
 For the T runs and S5a the DRC column is the router's own check of the
 routed layout, and for the sign-off runs it is sign-off's DRC. Sign-off's
@@ -162,12 +194,14 @@ and W7, W12 and R2, whose excerpts give no count, were clean on a sample of
 windows. W5 stopped before DRC. On the release layout T25, W18 and D1 to D3
 judged 138 windows each, 259 distinct windows of 686 together, all clean.
 On the release layout U11, W20 and D4 to D6 judged 254 distinct windows of
-686, all clean, and W19 36 of the partition's 96.
+686, all clean, and W19 36 of the partition's 96. On X18, W22 judged 138 of
+686, all clean, and W21 36 of the partition's 96.
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
 ``mutants.rst`` (M1 to M6), ``lanes_signoff_1.rst`` (S1 to S4),
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11), ``closure_1.rst`` (W8
 to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
-to G3, W14 to W18, D1 to D3, R3, R4) and ``closure_3.rst`` (U1 to U11, V1,
-S7, W19, W20, D4 to D6, R5 to R8).
+to G3, W14 to W18, D1 to D3, R3, R4), ``closure_3.rst`` (U1 to U11, V1,
+S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X22,
+W21, W22).

@@ -1343,7 +1343,12 @@ The verification and the layout have the weaknesses below.
   fail instead.
 * The top of layout X18 also fails sign-off's slew limit at 15 pins at SS,
   the worst the scan inputs of two writers' ``write_data[21]`` flops
-  (0.663 ns against 0.32 ns, run W22). The cause is not traced yet.
+  (0.663 ns against 0.32 ns, run W22). They end scan links that the order
+  by leaf draws across the die, from the last flop of one arrival step to
+  the first of the next (326 um from the lane map's reset synchronizer to
+  lane 7's writer), after the tree stage's slew repair has run; the top
+  skips slew repair on global routes, and the routed repair left them over
+  the limit.
 * The partition's setup repair on global routes took 56 of its 459 port
   buffers out (layout X18), so the parent sees a gate or a flop behind
   those pins.

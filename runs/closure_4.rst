@@ -216,8 +216,14 @@ trial X18 had run on the same layout, section 4):
   routing and lost flat timing elsewhere.
 * ``electrical``: 15 pins over the slew limit at SS, 5 at TT and 2 at FF,
   the worst the scan inputs of ``g_lane[7]`` and ``g_lane[16]``'s
-  ``write_data[21]`` (0.663 ns and 0.633 ns against 0.32 ns at SS). The
-  cause is not traced yet.
+  ``write_data[21]`` (0.663 ns and 0.633 ns against 0.32 ns at SS). Both
+  end scan links that the order by leaf draws across the die, from the last
+  flop of one arrival step to the first of the next: lane 7's comes from
+  the lane map's reset synchronizer 326 um away (x 422 um to x 96 um). The
+  order is made after the tree stage's slew repair, the top skips slew
+  repair on global routes, and the routed repair left the links over the
+  limit. A slew repair after the reorder, or steps walked so that each
+  starts near where the last ended, would answer it; neither was run.
 
 Every other check passed: setup +31.5 ps, static drop 2.42% on VDD and
 2.34% on VSS, power 383.1 mW against 387.5 mW (318.9 mW of it the SRAMs'

@@ -4,7 +4,7 @@ Closure 4: area and power of repair cells
 
 This record covers release 1.3: the hold and setup repair cells of release
 1.2 taken out at their causes, with the other figures of 1.2 held. The runs
-are listed in ``index.rst``. Trials X1 to X22 were made on the working tree
+are listed in ``index.rst``. Trials X1 to X23 were made on the working tree
 between commits (some in copies of it, with the same thread count), and the
 release runs on the release commit.
 
@@ -222,8 +222,10 @@ trial X18 had run on the same layout, section 4):
   the lane map's reset synchronizer 326 um away (x 422 um to x 96 um). The
   order is made after the tree stage's slew repair, the top skips slew
   repair on global routes, and the routed repair left the links over the
-  limit. A slew repair after the reorder, or steps walked so that each
-  starts near where the last ended, would answer it; neither was run.
+  limit. Trial X23 (``patches/X23.patch``) repairs slew once more after
+  the reorder: sign-off's electrical check then passed on it (``--only
+  slack,electrical``), and the shift hold at the configuration inputs
+  stayed 5.3 ps short at 18 endpoints.
 
 Every other check passed: setup +31.5 ps, static drop 2.42% on VDD and
 2.34% on VSS, power 383.1 mW against 387.5 mW (318.9 mW of it the SRAMs'
@@ -283,7 +285,8 @@ opens, and no time is borrowed.
 
 * The top's sign-off: shift-mode hold at the configuration inputs
   (-7.2 ps at FF, 24 endpoints) and slew at 15 scan inputs of the writers'
-  data flops (run W22). Both stand in ``signoff/pending``.
+  data flops (run W22). Both stand in ``signoff/pending``; trial X23 clears
+  the slew and not the hold.
 * The core clock's skew over both levels, 104.1 ps against 100 ps (X18),
   with trials X19 to X21; in ``signoff/pending``.
 * The top's global-route overflow, 0.7% of the die (X18), design review

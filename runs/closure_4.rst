@@ -4,7 +4,7 @@ Closure 4: area and power of repair cells
 
 This record covers release 1.3: the hold and setup repair cells of release
 1.2 taken out at their causes, with the other figures of 1.2 held. The runs
-are listed in ``index.rst``. Trials X1 to X23 were made on the working tree
+are listed in ``index.rst``. Trials X1 to X24 were made on the working tree
 between commits (some in copies of it, with the same thread count), and the
 release runs on the release commit.
 
@@ -225,7 +225,10 @@ trial X18 had run on the same layout, section 4):
   limit. Trial X23 (``patches/X23.patch``) repairs slew once more after
   the reorder: sign-off's electrical check then passed on it (``--only
   slack,electrical``), and the shift hold at the configuration inputs
-  stayed 5.3 ps short at 18 endpoints.
+  stayed 5.3 ps short at 18 endpoints. Trial X24 (``patches/X24.patch``)
+  adds to it a routed repair that asks 12 ps more shift hold of those
+  inputs, in the shift mode alone; sign-off's slack and electrical checks
+  then passed on it, with setup +10.9 ps and hold +0.5 ps.
 
 Every other check passed: setup +31.5 ps, static drop 2.42% on VDD and
 2.34% on VSS, power 383.1 mW against 387.5 mW (318.9 mW of it the SRAMs'
@@ -286,7 +289,8 @@ opens, and no time is borrowed.
 * The top's sign-off: shift-mode hold at the configuration inputs
   (-7.2 ps at FF, 24 endpoints) and slew at 15 scan inputs of the writers'
   data flops (run W22). Both stand in ``signoff/pending``; trial X23 clears
-  the slew and not the hold.
+  the slew, and X24 both, on sign-off's slack and electrical checks alone;
+  neither is in the flow of this record.
 * The core clock's skew over both levels, 104.1 ps against 100 ps (X18),
   with trials X19 to X21; in ``signoff/pending``.
 * The top's global-route overflow, 0.7% of the die (X18), design review

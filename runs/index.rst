@@ -140,6 +140,7 @@ X20     \-           top          routed         flat, both modes       -67.3   
 X21     \-           top          routed         flat, both modes       +16.5     0         -6.1      \-            0             BUFx12f SRAM buffers; 92.7
 X22     \-           top          routed         flat, both modes       -25.8     -242.3    -17.5     \-            0             shift input hold 12 ps
 X23     \-           top          sign-off       slack, electrical      +12.3     \-        -5.3      \-            \-            slew repair after reorder; electrical met
+X24     \-           top          sign-off       slack, electrical      +10.9     \-        +0.5      \-            \-            X23 and shift input hold 12 ps; met
 W21     fc96f62      partition    sign-off       whole run, --record    +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 27 checks
 W22     fc96f62      top          sign-off       whole run, --record    +31.5     \-        -7.2      0.7           0             SIGNOFF FAIL: slack, electrical
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
@@ -204,5 +205,5 @@ The runs that changed the design or the flow have a record of their own:
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11), ``closure_1.rst`` (W8
 to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
 to G3, W14 to W18, D1 to D3, R3, R4), ``closure_3.rst`` (U1 to U11, V1,
-S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X23,
+S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X24,
 W21, W22).

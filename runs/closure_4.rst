@@ -228,7 +228,11 @@ trial X18 had run on the same layout, section 4):
   stayed 5.3 ps short at 18 endpoints. Trial X24 (``patches/X24.patch``)
   adds to it a routed repair that asks 12 ps more shift hold of those
   inputs, in the shift mode alone; sign-off's slack and electrical checks
-  then passed on it, with setup +10.9 ps and hold +0.5 ps.
+  then passed on it, with setup +10.9 ps and hold +0.5 ps (run X24s). On
+  the same layout flat timing missed shift hold at FF by 0.3 ps at two
+  partition-to-top paths, its functional setup at SS stood at +0.5 ps, and
+  the core clock's skew rose to 108.9 ps, so it was not taken into the
+  flow. It places 67,594 cells at the top, 3,889 of them hold buffers.
 
 Every other check passed: setup +31.5 ps, static drop 2.42% on VDD and
 2.34% on VSS, power 383.1 mW against 387.5 mW (318.9 mW of it the SRAMs'

@@ -140,7 +140,8 @@ X20     \-           top          routed         flat, both modes       -67.3   
 X21     \-           top          routed         flat, both modes       +16.5     0         -6.1      \-            0             BUFx12f SRAM buffers; 92.7
 X22     \-           top          routed         flat, both modes       -25.8     -242.3    -17.5     \-            0             shift input hold 12 ps
 X23     \-           top          sign-off       slack, electrical      +12.3     \-        -5.3      \-            \-            slew repair after reorder; electrical met
-X24     \-           top          sign-off       slack, electrical      +10.9     \-        +0.5      \-            \-            X23 and shift input hold 12 ps; met
+X24     \-           top          routed         flat, both modes       +0.5      0         -0.3      0.5           0             67,594; X23, input hold; skew 108.9
+X24s    \-           top          sign-off       slack, electrical      +10.9     \-        +0.5      0.5           \-            X24 layout; both met
 W21     fc96f62      partition    sign-off       whole run, --record    +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 27 checks
 W22     fc96f62      top          sign-off       whole run, --record    +31.5     \-        -7.2      0.7           0             SIGNOFF FAIL: slack, electrical
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================

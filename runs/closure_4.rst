@@ -2,11 +2,12 @@
 Closure 4: area and power of repair cells
 =========================================
 
-This record covers release 1.3: the hold and setup repair cells of release
-1.2 taken out at their causes, with the other figures of 1.2 held. The runs
-are listed in ``index.rst``. Trials X1 to X24 were made on the working tree
-between commits (some in copies of it, with the same thread count), and the
-release runs on the release commit.
+This record covers the work toward release 1.3: the hold and setup repair
+cells of release 1.2 taken out at their causes, with the other figures of
+1.2 to be held. The runs are listed in ``index.rst``. Trials X1 to X24 were
+made on the working tree between commits (some in copies of it, with the
+same thread count), and the sign-off runs W21 and W22 in a clone at commit
+fc96f62. Release 1.3 was not released: its top fails sign-off (section 5).
 
 1. Causes on release 1.2
 ========================
@@ -46,9 +47,9 @@ The causes were these.
 ==========
 
 * Hold repair alone may use the delay cells, and every other step keeps
-  them out (``flow/dont_use.tcl``). Freed to every step in trial X1 they
-  became port buffers and slew buffers, and timing at the tree fell by
-  90 ps, so they are freed only around each hold repair.
+  them out (``flow/dont_use.tcl``). Freed to every step in trials X1 and
+  X2 they became the port buffers, and in the routed repair of X3 slew
+  repair buffers too, so they are freed only around each hold repair.
 * Repair may size the scan flops (SDFHx1 to SDFHx4).
 * The shift repair margin fell from 20 ps to 5 ps at the top and just under
   0 in the partition, and the functional repair before routing to just

@@ -636,6 +636,14 @@ detailed_placement
 source flow/scan_order.tcl
 scan_reorder $scan_order_step
 
+# The new scan links get their slew repaired, as the other nets had before
+# the tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_case_slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -23,6 +23,24 @@ report_worst_slack -min -digits 1
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
+# Sign-off reads the hold of some shift inputs below the routed report, from
+# a reference register of its own and its own extraction, so the repair asks
+# more of them in the shift mode.
+if {[info exists eco_shift_inputs]} {
+    set_mode shift
+    set_input_delay {*}[at_mean_arrival tck] -min [expr {-$eco_shift_input_hold}] [get_ports $eco_shift_inputs]
+    set_mode func
+}
+
+# Flat timing reads the shift hold of paths that leave a partition below the
+# routed report, so the repair takes the partitions' arcs as quicker than
+# the design's early derate does, in the shift mode.
+if {[info exists eco_shift_partition_derate]} {
+    set_mode shift
+    set_timing_derate -early -cell_delay $eco_shift_partition_derate [get_cells $eco_shift_partitions]
+    set_mode func
+}
+
 set_thread_count $route_threads_detail
 unset_dont_use $delay_cells
 flow_routed_repair $eco_setup_margin $eco_hold_margin $env(FLOW_PLATFORM)/rcx_patterns.rules \

@@ -291,6 +291,20 @@ set route_threads_detail 8
 # At 3 ps it added 234 hold buffers more (trials X12, X13).
 set eco_hold_margin 2
 
+# Shift inputs whose hold sign-off read 10.8 ps below the routed report
+# (run W22), and what the routed repair asks more of them
+set eco_shift_inputs       {cfg_in_valid cfg_in_data*}
+set eco_shift_input_hold   12
+
+# Flat timing found shift hold 0.3 ps short at FF on two paths from a
+# partition's flop into the lane map (trial X24), which the routed report
+# met by +3.1 and +3.0 ps: 3.4 ps that the partition's view and the top's
+# wires leave out. The design's early derate is 0.95; at 0.93 the
+# partition's arcs of 221 ps come 4.6 ps quicker, and six ends of the
+# 1,189 that the partitions feed fall under the routed margin.
+set eco_shift_partitions         {u_lanes_*}
+set eco_shift_partition_derate   0.93
+
 # The router's extraction reads some nets quickly, and sign-off found a setup
 # miss of 9 ps where the repair saw +7.7 ps, so the repair keeps a margin.
 set eco_setup_margin 15

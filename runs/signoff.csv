@@ -1,19 +1,19 @@
 name,figure,value
 fecrx,bench_gbps,512
 fecrx,bench_latency_cycles,12
-fecrx,cell_area_um2,10136.7
+fecrx,cell_area_um2,10202.3
 fecrx,core_area_um2,63867.1
 fecrx,die_area_um2,64128.4
 fecrx,excepted_endpoints,348
 fecrx,exceptions,17
-fecrx,hold_slack_ns,-0.007159
+fecrx,hold_slack_ns,0.002803
 fecrx,max_delays_ns,12.86
 fecrx,period_ns,0.9999
-fecrx,power_mw,383.064
-fecrx,setup_slack_ns,0.031513
+fecrx,power_mw,383.179
+fecrx,setup_slack_ns,0.013084
 fecrx,synth_cells,50444
 fecrx,timed_endpoints,50964
-fecrx,wire_length_um,607767
+fecrx,wire_length_um,612588
 fecrx_lanes,bench_gbps,512
 fecrx_lanes,bench_latency_cycles,12
 fecrx_lanes,cell_area_um2,4992.86

@@ -125,8 +125,8 @@ run table that showed it, and marks as planned those that have no passing run ye
        keep-out, which the drop rules out, and the release layout U11 at
        1.5%, from the lanes whose SRAM moved west and whose columns stay east
        of it (runs/closure_3.rst, section 2). Release 1.3, with a fifth fewer
-       cells at the top, ends at 0.7% (run X18). The finding's aim of no
-       overflow is not met
+       cells at the top, ends at 0.5% (layout X25; 0.7% on X18). The
+       finding's aim of no overflow is not met
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
        clock mux, about 95 ps later than the top's sinks.

@@ -803,11 +803,13 @@ shift-mode balance delays each group of its registers to the latest, with
 the partition's test-clock delay and the same 41 ps counted at the
 partition pins. The cross-level clock report measures the result on the
 routed layout at SS and FF with extracted parasitics, from the top pin to
-every register and SRAM clock pin at both levels: 563.4 ps of insertion and
-104.1 ps of skew at SS, 326.7 ps and 64.7 ps at FF (layout X18 of release
+every register and SRAM clock pin at both levels: 571.9 ps of insertion and
+111.9 ps of skew at SS, 336.4 ps and 74.1 ps at FF (layout X25 of release
 1.3; 539.0 ps and 80.2 ps at SS on U11 of release 1.2). The skew misses its
-limit of 100 ps (section 10). On X18 the partitions' registers arrive
-11.3 ps before the top's mean at SS, inside its window. A strap shift of
+limit of 100 ps (section 10): the deskew SRAMs of lanes 19 to 25 see the
+clock up to 83 ps after the top's register mean, behind their own BUFx8
+clock buffers. On X25 the partitions' registers arrive 4.3 ps after the
+top's mean at SS, inside its window. A strap shift of
 0.06 um on an otherwise equal layout moved the skew of U11 to 102.3 ps (run
 U10).
 
@@ -1114,7 +1116,9 @@ earliest in steps of 5 ps, the leaves of one step by nearest neighbour and
 the flops of a leaf by nearest neighbour, so that a link runs into a leaf
 clocked earlier, or at most one step later, and shift hold needs no buffer
 on most links. The lockup latches, the partitions and the ports keep their
-place in the chain. The scan enable of the top reaches its 11,493 loads over
+place in the chain. A step's last flop and the next step's first can stand
+far apart (326 um on layout X18), so the top's slew is repaired once more
+after the new order. The scan enable of the top reaches its 11,493 loads over
 a planned tree of BUFx8 leaf buffers, each driving at most 48 loads of one
 region, joined eight at a time by BUFx12f buffers.
 
@@ -1188,31 +1192,33 @@ resized gates of timing and slew repair to each synthesized netlist.
 ``make cell-classes`` counts each level's placed cells by class from its
 final DEF, and splits the hold buffers by the pin that they serve and the
 setup repair buffers by the driver of their net. The table below gives the
-counts of release 1.3 (layout X18 of both levels) beside those of release
-1.2 (layouts U11 and S7).
+counts of release 1.3 (layout X25 of the top and X18 of the partition)
+beside those of release 1.2 (layouts U11 and S7).
 
 =================================== ========= ========= ============== ==============
 Class                               Top, 1.3  Top, 1.2  Partition, 1.3 Partition, 1.2
 =================================== ========= ========= ============== ==============
-Synthesized logic                   38,482    38,250    12,549         12,554
+Synthesized logic                   38,496    38,250    12,549         12,554
 Flops and latches                   11,443    11,443    9,028          9,028
 Clock tree buffers and gates        503       591       843            849
-Hold buffers                        3,706     10,248    995            7,589
-Setup repair buffers                4,042     18,815    957            1,017
-Setup repair, remapped gates        658       874       18             22
-Slew, load and length repair        4,867     200       18             17
+Hold buffers                        3,913     10,248    995            7,589
+Setup repair buffers                4,046     18,815    957            1,017
+Setup repair, remapped gates        616       874       18             22
+Slew, load and length repair        5,775     200       18             17
 Port buffers                        1,173     1,174     403            458
 Tie cells                           2,522     2,522     61             61
-Placed cells                        67,396    84,117    24,872         31,595
+Placed cells                        68,487    84,117    24,872         31,595
 =================================== ========= ========= ============== ==============
 
-The top's hold buffers serve 20 scan inputs and 2,389 other pins, mostly the
+The top's hold buffers serve 33 scan inputs and 2,541 other pins, mostly the
 column delay line between stages on different clock gates and the writers'
 data from the partitions' column pins; the partition's serve 199 scan
 inputs, the 144 lane data capture flops (4.6 buffers each) and 125 other
 pins. Most of the top's setup buffers stand behind the kit's only full
-adder, FAx1, which repair can neither size nor split (2,159 buffers behind
-as many adders), and behind other logic (1,607).
+adder, FAx1, which repair can neither size nor split (2,162 buffers behind
+as many adders), and behind other logic (1,623). The top's slew, load and
+length buffers (5,775) come from the slew repairs after legalization and
+after the scan order by leaf, whose new links cross between leaves.
 
 Hold repair alone may use the kit's delay cells HB3xp67 and HB4xp67. Every
 other step keeps them out, since free they became port buffers and slew
@@ -1221,7 +1227,7 @@ delay of one cell at 10 ps of input slew and 1 fF of load (RVT). At FF,
 where hold binds, HB4xp67 gives 3.1 times the delay of BUFx2 and 2.2 times
 its delay per area. With HB1xp67 and HB2xp67 free as well, the repair took
 HB1xp67 for most ends, and the top needed 5,065 hold buffers instead of
-3,706. The kit's smallest logic gates (xp and x1p drives) stay out of
+3,706 (trials X16 and X18). The kit's smallest logic gates (xp and x1p drives) stay out of
 synthesis and repair, so that the netlists keep the cell set whose pin
 access every routed release has shown.
 
@@ -1255,6 +1261,12 @@ Shift outputs of the top         \-           55 ps      flat timing counts thei
                                                          29.9 ps flat at FF, trial X13)
 Routed, extracted wires          3 ps         2 ps       sign-off read hold 0.9 ps (partition, run W19) and
                                                          1.3 ps (top, run W20) below the routed report
+Routed, shift, configuration     \-           12 ps      sign-off read shift hold at FF 10.8 ps below the
+inputs                                                   routed report at ``cfg_in_data`` and ``cfg_in_valid``,
+                                                         from a reference register of its own (run W22)
+Routed, shift, partition arcs    \-           derate     flat timing read the shift hold of paths out of a
+                                              0.93       partition 3.4 ps below the routed report (trial
+                                              for 0.95   X24); 2% on arcs of about 221 ps is 4.6 ps
 ================================ ============ ========== ======================================================
 
 Setup is repaired after legalization, where the wires are placed. The
@@ -1308,16 +1320,18 @@ The verification and the layout have the weaknesses below.
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
 * The top's register tree sets the core clock's insertion over both levels
-  (563.4 ps at SS, layout X18) and its skew, 104.1 ps against the limit of
-  100 ps: the deskew SRAMs of lanes 19 to 25 see the clock up to 75 ps after
-  the top's mean. The tree's arrivals move by 10 to 35 ps from layout to
-  layout. Trials X19 to X21 brought the skew to 98.6, 96.0 and 92.7 ps (the
-  late SRAMs' clock buffers moved up the tree, and stronger SRAM clock
-  buffers), and each lost flat timing's shift hold at the top's ports. The
-  aim of the partitions against the tree counts the routed branches' excess
-  over the placement's estimate as a fixed 41 ps, measured on one layout
-  (T20).
-* The global route of the top ends with 0.7% of the die over the capacity
+  (571.9 ps at SS, layout X25) and its skew, 111.9 ps against the limit of
+  100 ps: the deskew SRAMs of lanes 19 to 25 see the clock up to 83 ps after
+  the top's mean, behind clock buffers (BUFx8) that BUFx12f would make
+  24 ps quicker on the routed layout. The tree's arrivals move by 10 to
+  35 ps from layout to layout. Trials X19 to X21 and X26 brought the skew to
+  98.6, 96.0, 92.7 and 91.9 ps (the late SRAMs' clock buffers moved up the
+  tree, more shift input hold, and BUFx12f SRAM clock buffers); X19 to X21
+  lost flat timing's shift hold at the top's ports, and X26 the functional
+  setup of the lane map's adder path, by 16.7 ps. The aim of the
+  partitions against the tree counts the routed branches' excess over the
+  placement's estimate as a fixed 41 ps, measured on one layout (T20).
+* The global route of the top ends with 0.5% of the die over the capacity
   that detailed routing can fill on release 1.3 (design review finding
   DR-8), 1.5% on release 1.2 and 1.4 to 1.9% on the layouts of release 1.1.
   Detailed routing clears it with no violation in every run. The SRAMs
@@ -1330,27 +1344,20 @@ The verification and the layout have the weaknesses below.
   registers see the test clock before the partitions' at FF and after them
   at SS, since its delay chain scales with the corner more than the
   partitions' wires do. The top's shift repair asks 55 ps more of its
-  outputs, and flat timing meets shift hold by 6.2 ps at SS and 5.7 ps at
-  FF on X18; trials X13 and X19 to X21 missed it by 2.8 to 29.9 ps.
-* The top of layout X18 fails sign-off's hold in the shift mode at FF by up
-  to 7.2 ps, at 24 register inputs behind ``cfg_in_data`` and
-  ``cfg_in_valid`` (run W22), where the flow's routed report read +3.6 ps.
-  Both time the input from the register nearest the test clock's mean; on
-  ``request_data[24]`` sign-off's register sees the clock 3.6 ps earlier
-  and its extraction gives the data 5.3 ps less delay. Asking 12 to 25 ps
-  more shift hold of those inputs before routing (trials X20 and X22) made
-  the functional setup of the same inputs and the shift hold of others
-  fail instead.
-* The top of layout X18 also fails sign-off's slew limit at 15 pins at SS,
-  the worst the scan inputs of two writers' ``write_data[21]`` flops
-  (0.663 ns against 0.32 ns, run W22). They end scan links that the order
-  by leaf draws across the die, from the last flop of one arrival step to
-  the first of the next (326 um from the lane map's reset synchronizer to
-  lane 7's writer), after the tree stage's slew repair has run; the top
-  skips slew repair on global routes, and the routed repair left them over
-  the limit.
+  outputs, and flat timing meets shift hold by 14.7 ps at SS and 4.7 ps at
+  FF on X25; trials X13 and X19 to X21 missed it by 2.8 to 29.9 ps.
+* Sign-off times the configuration inputs' shift hold from a reference
+  register of its own, and on layout X18 found it 7.2 ps short at FF at 24
+  register inputs behind ``cfg_in_data`` and ``cfg_in_valid`` (run W22),
+  where the flow's routed report read +3.6 ps. The top's routed repair now
+  asks 12 ps more shift hold of those inputs in the shift mode alone, a
+  margin taken from that one run.
+* The top's routed repair takes the partitions' arcs 2% quicker than the
+  design's early derate in the shift mode, since flat timing read the shift
+  hold of two paths out of a partition 3.4 ps below the top's own report
+  (trial X24). The factor rests on those paths of one layout.
 * The partition's setup repair on global routes took 56 of its 459 port
-  buffers out (layout X18), so the parent sees a gate or a flop behind
+  buffers out (layout X18 of the partition), so the parent sees a gate or a flop behind
   those pins.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.

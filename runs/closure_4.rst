@@ -4,10 +4,12 @@ Closure 4: area and power of repair cells
 
 This record covers the work toward release 1.3: the hold and setup repair
 cells of release 1.2 taken out at their causes, with the other figures of
-1.2 to be held. The runs are listed in ``index.rst``. Trials X1 to X24 were
+1.2 to be held. The runs are listed in ``index.rst``. Trials X1 to X27 were
 made on the working tree between commits (some in copies of it, with the
-same thread count), and the sign-off runs W21 and W22 in a clone at commit
-fc96f62. Release 1.3 was not released: its top fails sign-off (section 5).
+same thread count). The sign-off runs W21 and W22 ran in a clone at commit
+fc96f62, on the first release candidate X18, whose top failed sign-off
+(section 5), and W23 and W24 in a clone at the release commit bec735c, on
+the release layout X25 (section 6).
 
 1. Causes on release 1.2
 ========================
@@ -67,6 +69,12 @@ The causes were these.
 * The register bus's read data is bounded across the top (trial X14).
 * The top's hold repair before routing may take setup slack, and a
   few-cell setup repair wins it back (trial X15).
+* The top's slew is repaired once more after the scan order by leaf, whose
+  new links can cross the die (trial X23).
+* The top's routed repair asks 12 ps more shift hold of the configuration
+  inputs, which sign-off times from a reference register of its own
+  (trial X24), and takes the partitions' arcs 2% quicker than the design's
+  early derate in the shift mode, for flat timing (trial X25).
 
 3. Trials
 =========
@@ -115,6 +123,16 @@ X21  X18, SRAM clock buffers BUFx12f (skew      \-      \-      \-     \-      9
      92.7 ps)
 X22  X18, 12 ps more shift hold of the          \-      \-      \-     \-      995    24,872  \-    -25.8
      configuration inputs
+X24  X18, slew repair after the reorder (X23),  3,889   \-      \-     67,594  995    24,872  0.5%  -0.3
+     12 ps more shift hold of the
+     configuration inputs in the routed repair
+X25  X24, the partitions' arcs 2% quicker in    3,913   4,046   5,775  68,487  995    24,872  0.5%  +4.5
+     the routed repair's shift mode
+X26  X25, SRAM clock buffers BUFx12f and 62 ps  3,729   4,042   4,909  67,442  995    24,872  0.7%  -16.7
+     more of the top's shift outputs (skew
+     91.9 ps)
+X27  X26, the routed repair routes a round for  3,729   4,042   4,909  67,442  995    24,872  0.7%  -16.7
+     any gain
 ===  =========================================  ======  ======  =====  ======  =====  ======  ====  =====
 
 The trials taught the following.
@@ -157,49 +175,80 @@ The trials taught the following.
   clock's skew at 104.1 ps (section 4), X22 after sign-off found the top's
   shift hold short at the configuration inputs (section 5). Each met its
   aim and lost flat timing elsewhere.
+* X23 and X24 answer sign-off's two failures on X18 (section 5): a slew
+  repair after the reorder, and a routed repair that asks 12 ps more shift
+  hold of the configuration inputs in the shift mode alone. On X24, flat
+  timing missed shift hold at FF by 0.3 ps on two paths from a partition's
+  flop into the lane map, which the routed report met by +3.1 and +3.0 ps.
+  The 3.4 ps lie in the clock's arrival at the partition's pin, which the
+  top reads from the partition's view and flat timing from the partition's
+  own cells and wires. X25 has the routed repair take the partitions' arcs
+  2% quicker than the design's early derate in the shift mode (0.93 for
+  0.95): 4.6 ps on those 221 ps arcs, and six of the 1,189 ends that the
+  partitions feed fall under the routed margin. Flat timing then met both
+  modes at both corners (shift hold +4.7 ps at FF), and the top placed 24
+  hold buffers more than X24. X25 is the release layout.
+* The core clock's skew over both levels rose from 104.1 ps (X18) to
+  108.9 ps (X24) and 111.9 ps (X25), each time at the deskew SRAMs of lanes
+  19 to 25. On X25's routed top, a timing session that puts BUFx12f in
+  place of the 36 SRAM clock buffers (BUFx8) reads those SRAMs' clock 24 ps
+  earlier. X26 builds the tree with BUFx12f there, as X21 did, and asks
+  62 ps more of the top's shift outputs in place of 55 to make up X21's
+  6.1 ps flat shift hold miss: the skew fell to 91.9 ps and flat shift hold
+  met (+3.2 ps at FF), but the lane map's adder path from
+  ``u_read_control.read_enable`` into ``u_lane_map.poisoning`` came out of
+  routing 28.5 ps late, where X25 had it 41.7 ps late and the routed repair
+  closed it, and the routed repair stopped 16.7 ps short, having found that
+  further steps cost more area than they gained. X27 lets the routed repair
+  route a round for any gain and shorten late nets at a narrow miss; its
+  layout equalled X26's. The skew stays open (section 7).
 
 
 4. Release layout
 =================
 
-Trial X18 is the release layout: the release commit fc96f62 builds it from
-an empty build folder with final DEFs equal byte for byte to the trial's
-(runs W21 and W22). Against release 1.2 its figures are the following.
+Layout X25 of the top, on layout X18 of the partition, is the release
+layout: the release commit bec735c builds it from an empty build folder,
+with final DEFs equal byte for byte to the trial's (section 6). Trial X18,
+the first release candidate, had the same partition; its top failed
+sign-off (section 5). Against release 1.2 the figures are the following.
 
-==================================================  =================  =================
-Figure                                              Release 1.3 (X18)  Release 1.2 (U11)
-==================================================  =================  =================
-Block placed cells                                  166,884            210,497
-Hold buffers, top and one partition                 3,706 and 995      10,248 and 7,589
-Setup repair buffers, top                           4,042              18,815
-Slew, load and length repair buffers, top           4,867              200
-Global-route overflow, top                          0.7% of the die    1.5%
-Flat timing, func, SS, setup / hold (ps)            +25.4 / +27.7      +19.5 / +25.9
-Flat timing, func, FF, setup / hold (ps)            +231.7 / +5.7      +222.4 / +14.2
-Flat timing, shift, SS, setup / hold (ps)           +4,185.8 / +6.2    +4,201.5 / +2.5
-Flat timing, shift, FF, setup / hold (ps)           +4,389.2 / +5.7    +4,389.3 / +14.2
-core_clk insertion and skew over both levels, SS    563.4 / 104.1 ps   539.0 / 80.2 ps
-core_clk insertion and skew over both levels, FF    326.7 / 64.7 ps    310.3 / 44.5 ps
-rxclk insertion and skew, SS                        239.0 to 292.5 /   245.6 to 285.7 /
-                                                    18.4 to 28.0 ps    15.2 to 23.7 ps
-Gray buses, worst bit and spread, SS                168.4 / 67.7 ps    166.3 / 86.3 ps
-SLVT share                                          0%                 0%
-Utilization at start, partition and top             59.0%, 52.7%       59.2%, 54.7%
-==================================================  =================  =================
+==================================================  =================  =================  =================
+Figure                                              Release 1.3 (X25)  X18                Release 1.2 (U11)
+==================================================  =================  =================  =================
+Block placed cells                                  167,975            166,884            210,497
+Hold buffers, top and one partition                 3,913 and 995      3,706 and 995      10,248 and 7,589
+Setup repair buffers, top                           4,046              4,042              18,815
+Slew, load and length repair buffers, top           5,775              4,867              200
+Global-route overflow, top                          0.5% of the die    0.7% of the die    1.5%
+Flat timing, func, SS, setup / hold (ps)            +4.5 / +27.6       +25.4 / +27.7      +19.5 / +25.9
+Flat timing, func, FF, setup / hold (ps)            +237.6 / +4.7      +231.7 / +5.7      +222.4 / +14.2
+Flat timing, shift, SS, setup / hold (ps)           +4,178.4 / +14.7   +4,185.8 / +6.2    +4,201.5 / +2.5
+Flat timing, shift, FF, setup / hold (ps)           +4,381.1 / +4.7    +4,389.2 / +5.7    +4,389.3 / +14.2
+core_clk insertion and skew over both levels, SS    571.9 / 111.9 ps   563.4 / 104.1 ps   539.0 / 80.2 ps
+core_clk insertion and skew over both levels, FF    336.4 / 74.1 ps    326.7 / 64.7 ps    310.3 / 44.5 ps
+rxclk insertion and skew, SS                        239.0 to 292.5 /   239.0 to 292.5 /   245.6 to 285.7 /
+                                                    18.4 to 28.0 ps    18.4 to 28.0 ps    15.2 to 23.7 ps
+Gray buses, worst bit and spread, SS                168.4 / 67.7 ps    168.4 / 67.7 ps    166.3 / 86.3 ps
+SLVT share                                          0%                 0%                 0%
+Utilization at start, partition and top             59.0%, 52.7%       59.0%, 52.7%       59.2%, 54.7%
+==================================================  =================  =================  =================
 
-The core clock's skew over both levels, 104.1 ps, misses its limit of
+The core clock's skew over both levels, 111.9 ps, misses its limit of
 100 ps, so the cross-level clock report fails. The late end is the deskew
-SRAMs of lanes 19 to 25, up to 75 ps after the top's register mean. Three
-trials met the skew (X19 to X21, ``patches/X19.patch``, ``patches/X20.patch``
-and the SRAM clock buffer BUFx12f), and each lost flat timing's shift hold
-at the top's ports, which the release layout meets by 5.7 ps. The skew
-stays open in ``signoff/pending``.
+SRAMs of lanes 19 to 25, up to 83 ps after the top's register mean. Four
+trials met the skew (X19 to X21 and X26; ``patches/X19.patch``,
+``patches/X20.patch``, the SRAM clock buffer BUFx12f, and
+``patches/X26.patch``), and each lost flat timing elsewhere: X19 to X21 the
+shift hold at the top's ports, which the release layout meets by 4.7 ps at
+FF, and X26 the lane map's functional setup, which it meets by 4.5 ps at SS.
+The skew stays open in ``signoff/pending``.
 
 
-5. Sign-off
-===========
+5. Sign-off of X18
+==================
 
-``make signoff`` with ``--record`` ran in a clone at the release commit
+``make signoff`` with ``--record`` ran in a clone at commit
 fc96f62 with an empty build folder, with the lock compared. The partition
 ended SIGNOFF PASS with 27 checks (run W21): setup +12.0 ps, hold +6.8 ps,
 static drop 0.32%, cell area 4,992.9 um2 against 5,513.7 and power 8.89 mW
@@ -242,7 +291,7 @@ estimate and 35.6 mW the partitions), cell area 10,136.7 um2 against
 compare points on random cycles. The excerpts are
 ``excerpts/fecrx_lanes_W21.txt`` and ``excerpts/fecrx_W22.txt``. Since the
 top did not pass, no release run (``--release``) and no further DRC draw
-was made, and release 1.2 stays the signed-off release.
+was made on X18.
 
 The partition's worst setup slack at sign-off read exactly 0 ps on run W19
 of release 1.2 (and R7): the path from ``scan_in`` into the first lockup
@@ -288,25 +337,75 @@ opens, and no time is borrowed.
                                             0.0000   slack (MET)
 
 
-6. Open
+6. Sign-off of X25 and release
+==============================
+
+``make signoff`` with ``--record`` ran in a clone at the release commit
+bec735c with an empty build folder, with the lock compared. Its final DEFs
+equal those of trials X25 (top) and X18 (partition) byte for byte; the top's
+GDS differs from the trial's only in the time stamps of its records.
+
+* Partition, run W23: SIGNOFF PASS, 27 checks, with the figures of W21
+  (setup +12.0 ps, hold +6.8 ps, 4,992.9 um2, 8.89 mW, drop 0.30% on VDD
+  and 0.32% on VSS). Its layout is W21's byte for byte. The setup report
+  of the release run R9 on it gives the path that section 5 traces:
+  ``scan_in`` into ``scan_lockup_0`` at SS in the functional mode, +12.0 ps
+  with no time borrowed (the bit arrives at 579.4 ps and the latch opens
+  at 591.4 ps after the uncertainty).
+* Top, run W24: SIGNOFF PASS, 29 checks. Setup +13.1 ps at SS and hold
+  +2.8 ps at FF (both modes), cell area 10,202.3 um2 against 11,220.7 on
+  release 1.2, power 383.2 mW against 387.5 mW (318.8 mW of it the SRAMs'
+  estimate and 35.6 mW the four partitions, so the top's own cells draw
+  28.8 mW), static drop 2.42% on VDD and 2.36% on VSS, and the rtl check
+  with 434 of 39,656 compare points on random cycles.
+* The project's reports then ran: flat timing met both modes at both
+  corners (section 4), the Gray buses (168.4 ps and 67.7 ps at SS), SLVT
+  share 0%, utilization 59.0% and 52.7% at start, the scan shift of both
+  chains (8,611 and 45,849 bits), the reset simulation of the RTL and the
+  routed netlists at both levels, latency and throughput, the partition's
+  clocks and the cell classes passed. The cross-level clock report failed
+  on the skew (111.9 ps, section 4), so ``make signoff`` ended with that
+  report failed.
+
+The figures of W23 and W24 were committed in ``signoff.csv`` (commit
+85cf5d2), and the release runs then ran in the same clone at that commit,
+with the lock compared: R9, the partition, in the sign-off command's
+default folder, and R10, the top, after it (``excerpts/fecrx_lanes_R9.txt``
+and ``excerpts/fecrx_R10.txt``). R9 ended SIGNOFF PASS with 28
+checks, the record among them, and R10 SIGNOFF PASS with 30 checks, levels
+and record among them, with the figures of W24 (setup +13.1 ps, hold
++2.8 ps, 383.2 mW, 434 compare points on random cycles) and the
+partition's setup slack of W23. The lock was compared in both.
+
+The top's DRC judges 138 of its 686 windows of about 10 um a run. It ran
+three more times alone with other draws on the trial's build of X25 (runs
+D7 to D9, seeds 11 to 13), each clean. Counted from the windows that each
+run cut from the GDS, W24 and D7 to D9 judged 250 distinct windows of 686,
+36%; the other 436 were not checked. D8's log lost its first line to a
+second start with the same output folder, which refused to run; its check
+lines and its report agree. The excerpts are ``excerpts/fecrx_W24.txt``,
+``excerpts/fecrx_lanes_W23.txt`` and ``excerpts/fecrx_D7.txt`` to
+``fecrx_D9.txt``.
+
+
+7. Open
 =======
 
-* The top's sign-off: shift-mode hold at the configuration inputs
-  (-7.2 ps at FF, 24 endpoints) and slew at 15 scan inputs of the writers'
-  data flops (run W22). Both stand in ``signoff/pending``; trial X23 clears
-  the slew, and X24 both, on sign-off's slack and electrical checks alone;
-  neither is in the flow of this record.
-* The core clock's skew over both levels, 104.1 ps against 100 ps (X18),
-  with trials X19 to X21; in ``signoff/pending``.
-* The top's global-route overflow, 0.7% of the die (X18), design review
+* The core clock's skew over both levels, 111.9 ps against 100 ps (X25),
+  in ``signoff/pending``. Four trials met it (X19 to X21, X26) and each
+  lost flat timing elsewhere; the SRAMs' clock buffers of BUFx8 make the
+  deskew SRAMs of lanes 19 to 25 late, and BUFx12f there moves the
+  placement, which the lane map's adder path did not survive in X26.
+* The top's global-route overflow, 0.5% of the die (X25), design review
   finding DR-8; in ``signoff/pending``.
-* The release runs, the DRC draws and the project's reports from a clean
-  build of a layout that passes sign-off at both levels.
-* The flat timing's shift hold at the top's ports (+5.7 ps at FF on X18)
-  rests on a margin that the top's repair asks of its outputs, and moved by
-  up to 35 ps between trials.
+* The top's hold slack at sign-off is +2.8 ps at FF, and its routed
+  repair's margins for the configuration inputs (12 ps) and the partitions'
+  arcs (2%) each rest on one run's reading.
+* The flat timing's shift hold at the top's ports rests on a margin that
+  the top's repair asks of its outputs, and moved by up to 35 ps between
+  trials; the flat functional setup at SS is +4.5 ps on the lane map's
+  adder path, which moved by 21.2 ps between X25 and X26.
 * The partition's repair on global routes took 56 of its 459 port buffers
   out.
-* The full adders keep a buffer each (2,159 at the top); mapping them to
+* The full adders keep a buffer each (2,162 at the top); mapping them to
   gates was not tried.
-

@@ -144,6 +144,17 @@ X24     \-           top          routed         flat, both modes       +0.5    
 X24s    \-           top          sign-off       slack, electrical      +10.9     \-        +0.5      0.5           \-            X24 layout; both met
 W21     fc96f62      partition    sign-off       whole run, --record    +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 27 checks
 W22     fc96f62      top          sign-off       whole run, --record    +31.5     \-        -7.2      0.7           0             SIGNOFF FAIL: slack, electrical
+X25     bec735c      top          routed         flat, both modes       +4.5      0         +4.7      0.5           0             68,487; 1.3 layout; skew 111.9
+X25s    \-           top          sign-off       slack, electrical      +13.1     \-        +2.8      0.5           \-            X25 layout; both met
+X26     \-           top          routed         flat, both modes       -16.7     -78.2     +3.0      0.7           0             67,442; BUFx12f SRAM buffers; 91.9
+X27     \-           top          routed         flat, both modes       -16.7     -78.2     +3.0      0.7           0             67,442; any-gain rounds; as X26
+W23     bec735c      partition    sign-off       whole run, --record    +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 27 checks
+W24     bec735c      top          sign-off       whole run, --record    +13.1     \-        +2.8      0.5           0             SIGNOFF PASS, 29 checks
+D7      bec735c      top          sign-off       drc, seed 11 (X25)     \-        \-        \-        0.5           0             138 windows
+D8      bec735c      top          sign-off       drc, seed 12 (X25)     \-        \-        \-        0.5           0             138 windows
+D9      bec735c      top          sign-off       drc, seed 13 (X25)     \-        \-        \-        0.5           0             138 windows
+R9      85cf5d2      partition    release        whole run, release     +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 28 checks
+R10     85cf5d2      top          release        whole run, release     +13.1     \-        +2.8      0.5           0             SIGNOFF PASS, 30 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -157,15 +168,19 @@ slack of the functional mode at SS and hold the worst hold slack of both
 modes at both corners; for U1 to U11 WNS is that of the functional mode at
 SS and hold the worst of both modes at both corners, from flat timing where
 the stage reads "routed" and the mode "flat". Runs marked with a dash were
-made on the working tree between commits. For X1 to X21, hold is the worst
+made on the working tree between commits. For X1 to X27, hold is the worst
 hold slack of the flow's routed report or, where the mode reads "flat", of
 flat timing over both modes at both corners, and WNS the flat functional
 setup slack at SS; the note gives the top's placed cells where counted.
-Layout X18 of both levels is the one that this table lands with, release
-1.3, built by the flow at commit fc96f62; run W21 signed off its partition,
-and W22 failed its top on slack and electrical checks, so it is not
-released. Its record is ``closure_4.rst``. Release 1.2 was layout U11 of the top and S7
-of the partition (commit d2a86b6, runs W19, W20, R7 and R8,
+X25 is listed with commit bec735c, which builds it from an empty build
+folder with equal final DEFs (runs W23 and W24); D7 to D9 ran on the
+trial's build, whose GDS differs from W24's only in the time stamps of its
+records. Layout X25 of the top, on layout X18 of the partition, is
+the one that this table lands with, release 1.3 (commit bec735c, runs W23,
+W24, R9 and R10, ``closure_4.rst``). Layout X18 of the top was its first
+candidate (commit fc96f62): run W21 signed off its partition, and W22
+failed its top on slack and electrical checks. Release 1.2 was layout U11
+of the top and S7 of the partition (commit d2a86b6, runs W19, W20, R7 and R8,
 ``closure_3.rst``), and release 1.1 layout T25 and S6 (commit 2f3dc8a, runs
 W17, W18, R3 and R4, ``closure_2.rst``). D4 to D6 ran on the working build
 of U11, whose final DEFs equal those of W20.
@@ -186,7 +201,7 @@ T20 to T25, G1 to G3 and S6 are read from their global-route logs: the
 partition's ends at 0.0%, and the top's at 1.4 to 1.9%, 2.0 to 6.7% in the
 experiments G1 to G3. Those of U1 to U11, V1 and S7 are read from their
 global-route logs as well: 0.7 to 2.3% at the top, 0.0% in the partition,
-and those of X3 to X18 too: 0.1 to 0.9% at the top.
+and those of X3 to X27 too: 0.1 to 0.9% at the top.
 
 For the T runs and S5a the DRC column is the router's own check of the
 routed layout, and for the sign-off runs it is sign-off's DRC. Sign-off's
@@ -198,7 +213,11 @@ windows. W5 stopped before DRC. On the release layout T25, W18 and D1 to D3
 judged 138 windows each, 259 distinct windows of 686 together, all clean.
 On the release layout U11, W20 and D4 to D6 judged 254 distinct windows of
 686, all clean, and W19 36 of the partition's 96. On X18, W22 judged 138 of
-686, all clean, and W21 36 of the partition's 96.
+686, all clean, and W21 36 of the partition's 96. On the release layout
+X25, W24 and D7 to D9 judged 250 distinct windows of 686, 36%, all clean,
+and W23 36 of the partition's 96. D8's log lost its first line to a second
+start with the same output folder, which refused to run; its check lines
+and report agree.
 
 The runs that changed the design or the flow have a record of their own:
 ``eb_depth.rst`` (P1, P2), ``top_first_placement.rst`` (T1, T2) and
@@ -206,5 +225,5 @@ The runs that changed the design or the flow have a record of their own:
 ``routed_pass_1.rst`` (S5a, W1 to W6, T3 to T11), ``closure_1.rst`` (W8
 to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
 to G3, W14 to W18, D1 to D3, R3, R4), ``closure_3.rst`` (U1 to U11, V1,
-S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X24,
-W21, W22).
+S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X27,
+W21 to W24, D7 to D9, R9, R10).

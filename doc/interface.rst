@@ -512,8 +512,11 @@ Bits     Meaning
 2        A committed map waits for its flit boundary
 3        No error detection left, ``f_active`` = 4
 4        Poisoning, the poison rule of the Masvingo-FECRX Specification, section 4.6,
-         holds. It reads 1 after reset, when all lanes are dead and the active map is
-         empty.
+         holds for the map that the read side uses. The bit is registered, so it
+         changes one core cycle after the dead set changes or after the flit
+         boundary at which a new map takes effect, whether or not a beat is read in
+         that cycle. It reads 1 after reset, when all lanes are dead and the active
+         map is empty.
 5        An event was lost to a full queue
 10:8     ``f_active``, the number of erased lanes in the active map
 ======== ================================================================================

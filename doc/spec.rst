@@ -310,8 +310,10 @@ written it. Reading may pause, but no index is skipped.
 The link comes up the first time after a core reset that at most four lanes
 are dead and each live lane has written at least one entry. The latest live
 lane, the one with the smallest ``w_n`` in circular order, is then found by a
-scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. r is
-loaded with that lane's ``w_n`` as it stands in the cycle of the load, and
+scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. The
+lane under scan and the latest lane so far are held one-hot, so each lane's
+``w_n`` is gated beside its writer and only an OR of the gated values crosses
+the die. r is loaded with that lane's ``w_n`` as it stands in the cycle of the load, and
 ``link_up`` rises. ``link_settled`` follows one cycle later, because in the
 first cycle the registered distances still refer to the old pointer, so
 reading starts one cycle after ``link_up``. ``link_up`` stays 1 until the next
@@ -516,7 +518,10 @@ A beat read while ``f_active + 2 x popcount(dead & ~active) > 4`` poisons its
 flit. A dead lane that is not yet in the active map counts as an unknown symbol
 in each codeword, so the rule poisons whenever those lanes alone take a
 codeword beyond 2e + f <= 4. Poisoning ends only when a sufficient map takes effect, not at
-the clear that allows it (second review case 1). With five dead lanes and four
+the clear that allows it (second review case 1). The rule is evaluated on each
+coefficient bank's map in every cycle, and the read bank selects one of the two
+results. STATUS bit 4 registers the selected result, so it follows a change of
+the dead set, or a map taking effect at a flit boundary, one core cycle later. With five dead lanes and four
 of them in the active map, every flit is poisoned. While ``f_active`` is 4 no
 error can be detected, and STATUS bit 3 and ``beat_side[7]`` report it.
 

@@ -152,13 +152,16 @@ module fecrx_lane_map (
 
     assign poison_read    = read_bank ? poison_bank1 : poison_bank0;
     assign no_detect_read = (read_bank ? bank1_f : bank0_f) == 3'd4;
-    // Status only, so it is registered to keep the rule off the read path.
+    // Status only, registered from the rule as the read side applies it.
+    // The counts and compares are made on each bank's registered map, and
+    // the read bank only selects their results, so the bank's flip at a flit
+    // boundary passes through one multiplexer and not through the counts.
     // It resets to 1 because every lane is dead and the map is empty.
     always @(posedge clk) begin
         if (!rst_n) begin
             poisoning <= 1'b1;
         end else begin
-            poisoning <= poison_rule(dead & ~active_map, f_active);
+            poisoning <= poison_read;
         end
     end
 

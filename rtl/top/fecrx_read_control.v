@@ -61,43 +61,61 @@ module fecrx_read_control (
     // Scan for the latest live lane
     // ------------------------------------------------------------------------
 
-    reg       scanning;
-    reg       found;
-    reg [5:0] scan_lane;
-    reg [5:0] candidate;
+    // The lane being scanned and the latest live lane so far are one-hot, so
+    // that each lane's write index is gated by a register of its own beside
+    // it and only an OR of the 36 gated indices crosses the die. A binary
+    // select fanned out to all 216 index bits through a chain of buffers,
+    // which set the flat functional setup at SS (+4.5 ps on release 1.3).
+    // After lane 35 the scan register is empty until the next scan starts.
+    reg        scanning;
+    reg        found;
+    reg [35:0] scan_hot;
+    reg [35:0] candidate_hot;
 
-    wire [5:0] scan_write      = write_index[scan_lane*6 +: 6];
-    wire [5:0] candidate_write = write_index[candidate*6 +: 6];
+    reg [5:0] scan_write;
+    reg [5:0] candidate_write;
+
+    integer index_lane;
+
+    always @(*) begin
+        scan_write      = 6'd0;
+        candidate_write = 6'd0;
+        for (index_lane = 0; index_lane < 36; index_lane = index_lane + 1) begin
+            scan_write      = scan_write      | (write_index[index_lane*6 +: 6] & {6{scan_hot[index_lane]}});
+            candidate_write = candidate_write | (write_index[index_lane*6 +: 6] & {6{candidate_hot[index_lane]}});
+        end
+    end
+
     wire [5:0] candidate_lead  = candidate_write - scan_write;
     wire       scan_later      = (candidate_lead != 6'd0) & !candidate_lead[5];
-    wire       scan_take       = !dead[scan_lane] & (!found | scan_later);
+    wire       scan_take       = !(|(dead & scan_hot)) & (!found | scan_later);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            link_up      <= 1'b0;
-            scanning     <= 1'b0;
-            found        <= 1'b0;
-            scan_lane    <= 6'd0;
-            candidate    <= 6'd0;
-            pointer_load <= 1'b0;
+            link_up       <= 1'b0;
+            scanning      <= 1'b0;
+            found         <= 1'b0;
+            scan_hot      <= 36'd1;
+            candidate_hot <= 36'd1;
+            pointer_load  <= 1'b0;
         end else begin
             pointer_load <= 1'b0;
             if (pointer_load) begin
                 link_up <= 1'b1;
             end else if (!link_up && !scanning && link_ready) begin
-                scanning  <= 1'b1;
-                found     <= 1'b0;
-                scan_lane <= 6'd0;
+                scanning <= 1'b1;
+                found    <= 1'b0;
+                scan_hot <= 36'd1;
             end else if (scanning) begin
                 if (scan_take) begin
-                    candidate <= scan_lane;
-                    found     <= 1'b1;
+                    candidate_hot <= scan_hot;
+                    found         <= 1'b1;
                 end
-                if (scan_lane == 6'd35) begin
+                if (scan_hot[35]) begin
                     scanning     <= 1'b0;
                     pointer_load <= found | scan_take;
                 end
-                scan_lane <= scan_lane + 6'd1;
+                scan_hot <= {scan_hot[34:0], 1'b0};
             end
         end
     end

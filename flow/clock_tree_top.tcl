@@ -627,6 +627,21 @@ lassign [arrival_span $top_sinks] top_early top_late
 puts [format "clock_tree_top: %d delay buffers, top registers %.1f ps (%.1f to %.1f), partition registers %.1f ps" \
     $count $top $top_early $top_late $partition]
 
+# The SRAMs' arrivals against the registers' spread, on the estimate that the
+# routed clock report is compared with
+set register_sinks [lmap iterm $top_sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} continue
+    set iterm
+}]
+set sram_sinks [lmap iterm $top_sinks {
+    if {[[[$iterm getInst] getMaster] getName] ne $sram_master} continue
+    set iterm
+}]
+lassign [arrival_span $register_sinks] register_early register_late
+lassign [arrival_span $sram_sinks] sram_early sram_late
+puts [format "clock_tree_top: registers %.1f to %.1f ps, SRAM clock pins %.1f to %.1f ps" \
+    $register_early $register_late $sram_early $sram_late]
+
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -19,6 +19,37 @@ global_route -congestion_report_file $env(FLOW_OUT).congestion.rpt -verbose
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# A level whose parent times it by its views keeps the buffer behind each
+# data pin through every repair from here on, so that the view's arcs end at
+# a buffer and not at whatever gate or register the repair would connect to
+# the pin instead. The buffers may still have been sized by the repair after
+# the tree.
+if {[info exists route_hold_port_buffers] && $route_hold_port_buffers} {
+    set held 0
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr buffers
+            }
+        }
+        if {$buffers} {
+            incr held
+        } elseif {[llength [$net getITerms]]} {
+            lappend bare [$bterm getName]
+        }
+    }
+    puts "global_route: $held data pins keep their buffer through repair; [llength $bare] have none: [lsort $bare]"
+}
+
 if {![info exists route_repair_design] || $route_repair_design} {
     repair_design
 }

@@ -36,6 +36,12 @@ set route_signal_layers M2-M6
 set route_clock_layers  M4-M6
 set route_adjustment    0.25
 
+# The partition's repair on global routes took 56 of its 459 port buffers
+# out on release 1.3 and put buffers of its own there, so the views' pin
+# arcs changed with each layout. The port buffers are held from global
+# route on.
+set route_hold_port_buffers 1
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

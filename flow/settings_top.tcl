@@ -186,10 +186,13 @@ set clock_buffer_distance  120
 # The latest registers sit behind the clock gates, a gate and a buffer
 # below the rest: a stronger gate drives more of them directly.
 set clock_gate_drive       5
-# The SRAM's own clock buffer drives its two clock pins. A BUFx16f drew
-# 27 uW at the top row of each channel, and beside a leaf buffer it set the
-# worst VSS drop of the top at 2.504% (run W16).
-set clock_sram_buffer      BUFx8_ASAP7_75t_R
+# The SRAM's own clock buffer drives its two clock pins. Behind a BUFx8 the
+# SRAMs of lanes 19 to 25 saw the clock up to 83 ps after the top's register
+# mean on release 1.3 (layout X25), and a BUFx12f brings them inside the
+# registers' spread. A BUFx16f drew 27 uW at the top row of each channel,
+# and beside a leaf buffer it set the worst VSS drop of the top at 2.504%
+# (run W16).
+set clock_sram_buffer      BUFx12f_ASAP7_75t_R
 set clock_select_drive     4
 
 # Partition branches: the trunk's buffers, their spacing, how far above the
@@ -258,11 +261,14 @@ set repair_setup_margin       5
 set repair_hold_margin        -0.01
 set repair_shift_hold_margin  5
 
-# Shift output hold asked of the top's repair beyond its own constraints: a
-# beat output that met by 20.8 ps at the top alone missed by 29.9 ps at FF
-# timed flat (trial X13).
+# Shift output hold asked of the top's repair beyond its own constraints.
+# Timed flat, the outputs' reference is a partition register, and the top's
+# registers see the test clock before the partitions' at FF and after them
+# at SS. The top alone read the outputs' hold 50.7 ps above flat timing at
+# FF on trial X13 and 33.8 ps above it on trial Y2, and 5.9 ps below it at
+# SS on Y2, so 62 ps covers the largest reading at either corner.
 set repair_shift_outputs      {scan_out beat_* cfg_in_ready cfg_out_valid cfg_out_data*}
-set repair_shift_output_hold  55
+set repair_shift_output_hold  62
 
 # Percent of the slew limit kept in hand when the scan enable and mode trees
 # are built before routing. Their routed wires came out up to 1.7 times the
@@ -287,13 +293,18 @@ set route_threads_detail 8
 # ------------------------------------------------------------------------------
 
 # Sign-off read the top's hold 1.3 ps below the routed report on release 1.2
-# (run W20, +11.7 against +13.0 ps at FF), so the routed repair keeps 2 ps.
-# At 3 ps it added 234 hold buffers more (trials X12, X13).
-set eco_hold_margin 2
+# (run W20, +11.7 against +13.0 ps at FF) and 0.3 ps below it on trial Y2
+# (+2.4 against +2.7 ps), so the routed repair keeps 4 ps. The repair pads
+# only the ends that miss it.
+set eco_hold_margin 4
 
-# Shift inputs whose hold sign-off read 10.8 ps below the routed report
-# (run W22), and what the routed repair asks more of them
-set eco_shift_inputs       {cfg_in_valid cfg_in_data*}
+# In the shift mode every data input is timed from the register nearest the
+# test clock's mean arrival, and sign-off picks that register on its own
+# extraction, so it read the inputs' hold up to 10.8 ps below the routed
+# report (run W22 at cfg_in_valid, and 2.7 ps at credit_return on trial Y2,
+# where the repair had asked nothing more of it). The routed repair asks the
+# same of every data input, at both corners.
+set eco_shift_inputs       {scan_in rx_data_* credit_* cfg_in_valid cfg_in_data* cfg_out_ready}
 set eco_shift_input_hold   12
 
 # Flat timing found shift hold 0.3 ps short at FF on two paths from a

@@ -149,11 +149,14 @@ set_max_delay 450 -ignore_clock_latency -through $dead_pins -to [get_clocks rxcl
 set_max_delay 520 -ignore_clock_latency -from [get_cells u_lane_map.dead*] -to $dead_pins
 
 # The register bus's read data crosses the top from each partition's pins to
-# the register block. The view's arc counts about 352 ps of the partition's
-# own path at SS, and a route of 669 ps from the east partition's pins left
-# response_data[0] 17.8 ps late (trial X14), so the wire across the top is
-# held to about 638 ps.
-set_max_delay 990 -ignore_clock_latency -through [get_pins u_lanes_*/reg_rdata*] \
+# the register block, one core cycle after the partition's register. The
+# bound replaces that cycle's check, so it is kept below it: from the
+# launching register's clock pin, the cycle allows the period less the setup
+# uncertainty and any lead of the capturing register's clock, which the skew
+# limit over both levels holds to 100 ps, so 941 - 30 - 100 ps. Timed flat
+# on trial Y3, the earlier bound of 990 ps left the worst bit +231.7 ps and
+# the cycle's own check +108.0 ps, so that bound was the looser one.
+set_max_delay 811 -ignore_clock_latency -through [get_pins u_lanes_*/reg_rdata*] \
     -to [get_cells u_regs.response_data*]
 set_false_path -hold -through $dead_pins -to [get_clocks rxclk_*]
 

@@ -125,7 +125,8 @@ run table that showed it, and marks as planned those that have no passing run ye
        keep-out, which the drop rules out, and the release layout U11 at
        1.5%, from the lanes whose SRAM moved west and whose columns stay east
        of it (runs/closure_3.rst, section 2). Release 1.3, with a fifth fewer
-       cells at the top, ends at 0.5% (layout X25; 0.7% on X18). The
+       cells at the top, ends at 0.5% (layout X25; 0.7% on X18), and
+       release 1.4 at 0.4% (layout Y4; 0.3 to 0.6% on its trials). The
        finding's aim of no overflow is not met
    * - DR-9
      - On equal H-tree leaves, partition sinks sat behind a port buffer and a
@@ -135,7 +136,9 @@ run table that showed it, and marks as planned those that have no passing run ye
        top feeds partition pins early by the partition's pin-to-sink delay.
      - cross-level clock report
      - insertion 548.4 ps and skew 87.0 ps over both levels at SS, 312.8 ps
-       and 42.2 ps at FF (run T25; 605.9 ps and 75.8 ps on T19)
+       and 42.2 ps at FF (run T25; 605.9 ps and 75.8 ps on T19); 512.4 ps
+       and 62.2 ps at SS on release 1.4 (layout Y4), after 111.9 ps of skew
+       on release 1.3 from the SRAMs' BUFx8 clock buffers
    * - DR-10
      - With a 95 um top the PLL keep-out cleared the partition row by 2 um,
        too little for about 98 wires of lanes 31 to 35 going west and for the

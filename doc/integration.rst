@@ -84,8 +84,8 @@ both levels. The figures of the reports are given below.
 =====================================  ==================  ======================================  =====
 Report                                 Limit               Result                                  Run
 =====================================  ==================  ======================================  =====
-Gray pointer buses, 72, delay at SS    450 ps              168.4 ps worst bit                      X25
-Gray pointer buses, 72, spread at SS   100 ps              67.7 ps worst bus                       X25
+Gray pointer buses, 72, delay at SS    450 ps              167.7 ps worst bit                      Y4
+Gray pointer buses, 72, spread at SS   100 ps              68.8 ps worst bus                       Y4
 Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            B3
 Throughput                             512 Gb/s            512.0 Gb/s in each of ten runs          B3
 =====================================  ==================  ======================================  =====
@@ -105,8 +105,8 @@ each of the four instances, as ``make flat-timing`` does.
 The outline is a rectangle of 483.732 um by 132.570 um, as wide as the
 partition row and its three channels of 11.988 um. Its derivation is given
 in the Masvingo-FECRX Specification, section 7.2. The placed macros are
-listed below, in um from the south-west corner of the block (layout X25 of
-release 1.3, where they stand as on U11 of release 1.2).
+listed below, in um from the south-west corner of the block (layout Y4 of
+release 1.4, where they stand as on U11 of release 1.2).
 
 =======================  ===============================  ==========  ===========
 Macro                    x                                y           Orientation
@@ -132,7 +132,7 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep, on the die edge.
 The north edge carries 605 pins, all west of the PLL keep-out, and the south
 edge carries 648. The east and west edges carry none. The groups are listed
 below from west to east, with their extent along the edge in the final
-layout X25 of release 1.3 (as on U11), the configuration and control pins to the
+layout Y4 of release 1.4 (as on U11), the configuration and control pins to the
 nearest um. The abstract gives the place of each pin.
 
 .. list-table::
@@ -195,7 +195,7 @@ nearest um. The abstract gives the place of each pin.
 The configuration pins stand over the middle of the partitions' register-bus
 pins, so that the register block behind them lies as near the west partition
 as the east one. The other control pins stand over the parity lanes' SRAMs,
-east of the beat bits. The extents above are those of layout X25.
+east of the beat bits. The extents above are those of layout Y4.
 
 Each lane has 18 pins on the south edge, which stand under the partition
 pins that they feed. Inside a lane the bits of ``rx_data_n`` follow the
@@ -306,53 +306,52 @@ Specification, section 6.1).
 3. The top's clock mux, an AO22, is fed from the trunk's corner on the north
    edge and stands in the middle of the top's cells above the SRAM row. The
    register tree below it uses BUFx12f and BUFx16f only, and the clock gates
-   drive their registers as ICGx5. Each SRAM has a clock buffer of its own.
+   drive their registers as ICGx5. Each SRAM has a clock buffer of its own,
+   a BUFx12f.
 4. The top feeds the partition pins earlier than its own registers, by the
    partition's pin-to-register delay, and aims the partitions' registers
    0 to 30 ps after the mean of its own, inside the window of the top's
    registers, which spreads wider. The top's latest registers then set the
-   insertion delay. On the routed layout X25 the partitions' registers
-   arrive 4.3 ps after the top's mean, inside the top's window. The
-   deskew SRAMs of lanes 19 to 25 arrive latest, up to 83 ps after the
-   top's mean, and set the skew over both levels at 111.9 ps, over its
-   limit of 100 ps.
+   insertion delay. On the routed layout Y4 of release 1.4 the
+   partitions' registers arrive 3.2 ps before the top's mean, inside the
+   top's window, and the latest sink is a deskew SRAM.
 
 The insertion limit of 600 ps is shared as 350 ps from the top pin to the
 partition pins and 250 ps from a partition pin to its sinks. The partition's
 core clock mux is an AO22 at its pin without a pin buffer, and its own clock
-report (``make lanes-clocks``) measures its core tree at 174.4 to 188.8 ps
-at SS on layout X18 of the partition, within its share.
+report (``make lanes-clocks``) measures its core tree at 174.4 to 188.9 ps
+at SS on layout Y4 of the partition, within its share.
 
-The figures below come from the cross-level clock report of layout X25, on
+The figures below come from the cross-level clock report of layout Y4, on
 the extracted parasitics of both levels, from the top pin to every register
 and SRAM clock pin. Arrivals are the late arrivals of the rising edge, in ps.
 
 =====================================  ===============  ===============  =========
-Figure (layout X25)                    SS               FF               Limit
+Figure (layout Y4)                     SS               FF               Limit
 =====================================  ===============  ===============  =========
-Sinks                                  17,455           17,455
-Insertion, pin to latest sink          571.9            336.4            600
-Skew over both levels                  111.9            74.1             100
-Earliest and latest sink               460.0, 571.9     262.3, 336.4
-Mean arrival, top (11,515 sinks)       489.3            281.3
-Mean arrival, partitions (5,940)       493.6            293.6
+Sinks                                  17,515           17,515
+Insertion, pin to latest sink          512.4            294.8            600
+Skew over both levels                  62.2             37.9             100
+Earliest and latest sink               450.1, 512.4     256.9, 294.8
+Mean arrival, top (11,575 sinks)       475.5            271.9
+Mean arrival, partitions (5,940)       472.3            277.9
 =====================================  ===============  ===============  =========
 
-The insertion meets the 600 ps limit with 28.1 ps in hand at SS, and the skew
-misses its limit by 11.9 ps (the Masvingo-FECRX Specification, section 10).
-Layout X18 of the same release had 563.4 ps and 104.1 ps. Release 1.2 (layout
-U11) had 539.0 ps and 80.2 ps, release 1.1 (layout T25) 548.4 ps and 87.0 ps,
-and release 1.0 (layout T19) 605.9 ps and 75.8 ps, with three more buffer
-stages on the way to the partitions.
+The insertion meets the 600 ps limit with 87.6 ps in hand at SS, and the skew
+its limit of 100 ps with 37.8 ps. Release 1.3 (layout X25) had 571.9 ps and
+111.9 ps, over the skew limit, release 1.2 (layout U11) 539.0 ps and
+80.2 ps, release 1.1 (layout T25) 548.4 ps and 87.0 ps, and release 1.0
+(layout T19) 605.9 ps and 75.8 ps, with three more buffer stages on the way
+to the partitions.
 
 The NoC adapter shares the core tree with the block (the Masvingo-FECRX
 Interface, section 1). The budgets of section 3 count from the mean arrival at
 the top's registers, which launch and capture every ``core_clk`` port. The
 chip's tree should therefore reach the registers of the adapter that face the
 block as long after the block's ``core_clk`` pin as the mean late arrival at
-the top's sinks. On layout X25 this is 489.3 ps at SS and 281.3 ps at FF,
-and the partitions' sinks arrive 4.3 ps later on average at SS, inside
-the same window. The figure moves with each layout, so the chip must take it from the
+the top's sinks. On layout Y4 this is 475.5 ps at SS and 271.9 ps at FF,
+and the partitions' sinks arrive 3.2 ps earlier on average at SS and
+6.0 ps later at FF, inside the same window. The figure moves with each layout, so the chip must take it from the
 cross-level clock report (``make clocks-cross``) of the layout that it
 receives.
 
@@ -362,13 +361,13 @@ receives.
 Each ``rxclk_n`` enters the south edge among the pins of its lane and runs to
 its partition pin through no cell of the top, so the lane's tree lies wholly
 in the partition. The figures below count from the top pin, over the 36 lane
-clocks of layout X25, in ps.
+clocks of layout Y4, in ps.
 
 ====================  ================  ================  =========
-Figure (layout X25)   SS                FF                Limit
+Figure (layout Y4)    SS                FF                Limit
 ====================  ================  ================  =========
-Insertion             239.0 to 292.5    128.6 to 160.4    300
-Skew                  18.4 to 28.0      10.5 to 14.7      80
+Insertion             238.4 to 293.0    128.4 to 160.9    300
+Skew                  18.5 to 27.6      10.3 to 14.8      80
 ====================  ================  ================  =========
 
 The lane clocks are asynchronous to each other and to ``core_clk``, so the
@@ -381,9 +380,12 @@ meet the window of section 3.2 at its own clock.
 ``tck`` enters the north edge among the control pins (section 2.2) and has
 its own trunk and H, one row apart from those of the core clock. In the shift
 mode it reaches every flop through the clock mux at each clock root. Its
-insertion is not reported on its own. Flat timing of layout X25 meets the
-shift mode with +4,178.4 ps of setup slack at SS and +14.7 ps of hold slack
-at SS (+4.7 ps at FF).
+insertion is not reported on its own. Flat timing of layout Y4 meets the
+shift mode with +4,167.2 ps of setup slack at SS and +20.2 ps of hold slack
+at SS (+7.4 ps at FF). The top's registers see ``tck`` 4.5 ps before the
+partitions' registers on average at SS and 24.7 ps before them at FF, since
+the top's balance is a delay chain that scales with the corner (the
+Masvingo-FECRX Specification, section 8).
 
 5. Keep-out and power
 =====================
@@ -475,8 +477,8 @@ covers both levels, whose drops add. It is shared as below.
 ==============  ======  =========  ========================================  ==========================
 Level           Share   At 0.63 V  Measured from                             Result (run)
 ==============  ======  =========  ========================================  ==========================
-Top             2.5%    15.75 mV   The bump feed points                      2.42% VDD, 2.36% VSS (W24)
-Partition       0.5%    3.15 mV    Its M6 supply pins                        0.30% VDD, 0.32% VSS (W23)
+Top             2.5%    15.75 mV   The bump feed points                      2.42% VDD, 2.33% VSS (W26)
+Partition       0.5%    3.15 mV    Its M6 supply pins                        0.30% VDD, 0.32% VSS (W25)
 ==============  ======  =========  ========================================  ==========================
 
 Sign-off counts each SRAM at 8.86 mW, the 5.86 mW that its model gives at the
@@ -607,25 +609,25 @@ consequences for the chip are listed below.
   estimate.
 * Each SRAM is taken as 3 mW at full rate. Sign-off counts 8.86 mW per SRAM,
   the 5.86 mW of the timing view's power at the workload plus that figure,
-  and counted 383.2 mW for the whole block at SS on layout X25 (run W24;
-  387.6 mW on U11, run W20). These power figures and the IR drop that rests
-  on them are estimates.
+  and counted 382.9 mW for the whole block at SS on layout Y4 (run W26;
+  383.2 mW on X25, run W24; 387.6 mW on U11, run W20). These power figures
+  and the IR drop that rests on them are estimates.
 * The GDS holds the SRAM as an empty cell, so the chip's DRC and LVS see no
-  SRAM layout. The top's DRC and LVS passed on that basis (runs W20 and
-  W24).
+  SRAM layout. The top's DRC and LVS passed on that basis (runs W20, W24
+  and W26).
 
 10. Known limitations and open items
 ====================================
 
-Both levels end SIGNOFF PASS in both modes on release 1.3 (partition layout
-X18, run W23; top layout X25, run W24), and both pass the release bars
-(runs R9 and R10), as on release 1.2 (runs W19, W20, R7 and R8). The items
+Both levels end SIGNOFF PASS in both modes on release 1.4 (layout Y4 of
+both levels, runs W25 and W26), and both pass the release bars (runs R11
+and R12), as on release 1.3 (runs W23, W24, R9 and R10). The items
 below stay open, each with its figure and the run that measured it.
 
 ==============================  ===================================================================  ==========
 Item                            Figure                                                               Run
 ==============================  ===================================================================  ==========
-Global-route overflow           0.5% of the die above capacity at global route, against none         X25
+Global-route overflow           0.4% of the die above capacity at global route, against none         Y4
                                 (design review finding DR-8; 0.8% at best on a row that the drop
                                 rules out, U4), with no violation after detailed routing
 Current density                 Not checked, since the kit states no limit. The SRAM pins' M4 to     none
@@ -638,16 +640,13 @@ SRAM model                      Timing, power and IR drop of the SRAMs rest on a
 ==============================  ===================================================================  ==========
 
 The core clock's insertion over both levels, open on release 1.0 at
-605.9 ps, is 571.9 ps at SS on X25, and its skew 111.9 ps, over its limit of
-100 ps (section 4.1).
+605.9 ps, is 512.4 ps at SS on Y4, and its skew 62.2 ps, within its limit
+of 100 ps (section 4.1); release 1.3 missed the skew at 111.9 ps.
 
-Global routing of the top ends with part of the die over capacity. The
-SRAMs stand over their lanes' column pins except where the
-PLL keep-out moves the row west, and the overflow lies above the SRAMs of
-the lanes that moved, from the wire between those SRAMs and their columns,
-which the placer keeps 25 to 90 um east of them, near the shared logic and
-the partition pins (the run record Closure 3: the SRAM row over the lanes,
-section 2). Detailed routing has cleared it in every run.
+Global routing of the top ends with part of the die over capacity, in the
+SRAM row, where the horizontal wires between the lanes' columns, the
+writers and the top's logic pass between the SRAMs (the run record
+Closure 5, section 8). Detailed routing has cleared it in every run.
 
 The design, its verification and its layout have the further limitations
 below (the Masvingo-FECRX Specification, section 10).
@@ -659,13 +658,13 @@ below (the Masvingo-FECRX Specification, section 10).
 * The bench does not check the correction flag of a poisoned flit when the
   active map is empty and dead lanes are not erased.
 * Two mutants of the partition survive its bench and the top's (28 of 30
-  and 20 of 20 caught, run M6b), and two of the top (28 of 30 and 20 of 20,
-  run M6a); each is argued in runs/mutants.rst.
+  and 20 of 20 caught, run M6b), and three of the top on release 1.4 (27 of
+  30 and 20 of 20); each is argued in runs/mutants.rst.
 * The scan shift and reset simulations run the netlists without delays, so
   hold in the shift mode is left to timing analysis.
 * The timing models fold each level's clock latency into their arcs at its
-  pins (section 1.2). Flat timing of layout X25 meets both modes, with worst
-  slacks of +4.5 ps for setup at SS and +4.7 ps for hold (both modes, FF).
+  pins (section 1.2). Flat timing of layout Y4 meets both modes, with worst
+  slacks of +16.2 ps for setup at SS and +7.4 ps for hold (both modes, FF).
 * The register tree of the top moves by 10 to 20 ps of insertion with each
   new layout of the top (the run record Closure of the Top, Second Pass,
   section 1), so the clock figures of one layout do not carry over to the

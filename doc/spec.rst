@@ -312,8 +312,9 @@ are dead and each live lane has written at least one entry. The latest live
 lane, the one with the smallest ``w_n`` in circular order, is then found by a
 scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. The
 lane under scan and the latest lane so far are held one-hot, so each lane's
-``w_n`` is gated beside its writer and only an OR of the gated values crosses
-the die. r is loaded with that lane's ``w_n`` as it stands in the cycle of the load, and
+``w_n`` is gated by its own select bit and only an OR of the gated values
+crosses the die. r is loaded with that lane's ``w_n`` as it stands in the
+cycle of the load, and
 ``link_up`` rises. ``link_settled`` follows one cycle later, because in the
 first cycle the registered distances still refer to the old pointer, so
 reading starts one cycle after ``link_up``. ``link_up`` stays 1 until the next
@@ -780,9 +781,11 @@ top is built in four parts:
    synthesis maps it to, since the select is held in each mode. The tree
    uses BUFx12f and BUFx16f only, with the upper half of its levels at twice
    the width and spacing, and the clock gates drive their registers as
-   ICGx5. Each SRAM then gets a clock buffer of its own, fed from the net one
-   level above the nearest leaf buffer, with delay buffers ahead of it where
-   that level lies high in the tree.
+   ICGx5. Each SRAM then gets a clock buffer of its own (BUFx12f), fed from
+   the net one level above the nearest leaf buffer, with delay buffers ahead
+   of it where that level lies high in the tree. Behind a BUFx8 the SRAMs of
+   lanes 19 to 25 saw the clock up to 83 ps after the top's register mean
+   (release 1.3).
 4. The means of the two levels are compared at the tree, with 219 ps added
    to the partition pins' arrival: the partition's pin-to-register delay of
    178 ps and the 41 ps by which the routed branches exceed the top's tree
@@ -808,13 +811,23 @@ shift-mode balance delays each group of its registers to the latest, with
 the partition's test-clock delay and the same 41 ps counted at the
 partition pins. The cross-level clock report measures the result on the
 routed layout at SS and FF with extracted parasitics, from the top pin to
-every register and SRAM clock pin at both levels: 571.9 ps of insertion and
-111.9 ps of skew at SS, 336.4 ps and 74.1 ps at FF (layout X25 of release
-1.3; 539.0 ps and 80.2 ps at SS on U11 of release 1.2). The skew misses its
-limit of 100 ps (section 10): the deskew SRAMs of lanes 19 to 25 see the
-clock up to 83 ps after the top's register mean, behind their own BUFx8
-clock buffers. On X25 the partitions' registers arrive 4.3 ps after the
-top's mean at SS, inside its window. A strap shift of
+every register and SRAM clock pin at both levels. The table below gives it
+for the release layouts.
+
+========================================== ============== ============== ==============
+Release (layout of the top)                1.4 (Y4)       1.3 (X25)      1.2 (U11)
+========================================== ============== ============== ==============
+Insertion over both levels, SS             512.4 ps       571.9 ps       539.0 ps
+Skew over both levels, SS                  62.2 ps        111.9 ps       80.2 ps
+Insertion and skew, FF                     294.8, 37.9 ps 336.4, 74.1 ps 310.3, 44.5 ps
+========================================== ============== ============== ==============
+
+On Y4 the report puts the top's sinks from 450.1 to 512.4 ps at SS and the
+partitions' registers from 463.0 to 481.8 ps, with their mean 3.2 ps before
+the top's. The latest sink is an SRAM clock pin. The tree stage's estimate
+placed the SRAM pins from 457.4 to 495.8 ps, and a side run on the routed
+layout puts them 17 ps later, from 474.3 to 512.4 ps, where the top's
+registers end at 501.2 ps (section 10). A strap shift of
 0.06 um on an otherwise equal layout moved the skew of U11 to 102.3 ps (run
 U10).
 
@@ -1131,7 +1144,17 @@ In shift mode the test clock reaches each clock mux over a wire of its own
 length. At each level the muxes whose registers see ``tck`` early get a delay
 chain on their test clock input, so that every group of registers sees the
 test clock together and the shift-mode port budgets, which count from the
-mean arrival, hold at both ends of a path.
+mean arrival, hold at both ends of a path. The balance is made at SS. The
+top's delay chain (seven BUFx4 on release 1.4) scales with the corner more
+than the partitions' test clock path, so timed flat on layout Y4 the top's
+registers see ``tck`` 4.5 ps before the partitions' registers on average at
+SS and 24.7 ps before them at FF. The shift mode's margins of section 9.1
+allow for it.
+
+Only two shift edges capture what a test needs: the first chain flop's
+capture of ``scan_in`` and the tester's strobe of ``scan_out``. Every other
+data port is timed in the shift mode as well, because sign-off keeps the
+hold check of every clocked port, and the layout meets it.
 
 The scan shift simulation traces each level's chain in the final netlist from
 ``scan_out`` back to ``scan_in``, and takes its length and inversion from
@@ -1197,33 +1220,42 @@ resized gates of timing and slew repair to each synthesized netlist.
 ``make cell-classes`` counts each level's placed cells by class from its
 final DEF, and splits the hold buffers by the pin that they serve and the
 setup repair buffers by the driver of their net. The table below gives the
-counts of release 1.3 (layout X25 of the top and X18 of the partition)
-beside those of release 1.2 (layouts U11 and S7).
+counts of release 1.4 (layout Y4 of both levels) beside those of release
+1.3 (layout X25 of the top and X18 of the partition).
 
 =================================== ========= ========= ============== ==============
-Class                               Top, 1.3  Top, 1.2  Partition, 1.3 Partition, 1.2
+Class                               Top, 1.4  Top, 1.3  Partition, 1.4 Partition, 1.3
 =================================== ========= ========= ============== ==============
-Synthesized logic                   38,496    38,250    12,549         12,554
-Flops and latches                   11,443    11,443    9,028          9,028
-Clock tree buffers and gates        503       591       843            849
-Hold buffers                        3,913     10,248    995            7,589
-Setup repair buffers                4,046     18,815    957            1,017
-Setup repair, remapped gates        616       874       18             22
-Slew, load and length repair        5,775     200       18             17
-Port buffers                        1,173     1,174     403            458
+Synthesized logic                   38,402    38,496    12,548         12,549
+Flops and latches                   11,503    11,443    9,028          9,028
+Clock tree buffers and gates        511       503       843            843
+Hold buffers                        3,751     3,913     597            995
+Setup repair buffers                4,373     4,046     946            957
+Setup repair, remapped gates        388       616       19             18
+Slew, load and length repair        4,611     5,775     17             18
+Port buffers                        1,173     1,173     459            403
 Tie cells                           2,522     2,522     61             61
-Placed cells                        68,487    84,117    24,872         31,595
+Placed cells                        67,234    68,487    24,518         24,872
 =================================== ========= ========= ============== ==============
 
-The top's hold buffers serve 33 scan inputs and 2,541 other pins, mostly the
-column delay line between stages on different clock gates and the writers'
-data from the partitions' column pins; the partition's serve 199 scan
-inputs, the 144 lane data capture flops (4.6 buffers each) and 125 other
-pins. Most of the top's setup buffers stand behind the kit's only full
-adder, FAx1, which repair can neither size nor split (2,162 buffers behind
-as many adders), and behind other logic (1,623). The top's slew, load and
-length buffers (5,775) come from the slew repairs after legalization and
-after the scan order by leaf, whose new links cross between leaves.
+On release 1.4 the top's hold buffers serve 36 scan inputs and 2,446 other
+pins, mostly the column delay line between stages on different clock gates
+and the writers' data from the partitions' column pins; the partition's
+serve 25 scan inputs, the 144 lane data capture flops (3.1 buffers each)
+and 118 other pins. Most of the top's setup buffers stand behind the kit's
+only full adder, FAx1, which repair can neither size nor split (2,358
+buffers behind as many adders), and behind other logic (1,696). Of the
+top's 3,670 or so full adders, about 3,050 serve as three-input XORs of the
+decoder's and the syndrome groups' GF(256) sums with their carry unread.
+Kept out of synthesis at the top, they gave 3,600 more cells at synthesis
+and no gain on the routed layout beyond the spread between two layouts of
+nearly the same netlist (``runs/closure_5.rst``), so synthesis still maps
+them. The top's slew, load and length buffers (4,611) come from the slew
+repairs after legalization and after the scan order by leaf, whose new
+links cross between leaves. The partition keeps every port buffer from
+global route on. The tree stage's hold repair made the one of
+``lane_fault_0`` a delay cell, which the hold does not take, and the repair
+on global routes put a buffer between it and the pin.
 
 Hold repair alone may use the kit's delay cells HB3xp67 and HB4xp67. Every
 other step keeps them out, since free they became port buffers and slew
@@ -1251,7 +1283,11 @@ Each hold repair keeps the margin below over the 10 ps hold uncertainty of
 the constraints. Before routing, hold is repaired just under 0 ps, so that
 ends which meet it narrowly get no padding, and the routed repair, on every
 net extracted in full in both modes at both corners, keeps the margin
-between its report and sign-off's.
+between its report and sign-off's and pads only the ends that miss it.
+Padding every end below the margin, its default, put 2,106 buffers on the
+lane columns' and writers' registers of one layout for 49 ends that missed
+(trial Y1). The shift margins rest on readings at both corners, given in
+the table, and each binds at FF, where the shift hold is smallest.
 
 ================================ ============ ========== ======================================================
 Repair                           Partition    Top        Reason
@@ -1260,18 +1296,25 @@ Functional, before routing       -0.01 ps     -0.01 ps   no padding; the routed 
 Shift, before routing            -0.01 ps     5 ps       the top's registers are counted from the test clock's
                                                          mean over both levels in flat timing, which the top
                                                          alone does not see
-Shift outputs of the top         \-           55 ps      flat timing counts their hold from a partition
-                                                         register, later and with less of the path in common
-                                                         (a beat output met by 20.8 ps at the top and missed by
-                                                         29.9 ps flat at FF, trial X13)
-Routed, extracted wires          3 ps         2 ps       sign-off read hold 0.9 ps (partition, run W19) and
-                                                         1.3 ps (top, run W20) below the routed report
-Routed, shift, configuration     \-           12 ps      sign-off read shift hold at FF 10.8 ps below the
-inputs                                                   routed report at ``cfg_in_data`` and ``cfg_in_valid``,
-                                                         from a reference register of its own (run W22)
+Shift outputs of the top         \-           62 ps      flat timing counts their hold from a partition
+                                                         register, later at FF and with less of the path in
+                                                         common. The top alone read it above flat timing by
+                                                         up to 50.7 ps at FF (X13; 50.6 ps on Y4) and by up to
+                                                         68.3 ps at SS (Y4), where flat timing still leaves
+                                                         115.5 ps
+Routed, extracted wires          3 ps         4 ps       sign-off read hold 0.9 ps below the routed report in
+                                                         the partition (run W19) and 1.3 ps (W20) and 0.3 ps
+                                                         (trial Y2) below it at the top
+Routed, shift, data inputs of    \-           12 ps      sign-off times them from the register nearest the test
+the top                                                  clock's mean on its own extraction: 10.8 ps below the
+                                                         routed report at ``cfg_in_valid`` (W22), and exactly
+                                                         0 ps at ``credit_return`` where the report read
+                                                         +2.7 ps (Y2), both at FF; at SS the three inputs read
+                                                         in a side run had 61 ps and more (Y4)
 Routed, shift, partition arcs    \-           derate     flat timing read the shift hold of paths out of a
-                                              0.93       partition 3.4 ps below the routed report (trial
-                                              for 0.95   X24); 2% on arcs of about 221 ps is 4.6 ps
+                                              0.93       partition 3.4 ps below the routed report at FF (trial
+                                              for 0.95   X24); 2% on arcs of about 221 ps is 4.6 ps. At SS the
+                                                         same paths have over 20 ps in hand
 ================================ ============ ========== ======================================================
 
 Setup is repaired after legalization, where the wires are placed. The
@@ -1284,8 +1327,7 @@ had placed 1,012). Where hold at an SRAM pin can only be met with setup
 slack, the hold repair takes it and a setup repair of a few cells at a time
 wins it back; left to itself, the hold repair handed the design to a full
 setup repair, which added 4,785 buffers for five ends (trial X15). Each
-full adder keeps its buffer: mapped to gates instead, an adder would take
-three cells (two XOR2 and a MAJ), which was not tried. An area recovery
+full adder keeps its buffer. An area recovery
 after the repair (``repair_timing -recover_power``) took 0.5% of the top's
 cell area and 492 buffers out but put 650 in (trial X4r), and is not used.
 
@@ -1309,8 +1351,9 @@ The verification and the layout have the weaknesses below.
   active map is empty and dead lanes are not erased, because the reference
   model does not predict the decoder's attempt on those lanes' training
   words.
-* Two mutants of each configuration survive its benches (runs/mutants.rst).
-  Three change nothing that a port shows, or nothing that the
+* Two mutants of each configuration survive its benches, and at the top a
+  third since release 1.4 (runs/mutants.rst).
+  Four change nothing that a port shows, or nothing that the
   specification fixes at the top's ports. The saturation of ALIGN_ERR needs
   about 2 ms of relocks, and only the counter's unit testbench reaches it.
   The runs that catch the others are further benches of the sign-off
@@ -1324,45 +1367,46 @@ The verification and the layout have the weaknesses below.
   boundary that flat timing fails. Two such paths were found by flat timing
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
-* The top's register tree sets the core clock's insertion over both levels
-  (571.9 ps at SS, layout X25) and its skew, 111.9 ps against the limit of
-  100 ps: the deskew SRAMs of lanes 19 to 25 see the clock up to 83 ps after
-  the top's mean, behind clock buffers (BUFx8) that BUFx12f would make
-  24 ps quicker on the routed layout. The tree's arrivals move by 10 to
-  35 ps from layout to layout. Trials X19 to X21 and X26 brought the skew to
-  98.6, 96.0, 92.7 and 91.9 ps (the late SRAMs' clock buffers moved up the
-  tree, more shift input hold, and BUFx12f SRAM clock buffers); X19 to X21
-  lost flat timing's shift hold at the top's ports, and X26 the functional
-  setup of the lane map's adder path, by 16.7 ps. The aim of the
-  partitions against the tree counts the routed branches' excess over the
-  placement's estimate as a fixed 41 ps, measured on one layout (T20).
-* The global route of the top ends with 0.5% of the die over the capacity
-  that detailed routing can fill on release 1.3 (design review finding
-  DR-8), 1.5% on release 1.2 and 1.4 to 1.9% on the layouts of release 1.1.
-  Detailed routing clears it with no violation in every run. The SRAMs
-  stand over their lanes' column pins except where the PLL keep-out moves
-  the row west (finding FP-1), and the wire between the SRAMs that moved and
-  their lanes' columns sets it.
-* The shift mode's hold at the top's ports is measured in flat timing from
-  the register nearest the test clock's mean arrival over both levels, a
-  partition register, which the top's own repair does not see. The top's
-  registers see the test clock before the partitions' at FF and after them
-  at SS, since its delay chain scales with the corner more than the
-  partitions' wires do. The top's shift repair asks 55 ps more of its
-  outputs, and flat timing meets shift hold by 14.7 ps at SS and 4.7 ps at
-  FF on X25; trials X13 and X19 to X21 missed it by 2.8 to 29.9 ps.
-* Sign-off times the configuration inputs' shift hold from a reference
-  register of its own, and on layout X18 found it 7.2 ps short at FF at 24
-  register inputs behind ``cfg_in_data`` and ``cfg_in_valid`` (run W22),
-  where the flow's routed report read +3.6 ps. The top's routed repair now
-  asks 12 ps more shift hold of those inputs in the shift mode alone, a
-  margin taken from that one run.
+* The core clock's skew over both levels is 62.2 ps at SS on release 1.4
+  (layout Y4), and its latest sink is a deskew SRAM. The tree stage's
+  estimate places the SRAM clock pins 17 ps earlier than the routed layout
+  does, because it does not count their wires' routed excess, and the
+  aim of the partitions against the tree counts the routed branches'
+  excess as a fixed 41 ps, measured on one layout (T20). The tree's
+  arrivals move by 10 to 35 ps from layout to layout.
+* The global route of the top ends with 0.4% of the die over the capacity
+  that detailed routing can fill on release 1.4 (design review finding
+  DR-8), 0.3 to 0.6% on the trials of 1.4, 0.5% on release 1.3 and 1.5%
+  on release 1.2. Detailed routing clears it with no violation in every
+  run. It lies in the SRAM row, where the horizontal wires between the
+  lanes' columns, the writers and the top's logic pass between the SRAMs.
+* The test clock's balance is made at SS, and the top's delay chain scales
+  with the corner more than the partitions' path: timed flat on Y4 the
+  top's registers see ``tck`` 4.5 ps before the partitions' at SS and
+  24.7 ps before them at FF. The shift mode's hold at the top's ports is
+  measured in flat timing from a partition register, so the top alone
+  reads it up to 50.7 ps better at FF and 68.3 ps better at SS. The top's
+  shift repair asks 62 ps more of its outputs, and flat timing meets shift
+  hold by 20.2 ps at SS and 7.4 ps at FF on Y4. A balance that tracks the
+  partitions at both corners was not built.
+* Sign-off times every shift data input from a reference register of its
+  own. The top's routed repair asks 12 ps more of these inputs in the
+  shift mode, from two readings (W22 and Y2).
 * The top's routed repair takes the partitions' arcs 2% quicker than the
   design's early derate in the shift mode, since flat timing read the shift
   hold of two paths out of a partition 3.4 ps below the top's own report
   (trial X24). The factor rests on those paths of one layout.
-* The partition's setup repair on global routes took 56 of its 459 port
-  buffers out (layout X18 of the partition), so the parent sees a gate or a flop behind
-  those pins.
+* The routed repair pads only the ends that miss its hold margin. Its
+  default also kept hold in hand at ends that met the margin among the
+  SRAMs, which no check of this project or of sign-off asks for; crosstalk
+  is not analysed.
+* The partition's sign-off hold is +5.9 ps on release 1.4 against +6.8 ps on
+  release 1.3, at TT in the shift mode from ``scan_in`` into the first
+  lockup latch, a corner that the flow does not repair.
+* ``make top-equiv`` does not run: its job names the partition's timing
+  view by a path relative to the build folder, which the checker, run in
+  the real folder, does not find. With the path given in full it ended
+  without an answer on trial Y1's netlist and on a variant of it. The top's
+  equivalence rests on sign-off's own check.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.

@@ -155,6 +155,24 @@ D8      bec735c      top          sign-off       drc, seed 12 (X25)     \-      
 D9      bec735c      top          sign-off       drc, seed 13 (X25)     \-        \-        \-        0.5           0             138 windows
 R9      85cf5d2      partition    release        whole run, release     +12.0     0         +6.8      0.0           0             SIGNOFF PASS, 28 checks
 R10     85cf5d2      top          release        whole run, release     +13.1     \-        +2.8      0.5           0             SIGNOFF PASS, 30 checks
+Y1      \-           top          routed         flat, both modes       +15.6     0         +4.2      0.3           0             68,761; 1.4 RTL, BUFx12f; skew 66.0
+Y1a     \-           top          routed         routed, both modes     +19.5     \-        +6.1      0.3           0             Y1 with BUFx8 SRAM buffers
+Y1b     \-           top          routed         routed, both modes     -12.7     \-        -7.4      0.5           0             Y1 on the partition of 1.3
+Y2      \-           top          routed         flat, both modes       +12.6     0         +3.0      0.6           0             68,098; missed ends only; 59.7
+Y2s     \-           top          sign-off       slack, electrical      +26.2     \-        +0.0      0.6           \-            Y2 layout; IR 2.46%
+Y3      \-           top          routed         flat, both modes       +15.7     0         +4.7      0.6           0             68,108; hold margin 4 ps; 59.3
+Y3s     \-           top          sign-off       slack, electrical      +28.5     \-        +4.4      0.6           \-            Y3 layout; both met
+F1      \-           top          routed         routed, both modes     +18.5     \-        +5.4      \-            0             68,686; Y1, no FAx1 at either level
+F2      \-           top          routed         routed, both modes     -3.8      \-        +3.4      \-            0             69,503; Y1, no FAx1 at the top
+Y4      857fbad      top          routed         flat, both modes       +16.2     0         +7.4      0.4           0             67,234; 1.4 layout; skew 62.2
+Y4s     \-           top          sign-off       slack, electrical      +21.3     \-        +6.7      0.4           \-            Y4 layout; both met
+W25     857fbad      partition    sign-off       whole run, --record    +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 27 checks
+W26     857fbad      top          sign-off       whole run, --record    +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 29 checks
+D10     857fbad      top          sign-off       drc, seed 11 (Y4)      \-        \-        \-        0.4           0             138 windows
+D11     857fbad      top          sign-off       drc, seed 12 (Y4)      \-        \-        \-        0.4           0             138 windows
+D12     857fbad      top          sign-off       drc, seed 13 (Y4)      \-        \-        \-        0.4           0             138 windows
+R11     c9070f0      partition    release        whole run, release     +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 28 checks
+R12     c9070f0      top          release        whole run, release     +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 30 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -175,9 +193,8 @@ setup slack at SS; the note gives the top's placed cells where counted.
 X25 is listed with commit bec735c, which builds it from an empty build
 folder with equal final DEFs (runs W23 and W24); D7 to D9 ran on the
 trial's build, whose GDS differs from W24's only in the time stamps of its
-records. Layout X25 of the top, on layout X18 of the partition, is
-the one that this table lands with, release 1.3 (commit bec735c, runs W23,
-W24, R9 and R10, ``closure_4.rst``). Layout X18 of the top was its first
+records. Layout X25 of the top, on layout X18 of the partition, was
+release 1.3 (commit bec735c, runs W23, W24, R9 and R10, ``closure_4.rst``). Layout X18 of the top was its first
 candidate (commit fc96f62): run W21 signed off its partition, and W22
 failed its top on slack and electrical checks. Release 1.2 was layout U11
 of the top and S7 of the partition (commit d2a86b6, runs W19, W20, R7 and R8,
@@ -203,6 +220,21 @@ experiments G1 to G3. Those of U1 to U11, V1 and S7 are read from their
 global-route logs as well: 0.7 to 2.3% at the top, 0.0% in the partition,
 and those of X3 to X27 too: 0.1 to 0.9% at the top.
 
+For Y1 to Y4, WNS is the flat functional setup slack at SS and hold the
+worst hold slack of flat timing over both modes at both corners; for Y2s to
+Y4s, sign-off's slack check on the top alone (``--only``), WNS at SS and
+hold the worst of both modes at every corner. Y1 to Y4 took both levels
+from synthesis to a routed layout in copies of the working tree. F1 and F2
+are the full adder study's runs on Y1's working tree with a synthesis
+variant, and Y1a and Y1b variants of Y1. Their figures are the top's
+routed reports, WNS at SS in the functional mode and hold the worst of both
+modes. Y4 is listed
+with commit 857fbad, which builds it from an empty build folder with equal
+final DEFs at both levels (runs W25 and W26); D10 to D12 ran on the trial's
+build. Layout Y4 of both levels is the one that this table lands with,
+release 1.4 (commit 857fbad, runs W25, W26, R11 and R12, ``closure_5.rst``).
+The global-route figures of Y1 to Y4 are read from their global-route logs.
+
 For the T runs and S5a the DRC column is the router's own check of the
 routed layout, and for the sign-off runs it is sign-off's DRC. Sign-off's
 DRC judges a sample of the die's 10 um windows, 36 of them or a fifth,
@@ -215,7 +247,9 @@ On the release layout U11, W20 and D4 to D6 judged 254 distinct windows of
 686, all clean, and W19 36 of the partition's 96. On X18, W22 judged 138 of
 686, all clean, and W21 36 of the partition's 96. On the release layout
 X25, W24 and D7 to D9 judged 250 distinct windows of 686, 36%, all clean,
-and W23 36 of the partition's 96. D8's log lost its first line to a second
+and W23 36 of the partition's 96. On the release layout Y4, W26 and D10 to
+D12 judged 253 distinct windows of 686, 37%, all clean, and W25 36 of the
+partition's 96. D8's log lost its first line to a second
 start with the same output folder, which refused to run; its check lines
 and report agree.
 

@@ -278,8 +278,9 @@ configurations with the new benches (``build/cov_top``,
 6.3 Survivors that remain
 -------------------------
 
-The four remaining survivors are listed below with the reason that no test
-at the ports catches them.
+The four remaining survivors of release 1.3 are listed below with the
+reason that no test at the ports catches them. Release 1.4 adds survivor 23
+(section 7).
 
 * 27 changes no port. The read enable gates only the output register of
   the SRAM model. Both consumers of the read data, ``word_e1`` on the
@@ -308,3 +309,30 @@ at the ports catches them.
 Gate-level runs were not repeated. The changed top bench files (the core
 clock gate for the pause and the two runs) leave the twelve sign-off runs
 as they were, and they passed on RTL (``build/bench_top``, 52 of 52 items).
+
+7. Release 1.4: the one-hot link-up scan
+=========================================
+
+Release 1.4 holds the link-up scan's lane and candidate one-hot
+(``runs/closure_5.rst``). On that RTL the top's check (``make function``,
+run on the release's RTL before its commit) catches 27 of 30 mutants, 90%
+by the design's own bench alone, with survivors 23, 27 and 31; control
+logic stays at 20 of 20 with the further benches and 90% by the bench
+alone.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 566 s
+   note: survivor 23 (all): rtl/top/fecrx_read_control.v:109: u_read_control.scanning inverted as the condition of 'end else if (scanning) begin', in the logic of u_read_control.scanning
+
+Survivor 23 is equivalent at every port. It inverts the condition only in
+the logic of ``scanning``, so the flag is never cleared once the scan has
+started, while the load of the pointer at lane 35 happens as before. After
+the scan the one-hot lane register has shifted out to zero, so the scan
+branch that the stuck flag keeps open neither reaches lane 35 again nor
+loads the pointer, and the candidate that it may still clear is read only
+at that load. ``link_up`` stays 1 until the next core reset. With the
+binary scan of release 1.3 the same mutant wrapped the lane count round and
+loaded the pointer again after 64 cycles, which the bench caught. The
+testbench is locked, so no test was added; no test at the ports can catch
+this mutant.

@@ -374,7 +374,9 @@ Bits     Meaning
 ======== =====================================================================
 
 Bits 4 and 5 are 0 on the first three beats of a flit. A poisoned flit
-carries no sequence error.
+carries no sequence error, and neither do the flits up to and including the
+first unpoisoned one after link-up, which starts the sequence check
+(section 6).
 
 5. Configuration packets
 ========================
@@ -528,6 +530,25 @@ so the count includes beats read before the first flit was framed and beats of
 flits dropped for want of credit. FLITS_POISONED and SEQ_ERRORS count sent
 flits only, and FLITS_SENT and FLITS_DROPPED count at the first beat of a
 flit.
+
+SEQ_ERRORS counts the sent flits that raise sideband bit 5. The expected
+sequence number is checked and updated at the last beat of every framed
+flit, sent or dropped, by the rules below.
+
+#. After link-up, framed flits are not checked and set nothing until the
+   first unpoisoned framed flit. That flit sets the expected number to its
+   own number plus 1 and is not checked.
+#. A later poisoned flit is not checked, and the expected number advances by
+   1.
+#. A later unpoisoned flit sets the expected number to its own number plus
+   1, and raises the sequence error if its number differs from the expected
+   one and the flit is sent.
+
+The link goes down only at a core reset, which also clears this state, so
+each link-up starts again at rule 1. Releases up to 1.4 set the expected
+number from the first framed flit even if it was poisoned, so that a
+corrupted number on that flit made the next unpoisoned flit count one false
+sequence error.
 
 7. Lane registers
 =================

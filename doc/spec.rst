@@ -558,18 +558,28 @@ The sequence number is taken from flit beat 0, lane 0 bits 7:0, after
 correction. The expected number is updated at the last beat of every framed
 flit, sent or dropped, by the rules below, in order.
 
-#. The first framed flit after link-up sets the expected number to its own
-   number plus 1, even if it is poisoned. It is not checked.
+#. Framed flits after link-up are not checked and set nothing until the
+   first unpoisoned framed flit. That flit sets the expected number to its
+   own number plus 1 and is not checked.
 #. A poisoned flit is not checked, and the expected number advances by 1.
 #. An unpoisoned flit sets the expected number to its own number plus 1. If
    its number differs from the expected one and the flit is sent, it raises
    the sequence error on its last beat and counts in SEQ_ERRORS.
 
-A flit dropped for want of credit therefore moves the expected number like a
-sent one, but raises and counts nothing. FLITS_POISONED and SEQ_ERRORS count
-sent flits only. Rule 1 lets a poisoned first flit set a wrong expected
-number (section 10). ``beat_valid`` is 1 for each beat of a sent flit. The
-sideband bits are listed in the Masvingo-FECRX Interface, section 4.
+Rules 2 and 3 apply only once rule 1 has taken a flit. A flit dropped for
+want of credit moves the expected number like a sent one, but raises and
+counts nothing, and under rule 1 an unpoisoned dropped flit starts the
+check like a sent one. FLITS_POISONED and SEQ_ERRORS count sent flits only.
+The link goes down only at a core reset (section 4.2), which also clears the
+sequence state, so every link-up starts again at rule 1. ``beat_valid`` is 1
+for each beat of a sent flit. The sideband bits are listed in the
+Masvingo-FECRX Interface, section 4.
+
+Releases up to 1.4 apply an older rule 1, under which the first framed flit
+after link-up sets the expected number to its own number plus 1 even if it
+is poisoned. A corrupted number on that flit then makes the next unpoisoned
+flit raise one false sequence error. Release 1.5 changes the rule by an ECO
+on release 1.4's layout (section 11).
 
 4.9 Register block
 ------------------
@@ -1337,10 +1347,6 @@ cell area and 492 buffers out but put 650 in (trial X4r), and is not used.
 The design has the weaknesses below, which follow from rules stated in this
 specification.
 
-* The first framed flit after link-up sets the expected sequence number even
-  if it is poisoned (section 4.8). If its header was corrupted, the next
-  unpoisoned flit raises one false sequence error and counts in SEQ_ERRORS,
-  after which the expected number follows the flits again.
 * A lane's second event before its first has been passed on replaces the
   first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,
   section 5.2).
@@ -1410,3 +1416,62 @@ The verification and the layout have the weaknesses below.
   equivalence rests on sign-off's own check.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.
+
+11. Functional ECO
+==================
+
+Release 1.5 is release 1.4 with the new rule 1 of section 4.8, made as a
+functional ECO on release 1.4's routed top. The partition is not touched,
+and its GDS, abstract and timing views stay those of release 1.4.
+
+The frozen design stays as it is: its RTL, testbench and flow scripts are
+unchanged, and the build still makes release 1.4's databases. The change to
+the RTL, the reference model and the testbench is one patch, which the build
+applies to a copy of the sources. The patched RTL changes only the enable of
+the sequence-check registers (``sequence_started`` and
+``sequence_expected``), so that a poisoned flit sets nothing before the
+first unpoisoned one.
+
+The ECO's layout is made in the steps below, each a script of its own.
+
+#. The patched copy is synthesized with the top's settings. Every netlist is
+   simulated from the same random values at its register and macro outputs
+   and ports, and a register whose next-state value differs between release
+   1.4's synthesis and the patched one has changed.
+#. The fan-in cones of the changed registers are copied from the patched
+   synthesis into release 1.4's routed top. Where a net of a new cone has
+   the values of a routed net, the copy reads that net, so only the gates
+   without one are copied. The old gates that then drive nothing are
+   removed.
+#. The new cells are placed on free sites next to their fan-in and fan-out,
+   with every start cell locked.
+#. Only the nets whose pins changed lose their wires and are routed again,
+   globally and in detail.
+#. Setup, hold and slew are repaired on the touched paths alone: every other
+   cell and net is held, and start cells are not moved. Each cell that the
+   repair adds is listed.
+#. The fillers are placed again and the supplies connected.
+
+The ECO has a sign-off configuration of its own, with the limits of the
+specification and the top's power settings unchanged, the patched copy's
+synthesis as its reference netlist and bench, and a frozen table whose start
+is release 1.4's routed top. It holds the ports, pins and pin order, the
+outline, the clock tree and the places of all start cells, allowing only the
+removal of the replaced cone's gates. Its own targets are below.
+
+=============================================== ===================
+Target                                          Limit
+=============================================== ===================
+Cells added                                     at most 100
+Start cells moved                               none
+Nets routed again                               at most 1,000
+Sign-off slack, setup and hold                  +15 ps, +2.8 ps
+Cell area and power of the top                  within 0.5% of 1.4
+=============================================== ===================
+
+Every other figure of release 1.4 holds for release 1.5, flat timing over
+both levels, the clock trees, the Gray buses, IR drop, latency and
+throughput among them. The random values can miss a difference that only
+rare input values show, so the equivalence checks of the ECO's netlist against
+the patched synthesis and the patched RTL are the proof of the change.
+

@@ -299,6 +299,20 @@ define clock_report
 	@cat $(BUILD)/$(1)/clocks_$(2).rpt
 endef
 
+# GDS from the kit's cell layouts, merged by KLayout outside the checkout
+define gds_rule
+$(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH) $(GDS_FILES) $$($(1)_MACRO_GDS) FORCE
+	$$(call write_key,klayout $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) $$($(1)_ABSTRACTS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
+	@echo "[$(1)] gds"
+	@klayout -zz -r flow/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd design_def=$(BUILD)/$(1)/final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
+	    -rd blocks="$$($(1)_BLOCK_GDS)" -rd abstracts="$$($(1)_ABSTRACTS)" \
+	    -rd top=$$($(1)_TOP) -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
+	    || { rm -f $$@; tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+
 define route_rules
 $(call route_stage,$(1),cts,$$($(1)_CTS),$(BUILD)/$(1)/placed.odb,$$($(1)_SDC))
 $(call route_stage,$(1),cts_shift,flow/repair_shift.tcl,$(BUILD)/$(1)/cts.odb,$$($(1)_SDC_SHIFT))
@@ -318,17 +332,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.done ;
 $(call route_stage,$(1),spef,flow/write_spef.tcl,$(BUILD)/$(1)/final.odb,$$($(1)_SDC))
 $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/spef.done ;
 
-# GDS from the kit's cell layouts, merged by KLayout outside the checkout
-$(BUILD)/$(1)/gds.key: flow/stream_gds.py $(BUILD)/$(1)/final.def $(KLAYOUT_TECH) $(GDS_FILES) $$($(1)_MACRO_GDS) FORCE
-	$$(call write_key,klayout $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) $$($(1)_ABSTRACTS))
-
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
-	@echo "[$(1)] gds"
-	@klayout -zz -r flow/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd design_def=$(BUILD)/$(1)/final.def \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
-	    -rd blocks="$$($(1)_BLOCK_GDS)" -rd abstracts="$$($(1)_ABSTRACTS)" \
-	    -rd top=$$($(1)_TOP) -rd out=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
-	    || { rm -f $$@; tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+$(call gds_rule,$(1))
 
 # Clock insertion from each clock pin and skew at the registers, on the
 # routed level at the slow and fast corners, against the level's budgets
@@ -373,6 +377,7 @@ $(1)-handoff: $(call handoff_files,$(1))
 	@cd $(BUILD)/handoff/$$($(1)_TOP) && sha256sum * > SHA256SUMS
 	@{ echo "$$($(1)_TOP) hand-off views"; \
 	   echo "commit $$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git diff --quiet HEAD 2>/dev/null || echo ', with uncommitted changes')"; \
+	   $(if $($(1)_PATCH),echo "functional ECO of release 1.4 by $($(1)_PATCH), sha256 $$$$(sha256sum $($(1)_PATCH) | cut -d' ' -f1)";) \
 	   echo "made $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	   echo "Timing and power through the SRAMs rest on their typical-only model and are estimates."; echo; \
 	   (cd $(BUILD)/handoff/$$($(1)_TOP) && ls -l --time-style=+ | awk 'NR > 1 { print $$$$5, $$$$NF }'); } \
@@ -382,8 +387,11 @@ endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call handoff_rule,$(level))))
 
+# The hand-off is release 1.5: the partition of release 1.4 and the ECO's top,
+# which takes the top's place in the hand-off folder. top-handoff puts release
+# 1.4's top there instead.
 .PHONY: handoff
-handoff: $(foreach level,$(ROUTE_LEVELS),$(level)-handoff)
+handoff: lanes-handoff eco1-handoff
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -424,14 +432,15 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's source checks, bench, coverage and mutants on the top, and the
+# Sign-off's source checks, bench, coverage and mutants on the top, its
+# source and bench checks on the ECO's patched copy, and the
 # four-state reset simulation of the RTL with the test of its check; the
 # error counter's unit testbench with its failing cases; the lane map and
 # decoder over every erasure set, with the test of its check; the test of the
 # cell class report; the partition through placement with its checks,
 # floorplan targets, the test of the floorplan check, equivalence and early
 # sign-off; the top placed on the partition's views with the same checks.
-CI_STEPS := function reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
+CI_STEPS := function eco1-function reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
             erasure-sweep erasure-sweep-test cell-classes-test \
             lanes-check lanes-plan lanes-plan-test \
             lanes-equiv lanes-early top-check top-plan top-plan-test top-early
@@ -473,18 +482,26 @@ ci:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks \
-                   cell-classes
+                   cell-classes erasure-sweep
 
-.PHONY: signoff
+# Release 1.5 is the partition of release 1.4 and the ECO's top: sign-off runs
+# on the partition and on the ECO's configuration, and the reports read the
+# ECO's top and its patched sources. release14-signoff runs sign-off on
+# release 1.4's top as well.
+.PHONY: signoff release14-signoff
 signoff: handoff
 	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
-	signoff run signoff/fecrx.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx
+	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_eco1
 	@failed=""; for report in $(SIGNOFF_REPORTS); do \
 	    echo "signoff: $$report"; \
-	    $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	    $(MAKE) --no-print-directory $$report $(ECO_REPORT_VARS) || failed="$$failed $$report"; \
 	done; \
 	$(MAKE) --no-print-directory handoff; \
 	if test -n "$$failed"; then echo "signoff: reports failed:$$failed"; exit 1; fi
+
+release14-signoff: lanes-handoff top-handoff
+	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
+	signoff run signoff/fecrx.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx
 
 .PHONY: clean
 clean:

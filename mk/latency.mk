@@ -14,6 +14,7 @@ LATENCY_TIMEOUT  ?= 600
 LATENCY_MAX      ?= 14
 LATENCY_MIN_GBPS ?= 512
 LATENCY_SCRIPT   := scripts/latency_report.py
+LATENCY_DESIGN   ?= design.json
 LATENCY_PROBE    := tb/fecrx_tb_read_probe.sv
 LATENCY_TOPS     := fecrx_tb fecrx_tb_read_probe
 
@@ -30,7 +31,7 @@ LATENCY_SEEDS := erase_partition=13 erase_group=14 erase_across_01=15 erase_acro
 # Only the clock gate's cell is taken from the kit
 LATENCY_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-LATENCY_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+LATENCY_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(LATENCY_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
 
 # ------------------------------------------------------------------------------
 # Report
@@ -41,12 +42,12 @@ LATENCY_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.j
 # that does not pass.
 .PHONY: latency
 latency: private THREADS = $(LATENCY_THREADS)
-latency: design.json $(LATENCY_SOURCES) $(LATENCY_PROBE) $(LATENCY_CELLS) $(LATENCY_SCRIPT) mk/latency.mk tools/latency.mk
+latency: $(LATENCY_DESIGN) $(LATENCY_SOURCES) $(LATENCY_PROBE) $(LATENCY_CELLS) $(LATENCY_SCRIPT) mk/latency.mk tools/latency.mk
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	@python3 $(LATENCY_SCRIPT) files --design design.json --before $(LATENCY_CELLS) --after $(LATENCY_PROBE) \
+	@python3 $(LATENCY_SCRIPT) files --design $(LATENCY_DESIGN) --before $(LATENCY_CELLS) --after $(LATENCY_PROBE) \
 	    > $(LATENCY_DIR)/files.f
 	@for run in $(LATENCY_RUNS); do \
-	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design design.json --test $$run --seeds $(LATENCY_SEEDS)) \
+	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design $(LATENCY_DESIGN) --test $$run --seeds $(LATENCY_SEEDS)) \
 	        || exit 1; \
 	    echo "[latency] $$plusargs"; \
 	    timeout $(LATENCY_TIMEOUT) $(call latency_sim,$(LATENCY_DIR)/files.f,$(LATENCY_TOPS)) $$plusargs \
@@ -73,7 +74,7 @@ latency-test: latency
 	    name=$$(basename $$mutant .sed); \
 	    run=$$(sh tests/cases/latency/mutant.sh prepare $$mutant $(LATENCY_DIR)/files.f $(LATENCY_DIR)/$$name) \
 	        || exit 1; \
-	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design design.json --test $$run --seeds $(LATENCY_SEEDS)) \
+	    plusargs=$$(python3 $(LATENCY_SCRIPT) plusargs --design $(LATENCY_DESIGN) --test $$run --seeds $(LATENCY_SEEDS)) \
 	        || exit 1; \
 	    timeout $(LATENCY_TIMEOUT) $(call latency_sim,$(LATENCY_DIR)/$$name/files.f,$(LATENCY_TOPS)) $$plusargs \
 	        > $(LATENCY_DIR)/$$name/run.log 2>&1; \

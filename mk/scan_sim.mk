@@ -23,8 +23,9 @@ SCAN_CELL_MODELS := $(addprefix $(SCAN_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v
                       asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
 # Each level is simulated from its final netlist, or from its placed one with
-# SCAN_SIM_FROM=placed. A hardened block always enters by its final netlist.
-scan_sim_netlist = $(BUILD)/$(1)/$(or $(SCAN_SIM_FROM),final).v
+# SCAN_SIM_FROM=placed, or from another netlist by LEVEL_SCAN_NETLIST. A
+# hardened block always enters by its final netlist.
+scan_sim_netlist = $(or $($(1)_SCAN_NETLIST),$(BUILD)/$(1)/$(or $(SCAN_SIM_FROM),final).v)
 
 lanes_SCAN_BLOCKS :=
 lanes_SCAN_MODELS :=

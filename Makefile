@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/sim.mk
 
 .DEFAULT_GOAL := handoff
@@ -204,22 +205,8 @@ $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.done ;
 $(BUILD)/$(1)/views/$$($(1)_TOP).lef: $(BUILD)/$(1)/views_SS.done ;
 
 # Equivalence of the placed netlist with the RTL
-$(BUILD)/$(1)/equiv.key: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/synth.v $$($(1)_RTL) $(EQUIV_TEMPLATE) tools/strip_port.py tools/tools.mk FORCE
-	$$(call write_key,$$($(1)_CLOCKS) $(CELL_LIBS) $$($(1)_MACRO_LIBS))
-
-$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/equiv.key
-	@echo "[$(1)] equivalence"
-	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
-	@$$(call equiv_reference,$$($(1)_TOP),$(BUILD)/$(1)/equiv/in/ref.v,$$($(1)_RTL),$(CELL_LIBS) $$($(1)_MACRO_LIBS)) \
-	    > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
-	@python3 tools/strip_port.py scan_out $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/equiv/in/net.v
-	@cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
-	@python3 tools/equiv_job.py $(EQUIV_TEMPLATE) $$($(1)_TOP) $(EQUIV_WALL_S) \
-	    "$$($(1)_CLOCKS)" "$(CELL_LIBS) $$($(1)_MACRO_LIBS)" > $(BUILD)/$(1)/equiv/job.yaml
-	@$$(call equiv_run,$(BUILD)/$(1)/equiv) \
-	    || { tail -30 $(BUILD)/$(1)/equiv/equiv.log; exit 1; }
-	@tail -3 $(BUILD)/$(1)/equiv/equiv.log
-	@touch $$@
+$(BUILD)/$(1)/stages/hints.lec: $(BUILD)/$(1)/synth.v ;
+$(call equivalence_rules,$(BUILD)/$(1)/equiv,$$($(1)_TOP),$$($(1)_RTL),$(BUILD)/$(1)/placed.v,$(BUILD)/$(1)/stages,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS))
 
 # Floorplan and scan targets of the placed layout
 .PHONY: $(1)-plan

@@ -469,7 +469,7 @@ ci:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks \
-                   cell-classes erasure-sweep
+                   cell-classes erasure-sweep eco1-equiv
 
 # Release 1.5 is the partition of release 1.4 and the ECO's top: sign-off runs
 # on the partition and on the ECO's configuration, and the reports read the

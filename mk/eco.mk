@@ -113,7 +113,12 @@ $(ECO_DIR)/views/$(top_TOP).lef: $(ECO_DIR)/views_SS.done ;
 
 $(eval $(call handoff_rule,$(ECO)))
 
-.PHONY: $(ECO)-synth $(ECO)-cones $(ECO)-route $(ECO)-final $(ECO)-gds $(ECO)-views $(ECO)-function
+# Equivalence of the ECO's routed netlist with the patched RTL, partitions
+# and SRAMs compared at their pins
+$(ECO_DIR)/stages/hints.lec: $(ECO_DIR)/synth.v ;
+$(eval $(call equivalence_rules,$(ECO_DIR)/equiv,$(top_TOP),$($(ECO)_RTL),$(ECO_DIR)/final.v,$(ECO_DIR)/stages,$(top_MACRO_LIBS),$(top_CLOCKS)))
+
+.PHONY: $(ECO)-synth $(ECO)-cones $(ECO)-route $(ECO)-final $(ECO)-gds $(ECO)-views $(ECO)-equiv $(ECO)-function
 $(ECO)-synth: $(ECO_DIR)/synth.v
 $(ECO)-cones: $(ECO_DIR)/cones.json
 $(ECO)-route: $(ECO_DIR)/route.odb
@@ -121,6 +126,7 @@ $(ECO)-final: $(ECO_DIR)/final_func.done $(ECO_DIR)/final_shift.done
 	@for mode in func shift; do echo "$$mode"; grep -A4 "report_routed: " $(ECO_DIR)/final_$$mode.log | grep -v "^--"; done
 $(ECO)-gds: $(ECO_DIR)/final.gds
 $(ECO)-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views_$(corner).done)
+$(ECO)-equiv: $(ECO_DIR)/equiv.ok
 
 # Sign-off's source and bench checks on the patched copy
 $(ECO)-function: $(ECO_DIR)/design.json $(ECO_DIR)/src.done

@@ -479,6 +479,11 @@ SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim r
 signoff: handoff
 	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
 	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_eco1
+	@$(MAKE) --no-print-directory signoff-reports
+
+# The reports, each run before a failure of any fails the target
+.PHONY: signoff-reports
+signoff-reports:
 	@failed=""; for report in $(SIGNOFF_REPORTS); do \
 	    echo "signoff: $$report"; \
 	    $(MAKE) --no-print-directory $$report $(ECO_REPORT_VARS) || failed="$$failed $$report"; \

@@ -46,6 +46,7 @@ RULES = (
     ("remap", LOGIC, r"^remap\d+$"),
     ("design", BUFFER_OR_INVERTER, r"^(max_length|max_cap|max_fanout|load_slew|wire)\d+$|^scan_enable_\d+$"),
     ("ports", BUFFER, r"^(input|output)\d+$"),
+    ("eco", LOGIC, r"^eco\d+_cell\d+$"),
     ("logic", LOGIC, SYNTHESIZED),
 )
 RULES = tuple((name, re.compile(master), re.compile(instance)) for name, master, instance in RULES)
@@ -59,6 +60,7 @@ PLACED_CLASSES = (
     ("remap", "setup repair, remapped gates"),
     ("design", "slew, load and length repair buffers"),
     ("ports", "port buffers"),
+    ("eco", "functional ECO gates"),
     ("ties", "tie cells"),
 )
 # Taps, fill and decap hold no logic and stand apart from the placed cells,

@@ -138,7 +138,7 @@ $(ECO)-function: $(ECO_DIR)/design.json $(ECO_DIR)/src.done
 
 # The reports of make signoff read the ECO's top and the patched copy in
 # place of the frozen top and the committed sources.
-ECO_REPORT_VARS := FLAT_TOP_NETLIST=$(ECO_DIR)/final.v FLAT_TOP_SPEF=$(ECO_DIR)/final.spef \
+ECO_REPORT_VARS  = FLAT_TOP_NETLIST=$(ECO_DIR)/final.v FLAT_TOP_SPEF=$(ECO_DIR)/final.spef \
                    REPORT_TOP_DEF=$(ECO_DIR)/final.def REPORT_TOP_NET=$(ECO_DIR)/final.v \
                    top_SCAN_NETLIST=$(ECO_DIR)/final.v \
                    RESET_SIM_TOP_NETLIST=$(ECO_DIR)/final.v \

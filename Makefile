@@ -364,7 +364,7 @@ $(1)-handoff: $(call handoff_files,$(1))
 	@cd $(BUILD)/handoff/$$($(1)_TOP) && sha256sum * > SHA256SUMS
 	@{ echo "$$($(1)_TOP) hand-off views"; \
 	   echo "commit $$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git diff --quiet HEAD 2>/dev/null || echo ', with uncommitted changes')"; \
-	   $(if $($(1)_PATCH),echo "functional ECO of release 1.4 by $($(1)_PATCH), sha256 $$$$(sha256sum $($(1)_PATCH) | cut -d' ' -f1)";) \
+	   $(if $($(1)_PATCH),echo "functional ECO of release 1.4 by $($(1)_PATCH) (sha256 $$$$(sha256sum $($(1)_PATCH) | cut -d' ' -f1))";) \
 	   echo "made $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	   echo "Timing and power through the SRAMs rest on their typical-only model and are estimates."; echo; \
 	   (cd $(BUILD)/handoff/$$($(1)_TOP) && ls -l --time-style=+ | awk 'NR > 1 { print $$$$5, $$$$NF }'); } \

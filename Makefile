@@ -427,7 +427,7 @@ include $(sort $(wildcard mk/*.mk))
 # cell class report; the partition through placement with its checks,
 # floorplan targets, the test of the floorplan check, equivalence and early
 # sign-off; the top placed on the partition's views with the same checks.
-CI_STEPS := function eco1-function reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
+CI_STEPS := function eco1-function eco1-first-poisoned reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
             erasure-sweep erasure-sweep-test cell-classes-test \
             lanes-check lanes-plan lanes-plan-test \
             lanes-equiv lanes-early top-check top-plan top-plan-test top-early
@@ -469,7 +469,7 @@ ci:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks \
-                   cell-classes erasure-sweep eco1-equiv
+                   cell-classes erasure-sweep eco1-equiv eco1-first-poisoned
 
 # Release 1.5 is the partition of release 1.4 and the ECO's top: sign-off runs
 # on the partition and on the ECO's configuration, and the reports read the

@@ -167,3 +167,36 @@ $(ECO)-picture:
 	    -rd start_def=$(ECO_START).def -rd eco_def=$(ECO_DIR)/final.def -rd lefs="$(ECO_PICTURE_LEFS)" \
 	    -rd width=$(ECO_PICTURE_WIDTH) -rd out=$(ECO_PICTURE)
 	@test -s $(ECO_PICTURE)
+
+# ------------------------------------------------------------------------------
+# New run on the frozen and the patched RTL
+# ------------------------------------------------------------------------------
+
+# The patched testbench's first_poisoned run must fail on release 1.4's RTL
+# and pass on the patched copy. Each log is kept in the build folder. The
+# clock gate's kit cell runs without its timing, as in the latency report.
+ECO_TEST_DIR  := $(ECO_DIR)/first_poisoned
+ECO_TEST_ARGS := +test=first_poisoned +seed=15 +period_ns=0.9999
+
+eco_test_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print("\n".join(d["files"] if sys.argv[2] == "rtl" else d["bench"]["files"]))' $(1) $(2)
+
+.PHONY: $(ECO)-first-poisoned
+$(ECO)-first-poisoned: private THREADS = 2
+$(ECO)-first-poisoned: $(ECO_DIR)/design.json design.json
+	@rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)
+	@echo $(LATENCY_CELLS) | tee $(ECO_TEST_DIR)/frozen.f > $(ECO_TEST_DIR)/patched.f
+	@$(call eco_test_files,design.json,rtl) >> $(ECO_TEST_DIR)/frozen.f
+	@$(call eco_test_files,$(ECO_DIR)/design.json,rtl) >> $(ECO_TEST_DIR)/patched.f
+	@$(call eco_test_files,$(ECO_DIR)/design.json,bench) | tee -a $(ECO_TEST_DIR)/frozen.f >> $(ECO_TEST_DIR)/patched.f
+	@for rtl in frozen patched; do \
+	    timeout 600 $(SIM_COMMAND) $(SIM_NETLIST_FLAGS) -f $(ECO_TEST_DIR)/$$rtl.f --top fecrx_tb $(ECO_TEST_ARGS) \
+	        > $(ECO_TEST_DIR)/$$rtl.log 2>&1; echo "exit $$?" >> $(ECO_TEST_DIR)/$$rtl.log; \
+	done
+	@grep -q "BENCH FAIL" $(ECO_TEST_DIR)/frozen.log && ! grep -q "^BENCH PASS" $(ECO_TEST_DIR)/frozen.log \
+	    || { tail -5 $(ECO_TEST_DIR)/frozen.log; echo "[$(ECO)] first_poisoned does not fail on the frozen RTL"; exit 1; }
+	@grep -q "^BENCH PASS" $(ECO_TEST_DIR)/patched.log && ! grep -q "BENCH FAIL" $(ECO_TEST_DIR)/patched.log \
+	    && grep -q "^exit 0$$" $(ECO_TEST_DIR)/patched.log \
+	    || { tail -5 $(ECO_TEST_DIR)/patched.log; echo "[$(ECO)] first_poisoned does not pass on the patched RTL"; exit 1; }
+	@grep -m1 -i "fail\|error" $(ECO_TEST_DIR)/frozen.log | sed 's/^/[$(ECO)] frozen RTL: /'
+	@echo "[$(ECO)] patched RTL: $$(grep -m1 '^BENCH PASS' $(ECO_TEST_DIR)/patched.log)"

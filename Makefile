@@ -420,8 +420,8 @@ include $(sort $(wildcard mk/*.mk))
 # ------------------------------------------------------------------------------
 
 # Sign-off's source checks, bench, coverage and mutants on the top, its
-# source and bench checks on the ECO's patched copy, and the
-# four-state reset simulation of the RTL with the test of its check; the
+# source and bench checks on the ECO's patched copy with the new run on both
+# RTLs, and the four-state reset simulation of the RTL with the test of its check; the
 # error counter's unit testbench with its failing cases; the lane map and
 # decoder over every erasure set, with the test of its check; the test of the
 # cell class report; the partition through placement with its checks,

@@ -265,8 +265,10 @@ set repair_shift_hold_margin  5
 # Timed flat, the outputs' reference is a partition register, and the top's
 # registers see the test clock before the partitions' at FF and after them
 # at SS. The top alone read the outputs' hold 50.7 ps above flat timing at
-# FF on trial X13 and 33.8 ps above it on trial Y2, and 5.9 ps below it at
-# SS on Y2, so 62 ps covers the largest reading at either corner.
+# FF on trial X13 and 50.6 ps on release 1.4's layout Y4, so 62 ps covers
+# the FF readings. At SS Y4 read 68.3 ps above flat, which 62 ps does not
+# cover, but there flat timing keeps 115.5 ps of shift output hold or more,
+# so the margin binds at FF only.
 set repair_shift_outputs      {scan_out beat_* cfg_in_ready cfg_out_valid cfg_out_data*}
 set repair_shift_output_hold  62
 

@@ -200,3 +200,21 @@ $(ECO)-first-poisoned: $(ECO_DIR)/design.json design.json
 	    || { tail -5 $(ECO_TEST_DIR)/patched.log; echo "[$(ECO)] first_poisoned does not pass on the patched RTL"; exit 1; }
 	@grep -m1 -i "fail\|error" $(ECO_TEST_DIR)/frozen.log | sed 's/^/[$(ECO)] frozen RTL: /'
 	@echo "[$(ECO)] patched RTL: $$(grep -m1 '^BENCH PASS' $(ECO_TEST_DIR)/patched.log)"
+
+# ------------------------------------------------------------------------------
+# Congestion before and after
+# ------------------------------------------------------------------------------
+
+# The ECO routes only its own nets within an incremental global route, which
+# reports no share of the die. A fresh global route of the frozen top and of
+# the ECO's top, each over its final cells, compares the two alike.
+$(eval $(call route_stage,$(ECO),congestion_frozen,flow/report_congestion.tcl,$(ECO_START).odb,$(top_SDC)))
+$(eval $(call route_stage,$(ECO),congestion_eco,flow/report_congestion.tcl,$(ECO_DIR)/final.odb,$(top_SDC)))
+
+.PHONY: $(ECO)-congestion
+$(ECO)-congestion: $(ECO_DIR)/congestion_frozen.done $(ECO_DIR)/congestion_eco.done
+	@for stage in congestion_frozen congestion_eco; do \
+	    line=$$(grep "of the die is above" $(ECO_DIR)/$$stage.log) \
+	        || { echo "[$(ECO)] $$stage: no share of the die in the log"; exit 1; }; \
+	    echo "[$(ECO)] $$stage: $$line"; \
+	done

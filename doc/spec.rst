@@ -1409,11 +1409,16 @@ The verification and the layout have the weaknesses below.
 * The partition's sign-off hold is +5.9 ps on release 1.4 against +6.8 ps on
   release 1.3, at TT in the shift mode from ``scan_in`` into the first
   lockup latch, a corner that the flow does not repair.
-* ``make top-equiv`` does not run: its job names the partition's timing
-  view by a path relative to the build folder, which the checker, run in
-  the real folder, does not find. With the path given in full it ended
-  without an answer on trial Y1's netlist and on a variant of it. The top's
-  equivalence rests on sign-off's own check.
+* The project's equivalence check of the top (``make top-equiv`` for
+  release 1.4, ``make eco1-equiv`` for release 1.5) lets an x of the RTL
+  take any value, because the solver reads past the ends of ``work_lam``
+  and ``lam_shifted`` for terms that the decoder never uses. Under the
+  strict reading the check ends without an answer.
+* The run ``first_poisoned`` leads its link-ups with flits poisoned by an
+  uncorrectable codeword and a corrupted number, always with credit. A
+  first unpoisoned flit that is dropped for want of credit, poison from a
+  dead lane or an index mismatch ahead of the first clean flit, and a
+  poisoned first flit with a good number are not reached by it.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.
 

@@ -476,7 +476,7 @@ SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim r
 # ECO's top and its patched sources. release14-signoff runs sign-off on
 # release 1.4's top as well.
 .PHONY: signoff release14-signoff
-signoff: handoff
+signoff: handoff $(ECO_DIR)/design.json
 	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
 	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_eco1
 	@$(MAKE) --no-print-directory signoff-reports

@@ -14,6 +14,21 @@ fecrx,setup_slack_ns,0.021335
 fecrx,synth_cells,50258
 fecrx,timed_endpoints,51204
 fecrx,wire_length_um,591870
+fecrx_eco1,bench_gbps,512
+fecrx_eco1,bench_latency_cycles,12
+fecrx_eco1,cell_area_um2,10141.5
+fecrx_eco1,core_area_um2,63867.1
+fecrx_eco1,die_area_um2,64128.4
+fecrx_eco1,excepted_endpoints,348
+fecrx_eco1,exceptions,17
+fecrx_eco1,hold_slack_ns,0.006737
+fecrx_eco1,max_delays_ns,12.681
+fecrx_eco1,period_ns,0.9999
+fecrx_eco1,power_mw,382.929
+fecrx_eco1,setup_slack_ns,0.021335
+fecrx_eco1,synth_cells,50257
+fecrx_eco1,timed_endpoints,51204
+fecrx_eco1,wire_length_um,593586
 fecrx_lanes,bench_gbps,512
 fecrx_lanes,bench_latency_cycles,12
 fecrx_lanes,cell_area_um2,4967.01

@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/report.mk
 include tools/sim.mk
 
 .DEFAULT_GOAL := handoff

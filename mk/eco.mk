@@ -214,7 +214,7 @@ $(eval $(call route_stage,$(ECO),congestion_eco,flow/report_congestion.tcl,$(ECO
 .PHONY: $(ECO)-congestion
 $(ECO)-congestion: $(ECO_DIR)/congestion_frozen.done $(ECO_DIR)/congestion_eco.done
 	@for stage in congestion_frozen congestion_eco; do \
-	    line=$$(grep "of the die is above" $(ECO_DIR)/$$stage.log) \
+	    line=$$(grep "$(ROUTE_OVERFLOW_LINE)" $(ECO_DIR)/$$stage.log) \
 	        || { echo "[$(ECO)] $$stage: no share of the die in the log"; exit 1; }; \
 	    echo "[$(ECO)] $$stage: $$line"; \
 	done

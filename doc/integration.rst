@@ -619,10 +619,14 @@ consequences for the chip are listed below.
 10. Known limitations and open items
 ====================================
 
-Both levels end SIGNOFF PASS in both modes on release 1.4 (layout Y4 of
-both levels, runs W25 and W26), and both pass the release bars (runs R11
-and R12), as on release 1.3 (runs W23, W24, R9 and R10). The items
-below stay open, each with its figure and the run that measured it.
+The hand-off is release 1.5: the partition of release 1.4 and the top of
+the functional ECO on release 1.4's routed top (the specification, section
+11), whose manifest names the commit and the patch. The ECO's top and the
+partition end SIGNOFF PASS in both modes (runs W28 and W27), as both levels
+of release 1.4 did (runs W25 and W26, with the release bars in R11 and
+R12). The ECO changes no port, pin, outline, clock tree or start cell, so
+every integration figure above holds for release 1.5. The items below stay
+open, each with its figure and the run that measured it.
 
 ==============================  ===================================================================  ==========
 Item                            Figure                                                               Run

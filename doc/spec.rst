@@ -1345,7 +1345,11 @@ cell area and 492 buffers out but put 650 in (trial X4r), and is not used.
 ====================
 
 The design has the weaknesses below, which follow from rules stated in this
-specification.
+specification. Releases up to 1.4 have one more, which release 1.5 removes:
+under their rule 1 of section 4.8 the first framed flit after link-up sets
+the expected sequence number even if it is poisoned, so a corrupted number
+on that flit makes the next unpoisoned flit raise one false sequence error
+and count in SEQ_ERRORS.
 
 * A lane's second event before its first has been passed on replaces the
   first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,

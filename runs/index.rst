@@ -173,6 +173,18 @@ D11     857fbad      top          sign-off       drc, seed 12 (Y4)      \-      
 D12     857fbad      top          sign-off       drc, seed 13 (Y4)      \-        \-        \-        0.4           0             138 windows
 R11     c9070f0      partition    release        whole run, release     +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 28 checks
 R12     c9070f0      top          release        whole run, release     +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 30 checks
+Z1      \-           top          routed         routed, both modes     +16.2     \-        +7.4      \-            0             67,260; ECO of Y4, 59 added, 33 gone
+Z1s     \-           top          sign-off       ECO, stopped           \-        \-        \-        \-            \-            Z1; 25 checks passed, see record
+K1      \-           top          bench          first_poisoned, 1.4    \-        \-        \-        n/r           n/r           fails on release 1.4's RTL
+K2      \-           top          bench          first_poisoned, ECO    \-        \-        \-        n/r           n/r           passes on the patched RTL
+W28a    0899bcf      top          sign-off       ECO, --record          \-        \-        \-        \-            \-            FAIL: no ECO design file
+W27     82e243d      partition    sign-off       whole run, --record    +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 27 checks
+W28     82e243d      top          sign-off       ECO, --record          +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 30 checks
+D13     \-           top          sign-off       drc, seed 11 (Z1)      \-        \-        \-        0.4           0             138 windows
+D14     \-           top          sign-off       drc, seed 12 (Z1)      \-        \-        \-        0.4           0             138 windows
+D15     \-           top          sign-off       drc, seed 13 (Z1)      \-        \-        \-        0.4           0             138 windows
+R13     57c7805      partition    release        whole run, release     +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 28 checks
+R14     57c7805      top          release        ECO, release           +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 31 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -249,7 +261,9 @@ On the release layout U11, W20 and D4 to D6 judged 254 distinct windows of
 X25, W24 and D7 to D9 judged 250 distinct windows of 686, 36%, all clean,
 and W23 36 of the partition's 96. On the release layout Y4, W26 and D10 to
 D12 judged 253 distinct windows of 686, 37%, all clean, and W25 36 of the
-partition's 96. D8's log lost its first line to a second
+partition's 96. On release 1.5, the ECO of Y4, W28 and D13 to D15 judged
+the same 253 windows, all clean, and W27 36 of the partition's 96. D8's log
+lost its first line to a second
 start with the same output folder, which refused to run; its check lines
 and report agree.
 
@@ -261,3 +275,15 @@ to W12, T12 to T19, I1, R1, R2) and ``closure_2.rst`` (T20 to T25, S6, G1
 to G3, W14 to W18, D1 to D3, R3, R4), ``closure_3.rst`` (U1 to U11, V1,
 S7, W19, W20, D4 to D6, R5 to R8) and ``closure_4.rst`` (X1 to X27,
 W21 to W24, D7 to D9, R9, R10).
+
+Release 1.5 is a functional ECO of Y4's top, recorded in ``eco_1.rst``
+(Z1, Z1s, K1, K2, W27, W28, W28a, D13 to D15, R13, R14). Z1 is the
+ECO's layout as first built in the working tree; its WNS and hold are those
+of the ECO's repair step over both modes at both corners, and W28's final
+DEF equals it. Z1s ran sign-off on Z1 while the patch still lacked the new
+run's testbench. It passed 25 checks, the frozen table, equiv, rtl, slack,
+power and IR drop among them, and was stopped before its DRC and mutant
+checks ended; its coverage check failed because the patched copy was made
+again during the run and lacked the run it named at first. The DRC draws
+D13 to D15 ran on Z1's build. K1 and K2 are ``make eco1-first-poisoned``.
+

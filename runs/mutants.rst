@@ -336,3 +336,28 @@ binary scan of release 1.3 the same mutant wrapped the lane count round and
 loaded the pointer again after 64 cycles, which the bench caught. The
 testbench is locked, so no test was added; no test at the ports can catch
 this mutant.
+
+8. Release 1.5: the ECO's patched copy
+======================================
+
+The ECO's configuration runs the mutant check on the patched copy of the
+sources (run W28, commit 82e243d), with the further runs
+``late_lanes``, ``core_pause`` and ``first_poisoned``. It catches 27 of 30
+mutants, 90% by the design's own bench alone, and 20 of 20 in control logic
+with the further runs (90% by the bench alone). The survivors are 23, 27
+and 31, the same three as on release 1.4, so the patch leaves no new
+survivor and no test was added for one.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2840 s
+   note: survivor 23 (all): build/eco1/src/rtl/top/fecrx_read_control.v:109: u_read_control.scanning inverted as the condition of 'end else if (scanning) begin', in the logic of u_read_control.scanning
+   note: survivor 27 (all): build/eco1/src/rtl/top/deskew_ram.v:20: g_group[1].u_read.read_enable stuck at 1 at pin ren_in of g_lane[17].u_deskew_ram.u_ram
+   note: survivor 31 (all): build/eco1/src/rtl/lanes/fecrx_err_counter.v:21: 'clear & increment' stuck at 0, in the logic of u_lanes_1.g_lane[8].u_core.u_prbs_count.count_next
+
+Two mutants lie in the flit layer's sequence logic: mutant 1, the
+sequence-error count's step stuck at 0, and control mutant 99, in the
+logic of ``sequence_started`` at the patched statement, which inverts the
+value that its enable selects. ``collisions`` and ``clock_stop`` catch
+them. The patched enable itself is what the new run tells apart, since on
+release 1.4's RTL the run fails (``eco_1.rst``, section 2).

@@ -365,7 +365,6 @@ $(1)-handoff: $(call handoff_files,$(1))
 	@cd $(BUILD)/handoff/$$($(1)_TOP) && sha256sum * > SHA256SUMS
 	@{ echo "$$($(1)_TOP) hand-off views"; \
 	   echo "commit $$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git diff --quiet HEAD 2>/dev/null || echo ', with uncommitted changes')"; \
-	   $(if $($(1)_PATCH),echo "functional ECO of release 1.4 by $($(1)_PATCH) (sha256 $$$$(sha256sum $($(1)_PATCH) | cut -d' ' -f1))";) \
 	   echo "made $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	   echo "Timing and power through the SRAMs rest on their typical-only model and are estimates."; echo; \
 	   (cd $(BUILD)/handoff/$$($(1)_TOP) && ls -l --time-style=+ | awk 'NR > 1 { print $$$$5, $$$$NF }'); } \
@@ -375,11 +374,9 @@ endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call handoff_rule,$(level))))
 
-# The hand-off is release 1.5: the partition of release 1.4 and the ECO's top,
-# which takes the top's place in the hand-off folder. top-handoff puts release
-# 1.4's top there instead.
+# The hand-off holds both levels.
 .PHONY: handoff
-handoff: lanes-handoff eco1-handoff
+handoff: lanes-handoff top-handoff
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -420,15 +417,14 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's source checks, bench, coverage and mutants on the top, its
-# source and bench checks on the ECO's patched copy with the new run on both
-# RTLs, and the four-state reset simulation of the RTL with the test of its check; the
+# Sign-off's source checks, bench, coverage and mutants on the top, the
+# four-state reset simulation of the RTL with the test of its check; the
 # error counter's unit testbench with its failing cases; the lane map and
 # decoder over every erasure set, with the test of its check; the test of the
 # cell class report; the partition through placement with its checks,
 # floorplan targets, the test of the floorplan check, equivalence and early
 # sign-off; the top placed on the partition's views with the same checks.
-CI_STEPS := function eco1-function eco1-first-poisoned reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
+CI_STEPS := function reset-sim-rtl reset-sim-test unit-counter unit-counter-test \
             erasure-sweep erasure-sweep-test cell-classes-test \
             lanes-check lanes-plan lanes-plan-test \
             lanes-equiv lanes-early top-check top-plan top-plan-test top-early
@@ -470,16 +466,12 @@ ci:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_REPORTS := clocks-cross flat-timing gray-bus slvt utilization scan-sim reset-sim latency lanes-clocks \
-                   cell-classes erasure-sweep eco1-equiv eco1-first-poisoned
+                   cell-classes erasure-sweep top-equiv
 
-# Release 1.5 is the partition of release 1.4 and the ECO's top: sign-off runs
-# on the partition and on the ECO's configuration, and the reports read the
-# ECO's top and its patched sources. release14-signoff runs sign-off on
-# release 1.4's top as well.
-.PHONY: signoff release14-signoff
-signoff: handoff $(ECO_DIR)/design.json
+.PHONY: signoff
+signoff: handoff
 	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
-	signoff run $(ECO_SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_eco1
+	signoff run signoff/fecrx.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx
 	@$(MAKE) --no-print-directory signoff-reports
 
 # The reports, each run before a failure of any fails the target
@@ -487,14 +479,10 @@ signoff: handoff $(ECO_DIR)/design.json
 signoff-reports:
 	@failed=""; for report in $(SIGNOFF_REPORTS); do \
 	    echo "signoff: $$report"; \
-	    $(MAKE) --no-print-directory $$report $(ECO_REPORT_VARS) || failed="$$failed $$report"; \
+	    $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
 	done; \
 	$(MAKE) --no-print-directory handoff; \
 	if test -n "$$failed"; then echo "signoff: reports failed:$$failed"; exit 1; fi
-
-release14-signoff: lanes-handoff top-handoff
-	signoff run signoff/fecrx_lanes.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx_lanes
-	signoff run signoff/fecrx.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fecrx
 
 .PHONY: clean
 clean:

@@ -157,6 +157,20 @@ module fecrx_tb_noc (
         return (latest - first_edge_ns) / period_ns;
     endfunction
 
+    // Every sent flit as received, while a run keeps the log
+    function automatic void log_flit(longint flit);
+        sent_flit_t entry;
+        if (!sent_log_on) begin
+            return;
+        end
+        entry.flit = flit;
+        entry.header = flit_data[0][7:0];
+        for (int k = 0; k < 4; k++) begin
+            entry.side[k] = flit_side[k];
+        end
+        sent_log.push_back(entry);
+    endfunction
+
     function automatic void check_flit();
         bit           poisoned;
         bit           sequence_flag;
@@ -190,17 +204,12 @@ module fecrx_tb_noc (
                     fail("poisoned flit before the first clean one");
                 end
 
-                // The first framed flit sets the expected number even when
-                // poisoned, from its header as corrected
+                // Rule 1 of section 4.8: a poisoned flit before the first
+                // unpoisoned one is not checked and sets nothing
                 if (sequence_flag) begin
                     fail("sequence error on a poisoned flit before the first clean one");
                 end
-                if (!sequence_started) begin
-                    sequence_started = 1'b1;
-                    sequence_expected = header + 8'd1;
-                end else begin
-                    sequence_expected = sequence_expected + 8'd1;
-                end
+                log_flit(-1);
                 return;
             end
             flit = (tx_front >> 2) - longint'(8'(flit_sequence(tx_front >> 2) - header));
@@ -239,6 +248,7 @@ module fecrx_tb_noc (
             end
         end
         next_flit = flit + 1;
+        log_flit(flit);
 
         // Expected results
         expect_poison = 1'b0;
@@ -299,13 +309,17 @@ module fecrx_tb_noc (
             end
         end
 
-        // Sequence check
+        // Sequence check. Rule 1: the first unpoisoned flit sets the expected
+        // number and is not checked; a poisoned flit before it sets nothing.
         if (!sequence_started) begin
-            sequence_started = 1'b1;
-            sequence_expected = header + 8'd1;
-            sequence_uncertain = poisoned;
             if (sequence_flag) begin
-                fail("sequence error on the first flit");
+                fail($sformatf("sequence error on flit %0d, the first clean flit after link-up, which rule 1 does not check",
+                               flit));
+            end
+            if (!poisoned) begin
+                sequence_started = 1'b1;
+                sequence_expected = header + 8'd1;
+                sequence_uncertain = 1'b0;
             end
         end else if (poisoned) begin
             sequence_expected = sequence_expected + 8'd1;

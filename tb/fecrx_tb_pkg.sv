@@ -130,6 +130,18 @@ package fecrx_tb_pkg;
     bit           flit_records_on = 1'b0;
     flit_record_t flit_records [$];
 
+    // Every sent flit, poisoned ones before the first clean flit included
+    // (flit -1, since the scoreboard cannot place them), kept while a run
+    // checks the flits of a link-up one by one
+    typedef struct {
+        longint      flit;
+        logic [7:0]  header;
+        logic [15:0] side [4];
+    } sent_flit_t;
+
+    bit           sent_log_on = 1'b0;
+    sent_flit_t   sent_log [$];
+
     function automatic void grant(int count);
         grants_due = grants_due + count;
     endfunction

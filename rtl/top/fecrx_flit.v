@@ -117,7 +117,7 @@ module fecrx_flit (
         if (!rst_n) begin
             sequence_started  <= 1'b0;
             sequence_expected <= 8'd0;
-        end else if (in_flit && last_beat) begin
+        end else if (in_flit && last_beat && (sequence_started || !poison_total)) begin
             sequence_started <= 1'b1;
             if (sequence_started && poison_total) begin
                 sequence_expected <= sequence_expected + 8'd1;

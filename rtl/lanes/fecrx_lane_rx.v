@@ -103,7 +103,11 @@ module fecrx_lane_rx #(
     wire [ADDR_WIDTH:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
     wire [ADDR_WIDTH:0] full_gray    = {~rd_gray_sync[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_sync[ADDR_WIDTH-2:0]};
     wire                full         = (wr_gray == full_gray);
-    wire                write_req    = beat_locked & (writing_q | beat_sync);
+    // The pointers clear as soon as the reset is asserted, while the lock
+    // and the write state clear only at the next lane clock edge, so the
+    // reset itself blocks writing. A beat written into entry 0 meanwhile
+    // could be read under an older index before the core side sees the reset.
+    wire                write_req    = beat_locked & (writing_q | beat_sync) & rst_n;
     wire                write_en     = write_req & ~full;
     wire [19:0]         entry        = {~writing_q, beat_sync, beat_marker_err, prbs_err, descrambled};
 

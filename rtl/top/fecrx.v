@@ -665,7 +665,10 @@ module fecrx (
 
     wire         link_up;
     wire         pointer_load;
+    wire         pop_pause;
     wire [5:0]   pointer_start;
+    wire [35:0]  behind;
+    wire [35:0]  reg_clear;
     wire         enable_next;
 
     genvar group;
@@ -681,6 +684,8 @@ module fecrx (
                 .enable_next    (enable_next),
                 .write_index    (write_index[group*54 +: 54]),
                 .dead           (dead[group*9 +: 9]),
+                .clearing       (reg_clear[group*9 +: 9]),
+                .behind         (behind[group*9 +: 9]),
                 .read_address   (group_address[group*5 +: 5]),
                 .writer_pointer (writer_pointer[group*6 +: 6]),
                 .read_enable    (group_enable[group]),
@@ -735,7 +740,7 @@ module fecrx (
                 .col_valid      (col_valid[lane]),
                 .col_ready      (col_ready[lane]),
                 .link_up        (link_up),
-                .pointer_load   (pointer_load),
+                .pop_pause      (pop_pause),
                 .read_pointer   (writer_pointer[GROUP*6 +: 6]),
                 .dead           (dead[lane]),
                 .reader_waiting (waiting[lane]),
@@ -744,6 +749,7 @@ module fecrx (
                 .ram_wdata      (ram_wdata),
                 .write_index    (write_index[lane*6 +: 6]),
                 .written        (written[lane]),
+                .behind         (behind[lane]),
                 .stall          (stall[lane])
             );
 
@@ -834,6 +840,7 @@ module fecrx (
         .clk            (clk),
         .rst_n          (rst_n),
         .dead           (dead),
+        .clearing       (reg_clear),
         .written        (written),
         .write_index    (write_index),
         .group_ready    (group_ready),
@@ -848,6 +855,7 @@ module fecrx (
         .fix_valid      (fix_valid),
         .link_up        (link_up),
         .pointer_load   (pointer_load),
+        .pop_pause      (pop_pause),
         .pointer_start  (pointer_start),
         .enable_next    (enable_next),
         .read_boundary  (read_boundary),
@@ -862,7 +870,6 @@ module fecrx (
     );
 
     wire [35:0]  reg_mark;
-    wire [35:0]  reg_clear;
     wire         clear_refused;
     wire         event_enable;
     wire         event_ready;

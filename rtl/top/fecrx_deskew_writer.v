@@ -11,7 +11,7 @@ module fecrx_deskew_writer (
     input  wire        col_valid,
     output reg         col_ready,
     input  wire        link_up,
-    input  wire        pointer_load,
+    input  wire        pop_pause,
     input  wire [5:0]  read_pointer,
     input  wire        dead,
     input  wire        reader_waiting,
@@ -20,6 +20,7 @@ module fecrx_deskew_writer (
     output wire [21:0] ram_wdata,
     output reg  [5:0]  write_index,
     output reg         written,
+    output reg         behind,
     output reg         stall
 );
 
@@ -27,32 +28,37 @@ module fecrx_deskew_writer (
     // and the next entry popped before the window closes.
     localparam [5:0] POP_LIMIT = 6'd28;
 
+    // A lane runs up to 33 entries ahead of r and 30 behind it, which the
+    // 6-bit distance alone cannot tell apart, so the lane's side of r is
+    // kept as a state. The splits below judge only a lane's first position
+    // after link-up or a relock, from its range at that moment.
+    localparam [5:0] HEAD_SPLIT = 6'd36;
+    localparam [5:0] LOAD_SPLIT = 6'd35;
+
     wire pop = col_valid & col_ready;
 
     // ------------------------------------------------------------------------
     // Pop window
     // ------------------------------------------------------------------------
 
-    // A lead lane at full skew has its head up to 34 entries past r at
-    // link-up, which the 6-bit head index alone would take for a lane
-    // behind the reader. A head that continues the lane's own writes is
-    // therefore judged by its write index, and only a new sequence after a
-    // relock by its head.
+    // A head that continues the lane's own writes takes the lane's side of
+    // r. Any other head, the first after a relock, is judged by itself.
     wire [5:0] head_distance  = col_index - read_pointer;
     wire [5:0] write_distance = write_index - read_pointer;
     wire [5:0] head_lead      = col_index - write_index;
     wire       continuing     = written & (head_lead < 6'd2);
-    wire       write_behind   = (write_distance > 6'd32) | (write_distance == 6'd0);
-    wire       behind         = continuing ? write_behind : head_distance[5];
-    wire       pop_window     = (head_distance < POP_LIMIT) | behind;
+    wire       head_behind    = head_distance >= HEAD_SPLIT;
+    wire       pop_behind     = continuing ? behind : head_behind;
+    wire       pop_window     = (head_distance < POP_LIMIT) | pop_behind;
 
-    // Pops pause for one cycle while the pointer is loaded at link-up, so a
-    // lead lane cannot run past the window on a free pop still in flight.
+    // Pops pause from two cycles before the pointer load to the cycle after
+    // it, so that w_n holds every popped entry when r is loaded and the
+    // window is first judged on the loaded r and the lane's side of it.
     always @(posedge clk) begin
         if (!rst_n) begin
             col_ready <= 1'b0;
         end else begin
-            col_ready <= !pointer_load & (!link_up | pop_window);
+            col_ready <= !pop_pause & (!link_up | pop_window);
         end
     end
 
@@ -70,8 +76,13 @@ module fecrx_deskew_writer (
         .gclk    (data_clk)
     );
 
+    reg write_jump;
+    reg write_behind;
+
     always @(posedge data_clk) begin
-        write_data <= {col_index, col_data};
+        write_data   <= {col_index, col_data};
+        write_jump   <= !continuing;
+        write_behind <= head_behind;
     end
 
     always @(posedge clk) begin
@@ -96,6 +107,39 @@ module fecrx_deskew_writer (
         end else if (ram_wen) begin
             write_index <= write_data[21:16] + 6'd1;
             written     <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Side of the reader
+    // ------------------------------------------------------------------------
+
+    // w_n and r each step by at most one a cycle, so the reader passes the
+    // lane where the distance goes from 0 to 63, and a lane behind catches
+    // up where it reaches 0. The first write of a new sequence takes the
+    // side its head was popped on, and link-up judges w_n against the
+    // loaded r in the first cycle that shows it.
+    reg link_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_seen <= 1'b0;
+        end else begin
+            link_seen <= link_up;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            behind <= 1'b0;
+        end else if (ram_wen && write_jump) begin
+            behind <= write_behind;
+        end else if (link_up && !link_seen) begin
+            behind <= write_distance >= LOAD_SPLIT;
+        end else if (behind) begin
+            behind <= write_distance != 6'd0;
+        end else begin
+            behind <= write_distance == 6'd63;
         end
     end
 

@@ -6,6 +6,7 @@ module fecrx_read_control (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [35:0]  dead,
+    input  wire [35:0]  clearing,
     input  wire [35:0]  written,
     input  wire [215:0] write_index,
     input  wire [3:0]   group_ready,
@@ -20,6 +21,7 @@ module fecrx_read_control (
     input  wire [7:0]   fix_valid,
     output reg          link_up,
     output reg          pointer_load,
+    output reg          pop_pause,
     output wire [5:0]   pointer_start,
     output wire         enable_next,
     output wire         read_boundary,
@@ -86,9 +88,14 @@ module fecrx_read_control (
         end
     end
 
+    // Every lane's w_n is taken on the same core clock edges, so live lanes
+    // differ by the skew in whole beats, at most 31, and a lead below 32
+    // tells the later of two lanes.
     wire [5:0] candidate_lead  = candidate_write - scan_write;
     wire       scan_later      = (candidate_lead != 6'd0) & !candidate_lead[5];
     wire       scan_take       = !(|(dead & scan_hot)) & (!found | scan_later);
+
+    wire scan_load = scanning & scan_hot[35] & (found | scan_take);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -99,7 +106,7 @@ module fecrx_read_control (
             candidate_hot <= 36'd1;
             pointer_load  <= 1'b0;
         end else begin
-            pointer_load <= 1'b0;
+            pointer_load <= scan_load;
             if (pointer_load) begin
                 link_up <= 1'b1;
             end else if (!link_up && !scanning && link_ready) begin
@@ -112,11 +119,21 @@ module fecrx_read_control (
                     found         <= 1'b1;
                 end
                 if (scan_hot[35]) begin
-                    scanning     <= 1'b0;
-                    pointer_load <= found | scan_take;
+                    scanning <= 1'b0;
                 end
                 scan_hot <= {scan_hot[34:0], 1'b0};
             end
+        end
+    end
+
+    // The writers pop nothing from two cycles before the load to one cycle
+    // after it. An entry popped later than that could not reach w_n by the
+    // load, and would take a lead lane past its window.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pop_pause <= 1'b0;
+        end else begin
+            pop_pause <= (scanning & (scan_hot[33] | scan_hot[34])) | scan_load | pointer_load;
         end
     end
 
@@ -172,18 +189,16 @@ module fecrx_read_control (
 
     wire [35:0] erased_e1 = bank_pipe[1] ? bank1_map : bank0_map;
 
-    // Dead set over the last three cycles. The index check judges only a
-    // lane that stayed live from the enable that waited on it to now; a
-    // lane cleared after its entry was read is not marked again.
-    reg [35:0] dead_delay [1:3];
+    // Lanes that the enable waited on, for the index check three cycles
+    // later. A lane cleared after its enable was formed is not judged on
+    // that read, nor one that has died since.
+    reg [35:0] waited [1:3];
 
     always @(posedge clk) begin
-        dead_delay[1] <= dead;
-        dead_delay[2] <= dead_delay[1];
-        dead_delay[3] <= dead_delay[2];
+        waited[1] <= ~dead | clearing;
+        waited[2] <= waited[1];
+        waited[3] <= waited[2];
     end
-
-    wire [35:0] dead_window = dead | dead_delay[1] | dead_delay[2] | dead_delay[3];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -206,7 +221,7 @@ module fecrx_read_control (
             poison_pipe[9:4]  <= poison_pipe[8:3];
             poison_pipe[10]   <= poison_pipe[9] | (decode_done & (|uncorrectable));
 
-            index_mark     <= index_error & ~dead_window & ~erased_e1;
+            index_mark     <= index_error & waited[3] & ~dead & ~erased_e1;
             beat_corrected <= decode_done & (|fix_valid);
         end
     end

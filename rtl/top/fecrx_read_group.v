@@ -12,6 +12,8 @@ module fecrx_read_group (
     input  wire        enable_next,
     input  wire [53:0] write_index,
     input  wire [8:0]  dead,
+    input  wire [8:0]  clearing,
+    input  wire [8:0]  behind,
     output wire [4:0]  read_address,
     output reg  [5:0]  writer_pointer,
     output reg         read_enable,
@@ -53,7 +55,9 @@ module fecrx_read_group (
     // w - r is registered a cycle early to keep the subtractor off the
     // enable path. The pointer has since moved by the last enable, and the
     // stale w can only be low, so the test stays on the safe side. The
-    // first cycle after a pointer load is blocked by the caller.
+    // first cycle after a pointer load is blocked by the caller. A lane
+    // that its writer holds behind the reader is never ready, and any
+    // other lies 0 to 33 entries ahead, so its distance compares unsigned.
     reg read_enable_last;
 
     always @(posedge clk) begin
@@ -70,9 +74,9 @@ module fecrx_read_group (
     generate
         for (lane = 0; lane < 9; lane = lane + 1) begin : g_lane
             reg  [5:0] distance;
-            wire       ahead_one   = (distance != 6'd0) & !distance[5];
-            wire       ahead_two   = ((distance[5:1] != 5'd0) & !distance[5]) | (distance == 6'd32);
-            wire       ahead_three = ((distance > 6'd2) & !distance[5]) | (distance == 6'd32) | (distance == 6'd33);
+            wire       ahead_one   = distance != 6'd0;
+            wire       ahead_two   = distance[5:1] != 5'd0;
+            wire       ahead_three = distance > 6'd2;
             reg        entry_ready;
 
             always @(posedge clk) begin
@@ -91,7 +95,10 @@ module fecrx_read_group (
                 endcase
             end
 
-            assign waiting[lane] = link_up & !dead[lane] & !entry_ready;
+            // A lane being cleared is waited on from the enable formed in
+            // the cycle of its clear, since that enable reads in the first
+            // cycle in which the lane is live.
+            assign waiting[lane] = link_up & (!dead[lane] | clearing[lane]) & (behind[lane] | !entry_ready);
         end
     endgenerate
 

@@ -107,8 +107,25 @@ module fecrx_regs (
 
     assign reg_mark[31:0]  = (top_write && top_addr == A_MARK_LO) ? request_data : 32'd0;
     assign reg_mark[35:32] = (top_write && top_addr == A_MARK_HI) ? request_data[3:0] : 4'd0;
-    assign reg_clear[31:0]  = (top_write && top_addr == A_CLEAR_LO) ? request_data : 32'd0;
-    assign reg_clear[35:32] = (top_write && top_addr == A_CLEAR_HI) ? request_data[3:0] : 4'd0;
+    // The clear strobes come from registers, because the deskew reader waits
+    // on a cleared lane from the cycle in which the clear acts
+    reg clear_low;
+    reg clear_high;
+
+    wire data_write = in_accept & (state == ST_DATA) & request_write & top_space;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_low  <= 1'b0;
+            clear_high <= 1'b0;
+        end else begin
+            clear_low  <= data_write & (top_addr == A_CLEAR_LO);
+            clear_high <= data_write & (top_addr == A_CLEAR_HI);
+        end
+    end
+
+    assign reg_clear[31:0]  = clear_low ? request_data : 32'd0;
+    assign reg_clear[35:32] = clear_high ? request_data[3:0] : 4'd0;
 
     assign counter_clear[0] = top_write & (top_addr == A_SENT);
     assign counter_clear[1] = top_write & (top_addr == A_DROPPED);

@@ -26,13 +26,14 @@ sdc  = ["constraints/fecrx_lanes.shift.sdc"]
 # Partition bench
 # ------------------------------------------------------------------------------
 
-# The partition alone at its own pins: counters run to saturation, and
-# elastic buffers overflow at each entry, neither of which the top's bench
-# reaches in its time.
+# The partition alone at its own pins: counters run to saturation, elastic
+# buffers overflow at each entry, and a live lane is reset in traffic at each
+# sixteenth of the core cycle, none of which the top's bench reaches in its
+# time.
 [[extra_bench]]
 top      = "fecrx_lanes_tb"
 files    = ["model/fecrx_model_pkg.sv", "tb/fecrx_lanes_tb.sv"]
-plusargs = ["+test=saturation +seed=1", "+test=overflow +seed=2"]
+plusargs = ["+test=saturation +seed=1", "+test=overflow +seed=2", "+test=lane_reset_traffic +seed=3"]
 
 # ------------------------------------------------------------------------------
 # Port budgets, drivers and loads

@@ -195,13 +195,20 @@ module fecrx_lanes_tb;
 
     // Each lane trains with zero words between its markers, so that every
     // entry off a marker carries a PRBS error and only a marker can match
-    // the marker pattern. A marker can be sent with one bit flipped.
+    // the marker pattern. A marker can be sent with one bit flipped. With
+    // keyed_training the lanes train as the link does, with clean keystream
+    // words, and a lane carries random data from the first beat with index
+    // 0 after its request.
     longint      tx_beat       [SLOTS];
     logic [15:0] tx_previous   [SLOTS];
     longint      flipped_beat  [SLOTS];
+    bit          keyed_training = 1'b0;
+    bit          carry_request [SLOTS];
+    bit          carrying      [SLOTS];
     logic [15:0] hist_data     [SLOTS][HISTORY];
     longint      hist_beat     [SLOTS][HISTORY];
     bit          hist_flipped  [SLOTS][HISTORY];
+    bit          hist_carrying [SLOTS][HISTORY];
 
     for (genvar k = 0; k < SLOTS; k++) begin : g_transmitter
         always @(posedge rxclk[k]) begin
@@ -211,8 +218,13 @@ module fecrx_lanes_tb;
             int          slot;
 
             beat = tx_beat[k] + 1;
+            if ((beat & 63) == 0) begin
+                carrying[k] = carry_request[k];
+            end
             word = 16'h0000;
-            if ((beat & 31) == 0) begin
+            if (carrying[k] || keyed_training) begin
+                word = wire_word(k, beat, carrying[k], carrying[k] ? 16'($urandom) : 16'h0000);
+            end else if ((beat & 31) == 0) begin
                 word = marker_word(beat);
                 if (beat == flipped_beat[k]) begin
                     word = word ^ 16'h0400;
@@ -222,6 +234,7 @@ module fecrx_lanes_tb;
             hist_data[k][slot] = word ^ keystream_word(k, beat);
             hist_beat[k][slot] = beat;
             hist_flipped[k][slot] = (beat == flipped_beat[k]);
+            hist_carrying[k][slot] = carrying[k];
 
             // The receiver sees the stream k bits late
             stream = {word, tx_previous[k]} >> (16 - k);
@@ -237,12 +250,17 @@ module fecrx_lanes_tb;
 
     // Entries must leave each lane in transmitter order. After an overflow
     // that the bench causes, one restart is allowed: a first entry at a
-    // later beat with index 0.
+    // later beat with index 0. After a lane reset the lane may instead
+    // relock, with a first entry sent after the reset, which counts as no
+    // error.
     bit          have_base      [SLOTS];
     longint      expect_beat    [SLOTS];
     longint      last_beat      [SLOTS];
     int          restarts_due   [SLOTS];
     int          restarts       [SLOTS];
+    bit          relock_due     [SLOTS];
+    longint      relock_floor   [SLOTS];
+    bit          fault_allowed  [SLOTS];
     longint      transfers      [SLOTS];
     int unsigned model          [SLOTS][4];
 
@@ -261,6 +279,26 @@ module fecrx_lanes_tb;
         return -1;
     endfunction
 
+    function automatic longint find_relock(int k);
+        for (longint beat = tx_beat[k]; beat > relock_floor[k]; beat--) begin
+            if ((beat & 63) == 0 && head_matches(k, beat)) begin
+                return beat;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Beat near the expected one whose word the head carries
+    function automatic string word_source(int k);
+        for (longint beat = expect_beat[k] - 8; beat <= expect_beat[k] + 8 && beat <= tx_beat[k]; beat++) begin
+            if (beat != expect_beat[k] && hist_beat[k][int'(beat % HISTORY)] == beat
+                && hist_data[k][int'(beat % HISTORY)] == col_data[k]) begin
+                return $sformatf(", the word of beat %0d", beat);
+            end
+        end
+        return "";
+    endfunction
+
     // The head starts a new sequence: the first entry after the reset, or
     // a restart that is due
     function automatic bit head_restarts(int k);
@@ -277,6 +315,10 @@ module fecrx_lanes_tb;
 
         if (have_base[k] && head_matches(k, expect_beat[k])) begin
             beat = expect_beat[k];
+        end else if (relock_due[k] && col_index[k] == 6'd0 && find_relock(k) >= 0) begin
+            beat = find_relock(k);
+            relock_due[k] = 1'b0;
+            have_base[k] = 1'b1;
         end else if (head_restarts(k)) begin
             beat = find_start(k);
             increment[ALIGN_ERR] = have_base[k];
@@ -286,15 +328,22 @@ module fecrx_lanes_tb;
             end
             have_base[k] = 1'b1;
         end else begin
-            fail($sformatf("lane %0d: entry index %0d data %h, expected beat %0d index %0d data %h", k,
+            fail($sformatf("lane %0d: entry index %0d data %h, expected beat %0d index %0d data %h%s", k,
                            col_index[k], col_data[k], expect_beat[k], expect_beat[k] & 63,
-                           hist_data[k][int'(expect_beat[k] % HISTORY)]));
-            have_base[k] = 1'b0;
+                           hist_data[k][int'(expect_beat[k] % HISTORY)], word_source(k)));
+
+            // A wrong word under the expected index takes that beat's place,
+            // so the entries after it are still judged in order
+            if (have_base[k] && col_index[k] == 6'(expect_beat[k] & 63)) begin
+                expect_beat[k]++;
+            end else begin
+                have_base[k] = 1'b0;
+            end
             return;
         end
         slot = int'(beat % HISTORY);
         increment[MARKER_ERR] = hist_flipped[k][slot];
-        increment[PRBS_ERR] = (beat & 31) != 0 && col_data[k] != 16'h0000;
+        increment[PRBS_ERR] = (beat & 31) != 0 && col_data[k] != 16'h0000 && !hist_carrying[k][slot];
         expect_beat[k] = beat + 1;
         last_beat[k] = beat;
         transfers[k]++;
@@ -384,7 +433,7 @@ module fecrx_lanes_tb;
                     model[k][c] = saturate(model[k][c] + increment[c]);
                 end
             end
-            if (lane_fault[k] === 1'b1 && started) begin
+            if (lane_fault[k] === 1'b1 && started && !fault_allowed[k]) begin
                 fail($sformatf("lane %0d faults although it is dead", k));
             end
         end
@@ -531,6 +580,11 @@ module fecrx_lanes_tb;
             have_base[k] = 1'b0;
             restarts_due[k] = 0;
             restarts[k] = 0;
+            relock_due[k] = 1'b0;
+            relock_floor[k] = 0;
+            fault_allowed[k] = 1'b0;
+            carry_request[k] = 1'b0;
+            carrying[k] = 1'b0;
             transfers[k] = 0;
             last_beat[k] = 0;
             for (int c = 0; c < 4; c++) begin
@@ -670,6 +724,146 @@ module fecrx_lanes_tb;
         end
     endtask
 
+    // Lane 4 carries data while every lane is live, and is reset for 20 ns
+    // in traffic, with the assertion at each sixteenth of the core cycle and
+    // one to ten core edges after the send of a beat with index 0 mod 32.
+    // That beat goes into entry 0, where the reset write pointer points
+    // again, so the sweep spans the write of that entry and its pop. Every
+    // transfer of every lane is judged, and no counter may change over the
+    // run.
+    localparam int  RESET_LANE     = 4;
+    localparam int  RESET_PHASES   = 16;
+    localparam int  RESET_EDGES    = 10;
+    localparam real LANE_RESET_NS  = 20.0;
+
+    string       counter_name [4] = '{"MARKER_ERR", "PRBS_ERR", "SYMBOL_ERR", "ALIGN_ERR"};
+    bit          phase_failed [RESET_PHASES];
+
+    task automatic wait_lane_beats(int lane, int count);
+        longint target;
+        target = tx_beat[lane] + count;
+        while (tx_beat[lane] < target) begin
+            cycles(1);
+        end
+    endtask
+
+    task automatic reset_in_traffic(int lane, int phase, int edges);
+        longint  marker;
+        longint  sent;
+        realtime asserted;
+        int      failures_before;
+        int      waited;
+
+        failures_before = failures;
+
+        // Assertion after the send of a beat for entry 0, with index 0 and
+        // 32 in turn
+        marker = (tx_beat[lane] | 31) + 1 + 32 * (edges % 2);
+        wait (tx_beat[lane] >= marker);
+        repeat (edges + 1) @(posedge core_clk);
+        #(real'(phase) * CORE_PERIOD_NS / real'(RESET_PHASES));
+        rx_rst_n[lane] = 1'b0;
+        asserted = $realtime;
+        relock_due[lane] = 1'b1;
+        relock_floor[lane] = tx_beat[lane];
+        fault_allowed[lane] = 1'b1;
+        carry_request[lane] = 1'b0;
+
+        // The top marks a reset lane dead through its own synchronizer
+        repeat (3) @(negedge core_clk);
+        lane_dead[lane] = 1'b1;
+        #(LANE_RESET_NS - ($realtime - asserted));
+        rx_rst_n[lane] = 1'b1;
+
+        // Relock on training, then live and carrying data again
+        waited = 0;
+        while (relock_due[lane] && waited < 1000) begin
+            cycles(1);
+            waited++;
+        end
+        if (relock_due[lane]) begin
+            fail($sformatf("lane %0d did not relock after its reset", lane));
+            relock_due[lane] = 1'b0;
+        end
+        fault_allowed[lane] = 1'b0;
+        @(negedge core_clk);
+        lane_dead[lane] = 1'b0;
+        wait_lane_beats(lane, 8);
+        carry_request[lane] = 1'b1;
+        while (!carrying[lane]) begin
+            cycles(1);
+        end
+        sent = tx_beat[lane];
+        waited = 0;
+        while (last_beat[lane] < sent + 16 && waited < 1000) begin
+            cycles(1);
+            waited++;
+        end
+        if (last_beat[lane] < sent + 16) begin
+            fail($sformatf("lane %0d carries no data after its reset", lane));
+        end
+
+        if (failures > failures_before) begin
+            phase_failed[phase] = 1'b1;
+            $display("lane %0d: reset at phase %0d/%0d, %0d core edges after beat %0d was sent, failed", lane, phase,
+                     RESET_PHASES, edges + 1, marker);
+        end
+    endtask
+
+    task automatic run_lane_reset_traffic();
+        int unsigned starting [SLOTS][4];
+        string       phases;
+
+        // Clean training, then every lane live and carrying data
+        keyed_training = 1'b1;
+        wait_beats(64);
+        @(negedge core_clk);
+        for (int k = 0; k < SLOTS; k++) begin
+            lane_dead[k] = 1'b0;
+        end
+        wait_beats(8);
+        for (int k = 0; k < SLOTS; k++) begin
+            carry_request[k] = 1'b1;
+        end
+        wait_beats(128);
+
+        // Counters before
+        for (int k = 0; k < SLOTS; k++) begin
+            for (int c = 0; c < 4; c++) begin
+                access(1'b0, k, c);
+                starting[k][c] = last_read;
+            end
+        end
+
+        for (int phase = 0; phase < RESET_PHASES; phase++) begin
+            for (int edges = 0; edges < RESET_EDGES; edges++) begin
+                reset_in_traffic(RESET_LANE, phase, edges);
+            end
+        end
+        wait_beats(64);
+
+        // Counters after
+        for (int k = 0; k < SLOTS; k++) begin
+            for (int c = 0; c < 4; c++) begin
+                access(1'b0, k, c);
+                if (last_read != 32'(starting[k][c])) begin
+                    fail($sformatf("lane %0d %s went from %0d to %0d over the lane resets", k, counter_name[c],
+                                   starting[k][c], last_read));
+                end
+            end
+        end
+
+        phases = "";
+        for (int phase = 0; phase < RESET_PHASES; phase++) begin
+            if (phase_failed[phase]) begin
+                phases = {phases, $sformatf(" %0d", phase)};
+            end
+        end
+        if (phases != "") begin
+            $display("lane %0d failed at phases%s of %0d", RESET_LANE, phases, RESET_PHASES);
+        end
+    endtask
+
     string test_name;
     int    seed;
 
@@ -694,9 +888,10 @@ module fecrx_lanes_tb;
         end
         start();
         case (test_name)
-            "saturation": run_saturation();
-            "overflow":   run_overflow();
-            default:      fail($sformatf("unknown run %s", test_name));
+            "saturation":         run_saturation();
+            "overflow":           run_overflow();
+            "lane_reset_traffic": run_lane_reset_traffic();
+            default:              fail($sformatf("unknown run %s", test_name));
         endcase
         finish();
     end

@@ -2773,6 +2773,149 @@ package fecrx_tb_test_pkg;
                      poisoned_reached[2], poisoned_reached[3]);
         endtask
 
+        // ------------------------------------------------------------------------
+        // Clear of a lane that lies behind the reader
+        // ------------------------------------------------------------------------
+
+        localparam int               BEHIND_LANE       = 12;
+        localparam logic [LANES-1:0] BEHIND_FOUR       = (36'd1 << 14) | (36'd1 << 21) | (36'd1 << 22) | (36'd1 << 32);
+        localparam logic [LANES-1:0] BEHIND_TWO        = (36'd1 << 14) | (36'd1 << 21);
+        localparam int               BEHIND_REPEATS    = 6;
+        localparam real              BEHIND_PAUSE      = 8.0;
+        localparam longint           BEHIND_DEAD_BEATS = 256;
+
+        // Longest pause in the recorded beats and the flit beat after it
+        function void find_pause(output int phase, output real pause);
+            real previous;
+            real gap;
+            previous = -1.0;
+            phase = -1;
+            pause = 0.0;
+            foreach (flit_records[i]) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (previous >= 0.0) begin
+                        gap = (flit_records[i].output_ns[k] - previous) / CORE_PERIOD_NS;
+                        if (gap > pause) begin
+                            pause = gap;
+                            phase = k;
+                        end
+                    end
+                    previous = flit_records[i].output_ns[k];
+                end
+            end
+        endfunction
+
+        task read_symbol_counts(output logic [31:0] corrected, output logic [31:0] lane_errors);
+            read_ok(REG_SYMBOLS_CORRECTED, corrected);
+            read_ok(lane_address(BEHIND_LANE, LANE_SYMBOL_ERR), lane_errors);
+        endtask
+
+        // The late lane is marked, trains, returns to data and is cleared a
+        // given number of core cycles after a flit has left the beat stream.
+        // The reader ran ahead of the lane while it was dead, so at the clear
+        // it must wait until the lane has written the next entry. No symbol
+        // error is sent, so the symbol counters must not move.
+        task clear_behind(int delay, output int phase);
+            logic [LANES-1:0] base;
+            logic [LANES-1:0] dead;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            logic [31:0]      errors_before;
+            logic [31:0]      errors_after;
+            longint           seen;
+            real              pause;
+            int               failures_before;
+
+            base = dead_lanes;
+            dead = base | lane_mask(BEHIND_LANE);
+            map_changing(dead);
+            mark_lanes(lane_mask(BEHIND_LANE));
+            switch_lanes(lane_mask(BEHIND_LANE), 1'b0);
+            if ($countones(dead) > MAX_ERASED) begin
+                poison_required = 1'b1;
+            end else begin
+                settle_map(dead);
+            end
+
+            // The reader gains one entry on the late lane in about 16 beats
+            beats(BEHIND_DEAD_BEATS);
+            read_symbol_counts(corrected_before, errors_before);
+            switch_lanes(lane_mask(BEHIND_LANE), 1'b1);
+
+            // Clear at a set distance from a flit at the output
+            failures_before = failures;
+            map_changing(base);
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            seen = last_beat;
+            while (last_beat == seen) begin
+                cycles(1);
+            end
+            if (delay > 0) begin
+                cycles(delay);
+            end
+            clear_lanes(lane_mask(BEHIND_LANE));
+            settle_map(base);
+            flit_records_on = 1'b0;
+
+            find_pause(phase, pause);
+            $display("clear of lane %0d with %0d lanes erased, %0d cycles after a flit: pause of %0.0f cycles before flit beat %0d, %0d checks failed",
+                     BEHIND_LANE, $countones(base), delay, pause, phase, failures - failures_before);
+            if (pause < BEHIND_PAUSE) begin
+                fail($sformatf("no pause at the clear of lane %0d, which lay behind the reader", BEHIND_LANE));
+            end
+
+            read_symbol_counts(corrected_after, errors_after);
+            if (corrected_after != corrected_before || errors_after != errors_before) begin
+                fail($sformatf("clear of lane %0d behind the reader: SYMBOLS_CORRECTED %0d to %0d, SYMBOL_ERR %0d to %0d",
+                               BEHIND_LANE, corrected_before, corrected_after, errors_before, errors_after));
+            end
+        endtask
+
+        // Clears at rising delays until a pause has come before each flit beat
+        task sweep_clears();
+            int phase;
+            int reached [4];
+            int delay;
+
+            reached = '{0, 0, 0, 0};
+            delay = 0;
+            while (delay < BEHIND_REPEATS && (reached[0] == 0 || reached[1] == 0 || reached[2] == 0 || reached[3] == 0)) begin
+                clear_behind(delay, phase);
+                if (phase >= 0) begin
+                    reached[phase]++;
+                end
+                delay++;
+            end
+            $display("clears of lane %0d with %0d lanes erased: pauses before flit beats 0 to 3 seen %0d, %0d, %0d, %0d times",
+                     BEHIND_LANE, $countones(dead_lanes), reached[0], reached[1], reached[2], reached[3]);
+            if (reached[0] == 0 || reached[1] == 0 || reached[2] == 0 || reached[3] == 0) begin
+                fail($sformatf("clears of lane %0d did not reach every phase of the flit", BEHIND_LANE));
+            end
+        endtask
+
+        // Lane 12 arrives 24 to 26 beats after the other lanes. It is marked
+        // and cleared repeatedly, first with four lanes erased, so that its
+        // mark leaves five dead and every flit poisoned, then with two.
+        task run_late_clear();
+            setup_lanes(0);
+            lane_delay[BEHIND_LANE] = $urandom_range(24, 26);
+            full_reset();
+            link_start(BEHIND_FOUR);
+            measure(128, 1'b0);
+            sweep_clears();
+
+            // Lanes 22 and 32 return
+            switch_lanes(BEHIND_FOUR & ~BEHIND_TWO, 1'b1);
+            map_changing(BEHIND_TWO);
+            clear_lanes(BEHIND_FOUR & ~BEHIND_TWO);
+            settle_map(BEHIND_TWO);
+            sweep_clears();
+
+            measure(128, 1'b0);
+            check_counters();
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -2798,6 +2941,7 @@ package fecrx_tb_test_pkg;
                 "late_lanes":      run_late_lanes();
                 "core_pause":      run_core_pause();
                 "first_poisoned":  run_first_poisoned();
+                "late_clear":      run_late_clear();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

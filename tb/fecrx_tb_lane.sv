@@ -37,6 +37,9 @@ module fecrx_tb_lane #(
             end else if (lane_stopped[LANE]) begin
                 #(2.0 * lane_half_ns[LANE]);
                 edge_count = edge_count + 1;
+            end else if (lane_slip_ns[LANE] > 0.0) begin
+                #(lane_slip_ns[LANE]);
+                lane_slip_ns[LANE] = 0.0;
             end else begin
                 #(lane_half_ns[LANE]) clk = 1'b1;
                 #(lane_half_ns[LANE]) clk = 1'b0;

@@ -40,6 +40,9 @@ package fecrx_tb_pkg;
     longint      lane_delay [LANES];
     bit          lane_stopped [LANES];
 
+    // Extra low time, taken once by a lane clock, which moves its phase
+    real         lane_slip_ns [LANES];
+
     // A quiet lane sends zero words instead of the keystream while it
     // trains, so that only its markers can match the marker pattern
     bit          lane_quiet [LANES];

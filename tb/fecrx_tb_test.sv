@@ -2916,6 +2916,187 @@ package fecrx_tb_test_pkg;
             check_counters();
         endtask
 
+        // ------------------------------------------------------------------------
+        // One lane leading the other 35 by the whole skew at link-up
+        // ------------------------------------------------------------------------
+
+        localparam int               LEAD_STARTS     = 8;
+        localparam logic [LANES-1:0] ERASED_REPORTED = (36'd1 << 2) | (36'd1 << 4) | (36'd1 << 25) | (36'd1 << 31);
+
+        // Time at which a lane presents a beat at its pins, projected from
+        // its latest edge at the present period
+        function real present_ns(int lane, longint beat, real period_ns);
+            longint recorded;
+            int     slot;
+
+            recorded = lane_beat[lane] - longint'(lane_offset[lane] != 0);
+            slot = int'(recorded % RING);
+            if (ring_tag[slot] != recorded || ring_arrival[slot][lane] <= 0.0) begin
+                fail($sformatf("lane %0d has no edge recorded for beat %0d", lane, recorded));
+                return 0.0;
+            end
+            return ring_arrival[slot][lane] + real'(beat - lane_beat[lane]) * period_ns;
+        endfunction
+
+        // The lead lane is moved receive_ns ahead of the latest lane at the
+        // pins, and the others are aligned with that lane. Each lane changes
+        // its delay by whole beats and slips its clock by the rest, rounded
+        // to the 10 fs time step so that the lead can only shrink. The
+        // others must share one edge time exactly, because each distinct
+        // edge time slows the simulator.
+        task place_lanes(int lead, real receive_ns, real period_ns);
+            real    present [LANES];
+            real    target;
+            real    gap;
+            longint steps;
+
+            target = -1.0e9;
+            for (int n = 0; n < LANES; n++) begin
+                present[n] = present_ns(n, tx_front, period_ns);
+                if (present[n] > target) begin
+                    target = present[n];
+                end
+            end
+            if (present[lead] + receive_ns > target) begin
+                target = present[lead] + receive_ns;
+            end
+            for (int n = 0; n < LANES; n++) begin
+                gap = target - present[n];
+                if (n == lead) begin
+                    gap = gap - receive_ns;
+                end
+                steps = longint'($floor(gap / period_ns));
+                gap = (gap - real'(steps) * period_ns) * 1.0e5;
+                lane_delay[n] = lane_delay[n] + steps;
+                lane_slip_ns[n] = ((n == lead) ? $ceil(gap - 1.0e-3) : $floor(gap + 1.0e-3)) / 1.0e5;
+            end
+        endtask
+
+        // Lead on the wire over the latest other lane, and the spread of the
+        // others. The pin word of a beat's edge holds its first bit at the
+        // lane's bit offset.
+        task wire_lead(int lead, real period_ns, output real lead_ns, output real spread_ns);
+            real first_bit_ns;
+            real lead_first_ns;
+            real earliest;
+            real latest;
+
+            earliest = 1.0e12;
+            latest = -1.0e12;
+            lead_first_ns = 0.0;
+            for (int n = 0; n < LANES; n++) begin
+                first_bit_ns = present_ns(n, tx_front, period_ns) - period_ns
+                               + real'(lane_offset[n]) * period_ns / 16.0;
+                if (n == lead) begin
+                    lead_first_ns = first_bit_ns;
+                end else begin
+                    earliest = (first_bit_ns < earliest) ? first_bit_ns : earliest;
+                    latest = (first_bit_ns > latest) ? first_bit_ns : latest;
+                end
+            end
+            lead_ns = latest - lead_first_ns;
+            spread_ns = latest - earliest;
+        endtask
+
+        // One link start after a core reset, with the lanes placed while
+        // they are held in reset. Where offset_lead is set, the lead lane's
+        // beats start at bit offset 15 of its pin words and the others' at
+        // 0. The aligner takes a word one edge after its last bit, so the
+        // lead there is 15/16 of a beat longer than on the wire.
+        task lead_lane_start(int start, real period_ns, real lead_ns, int lead, bit offset_lead,
+                             logic [LANES-1:0] erased);
+            int               failures_before;
+            int               other_offset;
+            real              measured_ns;
+            real              spread_ns;
+            logic [LANES-1:0] dead;
+
+            failures_before = failures;
+
+            // Resets held while the lanes move
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+            end
+            map_changing('1);
+            active_map = '0;
+
+            // Period and bit offsets, then the lead
+            other_offset = offset_lead ? 0 : $urandom_range(0, 15);
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = period_ns / 2.0;
+                lane_offset[n] = (offset_lead && n == lead) ? 15 : other_offset;
+            end
+            #(5.0);
+            place_lanes(lead, lead_ns + real'(lane_offset[lead] - other_offset) * period_ns / 16.0, period_ns);
+            #(5.0);
+            wire_lead(lead, period_ns, measured_ns, spread_ns);
+            if (measured_ns > lead_ns + 1.0e-6 || measured_ns < lead_ns - 1.0e-3 || spread_ns > 1.0e-4) begin
+                fail($sformatf("link start %0d: lane %0d leads by %0.4f ns, the others spread over %0.4f ns",
+                               start, lead, measured_ns, spread_ns));
+            end
+
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            // Every flit after link-up against the data sent. With a fifth
+            // lane dead every flit is poisoned and none anchors the window,
+            // so the window is left out then.
+            link_start(erased);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead == erased) begin
+                measure(64, 1'b0);
+                read_pair(REG_DEAD_LO, dead);
+            end
+            if (dead[lead]) begin
+                fail($sformatf("link start %0d: lead lane %0d marked dead", start, lead));
+            end else if (dead != erased) begin
+                fail($sformatf("link start %0d: DEAD %h, expected %h", start, dead, erased));
+            end
+            $display("link start %0d: lane %0d leads by %0.3f ns, lane clocks at %0.1f ps, bit offsets %0d and %0d, DEAD %h, %0d checks failed",
+                     start, lead, measured_ns, period_ns * 1000.0, lane_offset[lead], other_offset, dead,
+                     failures - failures_before);
+        endtask
+
+        // Lane 18 leads with lanes 2, 4, 25 and 31 erased, at 29.84 ns and
+        // at the whole 30 ns, at both ends of the lane clock's range; then
+        // other lead lanes with another erased set
+        task run_lead_lane();
+            real              periods [LEAD_STARTS];
+            real              leads [LEAD_STARTS];
+            int               lanes [LEAD_STARTS];
+            bit               offset_leads [LEAD_STARTS];
+            logic [LANES-1:0] erased [LEAD_STARTS];
+            int               failures_before;
+            string            failed;
+
+            periods      = '{1.0001, 0.9999, 1.0001, 0.9999, 1.0001, 0.9999, 1.0001, 0.9999};
+            leads        = '{29.84, 30.0, 30.0, 29.84, 30.0, 30.0, 29.84, 30.0};
+            lanes        = '{18, 18, 18, 18, 9, 27, 34, 5};
+            offset_leads = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+            erased       = '{ERASED_REPORTED, ERASED_REPORTED, ERASED_REPORTED, ERASED_REPORTED,
+                             ERASED_SPREAD, ERASED_SPREAD, ERASED_SPREAD, ERASED_REPORTED};
+
+            setup_lanes(0);
+            failed = "";
+            for (int start = 0; start < LEAD_STARTS; start++) begin
+                failures_before = failures;
+                lead_lane_start(start, periods[start], leads[start], lanes[start], offset_leads[start],
+                                erased[start]);
+                if (failures != failures_before) begin
+                    failed = $sformatf("%s %0d", failed, start);
+                end
+            end
+            if (failed != "") begin
+                $display("link starts failed:%s", failed);
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -2942,6 +3123,7 @@ package fecrx_tb_test_pkg;
                 "core_pause":      run_core_pause();
                 "first_poisoned":  run_first_poisoned();
                 "late_clear":      run_late_clear();
+                "lead_lane":       run_lead_lane();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -655,8 +655,6 @@ Closure 5, section 8). Detailed routing has cleared it in every run.
 The design, its verification and its layout have the further limitations
 below (the Masvingo-FECRX Specification, section 10).
 
-* The first framed flit after link-up sets the expected sequence number even
-  if it is poisoned. A corrupted header then raises one false sequence error.
 * A lane's second event before its first has been passed on replaces the
   first, which is lost and sets STATUS bit 5.
 * The bench does not check the correction flag of a poisoned flit when the

@@ -370,7 +370,7 @@ Bits     Meaning
 6        A correction slot of the beat was in use (an erased lane or a located
          error), whatever its value
 7        No error detection left, ``f_active`` was 4 when the beat was read
-15:8     Sequence number of the flit as received, on all four beats
+15:8     Sequence number of the flit after correction, on all four beats
 ======== =====================================================================
 
 Bits 4 and 5 are 0 on the first three beats of a flit. A poisoned flit
@@ -397,7 +397,8 @@ Bits     Field        Value
 ======== ============ ====================================================
 
 A request with an invalid opcode is one word long and is answered by a write
-acknowledge with the error bit set.
+acknowledge with the error bit set, which carries the request's tag and
+address.
 
 5.2 Responses and events
 ------------------------
@@ -425,7 +426,8 @@ Code    Event                  Cause                                        Lane
 ======= ====================== ============================================ =================
 
 An event is generated when a lane's dead bit changes, or when a new map takes
-effect, and only while CONTROL bit 0 is 1. A mark of a lane that is already
+effect, and only while CONTROL bit 0 is 1. Events generated before CONTROL bit
+0 is cleared are still passed on. A mark of a lane that is already
 dead and a clear of a lane that is already live change nothing and generate no
 event. The lane field of a new-map event holds ``f_active`` of the map that has
 just taken effect.
@@ -465,7 +467,10 @@ next cycle, in which ``cfg_in_ready`` is 0. After the last word of a request,
 the header of a read or the data word of a write, ``cfg_in_ready`` stays 0
 until the last word of its response has been accepted on ``cfg_out``. An
 access to a lane register completes in a fixed number of core cycles, whatever
-the state of the lane clocks.
+the state of the lane clocks. When the output register of ``cfg_out`` is
+empty, ``cfg_out_valid`` of the response rises 6 ``core_clk`` edges after the
+edge that transfers the header of a lane register read, and 5 edges after
+the edge that transfers the data word of a write.
 
 No port accepts a transfer while the logic behind it is in reset
 (Masvingo-FECRX Specification, section 5.3). ``cfg_in_ready``,
@@ -519,7 +524,7 @@ Bits     Meaning
          boundary at which a new map takes effect, whether or not a beat is read in
          that cycle. It reads 1 after reset, when all lanes are dead and the active
          map is empty.
-5        An event was lost to a full queue
+5        An event was replaced before it was passed on (section 5.2)
 10:8     ``f_active``, the number of erased lanes in the active map
 ======== ================================================================================
 
@@ -622,6 +627,10 @@ resource is listed below.
    * - A clear of a lane that is not up
      - Refused. The dead bit stays set and the write acknowledge reports an
        error. Other lanes named in the same write that are up are cleared.
+   * - A lane reset and a clear of that lane
+     - The order is free. A clear that acts while ``lane_up`` is still 1 is
+       taken and the lane is then marked (cause 4), and a later one is
+       refused with an error. The lane is dead afterwards.
    * - A change of the dead set during a solve
      - The solve restarts, and a committed map that waits for its flit boundary
        is cancelled. The 64-cycle bound counts from the last change.
@@ -633,19 +642,18 @@ resource is listed below.
      - The read returns the value before the increment. For a lane counter
        this holds when ``reg_valid`` and the transfer or ``lane_symerr_k``
        pulse that causes the increment are at the partition pins in the same
-       cycle.
+       cycle. For a top register the read takes the value held after the edge
+       that ends its decode cycle.
    * - A counter clear and an increment of that counter
      - The increment is kept, so the counter holds the increment of that cycle
        (1 for a lane counter). For a lane counter the same cycle is taken at
-       the partition pins, as for a read.
+       the partition pins, as for a read. A write to a top register acts at
+       the edge after the one that transfers its data word.
    * - Events pending on several lanes
      - They are passed on one a cycle, the lowest lane first, and a new-map
        event after them.
    * - A second event of a lane before its first has been passed on
      - The later event replaces the earlier one, and STATUS bit 5 is set.
-   * - An event passed on to a full queue
-     - The event is dropped and STATUS bit 5 is set, unless a word leaves the
-       queue in the same cycle.
    * - A write to STATUS and a lost event
      - STATUS bit 5 stays 1.
    * - A read response and an event, both ready for ``cfg_out``

@@ -131,13 +131,14 @@ The descrambler generates the keystream of section 2.2 from the seed of the lane
 reloaded when the index is 0 mod 64, and adds it to the aligned word. While the
 lane is dead, the checker qualifies it. A beat with index mod 32 not 0 whose
 descrambled word is not zero sets ``prbs_err`` for that beat, and a beat with
-index mod 32 = 0 that is not the expected marker sets ``marker_err``.
+index mod 32 = 0 that is not a marker with ``seq[0] = index[5]`` (section 3.1)
+sets ``marker_err``.
 
 3.3 Elastic buffer
 ------------------
 
-After lock, writing starts at the first beat with index mod 64 = 0 and
-continues on each beat. Each entry holds the 20 bits listed below.
+After lock, writing starts at the first beat with index mod 64 = 0, which is
+the verifying marker itself when its index is 0, and continues on each beat. Each entry holds the 20 bits listed below.
 
 ======= ============== ===================================================
 Bits    Field          Meaning
@@ -149,7 +150,8 @@ Bits    Field          Meaning
 15:0    ``data``       Descrambled word
 ======= ============== ===================================================
 
-The buffer holds ``EB_DEPTH`` entries (32, chosen in section 4.3). Its write
+The buffer holds ``EB_DEPTH`` entries (32, chosen in section 4.3), and the head
+register one more. Its write
 and read pointers are kept in binary and in Gray code, log2(EB_DEPTH) + 1 = 6
 bits wide. The write side judges fullness from the Gray read pointer
 synchronized through two ``rxclk_k`` flops. A beat that finds the buffer full is dropped and
@@ -202,7 +204,8 @@ every flag.
 
 The fault monitor adds up these increments over a window of 2^W core cycles,
 where W is the FAULT_WINDOW register, and the window counter is shared by the
-nine lanes. When the count within one window exceeds the FAULT_THRESHOLD
+nine lanes. The window counter runs freely from the core reset, and a window
+ends at each multiple of 2^W of its count. When the count within one window exceeds the FAULT_THRESHOLD
 register, ``lane_fault_k`` pulses for one cycle and the count restarts.
 ``lane_fault_k`` is also held at 1 while the core-side lane reset is active. A
 fault on a lane that is already dead changes nothing.
@@ -243,28 +246,38 @@ entry whose SRAM write edge has passed.
 
 The writer sets ``col_ready_n`` for the next cycle while the head entry i of
 the lane and the read pointer r (the index of the next entry to read) satisfy
-one of the conditions below. Before link-up all lanes pop freely, and in the
-cycle after the pointer is loaded at link-up no lane is popped.
+one of the conditions below. Before link-up all lanes pop freely. No lane is
+popped from two cycles before the pointer is loaded at link-up to the cycle
+after the load, so that ``w_n`` holds every popped entry when r is loaded.
 
 * (i - r) mod 64 < 32 - P, so the entry lands in a free SRAM word.
 * The lane is behind the reader, so its entries are not read. A head that
   continues the lane's own writes (the lane has written an entry and
-  (i - w_n) mod 64 is 0 or 1) is judged by ``w_n``, and the lane is behind
-  when (w_n - r) mod 64 is 0 or above 32. Any other head, which is the first
-  entry of the lane or a new sequence after a relock, is judged by itself, and
-  the lane is behind when (i - r) mod 64 >= 32.
+  (i - w_n) mod 64 is 0 or 1) takes the lane's side of r given below. Any
+  other head, which is the first entry of the lane or a new sequence after a
+  relock, is judged by itself, and the lane is behind when
+  (i - r) mod 64 >= 36.
 
 The pop margin P is 4. It covers the ready register, the SRAM write register
 and the entry popped in the cycle in which the window closes, so that no entry
 is overwritten before it is read.
 
-A lead lane is judged by ``w_n`` because at link-up with the full skew its
-head can be 31 to 34 entries past r, which the 6-bit index alone would take for
-a lane behind the reader. Such a lane would pop freely and overwrite entries
-not yet read, and the index check would then mark it dead. ``w_n`` trails the
-head by at most one entry, and a lane whose ``w_n`` is 32 past r has filled its
-SRAM and waits. The pause in the cycle of the pointer load keeps a free pop
-decided before the load from taking a lead lane past the window.
+A lane's ``w_n`` lies up to 32 entries ahead of r and up to 30 behind it
+(section 4.3), which leaves one value of the 6-bit distance between the two,
+and a new sequence's head no value at all. Each writer
+therefore keeps the lane's side of r as a state, which the reader reads as
+well (section 4.2). ``w_n`` and r each advance by at most one entry a cycle,
+so the reader has passed the lane where (w_n - r) mod 64 goes from 0 to 63,
+and a lane behind has caught up where it reaches 0. The state is set from a
+split of the distance only where the lane's range is known, as listed below.
+
+* In the cycle after the pointer load, the lane is behind when
+  (w_n - r) mod 64 >= 35. A live lane then lies 0 to 31 entries ahead of r,
+  and a dead lane that has popped freely from 34 ahead to 29 behind.
+* At the first write of a new sequence, the lane takes the side on which its
+  head was popped. Such a head reaches the writer about four entries after
+  the lane receives it, while r trails the latest live lane by about eight,
+  so at the skew budget it lies from 35 ahead to 28 behind.
 
 The writer marks a live lane dead in three cases. The reader drops the lane
 from its wait set in the same cycle, before the solver has run, so a stopped
@@ -277,11 +290,11 @@ lane clock cannot stall the other 35 lanes.
   is above the 31 beats of the skew budget plus the read pipeline, so a lane
   rejoining at the far end of the skew budget is not marked.
 * At read, the index stored in bits 21:16 differs from the read index, on a
-  lane that is not erased in the active map and has stayed live from the read
-  enable that waited on it until the check (cause 5). The flit of that beat is
-  poisoned as well. A lane cleared after its entry was read is not judged,
-  because the reader did not wait on it. This is a safety net for the read enable rule of
-  section 4.2.
+  lane that the read enable waited on and that is live and not erased in the
+  active map at the check (cause 5). The flit of that beat is poisoned as
+  well. A lane whose clear acts after the enable was formed is not judged on
+  that read, because the enable did not wait on it. This is a safety net for
+  the read enable rule of section 4.2.
 
 4.2 Deskew reader and link-up
 -----------------------------
@@ -297,20 +310,28 @@ same way.
 Because the enable is registered, it is loaded with the condition for the
 entry after the one being read::
 
-   en_next = link_settled & (for every live lane n: (w'_n - r_next) mod 64 in [1, 32))
+   en_next = link_settled & (for every waited lane n: not behind_n and (w'_n - r_next) mod 64 >= 1)
    r_next  = r + en
 
-Here ``w'_n`` is ``w_n`` of the previous cycle. Each group registers
+Here ``w'_n`` is ``w_n`` of the previous cycle, and ``behind_n`` the writer's
+state (section 4.1). A lane that is not behind lies 0 to 32 entries ahead of
+r, so its distance compares as an unsigned number. Each group registers
 ``w_n - r`` a cycle early and corrects it for the last two steps of the
 pointer with a three-way select, which keeps the subtractor off the enable
-path. A stale ``w_n`` can only be low, so the rule errs toward waiting. Dead
-lanes are ignored. An entry is therefore never read before all live lanes have
-written it. Reading may pause, but no index is skipped.
+path. A stale ``w_n`` can only be low, so the rule errs toward waiting. The
+enable waits on every live lane and on every lane whose clear acts in the
+cycle in which the enable is formed, since that enable reads in the lane's
+first live cycle. The clear strobes come from registers for this reason.
+Other dead lanes are ignored. An entry is therefore never read before all live
+lanes have written it. Reading may pause, but no index is skipped.
 
 The link comes up the first time after a core reset that at most four lanes
 are dead and each live lane has written at least one entry. The latest live
 lane, the one with the smallest ``w_n`` in circular order, is then found by a
-scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. The
+scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. Every
+``w_n`` is taken on the same ``core_clk`` edges, so two live lanes differ by
+the skew in whole beats, at most 31 (section 4.3), and the later of two lanes
+is the one that the other leads by 1 to 31. The
 lane under scan and the latest lane so far are held one-hot, so each lane's
 ``w_n`` is gated by its own select bit and only an OR of the gated values
 crosses the die. r is loaded with that lane's ``w_n`` as it stands in the
@@ -329,9 +350,12 @@ rejoins late is taken back without an index jump.
 
 The specification's 30 ns of lane-to-lane skew is 30.003 beats at the fastest
 lane clock (999.9 ps), so the beat indices of two lanes differ by at most 31 at
-any instant. This is less than the 32 SRAM words, so the 6-bit index tells a
-lane that is ahead of r (1 to 31) from one that is behind (32 to 63), and a lane
-that locks again lands on the same addresses as the live lanes.
+any instant. This is less than the 32 SRAM words, so a lane that locks again
+lands on the same addresses as the live lanes. A 6-bit distance to r leaves
+almost no margin between a lane ahead of r and one behind it, because the
+earliest lane's head runs up to 35 entries ahead of r and a dead lane's head
+falls up to 28 behind it. The writers therefore keep each lane's side of r as
+a state (section 4.1).
 
 The reader follows the latest live lane, and the earliest lane runs ahead of r
 by the skew plus the latest lane's delay from its elastic buffer write to the
@@ -534,7 +558,10 @@ reports ``up`` in LANE_STATUS, the transmitter switches its lanes to data at a
 beat with b mod 64 = 0, and the lanes to be used are cleared within 96 beats of
 the switch. A lane that is still dead misses its marker each 32 beats
 after the switch and loses lock at the fourth miss, after which its clear is
-refused. Lanes left dead stay erased, up to four of them.
+refused. Lanes left dead stay erased, up to four of them. A lane that
+rejoins the running link is switched to data at a beat with b mod 64 = 0 and
+cleared between 48 and 96 beats after that beat reaches it, so that the reader
+has passed the switch.
 
 4.8 Flit layer
 --------------
@@ -578,8 +605,7 @@ Masvingo-FECRX Interface, section 4.
 Releases up to 1.4 apply an older rule 1, under which the first framed flit
 after link-up sets the expected number to its own number plus 1 even if it
 is poisoned. A corrupted number on that flit then makes the next unpoisoned
-flit raise one false sequence error. Release 1.5 changes the rule by an ECO
-on release 1.4's layout (section 11).
+flit raise one false sequence error.
 
 4.9 Register block
 ------------------
@@ -590,7 +616,8 @@ lane register access is sent over the ``reg_`` bus of the partition addressed,
 and the answer is taken at that partition's ``reg_ack``, two cycles after
 ``reg_valid`` (section 3.6). If no ack came within four cycles, the access
 would end with a read value of 0, so no access can hang. Each access therefore
-completes in a bounded number of core cycles.
+completes in a fixed number of core cycles, given in the Masvingo-FECRX
+Interface, section 5.3.
 
 Events (a lane marked or cleared, a new map in effect) are generated while
 CONTROL bit 0 is 1. The lane map holds one pending event per lane and passes
@@ -668,6 +695,11 @@ and ``credit_return`` is ignored. ``beat_valid``, ``cfg_in_ready`` and
 ``cfg_out_valid`` are gated by the output of the core reset synchronizer, so
 they fall as soon as ``core_rst_n`` is asserted, without waiting for a clock
 edge. A lane whose clock has stopped does not hold the core domain in reset.
+
+The write side writes no entry while its reset is asserted. The reset gates
+the write enable, because the pointers clear at once while the lock and write
+state clear only at the next lane clock edge, and an entry written meanwhile
+could be read under an older index before the core side sees the reset.
 
 A lane reset reaches the core side through a plain two-flop synchronizer, so
 its assertion is synchronous to ``core_clk`` as well as its release (second
@@ -1345,15 +1377,21 @@ cell area and 492 buffers out but put 650 in (trial X4r), and is not used.
 ====================
 
 The design has the weaknesses below, which follow from rules stated in this
-specification. Releases up to 1.4 have one more, which release 1.5 removes:
-under their rule 1 of section 4.8 the first framed flit after link-up sets
-the expected sequence number even if it is poisoned, so a corrupted number
-on that flit makes the next unpoisoned flit raise one false sequence error
-and count in SEQ_ERRORS.
+specification.
 
 * A lane's second event before its first has been passed on replaces the
   first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,
   section 5.2).
+* The splits that set a lane's side of r at link-up and at a new sequence
+  (section 4.1) leave about one entry of margin at either end of the skew
+  budget, from the pipeline delays of section 4.3, and a synchronizer that
+  resolves a cycle late takes one more. A lane so misjudged is read at the
+  wrong lap, and the index check then marks it and poisons its flits.
+* The link-up scan tells the later of two live lanes by a lead of 1 to 31
+  entries. A write pointer synchronizer that resolves a cycle late can show
+  32 at the skew budget, and r may then be loaded from the earlier lane. The
+  other lanes' entries are then read before they are written, and the index
+  check marks them, so the link stays poisoned until a core reset.
 
 The verification and the layout have the weaknesses below.
 
@@ -1413,8 +1451,7 @@ The verification and the layout have the weaknesses below.
 * The partition's sign-off hold is +5.9 ps on release 1.4 against +6.8 ps on
   release 1.3, at TT in the shift mode from ``scan_in`` into the first
   lockup latch, a corner that the flow does not repair.
-* The project's equivalence check of the top (``make top-equiv`` for
-  release 1.4, ``make eco1-equiv`` for release 1.5) lets an x of the RTL
+* The project's equivalence check of the top (``make top-equiv``) lets an x of the RTL
   take any value, because the solver reads past the ends of ``work_lam``
   and ``lam_shifted`` for terms that the decoder never uses. Under the
   strict reading the check ends without an answer.
@@ -1425,62 +1462,4 @@ The verification and the layout have the weaknesses below.
   poisoned first flit with a good number are not reached by it.
 * The erasure sweep checks the detection-by-chance rows of the correction
   table against the reference model rather than an independent decoder.
-
-11. Functional ECO
-==================
-
-Release 1.5 is release 1.4 with the new rule 1 of section 4.8, made as a
-functional ECO on release 1.4's routed top. The partition is not touched,
-and its GDS, abstract and timing views stay those of release 1.4.
-
-The frozen design stays as it is: its RTL, testbench and flow scripts are
-unchanged, and the build still makes release 1.4's databases. The change to
-the RTL, the reference model and the testbench is one patch, which the build
-applies to a copy of the sources. The patched RTL changes only the enable of
-the sequence-check registers (``sequence_started`` and
-``sequence_expected``), so that a poisoned flit sets nothing before the
-first unpoisoned one.
-
-The ECO's layout is made in the steps below, each a script of its own.
-
-#. The patched copy is synthesized with the top's settings. Every netlist is
-   simulated from the same random values at its register and macro outputs
-   and ports, and a register whose next-state value differs between release
-   1.4's synthesis and the patched one has changed.
-#. The fan-in cones of the changed registers are copied from the patched
-   synthesis into release 1.4's routed top. Where a net of a new cone has
-   the values of a routed net, the copy reads that net, so only the gates
-   without one are copied. The old gates that then drive nothing are
-   removed.
-#. The new cells are placed on free sites next to their fan-in and fan-out,
-   with every start cell locked.
-#. Only the nets whose pins changed lose their wires and are routed again,
-   globally and in detail.
-#. Setup, hold and slew are repaired on the touched paths alone: every other
-   cell and net is held, and start cells are not moved. Each cell that the
-   repair adds is listed.
-#. The fillers are placed again and the supplies connected.
-
-The ECO has a sign-off configuration of its own, with the limits of the
-specification and the top's power settings unchanged, the patched copy's
-synthesis as its reference netlist and bench, and a frozen table whose start
-is release 1.4's routed top. It holds the ports, pins and pin order, the
-outline, the clock tree and the places of all start cells, allowing only the
-removal of the replaced cone's gates. Its own targets are below.
-
-=============================================== ===================
-Target                                          Limit
-=============================================== ===================
-Cells added                                     at most 100
-Start cells moved                               none
-Nets routed again                               at most 1,000
-Sign-off slack, setup and hold                  +15 ps, +2.8 ps
-Cell area and power of the top                  within 0.5% of 1.4
-=============================================== ===================
-
-Every other figure of release 1.4 holds for release 1.5, flat timing over
-both levels, the clock trees, the Gray buses, IR drop, latency and
-throughput among them. The random values can miss a difference that only
-rare input values show, so the equivalence checks of the ECO's netlist against
-the patched synthesis and the patched RTL are the proof of the change.
 

@@ -3097,6 +3097,185 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Lanes on either side of the reader
+        // ------------------------------------------------------------------------
+
+        localparam int     SIDES_LATE_LANE   = 25;
+        localparam int     SIDES_RELOCK_LANE = 17;
+        localparam longint SIDES_DEAD_BEATS  = 512;
+
+        // No mark of the lane from event index first on, and the dead set
+        // as the bench keeps it
+        task check_not_marked(int lane, int first, string label);
+            logic [LANES-1:0] dead;
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && events[i].lane == 6'(lane)) begin
+                    fail($sformatf("lane %0d marked dead again %s, cause %0d", lane, label, events[i].cause));
+                end
+            end
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != dead_lanes) begin
+                fail($sformatf("DEAD %h %s of lane %0d, expected %h", dead, label, lane, dead_lanes));
+            end
+        endtask
+
+        // A dead lane behind the reader pops freely, so its elastic buffer
+        // never overflows and it keeps its lock with no error counted
+        task hold_dead_behind(int lane);
+            logic [31:0] value;
+            measure(SIDES_DEAD_BEATS, 1'b0);
+            read_ok(lane_address(lane, LANE_STATUS), value);
+            if (value[3:0] != 4'b1101) begin
+                fail($sformatf("lane %0d status %h, dead behind the reader for %0d beats", lane, value,
+                               SIDES_DEAD_BEATS));
+            end
+            expect_lane_counts(lane, 0, 0, 0, 0);
+        endtask
+
+        // The lane returns to data and is cleared. A clear poisons nothing,
+        // so poison stays an error across it. Only a lane behind the reader
+        // may pause the beat stream.
+        task clear_side(int lane, bit behind_reader);
+            logic [LANES-1:0] base;
+            logic [31:0]      value;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            logic [31:0]      errors_before;
+            logic [31:0]      errors_after;
+            int               first;
+            int               phase;
+            real              pause;
+            string            side;
+
+            base = dead_lanes & ~lane_mask(lane);
+            switch_lanes(lane_mask(lane), 1'b1);
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+            read_ok(lane_address(lane, LANE_SYMBOL_ERR), errors_before);
+            map_changing(base);
+            poison_allowed = 1'b0;
+            first = events.size();
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(lane_mask(lane));
+            settle_map(base);
+            measure(256, 1'b0);
+            flit_records_on = 1'b0;
+
+            find_pause(phase, pause);
+            side = "ahead of";
+            if (behind_reader) begin
+                side = "behind";
+            end
+            $display("clear of lane %0d %s the reader: pause of %0.0f cycles before flit beat %0d",
+                     lane, side, pause, phase);
+            if (behind_reader && pause < BEHIND_PAUSE) begin
+                fail($sformatf("no pause at the clear of lane %0d, which lay behind the reader", lane));
+            end
+            if (!behind_reader && pause >= BEHIND_PAUSE) begin
+                fail($sformatf("pause of %0.0f cycles at the clear of lane %0d, which lay ahead of the reader",
+                               pause, lane));
+            end
+
+            wait_events(4'd2, first, 1);
+            if (count_events(4'd2, lane, first) != 1) begin
+                fail($sformatf("%0d clear events for lane %0d", count_events(4'd2, lane, first), lane));
+            end
+            check_not_marked(lane, first, "after its clear");
+
+            // No symbol error is sent, so a corrected one is a misread entry
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+            read_ok(lane_address(lane, LANE_SYMBOL_ERR), errors_after);
+            if (corrected_after != corrected_before || errors_after != errors_before) begin
+                fail($sformatf("clear of lane %0d: SYMBOLS_CORRECTED %0d to %0d, SYMBOL_ERR %0d to %0d", lane,
+                               corrected_before, corrected_after, errors_before, errors_after));
+            end
+            read_ok(lane_address(lane, LANE_ALIGN_ERR), value);
+            if (value != 32'd0) begin
+                fail($sformatf("lane %0d ALIGN_ERR %0d after its clear", lane, value));
+            end
+        endtask
+
+        // The lane loses lock on the running link, by a register mark and a
+        // lane reset or by a lane reset alone, relocks at a new delay while
+        // dead and retrains
+        task relock_lane(int lane, longint delay, bit marked);
+            logic [LANES-1:0] dead;
+            int               first;
+            int               marks;
+
+            dead = dead_lanes | lane_mask(lane);
+            first = events.size();
+            map_changing(dead);
+            if (marked) begin
+                mark_lanes(lane_mask(lane));
+                switch_lanes(lane_mask(lane), 1'b0);
+                settle_map(dead);
+            end
+            drive_lane_reset(lane, 1'b0);
+            lane_delay[lane] = delay;
+            #(25.0);
+            drive_lane_reset(lane, 1'b1);
+            if (!marked) begin
+                settle_map(dead);
+                switch_lanes(lane_mask(lane), 1'b0);
+            end
+            beats(160);
+            wait_lanes_up(lane_mask(lane));
+
+            marks = count_events(4'd1, lane, first);
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && events[i].lane == 6'(lane)
+                    && events[i].cause != (marked ? 8'd3 : 8'd4)) begin
+                    fail($sformatf("lane %0d marked with cause %0d in its relock", lane, events[i].cause));
+                end
+            end
+            if (marks != 1) begin
+                fail($sformatf("%0d mark events for lane %0d in its relock", marks, lane));
+            end
+        endtask
+
+        // Lane 25 arrives 24 to 26 beats after the others and lies behind the
+        // reader while dead, first from link-up and then from a mark while
+        // the reader follows it. Lane 17 then relocks ahead of the reader,
+        // and once level with it, and rejoins.
+        task run_lane_sides();
+            longint late;
+
+            setup_lanes(0);
+            late = $urandom_range(24, 26);
+            lane_delay[SIDES_LATE_LANE] = late;
+            full_reset();
+            link_start(lane_mask(SIDES_LATE_LANE));
+            write_ok(REG_CONTROL, 32'd1);
+
+            // Dead from link-up. It took symbol errors before its map.
+            write_ok(lane_address(SIDES_LATE_LANE, LANE_SYMBOL_ERR), 32'd1);
+            hold_dead_behind(SIDES_LATE_LANE);
+            clear_side(SIDES_LATE_LANE, 1'b1);
+
+            // Dead from a mark as the latest live lane
+            map_changing(lane_mask(SIDES_LATE_LANE));
+            mark_lanes(lane_mask(SIDES_LATE_LANE));
+            switch_lanes(lane_mask(SIDES_LATE_LANE), 1'b0);
+            settle_map(lane_mask(SIDES_LATE_LANE));
+            clear_lane_counts(SIDES_LATE_LANE);
+            hold_dead_behind(SIDES_LATE_LANE);
+            clear_side(SIDES_LATE_LANE, 1'b1);
+
+            // Relocks of lane 17 against lane 25, the latest live lane
+            relock_lane(SIDES_RELOCK_LANE, 8, 1'b1);
+            clear_side(SIDES_RELOCK_LANE, 1'b0);
+            relock_lane(SIDES_RELOCK_LANE, late - 6, 1'b0);
+            clear_side(SIDES_RELOCK_LANE, 1'b0);
+            relock_lane(SIDES_RELOCK_LANE, late, 1'b1);
+            clear_side(SIDES_RELOCK_LANE, 1'b0);
+
+            measure(128, 1'b0);
+            check_align_errors();
+            check_counters();
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -3124,6 +3303,7 @@ package fecrx_tb_test_pkg;
                 "first_poisoned":  run_first_poisoned();
                 "late_clear":      run_late_clear();
                 "lead_lane":       run_lead_lane();
+                "lane_sides":      run_lane_sides();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -63,6 +63,29 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Scan enable and mode nets
+# ------------------------------------------------------------------------------
+
+# Both modes hold scan_en and scan_mode by case analysis, so the timer gives
+# their nets no slew and the design repair passes them by. Sign-off judges
+# those slews, and found 517 scan enable pins of layout Q1 up to 26% over the
+# limit behind one BUFx8 of the placement's repair, so the enable gets a
+# planned tree and both nets are repaired with the case analysis lifted. The
+# clock pins' nets are held out of it.
+source flow/fanout_tree.tcl
+fanout_tree_build scan_en $fanout_tree_leaf_buffer $fanout_tree_branch_buffer \
+    $fanout_tree_leaf $fanout_tree_branch scan_enable
+detailed_placement
+
+set clock_port_nets [get_nets -of_objects [get_ports {core_clk tck rxclk_*}]]
+set_dont_touch $clock_port_nets
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_case_slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_touch $clock_port_nets
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 

@@ -84,6 +84,16 @@ set clock_lane_ports       {rxclk_0 rxclk_1 rxclk_2 rxclk_3 rxclk_4 rxclk_5 rxcl
 # lane muxes stay, since the lane data's input budget counts from the pin.
 set clock_fast_mux_ports   {core_clk}
 
+# Planned scan enable tree: loads per leaf buffer and leaf buffers per branch
+set fanout_tree_leaf_buffer   BUFx8_ASAP7_75t_R
+set fanout_tree_branch_buffer BUFx12f_ASAP7_75t_R
+set fanout_tree_leaf          48
+set fanout_tree_branch        8
+
+# Percent of the slew limit kept in hand when the scan enable and mode nets
+# are repaired with their case analysis lifted, as at the top
+set repair_case_slew_margin   50
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------

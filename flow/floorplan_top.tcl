@@ -115,6 +115,10 @@ foreach floor [list $die_height_clear $die_height_sram] {
         set die_height $floor
     }
 }
+if {$die_height > $floorplan_height_frozen} {
+    puts [format "floorplan: height %.3f um held at the frozen %.3f um" $die_height $floorplan_height_frozen]
+    set die_height $floorplan_height_frozen
+}
 
 # Whole rows between the edge margins
 set core_rows  [expr {int(ceil(($die_height - 2 * $floorplan_edge_margin) / $row_height - 1e-6))}]

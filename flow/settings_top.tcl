@@ -8,6 +8,11 @@
 
 set floorplan_utilization   0.54
 set floorplan_partition     fecrx_lanes
+
+# The outline was frozen at the RTL freeze, 483.732 x 132.570 um, a goal of
+# sign-off. A later netlist fills it rather than growing it: the mends of
+# release 1.6 raised the computed height by one row, to 132.840 um.
+set floorplan_height_frozen 132.570
 set floorplan_partitions    4
 set floorplan_channel       12.0
 set floorplan_port_band     1.35

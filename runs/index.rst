@@ -185,6 +185,26 @@ D14     \-           top          sign-off       drc, seed 12 (Z1)      \-      
 D15     \-           top          sign-off       drc, seed 13 (Z1)      \-        \-        \-        0.4           0             138 windows
 R13     57c7805      partition    release        whole run, release     +12.0     0         +5.9      0.0           0             SIGNOFF PASS, 28 checks
 R14     57c7805      top          release        ECO, release           +21.3     \-        +6.7      0.4           0             SIGNOFF PASS, 31 checks
+K3      5c8bbe6      partition    bench          lane_reset_traffic     \-        \-        \-        n/r           n/r           fails: 24 wrong entries
+K4      79e0553      partition    bench          lane_reset_traffic     \-        \-        \-        n/r           n/r           passes, 160 resets
+K5      5c8bbe6      top          bench          lead_lane              \-        \-        \-        n/r           n/r           fails in 5 of 8 starts
+K6      d36952f      top          bench          lead_lane              \-        \-        \-        n/r           n/r           passes, 8 starts
+K7      5c8bbe6      top          bench          late_clear             \-        \-        \-        n/r           n/r           fails: flit 1753 unpoisoned
+K8      d36952f      top          bench          late_clear             \-        \-        \-        n/r           n/r           passes
+K9      d36952f      top          bench          lane_sides             \-        \-        \-        n/r           n/r           passes; fails on 98, 107
+M7      d36952f      top          mutants        \-                     \-        \-        \-        \-            \-            28/30 and 16/20 by the bench
+M8      38f97b7      partition    mutants        \-                     \-        \-        \-        \-            \-            27/30 and 19/20 by the bench
+Q1      d36952f      top          routed         flat, both modes       +9.9      0         +3.5      0.3           0             both levels; partition slew
+Q1s     \-           top          sign-off       slack, electrical      +8.3      \-        +5.1      0.3           \-            Q1 layout; both met
+W29a    7c970ff      partition    sign-off       whole run, stopped     \-        \-        \-        0.0           \-            FAIL: scan enable slew
+Q2      6fde350      top          routed         flat, both modes       +14.8     0         +6.7      0.7           0             scan enable tree in partition
+Q2s     \-           top          sign-off       slack, electrical      +11.4     \-        +5.5      0.7           \-            Q2 layout; partition +5.3 hold
+W29     6fde350      partition    sign-off       whole run, --record    +0.0      0         +5.3      0.0           0             SIGNOFF PASS, 27 checks
+W30     6fde350      top          sign-off       whole run, --record    +11.4     \-        +6.6      0.7           0             FAIL: outline goal, Q2
+D16     \-           top          sign-off       drc, seed 11 (Q2)      \-        \-        \-        0.7           0             138 windows
+Q3      72b0705      top          routed         flat, both modes       +7.3      0         +3.2      0.1           0             67,739; outline held
+W31     72b0705      top          sign-off       whole run, --record    +0.5      \-        +6.6      0.1           0             SIGNOFF PASS, 29 checks
+W32     72b0705      both         make signoff   layouts, stopped       \-        \-        \-        0.1           \-            DEFs equal W29's and W31's
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -287,3 +307,22 @@ checks ended; its coverage check failed because the patched copy was made
 again during the run and lacked the run it named at first. The DRC draws
 D13 to D15 ran on Z1's build. K1 and K2 are ``make eco1-first-poisoned``.
 
+
+Release 1.6 is recorded in ``release_1_6.rst`` (K3 to K9, M7, M8, Q1, Q1s,
+W29a, Q2, Q2s, Q3, W29 to W32, D16). The K runs are the simulator's
+runs of the new bench runs on the RTL before and after the mends; K3, K5
+and K7 ran on commit 5c8bbe6, and K9 also on two copies of the RTL outside
+the tree with one mutant each. M7 and M8 are sign-off's mutant check of the
+top and the partition (``--only``) on the mended RTL before ``lane_sides``
+was added. Q1 and Q2 took both levels from synthesis to a routed layout in
+copies of the working tree; their WNS and hold are those of flat timing as
+for Y1 to Y4, and their overflow is read from the global-route log. Q1s
+and Q2s are sign-off's slack and electrical checks alone. W29a is the
+partition's sign-off on Q1 in the working tree, stopped after its
+electrical check had failed. Q2 is listed with commit 6fde350, which builds
+it from an empty build folder with equal final DEFs at both levels (runs
+W29 and W30), and Q3 with commit 72b0705, which W31 laid out in W29's build
+folder and W32 from an empty one, with equal final DEFs. W32 was stopped
+during the partition's sign-off. D16 ran on Q2's trial build. Layout Q2 of
+the partition and Q3 of the top are the ones that this table lands with,
+release 1.6.

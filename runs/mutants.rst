@@ -361,3 +361,28 @@ logic of ``sequence_started`` at the patched statement, which inverts the
 value that its enable selects. ``collisions`` and ``clock_stop`` catch
 them. The patched enable itself is what the new run tells apart, since on
 release 1.4's RTL the run fails (``eco_1.rst``, section 2).
+
+9. Release 1.6: the writer's side of the reader
+===============================================
+
+Release 1.6 keeps each lane's side of the read pointer as a state in its
+deskew writer (``runs/release_1_6.rst``). On the mended RTL, before the run
+``lane_sides`` existed, the top's check (run M7) caught 28 of 30 mutants,
+93.3% by the design's own bench alone, and 16 of 20 in control logic with
+the further runs, 80% by the bench alone. Two survivors were new.
+
+.. code-block:: text
+
+   note: survivor 98 (control): rtl/top/fecrx_deskew_writer.v:132: g_lane[25].u_writer.behind stuck at 0
+   note: survivor 107 (control): rtl/top/fecrx_deskew_writer.v:82: g_lane[17].u_writer.write_behind inverted
+
+Neither lane was ever behind the reader or relocked on a running link in
+the bench's runs. The further run ``lane_sides`` clears lane 25 while it
+lies behind the reader and rejoins lane 17 ahead of it after a relock. On
+copies of the RTL with each mutant made by hand it fails, and sign-off's
+check with it catches 20 of 20 control mutants (runs W30 and W31). The
+survivors 27 and 30 of the draw over all modules are the earlier releases'
+27 and 31, argued in sections 6 and 8 of this record; the draw's numbers
+moved with the RTL's text. The partition's check (run W29) keeps its
+survivors 1 and 17, with 28 of 30 and 20 of 20 caught, 90% and 95% by the
+design's own bench.

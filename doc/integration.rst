@@ -84,8 +84,8 @@ both levels. The figures of the reports are given below.
 =====================================  ==================  ======================================  =====
 Report                                 Limit               Result                                  Run
 =====================================  ==================  ======================================  =====
-Gray pointer buses, 72, delay at SS    450 ps              167.7 ps worst bit                      Y4
-Gray pointer buses, 72, spread at SS   100 ps              68.8 ps worst bus                       Y4
+Gray pointer buses, 72, delay at SS    450 ps              142.1 ps worst bit                      Q3
+Gray pointer buses, 72, spread at SS   100 ps              59.4 ps worst bus                       Q3
 Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            B3
 Throughput                             512 Gb/s            512.0 Gb/s in each of ten runs          B3
 =====================================  ==================  ======================================  =====
@@ -105,16 +105,16 @@ each of the four instances, as ``make flat-timing`` does.
 The outline is a rectangle of 483.732 um by 132.570 um, as wide as the
 partition row and its three channels of 11.988 um. Its derivation is given
 in the Masvingo-FECRX Specification, section 7.2. The placed macros are
-listed below, in um from the south-west corner of the block (layout Y4 of
-release 1.4, where they stand as on U11 of release 1.2).
+listed below, in um from the south-west corner of the block (layout Q3 of
+release 1.6).
 
 =======================  ===============================  ==========  ===========
 Macro                    x                                y           Orientation
 =======================  ===============================  ==========  ===========
 ``u_lanes_0`` to ``_3``  0, 123.936, 247.872, 371.760     1.350       R0
-SRAM of lane 0 to 13     5.724, 16.308, 28.512, 40.716,   78.864      MY
-                         52.920, 65.124, 77.274, 89.478,
-                         100.548, 129.654, 140.238,
+SRAM of lane 0 to 13     5.292, 16.308, 28.512, 40.716,   78.864      MY
+                         52.920, 65.124, 76.356, 89.478,
+                         100.818, 129.222, 140.238,
                          152.442, 164.646, 176.850
 SRAM of lane n, 14-35    188.784 + 10.8 (n - 14)          78.864      MY
 =======================  ===============================  ==========  ===========
@@ -132,8 +132,11 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep, on the die edge.
 The north edge carries 605 pins, all west of the PLL keep-out, and the south
 edge carries 648. The east and west edges carry none. The groups are listed
 below from west to east, with their extent along the edge in the final
-layout Y4 of release 1.4 (as on U11), the configuration and control pins to the
-nearest um. The abstract gives the place of each pin.
+layout Q3 of release 1.6, the configuration and control pins to the nearest
+um. The abstract gives the place of each pin. The partition's pins keep to
+their lanes' slices, but the pin placer orders them within a slice from the
+synthesized netlist, so they stand elsewhere than on release 1.5, and the
+top's lane pins and the SRAMs of lanes 0 to 13 follow them.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +148,7 @@ nearest um. The abstract gives the place of each pin.
      - Order
    * - ``beat_data[511:0]``
      - north
-     - 3.708 to 380.508
+     - 3.276 to 380.508
      - Bits 16n to 16n+15 above the SRAM of lane n, ascending
    * - ``scan_in``
      - north
@@ -177,25 +180,25 @@ nearest um. The abstract gives the place of each pin.
      - About 1 um west of the keep-out
    * - Lanes 0 to 8 (``rxclk_n``, ``rx_rst_n_n``, ``rx_data_n``)
      - south
-     - 3.180 to 105.516
+     - 8.844 to 100.908
      - Lane order, under ``u_lanes_0``
    * - Lanes 9 to 17
      - south
-     - 127.116 to 229.452
+     - 132.780 to 224.844
      - Lane order, under ``u_lanes_1``
    * - Lanes 18 to 26
      - south
-     - 251.052 to 353.388
+     - 256.716 to 348.780
      - Lane order, under ``u_lanes_2``
    * - Lanes 27 to 35
      - south
-     - 374.940 to 477.276
+     - 380.604 to 472.668
      - Lane order, under ``u_lanes_3``
 
 The configuration pins stand over the middle of the partitions' register-bus
 pins, so that the register block behind them lies as near the west partition
 as the east one. The other control pins stand over the parity lanes' SRAMs,
-east of the beat bits. The extents above are those of layout Y4.
+east of the beat bits. The extents above are those of layout Q3.
 
 Each lane has 18 pins on the south edge, which stand under the partition
 pins that they feed. Inside a lane the bits of ``rx_data_n`` follow the
@@ -312,33 +315,35 @@ Specification, section 6.1).
    partition's pin-to-register delay, and aims the partitions' registers
    0 to 30 ps after the mean of its own, inside the window of the top's
    registers, which spreads wider. The top's latest registers then set the
-   insertion delay. On the routed layout Y4 of release 1.4 the
-   partitions' registers arrive 3.2 ps before the top's mean, inside the
-   top's window, and the latest sink is a deskew SRAM.
+   insertion delay. On the routed layout Q3 of release 1.6 the
+   partitions' registers arrive 6.8 ps before the top's mean at SS, short
+   of that aim but inside the top's window, and the latest sink is the
+   top's.
 
 The insertion limit of 600 ps is shared as 350 ps from the top pin to the
 partition pins and 250 ps from a partition pin to its sinks. The partition's
 core clock mux is an AO22 at its pin without a pin buffer, and its own clock
-report (``make lanes-clocks``) measures its core tree at 174.4 to 188.9 ps
-at SS on layout Y4 of the partition, within its share.
+report (``make lanes-clocks``) measures its core tree at 177.2 to 193.4 ps
+at SS on layout Q2 of the partition, within its share.
 
-The figures below come from the cross-level clock report of layout Y4, on
+The figures below come from the cross-level clock report of layout Q3, on
 the extracted parasitics of both levels, from the top pin to every register
 and SRAM clock pin. Arrivals are the late arrivals of the rising edge, in ps.
 
 =====================================  ===============  ===============  =========
-Figure (layout Y4)                     SS               FF               Limit
+Figure (layout Q3)                     SS               FF               Limit
 =====================================  ===============  ===============  =========
-Sinks                                  17,515           17,515
-Insertion, pin to latest sink          512.4            294.8            600
-Skew over both levels                  62.2             37.9             100
-Earliest and latest sink               450.1, 512.4     256.9, 294.8
-Mean arrival, top (11,575 sinks)       475.5            271.9
-Mean arrival, partitions (5,940)       472.3            277.9
+Sinks                                  17,662           17,662
+Insertion, pin to latest sink          532.1            308.6            600
+Skew over both levels                  60.6             39.3             100
+Earliest and latest sink               471.4, 532.1     269.3, 308.6
+Mean arrival, top (11,722 sinks)       498.0            286.7
+Mean arrival, partitions (5,940)       491.2            289.2
 =====================================  ===============  ===============  =========
 
-The insertion meets the 600 ps limit with 87.6 ps in hand at SS, and the skew
-its limit of 100 ps with 37.8 ps. Release 1.3 (layout X25) had 571.9 ps and
+The insertion meets the 600 ps limit with 67.9 ps in hand at SS, and the skew
+its limit of 100 ps with 39.4 ps. Release 1.4 (layout Y4) had 512.4 ps and
+62.2 ps, release 1.3 (layout X25) 571.9 ps and
 111.9 ps, over the skew limit, release 1.2 (layout U11) 539.0 ps and
 80.2 ps, release 1.1 (layout T25) 548.4 ps and 87.0 ps, and release 1.0
 (layout T19) 605.9 ps and 75.8 ps, with three more buffer stages on the way
@@ -349,9 +354,9 @@ Interface, section 1). The budgets of section 3 count from the mean arrival at
 the top's registers, which launch and capture every ``core_clk`` port. The
 chip's tree should therefore reach the registers of the adapter that face the
 block as long after the block's ``core_clk`` pin as the mean late arrival at
-the top's sinks. On layout Y4 this is 475.5 ps at SS and 271.9 ps at FF,
-and the partitions' sinks arrive 3.2 ps earlier on average at SS and
-6.0 ps later at FF, inside the same window. The figure moves with each layout, so the chip must take it from the
+the top's sinks. On layout Q3 this is 498.0 ps at SS and 286.7 ps at FF,
+and the partitions' sinks arrive 6.8 ps earlier on average at SS and
+2.5 ps later at FF. The figure moves with each layout, so the chip must take it from the
 cross-level clock report (``make clocks-cross``) of the layout that it
 receives.
 
@@ -361,13 +366,13 @@ receives.
 Each ``rxclk_n`` enters the south edge among the pins of its lane and runs to
 its partition pin through no cell of the top, so the lane's tree lies wholly
 in the partition. The figures below count from the top pin, over the 36 lane
-clocks of layout Y4, in ps.
+clocks of layout Q2, in ps.
 
 ====================  ================  ================  =========
-Figure (layout Y4)    SS                FF                Limit
+Figure (layout Q2)    SS                FF                Limit
 ====================  ================  ================  =========
-Insertion             238.4 to 293.0    128.4 to 160.9    300
-Skew                  18.5 to 27.6      10.3 to 14.8      80
+Insertion             238.2 to 279.4    128.0 to 150.6    300
+Skew                  15.9 to 28.4      9.1 to 16.1       80
 ====================  ================  ================  =========
 
 The lane clocks are asynchronous to each other and to ``core_clk``, so the
@@ -380,12 +385,13 @@ meet the window of section 3.2 at its own clock.
 ``tck`` enters the north edge among the control pins (section 2.2) and has
 its own trunk and H, one row apart from those of the core clock. In the shift
 mode it reaches every flop through the clock mux at each clock root. Its
-insertion is not reported on its own. Flat timing of layout Y4 meets the
-shift mode with +4,167.2 ps of setup slack at SS and +20.2 ps of hold slack
-at SS (+7.4 ps at FF). The top's registers see ``tck`` 4.5 ps before the
-partitions' registers on average at SS and 24.7 ps before them at FF, since
-the top's balance is a delay chain that scales with the corner (the
-Masvingo-FECRX Specification, section 8).
+insertion is not reported on its own. Flat timing of layout Q3 meets the
+shift mode with +4,330.4 ps of setup slack at SS and +15.6 ps of hold slack
+at SS (+3.2 ps at FF). On layout Y4 the top's registers saw ``tck`` 4.5 ps
+before the partitions' registers on average at SS and 24.7 ps before them
+at FF, since the top's balance is a delay chain that scales with the corner
+(the Masvingo-FECRX Specification, section 8). These arrivals were not read
+again on Q3.
 
 5. Keep-out and power
 =====================
@@ -477,8 +483,8 @@ covers both levels, whose drops add. It is shared as below.
 ==============  ======  =========  ========================================  ==========================
 Level           Share   At 0.63 V  Measured from                             Result (run)
 ==============  ======  =========  ========================================  ==========================
-Top             2.5%    15.75 mV   The bump feed points                      2.42% VDD, 2.33% VSS (W26)
-Partition       0.5%    3.15 mV    Its M6 supply pins                        0.30% VDD, 0.32% VSS (W25)
+Top             2.5%    15.75 mV   The bump feed points                      2.43% VDD, 2.41% VSS (W31)
+Partition       0.5%    3.15 mV    Its M6 supply pins                        0.34% VDD, 0.29% VSS (W29)
 ==============  ======  =========  ========================================  ==========================
 
 Sign-off counts each SRAM at 8.86 mW, the 5.86 mW that its model gives at the
@@ -609,31 +615,30 @@ consequences for the chip are listed below.
   estimate.
 * Each SRAM is taken as 3 mW at full rate. Sign-off counts 8.86 mW per SRAM,
   the 5.86 mW of the timing view's power at the workload plus that figure,
-  and counted 382.9 mW for the whole block at SS on layout Y4 (run W26;
-  383.2 mW on X25, run W24; 387.6 mW on U11, run W20). These power figures
+  and counted 383.2 mW for the whole block at SS on layout Q3 (run W31;
+  382.9 mW on Y4, run W26; 383.2 mW on X25, run W24). These power figures
   and the IR drop that rests on them are estimates.
 * The GDS holds the SRAM as an empty cell, so the chip's DRC and LVS see no
-  SRAM layout. The top's DRC and LVS passed on that basis (runs W20, W24
-  and W26).
+  SRAM layout. The top's DRC and LVS passed on that basis (runs W24, W26
+  and W31).
 
 10. Known limitations and open items
 ====================================
 
-The hand-off is release 1.5: the partition of release 1.4 and the top of
-the functional ECO on release 1.4's routed top (the specification, section
-11), whose manifest names the commit and the patch. The ECO's top and the
-partition end SIGNOFF PASS in both modes (runs W28 and W27), as both levels
-of release 1.4 did (runs W25 and W26, with the release bars in R11 and
-R12). The ECO changes no port, pin, outline, clock tree or start cell, so
-every integration figure above holds for release 1.5. The items below stay
-open, each with its figure and the run that measured it.
+The hand-off is release 1.6, layout Q3 of the top and Q2 of the partition,
+whose manifest names the commit. Both levels end SIGNOFF PASS in both modes
+(runs W29 and W31); the release bars were not run on release 1.6. Its ports
+and outline are those of release 1.5, while the partition's pins, the top's
+lane pins and the SRAMs of lanes 0 to 13 stand elsewhere within their
+slices (section 2). The items below stay open, each with its figure and
+the run that measured it.
 
 ==============================  ===================================================================  ==========
 Item                            Figure                                                               Run
 ==============================  ===================================================================  ==========
-Global-route overflow           0.4% of the die above capacity at global route, against none         Y4
-                                (design review finding DR-8; 0.8% at best on a row that the drop
-                                rules out, U4), with no violation after detailed routing
+Global-route overflow           0.1% of the die above capacity at global route, against none         Q3
+                                (design review finding DR-8; 0.4% on Y4 of release 1.4), with no
+                                violation after detailed routing
 Current density                 Not checked, since the kit states no limit. The SRAM pins' M4 to     none
                                 M5 cuts carry about 4 MA per cm2 at 8.86 mW per SRAM (finding
                                 PG-5).
@@ -644,13 +649,14 @@ SRAM model                      Timing, power and IR drop of the SRAMs rest on a
 ==============================  ===================================================================  ==========
 
 The core clock's insertion over both levels, open on release 1.0 at
-605.9 ps, is 512.4 ps at SS on Y4, and its skew 62.2 ps, within its limit
+605.9 ps, is 532.1 ps at SS on Q3, and its skew 60.6 ps, within its limit
 of 100 ps (section 4.1); release 1.3 missed the skew at 111.9 ps.
 
 Global routing of the top ends with part of the die over capacity, in the
 SRAM row, where the horizontal wires between the lanes' columns, the
 writers and the top's logic pass between the SRAMs (the run record
-Closure 5, section 8). Detailed routing has cleared it in every run.
+Closure 5, section 8, and doc/images/fecrx_congestion.png of layout Q3).
+Detailed routing has cleared it in every run.
 
 The design, its verification and its layout have the further limitations
 below (the Masvingo-FECRX Specification, section 10).
@@ -659,14 +665,13 @@ below (the Masvingo-FECRX Specification, section 10).
   first, which is lost and sets STATUS bit 5.
 * The bench does not check the correction flag of a poisoned flit when the
   active map is empty and dead lanes are not erased.
-* Two mutants of the partition survive its bench and the top's (28 of 30
-  and 20 of 20 caught, run M6b), and three of the top on release 1.4 (27 of
-  30 and 20 of 20); each is argued in runs/mutants.rst.
+* Two mutants of the partition survive its bench and the top's, and
+  two of the top on release 1.6; each is argued in runs/mutants.rst.
 * The scan shift and reset simulations run the netlists without delays, so
   hold in the shift mode is left to timing analysis.
 * The timing models fold each level's clock latency into their arcs at its
-  pins (section 1.2). Flat timing of layout Y4 meets both modes, with worst
-  slacks of +16.2 ps for setup at SS and +7.4 ps for hold (both modes, FF).
+  pins (section 1.2). Flat timing of layout Q3 meets both modes, with worst
+  slacks of +7.3 ps for setup at SS and +3.2 ps for hold (shift mode, FF).
 * The register tree of the top moves by 10 to 20 ps of insertion with each
   new layout of the top (the run record Closure of the Top, Second Pass,
   section 1), so the clock figures of one layout do not carry over to the

@@ -856,20 +856,21 @@ routed layout at SS and FF with extracted parasitics, from the top pin to
 every register and SRAM clock pin at both levels. The table below gives it
 for the release layouts.
 
-========================================== ============== ============== ==============
-Release (layout of the top)                1.4 (Y4)       1.3 (X25)      1.2 (U11)
-========================================== ============== ============== ==============
-Insertion over both levels, SS             512.4 ps       571.9 ps       539.0 ps
-Skew over both levels, SS                  62.2 ps        111.9 ps       80.2 ps
-Insertion and skew, FF                     294.8, 37.9 ps 336.4, 74.1 ps 310.3, 44.5 ps
-========================================== ============== ============== ==============
+========================================== ============== ============== ============== ==============
+Release (layout of the top)                1.6 (Q3)       1.4 (Y4)       1.3 (X25)      1.2 (U11)
+========================================== ============== ============== ============== ==============
+Insertion over both levels, SS             532.1 ps       512.4 ps       571.9 ps       539.0 ps
+Skew over both levels, SS                  60.6 ps        62.2 ps        111.9 ps       80.2 ps
+Insertion and skew, FF                     308.6, 39.3 ps 294.8, 37.9 ps 336.4, 74.1 ps 310.3, 44.5 ps
+========================================== ============== ============== ============== ==============
 
-On Y4 the report puts the top's sinks from 450.1 to 512.4 ps at SS and the
-partitions' registers from 463.0 to 481.8 ps, with their mean 3.2 ps before
-the top's. The latest sink is an SRAM clock pin. The tree stage's estimate
-placed the SRAM pins from 457.4 to 495.8 ps, and a side run on the routed
-layout puts them 17 ps later, from 474.3 to 512.4 ps, where the top's
-registers end at 501.2 ps (section 10). A strap shift of
+On Q3 the report puts the top's sinks from 471.4 to 532.1 ps at SS and the
+partitions' registers from 478.8 to 498.9 ps, with their mean 6.8 ps before
+the top's. The tree stage's estimate put them 8.2 ps before, outside the
+window of 0 to 30 ps after the top's mean, and added no delay chain. The
+latest sink is at the top. On Y4 the latest sink was an SRAM
+clock pin, which the tree stage's estimate placed 17 ps early (section 10).
+A strap shift of
 0.06 um on an otherwise equal layout moved the skew of U11 to 102.3 ps (run
 U10).
 
@@ -1178,9 +1179,12 @@ clocked earlier, or at most one step later, and shift hold needs no buffer
 on most links. The lockup latches, the partitions and the ports keep their
 place in the chain. A step's last flop and the next step's first can stand
 far apart (326 um on layout X18), so the top's slew is repaired once more
-after the new order. The scan enable of the top reaches its 11,493 loads over
-a planned tree of BUFx8 leaf buffers, each driving at most 48 loads of one
-region, joined eight at a time by BUFx12f buffers.
+after the new order. The scan enable of each level reaches its loads (11,700
+at the top and 8,612 in a partition on release 1.6) over a planned tree of
+BUFx8 leaf buffers, each driving at most 48 loads of one region, joined
+eight at a time by BUFx12f buffers. Both modes hold the scan enable and
+mode ports by case analysis, so their nets are repaired for slew with the
+case analysis lifted, since sign-off judges those slews.
 
 In shift mode the test clock reaches each clock mux over a wire of its own
 length. At each level the muxes whose registers see ``tck`` early get a delay
@@ -1190,8 +1194,9 @@ mean arrival, hold at both ends of a path. The balance is made at SS. The
 top's delay chain (seven BUFx4 on release 1.4) scales with the corner more
 than the partitions' test clock path, so timed flat on layout Y4 the top's
 registers see ``tck`` 4.5 ps before the partitions' registers on average at
-SS and 24.7 ps before them at FF. The shift mode's margins of section 9.1
-allow for it.
+SS and 24.7 ps before them at FF. These arrivals were not read again on
+layout Q3, where flat timing meets the shift mode's hold by 15.6 ps at SS
+and 3.2 ps at FF. The shift mode's margins of section 9.1 allow for it.
 
 Only two shift edges capture what a test needs: the first chain flop's
 capture of ``scan_in`` and the tester's strobe of ``scan_out``. Every other
@@ -1262,40 +1267,42 @@ resized gates of timing and slew repair to each synthesized netlist.
 ``make cell-classes`` counts each level's placed cells by class from its
 final DEF, and splits the hold buffers by the pin that they serve and the
 setup repair buffers by the driver of their net. The table below gives the
-counts of release 1.4 (layout Y4 of both levels) beside those of release
-1.3 (layout X25 of the top and X18 of the partition).
+counts of release 1.6 (layout Q3 of the top and Q2 of the partition) beside
+those of release 1.4 (layout Y4 of both levels).
 
 =================================== ========= ========= ============== ==============
-Class                               Top, 1.4  Top, 1.3  Partition, 1.4 Partition, 1.3
+Class                               Top, 1.6  Top, 1.4  Partition, 1.6 Partition, 1.4
 =================================== ========= ========= ============== ==============
-Synthesized logic                   38,402    38,496    12,548         12,549
-Flops and latches                   11,503    11,443    9,028          9,028
-Clock tree buffers and gates        511       503       843            843
-Hold buffers                        3,751     3,913     597            995
-Setup repair buffers                4,373     4,046     946            957
-Setup repair, remapped gates        388       616       19             18
-Slew, load and length repair        4,611     5,775     17             18
-Port buffers                        1,173     1,173     459            403
-Tie cells                           2,522     2,522     61             61
-Placed cells                        67,234    68,487    24,518         24,872
+Synthesized logic                   39,134    38,402    12,517         12,548
+Flops and latches                   11,650    11,503    9,028          9,028
+Clock tree buffers and gates        536       511       848            843
+Hold buffers                        3,549     3,751     583            597
+Setup repair buffers                3,980     4,373     551            946
+Setup repair, remapped gates        0         388       3              19
+Slew, load and length repair        5,193     4,611     307            17
+Port buffers                        1,174     1,173     459            459
+Tie cells                           2,523     2,522     64             61
+Placed cells                        67,739    67,234    24,360         24,518
 =================================== ========= ========= ============== ==============
 
-On release 1.4 the top's hold buffers serve 36 scan inputs and 2,446 other
+On release 1.6 the top's hold buffers serve 36 scan inputs and 2,380 other
 pins, mostly the column delay line between stages on different clock gates
 and the writers' data from the partitions' column pins; the partition's
-serve 25 scan inputs, the 144 lane data capture flops (3.1 buffers each)
-and 118 other pins. Most of the top's setup buffers stand behind the kit's
-only full adder, FAx1, which repair can neither size nor split (2,358
-buffers behind as many adders), and behind other logic (1,696). Of the
+serve 17 scan inputs, the 144 lane data capture flops (3.0 buffers each)
+and 117 other pins. Most of the top's setup buffers stand behind the kit's
+only full adder, FAx1, which repair can neither size nor split (2,063
+buffers behind as many adders), and behind other logic (1,586). The
+partition's slew buffers are now mostly its planned scan enable tree (293
+buffers). Of the
 top's 3,670 or so full adders, about 3,050 serve as three-input XORs of the
 decoder's and the syndrome groups' GF(256) sums with their carry unread.
 Kept out of synthesis at the top, they gave 3,600 more cells at synthesis
 and no gain on the routed layout beyond the spread between two layouts of
 nearly the same netlist (``runs/closure_5.rst``), so synthesis still maps
-them. The top's slew, load and length buffers (4,611) come from the slew
+them. The top's slew, load and length buffers (5,193) come from the slew
 repairs after legalization and after the scan order by leaf, whose new
 links cross between leaves. The partition keeps every port buffer from
-global route on. The tree stage's hold repair made the one of
+global route on. On release 1.4 the tree stage's hold repair made the one of
 ``lane_fault_0`` a delay cell, which the hold does not take, and the repair
 on global routes put a buffer between it and the pin.
 
@@ -1399,8 +1406,7 @@ The verification and the layout have the weaknesses below.
   active map is empty and dead lanes are not erased, because the reference
   model does not predict the decoder's attempt on those lanes' training
   words.
-* Two mutants of each configuration survive its benches, and at the top a
-  third since release 1.4 (runs/mutants.rst).
+* Two mutants of each configuration survive its benches (runs/mutants.rst).
   Four change nothing that a port shows, or nothing that the
   specification fixes at the top's ports. The saturation of ALIGN_ERR needs
   about 2 ms of relocks, and only the counter's unit testbench reaches it.
@@ -1415,17 +1421,21 @@ The verification and the layout have the weaknesses below.
   boundary that flat timing fails. Two such paths were found by flat timing
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
-* The core clock's skew over both levels is 62.2 ps at SS on release 1.4
-  (layout Y4), and its latest sink is a deskew SRAM. The tree stage's
-  estimate places the SRAM clock pins 17 ps earlier than the routed layout
-  does, because it does not count their wires' routed excess, and the
-  aim of the partitions against the tree counts the routed branches'
-  excess as a fixed 41 ps, measured on one layout (T20). The tree's
-  arrivals move by 10 to 35 ps from layout to layout.
-* The global route of the top ends with 0.4% of the die over the capacity
-  that detailed routing can fill on release 1.4 (design review finding
-  DR-8), 0.3 to 0.6% on the trials of 1.4, 0.5% on release 1.3 and 1.5%
-  on release 1.2. Detailed routing clears it with no violation in every
+* The core clock's skew over both levels is 60.6 ps at SS on release 1.6
+  (layout Q3; 62.2 ps on Y4 of release 1.4). The aim of the partitions
+  against the tree counts the routed branches' excess as a fixed 41 ps,
+  measured on one layout (T20). On Q3 the tree stage put the partitions'
+  registers 8.2 ps before the top's mean and the routed layout 6.8 ps
+  before it, outside the window of 0 to 30 ps after it, and on the trial
+  layout Q2 29.4 and 36.3 ps after it. On Y4 the tree stage's estimate placed
+  the SRAM clock pins 17 ps earlier than the routed layout, because it does
+  not count their wires' routed excess. The tree's arrivals move by 10 to
+  35 ps from layout to layout.
+* The global route of the top ends with 0.1% of the die over the capacity
+  that detailed routing can fill on release 1.6 (layout Q3, design review
+  finding DR-8), 0.3% and 0.7% on its trial layouts Q1 and Q2, 0.4% on
+  release 1.4, 0.3 to 0.6% on the trials of 1.4, 0.5% on release 1.3 and
+  1.5% on release 1.2. Detailed routing clears it with no violation in every
   run. It lies in the SRAM row, where the horizontal wires between the
   lanes' columns, the writers and the top's logic pass between the SRAMs.
 * The test clock's balance is made at SS, and the top's delay chain scales
@@ -1435,8 +1445,9 @@ The verification and the layout have the weaknesses below.
   measured in flat timing from a partition register, so the top alone
   reads it up to 50.7 ps better at FF and 68.3 ps better at SS. The top's
   shift repair asks 62 ps more of its outputs, and flat timing meets shift
-  hold by 20.2 ps at SS and 7.4 ps at FF on Y4. A balance that tracks the
-  partitions at both corners was not built.
+  hold by 15.6 ps at SS and 3.2 ps at FF on Q3 (20.2 and 7.4 ps on Y4). The
+  test clock's arrivals by level were not read again on Q3. A balance that
+  tracks the partitions at both corners was not built.
 * Sign-off times every shift data input from a reference register of its
   own. The top's routed repair asks 12 ps more of these inputs in the
   shift mode, from two readings (W22 and Y2).
@@ -1448,9 +1459,11 @@ The verification and the layout have the weaknesses below.
   default also kept hold in hand at ends that met the margin among the
   SRAMs, which no check of this project or of sign-off asks for; crosstalk
   is not analysed.
-* The partition's sign-off hold is +5.9 ps on release 1.4 against +6.8 ps on
-  release 1.3, at TT in the shift mode from ``scan_in`` into the first
-  lockup latch, a corner that the flow does not repair.
+* The partition's sign-off hold is +5.3 ps on release 1.6 (layout Q2), at
+  SS in the shift mode from the ``col_ready_2`` pin into a counter's
+  increment register, against +5.9 ps on release 1.4 at TT from ``scan_in``
+  into the first lockup latch. Its functional setup at SS reads 0 on Q2, on
+  ``scan_in`` into that latch, which borrows from its open phase.
 * The project's equivalence check of the top (``make top-equiv``) lets an x of the RTL
   take any value, because the solver reads past the ends of ``work_lam``
   and ``lam_shifted`` for terms that the decoder never uses. Under the

@@ -223,8 +223,32 @@ module fecrx_lane_core #(
     reg [1:0] events_q;
     reg [7:0] fault_count_q;
 
-    wire       live_symbol = symbol_inc & ~lane_dead;
-    wire       live_align  = align_inc & ~lane_dead;
+    // An increment is judged by the dead bit of the entry or beat it
+    // reports. An alignment error is registered one cycle after its
+    // transfer. A symbol error reaches this point 11 cycles after the top
+    // read its beat, so symbol errors count only once the lane has been
+    // live for 15 cycles; earlier ones report beats read while it was dead.
+    localparam [3:0] SYMBOL_HOLD = 4'd15;
+
+    reg       align_dead_q;
+    reg [3:0] symbol_hold_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            align_dead_q  <= 1'b1;
+            symbol_hold_q <= SYMBOL_HOLD;
+        end else begin
+            align_dead_q <= lane_dead;
+            if (lane_dead) begin
+                symbol_hold_q <= SYMBOL_HOLD;
+            end else if (symbol_hold_q != 4'd0) begin
+                symbol_hold_q <= symbol_hold_q - 4'd1;
+            end
+        end
+    end
+
+    wire       live_symbol = symbol_inc & ~lane_dead & (symbol_hold_q == 4'd0);
+    wire       live_align  = align_inc & ~align_dead_q;
     wire [1:0] events      = {1'b0, live_symbol} + {1'b0, live_align};
     wire [8:0] fault_sum   = {1'b0, fault_count_q} + {7'd0, events_q};
     wire       fault_over  = (fault_sum > {1'b0, threshold});

@@ -739,6 +739,7 @@ module fecrx (
                 .col_index      (col_index[lane*6 +: 6]),
                 .col_valid      (col_valid[lane]),
                 .col_ready      (col_ready[lane]),
+                .lane_up        (lane_up[lane]),
                 .link_up        (link_up),
                 .pop_pause      (pop_pause),
                 .read_pointer   (writer_pointer[GROUP*6 +: 6]),

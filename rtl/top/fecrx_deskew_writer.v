@@ -10,6 +10,7 @@ module fecrx_deskew_writer (
     input  wire [5:0]  col_index,
     input  wire        col_valid,
     output reg         col_ready,
+    input  wire        lane_up,
     input  wire        link_up,
     input  wire        pop_pause,
     input  wire [5:0]  read_pointer,
@@ -28,12 +29,14 @@ module fecrx_deskew_writer (
     // and the next entry popped before the window closes.
     localparam [5:0] POP_LIMIT = 6'd28;
 
-    // A lane runs up to 33 entries ahead of r and 30 behind it, which the
+    // A lane lies up to 32 entries ahead of r and 31 behind it, which the
     // 6-bit distance alone cannot tell apart, so the lane's side of r is
     // kept as a state. The splits below judge only a lane's first position
-    // after link-up or a relock, from its range at that moment.
+    // after link-up or a relock, from its range at that moment: at the
+    // load 31 ahead to 31 behind, and a new sequence's head, while the
+    // reader runs, 35 ahead to 28 behind.
     localparam [5:0] HEAD_SPLIT = 6'd36;
-    localparam [5:0] LOAD_SPLIT = 6'd35;
+    localparam [5:0] LOAD_SPLIT = 6'd32;
 
     wire pop = col_valid & col_ready;
 
@@ -43,6 +46,8 @@ module fecrx_deskew_writer (
 
     // A head that continues the lane's own writes takes the lane's side of
     // r. Any other head, the first after a relock, is judged by itself.
+    // written clears while the lane is down, because a relock restarts at
+    // index 0, which may follow the last index written before the loss.
     wire [5:0] head_distance  = col_index - read_pointer;
     wire [5:0] write_distance = write_index - read_pointer;
     wire [5:0] head_lead      = col_index - write_index;
@@ -103,10 +108,16 @@ module fecrx_deskew_writer (
     always @(posedge clk) begin
         if (!rst_n) begin
             write_index <= 6'd0;
-            written     <= 1'b0;
         end else if (ram_wen) begin
             write_index <= write_data[21:16] + 6'd1;
-            written     <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || !lane_up) begin
+            written <= 1'b0;
+        end else if (ram_wen) begin
+            written <= 1'b1;
         end
     end
 

@@ -668,6 +668,11 @@ module fecrx (
     wire         pop_pause;
     wire [5:0]   pointer_start;
     wire [35:0]  behind;
+    wire [35:0]  drained;
+    wire [35:0]  judged_behind;
+    wire [35:0]  judged_near;
+    wire [5:0]   reference_lag;
+    wire         reference_valid;
     wire [35:0]  reg_clear;
     wire         enable_next;
 
@@ -686,11 +691,14 @@ module fecrx (
                 .dead           (dead[group*9 +: 9]),
                 .clearing       (reg_clear[group*9 +: 9]),
                 .behind         (behind[group*9 +: 9]),
+                .reference_lag  (reference_lag),
                 .read_address   (group_address[group*5 +: 5]),
                 .writer_pointer (writer_pointer[group*6 +: 6]),
                 .read_enable    (group_enable[group]),
                 .group_ready    (group_ready[group]),
                 .waiting        (waiting[group*9 +: 9]),
+                .judged_behind  (judged_behind[group*9 +: 9]),
+                .judged_near    (judged_near[group*9 +: 9]),
                 .read_index     (group_index[group*6 +: 6]),
                 .read_valid     (group_valid[group]),
                 .stage_clk      (stage_clk[group*12 +: 12])
@@ -732,26 +740,30 @@ module fecrx (
             wire [21:0] ram_rdata;
 
             fecrx_deskew_writer u_writer (
-                .clk            (clk),
-                .rst_n          (rst_n),
-                .scan_en        (scan_en),
-                .col_data       (col_data[lane*16 +: 16]),
-                .col_index      (col_index[lane*6 +: 6]),
-                .col_valid      (col_valid[lane]),
-                .col_ready      (col_ready[lane]),
-                .lane_up        (lane_up[lane]),
-                .link_up        (link_up),
-                .pop_pause      (pop_pause),
-                .read_pointer   (writer_pointer[GROUP*6 +: 6]),
-                .dead           (dead[lane]),
-                .reader_waiting (waiting[lane]),
-                .ram_wen        (ram_wen),
-                .ram_waddr      (ram_waddr),
-                .ram_wdata      (ram_wdata),
-                .write_index    (write_index[lane*6 +: 6]),
-                .written        (written[lane]),
-                .behind         (behind[lane]),
-                .stall          (stall[lane])
+                .clk             (clk),
+                .rst_n           (rst_n),
+                .scan_en         (scan_en),
+                .col_data        (col_data[lane*16 +: 16]),
+                .col_index       (col_index[lane*6 +: 6]),
+                .col_valid       (col_valid[lane]),
+                .col_ready       (col_ready[lane]),
+                .lane_up         (lane_up[lane]),
+                .link_up         (link_up),
+                .pop_pause       (pop_pause),
+                .read_pointer    (writer_pointer[GROUP*6 +: 6]),
+                .dead            (dead[lane]),
+                .reader_waiting  (waiting[lane]),
+                .reference_valid (reference_valid),
+                .judged_behind   (judged_behind[lane]),
+                .judged_near     (judged_near[lane]),
+                .ram_wen         (ram_wen),
+                .ram_waddr       (ram_waddr),
+                .ram_wdata       (ram_wdata),
+                .write_index     (write_index[lane*6 +: 6]),
+                .written         (written[lane]),
+                .drained         (drained[lane]),
+                .behind          (behind[lane]),
+                .stall           (stall[lane])
             );
 
             deskew_ram u_deskew_ram (
@@ -838,36 +850,40 @@ module fecrx (
     wire         poisoning;
 
     fecrx_read_control u_read_control (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .dead           (dead),
-        .clearing       (reg_clear),
-        .written        (written),
-        .write_index    (write_index),
-        .group_ready    (group_ready),
-        .index_error    (index_error),
-        .bank0_map      (bank0_map),
-        .bank1_map      (bank1_map),
-        .read_bank      (read_bank),
-        .poison_read    (poison_read),
-        .no_detect_read (no_detect_read),
-        .decode_done    (decode_done),
-        .uncorrectable  (uncorrectable),
-        .fix_valid      (fix_valid),
-        .link_up        (link_up),
-        .pointer_load   (pointer_load),
-        .pop_pause      (pop_pause),
-        .pointer_start  (pointer_start),
-        .enable_next    (enable_next),
-        .read_boundary  (read_boundary),
-        .decode_valid   (decode_valid),
-        .decode_bank    (decode_bank),
-        .index_mark     (index_mark),
-        .beat_valid     (beat_valid_e10),
-        .beat_number    (beat_number_e10),
-        .beat_poison    (beat_poison_e10),
-        .beat_no_detect (beat_no_detect_e10),
-        .beat_corrected (beat_corrected_e10)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .dead            (dead),
+        .clearing        (reg_clear),
+        .written         (written),
+        .behind          (behind),
+        .drained         (drained),
+        .write_index     (write_index),
+        .group_ready     (group_ready),
+        .index_error     (index_error),
+        .bank0_map       (bank0_map),
+        .bank1_map       (bank1_map),
+        .read_bank       (read_bank),
+        .poison_read     (poison_read),
+        .no_detect_read  (no_detect_read),
+        .decode_done     (decode_done),
+        .uncorrectable   (uncorrectable),
+        .fix_valid       (fix_valid),
+        .link_up         (link_up),
+        .pointer_load    (pointer_load),
+        .pop_pause       (pop_pause),
+        .pointer_start   (pointer_start),
+        .reference_lag   (reference_lag),
+        .reference_valid (reference_valid),
+        .enable_next     (enable_next),
+        .read_boundary   (read_boundary),
+        .decode_valid    (decode_valid),
+        .decode_bank     (decode_bank),
+        .index_mark      (index_mark),
+        .beat_valid      (beat_valid_e10),
+        .beat_number     (beat_number_e10),
+        .beat_poison     (beat_poison_e10),
+        .beat_no_detect  (beat_no_detect_e10),
+        .beat_corrected  (beat_corrected_e10)
     );
 
     wire [35:0]  reg_mark;

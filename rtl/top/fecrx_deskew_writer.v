@@ -16,12 +16,16 @@ module fecrx_deskew_writer (
     input  wire [5:0]  read_pointer,
     input  wire        dead,
     input  wire        reader_waiting,
+    input  wire        reference_valid,
+    input  wire        judged_behind,
+    input  wire        judged_near,
     output reg         ram_wen,
     output wire [4:0]  ram_waddr,
     output wire [21:0] ram_wdata,
     output reg  [5:0]  write_index,
     output reg         written,
-    output reg         behind,
+    output reg         drained,
+    output wire        behind,
     output reg         stall
 );
 
@@ -29,13 +33,13 @@ module fecrx_deskew_writer (
     // and the next entry popped before the window closes.
     localparam [5:0] POP_LIMIT = 6'd28;
 
-    // A lane lies up to 32 entries ahead of r and 31 behind it, which the
-    // 6-bit distance alone cannot tell apart, so the lane's side of r is
-    // kept as a state. The splits below judge only a lane's first position
-    // after link-up or a relock, from its range at that moment: at the
-    // load 31 ahead to 31 behind, and a new sequence's head, while the
-    // reader runs, 35 ahead to 28 behind.
-    localparam [5:0] HEAD_SPLIT = 6'd36;
+    // A live lane lies 0 to 32 entries ahead of r, and a dead one up to 31
+    // behind it or further ahead, which the 6-bit distance alone cannot
+    // tell apart, so the lane's side of r is kept as a state. It is set
+    // where the lane's range is known: at the pointer load, when every w_n
+    // is frozen and r equals the latest live lane's w_n, so that a lane
+    // lies from 31 behind to 31 ahead, and for a new sequence against a
+    // reference lane.
     localparam [5:0] LOAD_SPLIT = 6'd32;
 
     wire pop = col_valid & col_ready;
@@ -44,17 +48,20 @@ module fecrx_deskew_writer (
     // Pop window
     // ------------------------------------------------------------------------
 
-    // A head that continues the lane's own writes takes the lane's side of
-    // r. Any other head, the first after a relock, is judged by itself.
-    // written clears while the lane is down, because a relock restarts at
-    // index 0, which may follow the last index written before the loss.
+    // A head that continues the lane's own writes is popped by the lane's
+    // side of r. A dead lane with a new sequence pops freely until it is
+    // judged, so that its w_n follows its arrival; its words are not read.
+    // With no head the lane stays ready, so the watchdog sees it starve.
     wire [5:0] head_distance  = col_index - read_pointer;
     wire [5:0] write_distance = write_index - read_pointer;
     wire [5:0] head_lead      = col_index - write_index;
     wire       continuing     = written & (head_lead < 6'd2);
-    wire       head_behind    = head_distance >= HEAD_SPLIT;
-    wire       pop_behind     = continuing ? behind : head_behind;
-    wire       pop_window     = (head_distance < POP_LIMIT) | pop_behind;
+
+    reg side_behind;
+    reg judged;
+
+    wire pop_free   = (judged & continuing) ? side_behind : dead;
+    wire pop_window = !col_valid | (head_distance < POP_LIMIT) | pop_free;
 
     // Pops pause from two cycles before the pointer load to the cycle after
     // it, so that w_n holds every popped entry when r is loaded and the
@@ -82,12 +89,10 @@ module fecrx_deskew_writer (
     );
 
     reg write_jump;
-    reg write_behind;
 
     always @(posedge data_clk) begin
-        write_data   <= {col_index, col_data};
-        write_jump   <= !continuing;
-        write_behind <= head_behind;
+        write_data <= {col_index, col_data};
+        write_jump <= !continuing;
     end
 
     always @(posedge clk) begin
@@ -113,6 +118,8 @@ module fecrx_deskew_writer (
         end
     end
 
+    // written clears while the lane is down, because a relock restarts at
+    // index 0, which may follow the last index written before the loss
     always @(posedge clk) begin
         if (!rst_n || !lane_up) begin
             written <= 1'b0;
@@ -121,15 +128,22 @@ module fecrx_deskew_writer (
         end
     end
 
+    // The lane has run empty while it could be popped and has not been held
+    // since, so w_n follows its arrival by the same delay as every such lane
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drained <= 1'b0;
+        end else if (col_ready & !col_valid) begin
+            drained <= 1'b1;
+        end else if (col_valid & !col_ready) begin
+            drained <= 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Side of the reader
     // ------------------------------------------------------------------------
 
-    // w_n and r each step by at most one a cycle, so the reader passes the
-    // lane where the distance goes from 0 to 63, and a lane behind catches
-    // up where it reaches 0. The first write of a new sequence takes the
-    // side its head was popped on, and link-up judges w_n against the
-    // loaded r in the first cycle that shows it.
     reg link_seen;
 
     always @(posedge clk) begin
@@ -140,19 +154,54 @@ module fecrx_deskew_writer (
         end
     end
 
+    // A new sequence is judged once its lane has written and drained, from
+    // the group's registered distances against a reference lane. Those are
+    // a cycle old, so a lane found within two entries of r takes its side
+    // from the present distance instead, which the tracking below then
+    // follows step by step.
+    reg judge_ready;
+
+    wire judge = link_up & judge_ready & reference_valid & !judged;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            behind <= 1'b0;
-        end else if (ram_wen && write_jump) begin
-            behind <= write_behind;
-        end else if (link_up && !link_seen) begin
-            behind <= write_distance >= LOAD_SPLIT;
-        end else if (behind) begin
-            behind <= write_distance != 6'd0;
+            judge_ready <= 1'b0;
         end else begin
-            behind <= write_distance == 6'd63;
+            judge_ready <= written & drained & !judged & lane_up;
         end
     end
+
+    always @(posedge clk) begin
+        if (!rst_n || !lane_up) begin
+            judged <= 1'b0;
+        end else if (ram_wen && write_jump) begin
+            judged <= 1'b0;
+        end else if (link_up && !link_seen) begin
+            judged <= written;
+        end else if (judge) begin
+            judged <= 1'b1;
+        end
+    end
+
+    // w_n and r each step by at most one a cycle, so the reader has passed
+    // the lane where the distance goes from 0 to 63, and a lane behind has
+    // caught up where it reaches 0.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            side_behind <= 1'b0;
+        end else if (link_up && !link_seen) begin
+            side_behind <= write_distance >= LOAD_SPLIT;
+        end else if (!judged) begin
+            side_behind <= judged_near ? write_distance[5] : judged_behind;
+        end else if (side_behind) begin
+            side_behind <= write_distance != 6'd0;
+        end else begin
+            side_behind <= write_distance == 6'd63;
+        end
+    end
+
+    // The reader never takes a lane that is behind it or not yet judged
+    assign behind = side_behind | !judged;
 
     // ------------------------------------------------------------------------
     // Stall watchdog

@@ -8,6 +8,8 @@ module fecrx_read_control (
     input  wire [35:0]  dead,
     input  wire [35:0]  clearing,
     input  wire [35:0]  written,
+    input  wire [35:0]  behind,
+    input  wire [35:0]  drained,
     input  wire [215:0] write_index,
     input  wire [3:0]   group_ready,
     input  wire [35:0]  index_error,
@@ -23,6 +25,8 @@ module fecrx_read_control (
     output reg          pointer_load,
     output reg          pop_pause,
     output wire [5:0]   pointer_start,
+    output reg  [5:0]   reference_lag,
+    output reg          reference_valid,
     output wire         enable_next,
     output wire         read_boundary,
     output wire         decode_valid,
@@ -97,6 +101,12 @@ module fecrx_read_control (
 
     wire scan_load = scanning & scan_hot[35] & (found | scan_take);
 
+    // After link-up the candidate register holds a reference lane for the
+    // writers' new sequences: a live lane, not behind r, that has drained,
+    // so that its w_n follows its arrivals. The lowest such lane is taken.
+    wire [35:0] reference_lanes = ~dead & ~behind & drained;
+    wire [35:0] reference_first = reference_lanes & (~reference_lanes + 36'd1);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             link_up       <= 1'b0;
@@ -122,6 +132,8 @@ module fecrx_read_control (
                     scanning <= 1'b0;
                 end
                 scan_hot <= {scan_hot[34:0], 1'b0};
+            end else if (link_up) begin
+                candidate_hot <= reference_first;
             end
         end
     end
@@ -176,6 +188,25 @@ module fecrx_read_control (
     end
 
     assign read_boundary = read_enable & (read_pointer[1:0] == 2'd0);
+
+    // ------------------------------------------------------------------------
+    // Reference lane's distance
+    // ------------------------------------------------------------------------
+
+    // Registered on the same edge as the groups' distances
+    reg reference_found;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reference_found <= 1'b0;
+            reference_lag   <= 6'd0;
+            reference_valid <= 1'b0;
+        end else begin
+            reference_found <= link_up & (|reference_lanes);
+            reference_lag   <= candidate_write - read_pointer;
+            reference_valid <= reference_found;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Beat control pipe, E0 to E10

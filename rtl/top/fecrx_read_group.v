@@ -14,11 +14,14 @@ module fecrx_read_group (
     input  wire [8:0]  dead,
     input  wire [8:0]  clearing,
     input  wire [8:0]  behind,
+    input  wire [5:0]  reference_lag,
     output wire [4:0]  read_address,
     output reg  [5:0]  writer_pointer,
     output reg         read_enable,
     output wire        group_ready,
     output wire [8:0]  waiting,
+    output wire [8:0]  judged_behind,
+    output wire [8:0]  judged_near,
     output reg  [5:0]  read_index,
     output wire        read_valid,
     output wire [11:0] stage_clk
@@ -99,6 +102,15 @@ module fecrx_read_group (
             // the cycle of its clear, since that enable reads in the first
             // cycle in which the lane is live.
             assign waiting[lane] = link_up & (!dead[lane] | clearing[lane]) & (behind[lane] | !entry_ready);
+
+            // Side of a new sequence. The reference lane and this one both
+            // follow their arrivals, so this one lies within 31 of it (lead
+            // 0 to 31 is ahead); the reference is not behind r, so a lane
+            // behind it lies within 31 of r as well.
+            wire [5:0] lead = distance - reference_lag;
+
+            assign judged_behind[lane] = lead[5] & distance[5];
+            assign judged_near[lane]   = (distance < 6'd3) | (lead[5] & (distance > 6'd61));
         end
     endgenerate
 

@@ -57,7 +57,8 @@ files    = ["rtl/models/fakeregfile_32x46.v", "model/fecrx_model_pkg.sv", "tb/fe
             "tb/fecrx_tb_cfg.sv", "tb/fecrx_tb_if.sv", "tb/fecrx_tb_lane.sv", "tb/fecrx_tb_noc.sv",
             "tb/fecrx_tb_test.sv", "tb/fecrx_tb.sv"]
 plusargs = ["+test=late_lanes +seed=13", "+test=core_pause +seed=14", "+test=first_poisoned +seed=15",
-            "+test=lead_lane +seed=16", "+test=late_clear +seed=17", "+test=lane_sides +seed=18"]
+            "+test=lead_lane +seed=16", "+test=late_clear +seed=17", "+test=lane_sides +seed=18",
+            "+test=behind_clear +seed=22"]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads, scan port budgets

@@ -3276,6 +3276,348 @@ package fecrx_tb_test_pkg;
             check_counters();
         endtask
 
+        // ------------------------------------------------------------------------
+        // One late lane among 32 cleared together
+        // ------------------------------------------------------------------------
+
+        localparam int               CLEARED_LATE_LANE   = 17;
+        localparam logic [LANES-1:0] CLEARED_LANES       = 36'h0_FFFF_FFFF;
+        localparam real              CLEARED_PERIOD_NS   = 1.00002;
+        localparam int               CLEARED_ROUNDS      = 4;
+        localparam longint           CLEARED_AFTER_BEATS = 48;
+        localparam int               THRESHOLD_AT_RESET  = 8;
+        localparam int               WINDOW_AT_RESET     = 12;
+
+        // The late lane is moved late_ns behind the latest other lane at the
+        // pins and the others are aligned with that lane, in whole beats of
+        // delay and a slip of the clock, as place_lanes does for a lead
+        task place_late_lane(int late, real late_ns, real period_ns);
+            real    present [LANES];
+            real    target;
+            real    gap;
+            longint steps;
+
+            target = -1.0e9;
+            for (int n = 0; n < LANES; n++) begin
+                present[n] = present_ns(n, tx_front, period_ns);
+                if (n != late && present[n] > target) begin
+                    target = present[n];
+                end
+            end
+            if (present[late] - late_ns > target) begin
+                target = present[late] - late_ns;
+            end
+            for (int n = 0; n < LANES; n++) begin
+                gap = target - present[n];
+                if (n == late) begin
+                    gap = gap + late_ns;
+                end
+                steps = longint'($floor(gap / period_ns));
+                gap = (gap - real'(steps) * period_ns) * 1.0e5;
+                lane_delay[n] = lane_delay[n] + steps;
+                lane_slip_ns[n] = ((n == late) ? $ceil(gap - 1.0e-3) : $floor(gap + 1.0e-3)) / 1.0e5;
+            end
+        endtask
+
+        function longint slowest_of(logic [LANES-1:0] lanes);
+            longint slowest;
+            slowest = tx_front;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n] && lane_beat[n] < slowest) begin
+                    slowest = lane_beat[n];
+                end
+            end
+            return slowest;
+        endfunction
+
+        // Longest pause in the recorded beats from record first on, and the
+        // beat that ends it
+        function void pause_from(int first, output longint beat, output real pause);
+            real previous;
+            real gap;
+            previous = -1.0;
+            beat = -1;
+            pause = 0.0;
+            if (first > 0 && first <= flit_records.size()) begin
+                previous = flit_records[first - 1].output_ns[3];
+            end
+            for (int i = first; i < flit_records.size(); i++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (previous >= 0.0) begin
+                        gap = (flit_records[i].output_ns[k] - previous) / CORE_PERIOD_NS;
+                        if (gap > pause) begin
+                            pause = gap;
+                            beat = 4 * flit_records[i].flit + k;
+                        end
+                    end
+                    previous = flit_records[i].output_ns[k];
+                end
+            end
+        endfunction
+
+        // Recorded beats before the given one that used a correction slot
+        function int slot_beats_before(longint beat);
+            int total;
+            total = 0;
+            foreach (flit_records[i]) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (4 * flit_records[i].flit + k < beat && flit_records[i].slot_used[k]) begin
+                        total++;
+                    end
+                end
+            end
+            return total;
+        endfunction
+
+        // One link start with lane 17 late_ns behind the other 35 lanes.
+        // Lanes 0 to 31 are marked by one write, so that the reader follows
+        // lanes 32 to 35 and passes lane 17, retrain, return to data and are
+        // cleared by one write 48 beats after the switch has reached lane 17.
+        // With the map left empty, each beat read before the clear has lane
+        // 17's stale word corrected as an unknown error, and those reports
+        // lag the clear by the decoder's pipeline.
+        task behind_clear_round(int round, real late_ns);
+            int               failures_before;
+            int               offset;
+            int               first;
+            int               after_marks;
+            int               first_clear;
+            int               clear_record;
+            int               waited;
+            int               slot_beats;
+            int               new_maps;
+            real              measured_ns;
+            real              spread_ns;
+            real              pause;
+            real              clear_ns;
+            real              dead_seen_cycles;
+            longint           switch_beat;
+            longint           clear_beat;
+            longint           resumed_beat;
+            logic [31:0]      value;
+            logic [31:0]      status;
+            logic [31:0]      symbol_start;
+            logic [31:0]      symbol_switch;
+            logic [31:0]      symbol_settled;
+            logic [31:0]      symbol_end;
+            logic [31:0]      corrected_start;
+            logic [31:0]      corrected_settled;
+            logic [31:0]      corrected_end;
+            logic [31:0]      dead_seen;
+            logic [LANES-1:0] dead;
+            string            side;
+
+            failures_before = failures;
+
+            // Resets held while the lanes move
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+            end
+            map_changing('1);
+            active_map = '0;
+
+            offset = $urandom_range(0, 15);
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = CLEARED_PERIOD_NS / 2.0;
+                lane_offset[n] = offset;
+            end
+            #(5.0);
+            place_late_lane(CLEARED_LATE_LANE, late_ns, CLEARED_PERIOD_NS);
+            #(5.0);
+            wire_lead(CLEARED_LATE_LANE, CLEARED_PERIOD_NS, measured_ns, spread_ns);
+            measured_ns = -measured_ns;
+            if (measured_ns < late_ns - 1.0e-6 || measured_ns > late_ns + 1.0e-3 || spread_ns > 1.0e-4) begin
+                fail($sformatf("round %0d: lane %0d arrives %0.4f ns late, the others spread over %0.4f ns",
+                               round, CLEARED_LATE_LANE, measured_ns, spread_ns));
+            end
+
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            // All 36 lanes live and the map empty. The link start raises the
+            // fault threshold, which goes back to its reset value here.
+            link_start('0);
+            write_partitions(PART_THRESHOLD, THRESHOLD_AT_RESET);
+            read_ok(partition_address(CLEARED_LATE_LANE / 9, PART_THRESHOLD), value);
+            if (value != THRESHOLD_AT_RESET) begin
+                fail($sformatf("round %0d: FAULT_THRESHOLD reads %0d", round, value));
+            end
+            read_ok(partition_address(CLEARED_LATE_LANE / 9, PART_WINDOW), value);
+            if (value != WINDOW_AT_RESET) begin
+                fail($sformatf("round %0d: FAULT_WINDOW reads %0d", round, value));
+            end
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+
+            // One mark of 32 lanes; no map is built and every flit is poisoned
+            read_ok(lane_address(CLEARED_LATE_LANE, LANE_SYMBOL_ERR), symbol_start);
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_start);
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            first = events.size();
+            map_changing(CLEARED_LANES);
+            mark_lanes(CLEARED_LANES);
+
+            // Training follows at once, because a dead lane in data mode
+            // loses lock at its fourth missed marker
+            switch_lanes(CLEARED_LANES, 1'b0);
+            poison_required = 1'b1;
+            wait_events(4'd1, first, $countones(CLEARED_LANES));
+            check_lane_events(4'd1, first, CLEARED_LANES);
+            after_marks = events.size();
+            read_pair(REG_ACTIVE_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("round %0d: ACTIVE %h with 32 lanes dead, expected the empty map", round, dead));
+            end
+
+            // Data from a beat with b mod 64 = 0
+            read_ok(lane_address(CLEARED_LATE_LANE, LANE_SYMBOL_ERR), symbol_switch);
+            switch_beat = next_boundary(tx_front + 4, 64);
+            for (int n = 0; n < LANES; n++) begin
+                if (CLEARED_LANES[n]) begin
+                    schedule_mode(n, 1'b1, switch_beat);
+                end
+            end
+            while (slowest_of(CLEARED_LANES) < switch_beat + CLEARED_AFTER_BEATS) begin
+                cycles(1);
+            end
+
+            // One clear of the 32 lanes, and DEAD right after it
+            map_changing('0);
+            first_clear = events.size();
+            clear_record = flit_records.size();
+            clear_lanes(CLEARED_LANES);
+            clear_ns = $realtime;
+            clear_beat = lane_beat[CLEARED_LATE_LANE];
+            dead_seen = '0;
+            dead_seen_cycles = -1.0;
+            while ($realtime - clear_ns < 48.0 * CORE_PERIOD_NS && dead_seen == '0) begin
+                read_ok(REG_DEAD_LO, dead_seen);
+                dead_seen_cycles = ($realtime - clear_ns) / CORE_PERIOD_NS;
+            end
+
+            // Events of the clear
+            waited = 0;
+            while (count_events(4'd1, -1, first_clear) + count_events(4'd2, -1, first_clear) < 32 && waited < 400) begin
+                cycles(1);
+                waited++;
+            end
+            for (int i = after_marks; i < events.size(); i++) begin
+                if (events[i].code == 4'd1) begin
+                    side = (i >= first_clear) ? "after" : "before";
+                    fail($sformatf("round %0d: lane %0d marked dead with cause %0d %s the clear of lanes 0 to 31 (DEAD_LO %h in a read answered %0d cycles after the clear)",
+                                   round, events[i].lane, events[i].cause, side, dead_seen, $rtoi(dead_seen_cycles)));
+                end
+            end
+            if (dead_seen != '0 && count_events(4'd1, -1, after_marks) == 0) begin
+                fail($sformatf("round %0d: DEAD_LO %h in a read answered %0d cycles after the clear of lanes 0 to 31, with no mark event",
+                               round, dead_seen, $rtoi(dead_seen_cycles)));
+            end
+            check_lane_events(4'd2, first_clear, CLEARED_LANES);
+            settle_map('0);
+            read_ok(lane_address(CLEARED_LATE_LANE, LANE_SYMBOL_ERR), symbol_settled);
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_settled);
+
+            // Every flit after the clear against the data sent
+            measure(256, 1'b0);
+            flit_records_on = 1'b0;
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("round %0d: STATUS %h, an event was replaced before it was passed on", round, status));
+            end
+            if (count_events(4'd3, -1, first) != count_events(4'd3, -1, first_clear)) begin
+                fail($sformatf("round %0d: new-map event with 32 lanes dead", round));
+            end
+            new_maps = count_events(4'd3, -1, first_clear);
+            for (int i = first_clear; i < events.size(); i++) begin
+                if (events[i].code == 4'd3 && events[i].lane != 6'd0) begin
+                    fail($sformatf("round %0d: new map with %0d lanes erased after the clear", round, events[i].lane));
+                end
+            end
+            if (new_maps != 1) begin
+                fail($sformatf("round %0d: %0d new-map events after the clear, expected one", round, new_maps));
+            end
+
+            // Reading followed lanes that lead lane 17 by late_ns, so the
+            // beat stream must pause for nearly that long
+            pause_from(clear_record, resumed_beat, pause);
+            if (pause < (late_ns - CLEARED_PERIOD_NS) / CORE_PERIOD_NS) begin
+                fail($sformatf("round %0d: pause of %0.1f cycles at the clear of lane %0d, which lay %0.2f ns behind the reader's lanes",
+                               round, pause, CLEARED_LATE_LANE, late_ns));
+            end
+
+            // The beat after the pause is the first one that waited on lane
+            // 17. Flits read before the clear are poisoned and none read
+            // after it, judged two beats clear of the cycle of the clear.
+            for (int i = clear_record; i < flit_records.size(); i++) begin
+                if (4 * flit_records[i].flit + 3 <= resumed_beat - 3 && !flit_records[i].poisoned) begin
+                    fail($sformatf("round %0d: flit %0d read with 32 lanes dead is not poisoned", round,
+                                   flit_records[i].flit));
+                end
+                if (4 * flit_records[i].flit >= resumed_beat && flit_records[i].poisoned) begin
+                    fail($sformatf("round %0d: flit %0d read after the clear of lanes 0 to 31 is poisoned", round,
+                                   flit_records[i].flit));
+                end
+            end
+
+            // SYMBOL_ERR counts the decoder's reports of beats read while the
+            // lane was dead. With the map empty each such beat shows the
+            // correction flag, and none may come once the map has settled.
+            read_ok(lane_address(CLEARED_LATE_LANE, LANE_SYMBOL_ERR), symbol_end);
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_end);
+            slot_beats = slot_beats_before(resumed_beat);
+            if (symbol_end == symbol_start) begin
+                fail($sformatf("round %0d: lane %0d SYMBOL_ERR did not move, so no beat was read while it lay behind the reader",
+                               round, CLEARED_LATE_LANE));
+            end
+            if (symbol_end - symbol_start > slot_beats) begin
+                fail($sformatf("round %0d: lane %0d SYMBOL_ERR rose by %0d over %0d beats read with a correction before the clear",
+                               round, CLEARED_LATE_LANE, symbol_end - symbol_start, slot_beats));
+            end
+            if (corrected_end - corrected_start < slot_beats || corrected_end - corrected_start > 4 * slot_beats
+                || corrected_end - corrected_start < symbol_end - symbol_start) begin
+                fail($sformatf("round %0d: SYMBOLS_CORRECTED rose by %0d over %0d beats read with a correction before the clear, lane %0d SYMBOL_ERR by %0d",
+                               round, corrected_end - corrected_start, slot_beats, CLEARED_LATE_LANE,
+                               symbol_end - symbol_start));
+            end
+            if (symbol_end != symbol_settled || corrected_end != corrected_settled) begin
+                fail($sformatf("round %0d: after the clear SYMBOLS_CORRECTED %0d to %0d, lane %0d SYMBOL_ERR %0d to %0d",
+                               round, corrected_settled, corrected_end, CLEARED_LATE_LANE, symbol_settled, symbol_end));
+            end
+            read_ok(lane_address(CLEARED_LATE_LANE, LANE_ALIGN_ERR), value);
+            if (value != 32'd0) begin
+                fail($sformatf("round %0d: lane %0d ALIGN_ERR %0d", round, CLEARED_LATE_LANE, value));
+            end
+            check_counters();
+
+            read_pair(REG_DEAD_LO, dead);
+            $display("round %0d: lane %0d %0.3f ns late, clear acknowledged %0d beats after the switch reached it, reader at beat %0d and lane %0d at beat %0d at its pins, pause of %0.0f cycles, SYMBOL_ERR of lane %0d +%0d (+%0d from the switch to data), %0d beats corrected before the clear, DEAD %h, %0d checks failed",
+                     round, CLEARED_LATE_LANE, measured_ns, clear_beat - switch_beat, resumed_beat,
+                     CLEARED_LATE_LANE, clear_beat, pause, CLEARED_LATE_LANE, symbol_end - symbol_start,
+                     symbol_end - symbol_switch, slot_beats, dead, failures - failures_before);
+        endtask
+
+        // Lane 17 arrives 10.5 ns after the other 35 lanes, then 8 to 12 ns,
+        // and lies behind the reader when 32 lanes are cleared together
+        task run_behind_clear();
+            real lateness [CLEARED_ROUNDS];
+
+            lateness = '{10.5, 8.0, 11.75, 9.25};
+            setup_lanes(0);
+            for (int round = 0; round < CLEARED_ROUNDS; round++) begin
+                if (round > 0) begin
+                    lateness[round] = lateness[round] + real'($urandom_range(0, 249)) * 0.001;
+                end
+                behind_clear_round(round, lateness[round]);
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -3304,6 +3646,7 @@ package fecrx_tb_test_pkg;
                 "late_clear":      run_late_clear();
                 "lead_lane":       run_lead_lane();
                 "lane_sides":      run_lane_sides();
+                "behind_clear":    run_behind_clear();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -32,9 +32,9 @@ BENCH_RUNS = [
     "+test=lane_slots +seed=12",
 ]
 
-# Reaches inside the design for the latency report, which the sign-off
-# bench may not do
-PROBES = ["tb/fecrx_tb_read_probe.sv"]
+# Reach inside the design for the latency report and for the writers'
+# distances at the pointer load, which the sign-off bench may not do
+PROBES = ["tb/fecrx_tb_read_probe.sv", "tb/fecrx_tb_side_probe.sv"]
 
 
 def sources(pattern):

@@ -49,8 +49,9 @@ lib  = { slow = "build/lanes/views/fecrx_lanes_SS.lib", typical = "build/lanes/v
 # Past the twelve runs that a bench may hold: lanes that lock after the
 # others at link-up, elastic buffers that overflow while markers are missed,
 # link-ups led by poisoned flits, link-ups with one lane leading the others
-# by the whole skew, clears of a lane that lies behind the reader, and lanes
-# kept dead behind the reader or relocked ahead of it before their clear.
+# by the whole skew, clears of a lane that lies behind the reader, lanes
+# kept dead behind the reader or relocked ahead of it before their clear, and
+# a lane left dead at link-up at either end of the skew that rejoins later.
 [[extra_bench]]
 top      = "fecrx_tb"
 files    = ["rtl/models/fakeregfile_32x46.v", "model/fecrx_model_pkg.sv", "tb/fecrx_tb_pkg.sv",
@@ -58,7 +59,7 @@ files    = ["rtl/models/fakeregfile_32x46.v", "model/fecrx_model_pkg.sv", "tb/fe
             "tb/fecrx_tb_test.sv", "tb/fecrx_tb.sv"]
 plusargs = ["+test=late_lanes +seed=13", "+test=core_pause +seed=14", "+test=first_poisoned +seed=15",
             "+test=lead_lane +seed=16", "+test=late_clear +seed=17", "+test=lane_sides +seed=18",
-            "+test=behind_clear +seed=22"]
+            "+test=behind_clear +seed=22", "+test=dead_late_end +seed=20", "+test=dead_early_end +seed=21"]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads, scan port budgets

@@ -121,6 +121,13 @@ package fecrx_tb_pkg;
     int          read_latency_max = -1;
     longint      read_latency_beats = 0;
 
+    // Distance (w_n - r) mod 64 of each writer in the cycle after the
+    // pointer load, recorded only where the simulation includes the side
+    // probe; -1 until a load is seen
+    bit          side_probe_on = 1'b0;
+    int          load_distance [LANES];
+    bit          load_behind [LANES];
+
     // Flits as received, kept while a run traces a change of the lane map
     typedef struct {
         longint     flit;

@@ -3618,6 +3618,188 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Dead lane at an end of the skew at link-up, rejoining later
+        // ------------------------------------------------------------------------
+
+        localparam int               END_LANE     = 25;
+        localparam int               END_FIFTH    = 27;
+        localparam logic [LANES-1:0] END_ERASED   = (36'd1 << 11) | (36'd1 << 19) | (36'd1 << 25) | (36'd1 << 34);
+        localparam real              END_PERIOD   = 0.9999;
+        localparam real              END_SKEW_NS  = 29.997;
+        localparam int               END_STARTS   = 6;
+        localparam longint           END_REJOIN   = 48;
+
+        // Distance of a writer at the pointer load and the side it took,
+        // where the side probe is compiled
+        function string load_side(int lane);
+            if (!side_probe_on) begin
+                return "not probed";
+            end
+            if (load_distance[lane] < 0) begin
+                return "no load seen";
+            end
+            return $sformatf("%0d, taken as %s", load_distance[lane], load_behind[lane] ? "behind" : "ahead");
+        endfunction
+
+        // One link start with the end lane skew_ns after the others on the
+        // wire (late) or before them, left dead with three other lanes. A
+        // fifth lane is marked, so every flit is poisoned and the map stays.
+        // The end lane then rejoins and the map of the other four takes
+        // effect, after which every flit must carry the data sent.
+        task end_lane_start(int start, bit late, real skew_ns, int end_offset, int other_offset);
+            int               failures_before;
+            int               first;
+            real              measured_ns;
+            real              spread_ns;
+            real              lag_ns;
+            real              pause;
+            int               phase;
+            longint           switch_beat;
+            logic [31:0]      status;
+            logic [LANES-1:0] dead;
+            logic [LANES-1:0] value;
+            string            where;
+            string            result;
+
+            failures_before = failures;
+
+            // Resets held while the lanes move
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+                load_distance[n] = -1;
+            end
+            map_changing('1);
+            active_map = '0;
+            poison_required = 1'b0;
+
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = END_PERIOD / 2.0;
+                lane_offset[n] = (n == END_LANE) ? end_offset : other_offset;
+            end
+            #(5.0);
+            lag_ns = late ? skew_ns : -skew_ns;
+            place_lanes(END_LANE, -lag_ns + real'(end_offset - other_offset) * END_PERIOD / 16.0, END_PERIOD);
+            #(5.0);
+            wire_lead(END_LANE, END_PERIOD, measured_ns, spread_ns);
+            if (-measured_ns > lag_ns + 1.0e-4 || -measured_ns < lag_ns - 1.0e-6 || spread_ns > 1.0e-4) begin
+                fail($sformatf("link start %0d: lane %0d placed %0.5f ns after the others, which spread over %0.5f ns",
+                               start, END_LANE, -measured_ns, spread_ns));
+            end
+
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            link_start(END_ERASED);
+            write_ok(REG_CONTROL, 32'd1);
+            first = events.size();
+            measure(64, 1'b0);
+
+            // Fifth lane marked: no room left in the map
+            dead = END_ERASED | lane_mask(END_FIFTH);
+            map_changing(dead);
+            mark_lanes(lane_mask(END_FIFTH));
+            cycles(16);
+            poison_required = 1'b1;
+            switch_lanes(lane_mask(END_FIFTH), 1'b0);
+            read_status(status);
+            if (status[4:3] != 2'b11 || status[10:8] != 3'd4) begin
+                fail($sformatf("link start %0d: STATUS %h with five dead lanes", start, status));
+            end
+            read_pair(REG_DEAD_LO, value);
+            if (value != dead) begin
+                fail($sformatf("link start %0d: DEAD %h, expected %h", start, value, dead));
+            end
+            read_pair(REG_ACTIVE_LO, value);
+            if (value != END_ERASED) begin
+                fail($sformatf("link start %0d: ACTIVE %h changed with five dead lanes", start, value));
+            end
+
+            // The end lane returns to data and is cleared 48 beats after the
+            // switch beat has reached it
+            switch_lanes(lane_mask(END_LANE), 1'b1);
+            switch_beat = mode_switch[END_LANE];
+            while (lane_beat[END_LANE] < switch_beat + END_REJOIN) begin
+                cycles(1);
+            end
+            dead = dead & ~lane_mask(END_LANE);
+            map_changing(dead);
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(lane_mask(END_LANE));
+            settle_map(dead);
+            measure(128, 1'b0);
+            flit_records_on = 1'b0;
+
+            // A late lane lay behind the reader, so the reader waits for it
+            find_pause(phase, pause);
+            if (late && pause < BEHIND_PAUSE) begin
+                fail($sformatf("link start %0d: no pause at the clear of lane %0d, which lay %0.3f ns behind the others",
+                               start, END_LANE, lag_ns));
+            end
+            if (!late && pause >= BEHIND_PAUSE) begin
+                fail($sformatf("link start %0d: pause of %0.0f cycles at the clear of lane %0d, which lay ahead of the reader",
+                               start, pause, END_LANE));
+            end
+
+            // Mark of the fifth lane, clear of the end lane, its new map
+            wait_events(4'd3, first, 1);
+            check_lane_events(4'd1, first, lane_mask(END_FIFTH));
+            check_lane_events(4'd2, first, lane_mask(END_LANE));
+            if (count_events(4'd3, -1, first) != 1) begin
+                fail($sformatf("link start %0d: %0d new-map events after the clear of lane %0d", start,
+                               count_events(4'd3, -1, first), END_LANE));
+            end
+            expect_event(4'd3, 8'd0, MAX_ERASED);
+            check_not_marked(END_LANE, first, "after its clear");
+            check_counters();
+
+            where = late ? "lags" : "leads";
+            result = "passed";
+            if (failures != failures_before) begin
+                result = $sformatf("failed, %0d checks", failures - failures_before);
+            end
+            $display("link start %0d: lane %0d %s by %0.3f ns on the wire, bit offsets %0d and %0d, distance at the load %s, pause of %0.0f cycles at its clear, %s",
+                     start, END_LANE, where, late ? -measured_ns : measured_ns, end_offset, other_offset,
+                     load_side(END_LANE), pause, result);
+        endtask
+
+        // Lane 25 lies 30 beats after (late) or before the other 35 lanes,
+        // which are aligned, over link starts at several bit offsets
+        task run_end_lane(bit late);
+            int    end_offsets [END_STARTS];
+            int    other_offsets [END_STARTS];
+            int    failures_before;
+            string failed;
+
+            // A bit offset moves a lane's receive edge within its beat. Equal
+            // offsets keep the end lane's index distance at the load fixed,
+            // and an offset of 8 against 0 lets the core clock's phase pick
+            // one of two. Offsets 0 against 15 take the late lane 31 entries
+            // behind, and 15 against 0 take the early lane furthest ahead.
+            end_offsets   = '{0, 8, 15, 8, 0, 12};
+            other_offsets = '{0, 0, 0, 0, 15, 0};
+
+            setup_lanes(0);
+            failed = "";
+            for (int start = 0; start < END_STARTS; start++) begin
+                failures_before = failures;
+                end_lane_start(start, late, END_SKEW_NS, end_offsets[start], other_offsets[start]);
+                if (failures != failures_before) begin
+                    failed = $sformatf("%s %0d", failed, start);
+                end
+            end
+            if (failed != "") begin
+                $display("link starts failed:%s", failed);
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -3647,6 +3829,8 @@ package fecrx_tb_test_pkg;
                 "lead_lane":       run_lead_lane();
                 "lane_sides":      run_lane_sides();
                 "behind_clear":    run_behind_clear();
+                "dead_late_end":   run_end_lane(1'b1);
+                "dead_early_end":  run_end_lane(1'b0);
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

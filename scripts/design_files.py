@@ -36,6 +36,9 @@ BENCH_RUNS = [
 # distances at the pointer load, which the sign-off bench may not do
 PROBES = ["tb/fecrx_tb_read_probe.sv", "tb/fecrx_tb_side_probe.sv"]
 
+# The partition's own testbench, a further bench of its sign-off
+OWN_BENCHES = ["tb/fecrx_lanes_tb.sv"]
+
 
 def sources(pattern):
     return sorted(glob.glob(pattern))
@@ -86,7 +89,7 @@ def main():
     lanes = sources("rtl/lanes/*.v")
     top = sources("rtl/top/*.v")
     model = ["model/fecrx_model_pkg.sv"]
-    bench = sources("tb/fecrx_tb_pkg.sv") + sorted(set(sources("tb/*.sv")) - set(sources("tb/fecrx_tb_pkg.sv")) - set(sources("tb/fecrx_tb.sv")) - set(PROBES)) + ["tb/fecrx_tb.sv"]
+    bench = sources("tb/fecrx_tb_pkg.sv") + sorted(set(sources("tb/*.sv")) - set(sources("tb/fecrx_tb_pkg.sv")) - set(sources("tb/fecrx_tb.sv")) - set(PROBES) - set(OWN_BENCHES)) + ["tb/fecrx_tb.sv"]
     macro_models = ["rtl/models/fakeregfile_32x46.v"]
     if not (common and lanes and top and bench):
         sys.exit("design_files: an RTL or bench folder is empty")

@@ -13,7 +13,6 @@ module fecrx_tb;
     // Clocks, resets and the design
     // ========================================================================
 
-    localparam real CORE_PERIOD_NS = 0.941;
     localparam real TCK_PERIOD_NS  = 10.0;
     localparam real WATCHDOG_NS    = 12000.0;
 
@@ -39,7 +38,7 @@ module fecrx_tb;
     logic [31:0]  cfg_out_data;
     logic         scan_out;
 
-    always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+    always #(core_period_ns / 2.0) core_clk = ~core_clk;
 
     // Scan mode stops the core clock at the design and moves the bench's
     // own core-clock processes onto tck. The runs switch only while both

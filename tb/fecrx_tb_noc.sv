@@ -22,7 +22,6 @@ module fecrx_tb_noc (
 
     longint  cycle = 0;
     real     first_edge_ns = -1.0;
-    real     period_ns = 0.941;
     longint  reset_low_cycles = 0;
     bit      reset_seen = 1'b0;
 
@@ -43,7 +42,7 @@ module fecrx_tb_noc (
         // The core clock was stopped for a while, so realign the cycle
         // count with time for the arrival figures
         if (rebase_cycles) begin
-            first_edge_ns = $realtime - real'(cycle - 1) * period_ns;
+            first_edge_ns = $realtime - real'(cycle - 1) * core_period_ns;
             rebase_cycles = 1'b0;
         end
         reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
@@ -154,7 +153,7 @@ module fecrx_tb_noc (
                 latest = ring_arrival[slot][n];
             end
         end
-        return (latest - first_edge_ns) / period_ns;
+        return (latest - first_edge_ns) / core_period_ns;
     endfunction
 
     // Every sent flit as received, while a run keeps the log
@@ -365,7 +364,7 @@ module fecrx_tb_noc (
 
                 // The beat was presented one edge before it was sampled here
                 if (read_probe_on) begin
-                    read_latency = $rtoi($floor((flit_time[k] - read_edge_ns[beat % 64]) / period_ns - 1.0 + 0.5));
+                    read_latency = $rtoi($floor((flit_time[k] - read_edge_ns[beat % 64]) / core_period_ns - 1.0 + 0.5));
                     $display("LATENCY beat %0d read_to_output_cycles %0d", beat, read_latency);
                     read_latency_beats++;
                     if (read_latency > read_latency_max) begin

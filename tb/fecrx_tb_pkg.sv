@@ -55,6 +55,9 @@ package fecrx_tb_pkg;
     // Core clock held low at the design's pin while the bench runs on
     bit          core_paused = 1'b0;
 
+    // Core clock period, set by a run before its first reset
+    real         core_period_ns = 0.941;
+
     // ========================================================================
     // Scoreboard controls, set by the tests
     // ========================================================================

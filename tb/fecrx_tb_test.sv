@@ -3277,6 +3277,315 @@ package fecrx_tb_test_pkg;
         endtask
 
         // ------------------------------------------------------------------------
+        // Lanes that lose lock while dead and rejoin together
+        // ------------------------------------------------------------------------
+
+        localparam logic [LANES-1:0] REJOIN_THREE       = (36'd1 << 2) | (36'd1 << 26) | (36'd1 << 31);
+        localparam logic [LANES-1:0] REJOIN_DATA        = 36'h0_FFFF_FFFF;
+        localparam int               REJOIN_LANE        = 2;
+        localparam int               REJOIN_SKEW        = 27;
+        localparam int               REJOIN_ROUNDS      = 4;
+        localparam int               REJOIN_DATA_ROUNDS = 3;
+        localparam real              REJOIN_CORE_NS     = 0.9412;
+        localparam longint           REJOIN_CLEAR_BEATS = 48;
+        localparam int               REJOIN_WATCH       = 160;
+        localparam int               REJOIN_POISON      = 24;
+
+        // Lane period of 1000.03 ps, whose half periods the 10 fs time step
+        // takes to 500.02 ps
+        localparam real              REJOIN_LANE_NS     = 1.00004;
+
+        // A mark whose write starts while a lane presents beat b at its pins
+        // is first seen by the lane's marker check on about beat
+        // b + MARK_LAG_BEATS. Within MARK_MARGIN beats of a marker the lane
+        // may count that marker or not, and the round lists it apart.
+        localparam longint           MARK_LAG_BEATS     = 3;
+        localparam int               MARK_MARGIN        = 3;
+
+        // The fourth miss comes 96 beats after the first, so a lane whose
+        // first miss has index 32 loses lock at index 0, or -1 where the
+        // first dead check lies too close to a marker to tell
+        function int lock_loss_index(longint first_dead);
+            longint phase;
+            phase = (first_dead - 1) % 64;
+            if (phase % 32 < MARK_MARGIN || phase % 32 > 31 - MARK_MARGIN) begin
+                return -1;
+            end
+            return (phase < 32) ? 0 : 32;
+        endfunction
+
+        function string lane_list(logic [LANES-1:0] lanes);
+            string text;
+            text = "";
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    text = (text == "") ? $sformatf("%0d", n) : $sformatf("%s %0d", text, n);
+                end
+            end
+            return (text == "") ? "none" : text;
+        endfunction
+
+        function longint slowest_of(logic [LANES-1:0] lanes);
+            longint slowest;
+            slowest = tx_front;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n] && lane_beat[n] < slowest) begin
+                    slowest = lane_beat[n];
+                end
+            end
+            return slowest;
+        endfunction
+
+        // Dead lanes in data mode miss every marker, so their locked bit falls
+        task wait_lanes_lost(logic [LANES-1:0] lanes);
+            logic [31:0] status;
+            int          tries;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    tries = 0;
+                    do begin
+                        read_ok(lane_address(n, LANE_STATUS), status);
+                        if (status[3]) begin
+                            cycles(24);
+                        end
+                        tries++;
+                    end while (status[3] && tries < 16);
+                    if (status[3]) begin
+                        fail($sformatf("lane %0d still locked while dead in data mode, status %h", n, status));
+                    end
+                end
+            end
+        endtask
+
+        // First dead marker check of the reference lane at an index at which
+        // it loses lock at loss_index, and away from a marker on every lane
+        function int pick_first_index(logic [LANES-1:0] lanes, int reference, int loss_index);
+            int choices [$];
+            bit clear_of_markers;
+            for (int index = 0; index < 64; index++) begin
+                clear_of_markers = (lock_loss_index(index) == loss_index);
+                for (int n = 0; n < LANES; n++) begin
+                    if (lanes[n] && lock_loss_index(longint'(index) + lane_beat[n] - lane_beat[reference]) < 0) begin
+                        clear_of_markers = 1'b0;
+                    end
+                end
+                if (clear_of_markers) begin
+                    choices.push_back(index);
+                end
+            end
+            if (choices.size() == 0) begin
+                return (loss_index == 0) ? 16 : 48;
+            end
+            return choices[$urandom_range(0, choices.size() - 1)];
+        endfunction
+
+        // The lanes are marked in data mode, lose lock at their fourth missed
+        // marker, relock on training from a beat with b % 64 == 0 and report
+        // up. They return to data at such a beat and are cleared by one write
+        // 48 beats after it has reached the last of them. No lane may be
+        // marked from the clear on.
+        task rejoin_round(int round, string label, logic [LANES-1:0] lanes, int reference, int first_index,
+                          output bit clean);
+            logic [LANES-1:0] at_zero;
+            logic [LANES-1:0] at_half;
+            logic [LANES-1:0] near_marker;
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            longint           training_beat;
+            longint           data_beat;
+            real              clear_ns;
+            int               first;
+            int               clear_first;
+            int               seen;
+            int               failures_before;
+            int               loss;
+            int               maps;
+            int               marked_after;
+            string            marks;
+
+            failures_before = failures;
+            first = events.size();
+
+            // Mark at the chosen index of the reference lane
+            map_changing(lanes);
+            while ((lane_beat[reference] + MARK_LAG_BEATS) % 64 != first_index) begin
+                cycles(1);
+            end
+            at_zero = '0;
+            at_half = '0;
+            near_marker = '0;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    loss = lock_loss_index(lane_beat[n] + MARK_LAG_BEATS);
+                    at_zero[n] = (loss == 0);
+                    at_half[n] = (loss == 32);
+                    near_marker[n] = (loss < 0);
+                end
+            end
+            mark_lanes(lanes);
+            if ($countones(lanes) <= MAX_ERASED) begin
+                settle_map(lanes);
+            end else begin
+                cycles(16);
+                poison_required = 1'b1;
+                read_pair(REG_DEAD_LO, dead);
+                if (dead != lanes) begin
+                    fail($sformatf("round %0d: DEAD %h after the mark, expected %h", round, dead, lanes));
+                end
+            end
+
+            // Lock lost, then relock on training
+            wait_lanes_lost(lanes);
+            switch_lanes(lanes, 1'b0);
+            training_beat = mode_switch[reference];
+            beats(48);
+            wait_lanes_up(lanes);
+
+            // Back to data, one clear 48 beats after the switch reached the last lane
+            switch_lanes(lanes, 1'b1);
+            data_beat = mode_switch[reference];
+            while (slowest_of(lanes) < data_beat + REJOIN_CLEAR_BEATS) begin
+                cycles(1);
+            end
+            check_lane_events(4'd1, first, lanes);
+            clear_first = events.size();
+            map_changing('0);
+            poison_allowed = ($countones(lanes) > MAX_ERASED);
+            clear_lanes(lanes);
+            clear_ns = request_end_ns + core_period_ns;
+
+            // No mark from the clear on
+            seen = clear_first;
+            marked_after = 0;
+            marks = "";
+            for (int c = 0; c < REJOIN_WATCH; c++) begin
+                cycles(1);
+
+                // Beats read before a clear of more than four lanes still carry poison
+                if (c == REJOIN_POISON) begin
+                    poison_allowed = 1'b0;
+                end
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, event %0.0f cycles after its clear",
+                                       round, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns));
+                        if (marked_after < 6) begin
+                            marks = $sformatf("%s %0d (cause %0d, %0.0f cycles)", marks, events[seen].lane,
+                                              events[seen].cause, ($realtime - clear_ns) / core_period_ns);
+                        end
+                        marked_after++;
+                    end
+                    seen++;
+                end
+            end
+            wait_events(4'd2, clear_first, $countones(lanes));
+            check_lane_events(4'd2, clear_first, lanes);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("round %0d: DEAD %h after the clear of lanes %s, expected 0", round, dead, label));
+            end
+
+            // Traffic on the whole link, then the events of the round
+            clean = (failures == failures_before);
+            if (clean) begin
+                settle_map('0);
+                measure(128, 1'b0);
+                for (int i = seen; i < events.size(); i++) begin
+                    if (events[i].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead after its clear, cause %0d", round,
+                                       events[i].lane, events[i].cause));
+                    end
+                end
+                maps = count_events(4'd3, -1, first);
+                if (count_events(4'd3, 0, clear_first) != 1
+                    || maps != 1 + int'($countones(lanes) <= MAX_ERASED)
+                    || ($countones(lanes) <= MAX_ERASED && count_events(4'd3, $countones(lanes), first) != 1)) begin
+                    fail($sformatf("round %0d: %0d new-map events, %0d of them after the clear", round, maps,
+                                   count_events(4'd3, -1, clear_first)));
+                end
+                read_status(status);
+                if (status[5]) begin
+                    fail($sformatf("round %0d: events lost", round));
+                end
+            end
+
+            if (marked_after > 6) begin
+                marks = $sformatf("%s and %0d more", marks, marked_after - 6);
+            end else if (marked_after == 0) begin
+                marks = " none";
+            end
+            $display("round %0d: lanes %s marked, seen by lane %0d's marker check from index %0d; lock lost at index 0 (last entry 63) on lanes %s, at index 32 (last entry 31) on lanes %s, near a marker on lanes %s; training from beat %0d, data from beat %0d, cleared %0d beats later; marked after the clear:%s; DEAD %h, %0d checks failed",
+                     round, label, reference, first_index, lane_list(at_zero), lane_list(at_half),
+                     lane_list(near_marker), training_beat, data_beat, REJOIN_CLEAR_BEATS, marks, dead,
+                     failures - failures_before);
+        endtask
+
+        // All lanes live over a skew from 0 to 27 beats, with the ends on two
+        // random lanes
+        task rejoin_start(string label);
+            int earliest;
+            int latest;
+
+            setup_lanes(REJOIN_SKEW);
+            earliest = 0;
+            latest = 0;
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = REJOIN_LANE_NS / 2.0;
+                if (lane_delay[n] < lane_delay[earliest]) begin
+                    earliest = n;
+                end
+                if (lane_delay[n] > lane_delay[latest]) begin
+                    latest = n;
+                end
+            end
+            lane_delay[earliest] = 0;
+            lane_delay[latest] = REJOIN_SKEW;
+            full_reset();
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+            $display("%s: lane delays from 0 (lane %0d) to %0d beats (lane %0d), lanes 2, 26 and 31 at %0d, %0d and %0d",
+                     label, earliest, REJOIN_SKEW, latest, lane_delay[2], lane_delay[26], lane_delay[31]);
+        endtask
+
+        // Lanes 2, 26 and 31 relock and rejoin together, with lane 2 losing
+        // lock at index 32 and at index 0 in turn; then lanes 0 to 31. A
+        // failed round leaves the link broken, so the rest of its part is
+        // left out.
+        task run_relock_rejoin();
+            bit clean;
+            int first_index;
+
+            core_period_ns = REJOIN_CORE_NS;
+            rejoin_start("three lanes");
+            clean = 1'b1;
+            for (int round = 0; round < REJOIN_ROUNDS && clean; round++) begin
+                first_index = pick_first_index(REJOIN_THREE, REJOIN_LANE, (round % 2 == 0) ? 32 : 0);
+                rejoin_round(round, "2, 26 and 31", REJOIN_THREE, REJOIN_LANE, first_index, clean);
+                if (!clean && round < REJOIN_ROUNDS - 1) begin
+                    $display("rounds %0d to %0d left out after a failed round", round + 1, REJOIN_ROUNDS - 1);
+                end
+            end
+
+            // Same delays whatever the first part did
+            void'($urandom(seed + 1));
+            rejoin_start("32 lanes");
+            clean = 1'b1;
+            for (int round = 0; round < REJOIN_DATA_ROUNDS && clean; round++) begin
+                first_index = pick_first_index(lane_mask(REJOIN_LANE), REJOIN_LANE, (round % 2 == 0) ? 32 : 0);
+                rejoin_round(REJOIN_ROUNDS + round, "0 to 31", REJOIN_DATA, REJOIN_LANE, first_index, clean);
+                if (!clean && round < REJOIN_DATA_ROUNDS - 1) begin
+                    $display("rounds %0d to %0d left out after a failed round", REJOIN_ROUNDS + round + 1,
+                             REJOIN_ROUNDS + REJOIN_DATA_ROUNDS - 1);
+                end
+            end
+            if (clean) begin
+                check_counters();
+            end
+        endtask
+
+        // ------------------------------------------------------------------------
         // One late lane among 32 cleared together
         // ------------------------------------------------------------------------
 
@@ -3318,17 +3627,6 @@ package fecrx_tb_test_pkg;
                 lane_slip_ns[n] = ((n == late) ? $ceil(gap - 1.0e-3) : $floor(gap + 1.0e-3)) / 1.0e5;
             end
         endtask
-
-        function longint slowest_of(logic [LANES-1:0] lanes);
-            longint slowest;
-            slowest = tx_front;
-            for (int n = 0; n < LANES; n++) begin
-                if (lanes[n] && lane_beat[n] < slowest) begin
-                    slowest = lane_beat[n];
-                end
-            end
-            return slowest;
-        endfunction
 
         // Longest pause in the recorded beats from record first on, and the
         // beat that ends it
@@ -3828,6 +4126,7 @@ package fecrx_tb_test_pkg;
                 "late_clear":      run_late_clear();
                 "lead_lane":       run_lead_lane();
                 "lane_sides":      run_lane_sides();
+                "relock_rejoin":   run_relock_rejoin();
                 "behind_clear":    run_behind_clear();
                 "dead_late_end":   run_end_lane(1'b1);
                 "dead_early_end":  run_end_lane(1'b0);

@@ -596,9 +596,14 @@ F, 1        FAULT_WINDOW        RW        12       [3:0] W, window of 2^W core c
                                                    back as written and act as 4.
 =========== =================== ========= ======== =============================================================
 
-The fault events of a lane are its SYMBOL_ERR and ALIGN_ERR increments while
-the lane is live (``lane_dead_k`` is 0). MARKER_ERR and PRBS_ERR increments
-never count as fault events.
+The fault events of a lane are the ALIGN_ERR increments of entries taken
+while the lane is live (``lane_dead_k`` is 0 in the cycle of the transfer),
+and the SYMBOL_ERR increments that arrive once the lane has been live for 15
+core cycles. A SYMBOL_ERR increment reports a beat that the top read 11 core
+cycles earlier, so no increment of a beat read while the lane was dead
+counts, and neither do those of the first three beats read after a clear.
+MARKER_ERR and PRBS_ERR increments never count as fault events. The counters
+count every increment.
 
 Within the lane space, a read of an offset that holds no register returns 0
 and a write to it or to LANE_STATUS has no effect. The partition has no error

@@ -196,8 +196,17 @@ outcome of a counter access that meets an increment is the same as if both
 acted in the cycle in which they arrive at the pins.
 
 Only the SYMBOL_ERR and ALIGN_ERR increments of a live lane count toward a
-fault. MARKER_ERR and PRBS_ERR are training flags and never count, because
-the receive side learns of a clear through its synchronizer and keeps setting
+fault, and each is judged by the dead bit of the entry or beat it reports.
+An ALIGN_ERR increment counts when ``lane_dead_k`` was 0 in the cycle of its
+transfer. A SYMBOL_ERR increment reaches the fault monitor 11 core cycles
+after the top read its beat from the deskew SRAM (edge E0 of section 4.4 to
+the partition's increment register), so it counts only once ``lane_dead_k``
+has been 0 for 15 cycles. The beats of a lane that lies behind the reader
+while it is dead are read a lap old and corrected as unknown errors, and
+their increments arrive after a clear, so they must not count. The
+increments of the first three beats read after a clear do not count either.
+MARKER_ERR and PRBS_ERR are training flags and never count, because the
+receive side learns of a clear through its synchronizer and keeps setting
 them for a few beats after the lane has been cleared, which at link start
 would mark the lane dead again at once. The counters themselves still count
 every flag.
@@ -244,40 +253,57 @@ with the data in bits 15:0 and the index itself in bits 21:16. Bits 45:22 are
 masked off and never read. The writer keeps ``w_n``, the index after the last
 entry whose SRAM write edge has passed.
 
-The writer sets ``col_ready_n`` for the next cycle while the head entry i of
-the lane and the read pointer r (the index of the next entry to read) satisfy
-one of the conditions below. Before link-up all lanes pop freely. No lane is
-popped from two cycles before the pointer is loaded at link-up to the cycle
-after the load, so that ``w_n`` holds every popped entry when r is loaded.
+The writer sets ``col_ready_n`` for the next cycle while the lane has no
+head entry, or while its head entry i and the read pointer r (the index of the
+next entry to read) satisfy one of the conditions below. Before link-up all
+lanes pop freely. No lane is popped from two cycles before the pointer is
+loaded at link-up to the cycle after the load, so that ``w_n`` holds every
+popped entry when r is loaded.
 
 * (i - r) mod 64 < 32 - P, so the entry lands in a free SRAM word.
-* The lane is behind the reader, so its entries are not read. A head that
-  continues the lane's own writes (the lane has written an entry and
-  (i - w_n) mod 64 is 0 or 1) takes the lane's side of r given below. Any
-  other head, which is the first entry of the lane or a new sequence after a
-  relock, is judged by itself, and the lane is behind when
-  (i - r) mod 64 >= 36.
+* The head continues the lane's own writes (the lane has written an entry
+  since it last came up, and (i - w_n) mod 64 is 0 or 1), the lane's side of r
+  is judged, and the lane is behind the reader, so its entries are not read.
+* The lane is dead, and its head does not continue its writes or its side of
+  r is not yet judged. The words of a dead lane are not read.
 
 The pop margin P is 4. It covers the ready register, the SRAM write register
 and the entry popped in the cycle in which the window closes, so that no entry
-is overwritten before it is read.
+is overwritten before it is read. A lane with no head stays ready, so that
+the watchdog below sees a stopped lane starve.
 
-A lane's ``w_n`` lies up to 32 entries ahead of r and up to 30 behind it
-(section 4.3), which leaves one value of the 6-bit distance between the two,
-and a new sequence's head no value at all. Each writer
+A live lane's ``w_n`` lies 0 to 32 entries ahead of r. A dead lane lies up to
+31 entries behind r (section 4.3), and one that pops freely can run further
+ahead, so the 6-bit distance cannot tell the two sides apart. Each writer
 therefore keeps the lane's side of r as a state, which the reader reads as
 well (section 4.2). ``w_n`` and r each advance by at most one entry a cycle,
 so the reader has passed the lane where (w_n - r) mod 64 goes from 0 to 63,
-and a lane behind has caught up where it reaches 0. The state is set from a
-split of the distance only where the lane's range is known, as listed below.
+and a lane behind has caught up where it reaches 0. The state is set only
+where the lane's range is known, as listed below.
 
 * In the cycle after the pointer load, the lane is behind when
-  (w_n - r) mod 64 >= 35. A live lane then lies 0 to 31 entries ahead of r,
-  and a dead lane that has popped freely from 34 ahead to 29 behind.
-* At the first write of a new sequence, the lane takes the side on which its
-  head was popped. Such a head reaches the writer about four entries after
-  the lane receives it, while r trails the latest live lane by about eight,
-  so at the skew budget it lies from 35 ahead to 28 behind.
+  (w_n - r) mod 64 >= 32. Every lane has popped freely until the pause before
+  the load, every ``w_n`` is taken on the same edge, and r equals the latest
+  live lane's ``w_n``. A lane therefore lies from 31 entries behind r to 31
+  ahead of it (section 4.3).
+* The side of a lane whose new sequence starts after link-up is judged
+  against a reference lane. A new sequence starts where the lane comes up
+  again after a loss of lock, a lane reset or a stopped clock, since a relock
+  writes its first entry at index 0, and where a head does not continue the
+  lane's writes. The lane is judged once its new sequence has written an
+  entry and the lane has drained, which means that it had no head in a cycle
+  in which it could be popped and that no head of it has been held since.
+  Its ``w_n`` then follows its arrivals by the same delay as that of every
+  drained lane. The reference is the lowest-numbered live lane that is not
+  behind r and has drained, chosen each cycle after link-up by the read
+  control. On one edge the two lanes differ by at most 31 entries, and the
+  reference is not behind r, so the lane is behind r when
+  (w_n - w_ref) mod 64 >= 32 and (w_n - r) mod 64 >= 32. The distances used
+  are those that the groups register for the reader (section 4.2), with the
+  reference's distance registered on the same edge, so that no reader pause
+  or lag enters the judgement. They are one cycle old, so a lane found within
+  two entries of r takes its side from its present distance, split at 32.
+  Until it is judged, the reader takes the lane as behind.
 
 The writer marks a live lane dead in three cases. The reader drops the lane
 from its wait set in the same cycle, before the solver has run, so a stopped
@@ -314,8 +340,9 @@ entry after the one being read::
    r_next  = r + en
 
 Here ``w'_n`` is ``w_n`` of the previous cycle, and ``behind_n`` the writer's
-state (section 4.1). A lane that is not behind lies 0 to 32 entries ahead of
-r, so its distance compares as an unsigned number. Each group registers
+state (section 4.1), which is also 1 while the lane's side is not judged. A
+live lane that is not behind lies 0 to 32 entries ahead of r, so its distance
+compares as an unsigned number. Each group registers
 ``w_n - r`` a cycle early and corrects it for the last two steps of the
 pointer with a three-way select, which keeps the subtractor off the enable
 path. A stale ``w_n`` can only be low, so the rule errs toward waiting. The
@@ -351,11 +378,17 @@ rejoins late is taken back without an index jump.
 The specification's 30 ns of lane-to-lane skew is 30.003 beats at the fastest
 lane clock (999.9 ps), so the beat indices of two lanes differ by at most 31 at
 any instant. This is less than the 32 SRAM words, so a lane that locks again
-lands on the same addresses as the live lanes. A 6-bit distance to r leaves
-almost no margin between a lane ahead of r and one behind it, because the
-earliest lane's head runs up to 35 entries ahead of r and a dead lane's head
-falls up to 28 behind it. The writers therefore keep each lane's side of r as
-a state (section 4.1).
+lands on the same addresses as the live lanes. The aligner takes a word one
+lane clock edge after its last bit, which adds up to 15/16 of a beat to a
+lane's delay. Two lanes that follow their arrivals, with their ``w_n`` taken
+on one ``core_clk`` edge, therefore still differ by at most 31 entries, since
+30.003 + 0.94 beats is below 31 beats plus one edge. A dead lane may lie 31
+entries behind the latest live lane while another dead lane leads it by 31,
+which leaves one value of the 6-bit distance to spare. r itself trails the
+latest live lane by a lag that grows during every reader pause, so the
+writers keep each lane's side of r as a state and set it only from distances
+taken on one edge: at the pointer load, where r equals the latest live
+lane's ``w_n``, and against a reference lane (section 4.1).
 
 The reader follows the latest live lane, and the earliest lane runs ahead of r
 by the skew plus the latest lane's delay from its elastic buffer write to the
@@ -1390,10 +1423,20 @@ specification.
   first, which is lost and sets STATUS bit 5 (the Masvingo-FECRX Interface,
   section 5.2).
 * The splits that set a lane's side of r at link-up and at a new sequence
-  (section 4.1) leave about one entry of margin at either end of the skew
-  budget, from the pipeline delays of section 4.3, and a synchronizer that
-  resolves a cycle late takes one more. A lane so misjudged is read at the
-  wrong lap, and the index check then marks it and poisons its flits.
+  (section 4.1) divide a range of 31 behind to 31 ahead at 32, which leaves
+  one value of margin at the late end and none at the early end of the skew
+  budget (section 4.3). A write pointer synchronizer that resolves a cycle
+  late can move a lane by one more entry. A lane at the early end then
+  counts as behind, and after its clear the reader waits on it until the
+  watchdog marks it (cause 2), which pauses reading for 48 cycles. A lane at
+  the late end is not put ahead by one such entry.
+* A new sequence is judged only while a reference lane exists. A reader
+  pause of more than about 27 cycles lets every live lane reach the pop
+  window, and no lane is then a reference until one drains, which takes
+  about 17 cycles for each entry it holds. A lane cleared before it is judged
+  is not popped freely and can be marked by the watchdog (cause 2). The
+  specified order of section 4.7, a clear 48 to 96 beats after the switch to
+  data, leaves the lane judged long before.
 * The link-up scan tells the later of two live lanes by a lead of 1 to 31
   entries. A write pointer synchronizer that resolves a cycle late can show
   32 at the skew budget, and r may then be loaded from the earlier lane. The

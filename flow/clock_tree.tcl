@@ -91,7 +91,9 @@ detailed_placement
 
 # Each clock mux output gets its own tree. The lane registers sit in their own
 # slice and the core registers in the north band, so the clustering keeps
-# every tree local without fences.
+# every tree local without fences. The mux is not cloned: on layout Q4 the
+# builder split the core clock's mux into five, each on the pin, which then
+# drove logic with no buffer between.
 estimate_parasitics -placement
 
 clock_tree_synthesis \
@@ -101,7 +103,8 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -apply_ndr none
+    -apply_ndr none \
+    -no_gate_clones
 
 # ------------------------------------------------------------------------------
 # Pin to mux

@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 # data pin through every repair from here on, so that the view's arcs end at
 # a buffer and not at whatever gate or register the repair would connect to
 # the pin instead. The buffers may still have been sized by the repair after
-# the tree.
+# the tree. A hold buffer that the repair after the tree put at the pin is
+# that pin's buffer: on layout Q4 one such pin lost its port buffer here and
+# met a register.
 if {[info exists route_hold_port_buffers] && $route_hold_port_buffers} {
     set held 0
     set bare {}
@@ -36,7 +38,7 @@ if {[info exists route_hold_port_buffers] && $route_hold_port_buffers} {
         set buffers 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 $inst setDoNotTouch 1
                 incr buffers
             }

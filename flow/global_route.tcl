@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 # the pin instead. The buffers may still have been sized by the repair after
 # the tree. A hold buffer that the repair after the tree put at the pin is
 # that pin's buffer: on layout Q4 one such pin lost its port buffer here and
-# met a register.
+# met a register. Its wire to the pin is held instead of the cell, so that
+# the repair may still size it: held as a cell on layout Q6, one such buffer
+# left the synchronizer of the lane's dead mark 8 ps short of its bound.
 if {[info exists route_hold_port_buffers] && $route_hold_port_buffers} {
     set held 0
     set bare {}
@@ -38,8 +40,12 @@ if {[info exists route_hold_port_buffers] && $route_hold_port_buffers} {
         set buffers 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
                 $inst setDoNotTouch 1
+                incr buffers
+            } elseif {[string match HB* $master]} {
+                $net setDoNotTouch 1
                 incr buffers
             }
         }

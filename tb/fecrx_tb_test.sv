@@ -3674,7 +3674,7 @@ package fecrx_tb_test_pkg;
         // With the map left empty, each beat read before the clear has lane
         // 17's stale word corrected as an unknown error, and those reports
         // lag the clear by the decoder's pipeline.
-        task behind_clear_round(int round, real late_ns);
+        task behind_clear_round(int round, real late_ns, int clear_threshold = THRESHOLD_AT_RESET);
             int               failures_before;
             int               offset;
             int               first;
@@ -3749,6 +3749,9 @@ package fecrx_tb_test_pkg;
             read_ok(partition_address(CLEARED_LATE_LANE / 9, PART_WINDOW), value);
             if (value != WINDOW_AT_RESET) begin
                 fail($sformatf("round %0d: FAULT_WINDOW reads %0d", round, value));
+            end
+            if (clear_threshold != THRESHOLD_AT_RESET) begin
+                set_clear_threshold(round, clear_threshold);
             end
             write_ok(REG_CONTROL, 32'd1);
             measure(128, 1'b0);
@@ -3902,7 +3905,8 @@ package fecrx_tb_test_pkg;
         endtask
 
         // Lane 17 arrives 10.5 ns after the other 35 lanes, then 8 to 12 ns,
-        // and lies behind the reader when 32 lanes are cleared together
+        // and lies behind the reader when 32 lanes are cleared together.
+        // Two rounds at a fault threshold of 0 follow.
         task run_behind_clear();
             real lateness [CLEARED_ROUNDS];
 
@@ -3914,6 +3918,7 @@ package fecrx_tb_test_pkg;
                 end
                 behind_clear_round(round, lateness[round]);
             end
+            run_strict_clear();
         endtask
 
         // ------------------------------------------------------------------------
@@ -4095,6 +4100,42 @@ package fecrx_tb_test_pkg;
             end
             if (failed != "") begin
                 $display("link starts failed:%s", failed);
+            end
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Late lane cleared at a fault threshold of 0
+        // ------------------------------------------------------------------------
+
+        localparam int  STRICT_ROUNDS    = 2;
+        localparam int  STRICT_THRESHOLD = 0;
+
+        // Only lane 17's partition takes the threshold. Beats read while 32
+        // lanes train can be miscorrected onto the live parity lanes, which
+        // would then be marked at a threshold of 0.
+        task set_clear_threshold(int round, int threshold);
+            int          partition;
+            logic [31:0] value;
+
+            partition = CLEARED_LATE_LANE / 9;
+            write_ok(partition_address(partition, PART_THRESHOLD), threshold);
+            read_ok(partition_address(partition, PART_THRESHOLD), value);
+            if (value != threshold) begin
+                fail($sformatf("round %0d: partition %0d FAULT_THRESHOLD reads %0d, %0d written",
+                               round, partition, value, threshold));
+            end
+            $display("round %0d: FAULT_THRESHOLD %0d in partition %0d (lanes %0d to %0d) until the round ends, %0d in the others",
+                     round, threshold, partition, 9 * partition, 9 * partition + 8, THRESHOLD_AT_RESET);
+        endtask
+
+        // Rounds of behind_clear at FAULT_THRESHOLD 0 across the clear, so
+        // that one counted report of a stale beat of lane 17 marks it
+        task run_strict_clear();
+            real late_ns;
+
+            for (int round = 0; round < STRICT_ROUNDS; round++) begin
+                late_ns = (round == 0) ? 10.5 : 8.0 + real'($urandom_range(0, 3999)) * 0.001;
+                behind_clear_round(CLEARED_ROUNDS + round, late_ns, STRICT_THRESHOLD);
             end
         endtask
 

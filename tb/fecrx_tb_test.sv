@@ -4139,6 +4139,346 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Relock of an early lane after a reader pause
+        // ------------------------------------------------------------------------
+
+        localparam int     PAUSE_LATE_LANE   = 29;
+        localparam int     PAUSE_EARLY_LANE  = 6;
+        localparam int     PAUSE_ROUNDS      = 6;
+        localparam real    PAUSE_LATE_NS     = 29.9;
+        localparam int     PAUSE_SPREAD      = 2;
+        localparam longint PAUSE_DEAD_BEATS  = 560;
+        localparam longint PAUSE_CLEAR_BEATS = 48;
+        localparam longint PAUSE_CLEAR_SPAN  = 32;
+        localparam int     PAUSE_WATCH       = 160;
+
+        // Lateness of each lane at the pins behind the earliest one, and the
+        // extra whole beats of the lanes that follow the reader
+        real    pause_lateness [LANES];
+        longint pause_extra_beats;
+
+        // Lanes placed by their lateness at the pins, the earliest at one
+        // shared edge time, in whole beats of delay and a slip of the clock
+        // as place_lanes does
+        task place_by_lateness(real period_ns);
+            real    present [LANES];
+            real    target;
+            real    gap;
+            longint steps;
+
+            target = -1.0e9;
+            for (int n = 0; n < LANES; n++) begin
+                present[n] = present_ns(n, tx_front, period_ns);
+                if (present[n] - pause_lateness[n] > target) begin
+                    target = present[n] - pause_lateness[n];
+                end
+            end
+            for (int n = 0; n < LANES; n++) begin
+                gap = target + pause_lateness[n] - present[n];
+                steps = longint'($floor(gap / period_ns));
+                gap = (gap - real'(steps) * period_ns) * 1.0e5;
+                lane_delay[n] = lane_delay[n] + steps;
+                lane_slip_ns[n] = $floor(gap + 1.0e-3) / 1.0e5;
+            end
+        endtask
+
+        // One lane moved to a lateness behind a reference lane while it has
+        // no lock, so that its jump in beats is not seen
+        task move_lane(int lane, int reference, real lateness_ns, real period_ns);
+            real    gap;
+            longint steps;
+
+            gap = present_ns(reference, tx_front, period_ns) + lateness_ns - present_ns(lane, tx_front, period_ns);
+            steps = longint'($floor(gap / period_ns));
+            gap = (gap - real'(steps) * period_ns) * 1.0e5;
+            lane_delay[lane] = lane_delay[lane] + steps;
+            lane_slip_ns[lane] = $ceil(gap - 1.0e-3) / 1.0e5;
+        endtask
+
+        // Lead of one lane over another at the pins, in ns
+        function real pin_lead(int lane, int other, real period_ns);
+            return present_ns(other, tx_front, period_ns) - present_ns(lane, tx_front, period_ns);
+        endfunction
+
+        // Pin time of a beat on a lane, from the edge the lane model recorded
+        function real arrival_ns(int lane, longint beat);
+            int slot;
+            slot = int'(beat % RING);
+            if (ring_tag[slot] != beat || ring_arrival[slot][lane] <= 0.0) begin
+                return -1.0;
+            end
+            return ring_arrival[slot][lane];
+        endfunction
+
+        // Output edge of a recorded beat
+        function real output_ns_of(longint beat);
+            foreach (flit_records[i]) begin
+                if (4 * flit_records[i].flit == beat - beat % 4) begin
+                    return flit_records[i].output_ns[int'(beat % 4)];
+                end
+            end
+            return -1.0;
+        endfunction
+
+        // Marks from event index first on are failures of the round
+        task watch_marks(int round, int first, real clear_ns, int cycles_to_watch, inout int seen);
+            for (int c = 0; c < cycles_to_watch; c++) begin
+                cycles(1);
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, %0.0f cycles after the clear of lane %0d",
+                                       round, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns, PAUSE_EARLY_LANE));
+                    end
+                    seen++;
+                end
+            end
+        endtask
+
+        // The late lane is marked, trains and is cleared once the reader has
+        // passed it, so reading pauses until it has caught up. The early lane
+        // was marked before, lost lock in data mode and was moved to its
+        // lead; it relocks so that its first entry is written delay_beats
+        // after the pause. It then returns to data and is cleared, which
+        // must not pause reading, and no lane may be marked.
+        task pause_round(int round, real lead_ns, int early_offset, longint delay_beats, output bit clean);
+            logic [LANES-1:0] both;
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            longint           data_beat;
+            longint           clear_beat;
+            longint           first_write;
+            longint           verify_beat;
+            longint           training_beat;
+            longint           early_switch;
+            longint           resumed_beat;
+            longint           lead_beats;
+            longint           pause_beats;
+            real              measured_lead;
+            real              pause;
+            real              early_pause;
+            real              up_ns;
+            real              resumed_ns;
+            real              write_ns;
+            real              delay_cycles;
+            real              clear_ns;
+            int               failures_before;
+            int               first;
+            int               late_clear_first;
+            int               early_clear_first;
+            int               late_record;
+            int               early_record;
+            int               seen;
+            int               tries;
+            string            relock;
+
+            failures_before = failures;
+            first = events.size();
+            both = lane_mask(PAUSE_EARLY_LANE) | lane_mask(PAUSE_LATE_LANE);
+
+            // Early lane marked in data mode, so it misses its markers
+            map_changing(lane_mask(PAUSE_EARLY_LANE));
+            mark_lanes(lane_mask(PAUSE_EARLY_LANE));
+            settle_map(lane_mask(PAUSE_EARLY_LANE));
+
+            // Late lane marked; it trains and keeps its lock
+            map_changing(both);
+            mark_lanes(lane_mask(PAUSE_LATE_LANE));
+            switch_lanes(lane_mask(PAUSE_LATE_LANE), 1'b0);
+            settle_map(both);
+
+            // Early lane moved to its lead once it has lost lock. The
+            // aligner takes a word one edge after its last bit, so a bit
+            // offset of 15 against 0 adds 15/16 of a beat to the lead at
+            // the pins over the lead on the wire.
+            wait_lanes_lost(lane_mask(PAUSE_EARLY_LANE));
+            lane_offset[PAUSE_EARLY_LANE] = early_offset;
+            cycles(4);
+            move_lane(PAUSE_EARLY_LANE, PAUSE_LATE_LANE,
+                      -lead_ns - real'(early_offset - lane_offset[PAUSE_LATE_LANE]) * LANE_PERIOD_NS / 16.0,
+                      LANE_PERIOD_NS);
+
+            // The reader gains one entry on the late lane in about 16 beats
+            beats(PAUSE_DEAD_BEATS);
+            measured_lead = pin_lead(PAUSE_EARLY_LANE, PAUSE_LATE_LANE, LANE_PERIOD_NS)
+                            - real'(lane_offset[PAUSE_EARLY_LANE] - lane_offset[PAUSE_LATE_LANE]) * LANE_PERIOD_NS / 16.0;
+            check_lane_events(4'd1, first, both);
+
+            // Late lane back to data and cleared 48 to 96 beats after the
+            // switch. The early lane trains from a beat chosen so that it
+            // locks at its second marker and writes its first entry about
+            // delay_beats after the pause.
+            data_beat = next_boundary(tx_front + 8, 64);
+            schedule_mode(PAUSE_LATE_LANE, 1'b1, data_beat);
+            lead_beats = longint'($floor(measured_lead / LANE_PERIOD_NS + 0.5));
+            pause_beats = longint'($floor(PAUSE_LATE_NS / LANE_PERIOD_NS)) - pause_extra_beats - 3;
+            clear_beat = data_beat + PAUSE_CLEAR_BEATS + PAUSE_CLEAR_SPAN / 2;
+            first_write = next_boundary(clear_beat + pause_beats + delay_beats + lead_beats - 32, 64);
+            clear_beat = first_write - lead_beats - pause_beats - delay_beats;
+            if (clear_beat < data_beat + PAUSE_CLEAR_BEATS) begin
+                clear_beat = data_beat + PAUSE_CLEAR_BEATS;
+            end
+            if (clear_beat > data_beat + PAUSE_CLEAR_BEATS + PAUSE_CLEAR_SPAN) begin
+                clear_beat = data_beat + PAUSE_CLEAR_BEATS + PAUSE_CLEAR_SPAN;
+            end
+            training_beat = first_write - 64;
+            schedule_mode(PAUSE_EARLY_LANE, 1'b0, training_beat);
+
+            while (lane_beat[PAUSE_LATE_LANE] < clear_beat) begin
+                cycles(1);
+            end
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            late_clear_first = events.size();
+            map_changing(lane_mask(PAUSE_EARLY_LANE));
+            clear_lanes(lane_mask(PAUSE_LATE_LANE));
+
+            // Locked bit of the early lane; the verifying marker is the last
+            // one it had presented by then
+            up_ns = -1.0;
+            tries = 0;
+            do begin
+                read_ok(lane_address(PAUSE_EARLY_LANE, LANE_STATUS), status);
+                if (status[0]) begin
+                    up_ns = $realtime;
+                end
+                tries++;
+            end while (!status[0] && tries < 200);
+            if (up_ns < 0.0) begin
+                fail($sformatf("round %0d: lane %0d never relocks on training from beat %0d", round,
+                               PAUSE_EARLY_LANE, training_beat));
+            end
+            verify_beat = lane_beat[PAUSE_EARLY_LANE] - lane_beat[PAUSE_EARLY_LANE] % 32;
+            first_write = next_boundary(verify_beat, 64);
+            relock = (verify_beat == training_beat + 32) ? "second marker" : $sformatf("marker at beat %0d", verify_beat);
+
+            settle_map(lane_mask(PAUSE_EARLY_LANE));
+            wait_events(4'd2, late_clear_first, 1);
+            check_lane_events(4'd2, late_clear_first, lane_mask(PAUSE_LATE_LANE));
+            while (lane_beat[PAUSE_EARLY_LANE] < first_write + 2) begin
+                cycles(1);
+            end
+
+            // Pause at the late lane's clear, and the early lane's first
+            // write against the read that ended it
+            pause_from(0, resumed_beat, pause);
+            resumed_ns = output_ns_of(resumed_beat) - READ_TO_OUTPUT_CYCLES * core_period_ns;
+            write_ns = arrival_ns(PAUSE_EARLY_LANE, first_write);
+            delay_cycles = (write_ns - resumed_ns) / core_period_ns;
+            if (pause < BEHIND_PAUSE) begin
+                fail($sformatf("round %0d: pause of %0.0f cycles at the clear of lane %0d, which lay behind the reader",
+                               round, pause, PAUSE_LATE_LANE));
+            end
+
+            // Early lane back to data and cleared
+            switch_lanes(lane_mask(PAUSE_EARLY_LANE), 1'b1);
+            early_switch = mode_switch[PAUSE_EARLY_LANE];
+            while (lane_beat[PAUSE_EARLY_LANE] < early_switch + PAUSE_CLEAR_BEATS + longint'($urandom_range(0, PAUSE_CLEAR_SPAN))) begin
+                cycles(1);
+            end
+            early_record = flit_records.size();
+            early_clear_first = events.size();
+            map_changing('0);
+            poison_allowed = 1'b0;
+            clear_lanes(lane_mask(PAUSE_EARLY_LANE));
+            clear_ns = request_end_ns + core_period_ns;
+            seen = early_clear_first;
+            watch_marks(round, early_clear_first, clear_ns, PAUSE_WATCH, seen);
+            wait_events(4'd2, early_clear_first, 1);
+            check_lane_events(4'd2, early_clear_first, lane_mask(PAUSE_EARLY_LANE));
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("round %0d: DEAD %h after the clear of lane %0d, expected 0", round, dead,
+                               PAUSE_EARLY_LANE));
+            end
+
+            // Every flit after the clear against the data sent, and no pause
+            clean = (failures == failures_before);
+            early_pause = 0.0;
+            if (clean) begin
+                settle_map('0);
+                measure(128, 1'b0);
+                pause_from(early_record, resumed_beat, early_pause);
+                if (early_pause >= BEHIND_PAUSE) begin
+                    fail($sformatf("round %0d: pause of %0.0f cycles at the clear of lane %0d, which leads the reader",
+                                   round, early_pause, PAUSE_EARLY_LANE));
+                end
+                watch_marks(round, early_clear_first, clear_ns, 1, seen);
+                if (count_events(4'd3, -1, first) != 4 || count_events(4'd3, 0, early_clear_first) != 1) begin
+                    fail($sformatf("round %0d: %0d new-map events, %0d of them after the clear of lane %0d", round,
+                                   count_events(4'd3, -1, first), count_events(4'd3, -1, early_clear_first),
+                                   PAUSE_EARLY_LANE));
+                end
+                read_status(status);
+                if (status[5]) begin
+                    fail($sformatf("round %0d: events lost", round));
+                end
+            end
+            flit_records_on = 1'b0;
+            clean = (failures == failures_before);
+
+            $display("round %0d: pause of %0.0f cycles at the clear of lane %0d; lane %0d leads it by %0.3f ns, relocks on the %s and writes beat %0d %0.0f cycles after the pause; pause of %0.0f cycles at its clear; %0d checks failed",
+                     round, pause, PAUSE_LATE_LANE, PAUSE_EARLY_LANE, measured_lead, relock, first_write,
+                     delay_cycles, early_pause, failures - failures_before);
+        endtask
+
+        // Lanes within 2 beats of lane 0, lane 29 29.9 ns after lane 0, and
+        // lane 6 15.2 to 29.99 ns before lane 29 on the wire, relocking at a
+        // new lead in each round at several delays after lane 29's pause
+        task run_relock_after_pause();
+            real    leads [PAUSE_ROUNDS];
+            longint delays [PAUSE_ROUNDS];
+            int     offsets [PAUSE_ROUNDS];
+            int     extra;
+            bit     clean;
+
+            leads   = '{27.5, 15.2, 29.99, 22.4, 28.0, 29.99};
+            offsets = '{0, 0, 15, 0, 0, 15};
+            delays  = '{8, 40, 16, 300, 120, 60};
+
+            setup_lanes(0);
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            map_changing('1);
+            active_map = '0;
+            pause_extra_beats = 0;
+            for (int n = 0; n < LANES; n++) begin
+                lane_offset[n] = 0;
+                pause_lateness[n] = 0.0;
+                if (n != 0 && n != PAUSE_LATE_LANE && n != PAUSE_EARLY_LANE) begin
+                    extra = $urandom_range(0, PAUSE_SPREAD);
+                    pause_lateness[n] = real'(extra) * LANE_PERIOD_NS;
+                    pause_extra_beats = (extra > pause_extra_beats) ? extra : pause_extra_beats;
+                end
+            end
+            pause_lateness[PAUSE_LATE_LANE] = PAUSE_LATE_NS;
+            pause_lateness[PAUSE_EARLY_LANE] = PAUSE_LATE_NS - leads[0];
+            #(5.0);
+            place_by_lateness(LANE_PERIOD_NS);
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+            $display("lanes within %0d beats of lane 0, lane %0d %0.3f ns after lane 0",
+                     pause_extra_beats, PAUSE_LATE_LANE, -pin_lead(PAUSE_LATE_LANE, 0, LANE_PERIOD_NS));
+
+            clean = 1'b1;
+            for (int round = 0; round < PAUSE_ROUNDS && clean; round++) begin
+                pause_round(round, leads[round], offsets[round], delays[round], clean);
+                if (!clean && round < PAUSE_ROUNDS - 1) begin
+                    $display("rounds %0d to %0d left out after a failed round", round + 1, PAUSE_ROUNDS - 1);
+                end
+            end
+            if (clean) begin
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -4171,6 +4511,7 @@ package fecrx_tb_test_pkg;
                 "behind_clear":    run_behind_clear();
                 "dead_late_end":   run_end_lane(1'b1);
                 "dead_early_end":  run_end_lane(1'b0);
+                "relock_after_pause": run_relock_after_pause();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -384,11 +384,14 @@ lane's delay. Two lanes that follow their arrivals, with their ``w_n`` taken
 on one ``core_clk`` edge, therefore still differ by at most 31 entries, since
 30.003 + 0.94 beats is below 31 beats plus one edge. A dead lane may lie 31
 entries behind the latest live lane while another dead lane leads it by 31,
-which leaves one value of the 6-bit distance to spare. r itself trails the
-latest live lane by a lag that grows during every reader pause, so the
-writers keep each lane's side of r as a state and set it only from distances
-taken on one edge: at the pointer load, where r equals the latest live
-lane's ``w_n``, and against a reference lane (section 4.1).
+which leaves one value of the 6-bit distance to spare. While it reads, r
+trails the latest live lane by 2 or 3 entries (3 or 4 to its head), but when
+the reader has waited on a lane that is then dropped, such as a lane whose
+clock has stopped, r trails the others by that wait as well, and catches up
+by only one entry in about 17 cycles. The writers therefore keep each lane's
+side of r as a state and set it only from distances taken on one edge: at
+the pointer load, where r equals the latest live lane's ``w_n``, and against
+a reference lane (section 4.1).
 
 The reader follows the latest live lane, and the earliest lane runs ahead of r
 by the skew plus the latest lane's delay from its elastic buffer write to the
@@ -1430,13 +1433,13 @@ specification.
   counts as behind, and after its clear the reader waits on it until the
   watchdog marks it (cause 2), which pauses reading for 48 cycles. A lane at
   the late end is not put ahead by one such entry.
-* A new sequence is judged only while a reference lane exists. A reader
-  pause of more than about 27 cycles lets every live lane reach the pop
-  window, and no lane is then a reference until one drains, which takes
-  about 17 cycles for each entry it holds. A lane cleared before it is judged
-  is not popped freely and can be marked by the watchdog (cause 2). The
-  specified order of section 4.7, a clear 48 to 96 beats after the switch to
-  data, leaves the lane judged long before.
+* A new sequence is judged only while a reference lane exists. While the
+  reader waits more than about 25 cycles for a lane cleared behind it, every
+  other live lane reaches the pop window and none has drained, so a
+  judgement waits until the cleared lane has caught up and serves as the
+  reference. A lane cleared before it is judged is not popped freely and can
+  be marked by the watchdog (cause 2). The order of section 4.7, a clear 48
+  to 96 beats after the switch to data, leaves the lane judged long before.
 * The link-up scan tells the later of two live lanes by a lead of 1 to 31
   entries. A write pointer synchronizer that resolves a cycle late can show
   32 at the skew budget, and r may then be loaded from the earlier lane. The

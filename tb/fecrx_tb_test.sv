@@ -4479,6 +4479,352 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Relock of an early lane after a stopped lane clock
+        // ------------------------------------------------------------------------
+
+        localparam int     STOP_EARLY_LANE     = 11;
+        localparam int     STOP_REFERENCE_LANE = 0;
+        localparam int     STOP_ROUNDS         = 6;
+        localparam int     STOP_SPREAD         = 2;
+        localparam longint STOP_CLEAR_BEATS    = 48;
+        localparam longint STOP_CLEAR_SPAN     = 32;
+        localparam int     STOP_WATCH          = 160;
+        localparam real    STOP_LONGEST_PAUSE  = 32.0;
+
+        // Core cycles from the stop of a lane clock to the reader's drop of
+        // the lane, for a lane level with the latest live lane: its elastic
+        // buffer drains, then it shows no beat for 8 cycles
+        localparam real    STOP_TO_MARK_CYCLES = 15.0;
+
+        // Pin time of the last bit of a beat yet to come on a lane. With a
+        // bit offset that bit comes with the edge of the next beat.
+        function real coming_arrival_ns(int lane, longint beat, real period_ns);
+            return present_ns(lane, beat, period_ns) + ((lane_offset[lane] != 0) ? period_ns : 0.0);
+        endfunction
+
+        // Mark events in [first, last): the early lane by register and the
+        // stopped lane by its writer, once each
+        task check_stop_marks(int round, int first, int last, int stopped);
+            int register_marks;
+            int stall_marks;
+            register_marks = 0;
+            stall_marks = 0;
+            for (int i = first; i < last; i++) begin
+                if (events[i].code == 4'd1) begin
+                    if (events[i].lane == 6'(STOP_EARLY_LANE) && events[i].cause == 8'd3) begin
+                        register_marks++;
+                    end else if (events[i].lane == 6'(stopped) && events[i].cause == 8'd2) begin
+                        stall_marks++;
+                    end else begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, before the clear of lane %0d",
+                                       round, events[i].lane, events[i].cause, STOP_EARLY_LANE));
+                    end
+                end
+            end
+            if (register_marks != 1 || stall_marks != 1) begin
+                fail($sformatf("round %0d: %0d register marks of lane %0d and %0d stall marks of lane %0d, expected one each",
+                               round, register_marks, STOP_EARLY_LANE, stall_marks, stopped));
+            end
+        endtask
+
+        // Every mark from event index seen on fails the round
+        task watch_clear(int round, int lane, real clear_ns, int cycles_to_watch, inout int seen);
+            for (int c = 0; c < cycles_to_watch; c++) begin
+                cycles(1);
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, %0.0f cycles after the clear of lane %0d",
+                                       round, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns, lane));
+                    end
+                    seen++;
+                end
+            end
+        endtask
+
+        // The early lane is marked in data mode, loses lock and is moved to
+        // its lead while it hunts. It trains from a beat chosen so that its
+        // first entry reaches its pins delay_cycles after the writer drops
+        // the stopped lane, whose clock stops while it is level with the
+        // latest live lane. The reader waits on that lane until its mark,
+        // and makes up the lag it took over the next 100 cycles or so. The
+        // early lane returns to data and is cleared, which must not pause
+        // reading. The stopped lane then restarts, relocks and is cleared,
+        // or stays dead.
+        task stop_round(int round, real lead_ns, int early_offset, real delay_cycles, int stopped, bit restart,
+                        output bit clean);
+            logic [LANES-1:0] base;
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            logic [31:0]      errors_before;
+            logic [31:0]      errors_after;
+            longint           first_write;
+            longint           verify_beat;
+            longint           training_beat;
+            longint           early_switch;
+            longint           stopped_switch;
+            longint           resumed_beat;
+            real              measured_lead;
+            real              stop_ns;
+            real              resumed_ns;
+            real              mark_delay;
+            real              stop_pause;
+            real              early_pause;
+            real              clear_ns;
+            int               failures_before;
+            int               first;
+            int               stop_first;
+            int               early_clear_first;
+            int               stopped_clear_first;
+            int               early_record;
+            int               maps;
+            int               seen;
+            int               tries;
+            string            relock;
+            string            ending;
+
+            failures_before = failures;
+            first = events.size();
+            base = dead_lanes;
+
+            // Early lane marked in data mode, so that it misses its markers
+            map_changing(base | lane_mask(STOP_EARLY_LANE));
+            mark_lanes(lane_mask(STOP_EARLY_LANE));
+            settle_map(base | lane_mask(STOP_EARLY_LANE));
+
+            // Moved to its lead once it has lost lock. A bit offset of 15
+            // against 0 adds 15/16 of a beat to the lead at the pins.
+            wait_lanes_lost(lane_mask(STOP_EARLY_LANE));
+            lane_offset[STOP_EARLY_LANE] = early_offset;
+            cycles(4);
+            move_lane(STOP_EARLY_LANE, STOP_REFERENCE_LANE,
+                      -lead_ns - real'(early_offset - lane_offset[STOP_REFERENCE_LANE]) * LANE_PERIOD_NS / 16.0,
+                      LANE_PERIOD_NS);
+            cycles(24);
+            measured_lead = pin_lead(STOP_EARLY_LANE, STOP_REFERENCE_LANE, LANE_PERIOD_NS)
+                            - real'(early_offset - lane_offset[STOP_REFERENCE_LANE]) * LANE_PERIOD_NS / 16.0;
+
+            // Training from a beat with b % 64 == 0, so that the lane locks
+            // at its second marker and writes from the next such beat. The
+            // training words are quiet and both markers match at one offset
+            // only, so that a false match in the data before them can cost
+            // the first marker alone. The lane then verifies on the second
+            // one, whose index is 0, and writes from there as well.
+            first_write = next_boundary(tx_front + 80 + longint'($ceil(delay_cycles + STOP_TO_MARK_CYCLES)), 64);
+            lane_quiet[STOP_EARLY_LANE] = 1'b1;
+            schedule_mode(STOP_EARLY_LANE, 1'b0, first_write - 64);
+            while (marker_match_count(STOP_EARLY_LANE, first_write - 64) != 1
+                   || marker_match_count(STOP_EARLY_LANE, first_write - 32) != 1) begin
+                first_write = first_write + 64;
+                mode_switch[STOP_EARLY_LANE] = first_write - 64;
+            end
+            training_beat = first_write - 64;
+            stop_ns = coming_arrival_ns(STOP_EARLY_LANE, first_write, LANE_PERIOD_NS)
+                      - (delay_cycles + STOP_TO_MARK_CYCLES) * core_period_ns;
+
+            // Clock of the stopped lane held low at the chosen time
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            if (stop_ns < $realtime + 24.0 * core_period_ns) begin
+                fail($sformatf("round %0d: stop of lane %0d's clock at %0.3f ns is too close", round, stopped,
+                               stop_ns));
+            end else begin
+                #(stop_ns - $realtime);
+            end
+            stop_first = events.size();
+            map_changing(base | lane_mask(STOP_EARLY_LANE) | lane_mask(stopped));
+            stop_lane_clock(stopped, 1'b1);
+            wait_events(4'd1, stop_first, 1);
+            settle_map(base | lane_mask(STOP_EARLY_LANE) | lane_mask(stopped));
+
+            // Locked bit of the early lane just after its first entry
+            while (lane_beat[STOP_EARLY_LANE] < first_write + 12) begin
+                cycles(1);
+            end
+            read_ok(lane_address(STOP_EARLY_LANE, LANE_STATUS), status);
+            relock = $sformatf("by beat %0d", first_write);
+            if (!status[0]) begin
+                tries = 0;
+                do begin
+                    read_ok(lane_address(STOP_EARLY_LANE, LANE_STATUS), status);
+                    tries++;
+                end while (!status[0] && tries < 200);
+                if (!status[0]) begin
+                    fail($sformatf("round %0d: lane %0d never relocks on training from beat %0d", round,
+                                   STOP_EARLY_LANE, training_beat));
+                end
+                verify_beat = lane_beat[STOP_EARLY_LANE] - lane_beat[STOP_EARLY_LANE] % 32;
+                first_write = next_boundary(verify_beat, 64);
+                relock = $sformatf("on the marker at beat %0d", verify_beat);
+                while (lane_beat[STOP_EARLY_LANE] < first_write + 2) begin
+                    cycles(1);
+                end
+            end
+
+            // Pause at the stop, and the early lane's first entry at its
+            // pins against the read that ended the pause
+            pause_from(0, resumed_beat, stop_pause);
+            resumed_ns = output_ns_of(resumed_beat) - READ_TO_OUTPUT_CYCLES * core_period_ns;
+            mark_delay = (arrival_ns(STOP_EARLY_LANE, first_write) - resumed_ns) / core_period_ns;
+            if (stop_pause >= STOP_LONGEST_PAUSE) begin
+                fail($sformatf("round %0d: reading paused for %0.0f cycles at the stop of lane %0d's clock", round,
+                               stop_pause, stopped));
+            end
+            if (restart) begin
+                stop_lane_clock(stopped, 1'b0);
+            end
+
+            // Early lane back to data and cleared 48 to 80 beats after the
+            // switch. No symbol error is sent, so a corrected one after the
+            // clear is a misread entry.
+            switch_lanes(lane_mask(STOP_EARLY_LANE), 1'b1);
+            lane_quiet[STOP_EARLY_LANE] = 1'b0;
+            early_switch = mode_switch[STOP_EARLY_LANE];
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+            read_ok(lane_address(STOP_EARLY_LANE, LANE_SYMBOL_ERR), errors_before);
+            while (lane_beat[STOP_EARLY_LANE] < early_switch + STOP_CLEAR_BEATS
+                                                + longint'($urandom_range(0, STOP_CLEAR_SPAN))) begin
+                cycles(1);
+            end
+            check_stop_marks(round, first, events.size(), stopped);
+            early_record = flit_records.size();
+            early_clear_first = events.size();
+            map_changing(base | lane_mask(stopped));
+            poison_allowed = 1'b0;
+            clear_lanes(lane_mask(STOP_EARLY_LANE));
+            clear_ns = request_end_ns + core_period_ns;
+            seen = early_clear_first;
+            watch_clear(round, STOP_EARLY_LANE, clear_ns, STOP_WATCH, seen);
+            wait_events(4'd2, early_clear_first, 1);
+            check_lane_events(4'd2, early_clear_first, lane_mask(STOP_EARLY_LANE));
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != (base | lane_mask(stopped))) begin
+                fail($sformatf("round %0d: DEAD %h after the clear of lane %0d, expected %h", round, dead,
+                               STOP_EARLY_LANE, base | lane_mask(stopped)));
+            end
+            pause_from(early_record, resumed_beat, early_pause);
+            if (early_pause >= BEHIND_PAUSE) begin
+                fail($sformatf("round %0d: reading paused for %0.0f cycles at the clear of lane %0d, which leads the reader",
+                               round, early_pause, STOP_EARLY_LANE));
+            end
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+            read_ok(lane_address(STOP_EARLY_LANE, LANE_SYMBOL_ERR), errors_after);
+            if (corrected_after != corrected_before || errors_after != errors_before) begin
+                fail($sformatf("round %0d: clear of lane %0d: SYMBOLS_CORRECTED %0d to %0d, SYMBOL_ERR %0d to %0d",
+                               round, STOP_EARLY_LANE, corrected_before, corrected_after, errors_before,
+                               errors_after));
+            end
+            flit_records_on = 1'b0;
+
+            // Stopped lane relocked on training and cleared, or left dead
+            clean = (failures == failures_before);
+            ending = restart ? "restarts and stays dead" : "stays dead with its clock stopped";
+            if (clean && restart) begin
+                settle_map(base | lane_mask(stopped));
+                wait_lanes_lost(lane_mask(stopped));
+                switch_lanes(lane_mask(stopped), 1'b0);
+                wait_lanes_up(lane_mask(stopped));
+                switch_lanes(lane_mask(stopped), 1'b1);
+                stopped_switch = mode_switch[stopped];
+                while (lane_beat[stopped] < stopped_switch + STOP_CLEAR_BEATS
+                                            + longint'($urandom_range(0, STOP_CLEAR_SPAN))) begin
+                    cycles(1);
+                end
+                stopped_clear_first = events.size();
+                map_changing(base);
+                poison_allowed = 1'b0;
+                clear_lanes(lane_mask(stopped));
+                clear_ns = request_end_ns + core_period_ns;
+                watch_clear(round, stopped, clear_ns, STOP_WATCH, seen);
+                wait_events(4'd2, stopped_clear_first, 1);
+                check_lane_events(4'd2, stopped_clear_first, lane_mask(stopped));
+                ending = "restarts, relocks and is cleared";
+            end
+
+            // Every flit against the data sent, then the events of the round
+            clean = (failures == failures_before);
+            if (clean) begin
+                settle_map(dead_lanes);
+                measure(128, 1'b0);
+                watch_clear(round, restart ? stopped : STOP_EARLY_LANE, clear_ns, 1, seen);
+                maps = count_events(4'd3, -1, first);
+                if (maps != 3 + int'(restart)
+                    || count_events(4'd3, $countones(base) + 1, early_clear_first) != 1
+                    || (restart && count_events(4'd3, $countones(base), early_clear_first) != 1)) begin
+                    fail($sformatf("round %0d: %0d new-map events, %0d of them after the clear of lane %0d", round,
+                                   maps, count_events(4'd3, -1, early_clear_first), STOP_EARLY_LANE));
+                end
+                read_status(status);
+                if (status[5]) begin
+                    fail($sformatf("round %0d: events lost", round));
+                end
+            end
+            clean = (failures == failures_before);
+
+            $display("round %0d: lane %0d leads lane %0d by %0.3f ns at bit offset %0d; lane %0d's clock stops and reading pauses for %0.0f cycles until its mark; lane %0d relocks %s and writes beat %0d %0.0f cycles after the mark; pause of %0.0f cycles at its clear; lane %0d %s; %0d checks failed",
+                     round, STOP_EARLY_LANE, STOP_REFERENCE_LANE, measured_lead, early_offset, stopped, stop_pause,
+                     STOP_EARLY_LANE, relock, first_write, mark_delay, early_pause, stopped, ending,
+                     failures - failures_before);
+        endtask
+
+        // Lane 11 relocks 25 to 29.99 ns ahead of lanes aligned within 2
+        // beats, 10 to 150 cycles after a stopped lane clock paused the reader
+        task run_relock_after_stop();
+            real    leads [STOP_ROUNDS];
+            real    delays [STOP_ROUNDS];
+            int     offsets [STOP_ROUNDS];
+            int     stopped [STOP_ROUNDS];
+            bit     restarts [STOP_ROUNDS];
+            bit     clean;
+
+            leads    = '{29.99, 27.0, 29.99, 25.0, 29.99, 29.99};
+            offsets  = '{15, 0, 15, 0, 15, 15};
+            delays   = '{20.0, 60.0, 60.0, 10.0, 150.0, 40.0};
+            stopped  = '{24, 33, 15, 24, 33, 24};
+            restarts = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+
+            setup_lanes(0);
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            map_changing('1);
+            active_map = '0;
+            for (int n = 0; n < LANES; n++) begin
+                lane_offset[n] = 0;
+                pause_lateness[n] = real'($urandom_range(0, STOP_SPREAD)) * LANE_PERIOD_NS;
+            end
+            pause_lateness[STOP_REFERENCE_LANE] = real'(STOP_SPREAD) * LANE_PERIOD_NS;
+            foreach (stopped[i]) begin
+                pause_lateness[stopped[i]] = real'(STOP_SPREAD) * LANE_PERIOD_NS;
+            end
+            #(5.0);
+            place_by_lateness(LANE_PERIOD_NS);
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+            $display("lanes within %0d beats of lane %0d, lanes %0d, %0d and %0d level with it",
+                     STOP_SPREAD, STOP_REFERENCE_LANE, stopped[0], stopped[1], stopped[2]);
+
+            clean = 1'b1;
+            for (int round = 0; round < STOP_ROUNDS && clean; round++) begin
+                stop_round(round, leads[round], offsets[round], delays[round], stopped[round], restarts[round],
+                           clean);
+                if (!clean && round < STOP_ROUNDS - 1) begin
+                    $display("rounds %0d to %0d left out after a failed round", round + 1, STOP_ROUNDS - 1);
+                end
+            end
+            if (clean) begin
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -4512,6 +4858,7 @@ package fecrx_tb_test_pkg;
                 "dead_late_end":   run_end_lane(1'b1);
                 "dead_early_end":  run_end_lane(1'b0);
                 "relock_after_pause": run_relock_after_pause();
+                "relock_after_stop": run_relock_after_stop();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

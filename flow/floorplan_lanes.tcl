@@ -49,6 +49,11 @@ set core_area   [expr {$scan_area / $floorplan_utilization}]
 set core_height [expr {sqrt($core_area / $floorplan_aspect)}]
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set sites       [expr {int(ceil($floorplan_aspect * $rows * $row_height / $site_width))}]
+if {$rows > $floorplan_rows_frozen || $sites > $floorplan_sites_frozen} {
+    puts "floorplan: core of $sites sites by $rows rows held at the frozen $floorplan_sites_frozen by $floorplan_rows_frozen"
+    set rows  $floorplan_rows_frozen
+    set sites $floorplan_sites_frozen
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width  + 2 * $floorplan_margin}]

@@ -11,6 +11,13 @@ set floorplan_aspect      1.5
 set floorplan_margin      1.08
 set floorplan_slices      9
 
+# The outline was frozen at the RTL freeze, a core of 2,033 sites by 271
+# rows (109.782 x 73.170 um), a goal of sign-off. A later netlist fills it
+# rather than growing it: the mends of release 1.7 raised the computed core
+# to 2,041 sites by 272 rows.
+set floorplan_sites_frozen 2033
+set floorplan_rows_frozen  271
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

@@ -27,13 +27,14 @@ sdc  = ["constraints/fecrx_lanes.shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # The partition alone at its own pins: counters run to saturation, elastic
-# buffers overflow at each entry, and a live lane is reset in traffic at each
-# sixteenth of the core cycle, none of which the top's bench reaches in its
-# time.
+# buffers overflow at each entry, a live lane is reset in traffic at each
+# sixteenth of the core cycle, and single fault events are placed at each
+# edge of the live hold, none of which the top's bench reaches in its time.
 [[extra_bench]]
 top      = "fecrx_lanes_tb"
 files    = ["model/fecrx_model_pkg.sv", "tb/fecrx_lanes_tb.sv"]
-plusargs = ["+test=saturation +seed=1", "+test=overflow +seed=2", "+test=lane_reset_traffic +seed=3"]
+plusargs = ["+test=saturation +seed=1", "+test=overflow +seed=2", "+test=lane_reset_traffic +seed=3",
+            "+test=fault_hold +seed=4"]
 
 # ------------------------------------------------------------------------------
 # Port budgets, drivers and loads

@@ -456,6 +456,16 @@ module fecrx_lanes_tb;
     bit          request_pending = 1'b0;
     bit          pending_write;
     logic [7:0]  pending_addr;
+    bit          pending_fixed = 1'b0;
+    logic [31:0] pending_wdata;
+
+    // Symbol pulses and held relock entries at numbered core edges (the
+    // count runs in the fault hold section)
+    longint      core_edge = 0;
+    longint      symerr_from   [SLOTS] = '{default: -1};
+    longint      symerr_to     [SLOTS] = '{default: -1};
+    bit          restart_held  [SLOTS] = '{default: 1'b0};
+    longint      release_edge  [SLOTS] = '{default: -1};
 
     int          collide_lane = -1;
     bit          collide_write;
@@ -476,6 +486,12 @@ module fecrx_lanes_tb;
         return have_base[k] && expect_beat[k] == collide_beat && head_matches(k, collide_beat);
     endfunction
 
+    // The head holds a restart entry until the edge chosen for its transfer
+    function automatic bit entry_held(int k);
+        return restart_held[k] && core_edge + 1 != release_edge[k] && col_valid[k] === 1'b1 && have_base[k]
+               && head_restarts(k);
+    endfunction
+
     always @(negedge core_clk) begin
         bit at_target;
 
@@ -488,9 +504,10 @@ module fecrx_lanes_tb;
             if (stop_entry >= 0 && (transfers[k] % EB_ENTRIES) == stop_entry) begin
                 hold[k] = 1'b1;
             end
-            col_ready[k] <= reset_seen && !hold[k] && !(at_target && k == collide_lane)
+            col_ready[k] <= reset_seen && !hold[k] && !(at_target && k == collide_lane) && !entry_held(k)
                             && ($urandom_range(0, 99) < ready_percent);
-            lane_symerr[k] <= symerr_always || ($urandom_range(0, 99) < symerr_percent);
+            lane_symerr[k] <= symerr_always || ($urandom_range(0, 99) < symerr_percent)
+                              || (core_edge + 1 >= symerr_from[k] && core_edge + 1 <= symerr_to[k]);
         end
         if (!bus_busy && at_target) begin
             col_ready[collide_lane] <= 1'b1;
@@ -505,7 +522,7 @@ module fecrx_lanes_tb;
             reg_valid <= 1'b1;
             reg_write <= pending_write;
             reg_addr <= pending_addr;
-            reg_wdata <= 32'($urandom);
+            reg_wdata <= pending_fixed ? pending_wdata : 32'($urandom);
             bus_busy = 1'b1;
             request_pending = 1'b0;
         end
@@ -864,6 +881,290 @@ module fecrx_lanes_tb;
         end
     endtask
 
+    // ========================================================================
+    // Fault hold
+    // ========================================================================
+
+    // Lane 5 faults at a threshold of 0 on single increments placed around
+    // the live edges of the fault rule: symbol pulses after lane_dead_5
+    // falls, after a core reset with the lane live and while it is dead,
+    // and relock entries popped around a change of lane_dead_5.
+    localparam int FAULT_LANE      = 5;
+    localparam int LIVE_HOLD       = 15;
+    localparam int FAULT_WAIT      = 8;
+    localparam int LAST_OFFSET     = 20;
+    localparam int PARTITION       = 15;
+    localparam int FAULT_THRESHOLD = 0;
+    localparam int FAULT_WINDOW    = 1;
+
+    // A window of 2^15 core cycles is longer than the run, so no window
+    // ends between an increment and its fault
+    localparam int WINDOW_BITS     = 15;
+
+    int          fault_total = 0;
+    longint      fault_edge = -1;
+    int          symbol_sent = 0;
+    int          align_sent = 0;
+    bit          transfer_seen;
+
+    // Edge count and the fault lane's outputs, in one process so that
+    // every sample is taken under the count of its own edge
+    always @(posedge core_clk) begin
+        core_edge++;
+        if (lane_fault[FAULT_LANE] === 1'b1 && core_rst_n) begin
+            fault_total++;
+            fault_edge = core_edge;
+        end
+        if (core_edge == release_edge[FAULT_LANE]) begin
+            transfer_seen = col_valid[FAULT_LANE] === 1'b1 && col_ready[FAULT_LANE] === 1'b1;
+        end
+    end
+
+    task automatic write_partition(int register, logic [31:0] value);
+        while (request_pending || bus_busy) begin
+            cycles(1);
+        end
+        pending_write = 1'b1;
+        pending_addr = {4'(PARTITION), 4'(register)};
+        pending_wdata = value;
+        pending_fixed = 1'b1;
+        request_pending = 1'b1;
+        while (request_pending || bus_busy) begin
+            cycles(1);
+        end
+        pending_fixed = 1'b0;
+    endtask
+
+    // Returns at the falling edge after the rising edge numbered target
+    task automatic wait_edge(longint target);
+        do begin
+            @(negedge core_clk);
+        end while (core_edge < target);
+    endtask
+
+    // Faults since a step began, against the one expected after the edge
+    // of its counted event
+    task automatic judge_faults(string step, int faults_before, bit expected, longint event_edge);
+        int    seen;
+        string noun;
+
+        seen = fault_total - faults_before;
+        noun = "faults";
+        if (seen == 1) begin
+            noun = "fault";
+        end
+        if (expected && seen == 0) begin
+            fail($sformatf("lane %0d: %s gave no fault, expected one", FAULT_LANE, step));
+        end else if (!expected && seen > 0) begin
+            fail($sformatf("lane %0d: %s gave %0d %s (the last at edge %0d), expected none", FAULT_LANE, step,
+                           seen, noun, fault_edge));
+        end else if (seen > 1) begin
+            fail($sformatf("lane %0d: %s gave %0d faults, expected one", FAULT_LANE, step, seen));
+        end else if (expected && (fault_edge <= event_edge || fault_edge > event_edge + FAULT_WAIT)) begin
+            fail($sformatf("lane %0d: %s faulted at edge %0d, %0d edges after the event", FAULT_LANE, step,
+                           fault_edge, fault_edge - event_edge));
+        end
+        $display("lane %0d: %s, %0d %s", FAULT_LANE, step, seen, noun);
+    endtask
+
+    // Both counters must hold every increment sent, dead or live
+    task automatic check_sent();
+        access(1'b0, FAULT_LANE, SYMBOL_ERR);
+        if (last_read != 32'(symbol_sent)) begin
+            fail($sformatf("lane %0d SYMBOL_ERR %0d after %0d symbol pulses", FAULT_LANE, last_read, symbol_sent));
+        end
+        access(1'b0, FAULT_LANE, ALIGN_ERR);
+        if (last_read != 32'(align_sent)) begin
+            fail($sformatf("lane %0d ALIGN_ERR %0d after %0d relock entries", FAULT_LANE, last_read, align_sent));
+        end
+    endtask
+
+    // A pulse sampled at the pins at edge P is held by the increment
+    // register from P on, which is where it arrives at the fault monitor.
+    // With D the first edge that samples lane_dead_k at 0, the lane has then
+    // been live for P - D + 1 cycles, so the pulse counts from P = D + 14 on
+    // and not at D + 13. The beats read at E0 = D to D + 2 report at D + 11
+    // to D + 13, the first three beats read after a clear.
+    function automatic bit symbol_counts(int offset);
+        return offset >= LIVE_HOLD - 1;
+    endfunction
+
+    task automatic symbol_after_fall(int offset);
+        longint live_edge;
+        int     faults_before;
+
+        @(negedge core_clk);
+        lane_dead[FAULT_LANE] = 1'b1;
+        repeat (4) @(negedge core_clk);
+        faults_before = fault_total;
+        lane_dead[FAULT_LANE] = 1'b0;
+        live_edge = core_edge + 1;
+        symerr_from[FAULT_LANE] = live_edge + offset;
+        symerr_to[FAULT_LANE] = live_edge + offset;
+        symbol_sent++;
+        wait_edge(live_edge + offset + FAULT_WAIT);
+        judge_faults($sformatf("symbol pulse in live cycle %0d after lane_dead fell", offset + 1), faults_before,
+                     symbol_counts(offset), live_edge + offset);
+    endtask
+
+    // The core domain leaves reset at the third edge after core_rst_n rises,
+    // because its synchronizer holds it for two cycles. That edge takes the
+    // place of D, with lane_dead_5 held at 0 through the reset.
+    task automatic symbol_after_reset(int offset);
+        longint live_edge;
+        int     faults_before;
+
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+            have_base[k] = 1'b0;
+            restarts_due[k] = 0;
+            for (int c = 0; c < 4; c++) begin
+                model[k][c] = 0;
+            end
+        end
+        symbol_sent = 0;
+        align_sent = 0;
+        #(40.0);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        live_edge = core_edge + 3;
+        symerr_from[FAULT_LANE] = live_edge + offset;
+        symerr_to[FAULT_LANE] = live_edge + offset;
+        symbol_sent++;
+        faults_before = fault_total;
+
+        // Threshold and window written in the first cycles out of reset
+        wait_edge(live_edge - 2);
+        @(posedge core_clk);
+        write_partition(FAULT_THRESHOLD, 32'd0);
+        write_partition(FAULT_WINDOW, 32'(WINDOW_BITS));
+        wait_edge(live_edge + offset + FAULT_WAIT);
+        judge_faults($sformatf("symbol pulse in live cycle %0d after the core reset", offset + 1), faults_before,
+                     symbol_counts(offset), live_edge + offset);
+    endtask
+
+    // A pulse in every cycle of a dead stretch, from the edge that first
+    // samples lane_dead_5 at 1
+    task automatic symbol_while_dead();
+        longint dead_edge;
+        int     faults_before;
+
+        @(negedge core_clk);
+        lane_dead[FAULT_LANE] = 1'b0;
+        repeat (LIVE_HOLD + 8) @(negedge core_clk);
+        faults_before = fault_total;
+        lane_dead[FAULT_LANE] = 1'b1;
+        dead_edge = core_edge + 1;
+        symerr_from[FAULT_LANE] = dead_edge;
+        symerr_to[FAULT_LANE] = dead_edge + LAST_OFFSET;
+        symbol_sent += LAST_OFFSET + 1;
+        wait_edge(dead_edge + LAST_OFFSET + FAULT_WAIT);
+        judge_faults($sformatf("%0d symbol pulses from the first dead edge on", LAST_OFFSET + 1), faults_before, 1'b0,
+                     dead_edge);
+    endtask
+
+    // A relock entry of lane 5 is popped at edge T, with lane_dead_5
+    // sampled at the given values over the four edges before T, at T and
+    // at T + 1. It counts only if lane_dead_5 is 0 at T.
+    task automatic align_entry(bit dead_before, bit dead_at, bit dead_after);
+        longint transfer_edge;
+        int     faults_before;
+        int     waited;
+
+        // Overflow, then hold the relock entry at the head
+        faults_before = fault_total;
+        restart_held[FAULT_LANE] = 1'b1;
+        hold[FAULT_LANE] = 1'b1;
+        wait_lane_beats(FAULT_LANE, EB_ENTRIES + 16);
+        restarts_due[FAULT_LANE] = 1;
+        hold[FAULT_LANE] = 1'b0;
+        waited = 0;
+        do begin
+            @(negedge core_clk);
+            waited++;
+        end while (!(col_valid[FAULT_LANE] === 1'b1 && have_base[FAULT_LANE] && head_restarts(FAULT_LANE))
+                   && waited < 2000);
+        if (waited >= 2000) begin
+            fail($sformatf("lane %0d did not relock after its overflow", FAULT_LANE));
+            restart_held[FAULT_LANE] = 1'b0;
+            return;
+        end
+
+        // Dead bit around the transfer
+        lane_dead[FAULT_LANE] = dead_before;
+        transfer_edge = core_edge + 5;
+        release_edge[FAULT_LANE] = transfer_edge;
+        transfer_seen = 1'b0;
+        wait_edge(transfer_edge - 1);
+        lane_dead[FAULT_LANE] = dead_at;
+        @(negedge core_clk);
+        lane_dead[FAULT_LANE] = dead_after;
+        align_sent++;
+        wait_edge(transfer_edge + FAULT_WAIT);
+        restart_held[FAULT_LANE] = 1'b0;
+        release_edge[FAULT_LANE] = -1;
+        if (!transfer_seen || restarts_due[FAULT_LANE] != 0) begin
+            fail($sformatf("lane %0d: the relock entry was not popped at edge %0d", FAULT_LANE, transfer_edge));
+        end
+        judge_faults($sformatf("relock entry popped with lane_dead %0d, %0d, %0d before, at and after it",
+                               dead_before, dead_at, dead_after), faults_before, !dead_at, transfer_edge);
+    endtask
+
+    task automatic run_fault_hold();
+        longint delivered [SLOTS];
+        int     waited;
+
+        // Clean training, so that PRBS_ERR does not depend on when the
+        // receive side learns of the dead bit
+        keyed_training = 1'b1;
+        wait_beats(64);
+        fault_allowed[FAULT_LANE] = 1'b1;
+        write_partition(FAULT_THRESHOLD, 32'd0);
+        write_partition(FAULT_WINDOW, 32'(WINDOW_BITS));
+        access(1'b1, FAULT_LANE, SYMBOL_ERR);
+        access(1'b1, FAULT_LANE, ALIGN_ERR);
+
+        // Symbol pulses after lane_dead falls, and while it is 1
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            symbol_after_fall(offset);
+        end
+        symbol_while_dead();
+        check_sent();
+
+        // Relock entries around a change of lane_dead
+        align_entry(1'b1, 1'b1, 1'b0);
+        align_entry(1'b1, 1'b0, 1'b0);
+        align_entry(1'b0, 1'b0, 1'b1);
+        align_entry(1'b0, 1'b0, 1'b0);
+        check_sent();
+
+        // Symbol pulses after a core reset with lane 5 live
+        @(negedge core_clk);
+        lane_dead[FAULT_LANE] = 1'b0;
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            symbol_after_reset(offset);
+        end
+        check_sent();
+
+        // Every lane delivers again after the last reset
+        for (int k = 0; k < SLOTS; k++) begin
+            delivered[k] = transfers[k];
+        end
+        waited = 0;
+        for (int k = 0; k < SLOTS; k++) begin
+            while (transfers[k] < delivered[k] + 64 && waited < 2000) begin
+                cycles(1);
+                waited++;
+            end
+            if (transfers[k] < delivered[k] + 64) begin
+                fail($sformatf("lane %0d delivered %0d entries after the last core reset", k,
+                               transfers[k] - delivered[k]));
+            end
+        end
+        read_all();
+    endtask
+
     string test_name;
     int    seed;
 
@@ -891,6 +1192,7 @@ module fecrx_lanes_tb;
             "saturation":         run_saturation();
             "overflow":           run_overflow();
             "lane_reset_traffic": run_lane_reset_traffic();
+            "fault_hold":         run_fault_hold();
             default:              fail($sformatf("unknown run %s", test_name));
         endcase
         finish();

@@ -4825,6 +4825,139 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Symbol faults on every lane
+        // ------------------------------------------------------------------------
+
+        localparam int SYMBOL_GROUP     = 4;
+        localparam int SYMBOL_THRESHOLD = 8;
+
+        // The group is marked while it carries data and cleared before it can
+        // lose lock, so that every lane starts its errors some time after a clear
+        task mark_clear_group(int group, logic [LANES-1:0] lanes);
+            logic [LANES-1:0] base;
+            int               first;
+            int               dead_cycles;
+            real              clear_ns;
+
+            base = dead_lanes;
+            first = events.size();
+            dead_cycles = $urandom_range(16, 48);
+            map_changing(base | lanes);
+            mark_lanes(lanes);
+            cycles(dead_cycles);
+            map_changing(base);
+            clear_ns = $realtime;
+            clear_lanes(lanes);
+            settle_map(base);
+            wait_events(4'd2, first, $countones(lanes));
+            check_lane_events(4'd1, first, lanes);
+            check_lane_events(4'd2, first, lanes);
+            $display("group %0d: lanes %s marked by register, cleared %0d cycles later at %0.1f ns",
+                     group, lane_list(lanes), dead_cycles, clear_ns);
+        endtask
+
+        // Only the group's own lanes may be marked, each once for its ninth
+        // error, and cleared once after its retraining
+        task check_group_events(int group, logic [LANES-1:0] lanes, int first);
+            int marked;
+            marked = 0;
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && (int'(events[i].lane) >= LANES || !lanes[events[i].lane])) begin
+                    fail($sformatf("lane %0d marked dead with cause %0d during the symbol errors of lanes %s",
+                                   events[i].lane, events[i].cause, lane_list(lanes)));
+                end
+                if (events[i].code == 4'd2 && (int'(events[i].lane) >= LANES || !lanes[events[i].lane])) begin
+                    fail($sformatf("lane %0d cleared during the symbol errors of lanes %s", events[i].lane,
+                                   lane_list(lanes)));
+                end
+            end
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    if (count_events(4'd1, n, first) == 1) begin
+                        marked++;
+                    end
+                    if (count_events(4'd2, n, first) != 1) begin
+                        fail($sformatf("lane %0d: %0d clear events after its retraining", n,
+                                       count_events(4'd2, n, first)));
+                    end
+                end
+            end
+            $display("group %0d: %0d of %0d lanes marked dead (cause 1) at symbol error %0d, none at %0d",
+                     group, marked, $countones(lanes), SYMBOL_THRESHOLD + 1, SYMBOL_THRESHOLD);
+        endtask
+
+        function logic [LANES-1:0] queue_mask(int lanes [$]);
+            logic [LANES-1:0] mask;
+            mask = '0;
+            foreach (lanes[i]) begin
+                mask[lanes[i]] = 1'b1;
+            end
+            return mask;
+        endfunction
+
+        // Symbol errors on live lanes mark them dead with cause 1 once they
+        // exceed the threshold, on every lane of the range in random groups
+        task run_symbol_faults(int low, int high);
+            int               order [$];
+            int               pick;
+            int               swap;
+            int               group;
+            int               first;
+            int               failures_before;
+            logic [LANES-1:0] lanes;
+            logic [31:0]      status;
+
+            setup_lanes(29);
+            full_reset();
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+
+            // No window ends within the run, so each group's count is whole
+            write_partitions(PART_WINDOW, 32'd15);
+            write_partitions(PART_THRESHOLD, 32'(SYMBOL_THRESHOLD));
+            measure(128, 1'b0);
+
+            for (int n = low; n <= high; n++) begin
+                order.push_back(n);
+            end
+            for (int i = order.size() - 1; i > 0; i--) begin
+                pick = $urandom_range(0, i);
+                swap = order[i];
+                order[i] = order[pick];
+                order[pick] = swap;
+            end
+
+            group = 0;
+            failures_before = failures;
+            while (order.size() != 0 && failures == failures_before) begin
+                lanes = '0;
+                for (int i = 0; i < SYMBOL_GROUP && order.size() != 0; i++) begin
+                    lanes[order.pop_front()] = 1'b1;
+                end
+                mark_clear_group(group, lanes);
+                first = events.size();
+                check_fault_group(lanes, SYMBOL_THRESHOLD);
+                wait_events(4'd2, first, $countones(lanes));
+                check_group_events(group, lanes, first);
+                measure(64, 1'b0);
+                group++;
+            end
+            if (order.size() != 0) begin
+                $display("lanes %s left out after a failed group", lane_list(queue_mask(order)));
+                return;
+            end
+
+            write_partitions(PART_THRESHOLD, 32'd255);
+            write_partitions(PART_WINDOW, 32'd12);
+            measure(128, 1'b0);
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("STATUS %h: an event was lost", status));
+            end
+            check_counters();
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -4859,6 +4992,7 @@ package fecrx_tb_test_pkg;
                 "dead_early_end":  run_end_lane(1'b0);
                 "relock_after_pause": run_relock_after_pause();
                 "relock_after_stop": run_relock_after_stop();
+                "symbol_faults":   run_symbol_faults(0, LANES - 1);
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

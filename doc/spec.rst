@@ -201,7 +201,9 @@ An ALIGN_ERR increment counts when ``lane_dead_k`` was 0 in the cycle of its
 transfer. A SYMBOL_ERR increment reaches the fault monitor 11 core cycles
 after the top read its beat from the deskew SRAM (edge E0 of section 4.4 to
 the partition's increment register), so it counts only once ``lane_dead_k``
-has been 0 for 15 cycles. The beats of a lane that lies behind the reader
+has been 0 for 15 cycles. Both are judged one cycle after they reach the
+pins, and an increment judged in a cycle in which the lane is dead does not
+count, since a fault would then change nothing. The beats of a lane that lies behind the reader
 while it is dead are read a lap old and corrected as unknown errors, and
 their increments arrive after a clear, so they must not count. The
 increments of the first three beats read after a clear do not count either.

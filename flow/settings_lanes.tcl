@@ -138,6 +138,14 @@ set route_threads_detail 8
 set eco_hold_margin  3
 set eco_setup_margin 0
 
+# In the shift mode sign-off times each data input from a register of its
+# own near the test clock's mean arrival. On layout Q9 it read the hold of
+# scan_in into the first lockup latch 7.0 ps short at SS and 4.3 ps at TT
+# (run W35), where the routed report met it, so the routed repair asks
+# 12 ps more of that input, as the top asks of its own.
+set eco_shift_inputs     {scan_in}
+set eco_shift_input_hold 12
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------

@@ -4958,6 +4958,253 @@ package fecrx_tb_test_pkg;
             check_counters();
         endtask
 
+        // ------------------------------------------------------------------------
+        // Relocks on both sides of the reader
+        // ------------------------------------------------------------------------
+
+        localparam logic [LANES-1:0] RELOCK_LOW_LANES   = 36'h0_FFFF_FFFF;
+        localparam logic [LANES-1:0] RELOCK_HIGH_LANES  = 36'hF_FFFF_FFF0;
+        localparam logic [LANES-1:0] RELOCK_FIRST_FOUR  = 36'h0_0000_000F;
+        localparam logic [LANES-1:0] RELOCK_LAST_FOUR   = 36'hF_0000_0000;
+        localparam int               RELOCK_LATEST      = 27;
+        localparam int               RELOCK_WATCH       = 160;
+        localparam int               RELOCK_POISON      = 56;
+        localparam longint           RELOCK_CLEAR_BEATS = 48;
+
+        function string delay_span(logic [LANES-1:0] lanes);
+            longint low;
+            longint high;
+            low = 1000;
+            high = -1;
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    low = (lane_delay[n] < low) ? lane_delay[n] : low;
+                    high = (lane_delay[n] > high) ? lane_delay[n] : high;
+                end
+            end
+            return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+        endfunction
+
+        // Link start with all 36 lanes live at the given delays
+        task relock_start(string label, longint delays [LANES]);
+            setup_lanes(0);
+            for (int n = 0; n < LANES; n++) begin
+                lane_delay[n] = delays[n];
+            end
+            full_reset();
+            link_start('0);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+            $display("%s: all lanes live, lanes 0 to 3 at %s beats of delay, 4 to 31 at %s, 32 to 35 at %s",
+                     label, delay_span(RELOCK_FIRST_FOUR), delay_span(RELOCK_LOW_LANES & ~RELOCK_FIRST_FOUR),
+                     delay_span(RELOCK_LAST_FOUR));
+        endtask
+
+        // The lanes are marked in data mode and lose lock, are moved to new
+        // delays while they hunt, relock on training and return to data.
+        // One write clears them 48 beats after the switch reached the last
+        // of them. Each new sequence is judged against the four live lanes,
+        // and the pause at the clear shows the side that the lanes took.
+        task relock_side_round(int round, string label, logic [LANES-1:0] lanes, longint delays [LANES],
+                               bit behind_reader, output bit clean);
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            longint           data_beat;
+            real              clear_ns;
+            real              pause;
+            int               phase;
+            int               first;
+            int               clear_first;
+            int               seen;
+            int               failures_before;
+            int               maps;
+            int               marked_after;
+            string            marks;
+            string            side;
+
+            failures_before = failures;
+            first = events.size();
+
+            // Mark, more than four lanes, so every flit is poisoned
+            map_changing(lanes);
+            mark_lanes(lanes);
+            cycles(16);
+            poison_required = 1'b1;
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != lanes) begin
+                fail($sformatf("round %0d: DEAD %h after the mark, expected %h", round, dead, lanes));
+            end
+
+            // Lock lost, new delays, relock on training
+            wait_lanes_lost(lanes);
+            for (int n = 0; n < LANES; n++) begin
+                if (lanes[n]) begin
+                    lane_delay[n] = delays[n];
+                end
+            end
+            switch_lanes(lanes, 1'b0);
+            beats(48);
+            wait_lanes_up(lanes);
+
+            // Back to data and one clear
+            switch_lanes(lanes, 1'b1);
+            for (int n = LANES - 1; n >= 0; n--) begin
+                if (lanes[n]) begin
+                    data_beat = mode_switch[n];
+                end
+            end
+            while (slowest_of(lanes) < data_beat + RELOCK_CLEAR_BEATS) begin
+                cycles(1);
+            end
+            check_lane_events(4'd1, first, lanes);
+            clear_first = events.size();
+            map_changing('0);
+            poison_allowed = 1'b1;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(lanes);
+            clear_ns = request_end_ns + core_period_ns;
+
+            // No mark from the clear on
+            seen = clear_first;
+            marked_after = 0;
+            marks = "";
+            for (int c = 0; c < RELOCK_WATCH; c++) begin
+                cycles(1);
+
+                // A flit begun before the clear still carries poison, and a
+                // pause for lanes behind the reader can hold its last beats
+                // back by up to the skew budget
+                if (c == RELOCK_POISON) begin
+                    poison_allowed = 1'b0;
+                end
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, %0.0f cycles after its clear",
+                                       round, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns));
+                        if (marked_after < 6) begin
+                            marks = $sformatf("%s %0d (cause %0d)", marks, events[seen].lane, events[seen].cause);
+                        end
+                        marked_after++;
+                    end
+                    seen++;
+                end
+            end
+            wait_events(4'd2, clear_first, $countones(lanes));
+            check_lane_events(4'd2, clear_first, lanes);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("round %0d: DEAD %h after the clear of lanes %s, expected 0", round, dead, label));
+            end
+
+            // Traffic on the whole link. No symbol error is sent, so a
+            // corrected symbol is a misread entry.
+            clean = (failures == failures_before);
+            phase = -1;
+            pause = 0.0;
+            if (clean) begin
+                settle_map('0);
+                read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+                measure(128, 1'b0);
+                read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+                if (corrected_after != corrected_before) begin
+                    fail($sformatf("round %0d: SYMBOLS_CORRECTED %0d to %0d after the clear of lanes %s", round,
+                                   corrected_before, corrected_after, label));
+                end
+
+                // Only lanes behind the reader may pause the beat stream
+                find_pause(phase, pause);
+                if (behind_reader && pause < BEHIND_PAUSE) begin
+                    fail($sformatf("round %0d: longest pause %0.0f cycles at the clear of lanes %s, which lay behind the reader",
+                                   round, pause, label));
+                end
+                if (!behind_reader && pause >= BEHIND_PAUSE) begin
+                    fail($sformatf("round %0d: pause of %0.0f cycles at the clear of lanes %s, which lay ahead of the reader",
+                                   round, pause, label));
+                end
+
+                for (int i = seen; i < events.size(); i++) begin
+                    if (events[i].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead after its clear, cause %0d", round,
+                                       events[i].lane, events[i].cause));
+                    end
+                end
+                maps = count_events(4'd3, -1, first);
+                if (maps != 1 || count_events(4'd3, 0, clear_first) != 1) begin
+                    fail($sformatf("round %0d: %0d new-map events, %0d of them after the clear", round, maps,
+                                   count_events(4'd3, -1, clear_first)));
+                end
+                read_status(status);
+                if (status[5]) begin
+                    fail($sformatf("round %0d: events lost", round));
+                end
+            end
+            flit_records_on = 1'b0;
+            clean = (failures == failures_before);
+
+            if (marked_after > 6) begin
+                marks = $sformatf("%s and %0d more", marks, marked_after - 6);
+            end else if (marked_after == 0) begin
+                marks = " none";
+            end
+            side = behind_reader ? "behind" : "ahead of";
+            $display("round %0d: lanes %s relock %s the reader at %s beats of delay against live lanes %s at %s; pause of %0.0f cycles before flit beat %0d at the clear; marked after the clear:%s; %0d checks failed",
+                     round, label, side, delay_span(lanes), lane_list(~lanes), delay_span(~lanes), pause, phase,
+                     marks, failures - failures_before);
+        endtask
+
+        // Lanes 0 to 31 relock behind the reader against lanes 32 to 35 at
+        // the earliest delay, then lanes 4 to 35 ahead of it against lanes 0
+        // to 3 at the latest. After a second link start the sides swap, and
+        // lanes 27 to 31 relock within two entries behind r.
+        task run_relock_sides();
+            longint delays [LANES];
+            bit     clean;
+
+            // Reference lanes 32 to 35 at the earliest delay
+            for (int n = 0; n < LANES; n++) begin
+                delays[n] = (n >= 32) ? 0 : $urandom_range(0, 3);
+            end
+            relock_start("first link start", delays);
+            for (int n = 0; n < 32; n++) begin
+                delays[n] = (n < 4) ? RELOCK_LATEST : $urandom_range(8, RELOCK_LATEST);
+            end
+            relock_side_round(0, "0 to 31", RELOCK_LOW_LANES, delays, 1'b1, clean);
+
+            // Reference lanes 0 to 3 at the latest delay
+            if (clean) begin
+                for (int n = 4; n < LANES; n++) begin
+                    delays[n] = 0;
+                end
+                relock_side_round(1, "4 to 35", RELOCK_HIGH_LANES, delays, 1'b0, clean);
+            end
+
+            // Reference lanes 32 to 35 at the latest delay
+            void'($urandom(seed + 1));
+            for (int n = 0; n < LANES; n++) begin
+                delays[n] = (n >= 32) ? RELOCK_LATEST : $urandom_range(0, RELOCK_LATEST);
+            end
+            relock_start("second link start", delays);
+            for (int n = 0; n < 32; n++) begin
+                delays[n] = (n < 4) ? 0 : $urandom_range(0, RELOCK_LATEST - 6);
+            end
+            relock_side_round(2, "0 to 31", RELOCK_LOW_LANES, delays, 1'b0, clean);
+
+            // Reference lanes 0 to 3 at the earliest delay
+            if (clean) begin
+                for (int n = 4; n < LANES; n++) begin
+                    delays[n] = (n >= 27 && n < 32) ? $urandom_range(3, 5) : $urandom_range(8, RELOCK_LATEST);
+                end
+                relock_side_round(3, "4 to 35", RELOCK_HIGH_LANES, delays, 1'b1, clean);
+            end
+            if (clean) begin
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -4993,6 +5240,7 @@ package fecrx_tb_test_pkg;
                 "relock_after_pause": run_relock_after_pause();
                 "relock_after_stop": run_relock_after_stop();
                 "symbol_faults":   run_symbol_faults(0, LANES - 1);
+                "relock_sides":    run_relock_sides();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -9,8 +9,8 @@
 # reordered: leaves from the latest arrival to the earliest, in steps of
 # scan_order_step ps, the leaves of one step by nearest neighbour, and each
 # leaf's flops by nearest neighbour. A link then goes from a leaf into one
-# that is clocked earlier, or at most one step later. The runs' ends, the
-# lockup latches and the ports stay where the stitch put them.
+# that is clocked earlier, or at most one step later. The runs' first flops,
+# the lockup latches and the ports stay where the stitch put them.
 
 # ------------------------------------------------------------------------------
 # Chain
@@ -258,7 +258,29 @@ proc scan_reorder {step} {
         set after  [lindex $chain [expr {$first + [llength $run]}]]
         set flops [lmap member $run { [lindex $member 1] getInst }]
         set start [scan_location [lindex $flops 0]]
+
+        # The walk ends wherever its last leaf lies. Where the run feeds the
+        # scan_out pin, which the functional mode times as a port, the flop
+        # nearest the pin is taken out of the walk and ends the run.
+        set last ""
+        if {[info exists ::scan_end_at_port] && $::scan_end_at_port && [lindex $after 0] eq "port"} {
+            set pin_box [[lindex [[$block findBTerm scan_out] getBPins] 0] getBBox]
+            set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+            set best 0
+            for {set index 1} {$index < [llength $flops]} {incr index} {
+                if {[scan_distance $pin [scan_location [lindex $flops $index]]]
+                    < [scan_distance $pin [scan_location [lindex $flops $best]]]} {
+                    set best $index
+                }
+            }
+            set last  [lindex $flops $best]
+            set flops [lreplace $flops $best $best]
+        }
         lassign [scan_leaf_order $flops $start $step] order leaves
+        if {$last ne ""} {
+            lappend order $last
+            puts "scan_order: [$last getName] ends the run at the scan_out pin"
+        }
 
         set net [lindex $before 2]
         foreach inst $order {

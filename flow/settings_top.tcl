@@ -171,6 +171,10 @@ set scan_band_height        2.16
 set scan_lockup_cell        DLLx1_ASAP7_75t_R
 # Arrival step in ps of the reorder by leaf once the tree stands
 set scan_order_step         5
+# The reorder's walk ends where its last leaf lies: on layout Q12 that was a
+# lane column's register in the west, 406 ps short of the scan_out pin's
+# functional budget at global route. The flop nearest the pin ends the run.
+set scan_end_at_port        1
 
 # ------------------------------------------------------------------------------
 # Clock tree

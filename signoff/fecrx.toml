@@ -61,7 +61,7 @@ plusargs = ["+test=late_lanes +seed=13", "+test=core_pause +seed=14", "+test=fir
             "+test=lead_lane +seed=16", "+test=late_clear +seed=17", "+test=lane_sides +seed=18",
             "+test=relock_rejoin +seed=19", "+test=dead_late_end +seed=20", "+test=dead_early_end +seed=21",
             "+test=behind_clear +seed=22", "+test=relock_after_pause +seed=23", "+test=relock_after_stop +seed=24",
-            "+test=symbol_faults +seed=25", "+test=relock_sides +seed=27"]
+            "+test=symbol_faults +seed=25", "+test=relock_sides +seed=27", "+test=relock_at_load +seed=28"]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads, scan port budgets

@@ -5205,6 +5205,201 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // A late lane relocking just after the pointer load
+        // ------------------------------------------------------------------------
+
+        localparam int               LOAD_LANE        = 13;
+        localparam int               LOAD_STARTS      = 3;
+        localparam longint           LOAD_CLEAR_BEATS = 48;
+        localparam int               LOAD_PAUSE_WATCH = 56;
+
+        // Link start with lane 13 arriving lateness beats after the latest
+        // other lane. It locks and fills its SRAM in training, then loses lock
+        // in data mode, and starts training again as the others switch to
+        // data. Its first entry is then index 0 of the switch beat plus 64,
+        // and the others are cleared clear_lead beats before that beat
+        // reaches its pins.
+        task load_start(int start, longint lateness, longint clear_lead);
+            logic [LANES-1:0] late;
+            longint           latest;
+            longint           switch_beat;
+            longint           relock_beat;
+            real              clear_ns;
+            real              first_ns;
+            real              relock_cycles;
+
+            late = lane_mask(LOAD_LANE);
+            setup_lanes(3);
+            latest = 0;
+            for (int n = 0; n < LANES; n++) begin
+                if (n != LOAD_LANE && lane_delay[n] > latest) begin
+                    latest = lane_delay[n];
+                end
+            end
+            lane_delay[LOAD_LANE] = latest + lateness;
+            full_reset();
+            wait_core_ready();
+            cleared_since_reset = '0;
+            grant(64);
+            beats(160);
+            wait_lanes_up('1);
+            write_partitions(PART_THRESHOLD, 32'd255);
+
+            // Lock lost before link-up. A quiet lane then matches only its
+            // markers, so it locks on the first two of its training.
+            switch_lanes(late, 1'b1);
+            wait_lanes_lost(late);
+            lane_quiet[LOAD_LANE] = 1'b1;
+
+            // Data on the others and training on lane 13 from one beat
+            switch_beat = next_boundary(tx_front + 4, 64);
+            for (int n = 0; n < LANES; n++) begin
+                schedule_mode(n, n != LOAD_LANE, switch_beat);
+            end
+            relock_beat = switch_beat + 64;
+            while (lane_beat[LOAD_LANE] < relock_beat - clear_lead) begin
+                if (lane_beat[LOAD_LANE] >= switch_beat + 31) begin
+                    lane_quiet[LOAD_LANE] = 1'b0;
+                end
+                cycles(1);
+            end
+
+            // Clear of the others
+            map_changing(late);
+            link_bound = -1;
+            link_watch = 1'b1;
+            link_lanes = ~late & 36'h0_FFFF_FFFF;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(~late);
+            clear_ns = request_end_ns;
+            while (lane_beat[LOAD_LANE] <= relock_beat || flit_records.size() == 0) begin
+                if (lane_beat[LOAD_LANE] >= switch_beat + 31) begin
+                    lane_quiet[LOAD_LANE] = 1'b0;
+                end
+                cycles(1);
+            end
+            flit_records_on = 1'b0;
+            first_ns = flit_records[0].output_ns[0];
+            relock_cycles = (first_ns - arrival_ns(LOAD_LANE, relock_beat)) / core_period_ns;
+            settle_map(late);
+            check_first_flit();
+            write_ok(REG_CONTROL, 32'd1);
+            $display("link start %0d: lane %0d at %0d beats of delay, the others at %s; first flit out %0.0f cycles after the clear, relock beat %0d at lane %0d's pins %0.0f cycles before it",
+                     start, LOAD_LANE, lane_delay[LOAD_LANE], delay_span(~late), (first_ns - clear_ns) / core_period_ns,
+                     relock_beat, LOAD_LANE, relock_cycles);
+        endtask
+
+        // Lane 13 returns to data and is cleared 48 beats after the switch
+        // reached it. It lies behind the reader, which must wait for it.
+        task load_rejoin(int start);
+            logic [LANES-1:0] late;
+            logic [LANES-1:0] dead;
+            logic [31:0]      value;
+            logic [31:0]      relocks;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            longint           data_beat;
+            int               first;
+            int               phase;
+            int               waited;
+            real              pause;
+            int               failures_before;
+
+            failures_before = failures;
+            late = lane_mask(LOAD_LANE);
+            first = events.size();
+
+            // Dead behind the reader, the lane pops freely and keeps its lock
+            measure(256, 1'b0);
+            read_ok(lane_address(LOAD_LANE, LANE_STATUS), value);
+            read_ok(lane_address(LOAD_LANE, LANE_ALIGN_ERR), relocks);
+            if (value[3:0] != 4'b1101 || relocks != 32'd1) begin
+                fail($sformatf("link start %0d: lane %0d status %h and ALIGN_ERR %0d while dead after its relock at the load, expected locked and one relock",
+                               start, LOAD_LANE, value, relocks));
+            end
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+            switch_lanes(late, 1'b1);
+            data_beat = mode_switch[LOAD_LANE];
+            while (lane_beat[LOAD_LANE] < data_beat + LOAD_CLEAR_BEATS) begin
+                cycles(1);
+            end
+
+            map_changing('0);
+            poison_allowed = 1'b0;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(late);
+
+            // The pause leaves the beat stream before the new map takes
+            // effect, so a lane read at once shows here first
+            waited = 0;
+            do begin
+                cycles(1);
+                waited++;
+                find_pause(phase, pause);
+            end while (pause < BEHIND_PAUSE && waited < LOAD_PAUSE_WATCH);
+            if (pause < BEHIND_PAUSE) begin
+                fail($sformatf("link start %0d: no pause within %0d cycles of the clear of lane %0d, which lay behind the reader",
+                               start, LOAD_PAUSE_WATCH, LOAD_LANE));
+            end
+            settle_map('0);
+            measure(256, 1'b0);
+            flit_records_on = 1'b0;
+            find_pause(phase, pause);
+
+            // One clear event and no mark since link-up
+            wait_events(4'd2, first, 1);
+            check_lane_events(4'd2, first, late);
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1) begin
+                    fail($sformatf("link start %0d: lane %0d marked dead, cause %0d, with lane %0d rejoining",
+                                   start, events[i].lane, events[i].cause, LOAD_LANE));
+                end
+            end
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("link start %0d: DEAD %h after the clear of lane %0d", start, dead, LOAD_LANE));
+            end
+
+            // No symbol error is sent, so a corrected one is a misread entry
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+            if (corrected_after != corrected_before) begin
+                fail($sformatf("link start %0d: SYMBOLS_CORRECTED %0d to %0d across the clear of lane %0d", start,
+                               corrected_before, corrected_after, LOAD_LANE));
+            end
+
+            // The relock's first entry is the lane's second since the core reset
+            read_ok(lane_address(LOAD_LANE, LANE_ALIGN_ERR), value);
+            if (value != 32'd1) begin
+                fail($sformatf("link start %0d: lane %0d ALIGN_ERR %0d after its clear, expected 1", start, LOAD_LANE,
+                               value));
+            end
+            $display("link start %0d: clear of lane %0d behind the reader, pause of %0.0f cycles before flit beat %0d, seen %0d cycles after the clear, %0d checks failed",
+                     start, LOAD_LANE, pause, phase, waited, failures - failures_before);
+        endtask
+
+        // Lane 13 relocks while dead after a link start at which it had no
+        // lock. Its first entry reaches its writer at a rising distance after
+        // the pointer load, while the other lanes still drain their backlog
+        // of the load and none can serve as reference. It lies about 8
+        // entries behind r then in the first start and about 19 in the others.
+        task run_relock_at_load();
+            longint lateness [LOAD_STARTS];
+            longint leads [LOAD_STARTS];
+
+            lateness[0] = $urandom_range(12, 16);
+            lateness[1] = $urandom_range(22, 25);
+            lateness[2] = $urandom_range(22, 25);
+            leads = '{46, 56, 66};
+            for (int start = 0; start < LOAD_STARTS; start++) begin
+                load_start(start, lateness[start], leads[start]);
+                load_rejoin(start);
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -5241,6 +5436,7 @@ package fecrx_tb_test_pkg;
                 "relock_after_stop": run_relock_after_stop();
                 "symbol_faults":   run_symbol_faults(0, LANES - 1);
                 "relock_sides":    run_relock_sides();
+                "relock_at_load":  run_relock_at_load();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

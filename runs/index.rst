@@ -205,6 +205,37 @@ D16     \-           top          sign-off       drc, seed 11 (Q2)      \-      
 Q3      72b0705      top          routed         flat, both modes       +7.3      0         +3.2      0.1           0             67,739; outline held
 W31     72b0705      top          sign-off       whole run, --record    +0.5      \-        +6.6      0.1           0             SIGNOFF PASS, 29 checks
 W32     72b0705      both         make signoff   layouts, stopped       \-        \-        \-        0.1           \-            DEFs equal W29's and W31's
+K10     c67aa46      top          bench          18 runs                \-        \-        \-        n/r           n/r           all pass
+K11     ad9daa8      top          bench          lane_sides, probe      \-        \-        \-        n/r           n/r           r lags 3-4 to heads
+K12     \-           top          bench          clock_stop             \-        \-        \-        n/r           n/r           fails: 30 lanes marked
+K13     2ba2818      top          bench          18 runs                \-        \-        \-        n/r           n/r           all pass
+K14     ad9daa8      top          bench          4 new runs             \-        \-        \-        n/r           n/r           3 fail; early end passes
+K15     4d7c229      top          bench          22 runs                \-        \-        \-        n/r           n/r           all pass
+K16     \-           top          bench          behind_clear, holds    \-        \-        \-        n/r           n/r           pass at 8-15; last at +11
+K17     2ba2818      top          bench          erase_skew_ends 13     \-        \-        \-        n/r           n/r           fails as before
+K18     \-           top          bench          behind_clear, hold 11  \-        \-        \-        n/r           n/r           rounds 4, 5 fail; 12 passes
+K19     c67aa46      top          bench          relock_after_pause     \-        \-        \-        n/r           n/r           passes, also on HEAD
+K20     c67aa46      top          bench          relock_after_stop      \-        \-        \-        n/r           n/r           fails: 37-cycle pause
+K21     5a544ee      partition    bench          fault_hold             \-        \-        \-        n/r           n/r           passes; 4 rule changes fail
+K22     6f0b745      top          bench          symbol_faults          \-        \-        \-        n/r           n/r           passes; fails on 102
+K23     0bf5490      top          bench          relock_sides           \-        \-        \-        n/r           n/r           passes; fails on 90, 29
+K24     51f0183      top          bench          relock_at_load         \-        \-        \-        n/r           n/r           passes; fails on 100
+K25     51f0183      both         bench          27 top, 4 partition    \-        \-        \-        n/r           n/r           all pass
+M9      90ff95f      top          mutants        \-                     \-        \-        \-        \-            \-            27/30 and 15/20 by the bench
+Q4      2ba2818      partition    routed         flow report            \-        \-        \-        \-            \-            mux cloned; pin unbuffered
+W33     2ba2818      partition    sign-off       whole run, stopped     \-        \-        \-        \-            \-            FAIL: port buffers
+Q6      735c74e      partition    routed         flow report            -8.0      -9.4      +3.5      \-            \-            dead mark synchronizer
+Q7      bab9e94      partition    routed         flow report            \-        \-        \-        \-            \-            22,085 synthesized
+W34     bab9e94      partition    sign-off       whole run, --record    0.0       \-        +6.5      \-            0             FAIL: outline goal
+R15     bab9e94      both         reports        signoff-reports, Q8    +15.5     0         +6.0      \-            \-            all pass; die 485.46 wide
+Q9      3096344      partition    routed         flow report            +4.1      0         +6.7      \-            \-            outline held
+W35     3096344      partition    sign-off       whole run, stopped     0.0       \-        -7.0      \-            \-            FAIL: shift hold, scan_in
+Q11     32ec1d9      partition    routed         flow report            0.0       0         +7.5      \-            0             scan_in asks 12 ps
+Q12     32ec1d9      top          routed         flow report            -16.4     \-        +5.1      \-            \-            scan_out 406 ps at GR
+Q13     98ed5ff      top          routed         flat, both modes       +18.0     0         +5.3      0.4           0             68,846; scan end at pin
+W36     98ed5ff      partition    sign-off       whole run, --record    0.0       0         +7.2      0.0           0             SIGNOFF PASS, 27 checks
+R16     98ed5ff      both         reports        signoff-reports        +18.0     0         +5.3      \-            \-            all pass
+W37     51f0183      top          sign-off       whole run, --record    +22.3     \-        +4.0      0.4           0             SIGNOFF PASS, 29 checks
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -326,3 +357,20 @@ folder and W32 from an empty one, with equal final DEFs. W32 was stopped
 during the partition's sign-off. D16 ran on Q2's trial build. Layout Q2 of
 the partition and Q3 of the top are the ones that this table lands with,
 release 1.6.
+
+Release 1.7 is recorded in ``release_1_7.rst`` (K10 to K25, M9, Q4 to Q13,
+W33 to W37, R15, R16). The K runs are the simulator's runs of the bench;
+K11 and K16 also read signals inside the design through probe modules
+outside the tree, K12 ran on the first version of commit 2ba2818's writer
+in the working tree, K16 and K18 on copies of the RTL with other holds, and
+K21 to K24 also on copies with the mutant or rule change made by hand. K14
+ran the new runs on release 1.6's RTL, and K19 and K20 on the writer of
+commit c67aa46. M9 is sign-off's bench, coverage and mutant checks of the
+top (``--only``). The Q rows of the partition and the trial tops carry the
+figures of the flow's own routed report; Q13 carries flat timing from R16.
+Q5, Q8 and Q10 are tops laid out on Q4, Q7 and Q9 and were not judged
+apart from R15 on Q8. W33 and W35 were stopped after a failed check. W36
+ran at commit 98ed5ff, whose partition inputs are those of commit 51f0183;
+the partition's bench file then lacked the top's runs ``relock_at_load``,
+which the partition does not run. Layout Q11 of the partition and Q13 of
+the top are the ones that this table lands with, release 1.7.

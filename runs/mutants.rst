@@ -386,3 +386,56 @@ survivors 27 and 30 of the draw over all modules are the earlier releases'
 moved with the RTL's text. The partition's check (run W29) keeps its
 survivors 1 and 17, with 28 of 30 and 20 of 20 caught, 90% and 95% by the
 design's own bench.
+
+10. Release 1.7: the side of a new sequence and the live hold
+=============================================================
+
+Release 1.7 judges a lane's new sequence against a reference lane and holds
+a lane's symbol errors out of its fault count for 15 cycles after it goes
+live (``runs/release_1_7.rst``). On the mended RTL with the further runs up
+to ``relock_after_stop`` (commit 90ff95f), the top's check (run M9, with
+``--only``) caught 27 of 30 mutants, 90% by the design's own bench alone,
+and 15 of 20 in control logic, 75% by the bench alone. Six survivors lay in
+the new logic.
+
+.. code-block:: text
+
+   note: survivor 4 (all): rtl/top/fecrx_read_group.v:113: 'lead[5] & (distance > 6'd61)' stuck at 0 in '(distance < 6'd3) | (lead[5] & (distance > 6'd61))', in the logic of g_group[3].u_read.judged_near
+   note: survivor 29 (all): rtl/top/fecrx_deskew_writer.v:63: 'judged & continuing' stuck at 1 as the condition of '(judged & continuing) ? side_behind : dead', in the logic of g_lane[27].u_writer.pop_free
+   note: survivor 90 (control): rtl/top/fecrx_read_group.v:112: g_group[1].u_read.g_lane[6].lead[5] inverted in 'lead[5] & distance[5]', in the logic of g_group[1].u_read.judged_behind
+   note: survivor 100 (control): rtl/top/fecrx_deskew_writer.v:164: u_read_control.reference_valid stuck at 1 in 'link_up & judge_ready & reference_valid', in the logic of g_lane[13].u_writer.judge
+   note: survivor 102 (control): rtl/lanes/fecrx_lane_core.v:245: 'symbol_hold_q != 4'd0' inverted as the condition of 'symbol_hold_q <= symbol_hold_q - 4'd1;', in the logic of u_lanes_1.g_lane[7].u_core.symbol_hold_q
+   note: survivor 104 (control): rtl/lanes/fecrx_lane_core.v:237: bit 2 of a constant inverted in 'if (!rst_n) begin', in the logic of u_lanes_3.g_lane[8].u_core.symbol_hold_q (Yosys's $mux, pin A, bit 2 of 4)
+
+Each mutant lives in one instance, and the runs until then relocked, judged
+and faulted only some lanes. Three further runs were written for them, and
+each fails on copies of the RTL with the mutant made by hand in its lane
+(runs K22 to K24):
+
+* ``symbol_faults`` marks every one of the 36 lanes dead for symbol errors
+  after it has been cleared, so a hold that never runs down (102) leaves its
+  lane live: "lane 16: 0 mark events after 9 symbol errors".
+* ``relock_sides`` relocks 32 lanes at once behind r and then ahead of it,
+  with the other four as reference lanes, and the same with lanes 0 to 3 as
+  the references. It kills 90 ("lane 15 marked dead, cause 2, 75 cycles
+  after its clear") and 29 ("lane 27 marked dead, cause 2, 59 cycles after
+  its clear"), whose lane ran past the pop window held instead of free.
+* ``relock_at_load`` relocks a late dead lane so that its first write falls
+  in the cycles after the pointer load in which no lane has drained, and
+  kills 100: the lane was judged ahead with no reference and read a lap off.
+
+Survivor 104 changes the reset value of the hold. At the top every lane's
+``lane_dead`` comes from the lane map's dead register, which resets to all
+ones, so the hold is loaded with 15 through the reset and until the lane's
+first clear, and the reset value is never seen; the mutant is equivalent at
+the top. At the partition's own pins it is not, and the partition's further
+run ``fault_hold`` fails on a reset value of 13 (run K21). The partition's
+check of W34 kept the same kind of survivor (91, bit 1 of that constant).
+
+Survivor 4 is not killed. The term decides a lane's side only when its
+registered distance is 62 or 63 behind the reference and r, where
+``judged_behind`` already gives 1, and when the lane has caught up with r
+in the cycle since; the tracking then puts the side right at the lane's
+next crossing of r, within a few cycles for a lane that close. A run would
+have to clear such a lane in those cycles. It is listed open in the
+release's record.

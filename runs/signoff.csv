@@ -1,19 +1,19 @@
 name,figure,value
 fecrx,bench_gbps,512
 fecrx,bench_latency_cycles,12
-fecrx,cell_area_um2,10135.6
+fecrx,cell_area_um2,10323.3
 fecrx,core_area_um2,63867.1
 fecrx,die_area_um2,64128.4
 fecrx,excepted_endpoints,348
 fecrx,exceptions,17
-fecrx,hold_slack_ns,0.006613
+fecrx,hold_slack_ns,0.003998
 fecrx,max_delays_ns,12.681
 fecrx,period_ns,0.9999
-fecrx,power_mw,383.213
-fecrx,setup_slack_ns,0.000457
-fecrx,synth_cells,50883
-fecrx,timed_endpoints,51792
-fecrx,wire_length_um,568159
+fecrx,power_mw,383.652
+fecrx,setup_slack_ns,0.02233
+fecrx,synth_cells,51889
+fecrx,timed_endpoints,52128
+fecrx,wire_length_um,611085
 fecrx_eco1,bench_gbps,512
 fecrx_eco1,bench_latency_cycles,12
 fecrx_eco1,cell_area_um2,10141.5
@@ -31,16 +31,16 @@ fecrx_eco1,timed_endpoints,51204
 fecrx_eco1,wire_length_um,593586
 fecrx_lanes,bench_gbps,512
 fecrx_lanes,bench_latency_cycles,12
-fecrx_lanes,cell_area_um2,4978.22
+fecrx_lanes,cell_area_um2,5014.97
 fecrx_lanes,core_area_um2,8032.75
 fecrx_lanes,die_area_um2,8432.59
 fecrx_lanes,excepted_endpoints,1279
 fecrx_lanes,exceptions,23
-fecrx_lanes,hold_slack_ns,0.005321
+fecrx_lanes,hold_slack_ns,0.007196
 fecrx_lanes,max_delays_ns,0.45
 fecrx_lanes,period_ns,0.9999
-fecrx_lanes,power_mw,8.89754
+fecrx_lanes,power_mw,8.96403
 fecrx_lanes,setup_slack_ns,0
-fecrx_lanes,synth_cells,21851
-fecrx_lanes,timed_endpoints,36576
-fecrx_lanes,wire_length_um,136216
+fecrx_lanes,synth_cells,22085
+fecrx_lanes,timed_endpoints,36756
+fecrx_lanes,wire_length_um,134459

@@ -50,8 +50,12 @@ lib  = { slow = "build/lanes/views/fecrx_lanes_SS.lib", typical = "build/lanes/v
 # others at link-up, elastic buffers that overflow while markers are missed,
 # link-ups led by poisoned flits, link-ups with one lane leading the others
 # by the whole skew, clears of a lane that lies behind the reader, lanes
-# kept dead behind the reader or relocked ahead of it before their clear, and
-# a lane left dead at link-up at either end of the skew that rejoins later.
+# kept dead behind the reader or relocked ahead of it before their clear,
+# lanes that relock and rejoin together, a lane left dead at link-up at
+# either end of the skew, 32 lanes cleared with one behind the reader,
+# relocks after a reader pause and after a stopped lane clock, symbol faults
+# on every lane, relocks on both sides of the reader, and a relock just
+# after the pointer load.
 [[extra_bench]]
 top      = "fecrx_tb"
 files    = ["rtl/models/fakeregfile_32x46.v", "model/fecrx_model_pkg.sv", "tb/fecrx_tb_pkg.sv",

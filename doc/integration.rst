@@ -654,7 +654,7 @@ of 100 ps (section 4.1); release 1.3 missed the skew at 111.9 ps.
 Global routing of the top ends with part of the die over capacity, in the
 SRAM row, where the horizontal wires between the lanes' columns, the
 writers and the top's logic pass between the SRAMs (the run record
-Closure 5, section 8, and doc/images/fecrx_congestion.png of layout Q3).
+Closure 5, section 8, and doc/images/fecrx_congestion.png of layout Q13).
 Detailed routing has cleared it in every run.
 
 The design, its verification and its layout have the further limitations
@@ -665,9 +665,9 @@ below (the Masvingo-FECRX Specification, section 10).
 * The bench does not check the correction flag of a poisoned flit when the
   active map is empty and dead lanes are not erased.
 * Two mutants of the partition survive its bench and the top's, and
-  three of the top on release 1.7 (runs W36 and W37). The partition's two
-  and the top's survivor 27 are argued in runs/mutants.rst, while the top's
-  survivors 4 and 104 are not argued there.
+  three of the top on release 1.7 (runs W36 and W37); each is argued in
+  runs/mutants.rst. The top's survivor 104 is equivalent at the top, and
+  survivor 4, a term of the writers' near rule, is not killed by any run.
 * The scan shift and reset simulations run the netlists without delays, so
   hold in the shift mode is left to timing analysis.
 * The timing models fold each level's clock latency into their arcs at its

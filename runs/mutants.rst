@@ -439,3 +439,10 @@ in the cycle since; the tracking then puts the side right at the lane's
 next crossing of r, within a few cycles for a lane that close. A run would
 have to clear such a lane in those cycles. It is listed open in the
 release's record.
+
+With the three runs, sign-off's check of the top (run W37) catches 28 of 30
+mutants and 19 of 20 in control logic, 90% and 75% by the design's own
+bench alone. The survivors are 4 and 104 above and 27 of the draw over all
+modules, the earlier releases' read enable of an SRAM stuck at 1 (sections 6
+and 8). The partition's check (run W36) keeps its survivors 1 and 5, the
+mutants 1 and 17 of release 1.6, with 90% and 90% by the design's own bench.

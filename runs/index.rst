@@ -236,6 +236,7 @@ Q13     98ed5ff      top          routed         flat, both modes       +18.0   
 W36     98ed5ff      partition    sign-off       whole run, --record    0.0       0         +7.2      0.0           0             SIGNOFF PASS, 27 checks
 R16     98ed5ff      both         reports        signoff-reports        +18.0     0         +5.3      \-            \-            all pass
 W37     51f0183      top          sign-off       whole run, --record    +22.3     \-        +4.0      0.4           0             SIGNOFF PASS, 29 checks
+W38     51f0183      both         make handoff   empty build folder     \-        \-        \-        0.4           \-            DEFs equal Q11's and Q13's
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -359,7 +360,7 @@ the partition and Q3 of the top are the ones that this table lands with,
 release 1.6.
 
 Release 1.7 is recorded in ``release_1_7.rst`` (K10 to K25, M9, Q4 to Q13,
-W33 to W37, R15, R16). The K runs are the simulator's runs of the bench;
+W33 to W38, R15, R16). The K runs are the simulator's runs of the bench;
 K11 and K16 also read signals inside the design through probe modules
 outside the tree, K12 ran on the first version of commit 2ba2818's writer
 in the working tree, K16 and K18 on copies of the RTL with other holds, and
@@ -372,5 +373,7 @@ Q5, Q8 and Q10 are tops laid out on Q4, Q7 and Q9 and were not judged
 apart from R15 on Q8. W33 and W35 were stopped after a failed check. W36
 ran at commit 98ed5ff, whose partition inputs are those of commit 51f0183;
 the partition's bench file then lacked the top's runs ``relock_at_load``,
-which the partition does not run. Layout Q11 of the partition and Q13 of
-the top are the ones that this table lands with, release 1.7.
+which the partition does not run. W38 built both levels from an empty
+build folder in a clone at commit 51f0183, with final DEFs and netlists
+equal byte for byte to Q11's and Q13's. Layout Q11 of the partition and Q13
+of the top are the ones that this table lands with, release 1.7.

@@ -280,6 +280,9 @@ cross-level clocks, flat timing, Gray buses, SLVT share, utilization, scan
 shift, four-state reset, latency and throughput, the partition's clocks,
 cell classes, the erasure sweep and ``make top-equiv``. CI (``.ci/run`` in a
 clean clone with an empty home folder) passed at commit 51f0183 in 1,311 s.
+``make handoff`` from an empty build folder in another clone at that commit
+rebuilt both levels with final DEFs and netlists equal byte for byte to
+those of W36 and W37 (run W38).
 
 The table below gives W37's sign-off figures of the top beside W31's of
 release 1.6.

@@ -14,7 +14,6 @@ module fecrx_tb;
     // ========================================================================
 
     localparam real TCK_PERIOD_NS  = 10.0;
-    localparam real WATCHDOG_NS    = 12000.0;
 
     logic         core_clk = 1'b0;
     logic         dut_core_clk = 1'b0;
@@ -265,7 +264,9 @@ module fecrx_tb;
     end
 
     initial begin
-        #(WATCHDOG_NS);
+        while ($realtime < watchdog_ns) begin
+            #(watchdog_ns - $realtime);
+        end
         fail("watchdog expired");
         test.finish_run();
     end

@@ -182,6 +182,10 @@ module fecrx_tb_noc (
         longint       beat;
         real          latency;
         int           read_latency;
+        longint       mismatch_beat;
+        int           mismatch_lane;
+        logic [15:0]  mismatch_word;
+        logic [15:0]  mismatch_sent;
 
         poisoned = flit_side[3][4];
         sequence_flag = flit_side[3][5];
@@ -219,9 +223,16 @@ module fecrx_tb_noc (
             end
         end
         flit = next_flit;
+        mismatch_beat = -1;
+        mismatch_lane = 0;
+        mismatch_word = 16'h0000;
+        mismatch_sent = 16'h0000;
         if (!poisoned) begin
             expected[0] = expected_beat(4 * flit);
             if (expected[0].data[0][7:0] != header) begin
+                mismatch_beat = 4 * flit;
+                mismatch_word = flit_data[0][15:0];
+                mismatch_sent = expected[0].data[0];
                 by_header = flit;
                 for (longint later = flit + 1; later < flit + 256; later++) begin
                     if (flit_sequence(later) == header) begin
@@ -283,6 +294,12 @@ module fecrx_tb_noc (
                     if (flit_data[k][16 * n +: 16] != expected[k].data[n]) begin
                         fail($sformatf("flit %0d beat %0d lane %0d: %h, expected %h", flit, k, n,
                                        flit_data[k][16 * n +: 16], expected[k].data[n]));
+                        if (mismatch_beat < 0) begin
+                            mismatch_beat = 4 * flit + k;
+                            mismatch_lane = n;
+                            mismatch_word = flit_data[k][16 * n +: 16];
+                            mismatch_sent = expected[k].data[n];
+                        end
                     end
                 end
             end
@@ -346,6 +363,10 @@ module fecrx_tb_noc (
                 record.slot_used[k] = flit_side[k][6];
                 record.output_ns[k] = flit_time[k];
             end
+            record.mismatch_beat = mismatch_beat;
+            record.mismatch_lane = mismatch_lane;
+            record.mismatch_word = mismatch_word;
+            record.mismatch_sent = mismatch_sent;
             flit_records.push_back(record);
         end
 

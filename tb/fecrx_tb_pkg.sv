@@ -58,6 +58,10 @@ package fecrx_tb_pkg;
     // Core clock period, set by a run before its first reset
     real         core_period_ns = 0.941;
 
+    // Simulated time at which the watchdog ends a run, moved later by a
+    // run that needs longer
+    real         watchdog_ns = 12000.0;
+
     // ========================================================================
     // Scoreboard controls, set by the tests
     // ========================================================================
@@ -131,13 +135,19 @@ package fecrx_tb_pkg;
     int          load_distance [LANES];
     bit          load_behind [LANES];
 
-    // Flits as received, kept while a run traces a change of the lane map
+    // Flits as received, kept while a run traces a change of the lane map.
+    // The first word of an unpoisoned flit that differs from the flit due
+    // next is kept with its beat, or the beat is -1.
     typedef struct {
-        longint     flit;
-        bit         poisoned;
-        logic [3:0] no_detection;
-        logic [3:0] slot_used;
-        real        output_ns [4];
+        longint      flit;
+        bit          poisoned;
+        logic [3:0]  no_detection;
+        logic [3:0]  slot_used;
+        real         output_ns [4];
+        longint      mismatch_beat;
+        int          mismatch_lane;
+        logic [15:0] mismatch_word;
+        logic [15:0] mismatch_sent;
     } flit_record_t;
 
     bit           flit_records_on = 1'b0;

@@ -5400,6 +5400,390 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Stopped clock on the reference lane of a relock
+        // ------------------------------------------------------------------------
+
+        localparam int               REFERENCE_EARLY_LANE   = 25;
+        localparam int               REFERENCE_STOPPED_LANE = 0;
+        localparam logic [LANES-1:0] REFERENCE_MARKED       = (36'd1 << 16) | (36'd1 << 18) | (36'd1 << 21);
+        localparam real              REFERENCE_LANE_NS      = 0.9999;
+        localparam real              REFERENCE_CORE_NS      = 0.9412;
+        localparam real              REFERENCE_LEAD_NS      = 29.997;
+        localparam int               REFERENCE_FIRST_STOP   = -12;
+        localparam int               REFERENCE_LAST_STOP    = 12;
+        localparam longint           REFERENCE_CLEAR_BEATS  = 48;
+        localparam int               REFERENCE_WATCH        = 160;
+        localparam real              REFERENCE_ROUND_NS     = 3000.0;
+
+        // Link start with lane 25 leading the other 35 lanes by 30 beats
+        // and every lane live
+        task reference_start(int start);
+            lane_quiet[REFERENCE_EARLY_LANE] = 1'b0;
+            lead_lane_start(start, REFERENCE_LANE_NS, REFERENCE_LEAD_NS, REFERENCE_EARLY_LANE, 1'b0, '0);
+            write_ok(REG_CONTROL, 32'd1);
+            measure(128, 1'b0);
+        endtask
+
+        // Mark events from index first on: the early lane and the three
+        // lanes by register and the stopped lane by its writer, once each
+        task check_reference_marks(int round, int first);
+            logic [LANES-1:0] register_lanes;
+            logic [LANES-1:0] seen;
+            int               stall_marks;
+
+            register_lanes = REFERENCE_MARKED | lane_mask(REFERENCE_EARLY_LANE);
+            seen = '0;
+            stall_marks = 0;
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1) begin
+                    if (int'(events[i].lane) < LANES && register_lanes[events[i].lane] && events[i].cause == 8'd3
+                        && !seen[events[i].lane]) begin
+                        seen[events[i].lane] = 1'b1;
+                    end else if (events[i].lane == 6'(REFERENCE_STOPPED_LANE) && events[i].cause == 8'd2) begin
+                        stall_marks++;
+                    end else begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, before the clear of lane %0d",
+                                       round, events[i].lane, events[i].cause, REFERENCE_EARLY_LANE));
+                    end
+                end
+            end
+            if (seen != register_lanes || stall_marks != 1) begin
+                fail($sformatf("round %0d: register marks of lanes %s and %0d stall marks of lane %0d, expected lanes %s and one",
+                               round, lane_list(seen), stall_marks, REFERENCE_STOPPED_LANE,
+                               lane_list(register_lanes)));
+            end
+        endtask
+
+        // Every mark from event index seen on fails the round
+        task watch_reference(int round, string label, real clear_ns, int cycles_to_watch, inout int seen);
+            for (int c = 0; c < cycles_to_watch; c++) begin
+                cycles(1);
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("round %0d: lane %0d marked dead, cause %0d, %0.0f cycles after the clear of %s",
+                                       round, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns, label));
+                    end
+                    seen++;
+                end
+            end
+        endtask
+
+        // Lane 0 restarts, and lanes 0, 16, 18 and 21 relock on training,
+        // return to data and are cleared by one write 48 beats after the
+        // switch has reached the last of them
+        task reference_restore(int round);
+            logic [LANES-1:0] lanes;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            longint           data_beat;
+            real              clear_ns;
+            int               relock_first;
+            int               first;
+            int               seen;
+
+            lanes = REFERENCE_MARKED | lane_mask(REFERENCE_STOPPED_LANE);
+            relock_first = events.size();
+            stop_lane_clock(REFERENCE_STOPPED_LANE, 1'b0);
+            wait_lanes_lost(lanes);
+            switch_lanes(lanes, 1'b0);
+            wait_lanes_up(lanes);
+            switch_lanes(lanes, 1'b1);
+            data_beat = mode_switch[REFERENCE_STOPPED_LANE];
+            while (slowest_of(lanes) < data_beat + REFERENCE_CLEAR_BEATS) begin
+                cycles(1);
+            end
+
+            // No symbol error is sent, so a corrected one is a misread entry
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+            first = events.size();
+            for (int i = relock_first; i < first; i++) begin
+                if (events[i].code != 4'd0) begin
+                    fail($sformatf("round %0d: event code %0d, cause %0d, lane field %0d while lanes %s relock",
+                                   round, events[i].code, events[i].cause, events[i].lane, lane_list(lanes)));
+                end
+            end
+            map_changing('0);
+            poison_allowed = 1'b0;
+            clear_lanes(lanes);
+            clear_ns = request_end_ns + core_period_ns;
+            seen = first;
+            watch_reference(round, $sformatf("lanes %s", lane_list(lanes)), clear_ns, REFERENCE_WATCH, seen);
+            wait_events(4'd2, first, $countones(lanes));
+            check_lane_events(4'd2, first, lanes);
+            settle_map('0);
+            measure(128, 1'b0);
+            watch_reference(round, $sformatf("lanes %s", lane_list(lanes)), clear_ns, 1, seen);
+            if (count_events(4'd3, -1, first) != 1 || count_events(4'd3, 0, first) != 1) begin
+                fail($sformatf("round %0d: %0d new-map events after the clear of lanes %s, expected one of an empty map",
+                               round, count_events(4'd3, -1, first), lane_list(lanes)));
+            end
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+            if (corrected_after != corrected_before) begin
+                fail($sformatf("round %0d: SYMBOLS_CORRECTED %0d to %0d across the clear of lanes %s", round,
+                               corrected_before, corrected_after, lane_list(lanes)));
+            end
+        endtask
+
+        // Lane 25 is marked in data mode, loses lock at its fourth missed
+        // marker and relocks on training from a beat with b % 64 == 0.
+        // Lane 0's clock stops stop_cycles core cycles after the first entry
+        // of the new sequence reaches lane 25's pins. Once lane 0 is marked
+        // by its writer, lanes 16, 18 and 21 are marked, so that five lanes
+        // are dead. Lane 25 returns to data and is cleared 48 beats after
+        // the switch has reached it, which erases lanes 0, 16, 18 and 21.
+        // It leads the reader, so reading must not pause at its clear, and
+        // no lane may be marked from then on.
+        task reference_round(int round, int stop_cycles, output bit clean, output string summary);
+            logic [LANES-1:0] early;
+            logic [LANES-1:0] stopped;
+            logic [LANES-1:0] erased;
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            longint           first_write;
+            longint           training_beat;
+            longint           data_beat;
+            longint           last_stopped_beat;
+            longint           resumed_beat;
+            real              arrival;
+            real              stop_ns;
+            real              clear_ns;
+            real              pause;
+            int               failures_before;
+            int               first;
+            int               stop_first;
+            int               clear_first;
+            int               seen;
+            int               maps;
+            bit               paused;
+            string            wrong;
+            string            marked;
+            string            side;
+
+            failures_before = failures;
+            first = events.size();
+            early = lane_mask(REFERENCE_EARLY_LANE);
+            stopped = lane_mask(REFERENCE_STOPPED_LANE);
+            erased = stopped | REFERENCE_MARKED;
+
+            // Early lane marked while it carries data, so that it misses its markers
+            map_changing(early);
+            mark_lanes(early);
+            settle_map(early);
+            wait_lanes_lost(early);
+
+            // Training from a beat with b % 64 == 0 on quiet words, so that
+            // the lane locks at its second marker and writes index 0 from
+            // the next such beat
+            first_write = next_boundary(tx_front + 80, 64);
+            lane_quiet[REFERENCE_EARLY_LANE] = 1'b1;
+            schedule_mode(REFERENCE_EARLY_LANE, 1'b0, first_write - 64);
+            while (marker_match_count(REFERENCE_EARLY_LANE, first_write - 64) != 1
+                   || marker_match_count(REFERENCE_EARLY_LANE, first_write - 32) != 1) begin
+                first_write = first_write + 64;
+                mode_switch[REFERENCE_EARLY_LANE] = first_write - 64;
+            end
+            training_beat = first_write - 64;
+            stop_ns = coming_arrival_ns(REFERENCE_EARLY_LANE, first_write, REFERENCE_LANE_NS)
+                      + real'(stop_cycles) * core_period_ns;
+
+            // Clock of lane 0 held low at the chosen time
+            if (stop_ns < $realtime + 8.0 * core_period_ns) begin
+                fail($sformatf("round %0d: stop of lane %0d's clock at %0.3f ns is too close", round,
+                               REFERENCE_STOPPED_LANE, stop_ns));
+            end else begin
+                #(stop_ns - $realtime);
+            end
+            stop_first = events.size();
+            map_changing(early | stopped);
+            stop_lane_clock(REFERENCE_STOPPED_LANE, 1'b1);
+            wait_events(4'd1, stop_first, 1);
+            if (count_events(4'd1, -1, stop_first) == 0) begin
+                fail($sformatf("round %0d: lane %0d not marked dead after its clock stopped", round,
+                               REFERENCE_STOPPED_LANE));
+            end
+            for (int i = stop_first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && (events[i].lane != 6'(REFERENCE_STOPPED_LANE) || events[i].cause != 8'd2)) begin
+                    fail($sformatf("round %0d: lane %0d marked dead, cause %0d, after the stop of lane %0d's clock",
+                                   round, events[i].lane, events[i].cause, REFERENCE_STOPPED_LANE));
+                end
+            end
+            settle_map(early | stopped);
+            last_stopped_beat = lane_beat[REFERENCE_STOPPED_LANE];
+
+            // The new sequence starts at index 0 of the planned beat
+            while (lane_beat[REFERENCE_EARLY_LANE] < first_write + 12) begin
+                cycles(1);
+            end
+            read_ok(lane_address(REFERENCE_EARLY_LANE, LANE_STATUS), status);
+            if (!status[0]) begin
+                fail($sformatf("round %0d: lane %0d not up by beat %0d after training from beat %0d, status %h",
+                               round, REFERENCE_EARLY_LANE, first_write + 12, training_beat, status));
+            end
+            arrival = arrival_ns(REFERENCE_EARLY_LANE, first_write);
+
+            // Three more lanes marked, so that the map has no room
+            dead = early | erased;
+            map_changing(dead);
+            mark_lanes(REFERENCE_MARKED);
+            cycles(16);
+            poison_required = 1'b1;
+
+            // Early lane back to data and cleared 48 beats after the switch
+            // reached it, so that the four other dead lanes are erased
+            switch_lanes(early, 1'b1);
+            lane_quiet[REFERENCE_EARLY_LANE] = 1'b0;
+            data_beat = mode_switch[REFERENCE_EARLY_LANE];
+            while (lane_beat[REFERENCE_EARLY_LANE] < data_beat + REFERENCE_CLEAR_BEATS) begin
+                cycles(1);
+            end
+            check_reference_marks(round, first);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != (early | erased)) begin
+                fail($sformatf("round %0d: DEAD %h before the clear of lane %0d, expected %h", round, dead,
+                               REFERENCE_EARLY_LANE, early | erased));
+            end
+            clear_first = events.size();
+            map_changing(erased);
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(early);
+            clear_ns = request_end_ns + core_period_ns;
+
+            // The early lane leads the reader, so its clear must not pause
+            // reading. A pause shows before the four-lane map takes effect.
+            seen = clear_first;
+            paused = 1'b0;
+            for (int c = 0; c < REFERENCE_WATCH; c++) begin
+                watch_reference(round, $sformatf("lane %0d", REFERENCE_EARLY_LANE), clear_ns, 1, seen);
+                pause_from(0, resumed_beat, pause);
+                if (!paused && pause >= BEHIND_PAUSE) begin
+                    paused = 1'b1;
+                    fail($sformatf("round %0d: reading paused for %0.0f cycles before beat %0d at the clear of lane %0d, which leads the reader",
+                                   round, pause, resumed_beat, REFERENCE_EARLY_LANE));
+                end
+            end
+            wait_events(4'd2, clear_first, 1);
+            check_lane_events(4'd2, clear_first, early);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != erased) begin
+                fail($sformatf("round %0d: DEAD %h after the clear of lane %0d, expected %h", round, dead,
+                               REFERENCE_EARLY_LANE, erased));
+            end
+
+            // Every flit against the data sent with four lanes erased
+            settle_map(erased);
+            measure(128, 1'b0);
+            watch_reference(round, $sformatf("lane %0d", REFERENCE_EARLY_LANE), clear_ns, 1, seen);
+            flit_records_on = 1'b0;
+
+            // Longest pause and first wrong word from the clear on
+            pause_from(0, resumed_beat, pause);
+            if (!paused && pause >= BEHIND_PAUSE) begin
+                fail($sformatf("round %0d: reading paused for %0.0f cycles before beat %0d after the clear of lane %0d, which leads the reader",
+                               round, pause, resumed_beat, REFERENCE_EARLY_LANE));
+            end
+            wrong = "none";
+            foreach (flit_records[i]) begin
+                if (wrong == "none" && !flit_records[i].poisoned && flit_records[i].mismatch_beat >= 0) begin
+                    wrong = $sformatf("beat %0d, lane %0d reads %h where %h was sent",
+                                      flit_records[i].mismatch_beat, flit_records[i].mismatch_lane,
+                                      flit_records[i].mismatch_word, flit_records[i].mismatch_sent);
+                    fail($sformatf("round %0d: flit of beat %0d left unpoisoned with lanes %s erased, %0.0f cycles after the clear of lane %0d: lane %0d reads %h where %h was sent",
+                                   round, flit_records[i].mismatch_beat - flit_records[i].mismatch_beat % 4,
+                                   lane_list(erased),
+                                   (flit_records[i].output_ns[3] - clear_ns) / core_period_ns, REFERENCE_EARLY_LANE,
+                                   flit_records[i].mismatch_lane, flit_records[i].mismatch_word,
+                                   flit_records[i].mismatch_sent));
+                end
+            end
+
+            // New maps of lane 25, then lanes 0 and 25, then the four erased lanes
+            maps = count_events(4'd3, -1, first);
+            if (maps != 3 || count_events(4'd3, 1, first) != 1 || count_events(4'd3, 2, first) != 1
+                || count_events(4'd3, 4, clear_first) != 1) begin
+                fail($sformatf("round %0d: %0d new-map events, %0d of them after the clear of lane %0d", round, maps,
+                               count_events(4'd3, -1, clear_first), REFERENCE_EARLY_LANE));
+            end
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("round %0d: events lost", round));
+            end
+
+            marked = "";
+            for (int i = clear_first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1) begin
+                    marked = $sformatf("%s %0d (cause %0d)", marked, events[i].lane, events[i].cause);
+                end
+            end
+            if (marked == "") begin
+                marked = " none";
+            end
+            clean = (failures == failures_before);
+            side = $sformatf("%0d cycles after", stop_cycles);
+            if (stop_cycles == 1) begin
+                side = "1 cycle after";
+            end else if (stop_cycles == -1) begin
+                side = "1 cycle before";
+            end else if (stop_cycles < 0) begin
+                side = $sformatf("%0d cycles before", -stop_cycles);
+            end
+            summary = $sformatf("lane %0d's clock stops at %0.3f ns, %s lane %0d's first entry (index 0, beat %0d) at its pins at %0.3f ns, after beat %0d; lane %0d trained from beat %0d, data from beat %0d, cleared %0d beats later; pause of %0.0f cycles at its clear; first wrong unpoisoned flit: %s; marked after the clear:%s",
+                                REFERENCE_STOPPED_LANE, stop_ns, side, REFERENCE_EARLY_LANE, first_write, arrival,
+                                last_stopped_beat, REFERENCE_EARLY_LANE, training_beat, data_beat,
+                                REFERENCE_CLEAR_BEATS, pause, wrong, marked);
+        endtask
+
+        // Lane 0's clock stops within 12 core cycles of the first entry of a
+        // relock of lane 25 30 beats ahead, which then rejoins with four lanes erased
+        task run_reference_stop();
+            int    failures_before;
+            int    start;
+            bit    clean;
+            string summary;
+            string failed;
+            string ending;
+
+            core_period_ns = REFERENCE_CORE_NS;
+            watchdog_ns = watchdog_ns + real'(REFERENCE_LAST_STOP - REFERENCE_FIRST_STOP + 1) * REFERENCE_ROUND_NS;
+            setup_lanes(0);
+            start = 0;
+            reference_start(start);
+            failed = "";
+            for (int stop = REFERENCE_FIRST_STOP; stop <= REFERENCE_LAST_STOP; stop++) begin
+                failures_before = failures;
+                reference_round(stop - REFERENCE_FIRST_STOP, stop, clean, summary);
+                ending = "the next round starts from a core reset";
+                if (stop == REFERENCE_LAST_STOP) begin
+                    ending = "the link is left as it is";
+                end
+                if (clean) begin
+                    reference_restore(stop - REFERENCE_FIRST_STOP);
+                    ending = "lanes 0, 16, 18 and 21 relocked and cleared";
+                end
+                $display("round %0d: %s; %s; %0d checks failed", stop - REFERENCE_FIRST_STOP, summary, ending,
+                         failures - failures_before);
+                if (failures != failures_before) begin
+                    failed = $sformatf("%s %0d", failed, stop);
+                end
+
+                // A failed round leaves the link broken, so the next one
+                // starts from a core reset
+                if (failures != failures_before && stop < REFERENCE_LAST_STOP) begin
+                    stop_lane_clock(REFERENCE_STOPPED_LANE, 1'b0);
+                    cycles(8);
+                    start++;
+                    reference_start(start);
+                end
+            end
+            if (failed != "") begin
+                $display("stop times failed, in cycles from lane %0d's first entry:%s", REFERENCE_EARLY_LANE, failed);
+            end else begin
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -5437,6 +5821,7 @@ package fecrx_tb_test_pkg;
                 "symbol_faults":   run_symbol_faults(0, LANES - 1);
                 "relock_sides":    run_relock_sides();
                 "relock_at_load":  run_relock_at_load();
+                "reference_stop":  run_reference_stop();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

@@ -263,6 +263,7 @@ module fecrx_tb;
         test.run(test_name);
     end
 
+    // The limit is read again when it is reached, since a run may raise it
     initial begin
         while ($realtime < watchdog_ns) begin
             #(watchdog_ns - $realtime);

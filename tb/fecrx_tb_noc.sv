@@ -362,6 +362,7 @@ module fecrx_tb_noc (
                 record.no_detection[k] = flit_side[k][7];
                 record.slot_used[k] = flit_side[k][6];
                 record.output_ns[k] = flit_time[k];
+                record.data[k] = flit_data[k];
             end
             record.mismatch_beat = mismatch_beat;
             record.mismatch_lane = mismatch_lane;

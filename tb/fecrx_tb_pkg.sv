@@ -139,15 +139,16 @@ package fecrx_tb_pkg;
     // The first word of an unpoisoned flit that differs from the flit due
     // next is kept with its beat, or the beat is -1.
     typedef struct {
-        longint      flit;
-        bit          poisoned;
-        logic [3:0]  no_detection;
-        logic [3:0]  slot_used;
-        real         output_ns [4];
-        longint      mismatch_beat;
-        int          mismatch_lane;
-        logic [15:0] mismatch_word;
-        logic [15:0] mismatch_sent;
+        longint       flit;
+        bit           poisoned;
+        logic [3:0]   no_detection;
+        logic [3:0]   slot_used;
+        real          output_ns [4];
+        longint       mismatch_beat;
+        int           mismatch_lane;
+        logic [15:0]  mismatch_word;
+        logic [15:0]  mismatch_sent;
+        logic [511:0] data [4];
     } flit_record_t;
 
     bit           flit_records_on = 1'b0;

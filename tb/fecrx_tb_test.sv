@@ -5784,6 +5784,381 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Latest lane's clock stopped at the pointer load
+        // ------------------------------------------------------------------------
+
+        localparam int               FROZEN_LANE        = 0;
+        localparam int               FROZEN_LEVEL_LANE  = 1;
+        localparam int               FROZEN_EARLY_LANE  = 25;
+        localparam logic [LANES-1:0] FROZEN_MARKED      = (36'd1 << 16) | (36'd1 << 18) | (36'd1 << 21);
+        localparam real              FROZEN_CORE_NS     = 0.9412;
+        localparam real              FROZEN_LANE_NS     = 0.9999;
+        localparam real              FROZEN_SKEW_NS     = 29.997;
+        localparam int               FROZEN_FIRST_STOP  = -24;
+        localparam int               FROZEN_LAST_STOP   = 3;
+        localparam longint           FROZEN_RESET_BEATS = 41;
+        localparam longint           FROZEN_WINDOW      = 64;
+        localparam real              FROZEN_WATCHDOG_NS = 30000.0;
+
+        // The core reset ends this many beats before the level lanes present
+        // a marker, which covers its synchronizers and the aligner, so that
+        // the hunt takes that marker
+        localparam longint           FROZEN_RELEASE_BEATS = 20;
+
+        // The first flit is awaited far longer than one scan takes, since a
+        // stopped latest lane may cost the link-up more than one scan
+        localparam int               FROZEN_LINK_CYCLES = 2000;
+
+        // From the edge that samples the last beat of the first flit back to
+        // the read of its first beat: three beats, the output edge and the
+        // read pipeline
+        localparam int               FROZEN_SAMPLE_TO_READ = 16;
+
+        // From the pointer load to the read of the first beat out. Entry r is
+        // read seven cycles after the load, once the pop pause has ended and
+        // the latest lane has written it, and up to three beats are then read
+        // and dropped before flit beat 0. The figure takes one of them, so it
+        // can be off by two cycles.
+        localparam int               FROZEN_LOAD_TO_READ = 8;
+
+        int  frozen_first;
+        real frozen_flit_ns;
+
+        // One core cycle, noting the edge that takes the first flit out
+        task frozen_cycle();
+            cycles(1);
+            if (frozen_flit_ns < 0.0 && flits_sent > 0) begin
+                frozen_flit_ns = $realtime - DRIVE_DELAY_NS;
+            end
+        endtask
+
+        // The beat sent whose words lanes 1 to 31 carry in this beat out,
+        // leaving out dead lanes and the early lane, or -1
+        function longint carried_beat(logic [511:0] data, logic [LANES-1:0] dead);
+            bit match;
+            for (longint beat = tx_front - 1024; beat <= tx_front; beat++) begin
+                match = 1'b1;
+                for (int n = 1; n < DATA_LANES && match; n++) begin
+                    if (!dead[n] && n != FROZEN_EARLY_LANE && data[16 * n +: 16] != payload_word(beat, n)) begin
+                        match = 1'b0;
+                    end
+                end
+                if (match) begin
+                    return beat;
+                end
+            end
+            return -1;
+        endfunction
+
+        // Unpoisoned flits out against the beats sent. The first wrong beat is
+        // placed by its live lanes, and the early lane's word is looked up
+        // within a lap of it.
+        task check_frozen_flits(int start, logic [LANES-1:0] dead, output string misread);
+            beat_result_t expected;
+            logic [511:0] data;
+            bit           wrong;
+            longint       beat;
+            longint       early_beat;
+
+            misread = "";
+            foreach (flit_records[i]) begin
+                for (int k = 0; k < 4 && !flit_records[i].poisoned && misread == ""; k++) begin
+                    data = flit_records[i].data[k];
+                    expected = expected_beat(4 * flit_records[i].flit + k);
+                    wrong = 1'b0;
+                    for (int n = 0; n < DATA_LANES; n++) begin
+                        wrong = wrong | (data[16 * n +: 16] != expected.data[n]);
+                    end
+                    if (wrong) begin
+                        beat = carried_beat(data, dead);
+                        early_beat = -1;
+                        for (longint other = beat - 64; other <= beat + 64 && beat >= 0; other++) begin
+                            if (data[16 * FROZEN_EARLY_LANE +: 16] == payload_word(other, FROZEN_EARLY_LANE)) begin
+                                early_beat = other;
+                            end
+                        end
+                        if (beat < 0) begin
+                            misread = "a beat out unpoisoned that matches no beat sent";
+                        end else if (early_beat < 0) begin
+                            misread = $sformatf("beat %0d out unpoisoned with a word on lane %0d that no beat within a lap carries",
+                                                beat, FROZEN_EARLY_LANE);
+                        end else begin
+                            misread = $sformatf("beat %0d out unpoisoned with lane %0d's word of beat %0d", beat,
+                                                FROZEN_EARLY_LANE, early_beat);
+                        end
+                        fail($sformatf("link start %0d: %s, lanes %s erased", start, misread, lane_list(active_map)));
+                    end
+                end
+            end
+        endtask
+
+        // The level lanes see this marker at one bit offset alone, and the
+        // early lane the one 32 beats later
+        function bit markers_alone(longint marker);
+            return marker_match_count(FROZEN_LEVEL_LANE, marker) == 1
+                   && marker_match_count(FROZEN_EARLY_LANE, marker + 32) == 1;
+        endfunction
+
+        // Events of one link start: a clear of each lane, a register mark of
+        // the three marked lanes, a stall mark of the stopped lane, no other
+        // mark, and a last new map of the whole dead set
+        task check_frozen_events(int start, logic [LANES-1:0] dead, bit stop);
+            int clears [LANES];
+            int register_marks [LANES];
+            int stall_marks;
+            int maps;
+            int last_map;
+
+            foreach (clears[n]) begin
+                clears[n] = 0;
+                register_marks[n] = 0;
+            end
+            stall_marks = 0;
+            maps = 0;
+            last_map = -1;
+            for (int i = frozen_first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && events[i].cause == 8'd3 && FROZEN_MARKED[events[i].lane]) begin
+                    register_marks[events[i].lane]++;
+                end else if (events[i].code == 4'd1 && events[i].cause == 8'd2 && stop
+                             && events[i].lane == 6'(FROZEN_LANE)) begin
+                    stall_marks++;
+                end else if (events[i].code == 4'd1) begin
+                    fail($sformatf("link start %0d: lane %0d marked dead, cause %0d", start, events[i].lane,
+                                   events[i].cause));
+                end else if (events[i].code == 4'd2 && events[i].cause == 8'd3 && int'(events[i].lane) < LANES) begin
+                    clears[events[i].lane]++;
+                end else if (events[i].code == 4'd3) begin
+                    maps++;
+                    last_map = int'(events[i].lane);
+                end else begin
+                    fail($sformatf("link start %0d: event code %0d, cause %0d, lane %0d", start, events[i].code,
+                                   events[i].cause, events[i].lane));
+                end
+            end
+            for (int n = 0; n < LANES; n++) begin
+                if (clears[n] != 1) begin
+                    fail($sformatf("link start %0d: %0d clear events for lane %0d", start, clears[n], n));
+                end
+                if (FROZEN_MARKED[n] && register_marks[n] != 1) begin
+                    fail($sformatf("link start %0d: %0d register marks of lane %0d", start, register_marks[n], n));
+                end
+            end
+            if (stall_marks != int'(stop)) begin
+                fail($sformatf("link start %0d: %0d stall marks of lane %0d", start, stall_marks, FROZEN_LANE));
+            end
+            if (last_map != $countones(dead)) begin
+                fail($sformatf("link start %0d: %0d new-map events, the last with %0d erased lanes, expected %0d",
+                               start, maps, last_map, $countones(dead)));
+            end
+        endtask
+
+        // One link start after a core reset of the minimum length. The lanes
+        // train quietly, and the reset ends shortly before the level lanes
+        // present a marker with b % 64 == 32, so that they lock at index 0 on
+        // the next one and the early lane at index 32 two beats after them.
+        // Lanes 16, 18 and 21 are cleared and marked while they train. The
+        // others switch to data 96 beats after that marker and are cleared
+        // once the switch has reached every lane, and that clear brings the
+        // link up. Where stop is set, lane 0's clock stops stop_cycle core
+        // cycles after the edge that took the last word of the clear. The
+        // read of the first beat out is returned in the same count.
+        task frozen_start(int start, bit stop, int stop_cycle, int load_cycle, output int read_cycle);
+            logic [LANES-1:0] dead;
+            logic [31:0]      status;
+            longint           marker;
+            longint           switch_beat;
+            real              clear_ns;
+            int               failures_before;
+            int               waited;
+            int               tries;
+            string            stop_text;
+            string            misread;
+
+            failures_before = failures;
+
+            // Resets held, lane 0's clock running again
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+            end
+            map_changing('1);
+            active_map = '0;
+            stop_lane_clock(FROZEN_LANE, 1'b0);
+
+            // A marker that the level lanes and then the early lane each see
+            // at one bit offset alone
+            marker = next_boundary(lane_beat[FROZEN_LEVEL_LANE] + FROZEN_RESET_BEATS + FROZEN_RELEASE_BEATS, 64) + 32;
+            if (marker - 64 >= lane_beat[FROZEN_LEVEL_LANE] + FROZEN_RESET_BEATS + FROZEN_RELEASE_BEATS) begin
+                marker = marker - 64;
+            end
+            tries = 0;
+            while (!markers_alone(marker) && tries < 16) begin
+                marker = marker + 64;
+                tries++;
+            end
+            if (!markers_alone(marker)) begin
+                fail($sformatf("link start %0d: no marker near beat %0d matches alone at bit offset %0d", start,
+                               marker, lane_offset[FROZEN_LEVEL_LANE]));
+            end
+            switch_beat = marker + 96;
+            for (int n = 0; n < LANES; n++) begin
+                if (!FROZEN_MARKED[n]) begin
+                    schedule_mode(n, 1'b1, switch_beat);
+                end
+            end
+            while (lane_beat[FROZEN_LEVEL_LANE] < marker - FROZEN_RELEASE_BEATS) begin
+                cycles(1);
+            end
+            drive_lane_resets('1);
+            drive_core_reset(1'b1);
+
+            // Events on, then the three lanes cleared and marked once up, a
+            // few beats after they verify on the marker 32 beats on
+            wait_core_ready();
+            cleared_since_reset = '0;
+            grant(64);
+            frozen_first = events.size();
+            write_ok(REG_CONTROL, 32'd1);
+            while (lane_beat[FROZEN_LEVEL_LANE] < marker + 38) begin
+                cycles(1);
+            end
+            clear_lanes(FROZEN_MARKED);
+            mark_lanes(FROZEN_MARKED);
+
+            // The others cleared once the switch has reached every lane
+            while (slowest_beat() < switch_beat) begin
+                cycles(1);
+            end
+            dead = stop ? FROZEN_MARKED | lane_mask(FROZEN_LANE) : FROZEN_MARKED;
+            map_changing(dead);
+            link_watch = 1'b0;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            frozen_flit_ns = -1.0;
+            clear_lanes(~FROZEN_MARKED);
+            clear_ns = request_end_ns;
+
+            // Lane 0's clock stopped at its cycle
+            stop_text = "no stop";
+            if (stop) begin
+                if (clear_ns + real'(stop_cycle) * core_period_ns < $realtime) begin
+                    fail($sformatf("link start %0d: cycle %0d after the clear has passed", start, stop_cycle));
+                end
+                while ($realtime < clear_ns + real'(stop_cycle) * core_period_ns) begin
+                    frozen_cycle();
+                end
+                stop_lane_clock(FROZEN_LANE, 1'b1);
+                if (stop_cycle < load_cycle) begin
+                    stop_text = $sformatf("%0d before", load_cycle - stop_cycle);
+                end else if (stop_cycle > load_cycle) begin
+                    stop_text = $sformatf("%0d after", stop_cycle - load_cycle);
+                end else begin
+                    stop_text = "at";
+                end
+                stop_text = $sformatf("lane %0d's clock stops at cycle %0d, %s the load", FROZEN_LANE, stop_cycle,
+                                      stop_text);
+            end
+
+            // First flit out
+            waited = 0;
+            while (frozen_flit_ns < 0.0 && waited < FROZEN_LINK_CYCLES) begin
+                frozen_cycle();
+                waited++;
+            end
+            read_cycle = -1;
+            if (frozen_flit_ns < 0.0) begin
+                fail($sformatf("link start %0d: no flit within %0d cycles of the last clear", start, FROZEN_LINK_CYCLES));
+            end else begin
+                read_cycle = $rtoi($floor((frozen_flit_ns - clear_ns) / core_period_ns + 0.5)) - FROZEN_SAMPLE_TO_READ;
+            end
+
+            // Every flit against the data sent once the map is in effect. The
+            // window starts just past the latest lane, not past the early
+            // lane, which the reader reaches 30 beats later.
+            settle_map(dead);
+            open_window(FROZEN_WINDOW);
+            window_start = next_boundary(lane_beat[FROZEN_LEVEL_LANE] + 4, 4);
+            window_end = window_start + FROZEN_WINDOW;
+            close_window(1'b0);
+            flit_records_on = 1'b0;
+            check_frozen_flits(start, dead, misread);
+            check_counters();
+            wait_events(4'd3, frozen_first, 1);
+            check_frozen_events(start, dead, stop);
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("link start %0d: events lost", start));
+            end
+
+            if (misread != "") begin
+                misread = $sformatf("; %s", misread);
+            end
+            $display("link start %0d: %s; first beat out read at cycle %0d after the last clear%s; %0d checks failed",
+                     start, stop_text, read_cycle, misread, failures - failures_before);
+        endtask
+
+        // Lane 0, the latest lane at link-up while lane 25 leads by 30 beats, stops
+        // its clock at each core cycle from 24 before the pointer load to 3 after it
+        task run_stop_at_load();
+            real   measured_ns;
+            real   spread_ns;
+            int    bit_offset;
+            int    load_cycle;
+            int    read_cycle;
+            int    failures_before;
+            string failed;
+
+            watchdog_ns = FROZEN_WATCHDOG_NS;
+            core_period_ns = FROZEN_CORE_NS;
+            setup_lanes(0);
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            bit_offset = $urandom_range(0, 15);
+            for (int n = 0; n < LANES; n++) begin
+                lane_half_ns[n] = FROZEN_LANE_NS / 2.0;
+                lane_offset[n] = bit_offset;
+            end
+            #(20.0);
+            place_lanes(FROZEN_EARLY_LANE, FROZEN_SKEW_NS, FROZEN_LANE_NS);
+            #(5.0);
+            wire_lead(FROZEN_EARLY_LANE, FROZEN_LANE_NS, measured_ns, spread_ns);
+            if (measured_ns > FROZEN_SKEW_NS + 1.0e-6 || measured_ns < FROZEN_SKEW_NS - 1.0e-3 || spread_ns > 1.0e-4) begin
+                fail($sformatf("lane %0d leads by %0.4f ns, the others spread over %0.4f ns", FROZEN_EARLY_LANE,
+                               measured_ns, spread_ns));
+            end
+            for (int n = 0; n < LANES; n++) begin
+                lane_quiet[n] = 1'b1;
+            end
+            $display("lane %0d leads the other lanes by %0.3f ns, which spread over %0.4f ns; bit offset %0d on every lane, lane clocks at %0.1f ps, core clock at %0.1f ps",
+                     FROZEN_EARLY_LANE, measured_ns, spread_ns, bit_offset, FROZEN_LANE_NS * 1000.0,
+                     core_period_ns * 1000.0);
+
+            // Load placed from a link start without a stop
+            frozen_start(0, 1'b0, 0, 0, read_cycle);
+            if (read_cycle < 0) begin
+                fail("no pointer load seen in the link start without a stop, so the stops are left out");
+                return;
+            end
+            load_cycle = read_cycle - FROZEN_LOAD_TO_READ;
+            $display("link start 0: pointer load taken at cycle %0d after the last clear", load_cycle);
+
+            failed = "";
+            for (int offset = FROZEN_FIRST_STOP; offset <= FROZEN_LAST_STOP; offset++) begin
+                failures_before = failures;
+                frozen_start(offset - FROZEN_FIRST_STOP + 1, 1'b1, load_cycle + offset, load_cycle, read_cycle);
+                if (failures != failures_before) begin
+                    failed = $sformatf("%s %0d", failed, offset);
+                end
+            end
+            if (failed != "") begin
+                $display("stops that failed, in cycles against the load:%s", failed);
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -5822,6 +6197,7 @@ package fecrx_tb_test_pkg;
                 "relock_sides":    run_relock_sides();
                 "relock_at_load":  run_relock_at_load();
                 "reference_stop":  run_reference_stop();
+                "stop_at_load":    run_stop_at_load();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

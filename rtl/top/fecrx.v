@@ -668,7 +668,7 @@ module fecrx (
     wire         pop_pause;
     wire [5:0]   pointer_start;
     wire [35:0]  behind;
-    wire [35:0]  drained;
+    wire [35:0]  following;
     wire [35:0]  judged_behind;
     wire [35:0]  judged_near;
     wire [5:0]   reference_lag;
@@ -761,7 +761,7 @@ module fecrx (
                 .ram_wdata       (ram_wdata),
                 .write_index     (write_index[lane*6 +: 6]),
                 .written         (written[lane]),
-                .drained         (drained[lane]),
+                .following       (following[lane]),
                 .behind          (behind[lane]),
                 .stall           (stall[lane])
             );
@@ -856,7 +856,7 @@ module fecrx (
         .clearing        (reg_clear),
         .written         (written),
         .behind          (behind),
-        .drained         (drained),
+        .following       (following),
         .write_index     (write_index),
         .group_ready     (group_ready),
         .index_error     (index_error),

@@ -24,7 +24,7 @@ module fecrx_deskew_writer (
     output wire [21:0] ram_wdata,
     output reg  [5:0]  write_index,
     output reg         written,
-    output reg         drained,
+    output wire        following,
     output wire        behind,
     output reg         stall
 );
@@ -129,7 +129,9 @@ module fecrx_deskew_writer (
     end
 
     // The lane has run empty while it could be popped and has not been held
-    // since, so w_n follows its arrival by the same delay as every such lane
+    // since, so it shows at most one new head a cycle and pops it at once
+    reg drained;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             drained <= 1'b0;
@@ -139,6 +141,12 @@ module fecrx_deskew_writer (
             drained <= 1'b0;
         end
     end
+
+    // A drained lane that writes in this cycle has popped its latest
+    // arrival, so w_n on the next edge is that arrival's index plus one.
+    // A lane whose entries have stopped stays drained but never writes, and
+    // so never counts as following, however long it takes to be dropped.
+    assign following = drained & ram_wen;
 
     // ------------------------------------------------------------------------
     // Side of the reader
@@ -154,20 +162,24 @@ module fecrx_deskew_writer (
         end
     end
 
-    // A new sequence is judged once its lane has written and drained, from
-    // the group's registered distances against a reference lane. Those are
-    // a cycle old, so a lane found within two entries of r takes its side
-    // from the present distance instead, which the tracking below then
-    // follows step by step.
+    // A new sequence is judged from the group's registered distances against
+    // a reference lane, taken on an edge at which both lanes had just written
+    // while following, as reference_valid says of the reference in the same
+    // cycle. Those distances are a cycle old, so a lane found within two
+    // entries of r takes its side from the present distance instead, which
+    // the tracking below then follows step by step.
+    reg following_last;
     reg judge_ready;
 
     wire judge = link_up & judge_ready & reference_valid & !judged;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            judge_ready <= 1'b0;
+            following_last <= 1'b0;
+            judge_ready    <= 1'b0;
         end else begin
-            judge_ready <= written & drained & !judged & lane_up;
+            following_last <= following;
+            judge_ready    <= written & following_last & !judged & lane_up;
         end
     end
 

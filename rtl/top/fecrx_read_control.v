@@ -9,7 +9,7 @@ module fecrx_read_control (
     input  wire [35:0]  clearing,
     input  wire [35:0]  written,
     input  wire [35:0]  behind,
-    input  wire [35:0]  drained,
+    input  wire [35:0]  following,
     input  wire [215:0] write_index,
     input  wire [3:0]   group_ready,
     input  wire [35:0]  index_error,
@@ -92,19 +92,57 @@ module fecrx_read_control (
         end
     end
 
-    // Every lane's w_n is taken on the same core clock edges, so live lanes
-    // differ by the skew in whole beats, at most 31, and a lead below 32
-    // tells the later of two lanes.
+    // Every lane's w_n is taken on the same core clock edges, so lanes that
+    // follow their arrivals differ by the skew in whole beats, at most 31,
+    // and a lead below 32 tells the later of two lanes. A lane whose entries
+    // have stopped keeps its last w_n and would seem later than it is, so
+    // two lanes are compared only where both followed their arrivals in the
+    // cycle before. A lane passed over in a gap may lie behind r after the
+    // load, where the writers' split finds it.
+    reg [35:0] following_last;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            following_last <= 36'd0;
+        end else begin
+            following_last <= following;
+        end
+    end
+
     wire [5:0] candidate_lead  = candidate_write - scan_write;
     wire       scan_later      = (candidate_lead != 6'd0) & !candidate_lead[5];
-    wire       scan_take       = !(|(dead & scan_hot)) & (!found | scan_later);
+    wire       scan_exact      = |(following_last & scan_hot);
+    wire       candidate_exact = |(following_last & candidate_hot);
+    wire       scan_take       = !(|(dead & scan_hot)) & scan_exact & (!found | (scan_later & candidate_exact));
 
-    wire scan_load = scanning & scan_hot[35] & (found | scan_take);
+    // r is loaded from the candidate only if it wrote, while following, the
+    // entry it popped in the last cycle before the pause, so that its w_n
+    // holds its latest arrival. Without that write the scan starts again.
+    wire candidate_following = scan_take ? following[35] : |(candidate_hot & following & ~dead);
+
+    wire scan_load   = scanning & scan_hot[35] & (found | scan_take) & candidate_following;
+    wire scan_missed = scanning & scan_hot[35] & !scan_load;
+
+    // The pause of a missed load leaves up to two entries in each lane's
+    // buffer, and the core's 6.25% lead over the lanes takes up to about 51
+    // cycles to drain them and show a gap, so the next scan starts 48 cycles
+    // later and loads about 85 cycles after the pause.
+    reg [5:0] rescan_wait;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rescan_wait <= 6'd0;
+        end else if (scan_missed) begin
+            rescan_wait <= 6'd47;
+        end else if (rescan_wait != 6'd0) begin
+            rescan_wait <= rescan_wait - 6'd1;
+        end
+    end
 
     // After link-up the candidate register holds a reference lane for the
-    // writers' new sequences: a live lane, not behind r, that has drained,
-    // so that its w_n follows its arrivals. The lowest such lane is taken.
-    wire [35:0] reference_lanes = ~dead & ~behind & drained;
+    // writers' new sequences: a live lane, not behind r, that follows its
+    // arrivals and has just written. The lowest such lane is taken.
+    wire [35:0] reference_lanes = ~dead & ~behind & following;
     wire [35:0] reference_first = reference_lanes & (~reference_lanes + 36'd1);
 
     always @(posedge clk) begin
@@ -119,7 +157,7 @@ module fecrx_read_control (
             pointer_load <= scan_load;
             if (pointer_load) begin
                 link_up <= 1'b1;
-            end else if (!link_up && !scanning && link_ready) begin
+            end else if (!link_up && !scanning && link_ready && rescan_wait == 6'd0) begin
                 scanning <= 1'b1;
                 found    <= 1'b0;
                 scan_hot <= 36'd1;

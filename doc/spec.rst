@@ -285,27 +285,38 @@ where the lane's range is known, as listed below.
 
 * In the cycle after the pointer load, the lane is behind when
   (w_n - r) mod 64 >= 32. Every lane has popped freely until the pause before
-  the load, every ``w_n`` is taken on the same edge, and r equals the latest
-  live lane's ``w_n``. A lane therefore lies from 31 entries behind r to 31
-  ahead of it (section 4.3).
+  the load, every ``w_n`` is taken on the same edge, and r equals the ``w_n``
+  of a live lane that followed its arrivals in the last cycle before the
+  pause, normally the latest (section 4.2). A lane that follows its arrivals
+  therefore lies from 31 entries behind r to 31 ahead of it (section 4.3).
 * The side of a lane whose new sequence starts after link-up is judged
   against a reference lane. A new sequence starts where the lane comes up
   again after a loss of lock, a lane reset or a stopped clock, since a relock
   writes its first entry at index 0, and where a head does not continue the
-  lane's writes. The lane is judged once its new sequence has written an
-  entry and the lane has drained, which means that it had no head in a cycle
-  in which it could be popped and that no head of it has been held since.
-  Its ``w_n`` then follows its arrivals by the same delay as that of every
-  drained lane. The reference is the lowest-numbered live lane that is not
-  behind r and has drained, chosen each cycle after link-up by the read
-  control. On one edge the two lanes differ by at most 31 entries, and the
-  reference is not behind r, so the lane is behind r when
-  (w_n - w_ref) mod 64 >= 32 and (w_n - r) mod 64 >= 32. The distances used
-  are those that the groups register for the reader (section 4.2), with the
-  reference's distance registered on the same edge, so that no reader pause
-  or lag enters the judgement. They are one cycle old, so a lane found within
-  two entries of r takes its side from its present distance, split at 32.
-  Until it is judged, the reader takes the lane as behind.
+  lane's writes. The judgement rests on lanes that follow their arrivals. A
+  lane follows its arrivals in a cycle in which it writes an entry and has
+  drained, which means that it had no head in a cycle in which it could be
+  popped and that no head of it has been held since. A drained lane shows
+  at most one new head a cycle, because the core runs faster than the lanes,
+  and pops it at once. The entry it writes is therefore its latest arrival,
+  and its ``w_n`` on the next edge is that entry's index plus one, the same
+  delay as for every lane that follows its arrivals in that cycle. A lane
+  whose entries have stopped (a stopped clock, a lane reset, an elastic
+  buffer overflow, or a loss of lock before ``lane_up`` falls) writes
+  nothing, so it never follows its arrivals, however long it stays live.
+* The lane is judged once its new sequence has written an entry, from the
+  ``w_n`` of an edge that comes after a cycle in which it followed its
+  arrivals. The reference is the lowest-numbered live lane that is not
+  behind r and followed its arrivals in that same cycle, chosen each cycle
+  after link-up by the read control. On that edge the two lanes differ by
+  at most 31 entries, and the reference is not behind r, so the lane is
+  behind r when (w_n - w_ref) mod 64 >= 32 and (w_n - r) mod 64 >= 32. The
+  distances used are those that the groups register for the reader (section
+  4.2), with the reference's distance registered on the same edge, so that
+  no reader pause or lag enters the judgement. They are one cycle old, so a
+  lane found within two entries of r takes its side from its present
+  distance, split at 32. Until it is judged, the reader takes the lane as
+  behind, and while no lane qualifies as the reference the judgement waits.
 
 The writer marks a live lane dead in three cases. The reader drops the lane
 from its wait set in the same cycle, before the solver has run, so a stopped
@@ -358,17 +369,31 @@ The link comes up the first time after a core reset that at most four lanes
 are dead and each live lane has written at least one entry. The latest live
 lane, the one with the smallest ``w_n`` in circular order, is then found by a
 scan of the 36 lanes at one lane a cycle, which takes up to 40 cycles. Every
-``w_n`` is taken on the same ``core_clk`` edges, so two live lanes differ by
-the skew in whole beats, at most 31 (section 4.3), and the later of two lanes
-is the one that the other leads by 1 to 31. The
+``w_n`` is taken on the same ``core_clk`` edges, so two lanes that follow
+their arrivals (section 4.1) differ by the skew in whole beats, at most 31
+(section 4.3), and the later of two lanes is the one that the other leads by
+1 to 31. The scan therefore compares two lanes only where both followed
+their arrivals in the cycle before, and passes over a lane that did not. The
 lane under scan and the latest lane so far are held one-hot, so each lane's
 ``w_n`` is gated by its own select bit and only an OR of the gated values
 crosses the die. r is loaded with that lane's ``w_n`` as it stands in the
-cycle of the load, and
-``link_up`` rises. ``link_settled`` follows one cycle later, because in the
-first cycle the registered distances still refer to the old pointer, so
-reading starts one cycle after ``link_up``. ``link_up`` stays 1 until the next
-core reset.
+cycle of the load, and ``link_up`` rises. The load takes place only if that
+lane is live and followed its arrivals in the last cycle before the pause,
+so that its ``w_n`` holds its latest arrival. Otherwise the scan starts again
+48 cycles after its end, which lets every lane drain the two entries of the
+pause. A lane whose entries have stopped keeps a ``w_n`` that would load r
+behind every lane that still follows its arrivals, and seems later than it
+is. It is never compared after it stops, it fails the test at the load, and
+the watchdog marks it before the next scan. Any lane that follows its
+arrivals lies within 31 entries of every other, so a latest lane passed
+over in a gap only lies behind r after the load, where the split of section
+4.1 finds it. A healthy lane shows no head in about one cycle in 17, so
+about one link-up in 17 loads about 85 cycles later.
+
+``link_settled`` follows ``link_up`` one cycle later, because in the first
+cycle the registered distances still refer to the old pointer, so reading
+starts one cycle after ``link_up``. ``link_up`` stays 1 until the next core
+reset.
 
 A lane that is cleared while it lies behind the reader stalls reading until
 it has caught up, which takes at most the skew budget. This is how a lane that
@@ -1440,7 +1465,7 @@ specification.
   the late end is not put ahead by one such entry.
 * A new sequence is judged only while a reference lane exists. While the
   reader waits more than about 25 cycles for a lane cleared behind it, every
-  other live lane reaches the pop window and none has drained, so a
+  other live lane reaches the pop window and none follows its arrivals, so a
   judgement waits until the cleared lane has caught up and serves as the
   reference. A lane cleared before it is judged is not popped freely and can
   be marked by the watchdog (cause 2). The order of section 4.7, a clear 48

@@ -56,7 +56,8 @@ lib  = { slow = "build/lanes/views/fecrx_lanes_SS.lib", typical = "build/lanes/v
 # relocks after a reader pause and after a stopped lane clock, symbol faults
 # on every lane, relocks on both sides of the reader, a relock just after
 # the pointer load, a relock judged while the clock of its reference
-# lane stops, and a latest lane whose clock stops at the pointer load.
+# lane stops, a latest lane whose clock stops at the pointer load, and an
+# early dead lane that relocks while no lane can serve as reference.
 [[extra_bench]]
 top      = "fecrx_tb"
 files    = ["rtl/models/fakeregfile_32x46.v", "model/fecrx_model_pkg.sv", "tb/fecrx_tb_pkg.sv",
@@ -67,7 +68,7 @@ plusargs = ["+test=late_lanes +seed=13", "+test=core_pause +seed=14", "+test=fir
             "+test=relock_rejoin +seed=19", "+test=dead_late_end +seed=20", "+test=dead_early_end +seed=21",
             "+test=behind_clear +seed=22", "+test=relock_after_pause +seed=23", "+test=relock_after_stop +seed=24",
             "+test=symbol_faults +seed=25", "+test=relock_sides +seed=27", "+test=relock_at_load +seed=28",
-            "+test=reference_stop +seed=29", "+test=stop_at_load +seed=30"]
+            "+test=reference_stop +seed=29", "+test=stop_at_load +seed=30", "+test=dead_lane_pops +seed=31"]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads, scan port budgets

@@ -6159,6 +6159,267 @@ package fecrx_tb_test_pkg;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Early dead lane relocking just after the pointer load
+        // ------------------------------------------------------------------------
+
+        localparam int     POPS_LANE         = 27;
+        localparam int     POPS_STARTS       = 4;
+        localparam longint POPS_CLEAR_BEATS  = 48;
+        localparam int     POPS_CLEAR_SPAN   = 48;
+        localparam int     POPS_WATCH        = 160;
+
+        // Cycles by which the relock beat may reach the early lane's pins
+        // ahead of the first flit. An entry reaches its writer about 9 cycles
+        // after its pins, and the first flit leaves about 20 cycles after the
+        // pointer load, so the first entry is written 9 to 39 cycles after
+        // the load. The other lanes share one edge time and drain the
+        // backlog of the load's pause together, which takes tens of cycles,
+        // and none follows its arrivals until then.
+        localparam real    POPS_RELOCK_FIRST = -10.0;
+        localparam real    POPS_RELOCK_LAST  = 20.0;
+
+        // Link start with lane 27 leading the other 35 lanes by lead_ns on
+        // the wire. Lane 27 loses lock before link-up and relocks on
+        // training, and the others are cleared clear_lead beats before its
+        // relock beat reaches its pins. Its first entry then reaches its
+        // writer after the pointer load, far beyond the pop window ahead of
+        // r, while no lane can serve as reference.
+        task pops_start(int start, real lead_ns, int lead_offset, longint clear_lead);
+            logic [LANES-1:0] early;
+            longint           switch_beat;
+            longint           training_beat;
+            longint           relock_beat;
+            real              measured_ns;
+            real              spread_ns;
+            real              clear_ns;
+            real              first_ns;
+            real              relock_cycles;
+
+            early = lane_mask(POPS_LANE);
+
+            // Resets held while the lanes move
+            drive_core_reset(1'b0);
+            drive_lane_resets('0);
+            for (int n = 0; n < LANES; n++) begin
+                mode_before[n] = 1'b0;
+                mode_after[n] = 1'b0;
+                mode_switch[n] = 0;
+                lane_half_ns[n] = LANE_PERIOD_NS / 2.0;
+                lane_offset[n] = (n == POPS_LANE) ? lead_offset : 0;
+            end
+            lane_quiet[POPS_LANE] = 1'b0;
+            map_changing('1);
+            active_map = '0;
+            #(5.0);
+            place_lanes(POPS_LANE, lead_ns + real'(lead_offset) * LANE_PERIOD_NS / 16.0, LANE_PERIOD_NS);
+            #(5.0);
+            wire_lead(POPS_LANE, LANE_PERIOD_NS, measured_ns, spread_ns);
+            if (measured_ns > lead_ns + 1.0e-6 || measured_ns < lead_ns - 1.0e-3 || spread_ns > 1.0e-4) begin
+                fail($sformatf("link start %0d: lane %0d leads by %0.4f ns, the others spread over %0.4f ns",
+                               start, POPS_LANE, measured_ns, spread_ns));
+            end
+
+            #(40.0 + real'($urandom_range(0, 999)) * 0.001);
+            drive_lane_resets('1);
+            #(3.0 + real'($urandom_range(0, 99)) * 0.0941);
+            drive_core_reset(1'b1);
+
+            wait_core_ready();
+            cleared_since_reset = '0;
+            grant(64);
+            beats(160);
+            wait_lanes_up('1);
+            write_partitions(PART_THRESHOLD, 32'd255);
+
+            // Lock lost before link-up. A quiet lane matches only its
+            // markers, so it relocks on the first two of its training.
+            switch_lanes(early, 1'b1);
+            wait_lanes_lost(early);
+            lane_quiet[POPS_LANE] = 1'b1;
+
+            // Data on the others, and training on lane 27 from the next 64-beat boundary
+            switch_beat = next_boundary(tx_front + 4, 64);
+            for (int n = 0; n < LANES; n++) begin
+                if (n != POPS_LANE) begin
+                    schedule_mode(n, 1'b1, switch_beat);
+                end
+            end
+            training_beat = switch_beat + 64;
+            schedule_mode(POPS_LANE, 1'b0, training_beat);
+            relock_beat = training_beat + 64;
+            while (lane_beat[POPS_LANE] < relock_beat - clear_lead) begin
+                if (lane_beat[POPS_LANE] >= training_beat + 31) begin
+                    lane_quiet[POPS_LANE] = 1'b0;
+                end
+                cycles(1);
+            end
+
+            // Clear of the others
+            map_changing(early);
+            link_bound = -1;
+            link_watch = 1'b1;
+            link_lanes = ~early & 36'h0_FFFF_FFFF;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_lanes(~early);
+            clear_ns = request_end_ns;
+            while (lane_beat[POPS_LANE] <= relock_beat || flit_records.size() == 0) begin
+                if (lane_beat[POPS_LANE] >= training_beat + 31) begin
+                    lane_quiet[POPS_LANE] = 1'b0;
+                end
+                cycles(1);
+            end
+            flit_records_on = 1'b0;
+            first_ns = flit_records[0].output_ns[0];
+            relock_cycles = (first_ns - arrival_ns(POPS_LANE, relock_beat)) / core_period_ns;
+            if (relock_cycles > POPS_RELOCK_LAST || relock_cycles < POPS_RELOCK_FIRST) begin
+                fail($sformatf("link start %0d: relock beat %0d at lane %0d's pins %0.0f cycles before the first flit, outside %0.0f to %0.0f, so its first entry misses the time after the load without a reference",
+                               start, relock_beat, POPS_LANE, relock_cycles, POPS_RELOCK_FIRST, POPS_RELOCK_LAST));
+            end
+            settle_map(early);
+            check_first_flit();
+            write_ok(REG_CONTROL, 32'd1);
+            $display("link start %0d: lane %0d leads by %0.3f ns on the wire, bit offsets %0d and 0; first flit out %0.0f cycles after the clear, relock beat %0d at lane %0d's pins %0.0f cycles before it",
+                     start, POPS_LANE, measured_ns, lead_offset, (first_ns - clear_ns) / core_period_ns, relock_beat,
+                     POPS_LANE, relock_cycles);
+        endtask
+
+        // Lane 27 stays dead ahead of the reader, then returns to data and
+        // is cleared 48 to 96 beats after the switch reached it. A lane that
+        // lay ahead must neither pause reading nor be marked.
+        task pops_rejoin(int start);
+            logic [LANES-1:0] early;
+            logic [LANES-1:0] dead;
+            logic [31:0]      value;
+            logic [31:0]      relocks;
+            logic [31:0]      status;
+            logic [31:0]      corrected_before;
+            logic [31:0]      corrected_after;
+            longint           data_beat;
+            longint           clear_beat;
+            real              clear_ns;
+            real              pause;
+            int               phase;
+            int               first;
+            int               clear_first;
+            int               seen;
+            int               watched;
+            int               failures_before;
+
+            failures_before = failures;
+            early = lane_mask(POPS_LANE);
+            first = events.size();
+
+            // Dead ahead of the reader, locked since its relock
+            measure(256, 1'b0);
+            read_ok(lane_address(POPS_LANE, LANE_STATUS), value);
+            read_ok(lane_address(POPS_LANE, LANE_ALIGN_ERR), relocks);
+            if (value[3:0] != 4'b1101 || relocks != 32'd1) begin
+                fail($sformatf("link start %0d: lane %0d status %h and ALIGN_ERR %0d while dead after its relock, expected locked and one relock",
+                               start, POPS_LANE, value, relocks));
+            end
+
+            // Back to data and cleared
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_before);
+            switch_lanes(early, 1'b1);
+            data_beat = mode_switch[POPS_LANE];
+            clear_beat = data_beat + POPS_CLEAR_BEATS + longint'($urandom_range(0, POPS_CLEAR_SPAN));
+            while (lane_beat[POPS_LANE] < clear_beat) begin
+                cycles(1);
+            end
+            map_changing('0);
+            poison_allowed = 1'b0;
+            flit_records.delete();
+            flit_records_on = 1'b1;
+            clear_first = events.size();
+            clear_lanes(early);
+            clear_ns = request_end_ns + core_period_ns;
+
+            // No mark from the clear on
+            seen = clear_first;
+            for (int c = 0; c < POPS_WATCH; c++) begin
+                cycles(1);
+                while (seen < events.size()) begin
+                    if (events[seen].code == 4'd1) begin
+                        fail($sformatf("link start %0d: lane %0d marked dead, cause %0d, %0.0f cycles after the clear of lane %0d, which lay ahead of the reader",
+                                       start, events[seen].lane, events[seen].cause,
+                                       ($realtime - clear_ns) / core_period_ns, POPS_LANE));
+                    end
+                    seen++;
+                end
+            end
+            watched = seen;
+            wait_events(4'd2, clear_first, 1);
+            check_lane_events(4'd2, clear_first, early);
+            read_pair(REG_DEAD_LO, dead);
+            if (dead != '0) begin
+                fail($sformatf("link start %0d: DEAD %h after the clear of lane %0d, expected 0", start, dead,
+                               POPS_LANE));
+            end
+
+            // Every flit against the data sent, with no pause
+            settle_map('0);
+            measure(256, 1'b0);
+            flit_records_on = 1'b0;
+            find_pause(phase, pause);
+            if (pause >= BEHIND_PAUSE) begin
+                fail($sformatf("link start %0d: pause of %0.0f cycles before flit beat %0d at the clear of lane %0d, which lay ahead of the reader",
+                               start, pause, phase, POPS_LANE));
+            end
+
+            // Events since link-up: the clear and its map only
+            for (int i = first; i < events.size(); i++) begin
+                if (events[i].code == 4'd1 && (i < clear_first || i >= watched)) begin
+                    fail($sformatf("link start %0d: lane %0d marked dead, cause %0d, with lane %0d rejoining",
+                                   start, events[i].lane, events[i].cause, POPS_LANE));
+                end
+            end
+            if (count_events(4'd3, -1, first) != 1 || count_events(4'd3, 0, clear_first) != 1) begin
+                fail($sformatf("link start %0d: %0d new-map events, %0d of them for an empty map after the clear",
+                               start, count_events(4'd3, -1, first), count_events(4'd3, 0, clear_first)));
+            end
+            read_status(status);
+            if (status[5]) begin
+                fail($sformatf("link start %0d: events lost", start));
+            end
+
+            // No symbol error is sent, so a corrected one is a misread entry
+            read_ok(REG_SYMBOLS_CORRECTED, corrected_after);
+            if (corrected_after != corrected_before) begin
+                fail($sformatf("link start %0d: SYMBOLS_CORRECTED %0d to %0d across the clear of lane %0d", start,
+                               corrected_before, corrected_after, POPS_LANE));
+            end
+            read_ok(lane_address(POPS_LANE, LANE_ALIGN_ERR), value);
+            if (value != 32'd1) begin
+                fail($sformatf("link start %0d: lane %0d ALIGN_ERR %0d after its clear, expected 1", start, POPS_LANE,
+                               value));
+            end
+
+            $display("link start %0d: clear of lane %0d ahead of the reader %0d beats after its switch, pause of %0.0f cycles before flit beat %0d, %0d checks failed",
+                     start, POPS_LANE, clear_beat - data_beat, pause, phase, failures - failures_before);
+        endtask
+
+        // Lane 27 leads by 29.5 ns, by the whole skew with its bit offset
+        // adding 15/16 of a beat at the aligner, and by 27 and 25 ns. Each
+        // relock lands at a different distance after the pointer load.
+        task run_dead_lane_pops();
+            real    leads [POPS_STARTS];
+            int     offsets [POPS_STARTS];
+            longint clear_leads [POPS_STARTS];
+
+            leads       = '{29.5, 29.99, 27.0, 25.0};
+            offsets     = '{0, 15, 0, 0};
+            clear_leads = '{56, 52, 60, 64};
+
+            setup_lanes(0);
+            for (int start = 0; start < POPS_STARTS; start++) begin
+                pops_start(start, leads[start], offsets[start], clear_leads[start]);
+                pops_rejoin(start);
+                check_counters();
+            end
+        endtask
+
         task run(string name);
             test_name = name;
             case (test_name)
@@ -6198,6 +6459,7 @@ package fecrx_tb_test_pkg;
                 "relock_at_load":  run_relock_at_load();
                 "reference_stop":  run_reference_stop();
                 "stop_at_load":    run_stop_at_load();
+                "dead_lane_pops":  run_dead_lane_pops();
                 default:           fail($sformatf("unknown run %s", test_name));
             endcase
             finish_run();

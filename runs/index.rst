@@ -237,6 +237,22 @@ W36     98ed5ff      partition    sign-off       whole run, --record    0.0     
 R16     98ed5ff      both         reports        signoff-reports        +18.0     0         +5.3      \-            \-            all pass
 W37     51f0183      top          sign-off       whole run, --record    +22.3     \-        +4.0      0.4           0             SIGNOFF PASS, 29 checks
 W38     51f0183      both         make handoff   empty build folder     \-        \-        \-        0.4           \-            DEFs equal Q11's and Q13's
+K26     \-           top          bench          28 runs, seeds +100    \-        \-        \-        n/r           n/r           first mend; all pass
+K27     \-           top          bench          stop_at_load           \-        \-        \-        n/r           n/r           passes; link-up to 679 cycles
+K28     f8439a2      top          bench          29 runs                \-        \-        \-        n/r           n/r           2 new runs fail
+K29     ccba3c2      top          bench          29 runs, seeds +100    \-        \-        \-        n/r           n/r           all pass
+M10     ccba3c2      top          mutants        \-                     \-        \-        \-        \-            \-            27/30 and 19/20 by the bench
+Q14     \-           top          routed         flow report            +25.3     0         +4.8      0.8           0             first mend; 20 checks run
+Q15     ccba3c2      top          routed         flat, both modes       +17.0     0         +3.3      0.6           0             69,672; second mend
+W39     ccba3c2      partition    sign-off       whole run, --record    0.0       0         +7.2      0.0           0             SIGNOFF PASS, 27 checks
+K30     \-           top          bench          stop_at_load copies    \-        \-        \-        n/r           n/r           early lane 1, 17, 35: pass
+K31     29f09f1      top          bench          dead_lane_pops         \-        \-        \-        n/r           n/r           passes; fails on 29
+K32     29f09f1      top          bench          30 runs                \-        \-        \-        n/r           n/r           all pass
+R17     29f09f1      both         reports        signoff-reports        +17.0     0         +3.3      \-            \-            all pass
+W40     29f09f1      top          sign-off       whole run, --record    +21.2     \-        +1.1      0.6           0             SIGNOFF PASS, 29 checks
+W41     29f09f1      partition    sign-off       whole run, --record    0.0       0         +7.2      0.0           0             SIGNOFF PASS, 27 checks
+W42     29f09f1      both         make handoff   empty build folder     \-        \-        \-        0.6           \-            DEFs equal Q11's and Q15's
+K33     29f09f1      top          bench          erase_skew_ends 13     \-        \-        \-        n/r           n/r           fails as before
 ======  ===========  ===========  =============  =====================  ========  ========  ========  ============  ============  ===========================
 
 2. Records
@@ -377,3 +393,20 @@ which the partition does not run. W38 built both levels from an empty
 build folder in a clone at commit 51f0183, with final DEFs and netlists
 equal byte for byte to Q11's and Q13's. Layout Q11 of the partition and Q13
 of the top are the ones that this table lands with, release 1.7.
+
+Release 1.8 is recorded in ``release_1_8.rst`` (K26 to K33, M10, Q14, Q15,
+W39 to W42, R17). The K runs are the simulator's runs of the bench. K26
+and K27 ran on the first version of the mend in the working tree, before
+the scan's compare and the wait after a missed load; K28 ran the new runs'
+bench on release 1.7's RTL; K30 ran copies of ``stop_at_load`` with another
+early lane, and K31 also a copy of the RTL with mutant 29 made by hand.
+Q14 was laid out on that first version in a clone and judged by a part of
+the top's sign-off (20 checks, all passed) before it was superseded; its
+figures are those of the flow's routed report. Q15's WNS and hold are those
+of flat timing (R17). W39 judged the partition at commit ccba3c2, W41 at
+commit 29f09f1, whose bench holds ``dead_lane_pops``; the top's sign-off
+W40 at commit 29f09f1 reads W39's verdict, on the same GDS and RTL. W42
+built both levels from an empty build folder in a clone at commit 29f09f1,
+with final DEFs and netlists equal byte for byte to Q11's and Q15's. Layout
+Q11 of the partition and Q15 of the top are the ones that this table lands
+with, release 1.8.

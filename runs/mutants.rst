@@ -446,3 +446,40 @@ bench alone. The survivors are 4 and 104 above and 27 of the draw over all
 modules, the earlier releases' read enable of an SRAM stuck at 1 (sections 6
 and 8). The partition's check (run W36) keeps its survivors 1 and 5, the
 mutants 1 and 17 of release 1.6, with 90% and 90% by the design's own bench.
+
+11. Release 1.8: lanes that follow their arrivals
+=================================================
+
+Release 1.8 judges a new sequence, and compares and loads lanes at link-up,
+only from lanes that follow their arrivals (``runs/release_1_8.rst``). On
+the mended RTL with the further runs up to ``stop_at_load`` (commit
+ccba3c2), the top's check (run M10, with ``--only``) caught 27 of 30
+mutants, 90% by the design's own bench alone, and 19 of 20 in control
+logic, 75% by the bench alone. The survivors were 4, 27 and 104 of
+release 1.7 (section 10) and 29, which ``relock_sides`` had killed there.
+
+.. code-block:: text
+
+   note: survivor 29 (all): rtl/top/fecrx_deskew_writer.v:63: 'judged & continuing' stuck at 1 as the condition of '(judged & continuing) ? side_behind : dead', in the logic of g_lane[27].u_writer.pop_free
+
+The mutant pops lane 27 by its side state while its new sequence is not yet
+judged, instead of freely while it is dead. A lane that the mutant holds at
+the pop window never drains, so it never follows its arrivals and is never
+judged; the mutant matters only where the lane misses its first chance to
+be judged, which happens only while no lane can serve as the reference.
+Since release 1.8 asks the reference to have just written while following
+its arrivals, the lanes of ``relock_sides`` are judged at once and the
+mutant lane keeps popping. The further run ``dead_lane_pops`` relocks lane
+27, at 25 to 29.99 ns ahead of the other lanes, so that its first entry
+reaches its writer just after the pointer load, while every other lane is
+still draining the entries of the load's pause and none can serve as the
+reference for about 75 cycles. With the mutant made by hand in lane 27 it
+fails at each of its four link starts ("link start 0: lane 27 marked dead,
+cause 2, 52 cycles after the clear of lane 27, which lay ahead of the
+reader", run K31), and it passes on the mended RTL.
+
+With the run, sign-off's check of the top (run W40, and CI at commit
+29f09f1) catches 28 of 30 mutants and 19 of 20 in control logic, 90% and
+75% by the design's own bench alone, with the survivors 4, 27 and 104 of
+release 1.7. The partition's check (runs W39 and W41) keeps its survivors 1
+and 5, with 90% and 90% by the design's own bench.

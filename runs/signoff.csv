@@ -1,19 +1,19 @@
 name,figure,value
 fecrx,bench_gbps,512
 fecrx,bench_latency_cycles,12
-fecrx,cell_area_um2,10323.3
+fecrx,cell_area_um2,10443.4
 fecrx,core_area_um2,63867.1
 fecrx,die_area_um2,64128.4
 fecrx,excepted_endpoints,348
 fecrx,exceptions,17
-fecrx,hold_slack_ns,0.003998
+fecrx,hold_slack_ns,0.001149
 fecrx,max_delays_ns,12.681
 fecrx,period_ns,0.9999
-fecrx,power_mw,383.652
-fecrx,setup_slack_ns,0.02233
-fecrx,synth_cells,51889
-fecrx,timed_endpoints,52128
-fecrx,wire_length_um,611085
+fecrx,power_mw,384.862
+fecrx,setup_slack_ns,0.021226
+fecrx,synth_cells,52045
+fecrx,timed_endpoints,52440
+fecrx,wire_length_um,590912
 fecrx_eco1,bench_gbps,512
 fecrx_eco1,bench_latency_cycles,12
 fecrx_eco1,cell_area_um2,10141.5
@@ -39,7 +39,7 @@ fecrx_lanes,exceptions,23
 fecrx_lanes,hold_slack_ns,0.007196
 fecrx_lanes,max_delays_ns,0.45
 fecrx_lanes,period_ns,0.9999
-fecrx_lanes,power_mw,8.96403
+fecrx_lanes,power_mw,8.96405
 fecrx_lanes,setup_slack_ns,0
 fecrx_lanes,synth_cells,22085
 fecrx_lanes,timed_endpoints,36756

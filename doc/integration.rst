@@ -20,9 +20,9 @@ layouts, without fill and tap cells.
 ================  =====================  ====================================  ==========================  =========
 Part              Module or cell         Instances                             Size                        Run
 ================  =====================  ====================================  ==========================  =========
-Top               ``fecrx``              1                                     483.732 um by 132.570 um,   R16
-                                                                               68,846 cells, 10,323 um2
-Lane partition    ``fecrx_lanes``        ``u_lanes_0`` to ``u_lanes_3``        111.942 um by 75.330 um,    R16
+Top               ``fecrx``              1                                     483.732 um by 132.570 um,   R17
+                                                                               69,672 cells, 10,443 um2
+Lane partition    ``fecrx_lanes``        ``u_lanes_0`` to ``u_lanes_3``        111.942 um by 75.330 um,    R17
                                                                                24,610 cells, 5,015 um2
 Deskew SRAM       ``fakeregfile_32x46``  ``g_lane[n].u_deskew_ram.u_ram``,     6.080 um by 16.800 um       kit macro
                                          n = 0 to 35
@@ -84,10 +84,10 @@ both levels. The figures of the reports are given below.
 =====================================  ==================  ======================================  =====
 Report                                 Limit               Result                                  Run
 =====================================  ==================  ======================================  =====
-Gray pointer buses, 72, delay at SS    450 ps              162.7 ps worst bit                      R16
-Gray pointer buses, 72, spread at SS   100 ps              74.2 ps worst bus                       R16
-Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            R16
-Throughput                             512 Gb/s            512.0 Gb/s in each of ten runs          R16
+Gray pointer buses, 72, delay at SS    450 ps              162.7 ps worst bit                      R17
+Gray pointer buses, 72, spread at SS   100 ps              74.2 ps worst bus                       R17
+Latency, deskew read to beat output    14 core cycles      12 cycles, four lanes erased            R17
+Throughput                             512 Gb/s            512.0 Gb/s in each of ten runs          R17
 =====================================  ==================  ======================================  =====
 
 The timing models of each level fold the clock latency inside it into their
@@ -105,8 +105,8 @@ each of the four instances, as ``make flat-timing`` does.
 The outline is a rectangle of 483.732 um by 132.570 um, as wide as the
 partition row and its three channels of 11.988 um. Its derivation is given
 in the Masvingo-FECRX Specification, section 7.2. The placed macros are
-listed below, in um from the south-west corner of the block (layout Q13 of
-release 1.7).
+listed below, in um from the south-west corner of the block (layout Q15 of
+release 1.8, where they stand as on Q13 of release 1.7).
 
 =======================  ===============================  ==========  ===========
 Macro                    x                                y           Orientation
@@ -132,8 +132,8 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um deep, on the die edge.
 The north edge carries 605 pins, all west of the PLL keep-out, and the south
 edge carries 648. The east and west edges carry none. The groups are listed
 below from west to east, with their extent along the edge in the final
-layout Q13 of release 1.7, the configuration and control pins to the nearest
-um. The abstract gives the place of each pin. The partition's pins keep to
+layout Q15 of release 1.8 (the same as on Q13), the configuration and
+control pins to the nearest um. The abstract gives the place of each pin. The partition's pins keep to
 their lanes' slices, but the pin placer orders them within a slice from the
 synthesized netlist, so they stand elsewhere than on release 1.6, and the
 top's lane pins and the SRAMs of lanes 0 to 13 follow them.
@@ -198,7 +198,7 @@ top's lane pins and the SRAMs of lanes 0 to 13 follow them.
 The configuration pins stand over the middle of the partitions' register-bus
 pins, so that the register block behind them lies as near the west partition
 as the east one. The other control pins stand over the parity lanes' SRAMs,
-east of the beat bits. The extents above are those of layout Q13.
+east of the beat bits. The extents above are those of layouts Q13 and Q15.
 
 Each lane has 18 pins on the south edge, which stand under the partition
 pins that they feed. Inside a lane the bits of ``rx_data_n`` follow the
@@ -315,33 +315,35 @@ Specification, section 6.1).
    partition's pin-to-register delay, and aims the partitions' registers
    0 to 30 ps after the mean of its own, inside the window of the top's
    registers, which spreads wider. The top's latest registers then set the
-   insertion delay. On the routed layout Q13 of release 1.7 the
-   partitions' registers arrive 7.7 ps after the top's mean at SS, within
-   that aim, and the latest sink is the top's.
+   insertion delay. On the routed layout Q15 of release 1.8 the
+   partitions' registers arrive 25.4 ps before the top's mean at SS,
+   outside that aim (7.7 ps after it on Q13 of release 1.7), and the latest
+   sink is the top's.
 
 The insertion limit of 600 ps is shared as 350 ps from the top pin to the
 partition pins and 250 ps from a partition pin to its sinks. The partition's
 core clock mux is an AO22 at its pin without a pin buffer, and its own clock
 report (``make lanes-clocks``) measures its core tree at 175.4 to 184.4 ps
-at SS on layout Q11 of the partition (run R16), within its share.
+at SS on layout Q11 of the partition (run R17), within its share.
 
-The figures below come from the cross-level clock report of layout Q13
-(run R16), on the extracted parasitics of both levels, from the top pin to
+The figures below come from the cross-level clock report of layout Q15
+(run R17), on the extracted parasitics of both levels, from the top pin to
 every register and SRAM clock pin. Arrivals are the late arrivals of the rising edge, in ps.
 
 =====================================  ===============  ===============  =========
-Figure (layout Q13)                    SS               FF               Limit
+Figure (layout Q15)                    SS               FF               Limit
 =====================================  ===============  ===============  =========
-Sinks                                  17,926           17,926
-Insertion, pin to latest sink          515.6            297.9            600
-Skew over both levels                  75.7             48.1             100
-Earliest and latest sink               439.8, 515.6     249.8, 297.9
-Mean arrival, top (11,806 sinks)       468.8            267.8
-Mean arrival, partitions (6,120)       476.5            280.9
+Sinks                                  18,004           18,004
+Insertion, pin to latest sink          545.1            319.2            600
+Skew over both levels                  84.9             51.2             100
+Earliest and latest sink               460.3, 545.1     268.0, 319.2
+Mean arrival, top (11,884 sinks)       497.4            282.3
+Mean arrival, partitions (6,120)       472.0            279.2
 =====================================  ===============  ===============  =========
 
-The insertion meets the 600 ps limit with 84.4 ps in hand at SS, and the skew
-its limit of 100 ps with 24.3 ps. Release 1.4 (layout Y4) had 512.4 ps and
+The insertion meets the 600 ps limit with 54.9 ps in hand at SS, and the skew
+its limit of 100 ps with 15.1 ps. Release 1.7 (layout Q13) had 515.6 ps and
+75.7 ps, release 1.4 (layout Y4) 512.4 ps and
 62.2 ps, release 1.3 (layout X25) 571.9 ps and
 111.9 ps, over the skew limit, release 1.2 (layout U11) 539.0 ps and
 80.2 ps, release 1.1 (layout T25) 548.4 ps and 87.0 ps, and release 1.0
@@ -353,9 +355,9 @@ Interface, section 1). The budgets of section 3 count from the mean arrival at
 the top's registers, which launch and capture every ``core_clk`` port. The
 chip's tree should therefore reach the registers of the adapter that face the
 block as long after the block's ``core_clk`` pin as the mean late arrival at
-the top's sinks. On layout Q13 this is 468.8 ps at SS and 267.8 ps at FF,
-and the partitions' sinks arrive 7.7 ps later on average at SS and
-13.1 ps later at FF. The figure moves with each layout, so the chip must take it from the
+the top's sinks. On layout Q15 this is 497.4 ps at SS and 282.3 ps at FF,
+and the partitions' sinks arrive 25.4 ps earlier on average at SS and
+3.1 ps earlier at FF. The figure moves with each layout, so the chip must take it from the
 cross-level clock report (``make clocks-cross``) of the layout that it
 receives.
 
@@ -365,7 +367,7 @@ receives.
 Each ``rxclk_n`` enters the south edge among the pins of its lane and runs to
 its partition pin through no cell of the top, so the lane's tree lies wholly
 in the partition. The figures below count from the top pin, over the 36 lane
-clocks of layout Q11 in the cross-level clock report (run R16), in ps.
+clocks of layout Q11 in the cross-level clock report (run R17), in ps.
 
 ====================  ================  ================  =========
 Figure (layout Q11)   SS                FF                Limit
@@ -384,13 +386,13 @@ meet the window of section 3.2 at its own clock.
 ``tck`` enters the north edge among the control pins (section 2.2) and has
 its own trunk and H, one row apart from those of the core clock. In the shift
 mode it reaches every flop through the clock mux at each clock root. Its
-insertion is not reported on its own. Flat timing of layout Q13 (run R16)
-meets the shift mode with +4,243.3 ps of setup slack at SS and +23.6 ps of
-hold slack at SS (+5.3 ps at FF). On layout Y4 the top's registers saw
+insertion is not reported on its own. Flat timing of layout Q15 (run R17)
+meets the shift mode with +4,146.4 ps of setup slack at SS and +26.6 ps of
+hold slack at SS (+3.3 ps at FF). On layout Y4 the top's registers saw
 ``tck`` 4.5 ps before the partitions' registers on average at SS and 24.7 ps
 before them at FF, since the top's balance is a delay chain that scales with
 the corner (the Masvingo-FECRX Specification, section 8). These arrivals
-were not read again on Q13.
+were not read again on Q13 or Q15.
 
 5. Keep-out and power
 =====================
@@ -401,7 +403,7 @@ were not read again on Q13.
 The north-east corner of the block is kept free for the chip PLL. The keep-out
 spans 423.252 um to 483.732 um in x and 99.360 um to 132.570 um in y, which is
 60.480 um by 33.210 um, or one-eighth of the width by one-quarter of the
-height (floorplan of layout Q13). It holds no cell, and every routing layer is
+height (floorplan of layout Q15). It holds no cell, and every routing layer is
 blocked over it, so no signal, clock or supply strap of the block enters it.
 The M8 and M9 mesh stops 1 um short of it. It clears the partition row by
 22.68 um.
@@ -482,8 +484,8 @@ covers both levels, whose drops add. It is shared as below.
 ==============  ======  =========  ========================================  ==========================
 Level           Share   At 0.63 V  Measured from                             Result (run)
 ==============  ======  =========  ========================================  ==========================
-Top             2.5%    15.75 mV   The bump feed points                      2.43% VDD, 2.39% VSS (W37)
-Partition       0.5%    3.15 mV    Its M6 supply pins                        0.25% VDD, 0.30% VSS (W36)
+Top             2.5%    15.75 mV   The bump feed points                      2.41% VDD, 2.49% VSS (W40)
+Partition       0.5%    3.15 mV    Its M6 supply pins                        0.25% VDD, 0.30% VSS (W41)
 ==============  ======  =========  ========================================  ==========================
 
 Sign-off counts each SRAM at 8.86 mW, the 5.86 mW that its model gives at the
@@ -527,10 +529,10 @@ counts its own registers, so it can change with each layout. An inversion of
 ====================  =========  =========  ===============  ============================  =====
 Chain                 Length     Inversion  Lockup latches   Path                          Run
 ====================  =========  =========  ===============  ============================  =====
-``fecrx_lanes``       8,656      0          10               Nine lane domains, then the   R16
+``fecrx_lanes``       8,656      0          10               Nine lane domains, then the   R17
                                                              core domain
-``fecrx``             46,320     0          none at the top  ``u_lanes_0`` to              R16
-                                                             ``u_lanes_3``, then 11,696
+``fecrx``             46,398     0          none at the top  ``u_lanes_0`` to              R17
+                                                             ``u_lanes_3``, then 11,774
                                                              registers of the top
 ====================  =========  =========  ===============  ============================  =====
 
@@ -614,19 +616,20 @@ consequences for the chip are listed below.
   estimate.
 * Each SRAM is taken as 3 mW at full rate. Sign-off counts 8.86 mW per SRAM,
   the 5.86 mW of the timing view's power at the workload plus that figure,
-  and counted 383.7 mW for the whole block at SS on layout Q13 (run W37;
-  382.9 mW on Y4, run W26; 383.2 mW on X25, run W24). These power figures
+  and counted 384.9 mW for the whole block at SS on layout Q15 (run W40;
+  383.7 mW on Q13, run W37; 382.9 mW on Y4, run W26; 383.2 mW on X25, run
+  W24). These power figures
   and the IR drop that rests on them are estimates.
 * The GDS holds the SRAM as an empty cell, so the chip's DRC and LVS see no
   SRAM layout. The top's DRC and LVS passed on that basis (runs W24, W26,
-  W31 and W37).
+  W31, W37 and W40).
 
 10. Known limitations and open items
 ====================================
 
-The hand-off is release 1.7, layout Q13 of the top and Q11 of the partition,
+The hand-off is release 1.8, layout Q15 of the top and Q11 of the partition,
 whose manifest names the commit. Both levels end SIGNOFF PASS in both modes
-(runs W36 and W37). The release bars were not run on release 1.7. Its ports
+(runs W41 and W40). The release bars were not run on release 1.8. Its ports
 and outline are those of release 1.6, while the partition's pins, the top's
 lane and configuration pins and four of the SRAMs of lanes 0 to 13 stand
 elsewhere within their slices (section 2). The items below stay open, each
@@ -635,8 +638,8 @@ with its figure and the run that measured it.
 ==============================  ===================================================================  ==========
 Item                            Figure                                                               Run
 ==============================  ===================================================================  ==========
-Global-route overflow           0.4% of the die above capacity at global route, against none         Q13
-                                (design review finding DR-8; 0.4% on Y4 of release 1.4), with no
+Global-route overflow           0.6% of the die above capacity at global route, against none         Q15
+                                (design review finding DR-8; 0.4% on Q13 of release 1.7), with no
                                 violation after detailed routing
 Current density                 Not checked, since the kit states no limit. The SRAM pins' M4 to     none
                                 M5 cuts carry about 4 MA per cm2 at 8.86 mW per SRAM (finding
@@ -648,13 +651,15 @@ SRAM model                      Timing, power and IR drop of the SRAMs rest on a
 ==============================  ===================================================================  ==========
 
 The core clock's insertion over both levels, open on release 1.0 at
-605.9 ps, is 515.6 ps at SS on Q13, and its skew 75.7 ps, within its limit
-of 100 ps (section 4.1); release 1.3 missed the skew at 111.9 ps.
+605.9 ps, is 545.1 ps at SS on Q15, and its skew 84.9 ps, within its limit
+of 100 ps (section 4.1); release 1.3 missed the skew at 111.9 ps. On Q15 the
+partitions' registers see the clock 25.4 ps before the top's mean, outside
+the aim of the clock tree step (section 4.1).
 
 Global routing of the top ends with part of the die over capacity, in the
 SRAM row, where the horizontal wires between the lanes' columns, the
 writers and the top's logic pass between the SRAMs (the run record
-Closure 5, section 8, and doc/images/fecrx_congestion.png of layout Q13).
+Closure 5, section 8, and doc/images/fecrx_congestion.png of layout Q15).
 Detailed routing has cleared it in every run.
 
 The design, its verification and its layout have the further limitations
@@ -665,14 +670,14 @@ below (the Masvingo-FECRX Specification, section 10).
 * The bench does not check the correction flag of a poisoned flit when the
   active map is empty and dead lanes are not erased.
 * Two mutants of the partition survive its bench and the top's, and
-  three of the top on release 1.7 (runs W36 and W37); each is argued in
+  three of the top on release 1.8 (runs W41 and W40); each is argued in
   runs/mutants.rst. The top's survivor 104 is equivalent at the top, and
   survivor 4, a term of the writers' near rule, is not killed by any run.
 * The scan shift and reset simulations run the netlists without delays, so
   hold in the shift mode is left to timing analysis.
 * The timing models fold each level's clock latency into their arcs at its
-  pins (section 1.2). Flat timing of layout Q13 (run R16) meets both modes,
-  with worst slacks of +18.0 ps for setup at SS and +5.3 ps for hold (both
+  pins (section 1.2). Flat timing of layout Q15 (run R17) meets both modes,
+  with worst slacks of +17.0 ps for setup at SS and +3.3 ps for hold (both
   modes, FF).
 * The register tree of the top moves by 10 to 20 ps of insertion with each
   new layout of the top (the run record Closure of the Top, Second Pass,

@@ -919,19 +919,23 @@ routed layout at SS and FF with extracted parasitics, from the top pin to
 every register and SRAM clock pin at both levels. The table below gives it
 for the release layouts.
 
-========================================== ============== ============== ============== ============== ==============
-Release (layout of the top)                1.7 (Q13)      1.6 (Q3)       1.4 (Y4)       1.3 (X25)      1.2 (U11)
-========================================== ============== ============== ============== ============== ==============
-Insertion over both levels, SS             515.6 ps       532.1 ps       512.4 ps       571.9 ps       539.0 ps
-Skew over both levels, SS                  75.7 ps        60.6 ps        62.2 ps        111.9 ps       80.2 ps
-Insertion and skew, FF                     297.9, 48.1 ps 308.6, 39.3 ps 294.8, 37.9 ps 336.4, 74.1 ps 310.3, 44.5 ps
-========================================== ============== ============== ============== ============== ==============
+========================================== ============== ============== ============== ============== ============== ==============
+Release (layout of the top)                1.8 (Q15)      1.7 (Q13)      1.6 (Q3)       1.4 (Y4)       1.3 (X25)      1.2 (U11)
+========================================== ============== ============== ============== ============== ============== ==============
+Insertion over both levels, SS             545.1 ps       515.6 ps       532.1 ps       512.4 ps       571.9 ps       539.0 ps
+Skew over both levels, SS                  84.9 ps        75.7 ps        60.6 ps        62.2 ps        111.9 ps       80.2 ps
+Insertion and skew, FF                     319.2, 51.2 ps 297.9, 48.1 ps 308.6, 39.3 ps 294.8, 37.9 ps 336.4, 74.1 ps 310.3, 44.5 ps
+========================================== ============== ============== ============== ============== ============== ==============
 
-On Q13 the report puts the top's sinks from 439.8 to 515.6 ps at SS and the
-partitions' registers from 466.4 to 483.4 ps, with their mean 7.7 ps after
-the top's (run R16). The tree stage's estimate put them 26.0 ps after it,
-within the window of 0 to 30 ps after the top's mean, and added no delay
-chain. The latest sink is at the top. On Y4 the latest sink was an SRAM
+On Q15 the report puts the top's sinks from 475.3 to 545.1 ps at SS and the
+partitions' registers from 460.3 to 482.4 ps, with their mean 25.4 ps
+before the top's (run R17). The tree stage's estimate put them 16.2 ps
+before it, outside the window of 0 to 30 ps after the top's mean, and yet
+the stage kept no delay chain at the head of the partitions' arms; the
+cause was not found. The latest sink is at the top, so the skew still
+meets its limit. On Q13 of release 1.7 the partitions' registers arrived
+7.7 ps after the top's mean, where the estimate had put them 26.0 ps after
+it (run R16). On Y4 the latest sink was an SRAM
 clock pin, which the tree stage's estimate placed 17 ps early (section 10).
 A strap shift of
 0.06 um on an otherwise equal layout moved the skew of U11 to 102.3 ps (run
@@ -1242,8 +1246,8 @@ clocked earlier, or at most one step later, and shift hold needs no buffer
 on most links. The lockup latches, the partitions and the ports keep their
 place in the chain. A step's last flop and the next step's first can stand
 far apart (326 um on layout X18), so the top's slew is repaired once more
-after the new order. The scan enable of each level reaches its loads (11,784
-at the top and 8,944 in a partition on release 1.7) over a planned tree of
+after the new order. The scan enable of each level reaches its loads (11,862
+at the top and 8,944 in a partition on release 1.8) over a planned tree of
 BUFx8 leaf buffers, each driving at most 48 loads of one region, joined
 eight at a time by BUFx12f buffers. Both modes hold the scan enable and
 mode ports by case analysis, so their nets are repaired for slew with the
@@ -1258,8 +1262,8 @@ top's delay chain (seven BUFx4 on release 1.4) scales with the corner more
 than the partitions' test clock path, so timed flat on layout Y4 the top's
 registers see ``tck`` 4.5 ps before the partitions' registers on average at
 SS and 24.7 ps before them at FF. These arrivals were not read again on
-layout Q13, where flat timing meets the shift mode's hold by 23.6 ps at SS
-and 5.3 ps at FF (run R16). The shift mode's margins of section 9.1 allow for it.
+layout Q15, where flat timing meets the shift mode's hold by 26.6 ps at SS
+and 3.3 ps at FF (run R17). The shift mode's margins of section 9.1 allow for it.
 
 Only two shift edges capture what a test needs: the first chain flop's
 capture of ``scan_in`` and the tester's strobe of ``scan_out``. Every other
@@ -1330,25 +1334,25 @@ resized gates of timing and slew repair to each synthesized netlist.
 ``make cell-classes`` counts each level's placed cells by class from its
 final DEF, and splits the hold buffers by the pin that they serve and the
 setup repair buffers by the driver of their net. The table below gives the
-counts of release 1.7 (layout Q13 of the top and Q11 of the partition, run
-R16) beside those of release 1.4 (layout Y4 of both levels).
+counts of release 1.8 (layout Q15 of the top and Q11 of the partition, run
+R17) beside those of release 1.4 (layout Y4 of both levels).
 
 =================================== ========= ========= ============== ==============
-Class                               Top, 1.7  Top, 1.4  Partition, 1.7 Partition, 1.4
+Class                               Top, 1.8  Top, 1.4  Partition, 1.8 Partition, 1.4
 =================================== ========= ========= ============== ==============
-Synthesized logic                   39,911    38,402    12,677         12,548
-Flops and latches                   11,734    11,503    9,073          9,028
-Clock tree buffers and gates        541       511       843            843
-Hold buffers                        3,099     3,751     624            597
-Setup repair buffers                4,122     4,373     575            946
-Setup repair, remapped gates        160       388       24             19
-Slew, load and length repair        5,582     4,611     314            17
-Port buffers                        1,175     1,173     418            459
+Synthesized logic                   39,831    38,402    12,677         12,548
+Flops and latches                   11,812    11,503    9,073          9,028
+Clock tree buffers and gates        587       511       843            843
+Hold buffers                        3,439     3,751     624            597
+Setup repair buffers                4,320     4,373     575            946
+Setup repair, remapped gates        467       388       24             19
+Slew, load and length repair        5,516     4,611     314            17
+Port buffers                        1,178     1,173     418            459
 Tie cells                           2,522     2,522     62             61
-Placed cells                        68,846    67,234    24,610         24,518
+Placed cells                        69,672    67,234    24,610         24,518
 =================================== ========= ========= ============== ==============
 
-On release 1.7 the top's hold buffers serve 24 scan inputs and 2,089 other
+On release 1.8 the top's hold buffers serve 39 scan inputs and 2,253 other
 pins, mostly the column delay line between stages on different clock gates
 and the writers' data from the partitions' column pins; the partition's
 serve 16 scan inputs, 142 of the 144 lane data capture flops (3.0 buffers
@@ -1356,8 +1360,8 @@ each) and 166 other pins. The partition counts 418 port buffers, since 44
 of its data pins have a hold buffer at the pin, which the routed repair
 keeps as the pin's buffer. Most of the top's setup buffers
 stand behind the kit's only full adder, FAx1, which repair can neither size
-nor split (2,118 buffers behind as many adders), and behind other logic
-(1,688). The
+nor split (2,186 buffers behind as many adders), and behind other logic
+(1,718). The
 partition's slew buffers are now mostly its planned scan enable tree (293
 buffers). Of the
 top's 3,670 or so full adders, about 3,050 serve as three-input XORs of the
@@ -1365,7 +1369,7 @@ decoder's and the syndrome groups' GF(256) sums with their carry unread.
 Kept out of synthesis at the top, they gave 3,600 more cells at synthesis
 and no gain on the routed layout beyond the spread between two layouts of
 nearly the same netlist (``runs/closure_5.rst``), so synthesis still maps
-them. The top's slew, load and length buffers (5,193) come from the slew
+them. The top's slew, load and length buffers (5,516 on release 1.8) come from the slew
 repairs after legalization and after the scan order by leaf, whose new
 links cross between leaves. The partition keeps every port buffer from
 global route on. On release 1.4 the tree stage's hold repair made the one of
@@ -1497,19 +1501,21 @@ The verification and the layout have the weaknesses below.
   boundary that flat timing fails. Two such paths were found by flat timing
   (the resets and the dead marks) and are now bounded at the top's side of the
   pins, and flat timing is part of ``make signoff``.
-* The core clock's skew over both levels is 75.7 ps at SS on release 1.7
-  (layout Q13; 60.6 ps on Q3 of release 1.6 and 89.3 ps on the trial
-  layout Q8). The aim of the partitions against the tree counts the routed
-  branches' excess as a fixed 41 ps, measured on one layout (T20). On Q13
-  the tree stage put the partitions' registers 26.0 ps after the top's mean
-  and the routed layout 7.7 ps after it, within the window of 0 to 30 ps
-  after it, and on Q3 of release 1.6 8.2 and 6.8 ps before it. On Y4 the tree stage's estimate placed
+* The core clock's skew over both levels is 84.9 ps at SS on release 1.8
+  (layout Q15; 75.7 ps on Q13 of release 1.7, 60.6 ps on Q3 of release 1.6
+  and 89.3 ps on the trial layout Q8). The aim of the partitions against
+  the tree counts the routed branches' excess as a fixed 41 ps, measured on
+  one layout (T20). On Q15 the tree stage put the partitions' registers
+  16.2 ps before the top's mean and kept no delay chain, and the routed
+  layout put them 25.4 ps before it, outside the window of 0 to 30 ps after
+  it; on Q13 they were 26.0 and 7.7 ps after it, and on Q3 of release 1.6
+  8.2 and 6.8 ps before it. On Y4 the tree stage's estimate placed
   the SRAM clock pins 17 ps earlier than the routed layout, because it does
   not count their wires' routed excess. The tree's arrivals move by 10 to
   35 ps from layout to layout.
-* The global route of the top ends with 0.4% of the die over the capacity
-  that detailed routing can fill on release 1.7 (layout Q13, design review
-  finding DR-8), 0.1% on release 1.6 (0.3% and 0.7% on its trial layouts Q1
+* The global route of the top ends with 0.6% of the die over the capacity
+  that detailed routing can fill on release 1.8 (layout Q15, design review
+  finding DR-8; 0.8% on its trial layout Q14), 0.4% on release 1.7, 0.1% on release 1.6 (0.3% and 0.7% on its trial layouts Q1
   and Q2), 0.4% on release 1.4, 0.3 to 0.6% on the trials of 1.4, 0.5% on
   release 1.3 and 1.5% on release 1.2. Detailed routing clears it with no
   violation in every run. It lies in the SRAM row, where the horizontal
@@ -1522,8 +1528,9 @@ The verification and the layout have the weaknesses below.
   measured in flat timing from a partition register, so the top alone
   reads it up to 50.7 ps better at FF and 68.3 ps better at SS. The top's
   shift repair asks 62 ps more of its outputs, and flat timing meets shift
-  hold by 23.6 ps at SS and 5.3 ps at FF on Q13 (20.2 and 7.4 ps on Y4). The
-  test clock's arrivals by level were not read again on Q13. A balance that
+  hold by 26.6 ps at SS and 3.3 ps at FF on Q15 (23.6 and 5.3 ps on Q13,
+  20.2 and 7.4 ps on Y4). The test clock's arrivals by level were not read
+  again on Q13 or Q15. A balance that
   tracks the partitions at both corners was not built.
 * Sign-off times every shift data input from a reference register of its
   own. The top's routed repair asks 12 ps more of these inputs in the
@@ -1536,8 +1543,8 @@ The verification and the layout have the weaknesses below.
   default also kept hold in hand at ends that met the margin among the
   SRAMs, which no check of this project or of sign-off asks for; crosstalk
   is not analysed.
-* The partition's sign-off hold is +7.2 ps on release 1.7 (layout Q11, run
-  W36), at SS in the shift mode from the ``col_ready_3`` pin into that
+* The partition's sign-off hold is +7.2 ps on releases 1.7 and 1.8 (layout
+  Q11, runs W36 and W41), at SS in the shift mode from the ``col_ready_3`` pin into that
   lane's ``col_valid`` register, against +5.3 ps on release 1.6. On the
   trial layout Q9 sign-off read the hold of ``scan_in`` into the first
   lockup latch 7.0 ps short, where the routed report met it, since it times

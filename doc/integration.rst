@@ -317,8 +317,9 @@ Specification, section 6.1).
    registers, which spreads wider. The top's latest registers then set the
    insertion delay. On the routed layout Q15 of release 1.8 the
    partitions' registers arrive 25.4 ps before the top's mean at SS,
-   outside that aim (7.7 ps after it on Q13 of release 1.7), and the latest
-   sink is the top's.
+   outside that aim (7.7 ps after it on Q13 of release 1.7), because the
+   tree step's one delay chain ahead of both arms of the partitions' H
+   adds far more than the gap, and the latest sink is the top's.
 
 The insertion limit of 600 ps is shared as 350 ps from the top pin to the
 partition pins and 250 ps from a partition pin to its sinks. The partition's

@@ -930,9 +930,12 @@ Insertion and skew, FF                     319.2, 51.2 ps 297.9, 48.1 ps 308.6, 
 On Q15 the report puts the top's sinks from 475.3 to 545.1 ps at SS and the
 partitions' registers from 460.3 to 482.4 ps, with their mean 25.4 ps
 before the top's (run R17). The tree stage's estimate put them 16.2 ps
-before it, outside the window of 0 to 30 ps after the top's mean, and yet
-the stage kept no delay chain at the head of the partitions' arms; the
-cause was not found. The latest sink is at the top, so the skew still
+before it, outside the window of 0 to 30 ps after the top's mean. The
+stage's chain for that side is one buffer string ahead of both arms of the
+partitions' H, placed at the west arm and driving both arms' first
+buffers across the die: one BUFx4 there moved the partitions' mean from
+471.8 to 621.7 ps (probe Q15c), so the stage kept none. A chain in each
+arm would be needed. The latest sink is at the top, so the skew still
 meets its limit. On Q13 of release 1.7 the partitions' registers arrived
 7.7 ps after the top's mean, where the estimate had put them 26.0 ps after
 it (run R16). On Y4 the latest sink was an SRAM
@@ -1506,7 +1509,8 @@ The verification and the layout have the weaknesses below.
   and 89.3 ps on the trial layout Q8). The aim of the partitions against
   the tree counts the routed branches' excess as a fixed 41 ps, measured on
   one layout (T20). On Q15 the tree stage put the partitions' registers
-  16.2 ps before the top's mean and kept no delay chain, and the routed
+  16.2 ps before the top's mean and kept no delay chain, since its one
+  chain ahead of both arms adds about 150 ps (section 6.1), and the routed
   layout put them 25.4 ps before it, outside the window of 0 to 30 ps after
   it; on Q13 they were 26.0 and 7.7 ps after it, and on Q3 of release 1.6
   8.2 and 6.8 ps before it. On Y4 the tree stage's estimate placed

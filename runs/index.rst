@@ -249,6 +249,7 @@ K30     \-           top          bench          stop_at_load copies    \-      
 K31     29f09f1      top          bench          dead_lane_pops         \-        \-        \-        n/r           n/r           passes; fails on 29
 K32     29f09f1      top          bench          30 runs                \-        \-        \-        n/r           n/r           all pass
 R17     29f09f1      both         reports        signoff-reports        +17.0     0         +3.3      \-            \-            all pass
+Q15c    \-           top          clock tree     probe, each trial      \-        \-        \-        \-            \-            arm chain +150 ps
 W40     29f09f1      top          sign-off       whole run, --record    +21.2     \-        +1.1      0.6           0             SIGNOFF PASS, 29 checks
 W41     29f09f1      partition    sign-off       whole run, --record    0.0       0         +7.2      0.0           0             SIGNOFF PASS, 27 checks
 W42     29f09f1      both         make handoff   empty build folder     \-        \-        \-        0.6           \-            DEFs equal Q11's and Q15's
@@ -400,7 +401,8 @@ and K27 ran on the first version of the mend in the working tree, before
 the scan's compare and the wait after a missed load; K28 ran the new runs'
 bench on release 1.7's RTL; K30 ran copies of ``stop_at_load`` with another
 early lane, and K31 also a copy of the RTL with mutant 29 made by hand.
-Q14 was laid out on that first version in a clone and judged by a part of
+Q15c reran the top's clock tree step on Q15's placed database in a clone
+with a print of each trial added. Q14 was laid out on that first version in a clone and judged by a part of
 the top's sign-off (20 checks, all passed) before it was superseded; its
 figures are those of the flow's routed report. Q15's WNS and hold are those
 of flat timing (R17). W39 judged the partition at commit ccba3c2, W41 at

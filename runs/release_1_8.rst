@@ -166,7 +166,22 @@ than on Q13, while the partitions' registers see the clock at 472.0 ps, so
 that they now arrive 25.4 ps before the top's mean instead of 7.7 ps after
 it. The insertion and skew stay within their limits of 600 and 100 ps, but
 the tree step's aim of 0 to 30 ps after the top's mean (specification,
-section 6.1) is missed on this layout.
+section 6.1) is missed on this layout. The step's estimate put the
+partitions 16.2 ps early, and it would have delayed them by a chain ahead
+of both arms of their H. A probe of the step on Q15's placed database with
+each trial printed (Q15c, in a clone at commit 29f09f1 with the print
+added and not kept) shows one BUFx4
+there moving the partitions' mean from 471.8 to 621.7 ps, a gap of
++133.7 ps, since the chain stands at the west arm and drives both arms'
+first buffers across the die, so the step kept the count of none::
+
+    clock_tree_top: before the chain, top registers 488.0 ps, partition registers 471.8 ps
+    probe: gap -16.2 loads 2 arms 2
+    probe: count 1 top 488.0 partition 621.7 gap 133.7 loads 2
+    clock_tree_top: 0 delay buffers, top registers 488.0 ps (468.5 to 534.6), partition registers 471.8 ps
+
+A chain of its own in each arm would serve; it was not built for this
+release, whose insertion and skew meet their limits.
 
 5. Mutants
 ==========
@@ -246,8 +261,9 @@ R16 and R17). Power rose by 1.2 mW to 384.9 mW, 0.4% above release 1.3's
   the 1% that release 1.4 set for its cells.
 * On Q15 the partitions' registers see the core clock 25.4 ps before the
   top's mean at SS, outside the tree step's aim of 0 to 30 ps after it
-  (section 4); the step kept no delay chain, although its estimate put the
-  partitions 16.2 ps early. Insertion and skew meet their limits.
+  (section 4): the step's one chain ahead of both arms adds about 150 ps,
+  so it kept none, and a chain in each arm was not built. Insertion and
+  skew meet their limits.
 * The splits of a lane's side of r leave one value of margin at the late
   end of the skew budget and none at the early end, and a new sequence is
   judged only while a lane qualifies as the reference (specification,

@@ -624,7 +624,8 @@ after the switch and loses lock at the fourth miss, after which its clear is
 refused. Lanes left dead stay erased, up to four of them. A lane that
 rejoins the running link is switched to data at a beat with b mod 64 = 0 and
 cleared between 48 and 96 beats after that beat reaches it, so that the reader
-has passed the switch.
+has passed the switch. A lane rejoins only while at least one lane is live;
+once every lane is dead, the link starts again after a core reset.
 
 4.8 Flit layer
 --------------
